@@ -1,0 +1,22 @@
+// fakeram_256x128 behavioural model
+
+module fakeram_256x128 (
+    output reg [128-1:0] rd_out,
+    input      [8-1:0] addr_in,
+    input                 we_in,
+    input      [128-1:0] wd_in,
+    input                 clk,
+    input                 ce_in
+);
+
+    reg [128-1:0] mem [0:256-1];
+
+    // write, then read the old word
+    always @(posedge clk) begin
+        if (ce_in && we_in)
+            mem[addr_in] <= wd_in;
+        if (ce_in)
+            rd_out <= mem[addr_in];
+    end
+
+endmodule
