@@ -1,0 +1,757 @@
+=========================
+Maxixe-DICT specification
+=========================
+
+Maxixe-DICT is the string dictionary encoder cluster of the columnar ingest chip. It takes the string
+columns of an ORC stripe from the stripe parser, replaces every string by its rank in the sorted set of the
+column's distinct strings, and hands the sorted dictionary and the packed ranks to the stripe writer. It is
+built in ASAP7 for a core clock of 1.06 GHz.
+
+The top level, ``dict_cluster``, contains a spine of its own logic and eight instances of one hardened
+partition, ``dict_lane``. Each lane encodes one column. The spine steers incoming strings to the lanes by
+column, collects the lanes' results onto a two-slot output port, and is the root of a register ring through
+which you read status and test registers in every lane. The chip's page bus also crosses the cluster,
+registered once in each lane.
+
+The ports and registers are specified in the companion document, *Maxixe-DICT interface*. This
+specification describes how the block works and why its sizes are what they are.
+
+
+Function
+========
+
+A lane encodes one stripe at a time. A stripe is a sequence of string words for one column, ended by a close
+word. A stripe can hold up to 4,096 rows and up to 256 distinct strings, each of 0 to 14 bytes.
+
+For every row the lane finds the string's insertion ID, which is its position in the order of first
+appearance within the stripe (0, 1, 2, and so on). At the close word the lane sorts the distinct strings and
+emits, in this order:
+
+#. one dictionary entry for each distinct string, in ascending key order,
+#. the sorted ID of every row, sixteen to a word, in row order,
+#. one status word with the row count, the distinct count and the flags.
+
+The sorted ID of a row is the rank of its string among the stripe's distinct strings in ascending key order,
+counting from 0.
+
+Strings are compared on a 116-bit key formed from the 14 string bytes followed by the length, compared as an
+unsigned number. Bytes beyond the length are forced to zero before any use. So "aa" sorts before "b", and
+"a" sorts before "a" followed by a zero byte.
+
+For example, the rows "b", "aa", "b", "" give insertion IDs 0, 1, 0, 2. The sorted dictionary is "", "aa",
+"b", the sorted IDs of the rows are 2, 1, 2, 0, and the status word reports 4 rows and 3 distinct strings.
+
+Limits and flags
+----------------
+
+A stripe that breaks a limit is flagged instead of encoded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Flag
+     - Set by
+     - Note
+   * - ``ROWS_OVERFLOW``
+     - the 4,097th row of a stripe
+     - set even after another flag, because rows are counted to the close word
+   * - ``DISTINCT_OVERFLOW``
+     - a new string when 256 IDs are already allocated
+     - the distinct count then reads 256
+   * - ``STASH_FULL``
+     - a new string whose set has four valid ways while all 24 stash entries are taken
+     - IDs remain in this case, so it never coincides with ``DISTINCT_OVERFLOW``
+
+After the first flag the lane makes no further lookups in the stripe. It keeps accepting and counting words
+until the close word, then emits the status word alone, without dictionary or IDs. An empty stripe (a close
+word with no rows before it) also produces the status word alone, with all counts zero.
+
+The lane ends every stripe, flagged or not, by clearing its hash table, and it starts the next stripe's first
+lookup only when both that clear and the previous stripe's results are finished. A lane therefore works on
+one stripe at a time, and words of the next stripe wait in its input queue meanwhile.
+
+
+Word formats
+============
+
+Input word
+----------
+
+Every string word and close word is 128 bits wide, on the lane's ``str_in_data`` and in each slot of the
+cluster's ``str_in_data``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Bits
+     - Field
+     - Use
+   * - 111:0
+     - bytes
+     - string bytes, byte 0 in bits 111:104 and byte 13 in bits 7:0
+   * - 115:112
+     - length
+     - 0 to 14, and 15 is taken as 14
+   * - 118:116
+     - column
+     - the lane that takes the word, used by the spine only
+   * - 119
+     - close
+     - 1 ends the stripe, and the word then carries no string
+   * - 127:120
+     - none
+     - ignored
+
+The lane ignores the column field, and ignores every field except the close bit in a close word.
+
+Result words
+------------
+
+Each result is a 128-bit word with a 2-bit kind. The last flag is set on the status word only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Result
+     - Kind
+     - Data
+   * - dictionary entry
+     - 0
+     - bits 111:0 string bytes and bits 115:112 length, in the layout of the input word, bits 127:116 zero
+   * - packed IDs
+     - 1
+     - sorted ID of row 16k+j in bits 8j+7:8j of word k, unused slots of the last word zero
+   * - status
+     - 2
+     - bits 12:0 rows, bits 24:16 distinct, bit 32 ``DISTINCT_OVERFLOW``, bit 33 ``STASH_FULL``, bit 34
+       ``ROWS_OVERFLOW``, all other bits zero
+
+Kind 3 is never sent. A stripe with r rows and no flag gives its d dictionary entries, then ceil(r/16)
+packed ID words, then the status word. The row count saturates at 8,191. The distinct count is the number of
+IDs allocated before the first flag.
+
+Hash
+----
+
+The lane hashes each string with CRC-32C (Castagnoli polynomial 0x82F63B78 reflected, initial value
+0xFFFFFFFF, final exclusive-or 0xFFFFFFFF) over 15 bytes: the length as one byte (0 to 14), then string
+bytes 0 to 13 with the bytes beyond the length at zero. Bits 7:0 of the result are the set index and bits
+26:8 the 19-bit fingerprint.
+
+
+Lane pipeline
+=============
+
+The lane is split into a front end, which turns rows into insertion IDs, and a back end, which sorts and
+emits. The front end passes three streams to the back end: one row ID per row in row order, one insert
+(key and ID) per new distinct string in ID order, and one close record with the counts and flags. The row
+ID of a row that inserts never arrives before its insert.
+
+Front end
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Function
+   * - Input queue
+     - Sixteen entries of flops behind the input register, with their clock gated while no entry loads. The
+       lane sends one credit pulse for every entry freed, and sixteen initial pulses after the clear that
+       follows reset. Sixteen entries cover the credit loop through the spine at one word per cycle.
+   * - Hash
+     - CRC-32C over the length and bytes in two register stages.
+   * - Table read
+     - All four ways of the set are read in one cycle, one bank per way, and the outputs are registered.
+   * - Compare
+     - Fingerprint and length are compared in each way, and set, fingerprint and length in each of the 24
+       stash entries. The whole 116-bit key is compared against every insert still in the pipeline.
+   * - Confirm
+     - Each candidate is confirmed against the heap, one heap read per cycle. A second candidate stalls the
+       front end for one cycle, and every further candidate for one more.
+   * - Insert
+     - A miss takes the next insertion ID, writes the key to the heap and the entry to the first free way of
+       the set, or to the first free stash entry when the set is full. Each insert costs one bubble, because
+       it writes a single-port table bank and the heap.
+   * - Counters
+     - Rows, distinct strings and flags of the open stripe.
+
+A younger row that matches an older insert still in the pipeline on the whole key takes that insert's ID and
+inserts nothing. The free way chosen by an insert also accounts for every older insert in flight to the same
+set, and so does the choice of stash entry. Two new strings of one set therefore never take the same way or
+stash entry. The result is as if every row had been looked up only after the previous row's insert was
+written.
+
+Back end
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Function
+   * - Index packer
+     - Packs eight row IDs into each 64-bit word of the index buffer.
+   * - Sort network
+     - A compare-exchange network of width ``NET_WIDTH`` takes the inserts as they arrive during ingest and
+       writes sorted runs of ``NET_WIDTH`` entries into ping-pong buffer A, even runs in bank 0 and odd runs
+       in bank 1.
+   * - Merge
+     - Each pass merges pairs of runs from one ping-pong buffer into the other. Two run heads are compared on
+       the 116-bit key and one of them advances every cycle. Because paired runs sit in different banks,
+       both heads are read in the same cycle, and the first rows of the next pair are read ahead so that a
+       new pair costs no cycle.
+   * - Final pass
+     - The last merge pass emits the dictionary entries in order and writes remap[ID] = rank through the
+       remap's masked write port.
+   * - ID rewrite
+     - Reads the index buffer, looks up each row's ID in the remap at one per cycle, and packs sixteen
+       sorted IDs per result word.
+   * - Output queue
+     - Eight entries, sent on the credit-based result port.
+
+The back end holds ``stripe_start_ok`` low from a stripe's first row (or its close record, for an empty
+stripe) until the stripe's status word is queued, and high otherwise. For a flagged or empty stripe the back
+end discards what it has received, skips the merge and the rewrite, and queues the status word at once.
+
+``NET_WIDTH`` is a parameter of the lane package, never overridden at the instance. It takes only the values
+2, 4 and 8, and elaboration fails for any other value. With any other width the even runs of a full stripe
+overflow bank 0 of a ping-pong buffer (for width 5, 26 even runs of 5 give 130 entries against 128), and
+odd widths would share rows that the macro cannot write by halves. The default is 4. After the first
+synthesis it is set, among 2, 4 and 8, to the value that brings the lane nearest 25,000 cells.
+
+Table clear
+-----------
+
+After each reset and after every close word, flagged and empty stripes included, the front end writes zeros
+to all 256 sets of the four table banks, one set per cycle, and clears the stash. The clear takes 256 cycles.
+After a reset the lane sends its sixteen initial credits only when the clear has finished. After a close word
+the clear runs while the back end works on the stripe, and the next stripe's first lookup waits for both.
+
+
+Memories
+========
+
+Every memory is a macro behind a wrapper in the common RTL. A read returns its data in the cycle after the
+access. Twelve macros per lane give 96 in the cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 18 52
+
+   * - Macro
+     - Count
+     - Use
+     - Contents
+   * - ``fakeram7_256x32``
+     - 4
+     - hash table
+     - One way per bank, addressed by set index. Entry bit 31 valid, bits 30:12 fingerprint, bits 11:8
+       length, bits 7:0 insertion ID.
+   * - ``fakeram_256x128``
+     - 1
+     - string heap
+     - Addressed by insertion ID. Holds the key in the layout of the input word, bits 127:116 zero.
+   * - ``fakeram_256x64``
+     - 2
+     - index buffer
+     - 512 words of eight 8-bit insertion IDs, enough for 4,096 rows.
+   * - ``fakeram7_64x256``
+     - 4
+     - ping-pong buffers A and B, two banks each
+     - Each 256-bit row holds two 128-bit entries of string bytes, length, insertion ID and 4 spare bits.
+       A bank holds 128 entries and a buffer 256.
+   * - ``fakeregfile_64x64``
+     - 1
+     - remap
+     - Two-port, with a bit mask on the write port. Holds the rank of every insertion ID, written one 8-bit
+       entry at a time.
+
+The stash is not a macro. It is 24 entries of flops, each holding valid, set index (8 bits), fingerprint (19),
+length (4) and insertion ID (8).
+
+The design never uses the read data of a single-port macro after a cycle in which it wrote.
+
+
+Cycle budget
+============
+
+A full stripe has 4,096 rows and 256 distinct strings. The figure that counts is the number of cycles from
+its first string at the block's input to its status word at the block's output, with the column fed at one
+word per cycle and the results drained without contention. The specification's bound is 10,500 cycles per
+lane.
+
+Ingest takes 4,096 cycles for the rows and one bubble for each of the 256 inserts. The sort network works
+during ingest, so only its last entries drain after the close word. A full stripe forms 256 / ``NET_WIDTH``
+runs, so the merge needs log2(256 / ``NET_WIDTH``) passes of 256 entries plus a few cycles of pipeline each,
+about 260. The rewrite makes one remap read per row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Phase (cycles)
+     - ``NET_WIDTH`` 2
+     - ``NET_WIDTH`` 4
+     - ``NET_WIDTH`` 8
+   * - Ingest, 4,096 rows and 256 insert bubbles
+     - 4,352
+     - 4,352
+     - 4,352
+   * - Sort network drain after the close word
+     - about 10
+     - about 10
+     - about 10
+   * - Merge, 7, 6 or 5 passes of about 260, the last emitting the dictionary
+     - 1,820
+     - 1,560
+     - 1,300
+   * - ID rewrite, 4,096 remap reads
+     - about 4,110
+     - about 4,110
+     - about 4,110
+   * - Pipeline fill and drain
+     - about 60
+     - about 60
+     - about 60
+   * - Total
+     - about 10,350
+     - about 10,090
+     - about 9,830
+
+Each doubling of the width saves one merge pass. Width 2 leaves about 150 cycles against the bound, and it
+meets the bound only because the network works during ingest. The budget assumes no second heap candidates,
+each of which would cost one cycle. In the cluster the string and result paths add at most 6 cycles each
+(see `Spine`_).
+
+Because a lane works on one stripe at a time, the figure is measured with each stripe offered after the
+previous stripe's status word. A stripe offered earlier waits in the input queue, and its own count starts
+at its first word just the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Run
+     - Value
+   * - Full stripe, lane, at the chosen ``NET_WIDTH``
+     - lane bench workload
+     - measured in the lane bench
+   * - Full stripe, cluster, pins to pins
+     - cluster bench workload
+     - measured in the cluster bench
+
+Both benches print the figure as ``FIGURE stripe_cycles N``.
+
+
+Spine
+=====
+
+The spine runs between the two lane columns, from the cluster ports at its south end to the far pair at its
+north end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - Distributor
+     - Registers the four string slots at the pins, steers the slot of column c to lane c in a second
+       register, and passes it through one station to pairs 1 to 3 before the lane's input register.
+   * - String credits
+     - Carries each lane's credit pulses back through the same stations and registers them at the pins.
+   * - Collector
+     - Takes results from the eight lanes into a shared buffer of 16 entries and drives two result slots per
+       cycle with column, kind and last flag. It grants output credits only to requesting lanes, at most two
+       per cycle and at most 8 outstanding to one lane, in round robin.
+   * - Ring root
+     - Registers the ring pins into lane E0 and the ring from lane W0 back out to the pins.
+   * - Reset and ready
+     - Synchronizes both resets, drives the reset trees to the lanes and drives ``core_ready``.
+   * - Clock muxes
+     - Select ``scan_clk`` for the core tree and the ring tree in test mode.
+
+A lane raises ``res_out_request`` while it has more results queued than credits in hand, and returns every
+credit that it holds with an empty output queue as a pulse on ``res_out_release``. So the collector's
+entries go where results wait, and an idle lane keeps none. Eight credits outstanding cover the 7-cycle
+credit loop of the far pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Path
+     - Registers
+     - Bound (cycles)
+   * - Cluster string pins to a lane's input register
+     - pin register, steer register, station (pairs 1 to 3) and lane input register, at most 4 in all
+     - 6
+   * - Lane output register to the cluster result pins
+     - station, collector buffer and pin register, at most 4 in all
+     - 6
+   * - Page bus, pin to pin
+     - one register in each of four lanes
+     - 7, equal in both halves
+
+Each latency is counted in simulation of the final netlists.
+
+
+Floorplan
+=========
+
+Lane outline
+------------
+
+The lane's area is set by its twelve macros and its cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 10 35
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um\ :sup:`2`)
+   * - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 4
+     - 4 x 351.12 = 1,404.48
+   * - ``fakeram_256x128``
+     - 16.72 x 84
+     - 1
+     - 1,404.48
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - 2
+     - 2 x 702.24 = 1,404.48
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 4
+     - 4 x 1,556.10 = 6,224.40
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28
+     - 1
+     - 234.08
+   * - Total
+     -
+     - 12
+     - 10,671.92
+
+The cells are estimated at 25,000 with an average of about 0.16 um\ :sup:`2`, about 4,000 um\ :sup:`2`.
+At 53% utilization the core area is (10,672 + 4,000) / 0.53 = 27,683 um\ :sup:`2`. With a 3:2 outline
+the long edge is sqrt(1.5 x 27,683) = 203.8 um and the short edge 2/3 of that, 135.8 um. The lane outline is
+therefore 136 um wide and 204 um tall, with the long edge on the spine.
+
+The lane has about 1,650 SRAM input pins, which need hold margin at the fast corner against the macros'
+50 ps hold time. Their clock pins are clocked about 50 ps early, and the remaining hold buffers are counted
+in the cell area. The outline is recomputed at RTL freeze from the area after clock tree synthesis.
+
+Inside the lane
+---------------
+
+The description is for an east lane, with the spine edge at x = 0. The lane pins are on M4 along the spine
+edge: strings in the south half, results in the north half, and ``clk`` at mid height. The four
+``fakeram7_64x256`` form the outer column, their pins (all on the macro's left edge, on M4) facing the merge
+unit. The table banks, the heap and the index buffer face the hash pipeline, and the remap sits beside the
+final stage of the merge unit.
+
+The macros block M1 to M4 and the top owns M6, so an east-west bus can cross a macro column only through a
+gap left in it. Every such gap is planned from the buses that use it. The page bus runs north to south on M5
+in a band of its own, with its 132 registers at mid height and its pins at the same x on the north and south
+edges.
+
+Cluster
+-------
+
+The cluster holds two columns of four lanes, mirrored about a vertical spine. The east column holds E0 to E3
+(lanes 0 to 3) from south to north and is placed R0. The west column holds W0 to W3 (lanes 4 to 7) and is
+placed MY, so the pin heights match across the spine. Lanes k and k+4 form pair k, with pair 0 at the south
+end beside the cluster ports.
+
+A column is 4 x 204 + 3 x 12 = 852 um tall with 12 um channels. The spine's width is set by the lane buses.
+Each lane has 290 signal pins on the spine edge, so 8 x 290 = 2,320 bits run north from the south end. They
+run on M5 (48 nm pitch) and M7 (64 nm pitch), 20.8 + 15.6 = 36.4 tracks per um. At 70% track use that is
+25.5 bits per um, and 2,320 / 25.5 gives a spine of about 90 um. The buses turn into the lane pins on M6.
+Global routing of the top at its first placement confirms the width. The cluster is then about
+2 x 136 + 90 = 362 um wide and, with its edge margins, about 860 um tall.
+
+Crossing the lanes on M6 and M7 is kept in reserve, because the lanes' power via stacks pass through those
+layers. The top's own logic is expected at about 20,000 cells as placed, about 5,000 of them bus repeaters.
+
+The page bus crosses the cluster north to south. The west column carries bits 131:0 and the east column
+bits 263:132, each through one register in each of its four lanes. Its pins are at equal offsets on the
+north and south edges.
+
+Power
+-----
+
+Each lane has M1 and M2 rails and M5 straps over its macros and rows, with its supply pins on M5. The top
+has M8 and M9 straps and via stacks down to the lane pins and to the spine's own grid. M6 and M7 carry no
+power, so their tracks stay free for the buses. Over the lanes, the M8 straps of each rail are at most 30 um
+apart, with a via stack to every lane M5 strap that they cross.
+
+The static drop limit of 3% per rail is shared as 1.0% in a lane and 2.0% in the top. A lane's own
+analysis takes its supply only at those via stack points, so its figure includes the drop along M5 between
+them. A lane draws about 61 mW, of which 48 mW is SRAM (4 x 2 + 1 x 6 + 2 x 4 + 4 x 6 + 1 x 2 mW, at the
+estimates of 2 mW for a 256x32 or 64x64, 4 mW for a 256x64 and 6 mW for a 256x128 or 64x256).
+
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 943 ps
+     - core of the spine and the lanes, and the page bus
+   * - ``ring_clk``
+     - 4 ns
+     - register ring and the ring side of each lane's crossing
+   * - ``scan_clk``
+     - 10 ns
+     - scan shift only, on both trees
+
+The three clocks are asynchronous to each other. The uncertainty is 30 ps for setup and 10 ps for hold.
+Between ``clk`` and ``ring_clk`` only the resets and the request and acknowledge toggles of each lane's ring
+node pass 2-stage synchronizers. The address, write data and read data of a ring access cross as held
+values, which stay stable from before their toggle changes until the other side has used them.
+
+The ``clk`` tree starts at the clock mux at the spine's south end and runs a trunk up the spine to each
+lane's ``clk`` pin. The lane trees are built to one insertion delay, and the top's stations are balanced
+against it. The SRAM clock pins hang on the register tree about 50 ps early. The ring tree is built the same
+way at low speed.
+
+The core is pipelined for 943 ps at the slow corner. An SRAM read takes 218 ps from clock to output (240 ps
+with the 10% derate) and an SRAM input needs 50 ps of setup, so every macro output is registered before
+further logic, and every macro input is driven from a register.
+
+Where a group of registers loads rarely, its clock passes a clock gate: the input queue entries, the stash
+entries, the output queue entries and the merge and rewrite datapath while idle. The gate's wrapper opens
+the gate while its domain is in reset, so every synchronous reset behind it acts.
+
+
+Modes and test
+==============
+
+The block has two modes. In ``func`` the functional clocks run and ``test_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1, both clock muxes select ``scan_clk``, and every flop shifts on its chain. Change
+``test_mode`` only while both resets are asserted and the functional clocks are stopped.
+
+Every flop is on a scan chain, inserted after synthesis. A lane has two chains, chain 0 on the core tree
+and chain 1 on the ring tree. The cluster has 18: chains 2k and 2k+1 pass straight through lane k, and
+chains 16 (core tree) and 17 (ring tree) are the spine's own. No chain crosses between clock trees or ends on
+a synchronizer's first stage. The scan flop's inverted output can invert a chain, so the shift test compares
+each chain against its polarity as inserted. In the RTL the scan outputs are tied to 0.
+
+``scan_en`` is the test enable of every clock gate, so all gates are open while shifting.
+
+
+Resets
+======
+
+The cluster has two reset pins, ``rst_n`` for the ``clk`` domain and ``ring_rst_n`` for the ``ring_clk``
+domain. Both are active low and may change at any time. Every flop has a synchronous reset or none, because
+no ASAP7 scan flop has an asynchronous reset. Data registers that need no reset have none.
+
+Reset path
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Stage
+     - Function
+   * - Pin synchronizer
+     - two flops in the reset's own domain, without reset, on the raw pin
+   * - Reset tree
+     - two register stages from the spine to the lanes
+   * - Lane port register
+     - one register of the lane's ``rst_n`` or ``ring_rst_n`` input
+   * - Crossing resets
+     - each lane's ring-to-core crossing, below
+
+The spine's senders (distributor credit path, collector grants, ring root and ``core_ready``) take their
+reset from the deepest tree stage. A lane leaves reset one edge later, through its port register, which is
+the edge at which a sender's first output register loads. So no sender's first output reaches a lane that is
+still in reset, and no lane output reaches a spine unit that is still in reset.
+
+Each lane holds the ring side of its crossing in reset while its ring reset is asserted or its core reset,
+seen through a 2-stage ``ring_clk`` synchronizer, is asserted. That condition is registered
+(``ring_xreset``). The core side of the crossing is held in reset while the core reset is asserted or
+``ring_xreset``, seen through a 2-stage ``clk`` synchronizer, is asserted (``core_xreset``). So the core side
+leaves crossing reset only after the ring side has, and a reset of either domain resets both sides of the
+crossing together. There is no loop, because ``ring_xreset`` depends on the core reset alone.
+
+What each reset does
+--------------------
+
+``rst_n`` alone resets the spine's distributor, collector and ``core_ready``, and in every lane the front
+end, the back end, the counters, the ring registers and both sides of the ring crossing. Strings and results in flight are lost. The ring
+keeps running. A ring access to a lane whose core is in reset is answered at once with the core-in-reset
+bit set and data 0. After release each lane clears its table, then sends its sixteen initial credits.
+
+``ring_rst_n`` alone resets the ring root, every lane's ring node and both sides of every lane's crossing.
+Packets on the ring and an access in progress are lost, so the ring master must be reset with it or give
+up its outstanding request. The lanes' ring registers keep their values, and a write that the core had already performed stays
+written. Strings and results are not affected.
+
+Both together reset everything. The page bus registers have no reset, so the page bus passes data through
+either reset.
+
+Minimum length of ``rst_n``
+---------------------------
+
+A core reset must last until the ring side of each lane's crossing is in reset and the core side has seen
+that, so that the core side's crossing reset is continuous. Otherwise a ring request toggle left at 1 by an
+odd number of accesses would look like a new request to a core side that has just left reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step after the lane's core reset asserts
+     - Worst case
+   * - 2-stage ``ring_clk`` synchronizer
+     - 2 x 4 ns = 8 ns
+   * - ``ring_xreset`` register
+     - 4 ns
+   * - 2-stage ``clk`` synchronizer back to the core side
+     - 2 x 0.943 ns = 1.886 ns
+   * - Total
+     - 13.886 ns
+
+The lane's core reset must therefore last 15 cycles (14.145 ns), since 14 cycles give only 13.202 ns. The
+pin synchronizer can shorten a pulse at the pin by one cycle, and the reset tree and the port register
+delay the pulse without shortening it. Every other stage clears in one edge, and a register behind a clock
+gate takes its reset one edge later. So the minimum length of ``rst_n`` is 16 ``clk`` cycles (15.1 ns).
+
+Minimum length of ``ring_rst_n``
+--------------------------------
+
+A ring reset must last until the core side of each crossing has cleared its acknowledge toggle, so that the
+ring side's synchronizer, released with ``ring_xreset``, sees a clean 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step after ``ring_xreset`` asserts
+     - Worst case
+   * - 2-stage ``clk`` synchronizer to the core side
+     - 2 x 0.943 ns = 1.886 ns
+   * - Core side cleared at the next edge
+     - 0.943 ns
+   * - Total
+     - 2.829 ns
+
+One ring cycle (4 ns) of ``ring_xreset`` covers that, and ``ring_xreset`` lasts as long as the lane's ring
+reset. With one more cycle for the pin synchronizer, the chain needs 2 ``ring_clk`` cycles at the pin. The
+minimum length of ``ring_rst_n`` is set at 4 ``ring_clk`` cycles (16 ns), which leaves two cycles of margin.
+
+First transfer after release
+----------------------------
+
+All counts below are edges of the named clock. At the cluster, edge 0 is the first rising edge at which the
+pin synchronizer samples the reset pin high (in simulation, the first rising edge with the pin high). At a
+lane port, cycle n is the first cycle in which the lane's reset input is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port
+     - First transfer taken
+   * - cluster ``str_in_valid``, ``res_out_credit``
+     - in the first cycle in which ``core_ready`` is high, which follows ``clk`` edge 4 (the pin register
+       takes it at edge 5). The cluster ignores both while ``core_ready`` is low.
+   * - cluster ``ring_in``
+     - a byte sampled by the ring root's input register at ``ring_clk`` edge 4. A byte sampled at edge 3 or
+       earlier is dropped.
+   * - lane ``str_in_valid``, ``res_out_credit``
+     - from cycle n+1 (``clk``). Words are sent only with a credit, and the first credit follows the table
+       clear.
+   * - lane ``ring_in``
+     - from ring cycle n+1 (``ring_clk``)
+   * - ``page_in``
+     - every cycle, resets included
+
+``core_ready`` rises in the same cycle as the lanes leave core reset. From that cycle you may grant output
+credits on ``res_out_credit``. String credits arrive on ``str_in_credit`` only after each lane's table clear,
+at least 256 cycles later.
+
+A lane's ring node treats its core as in reset until it has seen the core side's crossing leave reset
+through its own synchronizer. An access that reaches the node earlier is answered with the core-in-reset bit
+set, as in `Ring`_. After ``rst_n`` this lasts at most 6 ring cycles past the lane's core reset (2 for the
+``ring_clk`` synchronizer, 1 for ``ring_xreset``, 1 for the core side and 2 for the synchronizer back).
+After ``ring_rst_n`` alone it lasts at most 4 ring cycles past the lane's ring reset.
+
+
+Ring
+====
+
+The register ring lets an outside master on ``ring_clk`` read and write 16-bit registers in each lane. Bytes
+travel from the ``ring_in`` pins through the root's input register to lane E0, then E1, E2, E3, W3, W2, W1,
+W0, and through the root's output register to the ``ring_out`` pins. Each lane registers ``ring_in`` and
+drives ``ring_out`` from a register, so a byte spends one ring cycle in each node and the ring is 10
+registers from pin to pin.
+
+Packets
+-------
+
+Bit 8 of a ring byte is 1 on every byte of a packet. A byte with bit 8 clear is idle, and the block drives
+idle as 9'h000. A packet is four consecutive bytes, and at least one idle separates two packets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Byte
+     - Content
+     - Note
+   * - 0
+     - header
+     - bit 7 response, bit 6 write, bit 5 core in reset (responses only), bit 4 zero, bits 3:0 hop count
+   * - 1
+     - register address
+     -
+   * - 2
+     - data bits 15:8
+     - write data in a request, read or written data in a response
+   * - 3
+     - data bits 7:0
+     -
+
+Access
+------
+
+A lane is addressed by hop count, so the lanes need no identity straps. E0 to E3 are hops 0 to 3 and W3 to
+W0 hops 4 to 7, so hop k reaches lane k for E lanes and lane 11 - k for W lanes. A node forwards a request
+with a hop count other than 0 with the count reduced by 1. It takes a request with hop count 0, sends idles
+in its place, performs the access in the core domain, and sends the response at the next idle: the header
+with bit 7 set, bit 6 as requested and bits 5:0 zero, the same address, and the read data or, for a write,
+the written data. Responses pass every node unchanged.
+
+The core side of the access crosses through a toggle request and a toggle acknowledge, each passed by a
+2-stage synchronizer. If the node sees its core in reset, it answers at once with bit 5 set (bits 4:0
+still zero) and data 0 and touches nothing. A request whose hop count is 8 or more returns to the root
+unanswered, with bit 7 clear, bits 6:4 as sent and the hop count reduced by 8.
+
+Keep one request outstanding at a time. Because only one packet is then on the ring, a response never meets
+another packet.
+
+The registers are listed in *Maxixe-DICT interface*, section Ring registers. They count completed stripes,
+hold the counts and flags of the last stripe, give a scratch register for testing the ring, and show whether
+the front end and back end are busy.
