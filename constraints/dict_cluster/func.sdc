@@ -1,0 +1,108 @@
+# Cluster functional constraints (ps, fF)
+
+# Clocks
+# Both reach the spine and the lanes through the test clock muxes.
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Functional operation
+# test_mode changes only while both resets are asserted and the functional
+# clocks are stopped, so it is 0 throughout functional operation and both clock
+# muxes pass their functional clock.
+set_case_analysis 0 [get_ports test_mode]
+# The flow leaves scan_en free and times it against both clocks, so that it
+# buffers the enable tree and repairs hold on the shift paths.
+if {[info exists ::SIGNOFF_MODE]} {
+    # Functional sign-off holds scan_en at 0, and shift mode is timed apart.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Port groups
+set string_inputs [get_ports {str_in_valid[*] str_in_data[*]}]
+set string_outputs [get_ports {str_in_credit[*] core_ready}]
+set result_inputs [get_ports {res_out_credit[*]}]
+set result_outputs [get_ports {res_out_valid[*] res_out_data[*] res_out_column[*] res_out_kind[*] res_out_last[*]}]
+set page_inputs [get_ports {page_in[*]}]
+set page_outputs [get_ports {page_out[*]}]
+set ring_inputs [get_ports {ring_in[*]}]
+set ring_outputs [get_ports {ring_out[*]}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8] scan_in[10] \
+    scan_in[12] scan_in[14] scan_in[16]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8] scan_out[10] \
+    scan_out[12] scan_out[14] scan_out[16]}]
+set ring_scan_inputs [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[9] scan_in[11] \
+    scan_in[13] scan_in[15] scan_in[17]}]
+set ring_scan_outputs [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[9] scan_out[11] \
+    scan_out[13] scan_out[15] scan_out[17]}]
+
+# Drivers and loads outside the cluster
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk ring_clk scan_clk rst_n ring_rst_n test_mode scan_en}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [concat $string_inputs $result_inputs $page_inputs \
+    $ring_inputs $core_scan_inputs $ring_scan_inputs]
+set_load 10 [concat $string_outputs $result_outputs $page_outputs $ring_outputs $core_scan_outputs \
+    $ring_scan_outputs]
+
+# Budgets from the mean clock arrival at the spine's registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Strings in with their credits
+# core_ready is a registered output that changes only at reset release. The
+# parser and the stripe writer sample it in the same cycle as the credits, so
+# it takes the strings interface's budget.
+set_input_delay {*}$core -max 380 $string_inputs
+set_input_delay {*}$core -min 0 $string_inputs
+set_output_delay {*}$core -max 380 $string_outputs
+set_output_delay {*}$core -min 0 $string_outputs
+
+# Results out with their credits
+set_input_delay {*}$core -max 380 $result_inputs
+set_input_delay {*}$core -min 0 $result_inputs
+set_output_delay {*}$core -max 380 $result_outputs
+set_output_delay {*}$core -min 0 $result_outputs
+
+# Page bus
+set_input_delay {*}$core -max 520 $page_inputs
+set_input_delay {*}$core -min 0 $page_inputs
+set_output_delay {*}$core -max 470 $page_outputs
+set_output_delay {*}$core -min 0 $page_outputs
+
+# Ring
+set_input_delay {*}$ring -max 1800 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 1800 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# Scan enable and chain ends
+# These carry no data in functional operation. Their clk budget is short, so
+# that the unregistered route along the spine to the far lanes fits the cycle.
+set_input_delay {*}$core -max 100 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$ring -max 1800 [get_ports scan_en] -add_delay
+set_input_delay {*}$ring -min 0 [get_ports scan_en] -add_delay
+set_input_delay {*}$core -max 100 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 100 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$ring -max 1800 $ring_scan_inputs
+set_input_delay {*}$ring -min 0 $ring_scan_inputs
+set_output_delay {*}$ring -max 1800 $ring_scan_outputs
+set_output_delay {*}$ring -min 0 $ring_scan_outputs
+
+# Reset pins
+# rst_n and ring_rst_n are asynchronous and feed only the 2-flop reset
+# synchronizers of their own domain. The path from each pin is bounded to one
+# period of that domain, so a change reaches the first stage within a cycle.
+set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 4000 -from [get_ports ring_rst_n]
+# An asynchronous pin has no hold relation to the clock; the bound above stays.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

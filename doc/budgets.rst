@@ -1,0 +1,132 @@
+Lane port budgets
+=================
+
+The lane is hardened once and placed eight times, so its port budgets must hold for the worst copy. They are
+set from the top's plan: every lane port is driven or captured by a register of the spine (a station, the
+steer register, the collector, a reset tree stage or the ring root) or by the neighbouring lane, and the
+lane and the top build their clock trees to one insertion delay. Both levels therefore count a budget from
+the mean clock arrival at their own registers, and the two parts of a path add up to one cycle less the
+30 ps setup uncertainty, which each level applies in its own timing.
+
+The budgets are written into the lane's functional constraints, and the lane's sign-off configuration holds
+them as its port limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Ports
+     - Input (ps)
+     - Output (ps)
+     - Clock
+   * - ``str_in_valid``, ``str_in_data``, ``res_out_credit``, ``rst_n``
+     - 500
+     -
+     - ``clk``
+   * - ``str_in_credit``, ``res_out_valid``, ``res_out_data``, ``res_out_kind``, ``res_out_last``,
+       ``res_out_request``, ``res_out_release``
+     -
+     - 450
+     - ``clk``
+   * - ``page_in``, ``page_out``
+     - 530
+     - 480
+     - ``clk``
+   * - ``ring_in``, ``ring_out``, ``ring_rst_n``
+     - 2,100
+     - 2,100
+     - ``ring_clk``
+   * - ``scan_en``, ``scan_in[0]``, ``scan_out[0]``
+     - 500
+     - 450
+     - ``clk``
+   * - ``scan_en``, ``scan_in[1]``, ``scan_out[1]``
+     - 2,100
+     - 2,100
+     - ``ring_clk``
+   * - every port except the clocks, shift mode
+     - 3,000
+     - 3,000
+     - ``scan_clk``
+
+Every minimum delay is 0, so the lane repairs hold at its pins as if the top's register sat right at the
+pin. Each input is driven by a ``BUFx4_ASAP7_75t_L``, the top's last repeater, and each output sees 10 fF,
+which covers the first repeater of the top and a short stub of wire to it.
+
+Spine buses
+-----------
+
+The buses run north along the spine on M7 and M5 and turn into the lane pins on M6. From the south end to
+the far pair the route is up to about 850 um. A station register splits the route for pairs 1 to 3, but the
+top decides where it sits, so each lane budget is set to carry the whole 850 um in one cycle.
+
+The delay of such a route was timed in OpenSTA at the slow corner with the 5% derates, for a
+``DFFHQNx2_ASAP7_75t_L`` launch, ``BUFx12f_ASAP7_75t_L`` repeaters, and the mean resistance and
+capacitance of M5 and M7 from the platform (15.9 ohm/um, 0.159 fF/um), with each wire segment distributed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Route (um)
+     - Repeaters
+     - Arrival at the lane pin (ps)
+   * - 425
+     - 3
+     - 253
+   * - 520
+     - 3
+     - 294
+   * - 650
+     - 4
+     - 353
+   * - 850
+     - 5
+     - 445
+
+An input arrival of 445 ps, including 72 ps of register clock-to-output, is rounded up to an input budget of
+500 ps. This leaves 55 ps for detours around the lanes' power via stacks. The lane then has 413 ps from the
+pin to its input register. The synthesized lane uses about 20 ps of that, because every input is registered
+before use.
+
+In the other direction the path runs from the top's first repeater through 850 um of wire to a station
+register, 409 ps, plus 18 ps of setup time, so 427 ps. The output budget is 450 ps, and the lane has 463 ps
+from its clock to the pin. The synthesized lane uses about 120 ps, because every output comes straight from a
+register.
+
+Page bus
+--------
+
+The page bus passes through one register in each lane, and its pins are at the same x on the north and
+south edges, so between two lanes of a column only the 12 um channel separates an output pin from the next
+input pin. The cluster's own budgets are 520 ps in and 470 ps out. The lane adds 10 ps to each for the wire
+between a cluster pin and the nearest lane pin, which gives 530 ps in and 480 ps out.
+
+Between two lanes, the upper lane's output arrives at most 913 - 480 = 433 ps after the clock, plus a few
+picoseconds in the channel, and the lower lane accepts it up to 530 ps. The budgets therefore agree with
+about 90 ps to spare.
+
+Ring
+----
+
+Each lane's ring output feeds the next lane's ring input. The longest hop is the 216 um between pairs, or the
+crossing of the 90 um spine from E3 to W3. With 2,100 ps on both sides, the two budgets add up to 4,200 ps,
+which leaves 230 ps for a hop against the 3,970 ps that a ``ring_clk`` cycle offers. At the root, the
+cluster's 1,800 ps ring budget and one register with a short route to E0 and from W0 fit easily.
+
+Resets
+------
+
+The lane's ``rst_n`` and ``ring_rst_n`` come from the second stage of the spine's reset trees, which sit
+beside the stations, so they take the budgets of the strings and the ring. The cluster's reset pins are
+asynchronous: each is bounded to one period of its own clock from the pin to its synchronizer, and has no
+hold check.
+
+Scan
+----
+
+In functional operation ``scan_en`` is held at 0 at sign-off. The flow times it against both clocks with the
+lane budgets above, so that it buffers the enable tree and repairs hold on the shift paths. Chain 0 runs on
+the ``clk`` tree and chain 1 on the ``ring_clk`` tree, so each chain end takes the budget of its own clock.
+In shift mode ``scan_clk`` reaches the lane on ``clk`` and ``ring_clk``, and every port has 30% of the
+10 ns scan period.
