@@ -376,10 +376,10 @@ until the first word has passed.
 Ring
 ----
 
-The ring master drives ``ring_in`` and reads ``ring_out`` on ``ring_clk``. A byte passes 10 registers from
-pin to pin: the root's input register, the eight lanes and the root's output register. A response therefore
-leaves ``ring_out`` at least 10 ring cycles after its request entered ``ring_in``, plus the time of the
-access in the lane's core.
+The ring master drives ``ring_in`` and reads ``ring_out`` on ``ring_clk``. A byte passes 18 registers from
+pin to pin: the root's input register, two in each of the eight lanes (the ``ring_in`` port register and
+the ``ring_out`` register) and the root's output register. A response therefore leaves ``ring_out`` at least
+18 ring cycles after its request entered ``ring_in``, plus the time of the access in the lane's core.
 
 
 Ring registers

@@ -738,7 +738,8 @@ Access
 ------
 
 A lane is addressed by hop count, so the lanes need no identity straps. E0 to E3 are hops 0 to 3 and W3 to
-W0 hops 4 to 7, so hop k reaches lane k for E lanes and lane 11 - k for W lanes. A node forwards a request
+W0 hops 4 to 7, so hop k reaches lane k for E lanes and lane 11 - k for W lanes. Each node registers ``ring_in``
+and drives ``ring_out`` from a register, so a byte spends two ring cycles in a node. A node forwards a request
 with a hop count other than 0 with the count reduced by 1. It takes a request with hop count 0, sends idles
 in its place, performs the access in the core domain, and sends the response at the next idle: the header
 with bit 7 set, bit 6 as requested and bits 5:0 zero, the same address, and the read data or, for a write,
