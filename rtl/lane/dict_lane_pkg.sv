@@ -3,7 +3,7 @@
 package dict_lane_pkg;
 
     // sort network width, 2, 4 or 8 only
-    parameter int NET_WIDTH = 4;
+    parameter int NET_WIDTH = 2;
 
     // input word fields
     localparam int WORD_WIDTH = 128;

@@ -1,0 +1,64 @@
+# dict_cluster implementation settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))files.mk
+include $(CLUSTER_ROOT)/flow/common/asap7.mk
+
+export DESIGN_NAME = dict_cluster
+export DESIGN_NICKNAME = dict_cluster
+export VERILOG_FILES = $(CLUSTER_RTL)
+export SDC_FILE = $(CLUSTER_SDC)
+export CLUSTER_FLOW = $(CLUSTER_ROOT)/flow/dict_cluster
+export COMMON_FLOW = $(CLUSTER_ROOT)/flow/common
+export SCAN_ENABLE_PORT = scan_en
+
+# Lane views in place of the SRAMs
+# Only the lane's slow view exists yet, so the cluster runs the slow corner alone.
+export ADDITIONAL_LEFS = $(CLUSTER_LANE_VIEWS)/dict_lane.lef
+export ADDITIONAL_LIBS = $(CLUSTER_LANE_VIEWS)/dict_lane_slow.lib
+export CORNERS = WC
+
+# Routing layers: M8 and M9 carry power only
+export MAX_ROUTING_LAYER = M7
+
+# Outline: two columns of four lanes about the spine
+# SPINE_WIDTH is an odd multiple of 0.024 um, so that the east lanes (R0)
+# and the west lanes (MY) both have their page pins on M5 tracks. Global
+# routing of the placed spine showed no overflow at 90 um or at 60 um, with
+# the lane buses on M2 to M5 and M6 and M7 almost free, so the narrower
+# spine is used and the upper layers stay in reserve. A 9.72 um channel keeps
+# every lane origin on a multiple of 2.16 um, which is on both the rows and
+# the M4 tracks, within the 12 um limit.
+export LANE_WIDTH = 136.080
+export LANE_HEIGHT = 204.120
+export SPINE_WIDTH = 60.024
+export LANE_CHANNEL = 9.720
+export CLUSTER_EDGE_X = 1.128
+export CLUSTER_EDGE_Y = 4.320
+CLUSTER_WIDTH := $(shell awk 'BEGIN { printf "%.3f", 2 * ($(CLUSTER_EDGE_X) + $(LANE_WIDTH)) + $(SPINE_WIDTH) }')
+CLUSTER_HEIGHT := $(shell awk 'BEGIN { printf "%.3f", 2 * $(CLUSTER_EDGE_Y) + 4 * $(LANE_HEIGHT) + 3 * $(LANE_CHANNEL) }')
+export DIE_AREA = 0 0 $(CLUSTER_WIDTH) $(CLUSTER_HEIGHT)
+# The core stops two rows short of the north and south edges, so that the
+# outer rails lie inside the die and keep their vias.
+CORE_TOP := $(shell awk 'BEGIN { printf "%.3f", $(CLUSTER_HEIGHT) - 0.540 }')
+export CORE_AREA = 0 0.540 $(CLUSTER_WIDTH) $(CORE_TOP)
+export FOOTPRINT_TCL = $(CLUSTER_FLOW)/io.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(CLUSTER_FLOW)/floorplan.tcl
+export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
+
+# Rows beside the lanes
+export MACRO_ROWS_HALO_X = 0.540
+export MACRO_ROWS_HALO_Y = 0.540
+
+# Power grid
+# M8 and M9 straps of each rail every 20 um, VDD and VSS 10 um apart.
+export MESH_PITCH = 20.000
+export MESH_OFFSET = 5.000
+export SPINE_STRAP_PITCH = 10.752
+export SPINE_STRAP_OFFSET = 2.700
+
+# Placement
+# The spine logic fills a few percent of the free rows, so the target
+# density only limits how tightly it packs near the lane pins.
+export PLACE_DENSITY = 0.40
+export TNS_END_PERCENT = 100

@@ -1,0 +1,4 @@
+# Lane synthesis settings
+
+# Keep the lane's units as modules
+export SYNTH_MINIMUM_KEEP_SIZE = 500

@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one run of the lane flow. ``make lane-place`` runs synthesis,
+floorplan, placement and their checks, and writes the placement report to
+``build/dict_lane/reports/asap7/dict_lane/base/3_9_place_report.txt``.
+``make lane-check-floorplan`` holds the placed lane to the floorplan and scan
+targets, and ``make flow-tests`` shows that each flow check rejects its bad
+input. Slack is in ps at SS (setup) and FF (hold) with 5% derates and 30 ps of
+setup uncertainty, from placement with ideal clocks. No run is routed yet, so
+overflow and DRC counts are blank.
+
+Runs 1 to 7 used scratch constraints with the lane's clocks, 300 ps port
+delays and asynchronous clock groups, written before the functional
+constraints existed. Runs 8 and 9 used the committed functional constraints,
+with ``scan_en`` held at 0 for their slack figures. The RTL changed between runs 3, 4,
+5, 8 and 9, and runs 6 and 7 used one copy of it. In run 9 all 11 failing
+endpoints are in the merge loop.
+
+===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
+Run  Change                   Stage reached             WNS     TNS     Hold   Overflow  DRC  Cell area  Utilization  Record
+===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
+1    first floorplan          floorplan check failed                                                                  lane_floorplan_rails
+2    first RTL synthesis      synthesis failed                                                                        lane_synth_memories
+3    memories as flops        placement check failed                                          8,808      71.0 %       lane_place_supplies
+4    supplies of added cells  placed, checks pass       -53.9   -53.9   -14.7                 7,529      66.4 %
+5    RTL update               placed, checks pass       -2.5                                  7,511      66.3 %
+6    stock mapping            placed, checks pass       -114.4  -830.1  -12.9                 7,568      66.5 %       lane_synth_mapping
+7    empty adder map, -noabc  placed, checks pass       -34.7   -335.2  -14.0                 7,562      66.5 %       lane_synth_mapping
+8    committed constraints    placed, utilization over  -72.4   -2,610  -13.5                 7,573      66.5 %       lane_place_first
+9    RTL update               placed, utilization over  -132.3  -493.5  -10.8                 7,709      67.0 %
+===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
+
+No stage up to placement draws random numbers: the pins and macros are
+placed by script, and global placement, repair and legalization are
+deterministic for a given thread count. A second placement of run 8 from the
+same floorplan, at four threads, wrote byte-identical databases after global
+placement and after legalization.
+
+Stage times of run 8, at four threads:
+
+==========================================  =========
+Stage                                       Seconds
+==========================================  =========
+synthesis                                   64
+floorplan, macros, taps, grid, scan swap    42
+floorplan checks                            13
+global placement, repair, legalization      359
+placement checks and report                 54
+==========================================  =========
