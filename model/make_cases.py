@@ -218,6 +218,17 @@ def case_collision():
     return case
 
 
+def case_collision_stash():
+    generator = random.Random(116)
+    case = Case("collision_stash", "eight colliding strings fill four ways and four stash entries, then repeat")
+    combinations = [(), (0,), (1,), (0, 1), (2,), (0, 2), (1, 2), (0, 1, 2)]
+    group = colliding_texts(printable(generator, 12), combinations)
+    order = list(range(8)) + [7, 6, 5, 4, 3, 2, 1, 0] + [generator.randrange(8) for _ in range(16)]
+    case.rows([group[index] for index in order])
+    case.close()
+    return case
+
+
 def case_same_set():
     generator = random.Random(104)
     case = Case("same_set", "different new strings of one set close together, then repeated after 20 rows")
@@ -265,6 +276,15 @@ def case_rows_overflow():
     texts = random_texts(generator, 203)
     case.rows(mixed_rows(generator, texts[:200], 4096))
     case.rows([texts[200], texts[0], texts[201], texts[5]])
+    case.close()
+    return case
+
+
+def case_rows_saturate():
+    generator = random.Random(115)
+    case = Case("rows_saturate", "8,191 rows, the most that the status row count holds, after ROWS_OVERFLOW")
+    texts = random_texts(generator, 40)
+    case.rows([texts[generator.randrange(40)] for _ in range(8191)])
     case.close()
     return case
 
@@ -328,6 +348,31 @@ def case_distinct_256():
     return case
 
 
+def case_stash_repeat():
+    generator = random.Random(113)
+    case = Case("stash_repeat", "28 strings of one set fill four ways and the whole stash, then each comes again")
+    group = texts_of_set(generator, 0x47, 28)
+    others = texts_outside_set(generator, 0x47, 6, exclude=group)
+    case.rows(group + others[:3])
+    case.rows(mixed_rows(generator, group, 28) + others[3:])
+    case.close()
+
+    case.rows(group[::-1] + group)
+    case.close()
+    return case
+
+
+def case_merge_shapes():
+    generator = random.Random(114)
+    case = Case("merge_shapes", "stripes of 1 to 40 distinct strings and around each power of two, for every run layout")
+    counts = list(range(1, 41)) + [63, 64, 65, 95, 127, 128, 129, 191, 255]
+    for count in counts:
+        texts = distinct_texts(generator, count)
+        case.rows(mixed_rows(generator, texts, count + count // 4))
+        case.close()
+    return case
+
+
 def case_workload(name, seed, summary):
     generator = random.Random(seed)
     case = Case(name, summary)
@@ -358,15 +403,19 @@ def all_cases():
         case_basic(),
         case_repeat_new(),
         case_collision(),
+        case_collision_stash(),
         case_same_set(),
         case_stash_full(),
         case_distinct_overflow(),
         case_rows_overflow(),
         case_both_overflow(),
+        case_rows_saturate(),
         case_empty_then_repeat(),
         case_short_then_repeat(),
         case_flagged_then_repeat(),
         case_distinct_256(),
+        case_stash_repeat(),
+        case_merge_shapes(),
         case_workload("workload_1", 131, "first full stripe: 4,096 rows of 256 distinct strings, lengths 0 to 14"),
         case_workload("workload_2", 132, "second full stripe: 4,096 rows of 256 other distinct strings"),
     ]
@@ -379,6 +428,7 @@ EXPECTED_FLAGS = {
     "distinct_overflow": [model.FLAG_DISTINCT_OVERFLOW, 0],
     "rows_overflow": [model.FLAG_ROWS_OVERFLOW],
     "both_overflow": [model.FLAG_DISTINCT_OVERFLOW | model.FLAG_ROWS_OVERFLOW],
+    "rows_saturate": [model.FLAG_ROWS_OVERFLOW],
     "flagged_then_repeat": [model.FLAG_STASH_FULL, 0],
 }
 

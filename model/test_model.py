@@ -288,6 +288,39 @@ def test_collector_trace_credits():
     assert model.check_collector_trace([[None, None]] + trace, expected, credits=[2, 1]) == []
 
 
+# New cases of the testbenches
+def test_stash_repeat_uses_every_stash_entry_without_a_flag():
+    case = make_cases.case_stash_repeat()
+    stripe = case.stripes()[0]
+    stash_places = {place for _, place in stripe.placements if place[0] == "stash"}
+    assert stripe.flags == 0
+    assert len(stash_places) == model.STASH_ENTRIES
+    assert stripe.distinct == 34
+
+
+def test_collision_stash_fills_four_stash_entries():
+    case = make_cases.case_collision_stash()
+    stripe = case.stripes()[0]
+    stash_places = [place for _, place in stripe.placements if place[0] == "stash"]
+    assert stripe.flags == 0
+    assert stripe.distinct == 8
+    assert stash_places == [("stash", entry) for entry in range(4)]
+
+
+def test_rows_saturate_holds_the_largest_row_count():
+    case = make_cases.case_rows_saturate()
+    assert len(case.entries) == make_cases.MAX_DATA_LINES
+    stripe = case.stripes()[0]
+    assert stripe.flags == model.FLAG_ROWS_OVERFLOW
+    assert case.results()[-1] == status(8191, 40, model.FLAG_ROWS_OVERFLOW)
+
+
+def test_merge_shapes_cover_small_and_power_of_two_counts():
+    counts = [stripe.distinct for stripe in make_cases.case_merge_shapes().stripes()]
+    assert counts[:40] == list(range(1, 41))
+    assert {63, 64, 65, 127, 128, 129, 255} <= set(counts)
+
+
 # Case files
 def test_case_files_match_model():
     script = Path(__file__).resolve().parent / "make_cases.py"

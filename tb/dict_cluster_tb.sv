@@ -163,6 +163,9 @@ module dict_cluster_tb;
   int            stripes_loaded [8];
   int            stripes_done [8];
   int            last_rows [8];
+  int            last_distinct [8];
+  int            last_flags [8];
+  int            stripes_since_reset [8];
   longint        stripe_first_cycle [int];
   longint        stripe_cycles_max = 0;
   int            stripes_in_run = 0;
@@ -206,6 +209,8 @@ module dict_cluster_tb;
       if (output_lines[index][128]) begin
         stripe++;
         last_rows[lane] = int'(output_lines[index][12:0]);
+        last_distinct[lane] = int'(output_lines[index][24:16]);
+        last_flags[lane] = int'(output_lines[index][34:32]);
       end
       index++;
     end
@@ -788,6 +793,7 @@ module dict_cluster_tb;
     wait_done(20000);
     for (int lane = 0; lane < 8; lane++)
       ring_check(lane, 1'b0, 8'h02, 16'h0000, 16'(last_rows[lane]), "read LAST_ROWS");
+    run_lane_cases_and_registers();
   endtask
 
   task automatic run_resets();
@@ -913,6 +919,52 @@ module dict_cluster_tb;
     check_either(response, answered, 7, 1'b0, 8'h00, 16'h4443, "read ID from ring edge 4 after both resets");
     wait_initial_credits();
     early_credit_offset = -1;
+    run_smoke();
+  endtask
+
+  // Stripe registers and STATE of every lane
+  task automatic check_lane_registers(string when);
+    for (int lane = 0; lane < 8; lane++) begin
+      ring_check(lane, 1'b0, 8'h01, 16'h0000, 16'(stripes_since_reset[lane]), {"read STRIPES ", when});
+      ring_check(lane, 1'b0, 8'h02, 16'h0000, 16'(last_rows[lane]), {"read LAST_ROWS ", when});
+      ring_check(lane, 1'b0, 8'h03, 16'h0000, 16'(last_distinct[lane]), {"read LAST_DISTINCT ", when});
+      ring_check(lane, 1'b0, 8'h04, 16'h0000, 16'(last_flags[lane]), {"read LAST_FLAGS ", when});
+      ring_check(lane, 1'b0, 8'h06, 16'h0000, 16'h0000, {"read STATE ", when});
+    end
+  endtask
+
+  // Every lane through the lane cases, each in its own order
+  task automatic run_lane_cases_and_registers();
+    string names [$];
+    names = '{"collision", "collision_stash", "stash_repeat", "stash_full", "same_set", "basic",
+              "flagged_then_repeat", "repeat_new", "short_then_repeat", "empty_then_repeat"};
+    for (int lane = 0; lane < 8; lane++) begin
+      stripes_since_reset[lane] = 0;
+      for (int index = 0; index < names.size(); index++)
+        load_case(names[(index + lane) % names.size()], lane);
+      stripes_since_reset[lane] = stripes_loaded[lane];
+    end
+    wait_done(40000);
+    check_lane_registers("after the lane cases");
+
+    // Saturated row count on every lane
+    for (int lane = 0; lane < 8; lane++)
+      load_case("rows_saturate", lane);
+    wait_done(40000);
+    for (int lane = 0; lane < 8; lane++)
+      stripes_since_reset[lane] = stripes_loaded[lane];
+    check_lane_registers("after 8,191 rows");
+
+    // Core reset clears every stripe register
+    core_reset_pulse(16);
+    wait_initial_credits();
+    for (int lane = 0; lane < 8; lane++) begin
+      stripes_since_reset[lane] = 0;
+      last_rows[lane] = 0;
+      last_distinct[lane] = 0;
+      last_flags[lane] = 0;
+    end
+    check_lane_registers("after core reset");
     run_smoke();
   endtask
 

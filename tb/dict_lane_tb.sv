@@ -259,10 +259,16 @@ module dict_lane_tb;
   int  withhold_cycles = 0;
   int  withhold_percent = 0;
   int  unsolicited_percent = 0;
+  int  burst_percent = 0;
+  int  burst_left = 0;
+  bit  grants_stopped = 1'b0;
+  longint credits_granted = 0;
+  longint results_sent = 0;
   int  request_idle_cycles = 0;
   int  request_full_cycles = 0;
   int  release_wait_cycles = 0;
   int  releases_total = 0;
+  int  releases_total_base = 0;
   bit  grant_first_cycle = 1'b0;
 
   always @(posedge clk) begin
@@ -278,6 +284,7 @@ module dict_lane_tb;
     // Check a result
     if (res_out_valid) begin
       outstanding--;
+      results_sent++;
       if (res_out_kind == 2'd3)
         fail("result of kind 3");
       if (res_out_last != (res_out_kind == 2'd2))
@@ -353,19 +360,33 @@ module dict_lane_tb;
       withhold_cycles--;
     else if (withhold_percent > 0 && random_range(0, 999) < withhold_percent)
       withhold_cycles = random_range(40, 400);
+
+    // Start a burst of 4 to 8 credits
+    if (burst_percent > 0 && burst_left == 0 && withhold_cycles == 0
+        && (res_out_request || random_range(0, 99) < burst_percent))
+      burst_left = random_range(4, 8);
     if (grant_first_cycle && cycle == core_reset_high_cycle + 1)
       grant = 1'b1;
-    else if (!core_reset_active && outstanding < 8 && withhold_cycles == 0
-             && (res_out_request || (unsolicited_percent > 0 && random_range(0, 99) < unsolicited_percent)))
+    else if (!core_reset_active && !grants_stopped && outstanding < 8 && withhold_cycles == 0
+             && (res_out_request || burst_left > 0
+                 || (unsolicited_percent > 0 && random_range(0, 99) < unsolicited_percent)))
       grant = 1'b1;
-    if (grant)
+    if (burst_left > 0)
+      burst_left--;
+    if (grant) begin
       outstanding++;
+      credits_granted++;
+    end
     res_out_credit <= #(drive_delay) grant;
 
     // Flush after a core reset asserts
     if (cycle == core_reset_low_cycle + 2) begin
       input_credits = 0;
       outstanding = 0;
+      credits_granted = 0;
+      results_sent = 0;
+      releases_total_base = releases_total;
+      burst_left = 0;
       input_queue.delete();
       expected_queue.delete();
       stripes_done = stripes_loaded;
@@ -584,8 +605,24 @@ module dict_lane_tb;
     repeat (40) @(posedge clk);
     if (input_credits != 16)
       fail($sformatf("%0d string credits held when idle, expected 16", input_credits));
-    if (outstanding != 0 && unsolicited_percent == 0)
+    if (outstanding != 0 && unsolicited_percent == 0 && burst_percent == 0)
       fail($sformatf("%0d output credits outstanding when idle", outstanding));
+    check_credit_balance("when idle");
+  endtask
+
+  // Output credits given = results sent + credits released, once the lane is idle
+  task automatic check_credit_balance(string where);
+    longint released;
+    grants_stopped = 1'b1;
+    repeat (30) @(posedge clk);
+    released = releases_total - releases_total_base;
+    if (credits_granted != results_sent + released)
+      fail($sformatf("output credits %s: %0d given, %0d results sent and %0d released", where, credits_granted,
+                     results_sent, released));
+    else
+      $display("run %s: output credits %s: %0d given = %0d results + %0d released", test_name, where,
+               credits_granted, results_sent, released);
+    grants_stopped = 1'b0;
   endtask
 
   task automatic run_cases(string names [$], longint limit);
@@ -606,15 +643,15 @@ module dict_lane_tb;
   endtask
 
   task automatic run_collisions();
-    run_cases('{"collision", "same_set"}, 20000);
+    run_cases('{"collision", "collision_stash", "same_set"}, 20000);
   endtask
 
   task automatic run_stash();
-    run_cases('{"stash_full", "repeat_new"}, 20000);
+    run_cases('{"stash_full", "stash_repeat", "repeat_new"}, 20000);
   endtask
 
   task automatic run_overflow();
-    run_cases('{"distinct_overflow", "rows_overflow", "both_overflow"}, 40000);
+    run_cases('{"distinct_overflow", "rows_overflow", "both_overflow", "rows_saturate"}, 60000);
   endtask
 
   task automatic run_followups();
@@ -623,6 +660,11 @@ module dict_lane_tb;
 
   task automatic run_back_to_back();
     run_cases('{"workload_1", "workload_2", "distinct_256"}, 40000);
+
+    // Every run layout of the merge, with bursts of output credits
+    burst_percent = 2;
+    run_cases('{"merge_shapes"}, 60000);
+    burst_percent = 0;
   endtask
 
   task automatic run_credits();
@@ -646,8 +688,19 @@ module dict_lane_tb;
     feed_enable = 1'b1;
     wait_done(20000);
 
-    // Unsolicited credits while idle come back as releases
+    // Bursts of 4 to 8 credits while results wait and while the lane is idle
     withhold_percent = 0;
+    unsolicited_percent = 0;
+    burst_percent = 20;
+    run_cases('{"short_then_repeat", "basic", "collision"}, 20000);
+
+    // Back-to-back bursts, so credits pile up while ID words trickle out
+    burst_percent = 100;
+    run_cases('{"distinct_256", "short_then_repeat"}, 20000);
+    burst_percent = 0;
+    check_credit_balance("after bursts");
+
+    // Unsolicited credits while idle come back as releases
     unsolicited_percent = 50;
     repeat (300) @(posedge clk);
     unsolicited_percent = 0;
@@ -661,6 +714,7 @@ module dict_lane_tb;
   task automatic run_ring();
     packet_t response;
     bit answered;
+    bit performed;
 
     // Identity, scratch and unknown addresses
     ring_check(1'b0, 8'h00, 16'h0000, 16'h4443, "read ID");
@@ -767,6 +821,23 @@ module dict_lane_tb;
     wait_done(20000);
     ring_check(1'b0, 8'h06, 16'h0000, 16'h0000, "read STATE idle after stripe");
     ring_check(1'b0, 8'h03, 16'h0000, 16'd256, "read LAST_DISTINCT after distinct_256");
+
+    // Accesses meeting the start of a core reset are answered once, in reset or performed
+    for (int offset = 0; offset < 5; offset++) begin
+      fork
+        core_reset_pulse(16);
+        begin
+          @(negedge rst_n);
+          repeat (offset) @(posedge ring_clk);
+          ring_check_either(1'b0, 8'h00, 16'h0000, 16'h4443, performed,
+                            $sformatf("read ID sent %0d ring cycles into a core reset", offset));
+        end
+      join
+      repeat (20) @(posedge ring_clk);
+      if (ring_received.size() != 0)
+        fail("second response to an access around a core reset");
+      wait_initial_credits();
+    end
 
     // Read and write during core reset
     fork
@@ -979,6 +1050,9 @@ module dict_lane_tb;
     repeat (20) @(posedge ring_clk);
     if (ring_received.size() != 0)
       fail("unexpected ring packet at the end");
+    unsolicited_percent = 0;
+    burst_percent = 0;
+    check_credit_balance("at the end of the run");
     $display("run %s: %0d results checked, %0d page bus cycles checked", test_name, results_checked, page_checks);
     finish_run();
   end
