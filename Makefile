@@ -1,6 +1,7 @@
 # Maxixe-DICT implementation
 
 FLOW_HOME ?= /opt/orfs/flow
+, := ,
 NUM_CORES ?= 4
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
@@ -52,6 +53,9 @@ lane-place: lane-placecheck
 clean-lane:
 	rm -rf $(lane_WORK)
 
+# Cluster level, on the lane's views
+include flow/dict_cluster/cluster.mk
+
 # Bad inputs that the checks must reject
 #   $(1) level, $(2) check, $(3) script, $(4) case name, $(5) settings
 expect_failure = if $(call orfs_run,$(1),$(3),case_$(4)) $(5) > $($(1)_WORK)/case_$(4).log 2>&1; then \
@@ -67,12 +71,12 @@ lane_CASE_ODB = CASE_ODB=$(lane_RESULTS)/3_place.odb
 
 .PHONY: flow-tests
 flow-tests: lane-placecheck
-	@$(call expect_failure,lane,sdc,$(lane_CASE),unmatched,$(lane_CASE_ODB) CASE_SDC=$(CURDIR)/tests/cases/flow_unmatched.sdc)
-	@$(call expect_failure,lane,constrained,$(lane_CASE),unconstrained,$(lane_CASE_ODB) CASE_SDC=$(CURDIR)/tests/cases/flow_unconstrained.sdc)
-	@$(call expect_failure,lane,macros,$(lane_CASE),macro_overlap,$(lane_CASE_ODB) CASE_TCL=$(CURDIR)/tests/cases/flow_macro_overlap.tcl)
-	@$(call expect_failure,lane,supplies,$(lane_CASE),supply_open,$(lane_CASE_ODB) CASE_TCL=$(CURDIR)/tests/cases/flow_supply_open.tcl)
+	@$(call expect_failure,lane,sdc,$(lane_CASE),unmatched,$(lane_CASE_ODB) CASE_SDC=$(CURDIR)/tests/cases/flow_checks/flow_unmatched.sdc)
+	@$(call expect_failure,lane,constrained,$(lane_CASE),unconstrained,$(lane_CASE_ODB) CASE_SDC=$(CURDIR)/tests/cases/flow_checks/flow_unconstrained.sdc)
+	@$(call expect_failure,lane,macros,$(lane_CASE),macro_overlap,$(lane_CASE_ODB) CASE_TCL=$(CURDIR)/tests/cases/flow_checks/flow_macro_overlap.tcl)
+	@$(call expect_failure,lane,supplies,$(lane_CASE),supply_open,$(lane_CASE_ODB) CASE_TCL=$(CURDIR)/tests/cases/flow_checks/flow_supply_open.tcl)
 	@$(call orfs_run,lane,$(lane_CASE),case_floorplan_write) $(lane_CASE_ODB) \
-	  CASE_TCL=$(CURDIR)/tests/cases/flow_floorplan_bad.tcl CASE_WRITE=$(lane_WORK)/case_floorplan_bad.odb \
+	  CASE_TCL=$(CURDIR)/tests/cases/flow_checks/flow_floorplan_bad.tcl CASE_WRITE=$(lane_WORK)/case_floorplan_bad.odb \
 	  > $(lane_WORK)/case_floorplan_write.log 2>&1
 	@$(call expect_failure,lane,macros,$(CURDIR)/scripts/check_floorplan.tcl,floorplan_bad,CHECK_ODB=$(lane_WORK)/case_floorplan_bad.odb)
 	@$(call expect_failure,lane,layers,$(CURDIR)/scripts/check_floorplan.tcl,settings_bad,CHECK_ODB=$(lane_RESULTS)/3_place.odb MAX_ROUTING_LAYER=M7)
@@ -91,3 +95,87 @@ lane-early: lane-placecheck
 # Flow part of continuous integration
 .PHONY: ci-flow
 ci-flow: lane-check-floorplan lane-early flow-tests
+
+# Constraints of the synthesized cluster, by the sign-off command
+.PHONY: cluster-early
+cluster-early: cluster-synth
+	signoff run signoff/dict_cluster.toml --early $(cluster_RESULTS)/1_2_yosys.v $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+
+# Continuous integration
+# Each step writes its log and result under build/ci. Steps that need the
+# placed lane wait for it, and the others run beside the flow. Every flow step
+# runs on CI_CORES threads, because the thread count is part of each stage's
+# stamp. A failed step
+# never stops the rest, and make ci fails at the end if any step failed.
+CI_DIR = $(CURDIR)/build/ci
+CI_CORES = 8
+CI_STEPS = model cases net-width signoff-lane signoff-cluster lane-flow lane-floorplan lane-early flow-tests \
+    cluster-early
+
+# Run one step
+#   $(1) step, $(2) command, $(3) steps that must have passed first
+ci_step = mkdir -p $(CI_DIR); \
+  for need in $(3); do \
+    if [ "$$(cat $(CI_DIR)/$$need.result 2>/dev/null)" != passed ]; then \
+      echo "FAIL ci $(1): not run, because $$need did not pass"; echo failed > $(CI_DIR)/$(1).result; exit 0; \
+    fi; \
+  done; \
+  echo "== ci $(1): $(2)"; \
+  start=$$(date +%s); \
+  if $(2) > $(CI_DIR)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+  echo $$result > $(CI_DIR)/$(1).result; \
+  seconds=$$(( $$(date +%s) - start )); \
+  if [ $$result = passed ]; then \
+    echo "PASS ci $(1) ($$seconds s)"; \
+  else \
+    echo "FAIL ci $(1) ($$seconds s), last lines of build/ci/$(1).log:"; tail -n 15 $(CI_DIR)/$(1).log | sed 's/^/    /'; \
+  fi
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@rm -f $(CI_DIR)/*.result
+	@echo "== ci: $(words $(CI_STEPS)) steps, flow on $(CI_CORES) threads"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 6 NUM_CORES=$(CI_CORES) $(addprefix ci-,$(CI_STEPS)); \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ "$$(cat $(CI_DIR)/$$step.result 2>/dev/null)" = passed ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "failed: $$step"; \
+	  fi; \
+	done; \
+	echo "ci took $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Model, cases and elaboration
+ci-model:
+	@$(call ci_step,model,/usr/bin/python3 -m pytest -q model)
+ci-cases: ci-model
+	@$(call ci_step,cases,python3 model/make_cases.py --check)
+ci-net-width: ci-cases
+	@$(call ci_step,net-width,scripts/check_net_width.sh)
+
+# Benches and mutants, by the sign-off command
+ci-signoff-lane: ci-net-width
+	@$(call ci_step,signoff-lane,signoff run signoff/dict_lane.toml --only lock$(,)design$(,)bench$(,)mutants \
+	  --out $(CI_DIR)/signoff-lane)
+ci-signoff-cluster: ci-signoff-lane
+	@$(call ci_step,signoff-cluster,signoff run signoff/dict_cluster.toml --only lock$(,)design$(,)bench$(,)mutants \
+	  --out $(CI_DIR)/signoff-cluster)
+
+# Lane flow through placement with its checks, then the checks on its result
+ci-lane-flow:
+	@$(call ci_step,lane-flow,$(MAKE) --no-print-directory lane-place)
+ci-lane-floorplan: ci-lane-flow
+	@$(call ci_step,lane-floorplan,$(MAKE) --no-print-directory lane-check-floorplan,lane-flow)
+ci-lane-early: ci-lane-flow
+	@$(call ci_step,lane-early,$(MAKE) --no-print-directory lane-early SIGNOFF_OUT=$(CI_DIR)/signoff-lane-early,lane-flow)
+ci-flow-tests: ci-lane-flow
+	@$(call ci_step,flow-tests,$(MAKE) --no-print-directory flow-tests,lane-flow)
+
+# Cluster synthesis on the lane's views, and its constraints
+ci-cluster-early: ci-lane-flow
+	@$(call ci_step,cluster-early,$(MAKE) --no-print-directory cluster-early \
+	  SIGNOFF_OUT=$(CI_DIR)/signoff-cluster-early,lane-flow)

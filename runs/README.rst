@@ -13,9 +13,11 @@ overflow and DRC counts are blank.
 Runs 1 to 7 used scratch constraints with the lane's clocks, 300 ps port
 delays and asynchronous clock groups, written before the functional
 constraints existed. Runs 8 and 9 used the committed functional constraints,
-with ``scan_en`` held at 0 for their slack figures. The RTL changed between runs 3, 4,
-5, 8 and 9, and runs 6 and 7 used one copy of it. In run 9 all 11 failing
-endpoints are in the merge loop.
+with ``scan_en`` held at 0 for their slack figures. Run 10 is the first on
+the outline for ``NET_WIDTH`` 2, with ``scan_en`` timed against each clock
+for its own tree, and its figures come straight from the placement report.
+The RTL changed between runs 3, 4, 5, 8, 9 and 10, and runs 6 and 7 used one
+copy of it. In runs 9 and 10 the failing endpoints are in the merge loop.
 
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 Run  Change                   Stage reached             WNS     TNS     Hold   Overflow  DRC  Cell area  Utilization  Record
@@ -29,6 +31,7 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 7    empty adder map, -noabc  placed, checks pass       -34.7   -335.2  -14.0                 7,562      66.5 %       lane_synth_mapping
 8    committed constraints    placed, utilization over  -72.4   -2,610  -13.5                 7,573      66.5 %       lane_place_first
 9    RTL update               placed, utilization over  -132.3  -493.5  -10.8                 7,709      67.0 %
+10   outline 149.5 x 224.9    placed, checks pass       -56.9   -5,667  -15.2                 7,105      53.6 %       lane_outline
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 No stage up to placement draws random numbers: the pins and macros are
@@ -48,3 +51,38 @@ floorplan checks                            13
 global placement, repair, legalization      359
 placement checks and report                 54
 ==========================================  =========
+
+``make ci`` from a clean build folder took 761 s on 15 cores, with the flow on
+eight threads and its ten steps passing. Steps that need the placed lane wait
+for it, and the others run beside it:
+
+==========================================  =========
+Step                                        Seconds
+==========================================  =========
+model tests, case check, width check        5
+lane bench and mutants (sign-off command)   116
+cluster bench and mutants                   391
+lane flow through placement and checks      524
+lane floorplan check                        3
+lane early sign-off run                     42
+flow tests                                  236
+cluster views, synthesis, early run         88
+==========================================  =========
+
+Cluster runs
+------------
+
+Each row is one run of the cluster flow on a trial view of the placed lane.
+``make cluster-place`` runs the lane views, synthesis, floorplan, placement
+and their checks. Slack is at SS with ``scan_en`` held at 0, and the cell
+area is that of the spine's own cells without taps. Every figure rests on the
+trial lane view, whose clocks are ideal, so each is an estimate.
+
+===  ======================  ==========================  ======  ========  ====  ========  ===  =========  =========================
+Run  Change                  Stage reached               WNS     TNS       Hold  Overflow  DRC  Cell area  Record
+===  ======================  ==========================  ======  ========  ====  ========  ===  =========  =========================
+C1   spine 89.976 um         global route, by hand       -546.5  -125,032        0              7,200      cluster_place_spine_90
+C2   spine 60.024 um         global route, by hand       -537.6  -133,944        0              7,191      cluster_place_spine_60
+C3   lane outline, SDC       placed, checks pass         47.8    0                              3,657      cluster_place_outline
+===  ======================  ==========================  ======  ========  ====  ========  ===  =========  =========================
+

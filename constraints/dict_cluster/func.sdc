@@ -6,12 +6,16 @@ create_clock -name clk -period 943 [get_ports clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
+# clk and ring_clk meet only inside the lanes, whose own constraints bound
+# their crossing, so the spine has no path between them.
 
 # Functional operation
 # test_mode changes only while both resets are asserted and the functional
 # clocks are stopped, so it is 0 throughout functional operation and both clock
 # muxes pass their functional clock.
 set_case_analysis 0 [get_ports test_mode]
+# scan_clk is held low outside shift mode, and the clock muxes block it anyway.
+set_case_analysis 0 [get_ports scan_clk]
 # The flow leaves scan_en free and times it against both clocks, so that it
 # buffers the enable tree and repairs hold on the shift paths.
 if {[info exists ::SIGNOFF_MODE]} {
@@ -82,13 +86,25 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 1800 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
-# Scan enable and chain ends
-# These carry no data in functional operation. Their clk budget is short, so
+# Scan enable
+# scan_en reaches the clock gates and scan flops of both trees, the lanes'
+# too. Each tree takes it against its own clock. The clk budget is short, so
 # that the unregistered route along the spine to the far lanes fits the cycle.
 set_input_delay {*}$core -max 100 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$ring -max 1800 [get_ports scan_en] -add_delay
-set_input_delay {*}$ring -min 0 [get_ports scan_en] -add_delay
+if {![info exists ::SIGNOFF_MODE]} {
+    set_input_delay {*}$ring -max 1800 [get_ports scan_en] -add_delay
+    set_input_delay {*}$ring -min 0 [get_ports scan_en] -add_delay
+    # scan_en changes only while both trees are stopped or run on scan_clk, so
+    # its arrival against one clock is no path to the other clock's registers.
+    # Functional sign-off holds scan_en at 0 instead.
+    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+}
+
+# Chain ends
+# These carry no data in functional operation. The clk chains take the short
+# budget of scan_en, the ring_clk chains the ring budget.
 set_input_delay {*}$core -max 100 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 100 $core_scan_outputs
@@ -100,8 +116,11 @@ set_output_delay {*}$ring -min 0 $ring_scan_outputs
 
 # Reset pins
 # rst_n and ring_rst_n are asynchronous and feed only the 2-flop reset
-# synchronizers of their own domain. The path from each pin is bounded to one
-# period of that domain, so a change reaches the first stage within a cycle.
+# synchronizers of their own domain. Each arrives at its pin at the edge of
+# its own clock, and the path from the pin is bounded to one period of that
+# domain, so a change reaches the first stage within a cycle.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 4000 -from [get_ports ring_rst_n]
 # An asynchronous pin has no hold relation to the clock; the bound above stays.

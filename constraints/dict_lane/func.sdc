@@ -62,13 +62,25 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 2100 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
-# Scan enable and chain ends
-# scan_en reaches the clock gates and scan flops of both trees, so it has a
-# budget against each clock. Chain 0 runs on the clk tree, chain 1 on ring_clk.
+# Scan enable
+# scan_en reaches the clock gates and scan flops of both trees. Each tree
+# takes it against its own clock: 500 ps of the clk cycle for the clk tree,
+# and the ring budget for the ring_clk tree.
 set_input_delay {*}$core -max 500 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$ring -max 2100 [get_ports scan_en] -add_delay
-set_input_delay {*}$ring -min 0 [get_ports scan_en] -add_delay
+if {![info exists ::SIGNOFF_MODE]} {
+    set_input_delay {*}$ring -max 2100 [get_ports scan_en] -add_delay
+    set_input_delay {*}$ring -min 0 [get_ports scan_en] -add_delay
+    # scan_en changes only while both trees are stopped or run on scan_clk, so
+    # its arrival against one clock is no path to the other clock's registers.
+    # Without these, the ring budget reaches core flops through the 943 ps
+    # crossing bound below. Functional sign-off holds scan_en at 0 instead.
+    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+}
+
+# Chain ends
+# Chain 0 runs on the clk tree, chain 1 on the ring_clk tree.
 set_input_delay {*}$core -max 500 [get_ports {scan_in[0]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$core -max 450 [get_ports {scan_out[0]}]

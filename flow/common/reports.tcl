@@ -48,13 +48,18 @@ proc report_area_and_cells { } {
 }
 
 # Report setup at the slow corner and hold at the fast corner
+# Each corner is a scene of its own, named as in CORNERS, slow first.
 proc report_stage_timing { } {
-  puts "Setup, slow corner (WC):"
+  set slow [lindex $::env(CORNERS) 0]
+  set fast [lindex $::env(CORNERS) end]
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
-  report_checks -path_delay max -corner WC -group_path_count 5 -endpoint_path_count 1 \
-    -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 1
-  puts "Hold, fast corner (BC):"
   report_worst_slack -min -digits 1
-  report_checks -path_delay min -corner BC -group_path_count 1 -digits 1
+  puts "Setup, slow corner ($slow):"
+  report_checks -path_delay max -scenes $slow -format slack_only -digits 1
+  report_checks -path_delay max -scenes $slow -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 1
+  puts "Hold, fast corner ($fast):"
+  report_checks -path_delay min -scenes $fast -format slack_only -digits 1
+  report_checks -path_delay min -scenes $fast -group_path_count 1 -digits 1
 }

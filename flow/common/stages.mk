@@ -29,8 +29,10 @@ $(1)-$(2): $$($(1)_$(2)_STAMP)
 endef
 
 # Run targets of the stock flow for a level
+# The stock targets of one stage must run in order, so the stock flow never
+# takes jobs from a parallel make above it.
 #   $(1) level
-orfs_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+orfs_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$($(1)_CONFIG) \
     WORK_HOME=$($(1)_WORK) \
     NUM_CORES=$(NUM_CORES) \

@@ -1,7 +1,8 @@
 # Lane abstract views
 
-# One session holds the slow corner alone, because with several corners
-# loaded write_timing_model gives every view the slow clock-to-output.
+# Each session holds one corner alone (CORNERS, named ABSTRACT_VIEW), because
+# with several corners loaded write_timing_model gives every view the slow
+# clock-to-output.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(LANE_ODB)
@@ -24,9 +25,46 @@ close $sdc_out
 read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Join each chain's ends to a flop of its tree
+# The chains are not stitched yet, so scan_out is a tie cell and scan_in
+# drives nothing, and the view would have no scan arcs. In this session only,
+# chain c takes the flop of its tree nearest to scan_in[c] as its first flop
+# and the one nearest to scan_out[c] as its last, as a stitched chain would.
+proc nearest_flop { flops bterm } {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set best ""
+  set best_distance 1e18
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set distance [expr { abs($x - [$box xMin]) + abs($y - [$box yMin]) }]
+    if { $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set block [ord::get_db_block]
+foreach {chain clock} {0 clk 1 ring_clk} {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { [string match SDFH* [[$inst getMaster] getName]] && [$inst isPlaced] } {
+      lappend flops $inst
+    }
+  }
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set first [nearest_flop $flops $scan_in]
+  set last [nearest_flop [lsearch -all -inline -not -exact $flops $first] $scan_out]
+  [$first findITerm SI] connect [$scan_in getNet]
+  $scan_out connect [[$last findITerm QN] getNet]
+  puts "Chain $chain ($clock): scan_in to [$first getName], scan_out from [$last getName]"
+}
+
 # Estimate wires from the placement
 # Clocks stay ideal until the lane has a clock tree.
-set block [ord::get_db_block]
 set placed 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] ne "BLOCK" && [$inst isPlaced] } {
@@ -41,7 +79,10 @@ puts "Lane database [file tail $::env(LANE_ODB)]: $placed placed cells"
 # Write views
 set_clock_latency -source 0 [all_clocks]
 set corner [lindex $::env(CORNERS) 0]
-write_timing_model -scene $corner -library_name dict_lane_$corner \
-  $::env(ABSTRACT_DIR)/dict_lane_slow.lib
-write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/dict_lane.lef
-puts "Abstract views written to $::env(ABSTRACT_DIR)"
+set view $::env(ABSTRACT_VIEW)
+write_timing_model -scene $corner -library_name dict_lane_$view \
+  $::env(ABSTRACT_DIR)/dict_lane_$view.lib
+if { $view eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/dict_lane.lef
+}
+puts "Abstract view $view ($corner) written to $::env(ABSTRACT_DIR)"

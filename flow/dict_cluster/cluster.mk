@@ -24,9 +24,13 @@ cluster_LANE_ODB = $(abspath $(LANE_VIEW_ODB))
 cluster_abstract_PREVIOUS =
 cluster_abstract_FILES = $(LANE_SDC) flow/dict_cluster/abstract.tcl $(cluster_LANE_ODB)
 endif
-cluster_abstract_COMMANDS = $(call orfs_make,lane) WORK_HOME=$(cluster_WORK)/abstract CORNERS=WC \
+# One session per corner: slow (WC), typical (TC) and fast (BC)
+cluster_abstract_VIEW = $(call orfs_make,lane) WORK_HOME=$(cluster_WORK)/abstract CORNERS=$(2) \
+    TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ABSTRACT_VIEW=$(1) \
     LANE_ODB=$(cluster_LANE_ODB) ABSTRACT_DIR=$(CLUSTER_LANE_VIEWS) \
-    run RUN_SCRIPT=$(CURDIR)/flow/dict_cluster/abstract.tcl RUN_LOG_NAME_STEM=abstract
+    run RUN_SCRIPT=$(CURDIR)/flow/dict_cluster/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1)
+cluster_abstract_COMMANDS = $(call cluster_abstract_VIEW,slow,WC) && $(call cluster_abstract_VIEW,typical,TC) && \
+    $(call cluster_abstract_VIEW,fast,BC)
 $(eval $(call flow_stage,cluster,abstract,$(cluster_abstract_PREVIOUS),$(cluster_abstract_FILES),$(cluster_SETTINGS),cluster_abstract_COMMANDS))
 
 # Synthesis of the spine, lanes as black boxes
@@ -48,13 +52,22 @@ $(eval $(call flow_stage,cluster,floorcheck,floorplan,$(cluster_floorcheck_FILES
 
 # Placement of the spine logic
 cluster_place_COMMANDS = $(call orfs_make,cluster) do-place
-$(eval $(call flow_stage,cluster,place,floorcheck,$(CLUSTER_SDC) $(cluster_COMMON),$(cluster_SETTINGS),cluster_place_COMMANDS))
+$(eval $(call flow_stage,cluster,place,floorcheck,$(CLUSTER_SDC) $(cluster_COMMON) flow/dict_cluster/page_bus.tcl \
+    flow/common/connect_supplies.tcl,$(cluster_SETTINGS),cluster_place_COMMANDS))
+
+# Placement checks and reports
+cluster_placecheck_FILES = $(CLUSTER_SDC) flow/common/setup.tcl flow/common/checks.tcl flow/common/reports.tcl \
+    flow/common/check_place_stage.tcl
+cluster_placecheck_COMMANDS = $(call orfs_run,cluster,$(CURDIR)/flow/common/check_place_stage.tcl,3_9_checks)
+$(eval $(call flow_stage,cluster,placecheck,place,$(cluster_placecheck_FILES),$(cluster_SETTINGS),cluster_placecheck_COMMANDS))
 
 # Global-route trial of the spine: overflow, slow-corner timing, picture
 cluster_groute_COMMANDS = $(call orfs_run,cluster,$(CURDIR)/flow/dict_cluster/route_trial.tcl,5_0_route_trial)
-$(eval $(call flow_stage,cluster,groute,place,$(CLUSTER_SDC) flow/dict_cluster/route_trial.tcl,$(cluster_SETTINGS),cluster_groute_COMMANDS))
+$(eval $(call flow_stage,cluster,groute,placecheck,$(CLUSTER_SDC) flow/dict_cluster/route_trial.tcl,$(cluster_SETTINGS),cluster_groute_COMMANDS))
 
-.PHONY: cluster-trial clean-cluster
+.PHONY: cluster-place cluster-trial clean-cluster
+cluster-place: cluster-placecheck
+
 cluster-trial: cluster-picture
 
 clean-cluster:

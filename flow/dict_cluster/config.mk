@@ -12,7 +12,7 @@ export COMMON_FLOW = $(CLUSTER_ROOT)/flow/common
 export SCAN_ENABLE_PORT = scan_en
 
 # Lane views in place of the SRAMs
-# Only the lane's slow view exists yet, so the cluster runs the slow corner alone.
+# The flow times the slow corner alone, and sign-off reads all three views.
 export ADDITIONAL_LEFS = $(CLUSTER_LANE_VIEWS)/dict_lane.lef
 export ADDITIONAL_LIBS = $(CLUSTER_LANE_VIEWS)/dict_lane_slow.lib
 export CORNERS = WC
@@ -25,13 +25,13 @@ export MAX_ROUTING_LAYER = M7
 # and the west lanes (MY) both have their page pins on M5 tracks. Global
 # routing of the placed spine showed no overflow at 90 um or at 60 um, with
 # the lane buses on M2 to M5 and M6 and M7 almost free, so the narrower
-# spine is used and the upper layers stay in reserve. A 9.72 um channel keeps
-# every lane origin on a multiple of 2.16 um, which is on both the rows and
-# the M4 tracks, within the 12 um limit.
-export LANE_WIDTH = 136.080
-export LANE_HEIGHT = 204.120
+# spine is used and the upper layers stay in reserve. A 10.53 um channel
+# puts the lane pitch at 235.44 um, a multiple of 2.16 um, so every lane
+# origin is on both the rows and the M4 tracks, within the 12 um limit.
+export LANE_WIDTH = 149.472
+export LANE_HEIGHT = 224.910
 export SPINE_WIDTH = 60.024
-export LANE_CHANNEL = 9.720
+export LANE_CHANNEL = 10.530
 export CLUSTER_EDGE_X = 1.128
 export CLUSTER_EDGE_Y = 4.320
 CLUSTER_WIDTH := $(shell awk 'BEGIN { printf "%.3f", 2 * ($(CLUSTER_EDGE_X) + $(LANE_WIDTH)) + $(SPINE_WIDTH) }')
@@ -62,3 +62,10 @@ export SPINE_STRAP_OFFSET = 2.700
 # density only limits how tightly it packs near the lane pins.
 export PLACE_DENSITY = 0.40
 export TNS_END_PERCENT = 100
+
+# The page bus has no logic in the top: its pins connect straight to the
+# lane pins above and below them, so port buffering and repair leave it alone.
+export PRE_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/page_bus.tcl
+
+# Cells added by repair get their supplies
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl

@@ -11,5 +11,5 @@ CLUSTER_RTL ?= $(sort $(wildcard $(CLUSTER_ROOT)/rtl/spine/*.sv)) \
 # Functional mode constraints
 CLUSTER_SDC ?= $(CLUSTER_ROOT)/constraints/dict_cluster/func.sdc
 
-# Lane views: abstract LEF and slow-corner Liberty
-CLUSTER_LANE_VIEWS ?= $(CLUSTER_ROOT)/build/dict_cluster/abstract
+# Lane views: abstract LEF and Liberty at the slow, typical and fast corners
+CLUSTER_LANE_VIEWS ?= $(CLUSTER_ROOT)/build/dict_lane/views

@@ -1,10 +1,13 @@
 # Lane floorplan settings
 
-# Outline of 136 by 204 um
+# Outline of 149.5 by 224.9 um
+# The derivation is in the run record of the lane outline. The width is a
+# multiple of 0.432 um, so it lies on both the site grid (0.054 um) and the
+# M5 track grid (0.048 um), and mirrored copies keep their pins on tracks.
 # The core stops two rows short of the north and south edges, so that the
 # outer rails lie inside the die and get their vias to M5.
-export DIE_AREA = 0 0 136.080 204.120
-export CORE_AREA = 0 0.540 136.080 203.580
+export DIE_AREA = 0 0 149.472 224.910
+export CORE_AREA = 0 0.540 149.472 224.370
 
 # Pins, scan swap, macros and power grid
 export FOOTPRINT_TCL = $(LANE_FLOW)/io.tcl

@@ -32,7 +32,7 @@ set y [place_west [ports_by_bit str_in_data*] $y $pitch]
 set y [place_west {str_in_valid str_in_credit} $y $pitch]
 
 # Clocks, resets, ring and scan, mid height
-set y 96.012
+set y 104.076
 set y [place_west [ports_by_bit ring_in*] $y $pitch]
 set y [place_west {ring_rst_n ring_clk} $y $pitch]
 set y [place_west [ports_by_bit ring_out*] $y $pitch]
@@ -41,7 +41,7 @@ set y [place_west [ports_by_bit scan_in*] $y $pitch]
 set y [place_west [ports_by_bit scan_out*] $y $pitch]
 
 # Results out, north half
-set y 118.044
+set y 126.108
 set y [place_west {res_out_valid res_out_last res_out_request res_out_release res_out_credit} $y $pitch]
 set y [place_west [ports_by_bit res_out_kind*] $y $pitch]
 set y [place_west [ports_by_bit res_out_data*] $y $pitch]
