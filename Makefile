@@ -179,3 +179,16 @@ ci-flow-tests: ci-lane-flow
 ci-cluster-early: ci-lane-flow
 	@$(call ci_step,cluster-early,$(MAKE) --no-print-directory cluster-early \
 	  SIGNOFF_OUT=$(CI_DIR)/signoff-cluster-early,lane-flow)
+
+# Picture of the placed lane
+LANE_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+    $(foreach macro,fakeram7_256x32 fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64, \
+      $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+.PHONY: lane-picture
+lane-picture: lane-placecheck
+	PICTURE_ODB=$(lane_RESULTS)/3_place.odb PICTURE_DEF=$(lane_WORK)/3_place.def \
+	  openroad -no_init -no_splash -exit $(CURDIR)/flow/common/write_def.tcl
+	klayout -zz -rd def_file=$(lane_WORK)/3_place.def -rd lefs="$(LANE_PICTURE_LEFS)" \
+	  -rd image=$(CURDIR)/doc/images/lane_placed.png -rd width=300 -rd height=450 \
+	  -r $(CURDIR)/flow/common/picture.py

@@ -222,8 +222,9 @@ end discards what it has received, skips the merge and the rewrite, and queues t
 ``NET_WIDTH`` is a parameter of the lane package, never overridden at the instance. It takes only the values
 2, 4 and 8, and elaboration fails for any other value. With any other width the even runs of a full stripe
 overflow bank 0 of a ping-pong buffer (for width 5, 26 even runs of 5 give 130 entries against 128), and
-odd widths would share rows that the macro cannot write by halves. The default is 4. After the first
-synthesis it is set, among 2, 4 and 8, to the value that brings the lane nearest 25,000 cells.
+odd widths would share rows that the macro cannot write by halves. After the first synthesis it was set,
+among 2, 4 and 8, to the value that brings the lane nearest 25,000 cells, which is 2 (45,201 cells against
+49,408 at 4 and 55,905 at 8).
 
 Table clear
 -----------
@@ -340,12 +341,12 @@ at its first word just the same.
    * - Figure
      - Run
      - Value
-   * - Full stripe, lane, at the chosen ``NET_WIDTH``
+   * - Full stripe, lane, ``NET_WIDTH`` = 2
      - lane bench workload
-     - measured in the lane bench
-   * - Full stripe, cluster, pins to pins
+     - 10,305
+   * - Full stripe, cluster, pins to pins, far pair
      - cluster bench workload
-     - measured in the cluster bench
+     - 10,313
 
 Both benches print the figure as ``FIGURE stripe_cycles N``.
 
@@ -444,10 +445,15 @@ The lane's area is set by its twelve macros and its cells.
      - 12
      - 10,671.92
 
-The cells are estimated at 25,000 with an average of about 0.16 um\ :sup:`2`, about 4,000 um\ :sup:`2`.
-At 53% utilization the core area is (10,672 + 4,000) / 0.53 = 27,683 um\ :sup:`2`. With a 3:2 outline
-the long edge is sqrt(1.5 x 27,683) = 203.8 um and the short edge 2/3 of that, 135.8 um. The lane outline is
-therefore 136 um wide and 204 um tall, with the long edge on the spine.
+The plan estimated 25,000 cells of about 0.16 um\ :sup:`2` each, about 4,000 um\ :sup:`2`, which gave an
+outline of 136 by 204 um. The first synthesis of the lane at ``NET_WIDTH`` = 2 gave 45,201 cells and
+6,079 um\ :sup:`2`, and placement adds about 16% (scan flops, taps and repair buffers), so the placed cells
+take about 7,052 um\ :sup:`2`. At 53% utilization the core area is (10,672 + 7,052) / 0.53 =
+33,441 um\ :sup:`2`. With a 3:2 outline the long edge is sqrt(1.5 x 33,441) = 224.0 um and the short edge
+2/3 of that, 149.3 um. Rounded to the grids that the lane keeps (the width to a multiple of 0.432 um, which
+holds both the 0.054 um site and the 0.048 um M5 track pitch, and the core to 829 rows of 0.27 um) and with
+two rows of margin at the north and south edges, the lane outline is 149.472 um wide and 224.910 um tall,
+with the long edge on the spine.
 
 The lane has about 1,650 SRAM input pins, which need hold margin at the fast corner against the macros'
 50 ps hold time. Their clock pins are clocked about 50 ps early, and the remaining hold buffers are counted
@@ -475,12 +481,14 @@ The cluster holds two columns of four lanes, mirrored about a vertical spine. Th
 placed MY, so the pin heights match across the spine. Lanes k and k+4 form pair k, with pair 0 at the south
 end beside the cluster ports.
 
-A column is 4 x 204 + 3 x 12 = 852 um tall with 12 um channels. The spine's width is set by the lane buses.
+The lanes are stacked at a pitch of 235.44 um, a multiple of 2.16 um so that every lane's rows and tracks
+line up, which leaves channels of 10.53 um (at most 12 um are allowed). The spine's width is set by the lane buses.
 Each lane has 290 signal pins on the spine edge, so 8 x 290 = 2,320 bits run north from the south end. They
 run on M5 (48 nm pitch) and M7 (64 nm pitch), 20.8 + 15.6 = 36.4 tracks per um. At 70% track use that is
 25.5 bits per um, and 2,320 / 25.5 gives a spine of about 90 um. The buses turn into the lane pins on M6.
-Global routing of the top at its first placement confirms the width. The cluster is then about
-2 x 136 + 90 = 362 um wide and, with its edge margins, about 860 um tall.
+Global routing of the top at its first placement set the width: at 90 um and at 60 um the buses fitted on
+M2 to M5 with no overflow and M6 and M7 nearly empty, so the spine is 60.024 um wide. The cluster is then
+361.224 um wide and 939.870 um tall.
 
 Crossing the lanes on M6 and M7 is kept in reserve, because the lanes' power via stacks pass through those
 layers. The top's own logic is expected at about 20,000 cells as placed, about 5,000 of them bus repeaters.

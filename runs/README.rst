@@ -16,8 +16,8 @@ constraints existed. Runs 8 and 9 used the committed functional constraints,
 with ``scan_en`` held at 0 for their slack figures. Run 10 is the first on
 the outline for ``NET_WIDTH`` 2, with ``scan_en`` timed against each clock
 for its own tree, and its figures come straight from the placement report.
-The RTL changed between runs 3, 4, 5, 8, 9 and 10, and runs 6 and 7 used one
-copy of it. In runs 9 and 10 the failing endpoints are in the merge loop.
+The RTL changed between runs 3, 4, 5, 8, 9, 10 and 11, runs 6 and 7 used one
+copy of it, and run 12 went back to the RTL of run 10. In runs 9 and 10 the failing endpoints are in the merge loop.
 
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 Run  Change                   Stage reached             WNS     TNS     Hold   Overflow  DRC  Cell area  Utilization  Record
@@ -32,6 +32,8 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 8    committed constraints    placed, utilization over  -72.4   -2,610  -13.5                 7,573      66.5 %       lane_place_first
 9    RTL update               placed, utilization over  -132.3  -493.5  -10.8                 7,709      67.0 %
 10   outline 149.5 x 224.9    placed, checks pass       -56.9   -5,667  -15.2                 7,105      53.6 %       lane_outline
+11   merge compare in reg     placed, checks pass       -903.2  -2.0e6  -13.5                 8,472      57.7 %       lane_merge_timing
+12   run 10 RTL, 8 threads    placed, checks pass       -56.9   -5,667  -15.2                 7,105      53.6 %       lane_merge_timing
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 No stage up to placement draws random numbers: the pins and macros are

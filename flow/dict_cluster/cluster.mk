@@ -81,4 +81,4 @@ CLUSTER_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 cluster-picture: cluster-groute
 	klayout -zz -rd def_file=$(cluster_RESULTS)/5_0_route_trial.def -rd lefs="$(CLUSTER_PICTURE_LEFS)" \
 	  -rd image=$(CURDIR)/doc/images/cluster_placed.png -rd width=280 -rd height=720 \
-	  -r $(CURDIR)/flow/dict_cluster/picture.py
+	  -r $(CURDIR)/flow/common/picture.py

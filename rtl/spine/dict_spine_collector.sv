@@ -21,10 +21,10 @@ module dict_spine_collector (
 );
 
     localparam int ENTRIES = 16;
+    localparam int BANKS = 4;
+    localparam int BANK_SIZE = ENTRIES / BANKS;
     localparam int PAYLOAD_WIDTH = 131;
-    localparam logic [1:0] ENTRY_FREE = 2'd0;
-    localparam logic [1:0] ENTRY_RESERVED = 2'd1;
-    localparam logic [1:0] ENTRY_WRITTEN = 2'd2;
+    localparam int ENTRY_WIDTH = PAYLOAD_WIDTH + 3;
 
     logic [7:0][PAYLOAD_WIDTH-1:0]   lane_payload;
     logic [3:1][7:0]                 station_control;
@@ -35,55 +35,108 @@ module dict_spine_collector (
     logic [7:0]                      release_seen;
     logic [7:0]                      grant;
 
-    logic [ENTRIES-1:0][1:0]               entry_state;
-    logic [ENTRIES-1:0][2:0]               entry_owner;
-    logic [ENTRIES-1:0][3:0]               entry_sequence;
-    logic [PAYLOAD_WIDTH-1:0]              entry_payload [ENTRIES];
-    logic [ENTRIES-1:0]                    entry_clock;
-    logic [7:0][3:0]                       allocate_sequence;
-    logic [7:0][3:0]                       write_sequence;
-    logic [7:0][3:0]                       read_sequence;
-    logic [2:0]                            grant_pointer;
-    logic [2:0]                            output_pointer;
-    logic [1:0]                            writer_credit;
-    logic [7:0]                            credit_count;
+    logic [ENTRIES-1:0]              entry_reserved;
+    logic [ENTRIES-1:0]              entry_written;
+    logic [ENTRIES-1:0]              entry_older [ENTRIES];
+    logic [ENTRY_WIDTH-1:0]          entry_value [ENTRIES];
+    logic [ENTRIES-1:0]              entry_clock;
+    logic [7:0]                      bank_owner [BANKS];
+    logic [BANK_SIZE-1:0]            bank_target [BANKS];
+    logic [BANKS-1:0]                lane_bank [8];
+    logic [3:0]                      outstanding [8];
+    logic [2:0]                      grant_pointer;
+    logic [ENTRIES-1:0]              first_select;
+    logic [ENTRIES-1:0]              second_select;
+    logic [1:0]                      writer_credit;
+    logic [7:0]                      credit_count;
+    logic                            credit_one;
+    logic                            credit_two;
 
-    logic [7:0][3:0]          reserved_count;
-    logic [7:0]               grant_candidate;
-    logic [ENTRIES-1:0]       free_vector;
-    logic                     free_any;
-    logic                     free_two;
-    logic [3:0]               free_low;
-    logic [3:0]               free_high;
-    logic                     grant_first_found;
-    logic                     grant_second_found;
-    logic [2:0]               grant_first_lane;
-    logic [2:0]               grant_second_lane;
-    logic                     grant_first;
-    logic                     grant_second;
-    logic [7:0]               grant_next;
-    logic [7:0]               grant_cancel;
-    logic                     allocate_first;
-    logic                     allocate_second;
-    logic [7:0]               release_effective;
-    logic [ENTRIES-1:0]       write_hit;
-    logic [ENTRIES-1:0]       release_hit;
-    logic [ENTRIES-1:0]       head_match;
-    logic [ENTRIES-1:0]       head_hit [8];
-    logic [7:0]               output_ready;
-    logic                     output_first_found;
-    logic                     output_second_found;
-    logic [2:0]               output_first_lane;
-    logic [2:0]               output_second_lane;
-    logic                     send_first;
-    logic                     send_second;
-    logic [ENTRIES-1:0]       first_select;
-    logic [ENTRIES-1:0]       second_select;
-    logic [ENTRIES-1:0]       read_hit;
-    logic [PAYLOAD_WIDTH-1:0] first_payload;
-    logic [PAYLOAD_WIDTH-1:0] second_payload;
-    logic [1:0]               send_count;
-    logic [1:0]               credit_in_count;
+    logic [ENTRIES-1:0]              entry_free;
+    logic [ENTRIES-1:0]              free_first_in_bank;
+    logic [BANKS-1:0]                bank_free;
+    logic [BANKS-1:0]                bank_open;
+    logic [BANKS-1:0]                bank_reserved;
+    logic [BANKS-1:0]                bank_free_any;
+    logic [BANKS-1:0]                bank_free_two;
+    logic [BANKS-1:0]                bank_allocated;
+    logic [BANKS-1:0]                bank_freed;
+    logic [7:0]                      own_any;
+    logic                            open_two;
+    logic                            first_own;
+    logic                            second_own;
+    logic [BANKS-1:0]                own_usable [8];
+    logic [BANKS-1:0]                low_bank [8];
+    logic [BANKS-1:0]                high_bank [8];
+    logic [7:0]                      servable;
+    logic [7:0]                      eligible;
+    logic [7:0]                      ahead [8];
+    logic [7:0]                      first_lane;
+    logic [7:0]                      second_lane;
+    logic [BANKS-1:0]                first_bank;
+    logic [BANKS-1:0]                second_bank;
+    logic                            grant_first;
+    logic                            grant_second;
+    logic [7:0]                      grant_next;
+    logic [2:0]                      first_index;
+    logic [2:0]                      second_index;
+    logic [ENTRIES-1:0]              allocate_first;
+    logic [ENTRIES-1:0]              allocate_second;
+    logic [7:0]                      consume;
+    logic [ENTRIES-1:0]              write_now;
+    logic [ENTRIES-1:0]              release_now;
+    logic [BANKS-1:0]                bank_consumed;
+    logic [BANKS-1:0]                bank_arrival;
+    logic [BANKS-1:0]                bank_release;
+    logic [BANK_SIZE-1:0]            bank_pool [BANKS];
+    logic [BANKS-1:0]                bank_left;
+    logic [BANKS-1:0]                lane_bank_pool [8];
+    logic [ENTRY_WIDTH-1:0]          port_value [BANKS];
+    logic                            send_first;
+    logic                            send_second;
+    logic [ENTRIES-1:0]              read_now;
+    logic [ENTRIES-1:0]              remaining;
+    logic [ENTRIES-1:0]              candidate;
+    logic [ENTRIES-1:0]              precede [ENTRIES];
+    logic [ENTRIES-1:0]              first_next;
+    logic [ENTRIES-1:0]              second_next;
+    logic [ENTRY_WIDTH-1:0]          first_value;
+    logic [ENTRY_WIDTH-1:0]          second_value;
+    logic [7:0]                      credit_next;
+
+    // one-hot lowest and highest set bit
+    function automatic logic [15:0] lowest_bit(input logic [15:0] bits);
+        for (int index = 0; index < 16; index++)
+            lowest_bit[index] = bits[index] & ((bits & ((16'd1 << index) - 16'd1)) == 16'd0);
+    endfunction
+
+    function automatic logic [15:0] highest_bit(input logic [15:0] bits);
+        for (int index = 0; index < 16; index++)
+            highest_bit[index] = bits[index] & ((17'(bits) & ~((17'd2 << index) - 17'd1)) == 17'd0);
+    endfunction
+
+    // exactly one bit set, as a balanced tree
+    function automatic logic exactly_one(input logic [15:0] bits);
+        logic [7:0] any_1;
+        logic [7:0] many_1;
+        logic [3:0] any_2;
+        logic [3:0] many_2;
+        logic [1:0] any_3;
+        logic [1:0] many_3;
+        for (int index = 0; index < 8; index++) begin
+            any_1[index] = bits[2*index] | bits[2*index+1];
+            many_1[index] = bits[2*index] & bits[2*index+1];
+        end
+        for (int index = 0; index < 4; index++) begin
+            any_2[index] = any_1[2*index] | any_1[2*index+1];
+            many_2[index] = many_1[2*index] | many_1[2*index+1] | (any_1[2*index] & any_1[2*index+1]);
+        end
+        for (int index = 0; index < 2; index++) begin
+            any_3[index] = any_2[2*index] | any_2[2*index+1];
+            many_3[index] = many_2[2*index] | many_2[2*index+1] | (any_2[2*index] & any_2[2*index+1]);
+        end
+        exactly_one = (any_3[0] | any_3[1]) & ~(many_3[0] | many_3[1] | (any_3[0] & any_3[1]));
+    endfunction
 
     // pack lane results
     for (genvar lane = 0; lane < 8; lane++) begin : g_payload
@@ -128,149 +181,121 @@ module dict_spine_collector (
         assign arrive_payload[pair + 4] = station_data[pair][2*PAYLOAD_WIDTH-1:PAYLOAD_WIDTH];
     end
 
-    // count reserved entries per lane
+    // find free entries and open banks
+    // A bank holds reservations of one lane at a time, so its single write port
+    // never sees two arrivals in one cycle.
+    assign entry_free = ~entry_reserved & ~entry_written;
+    assign bank_open = bank_free & ~bank_reserved;
+    assign open_two = |(bank_open & ~BANKS'(lowest_bit(16'(bank_open))));
+
     always_comb begin
-        for (int lane = 0; lane < 8; lane++) begin
-            reserved_count[lane] = allocate_sequence[lane] - write_sequence[lane];
-            grant_candidate[lane] = request_seen[lane] & (reserved_count[lane] < 4'd8);
-        end
-    end
-
-    // find two free entries
-    always_comb begin
-        free_low = '0;
-        free_high = '0;
-        for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-            if (free_vector[entry])
-                free_low = 4'(entry);
-        end
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-            if (free_vector[entry])
-                free_high = 4'(entry);
-        end
-    end
-
-    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_free
-        assign free_vector[entry] = (entry_state[entry] == ENTRY_FREE);
-    end
-
-    assign free_any = |free_vector;
-    assign free_two = free_any & (free_low != free_high);
-
-    // pick up to two lanes to grant, round robin
-    always_comb begin
-        grant_first_found = 1'b0;
-        grant_second_found = 1'b0;
-        grant_first_lane = '0;
-        grant_second_lane = '0;
-        for (int step = 0; step < 8; step++) begin
-            if (grant_candidate[3'(grant_pointer + 3'(step))]) begin
-                if (!grant_first_found) begin
-                    grant_first_found = 1'b1;
-                    grant_first_lane = 3'(grant_pointer + 3'(step));
-                end else if (!grant_second_found) begin
-                    grant_second_found = 1'b1;
-                    grant_second_lane = 3'(grant_pointer + 3'(step));
-                end
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bank_free_any[bank] = |entry_free[bank*BANK_SIZE +: BANK_SIZE];
+            bank_free_two[bank] = |(entry_free[bank*BANK_SIZE +: BANK_SIZE]
+                                    & ~BANK_SIZE'(lowest_bit(16'(entry_free[bank*BANK_SIZE +: BANK_SIZE]))));
+            for (int slot = 0; slot < BANK_SIZE; slot++) begin
+                free_first_in_bank[bank*BANK_SIZE + slot] = entry_free[bank*BANK_SIZE + slot];
+                for (int lower = 0; lower < BANK_SIZE; lower++)
+                    if (lower < slot)
+                        free_first_in_bank[bank*BANK_SIZE + slot] = free_first_in_bank[bank*BANK_SIZE + slot]
+                                                                  & ~entry_free[bank*BANK_SIZE + lower];
             end
         end
     end
 
-    assign grant_first = grant_first_found & free_any;
-    assign grant_second = grant_second_found & free_two;
-
+    // choose a bank for each lane, own banks first
     always_comb begin
         for (int lane = 0; lane < 8; lane++) begin
-            grant_next[lane] = (grant_first & (grant_first_lane == 3'(lane)))
-                             | (grant_second & (grant_second_lane == 3'(lane)));
-        end
-    end
-
-    // cancel a grant against a release of the same lane
-    // The released entry stays reserved for the new credit, so neither takes a free
-    // entry nor frees one.
-    always_comb begin
-        for (int lane = 0; lane < 8; lane++) begin
-            grant_cancel[lane] = grant_next[lane] & release_seen[lane] & (reserved_count[lane] != 4'd0);
-            release_effective[lane] = release_seen[lane] & ~grant_next[lane] & (reserved_count[lane] != 4'd0);
-        end
-    end
-
-    assign allocate_first = grant_first & ~grant_cancel[grant_first_lane];
-    assign allocate_second = grant_second & ~grant_cancel[grant_second_lane];
-
-    // match entries to arrivals, releases and heads
-    always_comb begin
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-            write_hit[entry] = (entry_state[entry] == ENTRY_RESERVED)
-                             & arrive_valid[entry_owner[entry]]
-                             & (entry_sequence[entry] == write_sequence[entry_owner[entry]]);
-            release_hit[entry] = (entry_state[entry] == ENTRY_RESERVED)
-                               & release_effective[entry_owner[entry]]
-                               & (entry_sequence[entry] == 4'(allocate_sequence[entry_owner[entry]] - 4'd1));
-            head_match[entry] = (entry_state[entry] == ENTRY_WRITTEN)
-                              & (entry_sequence[entry] == read_sequence[entry_owner[entry]]);
-        end
-        for (int lane = 0; lane < 8; lane++) begin
-            for (int entry = 0; entry < ENTRIES; entry++)
-                head_hit[lane][entry] = head_match[entry] & (entry_owner[entry] == 3'(lane));
-            output_ready[lane] = |head_hit[lane];
-        end
-    end
-
-    // pick up to two lanes to send, round robin
-    always_comb begin
-        output_first_found = 1'b0;
-        output_second_found = 1'b0;
-        output_first_lane = '0;
-        output_second_lane = '0;
-        for (int step = 0; step < 8; step++) begin
-            if (output_ready[3'(output_pointer + 3'(step))]) begin
-                if (!output_first_found) begin
-                    output_first_found = 1'b1;
-                    output_first_lane = 3'(output_pointer + 3'(step));
-                end else if (!output_second_found) begin
-                    output_second_found = 1'b1;
-                    output_second_lane = 3'(output_pointer + 3'(step));
-                end
+            for (int bank = 0; bank < BANKS; bank++)
+                own_usable[lane][bank] = bank_free[bank] & bank_owner[bank][lane];
+            if (|own_usable[lane]) begin
+                low_bank[lane] = BANKS'(lowest_bit(16'(own_usable[lane])));
+                high_bank[lane] = BANKS'(highest_bit(16'(own_usable[lane])));
+            end else begin
+                low_bank[lane] = BANKS'(lowest_bit(16'(bank_open)));
+                high_bank[lane] = BANKS'(highest_bit(16'(bank_open)));
             end
+            own_any[lane] = |own_usable[lane];
+            servable[lane] = own_any[lane] | |bank_open;
         end
     end
 
-    assign send_first = output_first_found & (credit_count != 8'd0);
-    assign send_second = output_second_found & (credit_count > 8'd1);
-    assign first_select = head_hit[output_first_lane] & {ENTRIES{send_first}};
-    assign second_select = head_hit[output_second_lane] & {ENTRIES{send_second}};
-    assign read_hit = first_select | second_select;
-
-    // read the selected entries
+    // pick the first two eligible lanes, round robin
     always_comb begin
-        first_payload = '0;
-        second_payload = '0;
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-            first_payload = first_payload | (entry_payload[entry] & {PAYLOAD_WIDTH{first_select[entry]}});
-            second_payload = second_payload | (entry_payload[entry] & {PAYLOAD_WIDTH{second_select[entry]}});
+        for (int lane = 0; lane < 8; lane++) begin
+            eligible[lane] = request_seen[lane] & ~outstanding[lane][3];
+            for (int other = 0; other < 8; other++)
+                ahead[lane][other] = 3'(3'(other) - grant_pointer) < 3'(3'(lane) - grant_pointer);
+        end
+        for (int lane = 0; lane < 8; lane++) begin
+            first_lane[lane] = eligible[lane] & ~|(eligible & ahead[lane]);
+            second_lane[lane] = eligible[lane] & exactly_one(16'(eligible & ahead[lane]));
         end
     end
 
-    // update entry state
-    always_ff @(posedge clk) begin
+    // grant the first lane, or nobody while it cannot be served
+    // Holding every grant back keeps a lane that waits for a bank from being
+    // passed over more than seven times.
+    always_comb begin
+        first_bank = '0;
+        second_bank = '0;
+        first_index = '0;
+        second_index = '0;
+        for (int lane = 0; lane < 8; lane++) begin
+            first_bank = first_bank | (low_bank[lane] & {BANKS{first_lane[lane]}});
+            second_bank = second_bank | (high_bank[lane] & {BANKS{second_lane[lane]}});
+            first_index = first_index | (3'(lane) & {3{first_lane[lane]}});
+            second_index = second_index | (3'(lane) & {3{second_lane[lane]}});
+        end
+    end
+
+    // The two lanes can only meet in a bank when neither has one of its own and
+    // a single bank is open.
+    assign first_own = |(first_lane & own_any);
+    assign second_own = |(second_lane & own_any);
+    assign grant_first = |(first_lane & servable);
+    assign grant_second = grant_first & |(second_lane & servable) & (first_own | second_own | open_two);
+    assign grant_next = (first_lane & {8{grant_first}}) | (second_lane & {8{grant_second}});
+
+    // allocate the first free entry of each chosen bank
+    always_comb begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            if (reset[0]) begin
-                entry_state[entry] <= ENTRY_FREE;
-            end else if (allocate_first && free_low == 4'(entry)) begin
-                entry_state[entry] <= ENTRY_RESERVED;
-                entry_owner[entry] <= grant_first_lane;
-                entry_sequence[entry] <= allocate_sequence[grant_first_lane];
-            end else if (allocate_second && free_high == 4'(entry)) begin
-                entry_state[entry] <= ENTRY_RESERVED;
-                entry_owner[entry] <= grant_second_lane;
-                entry_sequence[entry] <= allocate_sequence[grant_second_lane];
-            end else if (write_hit[entry]) begin
-                entry_state[entry] <= ENTRY_WRITTEN;
-            end else if (release_hit[entry] || read_hit[entry]) begin
-                entry_state[entry] <= ENTRY_FREE;
+            allocate_first[entry] = grant_first & first_bank[entry / BANK_SIZE] & free_first_in_bank[entry];
+            allocate_second[entry] = grant_second & second_bank[entry / BANK_SIZE] & free_first_in_bank[entry];
+        end
+    end
+
+    // consume bank targets on arrivals and releases
+    always_comb begin
+        bank_arrival = '0;
+        bank_release = '0;
+        for (int lane = 0; lane < 8; lane++) begin
+            consume[lane] = (arrive_valid[lane] | release_seen[lane]) & |lane_bank[lane];
+            bank_arrival = bank_arrival | (lane_bank[lane] & {BANKS{arrive_valid[lane]}});
+            bank_release = bank_release | (lane_bank[lane] & {BANKS{release_seen[lane]}});
+        end
+        bank_consumed = bank_arrival | bank_release;
+        for (int bank = 0; bank < BANKS; bank++) begin
+            for (int slot = 0; slot < BANK_SIZE; slot++) begin
+                write_now[bank*BANK_SIZE + slot] = bank_target[bank][slot] & bank_arrival[bank];
+                release_now[bank*BANK_SIZE + slot] = bank_target[bank][slot] & bank_release[bank];
             end
+            bank_pool[bank] = entry_reserved[bank*BANK_SIZE +: BANK_SIZE]
+                            & ~(bank_target[bank] & {BANK_SIZE{bank_consumed[bank]}});
+            bank_left[bank] = |bank_pool[bank];
+        end
+        for (int lane = 0; lane < 8; lane++)
+            for (int bank = 0; bank < BANKS; bank++)
+                lane_bank_pool[lane][bank] = bank_left[bank] & bank_owner[bank][lane];
+    end
+
+    // steer each bank port to the lane that writes it
+    always_comb begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+            port_value[bank] = '0;
+            for (int lane = 0; lane < 8; lane++)
+                port_value[bank] = port_value[bank]
+                                 | ({3'(lane), arrive_payload[lane]} & {ENTRY_WIDTH{lane_bank[lane][bank]}});
         end
     end
 
@@ -278,71 +303,172 @@ module dict_spine_collector (
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
         dict_clock_gate u_gate (
             .clk         (clk),
-            .enable      (write_hit[entry]),
+            .enable      (write_now[entry]),
             .reset       (reset[0]),
             .test_enable (scan_en),
             .gated_clk   (entry_clock[entry])
         );
 
-        logic [PAYLOAD_WIDTH-1:0] stored;
+        logic [ENTRY_WIDTH-1:0] stored;
 
         always_ff @(posedge entry_clock[entry]) begin
-            stored <= arrive_payload[entry_owner[entry]];
+            stored <= port_value[entry / BANK_SIZE];
         end
 
-        assign entry_payload[entry] = stored;
+        assign entry_value[entry] = stored;
     end
 
-    // advance lane sequences
+    // update entry state
     always_ff @(posedge clk) begin
-        for (int lane = 0; lane < 8; lane++) begin
+        if (reset[0]) begin
+            entry_reserved <= '0;
+            entry_written <= '0;
+        end else begin
+            entry_reserved <= allocate_first | allocate_second | (entry_reserved & ~write_now & ~release_now);
+            entry_written <= write_now | (entry_written & ~read_now);
+        end
+    end
+
+    // keep bank summaries in registers
+    always_comb begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bank_allocated[bank] = (grant_first & first_bank[bank]) | (grant_second & second_bank[bank]);
+            bank_freed[bank] = |(read_now[bank*BANK_SIZE +: BANK_SIZE] | release_now[bank*BANK_SIZE +: BANK_SIZE]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
             if (reset[0]) begin
-                allocate_sequence[lane] <= '0;
-                write_sequence[lane] <= '0;
-                read_sequence[lane] <= '0;
+                bank_free[bank] <= 1'b1;
+                bank_reserved[bank] <= 1'b0;
+                bank_owner[bank] <= '0;
             end else begin
-                allocate_sequence[lane] <= allocate_sequence[lane]
-                                         + 4'(allocate_first && grant_first_lane == 3'(lane))
-                                         + 4'(allocate_second && grant_second_lane == 3'(lane))
-                                         - 4'(release_effective[lane]);
-                write_sequence[lane] <= write_sequence[lane] + 4'(arrive_valid[lane]);
-                read_sequence[lane] <= read_sequence[lane]
-                                     + 4'(send_first && output_first_lane == 3'(lane))
-                                     + 4'(send_second && output_second_lane == 3'(lane));
+                bank_free[bank] <= bank_freed[bank] | bank_free_two[bank] | (bank_free_any[bank] & ~bank_allocated[bank]);
+                bank_reserved[bank] <= bank_left[bank] | bank_allocated[bank];
+                if (grant_first && first_bank[bank])
+                    bank_owner[bank] <= first_lane;
+                else if (grant_second && second_bank[bank])
+                    bank_owner[bank] <= second_lane;
+                else if (!bank_left[bank])
+                    bank_owner[bank] <= '0;
             end
         end
     end
 
-    // register grants and move pointers
+    // order written entries by age
+    // Entries written in one cycle come from different lanes, so the lower index
+    // is taken as the older one.
+    always_ff @(posedge clk) begin
+        for (int older = 0; older < ENTRIES; older++) begin
+            for (int younger = 0; younger < ENTRIES; younger++) begin
+                if (younger > older && write_now[younger])
+                    entry_older[older][younger] <= 1'b1;
+                else if (younger > older && write_now[older])
+                    entry_older[older][younger] <= 1'b0;
+            end
+        end
+    end
+
+    // point each bank and lane at its next write
+    // An entry reserved in this cycle joins the pools a cycle later, which is
+    // well before its credit can come back as a result or a release.
+    always_ff @(posedge clk) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+            if (reset[0])
+                bank_target[bank] <= '0;
+            else
+                bank_target[bank] <= BANK_SIZE'(lowest_bit(16'(bank_pool[bank])));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int lane = 0; lane < 8; lane++) begin
+            if (reset[0]) begin
+                lane_bank[lane] <= '0;
+                outstanding[lane] <= '0;
+            end else begin
+                lane_bank[lane] <= BANKS'(lowest_bit(16'(lane_bank_pool[lane])));
+                outstanding[lane] <= outstanding[lane] + 4'(grant_next[lane]) - 4'(consume[lane]);
+            end
+        end
+    end
+
+    // register grants and move the pointer
     always_ff @(posedge clk) begin
         if (reset[0]) begin
             grant <= '0;
             grant_pointer <= '0;
-            output_pointer <= '0;
         end else begin
             grant <= grant_next;
             if (grant_second)
-                grant_pointer <= grant_second_lane + 3'd1;
+                grant_pointer <= second_index + 3'd1;
             else if (grant_first)
-                grant_pointer <= grant_first_lane + 3'd1;
-            if (send_second)
-                output_pointer <= output_second_lane + 3'd1;
-            else if (send_first)
-                output_pointer <= output_first_lane + 3'd1;
+                grant_pointer <= first_index + 3'd1;
+        end
+    end
+
+    // send the selected entries with writer credits
+    assign send_first = |first_select & credit_one;
+    assign send_second = |second_select & credit_two;
+    assign read_now = (first_select & {ENTRIES{send_first}}) | (second_select & {ENTRIES{send_second}});
+
+    // select the two oldest entries for the next cycle
+    // Entries written now are younger than every entry already written.
+    assign remaining = entry_written & ~read_now;
+    assign candidate = remaining | write_now;
+
+    always_comb begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            for (int other = 0; other < ENTRIES; other++) begin
+                if (other == entry)
+                    precede[entry][other] = 1'b0;
+                else if (other < entry)
+                    precede[entry][other] = (remaining[other] & (write_now[entry] | entry_older[other][entry]))
+                                          | (write_now[other] & write_now[entry]);
+                else
+                    precede[entry][other] = remaining[other] & (write_now[entry] | ~entry_older[entry][other]);
+            end
+            first_next[entry] = candidate[entry] & ~|precede[entry];
+            second_next[entry] = candidate[entry] & exactly_one(precede[entry]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset[0]) begin
+            first_select <= '0;
+            second_select <= '0;
+        end else begin
+            first_select <= first_next;
+            second_select <= second_next;
         end
     end
 
     // count writer credits
-    assign credit_in_count = 2'(writer_credit[0]) + 2'(writer_credit[1]);
-    assign send_count = 2'(send_first) + 2'(send_second);
+    assign credit_next = credit_count + 8'(writer_credit[0]) + 8'(writer_credit[1])
+                       - 8'(send_first) - 8'(send_second);
 
     always_ff @(posedge clk) begin
         if (reset[0]) begin
             writer_credit <= '0;
             credit_count <= '0;
+            credit_one <= 1'b0;
+            credit_two <= 1'b0;
         end else begin
             writer_credit <= res_out_credit & {2{ready}};
-            credit_count <= credit_count + 8'(credit_in_count) - 8'(send_count);
+            credit_count <= credit_next;
+            credit_one <= (credit_next != 8'd0);
+            credit_two <= (credit_next > 8'd1);
+        end
+    end
+
+    // read the selected entries
+    always_comb begin
+        first_value = '0;
+        second_value = '0;
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            first_value = first_value | (entry_value[entry] & {ENTRY_WIDTH{first_select[entry]}});
+            second_value = second_value | (entry_value[entry] & {ENTRY_WIDTH{second_select[entry]}});
         end
     end
 
@@ -355,10 +481,10 @@ module dict_spine_collector (
     end
 
     always_ff @(posedge clk) begin
-        res_out_data <= {second_payload[127:0], first_payload[127:0]};
-        res_out_column <= {output_second_lane, output_first_lane};
-        res_out_kind <= {second_payload[130:129], first_payload[130:129]};
-        res_out_last <= {second_payload[128], first_payload[128]};
+        res_out_data <= {second_value[127:0], first_value[127:0]};
+        res_out_column <= {second_value[133:131], first_value[133:131]};
+        res_out_kind <= {second_value[130:129], first_value[130:129]};
+        res_out_last <= {second_value[128], first_value[128]};
     end
 
 endmodule

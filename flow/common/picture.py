@@ -1,4 +1,4 @@
-# Cluster layout picture
+# Placed layout picture
 
 import re
 import struct
@@ -24,7 +24,7 @@ die = [float(word) / units for word in die_words]
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 placements = re.findall(r"- \S+ (\S+).*?(?:PLACED|FIXED) \( (\S+) (\S+) \) (\w+)", components, re.S)
 
-# Paint lanes grey and spine cells red on white
+# Paint blocks and macros grey and standard cells red on white
 # The boxes are rasterized here, so no display is needed.
 columns = int(width)
 rows = int(height)
@@ -47,7 +47,7 @@ def paint(master, x, y, orientation, colour):
 
 
 for master, x, y, orientation in placements:
-    if master == "dict_lane":
+    if master == "dict_lane" or master.startswith("fake"):
         paint(master, x, y, orientation, b"\xb8\xb8\xb8")
 for master, x, y, orientation in placements:
     if "_ASAP7_75t_" in master and not master.startswith("TAPCELL"):
