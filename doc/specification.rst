@@ -343,10 +343,10 @@ at its first word just the same.
      - Value
    * - Full stripe, lane, ``NET_WIDTH`` = 2
      - lane bench workload
-     - 10,305
+     - 10,298
    * - Full stripe, cluster, pins to pins, far pair
      - cluster bench workload
-     - 10,313
+     - 10,306
 
 Both benches print the figure as ``FIGURE stripe_cycles N``.
 

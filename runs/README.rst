@@ -77,7 +77,10 @@ Cluster runs
 Each row is one run of the cluster flow on a trial view of the placed lane.
 ``make cluster-place`` runs the lane views, synthesis, floorplan, placement
 and their checks. Slack is at SS with ``scan_en`` held at 0, and the cell
-area is that of the spine's own cells without taps. Every figure rests on the
+area is that of the spine's own cells without taps. Run C4 took 26,450 cells
+(5,914 flops) with the collector in four banks; with ``scan_en`` free, as the
+flow times it, its worst slack is -229.0 ps on the ``scan_en`` route to the far
+lanes. Every figure rests on the
 trial lane view, whose clocks are ideal, so each is an estimate.
 
 ===  ======================  ==========================  ======  ========  ====  ========  ===  =========  =========================
@@ -86,5 +89,6 @@ Run  Change                  Stage reached               WNS     TNS       Hold 
 C1   spine 89.976 um         global route, by hand       -546.5  -125,032        0              7,200      cluster_place_spine_90
 C2   spine 60.024 um         global route, by hand       -537.6  -133,944        0              7,191      cluster_place_spine_60
 C3   lane outline, SDC       placed, checks pass         47.8    0                              3,657      cluster_place_outline
+C4   collector in banks      placed, checks pass         51.8    0         11.2                 3,672
 ===  ======================  ==========================  ======  ========  ====  ========  ===  =========  =========================
 
