@@ -34,8 +34,10 @@ lane_floorcheck_FILES = $(LANE_SDC) flow/common/setup.tcl flow/common/checks.tcl
 lane_floorcheck_COMMANDS = $(call orfs_run,lane,$(CURDIR)/flow/common/check_floorplan_stage.tcl,2_9_checks)
 $(eval $(call flow_stage,lane,floorcheck,floorplan,$(lane_floorcheck_FILES),$(lane_SETTINGS),lane_floorcheck_COMMANDS))
 
-# Placement: global, repair and legalization
-lane_place_COMMANDS = $(call orfs_make,lane) do-place
+# Placement: global, design repair, legalization, then setup repair
+lane_place_COMMANDS = $(call orfs_make,lane) do-place && \
+    $(call orfs_make,lane) do-3_6_place_repair_timing && \
+    cp $(lane_RESULTS)/3_6_place_repair_timing.odb $(lane_RESULTS)/3_place.odb
 $(eval $(call flow_stage,lane,place,floorcheck,$(LANE_SDC) $(lane_COMMON) flow/dict_lane/place.mk \
     flow/common/connect_supplies.tcl,$(lane_SETTINGS),lane_place_COMMANDS))
 

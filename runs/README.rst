@@ -17,7 +17,7 @@ with ``scan_en`` held at 0 for their slack figures. Run 10 is the first on
 the outline for ``NET_WIDTH`` 2, with ``scan_en`` timed against each clock
 for its own tree, and its figures come straight from the placement report.
 The RTL changed between runs 3, 4, 5, 8, 9, 10 and 11, runs 6 and 7 used one
-copy of it, and run 12 went back to the RTL of run 10. In runs 9 and 10 the failing endpoints are in the merge loop.
+copy of it, and run 12 went back to the RTL of run 10, which run 13 keeps. In runs 9 and 10 the failing endpoints are in the merge loop.
 
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 Run  Change                   Stage reached             WNS     TNS     Hold   Overflow  DRC  Cell area  Utilization  Record
@@ -34,6 +34,7 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 10   outline 149.5 x 224.9    placed, checks pass       -56.9   -5,667  -15.2                 7,105      53.6 %       lane_outline
 11   merge compare in reg     placed, checks pass       -903.2  -2.0e6  -13.5                 8,472      57.7 %       lane_merge_timing
 12   run 10 RTL, 8 threads    placed, checks pass       -56.9   -5,667  -15.2                 7,105      53.6 %       lane_merge_timing
+13   setup repair at place    placed, checks pass       -3.0    -3.0    -0.0                  7,136      53.7 %       lane_place_repair
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 No stage up to placement draws random numbers: the pins and macros are

@@ -5,3 +5,7 @@ export TNS_END_PERCENT = 100
 
 # Cells added by repair get their supplies
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
+
+# Setup repair after legalization, because the stock placement step repairs
+# only slew, capacitance and fanout, and the placed lane is judged on setup.
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl

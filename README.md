@@ -17,8 +17,8 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 ## Status
 
 The design is not signed off. Both levels have been taken through global placement; clock trees,
-routing, GDS and the full sign-off run are still to come. The lane's placed setup slack misses the trial
-target by about 10 ps, in the merge loop.
+routing, GDS and the full sign-off run are still to come. Placed setup slack at SS is -3.0 ps for the lane and
++51.8 ps for the spine, with ideal clocks.
 
 | Item | State |
 |---|---|
@@ -28,7 +28,7 @@ target by about 10 ps, in the merge loop.
 | Lane and cluster benches | all 11 lane runs and 9 cluster runs pass |
 | Mutants | pass at both levels (see below) |
 | Constraints by mode (`func`, `shift`) at both levels | written; `signoff run --early` passes at both levels |
-| Lane flow through global placement, with its checks | passes; setup misses by 56.9 ps (merge loop) |
+| Lane flow through global placement, with its checks | passes; setup -3.0 ps after placement repair |
 | Cluster flow through global placement on the lane's trial views | passes; setup met in the functional mode |
 | Scan | flops swapped for scan flops; chains not stitched, no shift simulation yet |
 | Clock trees, routing, GDS, lane views from a routed lane | not started |
@@ -44,28 +44,28 @@ typical-only SRAM views with a 10% derate, so they are estimates.
 |---|---|---|---|
 | Full stripe, 4,096 rows, 256 distinct | at most 10,500 cycles | lane 10,298, cluster 10,306 (far pair) | lane and cluster bench `workload` |
 | `NET_WIDTH` nearest 25,000 lane cells | 2, 4 or 8 | 2 (45,201 cells; 49,408 at 4, 55,905 at 8) | [runs/lane_net_width.rst](runs/lane_net_width.rst) |
-| Lane cells | ceiling 50,000 | 45,201 synthesized, 44,780 placed | lane run 12 |
+| Lane cells | ceiling 50,000 | 45,201 synthesized, 45,079 placed | lane run 13 |
 | Spine cells | ceiling 30,000 | 26,450 placed | cluster run C4 |
-| Lane utilization, outline 3:2 | 53% | 53.6% in 149.472 x 224.910 um | lane run 12, [runs/lane_outline.rst](runs/lane_outline.rst) |
+| Lane utilization, outline 3:2 | 53% | 53.7% in 149.472 x 224.910 um | lane run 13, [runs/lane_outline.rst](runs/lane_outline.rst) |
 | Cluster outline, channels | channels at most 12 um | 361.224 x 939.870 um, 10.53 um channels, spine 60.024 um | cluster run C4 |
-| Lane setup at SS, placed | within about 47 ps of 0 | -56.9 ps, TNS -5,667 ps (merge loop) | lane run 12 |
+| Lane setup at SS, placed | within about 47 ps of 0 | -3.0 ps, TNS -3.0 ps (merge loop) | lane run 13, [runs/lane_place_repair.rst](runs/lane_place_repair.rst) |
 | Cluster setup at SS, placed, functional mode | within about 47 ps of 0 | +51.8 ps (-229.0 ps in the flow's own view with `scan_en` free) | cluster run C4 |
-| Hold at FF | 0 after the clock tree | lane -15.2 ps before any hold repair | lane run 12 |
-| SLVT share | at most 35% | lane 16.1%, spine 11.3% | lane run 12, cluster run C4 |
+| Hold at FF | 0 after the clock tree | lane -0.0 ps at placement, ideal clocks | lane run 13 |
+| SLVT share | at most 35% | lane 16.0%, spine 11.3% | lane run 13, cluster run C4 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 28 and 17 | `make ci`, [runs/lane_mutants_first.rst](runs/lane_mutants_first.rst) |
 | Latency, strings in, results out, page bus | 6, 6 and 7 cycles | page bus 4 in each half (cluster bench `page`); the others not yet counted on final netlists | cluster bench |
 | Static IR drop per rail | 3% (lane 1%, top 2%) | not run | |
 
 ## Open items
 
-- The lane's merge loop misses setup by 56.9 ps at SS after placement: the 116-bit head compare and the
-  take decision that drives every head register's select. A registered compare was tried and made the
-  pass arithmetic worse ([runs/lane_merge_timing.rst](runs/lane_merge_timing.rst)).
+- The lane's merge loop has almost no setup margin after placement (-3.0 ps): the 116-bit head compare
+  and the take decision that drives every head register's select. A registered compare was tried and made
+  the pass arithmetic worse ([runs/lane_merge_timing.rst](runs/lane_merge_timing.rst)).
 - The spine's logic gathers at mid-height and at the south end of the spine (picture above), not beside the
   ports alone; with `scan_en` left free the flow sees -229.0 ps on its route to the far lanes.
 - The lane's IR feed points in `signoff/dict_lane.toml` assume top M8 straps 27 um apart, while the top's
   grid has them 20 um apart; they must agree before the first IR run.
-- Hold is not repaired yet (lane -15.2 ps at FF before the clock tree).
+- Hold is repaired only with ideal clocks so far; the SRAM clock pins are not yet clocked early.
 - Everything after placement (see Status) is still to be done.
 
 ## Building and testing
