@@ -82,7 +82,9 @@ area is that of the spine's own cells without taps. Run C4 took 26,450 cells
 (5,914 flops) with the collector in four banks; with ``scan_en`` free, as the
 flow times it, its worst slack is -229.0 ps on the ``scan_en`` route to the far
 lanes. Its global-route trial had no overflow (M3 36%, M5 25%, M6 0.06%,
-M7 1%) and +74.4 ps of setup slack with global-route parasitics. Every figure rests on the
+M7 1%) and +74.4 ps of setup slack with global-route parasitics. Run C5 is the
+same on the views of lane run 13: 26,413 cells, no global-route overflow,
++55.4 ps after global route, and -231.1 ps with ``scan_en`` free. Every figure rests on the
 trial lane view, whose clocks are ideal, so each is an estimate.
 
 ===  ======================  ==========================  ======  ========  ====  ========  ===  =========  =========================
@@ -92,5 +94,6 @@ C1   spine 89.976 um         global route, by hand       -546.5  -125,032       
 C2   spine 60.024 um         global route, by hand       -537.6  -133,944        0              7,191      cluster_place_spine_60
 C3   lane outline, SDC       placed, checks pass         47.8    0                              3,657      cluster_place_outline
 C4   collector in banks      global route trial          51.8    0         11.2  0              3,672      cluster_place_outline
+C5   views of lane run 13    global route trial          53.6    0         10.4  0              3,673      cluster_place_outline
 ===  ======================  ==========================  ======  ========  ====  ========  ===  =========  =========================
 

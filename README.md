@@ -18,7 +18,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The design is not signed off. Both levels have been taken through global placement; clock trees,
 routing, GDS and the full sign-off run are still to come. Placed setup slack at SS is -3.0 ps for the lane and
-+51.8 ps for the spine, with ideal clocks.
++53.6 ps for the spine, with ideal clocks.
 
 | Item | State |
 |---|---|
@@ -37,7 +37,7 @@ routing, GDS and the full sign-off run are still to come. Placed setup slack at 
 
 ## Targets and measured results
 
-Figures come from commit abe24f6 and the runs named; placement figures use ideal clocks and the kit's
+Figures come from commit 3bcb246 and the runs named; placement figures use ideal clocks and the kit's
 typical-only SRAM views with a 10% derate, so they are estimates.
 
 | Target | Specification | Measured | Run |
@@ -45,13 +45,13 @@ typical-only SRAM views with a 10% derate, so they are estimates.
 | Full stripe, 4,096 rows, 256 distinct | at most 10,500 cycles | lane 10,298, cluster 10,306 (far pair) | lane and cluster bench `workload` |
 | `NET_WIDTH` nearest 25,000 lane cells | 2, 4 or 8 | 2 (45,201 cells; 49,408 at 4, 55,905 at 8) | [runs/lane_net_width.rst](runs/lane_net_width.rst) |
 | Lane cells | ceiling 50,000 | 45,201 synthesized, 45,079 placed | lane run 13 |
-| Spine cells | ceiling 30,000 | 26,450 placed | cluster run C4 |
+| Spine cells | ceiling 30,000 | 26,413 placed | cluster run C5 |
 | Lane utilization, outline 3:2 | 53% | 53.7% in 149.472 x 224.910 um | lane run 13, [runs/lane_outline.rst](runs/lane_outline.rst) |
-| Cluster outline, channels | channels at most 12 um | 361.224 x 939.870 um, 10.53 um channels, spine 60.024 um | cluster run C4 |
+| Cluster outline, channels | channels at most 12 um | 361.224 x 939.870 um, 10.53 um channels, spine 60.024 um | cluster run C5 |
 | Lane setup at SS, placed | within about 47 ps of 0 | -3.0 ps, TNS -3.0 ps (merge loop) | lane run 13, [runs/lane_place_repair.rst](runs/lane_place_repair.rst) |
-| Cluster setup at SS, placed, functional mode | within about 47 ps of 0 | +51.8 ps (-229.0 ps in the flow's own view with `scan_en` free) | cluster run C4 |
+| Cluster setup at SS, placed, functional mode | within about 47 ps of 0 | +53.6 ps (-231.1 ps in the flow's own view with `scan_en` free); no global-route overflow | cluster run C5 |
 | Hold at FF | 0 after the clock tree | lane -0.0 ps at placement, ideal clocks | lane run 13 |
-| SLVT share | at most 35% | lane 16.0%, spine 11.3% | lane run 13, cluster run C4 |
+| SLVT share | at most 35% | lane 16.0%, spine 11.3% | lane run 13, cluster run C5 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 28 and 17 | `make ci`, [runs/lane_mutants_first.rst](runs/lane_mutants_first.rst) |
 | Latency, strings in, results out, page bus | 6, 6 and 7 cycles | page bus 4 in each half (cluster bench `page`); the others not yet counted on final netlists | cluster bench |
 | Static IR drop per rail | 3% (lane 1%, top 2%) | not run | |
@@ -62,7 +62,7 @@ typical-only SRAM views with a 10% derate, so they are estimates.
   and the take decision that drives every head register's select. A registered compare was tried and made
   the pass arithmetic worse ([runs/lane_merge_timing.rst](runs/lane_merge_timing.rst)).
 - The spine's logic gathers at mid-height and at the south end of the spine (picture above), not beside the
-  ports alone; with `scan_en` left free the flow sees -229.0 ps on its route to the far lanes.
+  ports alone; with `scan_en` left free the flow sees -231.1 ps on its route to the far lanes.
 - The lane's IR feed points in `signoff/dict_lane.toml` assume top M8 straps 27 um apart, while the top's
   grid has them 20 um apart; they must agree before the first IR run.
 - Hold is repaired only with ideal clocks so far; the SRAM clock pins are not yet clocked early.
@@ -84,5 +84,5 @@ inputs changes.
 | `make flow-tests` | shows that each flow check rejects its bad input |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
-`.ci/run` installs what the checks need and calls `make ci`. From a clean clone of commit abe24f6,
+`.ci/run` installs what the checks need and calls `make ci`. From a clean clone of commit 3bcb246,
 `make ci` passed 10 of 10 steps in 14 minutes on 15 cores.
