@@ -56,6 +56,10 @@ clean-lane:
 	rm -rf $(lane_WORK)
 
 # Cluster level, on the lane's views
+# Kit views that both layout pictures read
+PICTURE_KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+
 include flow/dict_cluster/cluster.mk
 
 # Bad inputs that the checks must reject
@@ -183,8 +187,7 @@ ci-cluster-early: ci-lane-flow
 	  SIGNOFF_OUT=$(CI_DIR)/signoff-cluster-early,lane-flow)
 
 # Picture of the placed lane
-LANE_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+LANE_PICTURE_LEFS = $(PICTURE_KIT_LEFS) \
     $(foreach macro,fakeram7_256x32 fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64, \
       $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 .PHONY: lane-picture

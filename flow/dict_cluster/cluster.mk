@@ -74,9 +74,7 @@ clean-cluster:
 	rm -rf $(cluster_WORK)
 
 # Picture of the placed cluster
-CLUSTER_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-    $(CLUSTER_LANE_VIEWS)/dict_lane.lef
+CLUSTER_PICTURE_LEFS = $(PICTURE_KIT_LEFS) $(CLUSTER_LANE_VIEWS)/dict_lane.lef
 .PHONY: cluster-picture
 cluster-picture: cluster-groute
 	klayout -zz -rd def_file=$(cluster_RESULTS)/5_0_route_trial.def -rd lefs="$(CLUSTER_PICTURE_LEFS)" \
