@@ -41,16 +41,42 @@ lane_place_COMMANDS = $(call orfs_make,lane) do-place && \
 $(eval $(call flow_stage,lane,place,floorcheck,$(LANE_SDC) $(lane_COMMON) flow/dict_lane/place.mk \
     flow/common/connect_supplies.tcl,$(lane_SETTINGS),lane_place_COMMANDS))
 
+# Scan chains stitched by location, one chain for each clock tree
+LANE_SCAN_CHAINS = 0 clk 1 ring_clk
+LANE_SCAN_SYNC = *_to_*.stage* *_to_*.data_out* rst_n_q* ring_rst_n_q*
+lane_scan_COMMANDS = $(call orfs_run,lane,$(CURDIR)/flow/common/scan_stitch.tcl,3_7_scan_stitch) \
+    STITCH_INPUT=$(lane_RESULTS)/3_6_place_repair_timing.odb STITCH_OUTPUT=$(lane_RESULTS)/3_place.odb \
+    STITCH_ORDER=$(lane_WORK)/scan_chains.txt SCAN_CHAINS='$(LANE_SCAN_CHAINS)' SCAN_SYNC_PATTERNS='$(LANE_SCAN_SYNC)'
+$(eval $(call flow_stage,lane,scan,place,$(LANE_SDC) flow/common/setup.tcl flow/common/scan_stitch.tcl,$(lane_SETTINGS) $(LANE_SCAN_CHAINS) $(LANE_SCAN_SYNC),lane_scan_COMMANDS))
+
 # Placement checks and reports
 lane_placecheck_FILES = $(LANE_SDC) flow/common/setup.tcl flow/common/checks.tcl flow/common/reports.tcl \
     flow/common/check_place_stage.tcl
 lane_placecheck_COMMANDS = $(call orfs_run,lane,$(CURDIR)/flow/common/check_place_stage.tcl,3_9_checks)
-$(eval $(call flow_stage,lane,placecheck,place,$(lane_placecheck_FILES),$(lane_SETTINGS),lane_placecheck_COMMANDS))
+$(eval $(call flow_stage,lane,placecheck,scan,$(lane_placecheck_FILES),$(lane_SETTINGS),lane_placecheck_COMMANDS))
+
+# Clock trees, SRAM clock pins on the register tree, repair
+lane_cts_COMMANDS = $(call orfs_make,lane) do-cts
+$(eval $(call flow_stage,lane,cts,placecheck,$(LANE_SDC) $(lane_COMMON) flow/dict_lane/cts.mk \
+    flow/common/cts_macros_off.tcl flow/common/cts_finish.tcl,$(lane_SETTINGS),lane_cts_COMMANDS))
+
+# Global route
+lane_grt_COMMANDS = $(call orfs_make,lane) do-grt
+$(eval $(call flow_stage,lane,grt,cts,$(lane_COMMON) flow/dict_lane/route.mk,$(lane_SETTINGS),lane_grt_COMMANDS))
+
+# Detailed route and fill cells
+lane_route_COMMANDS = $(call orfs_make,lane) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(eval $(call flow_stage,lane,route,grt,$(lane_COMMON),$(lane_SETTINGS),lane_route_COMMANDS))
+
+# Metal fill, final database, netlist, parasitics and GDS
+lane_final_COMMANDS = $(call orfs_make,lane) do-finish && $(call orfs_make,lane) do-gds
+$(eval $(call flow_stage,lane,final,route,$(lane_COMMON) flow/dict_lane/route.mk,$(lane_SETTINGS),lane_final_COMMANDS))
 
 .PHONY: all lane-place clean-lane
 all: lane-place
 
 lane-place: lane-placecheck
+
 
 clean-lane:
 	rm -rf $(lane_WORK)
@@ -183,7 +209,7 @@ ci-flow-tests: ci-lane-flow
 
 # Cluster synthesis on the lane's views, and its constraints
 ci-cluster-early: ci-lane-flow
-	@$(call ci_step,cluster-early,$(MAKE) --no-print-directory cluster-early \
+	@$(call ci_step,cluster-early,$(MAKE) --no-print-directory cluster-early LANE_VIEW_STAGE=place \
 	  SIGNOFF_OUT=$(CI_DIR)/signoff-cluster-early,lane-flow)
 
 # Picture of the placed lane

@@ -8,6 +8,16 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(LANE_ODB)
 file mkdir $::env(ABSTRACT_DIR)
 
+# Find whether the lane has its clock trees
+set block [ord::get_db_block]
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if { [string match clkbuf* [$inst getName]] } {
+    incr clock_buffers
+  }
+}
+set ::clock_tree_built [expr { $clock_buffers > 0 }]
+
 # Read constraints without driving cells
 # write_timing_model counts an input's driving cell into every arc from it,
 # so the view is written from a copy of the lane SDC without set_driving_cell.
@@ -25,56 +35,20 @@ close $sdc_out
 read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Join each chain's ends to a flop of its tree
-# The chains are not stitched yet, so scan_out is a tie cell and scan_in
-# drives nothing, and the view would have no scan arcs. In this session only,
-# chain c takes the flop of its tree nearest to scan_in[c] as its first flop
-# and the one nearest to scan_out[c] as its last, as a stitched chain would.
-proc nearest_flop { flops bterm } {
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set best ""
-  set best_distance 1e18
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set distance [expr { abs($x - [$box xMin]) + abs($y - [$box yMin]) }]
-    if { $distance < $best_distance } {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-set block [ord::get_db_block]
-foreach {chain clock} {0 clk 1 ring_clk} {
-  set flops {}
-  foreach cell [all_registers -clock $clock -cells] {
-    set inst [sta::sta_to_db_inst $cell]
-    if { [string match SDFH* [[$inst getMaster] getName]] && [$inst isPlaced] } {
-      lappend flops $inst
-    }
-  }
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set first [nearest_flop $flops $scan_in]
-  set last [nearest_flop [lsearch -all -inline -not -exact $flops $first] $scan_out]
-  [$first findITerm SI] connect [$scan_in getNet]
-  $scan_out connect [[$last findITerm QN] getNet]
-  puts "Chain $chain ($clock): scan_in to [$first getName], scan_out from [$last getName]"
-}
-
-# Estimate wires from the placement
-# Clocks stay ideal until the lane has a clock tree.
-set placed 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] ne "BLOCK" && [$inst isPlaced] } {
-    incr placed
-  }
-}
-if { $placed > 0 } {
+# Read the lane's parasitics
+# A routed lane brings its extracted SPEF, and its tree is propagated. An
+# earlier database is estimated from its placement.
+if { [info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne "" } {
+  read_spef $::env(LANE_SPEF)
+  puts "Lane parasitics from [file tail $::env(LANE_SPEF)]"
+} else {
   estimate_parasitics -placement
+  puts "Lane parasitics estimated from the placement"
 }
-puts "Lane database [file tail $::env(LANE_ODB)]: $placed placed cells"
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
+puts "Lane database [file tail $::env(LANE_ODB)]: $clock_buffers clock buffers"
 
 # Write views
 set_clock_latency -source 0 [all_clocks]

@@ -5,29 +5,43 @@ include $(CURDIR)/flow/dict_cluster/files.mk
 cluster_CONFIG = $(CURDIR)/flow/dict_cluster/config.mk
 cluster_WORK = $(CURDIR)/build/dict_cluster
 cluster_RESULTS = $(cluster_WORK)/results/asap7/dict_cluster/base
-cluster_ORFS_ARGS = CLUSTER_RTL='$(CLUSTER_RTL)' CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_LANE_VIEWS=$(CLUSTER_LANE_VIEWS)
+cluster_ORFS_ARGS = CLUSTER_RTL='$(CLUSTER_RTL)' CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_LANE_VIEWS=$(CLUSTER_LANE_VIEWS) \
+    CLUSTER_LANE_GDS=$(lane_RESULTS)/6_final.gds
 cluster_SETTINGS = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE_CELLS)
 cluster_COMMON = flow/common/asap7.mk flow/common/dont_use.mk flow/dict_cluster/config.mk \
     flow/dict_cluster/files.mk
 
-# Lane views from the lane's placed database
+# Lane views
+# LANE_VIEW_STAGE picks the lane database that the views come from: the
+# routed lane (final, with its extracted parasitics), the lane after its
+# clock tree (cts), or the placed lane (place, for continuous integration).
 # LANE_VIEW_ODB names another lane database instead, and then the lane
 # stages are not run.
+LANE_VIEW_STAGE ?= final
 ifeq ($(LANE_VIEW_ODB),)
-cluster_LANE_ODB = $(lane_RESULTS)/3_place.odb
-cluster_lane_HASH = $(lane_place_HASH)
-cluster_lane_STAMP = $(lane_place_STAMP)
+cluster_LANE_ODB = $(lane_RESULTS)/$(lane_view_$(LANE_VIEW_STAGE)_ODB)
+cluster_LANE_SPEF = $(if $(filter final,$(LANE_VIEW_STAGE)),$(lane_RESULTS)/6_final.spef)
+cluster_lane_HASH = $(lane_$(lane_view_$(LANE_VIEW_STAGE)_STAGE)_HASH)
+cluster_lane_STAMP = $(lane_$(lane_view_$(LANE_VIEW_STAGE)_STAGE)_STAMP)
 cluster_abstract_PREVIOUS = lane
 cluster_abstract_FILES = $(LANE_SDC) flow/dict_cluster/abstract.tcl
 else
 cluster_LANE_ODB = $(abspath $(LANE_VIEW_ODB))
+cluster_LANE_SPEF =
 cluster_abstract_PREVIOUS =
 cluster_abstract_FILES = $(LANE_SDC) flow/dict_cluster/abstract.tcl $(cluster_LANE_ODB)
 endif
+lane_view_place_ODB = 3_place.odb
+lane_view_place_STAGE = placecheck
+lane_view_cts_ODB = 4_cts.odb
+lane_view_cts_STAGE = cts
+lane_view_final_ODB = 6_final.odb
+lane_view_final_STAGE = final
+
 # One session per corner: slow (WC), typical (TC) and fast (BC)
 cluster_abstract_VIEW = $(call orfs_make,lane) WORK_HOME=$(cluster_WORK)/abstract CORNERS=$(2) \
     TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ABSTRACT_VIEW=$(1) \
-    LANE_ODB=$(cluster_LANE_ODB) ABSTRACT_DIR=$(CLUSTER_LANE_VIEWS) \
+    LANE_ODB=$(cluster_LANE_ODB) LANE_SPEF=$(cluster_LANE_SPEF) ABSTRACT_DIR=$(CLUSTER_LANE_VIEWS) \
     run RUN_SCRIPT=$(CURDIR)/flow/dict_cluster/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1)
 cluster_abstract_COMMANDS = $(call cluster_abstract_VIEW,slow,WC) && $(call cluster_abstract_VIEW,typical,TC) && \
     $(call cluster_abstract_VIEW,fast,BC)
@@ -53,13 +67,40 @@ $(eval $(call flow_stage,cluster,floorcheck,floorplan,$(cluster_floorcheck_FILES
 # Placement of the spine logic
 cluster_place_COMMANDS = $(call orfs_make,cluster) do-place
 $(eval $(call flow_stage,cluster,place,floorcheck,$(CLUSTER_SDC) $(cluster_COMMON) flow/dict_cluster/page_bus.tcl \
-    flow/common/connect_supplies.tcl,$(cluster_SETTINGS),cluster_place_COMMANDS))
+    flow/dict_cluster/clock_muxes.tcl flow/common/connect_supplies.tcl,$(cluster_SETTINGS),cluster_place_COMMANDS))
+
+# Spine scan chains stitched by location, one for each clock tree
+# Chains 0 to 15 pass through the lanes, joined in the RTL.
+CLUSTER_SCAN_CHAINS = 16 clk 17 ring_clk
+CLUSTER_SCAN_SYNC = *u_synchronizer*
+cluster_scan_COMMANDS = $(call orfs_run,cluster,$(CURDIR)/flow/common/scan_stitch.tcl,3_7_scan_stitch) \
+    STITCH_INPUT=$(cluster_RESULTS)/3_5_place_dp.odb STITCH_OUTPUT=$(cluster_RESULTS)/3_place.odb \
+    STITCH_ORDER=$(cluster_WORK)/scan_chains.txt SCAN_CHAINS='$(CLUSTER_SCAN_CHAINS)' \
+    SCAN_SYNC_PATTERNS='$(CLUSTER_SCAN_SYNC)'
+$(eval $(call flow_stage,cluster,scan,place,$(CLUSTER_SDC) flow/common/setup.tcl flow/common/scan_stitch.tcl,$(cluster_SETTINGS) $(CLUSTER_SCAN_CHAINS) $(CLUSTER_SCAN_SYNC),cluster_scan_COMMANDS))
 
 # Placement checks and reports
 cluster_placecheck_FILES = $(CLUSTER_SDC) flow/common/setup.tcl flow/common/checks.tcl flow/common/reports.tcl \
     flow/common/check_place_stage.tcl
 cluster_placecheck_COMMANDS = $(call orfs_run,cluster,$(CURDIR)/flow/common/check_place_stage.tcl,3_9_checks)
-$(eval $(call flow_stage,cluster,placecheck,place,$(cluster_placecheck_FILES),$(cluster_SETTINGS),cluster_placecheck_COMMANDS))
+$(eval $(call flow_stage,cluster,placecheck,scan,$(cluster_placecheck_FILES),$(cluster_SETTINGS),cluster_placecheck_COMMANDS))
+
+# Clock trees, balanced against the lanes' insertion delay, then repair
+cluster_cts_COMMANDS = $(call orfs_make,cluster) do-cts
+$(eval $(call flow_stage,cluster,cts,placecheck,$(CLUSTER_SDC) $(cluster_COMMON) flow/dict_cluster/cts.mk \
+    flow/dict_cluster/cts_prepare.tcl flow/dict_cluster/cts_finish.tcl,$(cluster_SETTINGS),cluster_cts_COMMANDS))
+
+# Global route
+cluster_grt_COMMANDS = $(call orfs_make,cluster) do-grt
+$(eval $(call flow_stage,cluster,grt,cts,$(cluster_COMMON) flow/dict_cluster/route.mk,$(cluster_SETTINGS),cluster_grt_COMMANDS))
+
+# Detailed route and fill cells
+cluster_route_COMMANDS = $(call orfs_make,cluster) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(eval $(call flow_stage,cluster,route,grt,$(cluster_COMMON),$(cluster_SETTINGS),cluster_route_COMMANDS))
+
+# Metal fill, final database, netlist, parasitics and GDS with the lane's layout
+cluster_final_COMMANDS = $(call orfs_make,cluster) do-finish && $(call orfs_make,cluster) do-gds
+$(eval $(call flow_stage,cluster,final,route,$(cluster_COMMON) flow/dict_cluster/route.mk,$(cluster_SETTINGS),cluster_final_COMMANDS))
 
 # Global-route trial of the spine: overflow, slow-corner timing, picture
 cluster_groute_COMMANDS = $(call orfs_run,cluster,$(CURDIR)/flow/dict_cluster/route_trial.tcl,5_0_route_trial)

@@ -12,10 +12,12 @@ export COMMON_FLOW = $(CLUSTER_ROOT)/flow/common
 export SCAN_ENABLE_PORT = scan_en
 
 # Lane views in place of the SRAMs
-# The flow times the slow corner alone, and sign-off reads all three views.
+# Each corner reads the lane view written at that corner alone.
 export ADDITIONAL_LEFS = $(CLUSTER_LANE_VIEWS)/dict_lane.lef
 export ADDITIONAL_LIBS = $(CLUSTER_LANE_VIEWS)/dict_lane_slow.lib
-export CORNERS = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CLUSTER_LANE_VIEWS)/dict_lane_slow.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CLUSTER_LANE_VIEWS)/dict_lane_fast.lib
 
 # Routing layers: M8 and M9 carry power only
 export MAX_ROUTING_LAYER = M7
@@ -66,6 +68,10 @@ export TNS_END_PERCENT = 100
 # The page bus has no logic in the top: its pins connect straight to the
 # lane pins above and below them, so port buffering and repair leave it alone.
 export PRE_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/page_bus.tcl
+export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/clock_muxes.tcl
 
 # Cells added by repair get their supplies
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
+
+include $(CLUSTER_FLOW)/cts.mk
+include $(CLUSTER_FLOW)/route.mk

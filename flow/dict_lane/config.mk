@@ -14,3 +14,5 @@ export COMMON_FLOW = $(LANE_ROOT)/flow/common
 include $(LANE_FLOW_DIR)synth.mk
 include $(LANE_FLOW_DIR)floorplan.mk
 include $(LANE_FLOW_DIR)place.mk
+include $(LANE_FLOW_DIR)cts.mk
+include $(LANE_FLOW_DIR)route.mk

@@ -1,0 +1,182 @@
+# Clock tree completion
+
+# Time the built tree
+# Port budgets follow the tree's mean arrival, so the SDC is read again
+# with the tree marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slow [lindex $::env(CORNERS) 0]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc net_driver { net } {
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } {
+      return [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    }
+  }
+  return ""
+}
+
+proc driver_arrivals { net } {
+  set pin [net_driver $net]
+  if { $pin eq "" } {
+    return {}
+  }
+  return [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+}
+
+# Find the mean register arrival of each clock
+set register_mean [dict create]
+dict for {clock pins} [::clock_arrival::latencies] {
+  set values {}
+  dict for {pin corners} $pins {
+    if { [dict exists $corners $slow] } {
+      lappend values [dict get $corners $slow]
+    }
+  }
+  dict set register_mean $clock [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  puts [format "Clock tree: %s registers at %.1f ps mean (%s, %d pins)" $clock \
+    [expr { [dict get $register_mean $clock] * 1e12 }] $slow [llength $values]]
+}
+
+# Hang each SRAM clock pin on the register tree, about 50 ps early
+# A flop feeding an SRAM input has about 29 ps of clock-to-output at the fast
+# corner, against the macros' 50 ps hold. Each SRAM clock pin gets a buffer
+# of its own beside it, and the buffer's input goes to the tree net, among
+# whose arrival plus the buffer's delay lies nearest 50 ps before the
+# registers' mean. A net driven more than 40 um away counts 20 ps worse. The
+# buffer's delay is first taken as 25 ps, then measured with its wire, and
+# the choice is made once more.
+set early 50e-12
+set radius [expr { 40 * $dbu }]
+set tolerance 20e-12
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+
+proc pin_arrival { pin_name clock corner } {
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  if { ![dict exists $arrivals $clock $corner] } {
+    return ""
+  }
+  return [dict get $arrivals $clock $corner]
+}
+
+# Place a buffer beside each pin
+sta::worst_slack_cmd max
+set hung {}
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm root_name
+  set root [$block findNet $root_name]
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  lassign [$iterm getAvgXY] found x y
+  set buffer_name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_buffer"
+  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+  set macro_box [[$iterm getInst] getBBox]
+  if { $x > ([$macro_box xMin] + [$macro_box xMax]) / 2 } {
+    $buffer setLocation [$macro_box xMax] $y
+  } else {
+    $buffer setLocation [expr { [$macro_box xMin] - [$buffer_master getWidth] }] $y
+  }
+  $buffer setPlacementStatus PLACED
+  set early_net [odb::dbNet_create $block "${buffer_name}_clk"]
+  $early_net setSigType CLOCK
+  [$buffer findITerm Y] connect $early_net
+  $iterm connect $early_net
+
+  # Gather the root net and every net below it through tree buffers
+  set tree_nets [list $root]
+  for { set index 0 } { $index < [llength $tree_nets] } { incr index } {
+    foreach load [[lindex $tree_nets $index] getITerms] {
+      set inst [$load getInst]
+      if { [$load isInputSignal] && [string match clkbuf* [$inst getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend tree_nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+
+  # Note each tree net with its driver's arrival and distance
+  set clock ""
+  set candidates {}
+  foreach net $tree_nets {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] driver_x driver_y
+    set arrivals [driver_arrivals $net]
+    if { $clock eq "" } {
+      set clock [lindex [dict keys $arrivals] 0]
+    }
+    if { $clock ne "" && [dict exists $arrivals $clock $slow] } {
+      set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+      lappend candidates [list [dict get $arrivals $clock $slow] $net $distance]
+    }
+  }
+  if { [llength $candidates] == 0 } {
+    utl::error FLW 30 "No clock tree net found for $pin_name"
+  }
+  set target [expr { [dict get $register_mean $clock] - $early }]
+  lappend hung [list $pin_name [$buffer findITerm A] $clock $target $candidates 25e-12]
+}
+
+# Choose the tree net, measure the buffer, and choose again
+foreach pass {first second} {
+  set measured {}
+  foreach item $hung {
+    lassign $item pin_name buffer_input clock target candidates buffer_delay
+    set best ""
+    set best_error 1.0
+    foreach candidate $candidates {
+      lassign $candidate arrival net distance
+      set error [expr { abs($arrival + $buffer_delay - $target) }]
+      if { $distance > $radius } {
+        set error [expr { $error + $tolerance }]
+      }
+      if { $error < $best_error } {
+        set best $candidate
+        set best_error $error
+      }
+    }
+    if { [$buffer_input getNet] != "NULL" } {
+      $buffer_input disconnect
+    }
+    $buffer_input connect [lindex $best 1]
+    lappend measured [list $item [lindex $best 0]]
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set hung [lmap entry $measured {
+    lassign $entry item driver_arrival
+    set arrival [pin_arrival [lindex $item 0] [lindex $item 2] $slow]
+    lreplace $item 5 5 [expr { $arrival - $driver_arrival }]
+  }]
+}
+
+# Report the SRAM clock arrivals
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm root_name
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  set clock [lindex [dict keys $arrivals] 0]
+  if { $clock eq "" } {
+    utl::error FLW 32 "No clock reaches $pin_name"
+  }
+  set arrival [dict get $arrivals $clock $slow]
+  puts [format "Clock tree: %-40s on %-28s %.1f ps, %.1f ps before the registers" $pin_name \
+    [[$iterm getNet] getName] [expr { $arrival * 1e12 }] \
+    [expr { ([dict get $register_mean $clock] - $arrival) * 1e12 }]]
+}
+
+# Repair setup and hold on the built tree
+repair_timing_helper
+detailed_placement
+global_connect
+check_placement -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

@@ -1,0 +1,7 @@
+# Cluster routing settings
+
+# Cells added by repair after global route get their supplies
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
+
+# Lane layout for the GDS merge
+export ADDITIONAL_GDS = $(CLUSTER_LANE_GDS)

@@ -1,0 +1,12 @@
+# Lane clock tree settings
+
+# Tree of large buffers on M4 and M5
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = $(COMMON_FLOW)/cts_macros_off.tcl
+
+# Repair after the SDC is read again on the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW)/cts_finish.tcl
+export FLOW_SDC_FILE = $(LANE_SDC)
+export HOLD_SLACK_MARGIN = 8
+export SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L

@@ -1,0 +1,57 @@
+Lane run 14: first clock tree and global route
+==============================================
+
+Run 14 took the lane of run 13 on through scan stitching, the clock trees
+and global routing, on eight threads. The chains were stitched in bands of
+rows from the south edge to the north edge. Before the tree, the SRAM clock
+pins were taken off ``clk``, and after it each was hung on a buffer of its
+own, fed from the register tree net that brought it nearest 50 ps before the
+registers' mean arrival. Setup and hold were then repaired on the built tree
+with the functional constraints read again.
+
+Clock tree
+----------
+
+The register tree of ``clk`` reached its 9,978 flops at 321.9 ps on average
+at the slow corner, and ``ring_clk`` its 82 flops at 73.2 ps. The 13 SRAM
+clock pins came out between 40 and 82 ps before the registers' mean
+(``Clock tree:`` lines of the tree stage's log). Repair after the tree
+inserted 7,329 hold buffers, most of them on scan inputs, where a flop's
+neighbour in the chain is on another leaf of the tree, and left setup at
+-45.1 ps with ``scan_en`` free and hold at +8.0 ps (the hold margin).
+In the functional mode alone the worst setup paths were ``scan_out[0]``
+(-13.8 ps), whose last flop lay at the north edge, 110 um from its pin, and
+the merge loop (-5.8 ps).
+
+Global route
+------------
+
+Global routing stopped with congestion (GRT-0116)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              570347        195878           34.34%             3 /  0 / 24
+    M3              788470        437181           55.45%             0 /  1 /  6
+    M4              609606        123851           20.32%             3 /  0 / 64
+    M5              577592        191258           33.11%             0 /  3 /  6
+    Total          2546015        948168           37.24%             6 /  4 / 100
+
+The 82 overflowing routing cells were in two places. Most lay where SRAM pin
+shapes reach inside the macros' M1 to M4 obstruction, in cells with a
+horizontal capacity of 0 (``capacity:0 usage:1`` on the table banks' clock
+and data nets). The other 26 lay on the north edge at x = 75 to 83 um, where
+the page bus pins on M5 sat directly above the remap register file, whose
+obstruction left their first routing cells no horizontal track.
+
+Changes for run 15
+------------------
+
+- The remap register file moves west of the page bus band (x = 68.58 um), so
+  no macro lies under a page pin.
+- Each chain now runs from the band of its ports to the south edge, jumps to
+  the north edge and comes back to its ports, so both ends are near their
+  pins.
+- An SRAM clock buffer is placed outside the macro edge that carries the
+  pin; on the mirrored macros the first version placed it inside the macro,
+  and legalization moved it.
+
+Detailed routing was not started on run 14.
