@@ -72,6 +72,16 @@ $(eval $(call flow_stage,lane,route,grt,$(lane_COMMON),$(lane_SETTINGS),lane_rou
 lane_final_COMMANDS = $(call orfs_make,lane) do-finish && $(call orfs_make,lane) do-gds
 $(eval $(call flow_stage,lane,final,route,$(lane_COMMON) flow/dict_lane/route.mk,$(lane_SETTINGS),lane_final_COMMANDS))
 
+# Hand-off views of the routed lane: abstract LEF and Liberty at the slow,
+# typical and fast corners, one session each, from the extracted parasitics
+LANE_HANDOFF = $(lane_WORK)/handoff
+lane_view = $(call orfs_make,lane) WORK_HOME=$(lane_WORK)/handoff_work CORNERS=$(2) \
+    TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ABSTRACT_VIEW=$(1) \
+    LANE_ODB=$(lane_RESULTS)/6_final.odb LANE_SPEF=$(lane_RESULTS)/6_final.spef ABSTRACT_DIR=$(LANE_HANDOFF) \
+    run RUN_SCRIPT=$(CURDIR)/flow/dict_cluster/abstract.tcl RUN_LOG_NAME_STEM=handoff_$(1)
+lane_views_COMMANDS = $(call lane_view,slow,WC) && $(call lane_view,typical,TC) && $(call lane_view,fast,BC)
+$(eval $(call flow_stage,lane,views,final,$(LANE_SDC) flow/dict_cluster/abstract.tcl,$(lane_SETTINGS),lane_views_COMMANDS))
+
 .PHONY: all lane-place clean-lane
 all: lane-place
 
@@ -87,6 +97,10 @@ PICTURE_KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 
 include flow/dict_cluster/cluster.mk
+
+# Checks of the project's own on netlists and layouts
+include scripts/sim.mk
+include scripts/measure.mk
 
 # Bad inputs that the checks must reject
 #   $(1) level, $(2) check, $(3) script, $(4) case name, $(5) settings
@@ -141,7 +155,7 @@ cluster-early: cluster-synth
 # never stops the rest, and make ci fails at the end if any step failed.
 CI_DIR = $(CURDIR)/build/ci
 CI_CORES = 8
-CI_STEPS = model cases net-width signoff-lane signoff-cluster lane-flow lane-floorplan lane-early flow-tests \
+CI_STEPS = model cases net-width ir-sources signoff-lane signoff-cluster lane-flow lane-floorplan lane-early flow-tests \
     cluster-early
 
 # Run one step
@@ -188,13 +202,15 @@ ci-cases: ci-model
 	@$(call ci_step,cases,python3 model/make_cases.py --check)
 ci-net-width: ci-cases
 	@$(call ci_step,net-width,scripts/check_net_width.sh)
+ci-ir-sources: ci-cases
+	@$(call ci_step,ir-sources,$(MAKE) --no-print-directory lane-ir-sources-check lane-ir-sources-bad)
 
 # Benches and mutants, by the sign-off command
 ci-signoff-lane: ci-net-width
-	@$(call ci_step,signoff-lane,signoff run signoff/dict_lane.toml --only lock$(,)design$(,)bench$(,)mutants \
+	@$(call ci_step,signoff-lane,signoff run signoff/dict_lane.toml --only lock$(,)design$(,)bench$(,)mutants$(,)coverage \
 	  --out $(CI_DIR)/signoff-lane)
 ci-signoff-cluster: ci-signoff-lane
-	@$(call ci_step,signoff-cluster,signoff run signoff/dict_cluster.toml --only lock$(,)design$(,)bench$(,)mutants \
+	@$(call ci_step,signoff-cluster,signoff run signoff/dict_cluster.toml --only lock$(,)design$(,)bench$(,)mutants$(,)coverage \
 	  --out $(CI_DIR)/signoff-cluster)
 
 # Lane flow through placement with its checks, then the checks on its result
@@ -223,3 +239,47 @@ lane-picture: lane-placecheck
 	klayout -zz -rd def_file=$(lane_WORK)/3_place.def -rd lefs="$(LANE_PICTURE_LEFS)" \
 	  -rd image=$(CURDIR)/doc/images/lane_placed.png -rd width=300 -rd height=450 \
 	  -r $(CURDIR)/flow/common/picture.py
+
+# Full sign-off
+# Every level is built to GDS, the sign-off command runs on each, and the
+# project's own checks run on the final netlists and layouts. Run it with
+# make -k, so that one failing check does not stop the others.
+.PHONY: signoff signoff-lane signoff-cluster own-checks
+signoff-lane: lane-final
+	signoff run signoff/dict_lane.toml
+
+signoff-cluster: cluster-final lane-views signoff-lane
+	signoff run signoff/dict_cluster.toml
+
+own-checks: scan-shift-lane scan-shift-cluster reset-x-lane reset-x-cluster latency-cluster slvt-share outline \
+    flat-timing ir-sum
+
+signoff: signoff-lane signoff-cluster own-checks
+
+# Lane power sources from the top's mesh
+# The settings are read from the two levels' flow files.
+mk_value = $(shell sed -n 's/^export $(1) = //p' $(2))
+lane_ir_CLUSTER = flow/dict_cluster/config.mk
+lane_ir_LANE = flow/dict_lane/floorplan.mk
+lane_ir_PITCH = $(shell awk 'BEGIN { printf "%.3f", $(call mk_value,LANE_HEIGHT,$(lane_ir_CLUSTER)) + \
+    $(call mk_value,LANE_CHANNEL,$(lane_ir_CLUSTER)) }')
+lane_ir_ARGS = --config signoff/dict_lane.toml --core-bottom 0.540 --lane-pitch $(lane_ir_PITCH) \
+    $(foreach name,MESH_PITCH MESH_OFFSET MESH_WIDTH MESH_SPACING LANE_WIDTH LANE_HEIGHT, \
+      --$(subst _,-,$(shell echo $(name) | tr A-Z a-z)) $(call mk_value,$(name),$(lane_ir_CLUSTER))) \
+    --lane-bottom $(call mk_value,CLUSTER_EDGE_Y,$(lane_ir_CLUSTER)) \
+    --strap-pitch $(call mk_value,LANE_STRAP_PITCH,$(lane_ir_LANE)) \
+    --strap-offset $(call mk_value,LANE_STRAP_OFFSET,$(lane_ir_LANE)) --strap-width 0.120 --strap-spacing 0.072
+.PHONY: lane-ir-sources lane-ir-sources-check lane-ir-sources-bad
+lane-ir-sources:
+	python3 scripts/lane_ir_sources.py $(lane_ir_ARGS)
+
+lane-ir-sources-check:
+	python3 scripts/lane_ir_sources.py $(lane_ir_ARGS) --check
+
+# A mesh pitch that does not divide the lane pitch must be refused
+lane-ir-sources-bad:
+	@if python3 scripts/lane_ir_sources.py $(subst --mesh-pitch $(call mk_value,MESH_PITCH,$(lane_ir_CLUSTER)),--mesh-pitch 20.000,$(lane_ir_ARGS)) --check; then \
+	  echo "FAIL: a 20 um mesh pitch was accepted"; exit 1; \
+	else \
+	  echo "PASS: a 20 um mesh pitch is refused"; \
+	fi

@@ -214,7 +214,7 @@ delays in functional mode. In shift mode every port has 30% of the ``scan_clk`` 
      - 1
      -
      -
-     - scan shift clock, 10 ns
+     - scan shift clock, 10 ns, held low in functional mode
    * - ``rst_n``
      - in
      - 1
@@ -251,7 +251,7 @@ delays in functional mode. In shift mode every port has 30% of the ``scan_clk`` 
      - 18
      - ``scan_clk``
      -
-     - outputs of the same chains, tied to 0 in the RTL
+     - outputs of the same chains, tied to 0 in the RTL and joined to the chains by the flow
    * - ``core_ready``
      - out
      - 1

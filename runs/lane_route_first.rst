@@ -55,3 +55,20 @@ Changes for run 15
   and legalization moved it.
 
 Detailed routing was not started on run 14.
+
+Run 15
+------
+
+Run 15 made the three changes above and was stopped after placement. With
+the remap 6.4 um further west, global placement spread the merge unit
+between the remap and the ping-pong buffers, and setup after placement
+repair fell from -3.0 ps (run 13) to -729.0 ps, TNS -1,346,936 ps in the
+functional mode. The worst paths ran from one merge head through the
+116-bit compare to the other head's slots, through a dozen wire buffers
+(``u_back/u_merge/u_head_b/slot[76]``, 1,587 ps of arrival against 858 ps
+required).
+
+Run 16 puts the remap back at x = 75.02 um and starts the page bus band at
+x = 85.0 um instead, east of the remap, so that no page pin lies over a
+macro and the merge unit keeps the placement of run 13. The other two
+changes stay.

@@ -37,12 +37,12 @@ modes = ["func"]
 input_ns = [0.0, 1.800]
 output_ns = [0.0, 1.800]
 
-# Hardened lane, eight copies, with the views that the lane flow writes
+# Hardened lane, eight copies, with the hand-off views of the routed lane
 [[macro]]
 name = "dict_lane"
-lef = "build/dict_lane/views/dict_lane.lef"
+lef = "build/dict_lane/handoff/dict_lane.lef"
 gds = "build/dict_lane/results/asap7/dict_lane/base/6_final.gds"
-lib = { slow = "build/dict_lane/views/dict_lane_slow.lib", typical = "build/dict_lane/views/dict_lane_typical.lib", fast = "build/dict_lane/views/dict_lane_fast.lib" }
+lib = { slow = "build/dict_lane/handoff/dict_lane_slow.lib", typical = "build/dict_lane/handoff/dict_lane_typical.lib", fast = "build/dict_lane/handoff/dict_lane_fast.lib" }
 
 # SRAM macros inside the lanes
 [[macro]]

@@ -100,28 +100,31 @@ from = ["access_write", "access_address", "access_data", "access_read_data"]
 reason = "held stable from before their toggle changes until the other side has used them"
 
 # SRAM power at the specification's estimates, and the top's via stacks
-# The top's M8 straps cross the lane every 27 um per rail (VDD at y = 12 + 27j,
-# VSS at y = 25.5 + 27j), with a via stack to every lane M5 strap of the same
-# net (pitch 5.376 um). The lane is fed only at those points.
+# BEGIN lane power sources, written by scripts/lane_ir_sources.py
+# The top's M8 straps cross every lane at the same heights (mesh pitch 26.16 um,
+# 9 to a lane pitch), with a via stack to every lane M5 strap of the same net.
+# The lane is fed only at those points.
 [power]
 macro_mw = { fakeram7_256x32 = 2.0, fakeram_256x128 = 6.0, fakeram_256x64 = 4.0, fakeram7_64x256 = 6.0, fakeregfile_64x64 = 2.0 }
 sources.VDD = [
-    ["M5", 2.892, 12.0], ["M5", 8.268, 12.0], ["M5", 13.644, 12.0], ["M5", 19.020, 12.0], ["M5", 24.396, 12.0], ["M5", 29.772, 12.0], ["M5", 35.148, 12.0], ["M5", 40.524, 12.0], ["M5", 45.900, 12.0], ["M5", 51.276, 12.0], ["M5", 56.652, 12.0], ["M5", 62.028, 12.0], ["M5", 67.404, 12.0], ["M5", 72.780, 12.0], ["M5", 78.156, 12.0], ["M5", 83.532, 12.0], ["M5", 88.908, 12.0], ["M5", 94.284, 12.0], ["M5", 99.660, 12.0], ["M5", 105.036, 12.0], ["M5", 110.412, 12.0], ["M5", 115.788, 12.0], ["M5", 121.164, 12.0], ["M5", 126.540, 12.0], ["M5", 131.916, 12.0], ["M5", 137.292, 12.0], ["M5", 142.668, 12.0], ["M5", 148.044, 12.0],
-    ["M5", 2.892, 39.0], ["M5", 8.268, 39.0], ["M5", 13.644, 39.0], ["M5", 19.020, 39.0], ["M5", 24.396, 39.0], ["M5", 29.772, 39.0], ["M5", 35.148, 39.0], ["M5", 40.524, 39.0], ["M5", 45.900, 39.0], ["M5", 51.276, 39.0], ["M5", 56.652, 39.0], ["M5", 62.028, 39.0], ["M5", 67.404, 39.0], ["M5", 72.780, 39.0], ["M5", 78.156, 39.0], ["M5", 83.532, 39.0], ["M5", 88.908, 39.0], ["M5", 94.284, 39.0], ["M5", 99.660, 39.0], ["M5", 105.036, 39.0], ["M5", 110.412, 39.0], ["M5", 115.788, 39.0], ["M5", 121.164, 39.0], ["M5", 126.540, 39.0], ["M5", 131.916, 39.0], ["M5", 137.292, 39.0], ["M5", 142.668, 39.0], ["M5", 148.044, 39.0],
-    ["M5", 2.892, 66.0], ["M5", 8.268, 66.0], ["M5", 13.644, 66.0], ["M5", 19.020, 66.0], ["M5", 24.396, 66.0], ["M5", 29.772, 66.0], ["M5", 35.148, 66.0], ["M5", 40.524, 66.0], ["M5", 45.900, 66.0], ["M5", 51.276, 66.0], ["M5", 56.652, 66.0], ["M5", 62.028, 66.0], ["M5", 67.404, 66.0], ["M5", 72.780, 66.0], ["M5", 78.156, 66.0], ["M5", 83.532, 66.0], ["M5", 88.908, 66.0], ["M5", 94.284, 66.0], ["M5", 99.660, 66.0], ["M5", 105.036, 66.0], ["M5", 110.412, 66.0], ["M5", 115.788, 66.0], ["M5", 121.164, 66.0], ["M5", 126.540, 66.0], ["M5", 131.916, 66.0], ["M5", 137.292, 66.0], ["M5", 142.668, 66.0], ["M5", 148.044, 66.0],
-    ["M5", 2.892, 93.0], ["M5", 8.268, 93.0], ["M5", 13.644, 93.0], ["M5", 19.020, 93.0], ["M5", 24.396, 93.0], ["M5", 29.772, 93.0], ["M5", 35.148, 93.0], ["M5", 40.524, 93.0], ["M5", 45.900, 93.0], ["M5", 51.276, 93.0], ["M5", 56.652, 93.0], ["M5", 62.028, 93.0], ["M5", 67.404, 93.0], ["M5", 72.780, 93.0], ["M5", 78.156, 93.0], ["M5", 83.532, 93.0], ["M5", 88.908, 93.0], ["M5", 94.284, 93.0], ["M5", 99.660, 93.0], ["M5", 105.036, 93.0], ["M5", 110.412, 93.0], ["M5", 115.788, 93.0], ["M5", 121.164, 93.0], ["M5", 126.540, 93.0], ["M5", 131.916, 93.0], ["M5", 137.292, 93.0], ["M5", 142.668, 93.0], ["M5", 148.044, 93.0],
-    ["M5", 2.892, 120.0], ["M5", 8.268, 120.0], ["M5", 13.644, 120.0], ["M5", 19.020, 120.0], ["M5", 24.396, 120.0], ["M5", 29.772, 120.0], ["M5", 35.148, 120.0], ["M5", 40.524, 120.0], ["M5", 45.900, 120.0], ["M5", 51.276, 120.0], ["M5", 56.652, 120.0], ["M5", 62.028, 120.0], ["M5", 67.404, 120.0], ["M5", 72.780, 120.0], ["M5", 78.156, 120.0], ["M5", 83.532, 120.0], ["M5", 88.908, 120.0], ["M5", 94.284, 120.0], ["M5", 99.660, 120.0], ["M5", 105.036, 120.0], ["M5", 110.412, 120.0], ["M5", 115.788, 120.0], ["M5", 121.164, 120.0], ["M5", 126.540, 120.0], ["M5", 131.916, 120.0], ["M5", 137.292, 120.0], ["M5", 142.668, 120.0], ["M5", 148.044, 120.0],
-    ["M5", 2.892, 147.0], ["M5", 8.268, 147.0], ["M5", 13.644, 147.0], ["M5", 19.020, 147.0], ["M5", 24.396, 147.0], ["M5", 29.772, 147.0], ["M5", 35.148, 147.0], ["M5", 40.524, 147.0], ["M5", 45.900, 147.0], ["M5", 51.276, 147.0], ["M5", 56.652, 147.0], ["M5", 62.028, 147.0], ["M5", 67.404, 147.0], ["M5", 72.780, 147.0], ["M5", 78.156, 147.0], ["M5", 83.532, 147.0], ["M5", 88.908, 147.0], ["M5", 94.284, 147.0], ["M5", 99.660, 147.0], ["M5", 105.036, 147.0], ["M5", 110.412, 147.0], ["M5", 115.788, 147.0], ["M5", 121.164, 147.0], ["M5", 126.540, 147.0], ["M5", 131.916, 147.0], ["M5", 137.292, 147.0], ["M5", 142.668, 147.0], ["M5", 148.044, 147.0],
-    ["M5", 2.892, 174.0], ["M5", 8.268, 174.0], ["M5", 13.644, 174.0], ["M5", 19.020, 174.0], ["M5", 24.396, 174.0], ["M5", 29.772, 174.0], ["M5", 35.148, 174.0], ["M5", 40.524, 174.0], ["M5", 45.900, 174.0], ["M5", 51.276, 174.0], ["M5", 56.652, 174.0], ["M5", 62.028, 174.0], ["M5", 67.404, 174.0], ["M5", 72.780, 174.0], ["M5", 78.156, 174.0], ["M5", 83.532, 174.0], ["M5", 88.908, 174.0], ["M5", 94.284, 174.0], ["M5", 99.660, 174.0], ["M5", 105.036, 174.0], ["M5", 110.412, 174.0], ["M5", 115.788, 174.0], ["M5", 121.164, 174.0], ["M5", 126.540, 174.0], ["M5", 131.916, 174.0], ["M5", 137.292, 174.0], ["M5", 142.668, 174.0], ["M5", 148.044, 174.0],
-    ["M5", 2.892, 201.0], ["M5", 8.268, 201.0], ["M5", 13.644, 201.0], ["M5", 19.020, 201.0], ["M5", 24.396, 201.0], ["M5", 29.772, 201.0], ["M5", 35.148, 201.0], ["M5", 40.524, 201.0], ["M5", 45.900, 201.0], ["M5", 51.276, 201.0], ["M5", 56.652, 201.0], ["M5", 62.028, 201.0], ["M5", 67.404, 201.0], ["M5", 72.780, 201.0], ["M5", 78.156, 201.0], ["M5", 83.532, 201.0], ["M5", 88.908, 201.0], ["M5", 94.284, 201.0], ["M5", 99.660, 201.0], ["M5", 105.036, 201.0], ["M5", 110.412, 201.0], ["M5", 115.788, 201.0], ["M5", 121.164, 201.0], ["M5", 126.540, 201.0], ["M5", 131.916, 201.0], ["M5", 137.292, 201.0], ["M5", 142.668, 201.0], ["M5", 148.044, 201.0],
+    ["M5", 2.892, 18.820], ["M5", 8.268, 18.820], ["M5", 13.644, 18.820], ["M5", 19.020, 18.820], ["M5", 24.396, 18.820], ["M5", 29.772, 18.820], ["M5", 35.148, 18.820], ["M5", 40.524, 18.820], ["M5", 45.900, 18.820], ["M5", 51.276, 18.820], ["M5", 56.652, 18.820], ["M5", 62.028, 18.820], ["M5", 67.404, 18.820], ["M5", 72.780, 18.820], ["M5", 78.156, 18.820], ["M5", 83.532, 18.820], ["M5", 88.908, 18.820], ["M5", 94.284, 18.820], ["M5", 99.660, 18.820], ["M5", 105.036, 18.820], ["M5", 110.412, 18.820], ["M5", 115.788, 18.820], ["M5", 121.164, 18.820], ["M5", 126.540, 18.820], ["M5", 131.916, 18.820], ["M5", 137.292, 18.820], ["M5", 142.668, 18.820], ["M5", 148.044, 18.820],
+    ["M5", 2.892, 44.980], ["M5", 8.268, 44.980], ["M5", 13.644, 44.980], ["M5", 19.020, 44.980], ["M5", 24.396, 44.980], ["M5", 29.772, 44.980], ["M5", 35.148, 44.980], ["M5", 40.524, 44.980], ["M5", 45.900, 44.980], ["M5", 51.276, 44.980], ["M5", 56.652, 44.980], ["M5", 62.028, 44.980], ["M5", 67.404, 44.980], ["M5", 72.780, 44.980], ["M5", 78.156, 44.980], ["M5", 83.532, 44.980], ["M5", 88.908, 44.980], ["M5", 94.284, 44.980], ["M5", 99.660, 44.980], ["M5", 105.036, 44.980], ["M5", 110.412, 44.980], ["M5", 115.788, 44.980], ["M5", 121.164, 44.980], ["M5", 126.540, 44.980], ["M5", 131.916, 44.980], ["M5", 137.292, 44.980], ["M5", 142.668, 44.980], ["M5", 148.044, 44.980],
+    ["M5", 2.892, 71.140], ["M5", 8.268, 71.140], ["M5", 13.644, 71.140], ["M5", 19.020, 71.140], ["M5", 24.396, 71.140], ["M5", 29.772, 71.140], ["M5", 35.148, 71.140], ["M5", 40.524, 71.140], ["M5", 45.900, 71.140], ["M5", 51.276, 71.140], ["M5", 56.652, 71.140], ["M5", 62.028, 71.140], ["M5", 67.404, 71.140], ["M5", 72.780, 71.140], ["M5", 78.156, 71.140], ["M5", 83.532, 71.140], ["M5", 88.908, 71.140], ["M5", 94.284, 71.140], ["M5", 99.660, 71.140], ["M5", 105.036, 71.140], ["M5", 110.412, 71.140], ["M5", 115.788, 71.140], ["M5", 121.164, 71.140], ["M5", 126.540, 71.140], ["M5", 131.916, 71.140], ["M5", 137.292, 71.140], ["M5", 142.668, 71.140], ["M5", 148.044, 71.140],
+    ["M5", 2.892, 97.300], ["M5", 8.268, 97.300], ["M5", 13.644, 97.300], ["M5", 19.020, 97.300], ["M5", 24.396, 97.300], ["M5", 29.772, 97.300], ["M5", 35.148, 97.300], ["M5", 40.524, 97.300], ["M5", 45.900, 97.300], ["M5", 51.276, 97.300], ["M5", 56.652, 97.300], ["M5", 62.028, 97.300], ["M5", 67.404, 97.300], ["M5", 72.780, 97.300], ["M5", 78.156, 97.300], ["M5", 83.532, 97.300], ["M5", 88.908, 97.300], ["M5", 94.284, 97.300], ["M5", 99.660, 97.300], ["M5", 105.036, 97.300], ["M5", 110.412, 97.300], ["M5", 115.788, 97.300], ["M5", 121.164, 97.300], ["M5", 126.540, 97.300], ["M5", 131.916, 97.300], ["M5", 137.292, 97.300], ["M5", 142.668, 97.300], ["M5", 148.044, 97.300],
+    ["M5", 2.892, 123.460], ["M5", 8.268, 123.460], ["M5", 13.644, 123.460], ["M5", 19.020, 123.460], ["M5", 24.396, 123.460], ["M5", 29.772, 123.460], ["M5", 35.148, 123.460], ["M5", 40.524, 123.460], ["M5", 45.900, 123.460], ["M5", 51.276, 123.460], ["M5", 56.652, 123.460], ["M5", 62.028, 123.460], ["M5", 67.404, 123.460], ["M5", 72.780, 123.460], ["M5", 78.156, 123.460], ["M5", 83.532, 123.460], ["M5", 88.908, 123.460], ["M5", 94.284, 123.460], ["M5", 99.660, 123.460], ["M5", 105.036, 123.460], ["M5", 110.412, 123.460], ["M5", 115.788, 123.460], ["M5", 121.164, 123.460], ["M5", 126.540, 123.460], ["M5", 131.916, 123.460], ["M5", 137.292, 123.460], ["M5", 142.668, 123.460], ["M5", 148.044, 123.460],
+    ["M5", 2.892, 149.620], ["M5", 8.268, 149.620], ["M5", 13.644, 149.620], ["M5", 19.020, 149.620], ["M5", 24.396, 149.620], ["M5", 29.772, 149.620], ["M5", 35.148, 149.620], ["M5", 40.524, 149.620], ["M5", 45.900, 149.620], ["M5", 51.276, 149.620], ["M5", 56.652, 149.620], ["M5", 62.028, 149.620], ["M5", 67.404, 149.620], ["M5", 72.780, 149.620], ["M5", 78.156, 149.620], ["M5", 83.532, 149.620], ["M5", 88.908, 149.620], ["M5", 94.284, 149.620], ["M5", 99.660, 149.620], ["M5", 105.036, 149.620], ["M5", 110.412, 149.620], ["M5", 115.788, 149.620], ["M5", 121.164, 149.620], ["M5", 126.540, 149.620], ["M5", 131.916, 149.620], ["M5", 137.292, 149.620], ["M5", 142.668, 149.620], ["M5", 148.044, 149.620],
+    ["M5", 2.892, 175.780], ["M5", 8.268, 175.780], ["M5", 13.644, 175.780], ["M5", 19.020, 175.780], ["M5", 24.396, 175.780], ["M5", 29.772, 175.780], ["M5", 35.148, 175.780], ["M5", 40.524, 175.780], ["M5", 45.900, 175.780], ["M5", 51.276, 175.780], ["M5", 56.652, 175.780], ["M5", 62.028, 175.780], ["M5", 67.404, 175.780], ["M5", 72.780, 175.780], ["M5", 78.156, 175.780], ["M5", 83.532, 175.780], ["M5", 88.908, 175.780], ["M5", 94.284, 175.780], ["M5", 99.660, 175.780], ["M5", 105.036, 175.780], ["M5", 110.412, 175.780], ["M5", 115.788, 175.780], ["M5", 121.164, 175.780], ["M5", 126.540, 175.780], ["M5", 131.916, 175.780], ["M5", 137.292, 175.780], ["M5", 142.668, 175.780], ["M5", 148.044, 175.780],
+    ["M5", 2.892, 201.940], ["M5", 8.268, 201.940], ["M5", 13.644, 201.940], ["M5", 19.020, 201.940], ["M5", 24.396, 201.940], ["M5", 29.772, 201.940], ["M5", 35.148, 201.940], ["M5", 40.524, 201.940], ["M5", 45.900, 201.940], ["M5", 51.276, 201.940], ["M5", 56.652, 201.940], ["M5", 62.028, 201.940], ["M5", 67.404, 201.940], ["M5", 72.780, 201.940], ["M5", 78.156, 201.940], ["M5", 83.532, 201.940], ["M5", 88.908, 201.940], ["M5", 94.284, 201.940], ["M5", 99.660, 201.940], ["M5", 105.036, 201.940], ["M5", 110.412, 201.940], ["M5", 115.788, 201.940], ["M5", 121.164, 201.940], ["M5", 126.540, 201.940], ["M5", 131.916, 201.940], ["M5", 137.292, 201.940], ["M5", 142.668, 201.940], ["M5", 148.044, 201.940],
 ]
 sources.VSS = [
-    ["M5", 2.700, 25.5], ["M5", 8.076, 25.5], ["M5", 13.452, 25.5], ["M5", 18.828, 25.5], ["M5", 24.204, 25.5], ["M5", 29.580, 25.5], ["M5", 34.956, 25.5], ["M5", 40.332, 25.5], ["M5", 45.708, 25.5], ["M5", 51.084, 25.5], ["M5", 56.460, 25.5], ["M5", 61.836, 25.5], ["M5", 67.212, 25.5], ["M5", 72.588, 25.5], ["M5", 77.964, 25.5], ["M5", 83.340, 25.5], ["M5", 88.716, 25.5], ["M5", 94.092, 25.5], ["M5", 99.468, 25.5], ["M5", 104.844, 25.5], ["M5", 110.220, 25.5], ["M5", 115.596, 25.5], ["M5", 120.972, 25.5], ["M5", 126.348, 25.5], ["M5", 131.724, 25.5], ["M5", 137.100, 25.5], ["M5", 142.476, 25.5], ["M5", 147.852, 25.5],
-    ["M5", 2.700, 52.5], ["M5", 8.076, 52.5], ["M5", 13.452, 52.5], ["M5", 18.828, 52.5], ["M5", 24.204, 52.5], ["M5", 29.580, 52.5], ["M5", 34.956, 52.5], ["M5", 40.332, 52.5], ["M5", 45.708, 52.5], ["M5", 51.084, 52.5], ["M5", 56.460, 52.5], ["M5", 61.836, 52.5], ["M5", 67.212, 52.5], ["M5", 72.588, 52.5], ["M5", 77.964, 52.5], ["M5", 83.340, 52.5], ["M5", 88.716, 52.5], ["M5", 94.092, 52.5], ["M5", 99.468, 52.5], ["M5", 104.844, 52.5], ["M5", 110.220, 52.5], ["M5", 115.596, 52.5], ["M5", 120.972, 52.5], ["M5", 126.348, 52.5], ["M5", 131.724, 52.5], ["M5", 137.100, 52.5], ["M5", 142.476, 52.5], ["M5", 147.852, 52.5],
-    ["M5", 2.700, 79.5], ["M5", 8.076, 79.5], ["M5", 13.452, 79.5], ["M5", 18.828, 79.5], ["M5", 24.204, 79.5], ["M5", 29.580, 79.5], ["M5", 34.956, 79.5], ["M5", 40.332, 79.5], ["M5", 45.708, 79.5], ["M5", 51.084, 79.5], ["M5", 56.460, 79.5], ["M5", 61.836, 79.5], ["M5", 67.212, 79.5], ["M5", 72.588, 79.5], ["M5", 77.964, 79.5], ["M5", 83.340, 79.5], ["M5", 88.716, 79.5], ["M5", 94.092, 79.5], ["M5", 99.468, 79.5], ["M5", 104.844, 79.5], ["M5", 110.220, 79.5], ["M5", 115.596, 79.5], ["M5", 120.972, 79.5], ["M5", 126.348, 79.5], ["M5", 131.724, 79.5], ["M5", 137.100, 79.5], ["M5", 142.476, 79.5], ["M5", 147.852, 79.5],
-    ["M5", 2.700, 106.5], ["M5", 8.076, 106.5], ["M5", 13.452, 106.5], ["M5", 18.828, 106.5], ["M5", 24.204, 106.5], ["M5", 29.580, 106.5], ["M5", 34.956, 106.5], ["M5", 40.332, 106.5], ["M5", 45.708, 106.5], ["M5", 51.084, 106.5], ["M5", 56.460, 106.5], ["M5", 61.836, 106.5], ["M5", 67.212, 106.5], ["M5", 72.588, 106.5], ["M5", 77.964, 106.5], ["M5", 83.340, 106.5], ["M5", 88.716, 106.5], ["M5", 94.092, 106.5], ["M5", 99.468, 106.5], ["M5", 104.844, 106.5], ["M5", 110.220, 106.5], ["M5", 115.596, 106.5], ["M5", 120.972, 106.5], ["M5", 126.348, 106.5], ["M5", 131.724, 106.5], ["M5", 137.100, 106.5], ["M5", 142.476, 106.5], ["M5", 147.852, 106.5],
-    ["M5", 2.700, 133.5], ["M5", 8.076, 133.5], ["M5", 13.452, 133.5], ["M5", 18.828, 133.5], ["M5", 24.204, 133.5], ["M5", 29.580, 133.5], ["M5", 34.956, 133.5], ["M5", 40.332, 133.5], ["M5", 45.708, 133.5], ["M5", 51.084, 133.5], ["M5", 56.460, 133.5], ["M5", 61.836, 133.5], ["M5", 67.212, 133.5], ["M5", 72.588, 133.5], ["M5", 77.964, 133.5], ["M5", 83.340, 133.5], ["M5", 88.716, 133.5], ["M5", 94.092, 133.5], ["M5", 99.468, 133.5], ["M5", 104.844, 133.5], ["M5", 110.220, 133.5], ["M5", 115.596, 133.5], ["M5", 120.972, 133.5], ["M5", 126.348, 133.5], ["M5", 131.724, 133.5], ["M5", 137.100, 133.5], ["M5", 142.476, 133.5], ["M5", 147.852, 133.5],
-    ["M5", 2.700, 160.5], ["M5", 8.076, 160.5], ["M5", 13.452, 160.5], ["M5", 18.828, 160.5], ["M5", 24.204, 160.5], ["M5", 29.580, 160.5], ["M5", 34.956, 160.5], ["M5", 40.332, 160.5], ["M5", 45.708, 160.5], ["M5", 51.084, 160.5], ["M5", 56.460, 160.5], ["M5", 61.836, 160.5], ["M5", 67.212, 160.5], ["M5", 72.588, 160.5], ["M5", 77.964, 160.5], ["M5", 83.340, 160.5], ["M5", 88.716, 160.5], ["M5", 94.092, 160.5], ["M5", 99.468, 160.5], ["M5", 104.844, 160.5], ["M5", 110.220, 160.5], ["M5", 115.596, 160.5], ["M5", 120.972, 160.5], ["M5", 126.348, 160.5], ["M5", 131.724, 160.5], ["M5", 137.100, 160.5], ["M5", 142.476, 160.5], ["M5", 147.852, 160.5],
-    ["M5", 2.700, 187.5], ["M5", 8.076, 187.5], ["M5", 13.452, 187.5], ["M5", 18.828, 187.5], ["M5", 24.204, 187.5], ["M5", 29.580, 187.5], ["M5", 34.956, 187.5], ["M5", 40.332, 187.5], ["M5", 45.708, 187.5], ["M5", 51.084, 187.5], ["M5", 56.460, 187.5], ["M5", 61.836, 187.5], ["M5", 67.212, 187.5], ["M5", 72.588, 187.5], ["M5", 77.964, 187.5], ["M5", 83.340, 187.5], ["M5", 88.716, 187.5], ["M5", 94.092, 187.5], ["M5", 99.468, 187.5], ["M5", 104.844, 187.5], ["M5", 110.220, 187.5], ["M5", 115.596, 187.5], ["M5", 120.972, 187.5], ["M5", 126.348, 187.5], ["M5", 131.724, 187.5], ["M5", 137.100, 187.5], ["M5", 142.476, 187.5], ["M5", 147.852, 187.5],
-    ["M5", 2.700, 214.5], ["M5", 8.076, 214.5], ["M5", 13.452, 214.5], ["M5", 18.828, 214.5], ["M5", 24.204, 214.5], ["M5", 29.580, 214.5], ["M5", 34.956, 214.5], ["M5", 40.332, 214.5], ["M5", 45.708, 214.5], ["M5", 51.084, 214.5], ["M5", 56.460, 214.5], ["M5", 61.836, 214.5], ["M5", 67.212, 214.5], ["M5", 72.588, 214.5], ["M5", 77.964, 214.5], ["M5", 83.340, 214.5], ["M5", 88.716, 214.5], ["M5", 94.092, 214.5], ["M5", 99.468, 214.5], ["M5", 104.844, 214.5], ["M5", 110.220, 214.5], ["M5", 115.596, 214.5], ["M5", 120.972, 214.5], ["M5", 126.348, 214.5], ["M5", 131.724, 214.5], ["M5", 137.100, 214.5], ["M5", 142.476, 214.5], ["M5", 147.852, 214.5],
+    ["M5", 2.700, 5.740], ["M5", 8.076, 5.740], ["M5", 13.452, 5.740], ["M5", 18.828, 5.740], ["M5", 24.204, 5.740], ["M5", 29.580, 5.740], ["M5", 34.956, 5.740], ["M5", 40.332, 5.740], ["M5", 45.708, 5.740], ["M5", 51.084, 5.740], ["M5", 56.460, 5.740], ["M5", 61.836, 5.740], ["M5", 67.212, 5.740], ["M5", 72.588, 5.740], ["M5", 77.964, 5.740], ["M5", 83.340, 5.740], ["M5", 88.716, 5.740], ["M5", 94.092, 5.740], ["M5", 99.468, 5.740], ["M5", 104.844, 5.740], ["M5", 110.220, 5.740], ["M5", 115.596, 5.740], ["M5", 120.972, 5.740], ["M5", 126.348, 5.740], ["M5", 131.724, 5.740], ["M5", 137.100, 5.740], ["M5", 142.476, 5.740], ["M5", 147.852, 5.740],
+    ["M5", 2.700, 31.900], ["M5", 8.076, 31.900], ["M5", 13.452, 31.900], ["M5", 18.828, 31.900], ["M5", 24.204, 31.900], ["M5", 29.580, 31.900], ["M5", 34.956, 31.900], ["M5", 40.332, 31.900], ["M5", 45.708, 31.900], ["M5", 51.084, 31.900], ["M5", 56.460, 31.900], ["M5", 61.836, 31.900], ["M5", 67.212, 31.900], ["M5", 72.588, 31.900], ["M5", 77.964, 31.900], ["M5", 83.340, 31.900], ["M5", 88.716, 31.900], ["M5", 94.092, 31.900], ["M5", 99.468, 31.900], ["M5", 104.844, 31.900], ["M5", 110.220, 31.900], ["M5", 115.596, 31.900], ["M5", 120.972, 31.900], ["M5", 126.348, 31.900], ["M5", 131.724, 31.900], ["M5", 137.100, 31.900], ["M5", 142.476, 31.900], ["M5", 147.852, 31.900],
+    ["M5", 2.700, 58.060], ["M5", 8.076, 58.060], ["M5", 13.452, 58.060], ["M5", 18.828, 58.060], ["M5", 24.204, 58.060], ["M5", 29.580, 58.060], ["M5", 34.956, 58.060], ["M5", 40.332, 58.060], ["M5", 45.708, 58.060], ["M5", 51.084, 58.060], ["M5", 56.460, 58.060], ["M5", 61.836, 58.060], ["M5", 67.212, 58.060], ["M5", 72.588, 58.060], ["M5", 77.964, 58.060], ["M5", 83.340, 58.060], ["M5", 88.716, 58.060], ["M5", 94.092, 58.060], ["M5", 99.468, 58.060], ["M5", 104.844, 58.060], ["M5", 110.220, 58.060], ["M5", 115.596, 58.060], ["M5", 120.972, 58.060], ["M5", 126.348, 58.060], ["M5", 131.724, 58.060], ["M5", 137.100, 58.060], ["M5", 142.476, 58.060], ["M5", 147.852, 58.060],
+    ["M5", 2.700, 84.220], ["M5", 8.076, 84.220], ["M5", 13.452, 84.220], ["M5", 18.828, 84.220], ["M5", 24.204, 84.220], ["M5", 29.580, 84.220], ["M5", 34.956, 84.220], ["M5", 40.332, 84.220], ["M5", 45.708, 84.220], ["M5", 51.084, 84.220], ["M5", 56.460, 84.220], ["M5", 61.836, 84.220], ["M5", 67.212, 84.220], ["M5", 72.588, 84.220], ["M5", 77.964, 84.220], ["M5", 83.340, 84.220], ["M5", 88.716, 84.220], ["M5", 94.092, 84.220], ["M5", 99.468, 84.220], ["M5", 104.844, 84.220], ["M5", 110.220, 84.220], ["M5", 115.596, 84.220], ["M5", 120.972, 84.220], ["M5", 126.348, 84.220], ["M5", 131.724, 84.220], ["M5", 137.100, 84.220], ["M5", 142.476, 84.220], ["M5", 147.852, 84.220],
+    ["M5", 2.700, 110.380], ["M5", 8.076, 110.380], ["M5", 13.452, 110.380], ["M5", 18.828, 110.380], ["M5", 24.204, 110.380], ["M5", 29.580, 110.380], ["M5", 34.956, 110.380], ["M5", 40.332, 110.380], ["M5", 45.708, 110.380], ["M5", 51.084, 110.380], ["M5", 56.460, 110.380], ["M5", 61.836, 110.380], ["M5", 67.212, 110.380], ["M5", 72.588, 110.380], ["M5", 77.964, 110.380], ["M5", 83.340, 110.380], ["M5", 88.716, 110.380], ["M5", 94.092, 110.380], ["M5", 99.468, 110.380], ["M5", 104.844, 110.380], ["M5", 110.220, 110.380], ["M5", 115.596, 110.380], ["M5", 120.972, 110.380], ["M5", 126.348, 110.380], ["M5", 131.724, 110.380], ["M5", 137.100, 110.380], ["M5", 142.476, 110.380], ["M5", 147.852, 110.380],
+    ["M5", 2.700, 136.540], ["M5", 8.076, 136.540], ["M5", 13.452, 136.540], ["M5", 18.828, 136.540], ["M5", 24.204, 136.540], ["M5", 29.580, 136.540], ["M5", 34.956, 136.540], ["M5", 40.332, 136.540], ["M5", 45.708, 136.540], ["M5", 51.084, 136.540], ["M5", 56.460, 136.540], ["M5", 61.836, 136.540], ["M5", 67.212, 136.540], ["M5", 72.588, 136.540], ["M5", 77.964, 136.540], ["M5", 83.340, 136.540], ["M5", 88.716, 136.540], ["M5", 94.092, 136.540], ["M5", 99.468, 136.540], ["M5", 104.844, 136.540], ["M5", 110.220, 136.540], ["M5", 115.596, 136.540], ["M5", 120.972, 136.540], ["M5", 126.348, 136.540], ["M5", 131.724, 136.540], ["M5", 137.100, 136.540], ["M5", 142.476, 136.540], ["M5", 147.852, 136.540],
+    ["M5", 2.700, 162.700], ["M5", 8.076, 162.700], ["M5", 13.452, 162.700], ["M5", 18.828, 162.700], ["M5", 24.204, 162.700], ["M5", 29.580, 162.700], ["M5", 34.956, 162.700], ["M5", 40.332, 162.700], ["M5", 45.708, 162.700], ["M5", 51.084, 162.700], ["M5", 56.460, 162.700], ["M5", 61.836, 162.700], ["M5", 67.212, 162.700], ["M5", 72.588, 162.700], ["M5", 77.964, 162.700], ["M5", 83.340, 162.700], ["M5", 88.716, 162.700], ["M5", 94.092, 162.700], ["M5", 99.468, 162.700], ["M5", 104.844, 162.700], ["M5", 110.220, 162.700], ["M5", 115.596, 162.700], ["M5", 120.972, 162.700], ["M5", 126.348, 162.700], ["M5", 131.724, 162.700], ["M5", 137.100, 162.700], ["M5", 142.476, 162.700], ["M5", 147.852, 162.700],
+    ["M5", 2.700, 188.860], ["M5", 8.076, 188.860], ["M5", 13.452, 188.860], ["M5", 18.828, 188.860], ["M5", 24.204, 188.860], ["M5", 29.580, 188.860], ["M5", 34.956, 188.860], ["M5", 40.332, 188.860], ["M5", 45.708, 188.860], ["M5", 51.084, 188.860], ["M5", 56.460, 188.860], ["M5", 61.836, 188.860], ["M5", 67.212, 188.860], ["M5", 72.588, 188.860], ["M5", 77.964, 188.860], ["M5", 83.340, 188.860], ["M5", 88.716, 188.860], ["M5", 94.092, 188.860], ["M5", 99.468, 188.860], ["M5", 104.844, 188.860], ["M5", 110.220, 188.860], ["M5", 115.596, 188.860], ["M5", 120.972, 188.860], ["M5", 126.348, 188.860], ["M5", 131.724, 188.860], ["M5", 137.100, 188.860], ["M5", 142.476, 188.860], ["M5", 147.852, 188.860],
+    ["M5", 2.700, 215.020], ["M5", 8.076, 215.020], ["M5", 13.452, 215.020], ["M5", 18.828, 215.020], ["M5", 24.204, 215.020], ["M5", 29.580, 215.020], ["M5", 34.956, 215.020], ["M5", 40.332, 215.020], ["M5", 45.708, 215.020], ["M5", 51.084, 215.020], ["M5", 56.460, 215.020], ["M5", 61.836, 215.020], ["M5", 67.212, 215.020], ["M5", 72.588, 215.020], ["M5", 77.964, 215.020], ["M5", 83.340, 215.020], ["M5", 88.716, 215.020], ["M5", 94.092, 215.020], ["M5", 99.468, 215.020], ["M5", 104.844, 215.020], ["M5", 110.220, 215.020], ["M5", 115.596, 215.020], ["M5", 120.972, 215.020], ["M5", 126.348, 215.020], ["M5", 131.724, 215.020], ["M5", 137.100, 215.020], ["M5", 142.476, 215.020], ["M5", 147.852, 215.020],
 ]
+# END lane power sources

@@ -49,11 +49,16 @@ foreach inst [$block getInsts] {
 }
 
 # Order and stitch each chain
-# The chain runs from the band of scan_in to the south edge, jumps to the
-# north edge and comes back down to the band of scan_out, so that both ends
-# lie near their ports. Within a band it runs west to east and back.
+# The chain leaves its ports along one half of the block and comes back
+# along the other half, so that both ends lie near the ports. Ports on a
+# west or east edge split the block into a south and a north half: the
+# chain runs from the ports' band to the south edge, jumps to the north edge
+# and comes back down. Ports on the south edge split it into a west and an
+# east half: the chain runs north along the west half and back south along
+# the east half. Within a band of rows it runs west to east and back.
 set dbu [$block getDbUnitsPerMicron]
 set band_dbu [expr { int($band_height * $dbu) }]
+set die [$block getDieArea]
 set order_file [open $::env(STITCH_ORDER) w]
 foreach {bit clock flops} $chains {
   set scan_in [$block findBTerm "scan_in\[$bit\]"]
@@ -63,15 +68,25 @@ foreach {bit clock flops} $chains {
   }
   set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
   set pin_band [expr { [$pin_box yMin] / $band_dbu }]
+  set on_side_edge [expr { [$pin_box xMin] <= [$die xMin] || [$pin_box xMax] >= [$die xMax] }]
+  if { !$on_side_edge && [$pin_box yMin] > [$die yMin] } {
+    utl::error FLW 25 "Scan port scan_in\[$bit\] is on neither a side edge nor the south edge"
+  }
 
   # Sort by leg, band, position along the band, then name (lsort is stable)
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set band [expr { $y / $band_dbu }]
-    set leg [expr { $band <= $pin_band ? 0 : 1 }]
+    if { $on_side_edge } {
+      set leg [expr { $band <= $pin_band ? 0 : 1 }]
+      set step [expr { -$band }]
+    } else {
+      set leg [expr { $x <= [$pin_box xMin] ? 0 : 1 }]
+      set step [expr { $leg == 0 ? $band : -$band }]
+    }
     set along [expr { $band % 2 == 0 ? $x : -$x }]
-    lappend keyed [list $leg [expr { -$band }] $along [$inst getName] $inst]
+    lappend keyed [list $leg $step $along [$inst getName] $inst]
   }
   set ordered [lsort -index 3 $keyed]
   set ordered [lsort -index 2 -integer $ordered]

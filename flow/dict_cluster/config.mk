@@ -53,9 +53,15 @@ export MACRO_ROWS_HALO_X = 0.540
 export MACRO_ROWS_HALO_Y = 0.540
 
 # Power grid
-# M8 and M9 straps of each rail every 20 um, VDD and VSS 10 um apart.
-export MESH_PITCH = 20.000
-export MESH_OFFSET = 5.000
+# M8 and M9 straps of each rail every 26.16 um, VSS and VDD half a pitch
+# apart. Nine pitches make one lane pitch, so every lane is fed at the same
+# heights, and the straps of a rail stay within the 30 um that the lane's
+# own drop allows. The offset is the centre of the first VSS strap above
+# the core's south edge.
+export MESH_PITCH = 26.160
+export MESH_OFFSET = 9.520
+export MESH_WIDTH = 1.600
+export MESH_SPACING = 11.480
 export SPINE_STRAP_PITCH = 10.752
 export SPINE_STRAP_OFFSET = 2.700
 

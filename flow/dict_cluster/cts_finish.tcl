@@ -10,9 +10,11 @@ estimate_parasitics -placement
 
 # Repair setup and hold on the built tree
 # The spine's registers are balanced against the lanes' insertion delay, so
-# each input port's hold check spans most of a 0.7 ns tree on one side and
-# none on the other, and takes several delay cells. The buffer count is
-# allowed to reach 60% of the cells for that.
+# each input port's hold check spans a tree of about 1 ns on one side and
+# none on the other, and takes several delay cells. The kit's hold buffers
+# (HB1xp67 to HB4xp67), barred from mapping with the other weak cells, are
+# allowed here, and the buffer count may reach 60% of the cells.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -max_buffer_percent 60
 detailed_placement
 global_connect

@@ -15,10 +15,10 @@ add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M5 -width 0.120 -spacing 0.072 -pitch $::env(SPINE_STRAP_PITCH) \
   -offset $::env(SPINE_STRAP_OFFSET)
-add_pdn_stripe -grid spine -layer M8 -width 1.600 -spacing 8.400 -pitch $::env(MESH_PITCH) \
-  -offset $::env(MESH_OFFSET)
-add_pdn_stripe -grid spine -layer M9 -width 1.600 -spacing 8.400 -pitch $::env(MESH_PITCH) \
-  -offset $::env(MESH_OFFSET)
+add_pdn_stripe -grid spine -layer M8 -width $::env(MESH_WIDTH) -spacing $::env(MESH_SPACING) \
+  -pitch $::env(MESH_PITCH) -offset $::env(MESH_OFFSET)
+add_pdn_stripe -grid spine -layer M9 -width $::env(MESH_WIDTH) -spacing $::env(MESH_SPACING) \
+  -pitch $::env(MESH_PITCH) -offset $::env(MESH_OFFSET)
 add_pdn_connect -grid spine -layers {M1 M2}
 add_pdn_connect -grid spine -layers {M2 M5}
 
@@ -30,7 +30,6 @@ add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
 # Lane supply pins
 # Every M8 strap that crosses a lane gets a via stack down to each lane M5
-# strap under it. With a 20 um mesh pitch the straps of one rail stand 20 um
-# apart, within the 30 um that the lane's own drop allows.
+# strap under it.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells dict_lane -orient {R0 MY}
 add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.080

@@ -5,3 +5,10 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 
 # Lane layout for the GDS merge
 export ADDITIONAL_GDS = $(CLUSTER_LANE_GDS)
+
+# Continue past global-route overflow into detailed routing
+# The first passes left overflow at the spine's south end, where the port
+# registers' hold buffers gather (runs/cluster_route_first.rst). The
+# detailed router is left to resolve it, and a detailed route with opens
+# or shorts fails the routing check in sign-off.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

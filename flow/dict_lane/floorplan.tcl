@@ -73,11 +73,9 @@ set index_height 42.000
 place_locked [lindex $index 0] $channel_east_x $upper_y R0
 place_locked [lindex $index 1] $channel_east_x [expr { $upper_y + $index_height }] R0
 
-# Remap: north edge, west of the page bus band, facing east
-# The page pins start at x = 78 on the north edge, and a macro under them
-# leaves their first routing cells no horizontal track.
+# Remap: north edge, facing east to the final merge pass
 set remap [macros_of fakeregfile_64x64]
 set remap_height 28.000
-set remap_x 68.580
+set remap_x [expr { $channel_east_x + 16.720 + 1.080 }]
 set remap_y [top_flush $remap_height]
 place_locked [lindex $remap 0] $remap_x $remap_y MY

@@ -53,7 +53,9 @@ set strap_pitch $::env(LANE_STRAP_PITCH)
 set strap_offset $::env(LANE_STRAP_OFFSET)
 set track_pitch 0.048
 set track_offset 0.012
-set x_start 78.000
+# The band starts east of the remap macro on the north edge, because a
+# macro under a page pin leaves its first routing cells no horizontal track.
+set x_start 85.000
 set track [expr { int(ceil(($x_start - $track_offset) / $track_pitch)) }]
 set page_in [ports_by_bit page_in*]
 set page_out [ports_by_bit page_out*]

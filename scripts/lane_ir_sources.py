@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+"""Lane power sources at the top's via stacks."""
+
+import argparse
+import sys
+
+BEGIN = "# BEGIN lane power sources, written by scripts/lane_ir_sources.py"
+END = "# END lane power sources"
+
+
+def centres(first, pitch, limit):
+    values = []
+    value = first
+    while value < limit:
+        values.append(round(value, 3))
+        value += pitch
+    return values
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--mesh-pitch", type=float, required=True)
+    parser.add_argument("--mesh-offset", type=float, required=True)
+    parser.add_argument("--mesh-width", type=float, required=True)
+    parser.add_argument("--mesh-spacing", type=float, required=True)
+    parser.add_argument("--core-bottom", type=float, required=True)
+    parser.add_argument("--lane-bottom", type=float, required=True)
+    parser.add_argument("--lane-pitch", type=float, required=True)
+    parser.add_argument("--lane-width", type=float, required=True)
+    parser.add_argument("--lane-height", type=float, required=True)
+    parser.add_argument("--strap-pitch", type=float, required=True)
+    parser.add_argument("--strap-offset", type=float, required=True)
+    parser.add_argument("--strap-width", type=float, required=True)
+    parser.add_argument("--strap-spacing", type=float, required=True)
+    parser.add_argument("--check", action="store_true")
+    args = parser.parse_args()
+
+    # Check every lane row sees the same strap heights
+    phase = (args.lane_pitch / args.mesh_pitch) % 1.0
+    if min(phase, 1.0 - phase) > 1e-6:
+        print(f"FAIL lane-ir-sources: lane pitch {args.lane_pitch} is not a multiple of the mesh pitch "
+              f"{args.mesh_pitch}, so the lanes see different feed points")
+        return 1
+
+    # Find M8 strap centres in lane coordinates
+    # pdngen puts the first strap of a pair, VSS, at the offset (its centre)
+    # and VDD one width and one spacing above it, on M8 as on the lane's M5.
+    vss_top = args.core_bottom + args.mesh_offset
+    vdd_top = vss_top + args.mesh_width + args.mesh_spacing
+    rows = {}
+    for net, top in (("VDD", vdd_top), ("VSS", vss_top)):
+        first = (top - args.lane_bottom) % args.mesh_pitch
+        rows[net] = centres(first, args.mesh_pitch, args.lane_height)
+
+    # Find lane M5 strap centres
+    vss_x = args.strap_offset
+    vdd_x = vss_x + args.strap_width + args.strap_spacing
+    columns = {"VDD": centres(vdd_x, args.strap_pitch, args.lane_width),
+               "VSS": centres(vss_x, args.strap_pitch, args.lane_width)}
+
+    # Write the section
+    lines = [BEGIN,
+             f"# The top's M8 straps cross every lane at the same heights (mesh pitch {args.mesh_pitch} um,",
+             f"# {round(args.lane_pitch / args.mesh_pitch)} to a lane pitch), with a via stack to every lane M5 "
+             "strap of the same net.",
+             "# The lane is fed only at those points.",
+             "[power]",
+             "macro_mw = { fakeram7_256x32 = 2.0, fakeram_256x128 = 6.0, fakeram_256x64 = 4.0, "
+             "fakeram7_64x256 = 6.0, fakeregfile_64x64 = 2.0 }"]
+    for net in ("VDD", "VSS"):
+        lines.append(f"sources.{net} = [")
+        for y in rows[net]:
+            points = ", ".join(f'["M5", {x:.3f}, {y:.3f}]' for x in columns[net])
+            lines.append(f"    {points},")
+        lines.append("]")
+    lines.append(END)
+    section = "\n".join(lines) + "\n"
+
+    with open(args.config) as handle:
+        text = handle.read()
+    if BEGIN not in text or END not in text:
+        print(f"FAIL lane-ir-sources: markers not found in {args.config}")
+        return 1
+    head = text[:text.index(BEGIN)]
+    tail = text[text.index(END) + len(END) + 1:]
+    updated = head + section + tail
+    count = sum(len(rows[net]) * len(columns[net]) for net in rows)
+    if args.check:
+        if updated != text:
+            print(f"FAIL lane-ir-sources: {args.config} differs from the mesh settings")
+            return 1
+        print(f"PASS lane-ir-sources: {count} feed points in {args.config} match the mesh")
+        return 0
+    with open(args.config, "w") as handle:
+        handle.write(updated)
+    print(f"Wrote {count} feed points to {args.config}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
