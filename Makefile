@@ -99,6 +99,7 @@ PICTURE_KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 include flow/dict_cluster/cluster.mk
 
 # Checks of the project's own on netlists and layouts
+include scripts/scan.mk
 include scripts/sim.mk
 include scripts/measure.mk
 
@@ -155,7 +156,7 @@ cluster-early: cluster-synth
 # never stops the rest, and make ci fails at the end if any step failed.
 CI_DIR = $(CURDIR)/build/ci
 CI_CORES = 8
-CI_STEPS = model cases net-width ir-sources signoff-lane signoff-cluster lane-flow lane-floorplan lane-early flow-tests \
+CI_STEPS = model cases net-width ir-sources scan-ports signoff-lane signoff-cluster lane-flow lane-floorplan lane-early flow-tests \
     cluster-early
 
 # Run one step
@@ -204,6 +205,8 @@ ci-net-width: ci-cases
 	@$(call ci_step,net-width,scripts/check_net_width.sh)
 ci-ir-sources: ci-cases
 	@$(call ci_step,ir-sources,$(MAKE) --no-print-directory lane-ir-sources-check lane-ir-sources-bad)
+ci-scan-ports: ci-cases
+	@$(call ci_step,scan-ports,$(MAKE) --no-print-directory scan-shift-ports scan-shift-ports-broken)
 
 # Benches and mutants, by the sign-off command
 ci-signoff-lane: ci-net-width

@@ -1,7 +1,7 @@
 # Layout figures of the project's own
 
 FLOW_HOME ?= /opt/orfs/flow
-MEASURE_BUILD ?= /var/cache/maxixe/measure
+MEASURE_BUILD ?= $(CURDIR)/build/measure
 MEASURE_THREADS ?= 2
 MEASURE_CASES = $(MEASURE_BUILD)/cases
 MEASURE_OPENROAD = openroad -no_init -no_splash -threads $(MEASURE_THREADS) -exit

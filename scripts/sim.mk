@@ -1,6 +1,6 @@
 # Netlist simulations
 
-SIM_BUILD ?= /var/cache/maxixe/sim
+SIM_BUILD ?= $(CURDIR)/build/sim
 LANE_NETLIST ?= $(CURDIR)/build/dict_lane/results/asap7/dict_lane/base/6_final.v
 CLUSTER_NETLIST ?= $(CURDIR)/build/dict_cluster/results/asap7/dict_cluster/base/6_final.v
 SIM_TIMEOUT ?= 3600
