@@ -62,7 +62,7 @@ $(eval $(call flow_stage,lane,cts,placecheck,$(LANE_SDC) $(lane_COMMON) flow/dic
 
 # Global route
 lane_grt_COMMANDS = $(call orfs_make,lane) do-grt
-$(eval $(call flow_stage,lane,grt,cts,$(lane_COMMON) flow/dict_lane/route.mk,$(lane_SETTINGS),lane_grt_COMMANDS))
+$(eval $(call flow_stage,lane,grt,cts,$(lane_COMMON) flow/dict_lane/route.mk flow/dict_lane/global_route.tcl,$(lane_SETTINGS),lane_grt_COMMANDS))
 
 # Detailed route and fill cells
 lane_route_COMMANDS = $(call orfs_make,lane) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -286,3 +286,16 @@ lane-ir-sources-bad:
 	else \
 	  echo "PASS: a 20 um mesh pitch is refused"; \
 	fi
+
+# Pictures of the routed layouts, from the GDS
+LAYOUT_PROPERTIES = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+.PHONY: lane-routed-picture cluster-routed-picture
+lane-routed-picture: lane-final
+	klayout -zz -rd gds=$(lane_RESULTS)/6_final.gds -rd layer_properties=$(LAYOUT_PROPERTIES) \
+	  -rd image=$(CURDIR)/doc/images/lane_routed.png -rd width=400 -rd height=600 \
+	  -r $(CURDIR)/flow/common/layout_picture.py
+
+cluster-routed-picture: cluster-final
+	klayout -zz -rd gds=$(cluster_RESULTS)/6_final.gds -rd layer_properties=$(LAYOUT_PROPERTIES) \
+	  -rd image=$(CURDIR)/doc/images/cluster_routed.png -rd width=300 -rd height=780 \
+	  -r $(CURDIR)/flow/common/layout_picture.py

@@ -457,7 +457,29 @@ with the long edge on the spine.
 
 The lane has about 1,650 SRAM input pins, which need hold margin at the fast corner against the macros'
 50 ps hold time. Their clock pins are clocked about 50 ps early, and the remaining hold buffers are counted
-in the cell area. The outline is recomputed at RTL freeze from the area after clock tree synthesis.
+in the cell area.
+
+Outline at RTL freeze
+---------------------
+
+After clock tree synthesis and repair (lane run 17), the lane holds 55,223 cells. Its cells take
+8,092.5 um\ :sup:`2`, its taps 154.1 um\ :sup:`2` and its macros 10,671.9 um\ :sup:`2`, together
+18,918.5 um\ :sup:`2` or 56.5% of the current core of 33,456.3 um\ :sup:`2`. At 53% the core needs
+18,918.5 / 0.53 = 35,695.3 um\ :sup:`2`. With a 3:2 outline the short edge is
+sqrt(35,695.3 / 1.5) = 154.3 um, which rounds up to 154.656 um (358 steps of 0.432 um). The core height
+is then 35,695.3 / 154.656 = 230.8 um, or 855 rows of 0.27 um (230.85 um), and with two rows of margin
+at each edge the die is 231.930 um tall, a ratio of 1.500. The recomputed lane outline is therefore
+154.656 x 231.930 um.
+
+The cluster follows from it with the same spine and edges. The lane pitch must stay a multiple of
+2.16 um, so that every lane origin lies on the rows and the M4 tracks: 241.920 um (112 steps), which
+leaves 9.990 um channels, within the 12 um limit. The cluster is then 2 x (1.128 + 154.656) + 60.024 =
+371.592 um wide and 2 x 4.320 + 4 x 231.930 + 3 x 9.990 = 966.330 um tall, and the M8 and M9 mesh pitch
+becomes 241.920 / 9 = 26.880 um.
+
+The implementation of this release still uses the outline of 149.472 x 224.910 um and the cluster of
+361.224 x 939.870 um, on which every run so far was made. The recomputed outline is the one to adopt
+at the next floorplan iteration.
 
 Inside the lane
 ---------------
@@ -536,10 +558,21 @@ Between ``clk`` and ``ring_clk`` only the resets and the request and acknowledge
 node pass 2-stage synchronizers. The address, write data and read data of a ring access cross as held
 values, which stay stable from before their toggle changes until the other side has used them.
 
-The ``clk`` tree starts at the clock mux at the spine's south end and runs a trunk up the spine to each
-lane's ``clk`` pin. The lane trees are built to one insertion delay, and the top's stations are balanced
-against it. The SRAM clock pins hang on the register tree about 50 ps early. The ring tree is built the same
-way at low speed.
+The ``clk`` tree starts at the clock mux at the spine's south end, which the flow locks in the second row
+beside the ``clk`` pin, and runs up the spine to each lane's ``clk`` pin. The lane trees are built to one
+insertion delay, and the top's stations are balanced against it: the tree builder reads each lane's
+insertion delay from its view and delays the spine's registers to match.
+
+Inside a lane, the SRAM clock pins are taken off the clock net before the tree is built, because the tree
+builder would otherwise give them a tree of their own. Afterwards each pin gets a buffer beside the macro,
+fed from the register tree net that brings the pin nearest 50 ps before the mean arrival at the lane's
+registers. In lane run 17 the 13 pins arrived 55 to 99 ps before the mean of 325 ps at the slow corner,
+as the tree's levels allow. The ring tree is built the same way at low speed.
+
+The cluster's first pass (runs/cluster_route_first.rst) shows what this balancing costs. The lanes'
+clock pins are reached at about 0.6 ns and the spine's registers at about 1.05 ns, and over a tree of that
+length the 5% derates open about 100 ps of hold at every input port, whose budget counts from the
+registers' mean arrival. Each input then takes several delay cells.
 
 The core is pipelined for 943 ps at the slow corner. An SRAM read takes 218 ps from clock to output (240 ps
 with the 10% derate) and an SRAM input needs 50 ps of setup, so every macro output is registered before
@@ -562,6 +595,14 @@ and chain 1 on the ring tree. The cluster has 18: chains 2k and 2k+1 pass straig
 chains 16 (core tree) and 17 (ring tree) are the spine's own. No chain crosses between clock trees or ends on
 a synchronizer's first stage. The scan flop's inverted output can invert a chain, so the shift test compares
 each chain against its polarity as inserted. In the RTL the scan outputs are tied to 0.
+
+The flow swaps every flop for a scan flop after the floorplan and stitches the chains by location after
+placement. A chain leaves its ports along one half of the block and comes back along the other, so that
+both ends lie near the ports: in a lane, whose scan pins are at mid height on the spine edge, it runs to
+the south edge, jumps to the north edge and comes back down; in the spine, whose pins are at the south end,
+it runs north along the west half and back along the east half. Within a band of eight rows it runs west to
+east and back. The lane's chain 0 holds 9,978 flops and chain 1 holds 82; the spine's chain 16 holds
+5,892 and chain 17 holds 22, so the cluster's longest chain is 9,978 flops long.
 
 ``scan_en`` is the test enable of every clock gate, so all gates are open while shifting.
 
