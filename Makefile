@@ -251,7 +251,7 @@ lane-picture: lane-placecheck
 signoff-lane: lane-final
 	signoff run signoff/dict_lane.toml
 
-signoff-cluster: cluster-final lane-views signoff-lane
+signoff-cluster: cluster-gds lane-views signoff-lane
 	signoff run signoff/dict_cluster.toml
 
 own-checks: scan-shift-lane scan-shift-cluster reset-x-lane reset-x-cluster latency-cluster slvt-share outline \
@@ -295,7 +295,7 @@ lane-routed-picture: lane-final
 	  -rd image=$(CURDIR)/doc/images/lane_routed.png -rd width=400 -rd height=600 \
 	  -r $(CURDIR)/flow/common/layout_picture.py
 
-cluster-routed-picture: cluster-final
+cluster-routed-picture: cluster-gds
 	klayout -zz -rd gds=$(cluster_RESULTS)/6_final.gds -rd layer_properties=$(LAYOUT_PROPERTIES) \
 	  -rd image=$(CURDIR)/doc/images/cluster_routed.png -rd width=300 -rd height=780 \
 	  -r $(CURDIR)/flow/common/layout_picture.py

@@ -35,7 +35,18 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 11   merge compare in reg     placed, checks pass       -903.2  -2.0e6  -13.5                 8,472      57.7 %       lane_merge_timing
 12   run 10 RTL, 8 threads    placed, checks pass       -56.9   -5,667  -15.2                 7,105      53.6 %       lane_merge_timing
 13   setup repair at place    placed, checks pass       -3.0    -3.0    -0.0                  7,136      53.7 %       lane_place_repair
+14   scan, clock trees        global route failed       -45.1           8.0    100                                 lane_route_first
+15   remap west of page band  placed, stopped           -729.0  -1.3e6  -12.8                                       lane_route_first
+16   page band east of remap  global route failed       0.1             -78.2  11                   8,093      56.5 %   lane_route_first
+17   chains end at ports      global route failed       0.1             -78.2  11                   8,093      56.5 %   lane_route_first
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
+
+From run 14 the slack columns are the flow's own figures after repair on the
+built clock tree, with ``scan_en`` free and placement-estimated parasitics,
+except run 15, which stopped at placement. Run 17 repeats run 16 with the
+chain order that ends each chain at its ports and gives the same tree and
+repair; its first global route continued past the overflow, and the
+incremental route after repair stopped on it.
 
 No stage up to placement draws random numbers: the pins and macros are
 placed by script, and global placement, repair and legalization are

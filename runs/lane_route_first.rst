@@ -72,3 +72,35 @@ Run 16 puts the remap back at x = 75.02 um and starts the page bus band at
 x = 85.0 um instead, east of the remap, so that no page pin lies over a
 macro and the merge unit keeps the placement of run 13. The other two
 changes stay.
+
+Runs 16 to 19: global routing
+-----------------------------
+
+Run 16 placed as run 13 did (-8.1 ps in the functional mode after placement
+repair, the merge loop again). After the tree, repair met setup (+0.1 ps)
+but stopped on hold at -78.2 ps (RSZ-0064), after 184 hold buffers, on scan
+inputs of the input queue entries, whose neighbours in the chain sit behind
+other clock gates. Global routing then left 11 overflowing cells in the
+east-west channel between the table banks and the index buffer::
+
+    M2              570542        203431           35.66%             1 /  0 /  2
+    M4              609606        120093           19.70%             1 /  0 /  5
+    M5              577592        194566           33.69%             0 /  1 /  4
+    Total          2546210        965141           37.91%             2 /  1 / 11
+
+Run 17, with the chain order that ends each chain at its ports, built the
+same tree. It let global routing continue past the overflow, and the
+incremental route after repair stopped on it (GRT-0116), with the router's
+note ``Try reduce the layer adjustment from 25% to 18%`` (GRT-0704).
+
+Run 18 set the track reserve to 18%. The platform's setting is stored in the
+database at floorplan, so the first attempt through ``FASTROUTE_TCL`` changed
+nothing; the lane now sets it in its pre-global-route hook. Global routing
+then converged with no overflow (35.0% of the tracks used). Setup repair with
+global-route parasitics took the lane from -84.2 ps to -15.9 ps (71
+endpoints, a stash clock gate's enable the worst), and hold repair then ran
+at about one endpoint in 8 s over 3,742 endpoints (-97.7 ps, ``page_out``
+registers and scan inputs) and was stopped after 11 minutes.
+
+Run 19 repairs setup alone after global routing and leaves hold as the tree
+stage left it, for sign-off to judge on the routed lane.

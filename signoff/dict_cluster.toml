@@ -2,6 +2,9 @@
 include = "signoff/dict_cluster.limits.toml"
 design = "designs/dict_cluster.json"
 
+# Eight lanes flattened into most checks
+patience = 4
+
 # Flow results
 [files]
 synth = "build/dict_cluster/results/asap7/dict_cluster/base/1_2_yosys.v"

@@ -1,6 +1,7 @@
 # dict_lane sign-off configuration
 include = "signoff/dict_lane.limits.toml"
 design = "designs/dict_lane.json"
+patience = 2
 
 # Flow results
 [files]

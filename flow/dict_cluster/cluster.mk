@@ -98,12 +98,16 @@ $(eval $(call flow_stage,cluster,grt,cts,$(cluster_COMMON) flow/dict_cluster/rou
 cluster_route_COMMANDS = $(call orfs_make,cluster) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 $(eval $(call flow_stage,cluster,route,grt,$(cluster_COMMON),$(cluster_SETTINGS),cluster_route_COMMANDS))
 
-# Metal fill, final database, netlist, parasitics and GDS with the lane's layout
-# The GDS merge reads the routed lane's GDS, whatever database the views
-# came from.
-cluster_final_COMMANDS = $(call orfs_make,cluster) do-finish && $(call orfs_make,cluster) do-gds
-$(eval $(call flow_stage,cluster,final,route,$(cluster_COMMON) flow/dict_cluster/route.mk,$(cluster_SETTINGS) $(lane_final_HASH),cluster_final_COMMANDS))
-$(cluster_final_STAMP): | $(lane_final_STAMP)
+# Metal fill, final database, netlist and parasitics
+cluster_final_COMMANDS = $(call orfs_make,cluster) do-finish
+$(eval $(call flow_stage,cluster,final,route,$(cluster_COMMON) flow/dict_cluster/route.mk,$(cluster_SETTINGS),cluster_final_COMMANDS))
+
+# GDS with the lane's layout
+# The merge reads the routed lane's GDS, whatever database the views came
+# from.
+cluster_gds_COMMANDS = $(call orfs_make,cluster) do-gds
+$(eval $(call flow_stage,cluster,gds,final,$(cluster_COMMON),$(cluster_SETTINGS) $(lane_final_HASH),cluster_gds_COMMANDS))
+$(cluster_gds_STAMP): | $(lane_final_STAMP)
 
 # Global-route trial of the spine: overflow, slow-corner timing, picture
 cluster_groute_COMMANDS = $(call orfs_run,cluster,$(CURDIR)/flow/dict_cluster/route_trial.tcl,5_0_route_trial)

@@ -6,3 +6,10 @@
 # itself proposed 18% (GRT-0704). The floorplan stores the platform's
 # setting in the database, so it is replaced here, before global routing.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.18
+
+# Repair setup alone after global routing
+# In run 18 hold repair with global-route parasitics took about 8 s an
+# endpoint over 3,742 failing endpoints, mostly scan inputs and page bus
+# inputs, and was stopped after 11 minutes. Hold is left as the clock tree
+# stage's repair left it, and sign-off judges it on the routed lane.
+set ::env(HOLD_SLACK_MARGIN) -1000
