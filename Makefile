@@ -204,9 +204,9 @@ ci-cases: ci-model
 ci-net-width: ci-cases
 	@$(call ci_step,net-width,scripts/check_net_width.sh)
 ci-ir-sources: ci-cases
-	@$(call ci_step,ir-sources,$(MAKE) --no-print-directory lane-ir-sources-check lane-ir-sources-bad)
+	@$(call ci_step,ir-sources,$(MAKE) -j 1 --no-print-directory lane-ir-sources-check lane-ir-sources-bad)
 ci-scan-ports: ci-cases
-	@$(call ci_step,scan-ports,$(MAKE) --no-print-directory scan-shift-ports scan-shift-ports-broken)
+	@$(call ci_step,scan-ports,$(MAKE) -j 1 --no-print-directory scan-shift-ports scan-shift-ports-broken)
 
 # Benches and mutants, by the sign-off command
 ci-signoff-lane: ci-net-width

@@ -99,8 +99,11 @@ cluster_route_COMMANDS = $(call orfs_make,cluster) do-5_2_route do-5_3_fillcell 
 $(eval $(call flow_stage,cluster,route,grt,$(cluster_COMMON),$(cluster_SETTINGS),cluster_route_COMMANDS))
 
 # Metal fill, final database, netlist and parasitics
-cluster_final_COMMANDS = $(call orfs_make,cluster) do-finish
-$(eval $(call flow_stage,cluster,final,route,$(cluster_COMMON) flow/dict_cluster/route.mk,$(cluster_SETTINGS),cluster_final_COMMANDS))
+# The final report's drop analysis needs M8 and M9 resistance, which the
+# hook gives.
+cluster_final_COMMANDS = $(call orfs_make,cluster) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/dict_cluster/final_report.tcl \
+    do-finish
+$(eval $(call flow_stage,cluster,final,route,$(cluster_COMMON) flow/dict_cluster/route.mk flow/dict_cluster/final_report.tcl,$(cluster_SETTINGS),cluster_final_COMMANDS))
 
 # GDS with the lane's layout
 # The merge reads the routed lane's GDS, whatever database the views came
