@@ -287,15 +287,14 @@ lane-ir-sources-bad:
 	  echo "PASS: a 20 um mesh pitch is refused"; \
 	fi
 
-# Pictures of the routed layouts, from the GDS
-LAYOUT_PROPERTIES = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+# Pictures of the routed layouts, from the final DEF and the LEF views
 .PHONY: lane-routed-picture cluster-routed-picture
 lane-routed-picture: lane-final
-	klayout -zz -rd gds=$(lane_RESULTS)/6_final.gds -rd layer_properties=$(LAYOUT_PROPERTIES) \
-	  -rd image=$(CURDIR)/doc/images/lane_routed.png -rd width=400 -rd height=600 \
+	klayout -zz -rd layout=$(lane_RESULTS)/6_final.def -rd lefs="$(LANE_PICTURE_LEFS)" \
+	  -rd image=$(CURDIR)/doc/images/lane_routed.png -rd width=300 -rd height=450 \
 	  -r $(CURDIR)/flow/common/layout_picture.py
 
-cluster-routed-picture: cluster-gds
-	klayout -zz -rd gds=$(cluster_RESULTS)/6_final.gds -rd layer_properties=$(LAYOUT_PROPERTIES) \
+cluster-routed-picture: cluster-final
+	klayout -zz -rd layout=$(cluster_RESULTS)/6_final.def -rd lefs="$(CLUSTER_PICTURE_LEFS)" \
 	  -rd image=$(CURDIR)/doc/images/cluster_routed.png -rd width=300 -rd height=780 \
 	  -r $(CURDIR)/flow/common/layout_picture.py

@@ -82,8 +82,9 @@ resets, page and credits.
      - M8 straps at most 30 um apart over the lanes, with a via stack to every lane M5 strap that they
        cross. The lane's analysis takes its supply only at those points.
      - Lane sign-off IR run with those sources, and the project's script that adds the drops of both
-       levels. Planned: the lane's feed points are in its sign-off configuration, but no IR run has been
-       made, and they still have to follow the top's strap pitch.
+       levels. Partly done: the top's mesh pitch is 26.16 um, nine to a lane pitch, so all eight lanes are
+       fed at the same points, and the lane's sign-off sources are generated from the mesh settings and
+       checked in CI. No IR run has been made yet.
    * - DR-7
      - The sort key was bits 115:0 of the word, which puts the length above byte 0, so "b" sorts before
        "aa".
@@ -115,7 +116,9 @@ resets, page and credits.
      - SRAM clock pins are clocked about 50 ps early, the remaining hold buffers are counted, and the
        outline is recomputed at RTL freeze from the area after clock tree synthesis.
      - Lane hold at the fast corner in the sign-off timing run, and the cell count after clock tree
-       synthesis in the run table. Planned.
+       synthesis in the run table. Partly done: in lane run 17 the 13 SRAM clock pins arrive 55 to 99 ps
+       before the registers' mean, the lane has 55,223 cells after the tree, and the outline is
+       recomputed in the specification. The sign-off timing run has not been made.
    * - DR-11
      - ``NET_WIDTH`` = 2 has 127 run-pair starts over seven passes. At two cycles each to load both heads
        the stripe takes about 10,604 cycles.

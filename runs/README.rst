@@ -35,10 +35,12 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 11   merge compare in reg     placed, checks pass       -903.2  -2.0e6  -13.5                 8,472      57.7 %       lane_merge_timing
 12   run 10 RTL, 8 threads    placed, checks pass       -56.9   -5,667  -15.2                 7,105      53.6 %       lane_merge_timing
 13   setup repair at place    placed, checks pass       -3.0    -3.0    -0.0                  7,136      53.7 %       lane_place_repair
-14   scan, clock trees        global route failed       -45.1           8.0    100                                 lane_route_first
-15   remap west of page band  placed, stopped           -729.0  -1.3e6  -12.8                                       lane_route_first
-16   page band east of remap  global route failed       0.1             -78.2  11                   8,093      56.5 %   lane_route_first
-17   chains end at ports      global route failed       0.1             -78.2  11                   8,093      56.5 %   lane_route_first
+14   scan, clock trees        global route failed       -45.1           8.0    100                                    lane_route_first
+15   remap west of band       placed, stopped           -729.0  -1.3e6  -12.8                                         lane_route_first
+16   band east of remap       global route failed       0.1             -78.2  11             8,093      56.5 %       lane_route_first
+17   chains end at ports      global route failed       0.1             -78.2  11             8,093      56.5 %       lane_route_first
+18   18% track reserve        stopped in hold repair    -15.9           -97.7  0                                      lane_route_first
+19   setup repair only at GR  @RUN19@
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
@@ -98,13 +100,19 @@ same on the views of lane run 13: 26,413 cells, no global-route overflow,
 +55.4 ps after global route, and -231.1 ps with ``scan_en`` free. Every figure rests on the
 trial lane view, whose clocks are ideal, so each is an estimate.
 
-===  ======================  ==========================  ======  ========  ====  ========  ===  =========  =========================
-Run  Change                  Stage reached               WNS     TNS       Hold  Overflow  DRC  Cell area  Record
-===  ======================  ==========================  ======  ========  ====  ========  ===  =========  =========================
-C1   spine 89.976 um         global route, by hand       -546.5  -125,032        0              7,200      cluster_place_spine_90
-C2   spine 60.024 um         global route, by hand       -537.6  -133,944        0              7,191      cluster_place_spine_60
-C3   lane outline, SDC       placed, checks pass         47.8    0                              3,657      cluster_place_outline
-C4   collector in banks      global route trial          51.8    0         11.2  0              3,672      cluster_place_outline
-C5   views of lane run 13    global route trial          53.6    0         10.4  0              3,673      cluster_place_outline
-===  ======================  ==========================  ======  ========  ====  ========  ===  =========  =========================
+===  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
+Run  Change                  Stage reached               WNS     TNS       Hold   Overflow  DRC  Cell area  Record
+===  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
+C1   spine 89.976 um         global route, by hand       -546.5  -125,032         0              7,200      cluster_place_spine_90
+C2   spine 60.024 um         global route, by hand       -537.6  -133,944         0              7,191      cluster_place_spine_60
+C3   lane outline, SDC       placed, checks pass         47.8    0                               3,657      cluster_place_outline
+C4   collector in banks      global route trial          51.8    0         11.2   0              3,672      cluster_place_outline
+C5   views of lane run 13    global route trial          53.6    0         10.4   0              3,673      cluster_place_outline
+C6   scan, clock trees       repair stopped (RSZ-0060)   -1,364                                             cluster_route_first
+C7   muxes at clock pins     placed, stopped             -256.0                                             cluster_route_first
+C8   buffer limit 60%        global route                -1,260  -893,202  1.0    1,963                     cluster_route_first
+C9   hold buffers allowed    stopped at synthesis                                                           cluster_route_first
+C10  views of lane run 17    routed, final database      -406.9            -37.3  0         0               cluster_route_first
+===  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
+
 

@@ -53,3 +53,21 @@ Changes that followed
   every lane is fed at the same heights and the lane's IR sources are the
   same for all eight copies.
 - Global routing continues past overflow into detailed routing.
+
+Run C10: routed on the views of lane run 17
+-------------------------------------------
+
+Run C10 is the first cluster to be routed, with ``LANE_VIEW_STAGE=cts``: its
+lane views come from lane run 17 after its clock tree, because the routed
+lane was not ready. With the kit's hold buffers allowed, repair after the
+tree inserted 3,612 hold buffers (20,054 in C8) and left setup at -406.9 ps
+and hold at -37.3 ps in the flow's own view, with ``scan_en`` free.
+Placement, after its repair, had been at +3.6 ps in the functional mode.
+Global routing had no overflow (9.6% of the tracks used), and detailed
+routing ended with no violation after 45 minutes on eight threads, at a
+peak of 33.5 GB. The final report's own drop analysis, fed by the flow's
+default sources, gave a worst drop of 66.6 mV on VDD; sign-off's IR check,
+with its own sources, is the figure that counts.
+
+The sign-off run of the cluster reads the hand-off views of the routed lane,
+not the views that C10 was built on (see the runs table).
