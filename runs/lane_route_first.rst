@@ -104,3 +104,11 @@ registers and scan inputs) and was stopped after 11 minutes.
 
 Run 19 repairs setup alone after global routing and leaves hold as the tree
 stage left it, for sign-off to judge on the routed lane.
+
+Run 19 passed global routing with no overflow and repaired setup to the
+same -15.9 ps. Its detailed route reached 5 violations after its third
+optimization pass (20,996 after the first, 3,028, 2,580, 167, 42, 28, then
+5) and stayed at 5 through the router's later passes on stubborn tiles,
+past an hour of routing on eight threads. The run was still going when these
+records were written, so the lane has no final database, GDS or hand-off
+views yet.
