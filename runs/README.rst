@@ -40,14 +40,13 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 16   band east of remap       global route failed       0.1             -78.2  11             8,093      56.5 %       lane_route_first
 17   chains end at ports      global route failed       0.1             -78.2  11             8,093      56.5 %       lane_route_first
 18   18% track reserve        stopped in hold repair    -15.9           -97.7  0                                      lane_route_first
-19   setup repair only at GR  routing unfinished        -15.9           -78.2  0         5                            lane_route_first
+19   setup repair only at GR  routed, GDS               -15.9           -78.2  0         5                            lane_route_first
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
 built clock tree, with ``scan_en`` free and placement-estimated parasitics,
 except run 15, which stopped at placement, and runs 18 and 19, whose setup figure is after repair with
-global-route parasitics. Run 19's DRC column is the detailed router's count when these records were
-written. Run 17 repeats run 16 with the
+global-route parasitics. Run 19's DRC column is the detailed router's final count. Run 17 repeats run 16 with the
 chain order that ends each chain at its ports and gives the same tree and
 repair; its first global route continued past the overflow, and the
 incremental route after repair stopped on it.

@@ -108,7 +108,17 @@ stage left it, for sign-off to judge on the routed lane.
 Run 19 passed global routing with no overflow and repaired setup to the
 same -15.9 ps. Its detailed route reached 5 violations after its third
 optimization pass (20,996 after the first, 3,028, 2,580, 167, 42, 28, then
-5) and stayed at 5 through the router's later passes on stubborn tiles,
-past an hour of routing on eight threads. The run was still going when these
-records were written, so the lane has no final database, GDS or hand-off
-views yet.
+5) and stayed at 5 through the router's later passes on stubborn tiles, until
+it ended after its 60th such pass, 95 minutes after it started. The five are
+M4 spacing faults between an SRAM's first or last pin and the macro stacked
+against it, where two macros abut with no gap (the ping-pong buffers at
+y = 47.38 and 177.55 um, the table banks at 42.58 um, the index buffers at
+140.02 um)::
+
+    violation type: Metal Spacing
+        srcs: inst:u_back/g_buffer\[0\].u_buffer_a/u_macro net:u_back/buffer_b_read_data\[256\]
+        bbox = (116.2220, 47.3760) - (116.2580, 47.4240) on Layer M4
+
+Fill, the final report and the GDS then ran, so the lane has a final
+database, netlist, SPEF and GDS with these five faults. A gap of a few
+tracks between stacked macros is the fix for the next floorplan.
