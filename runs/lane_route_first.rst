@@ -122,3 +122,17 @@ y = 47.38 and 177.55 um, the table banks at 42.58 um, the index buffers at
 Fill, the final report and the GDS then ran, so the lane has a final
 database, netlist, SPEF and GDS with these five faults. A gap of a few
 tracks between stacked macros is the fix for the next floorplan.
+
+First full sign-off run
+-----------------------
+
+``signoff run signoff/dict_lane.toml`` on run 19 took about 17 minutes and
+gave ``SIGNOFF FAIL dict_lane``: 19 checks passed (DRC, LVS, equivalence,
+RTL match, placement, grid, macros, corners, parasitics, SDC, exceptions,
+constrained, bench, coverage, mutants among them), routing and slack were
+open on their pending rows, and gatesim, structure, crossings, power, ir,
+clocks, electrical and record failed. Its figures::
+
+    setup_slack_ns=-0.060505 hold_slack_ns=-0.25378 cell_area_um2=8125.7 core_area_um2=33456
+
+Every failing item is listed in ``signoff/pending`` with its figure.

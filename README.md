@@ -16,11 +16,13 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is not signed off, and no full sign-off run has been recorded at either level yet. Both levels
+The design is not signed off. The lane's first full `signoff run` (run 19) gave SIGNOFF FAIL: 19 checks pass,
+including DRC, LVS and equivalence; gatesim, structure, crossings, power, ir, clocks, electrical and
+record fail, and routing and slack (setup -60.5 ps, hold -253.8 ps) are open, each listed in
+`signoff/pending`. The cluster has no full run yet. Both levels
 have been routed once. The cluster (run C10) routed with no violation, on views of the lane taken after its
 clock tree. The lane (run 19) routed with 5 M4 spacing faults where stacked SRAMs abut, and has a final
-database, netlist, SPEF and GDS. The lane's first full `signoff run` and the cluster's GDS merge were started
-on these results but had not finished when this was written.
+database, netlist, SPEF, GDS and hand-off views; the cluster's GDS merge has run.
 
 RTL freeze: the RTL and models are frozen at commit 63f5b14. A later RTL change needs a reason from a
 report, a review or a failing test, cited in its commit message. Coverage runs in CI from this point.
@@ -36,8 +38,8 @@ report, a review or a failing test, cited in its commit message. Coverage runs i
 | Lane clock trees | built; SRAM clock pins 55 to 99 ps before the registers' mean |
 | Lane routing | routed (run 19): no global-route overflow, 5 DRC faults at abutting SRAMs; GDS written |
 | Cluster clock trees and routing | routed with no violation on post-tree lane views (run C10); setup and hold open |
-| GDS, lane hand-off views | lane GDS built; lane views and the cluster GDS merge started, not finished |
-| Full `signoff run` at either level | not run, so nothing is signed off |
+| GDS, lane hand-off views | both GDS built; lane views at three corners built |
+| Full `signoff run` | lane: SIGNOFF FAIL (run 19, see runs/lane_route_first.rst); cluster: not run |
 | Own checks on final netlists | run on the cluster's final netlist with the lane's post-tree netlist (see below); flat timing and IR sum not run |
 
 ## Targets and measured results
@@ -75,7 +77,7 @@ the spine's deep clock tree and the lanes' in zero-delay simulation is suspected
 
 ## Open items
 
-- The lane needs its full `signoff run` on run 19, then the cluster its GDS and full run. The lane's
+- The cluster needs its full `signoff run`; the lane's failing checks need their fixes. The lane's
   stacked SRAMs need a gap of a few tracks, which removes its 5 routing faults. Every miss then goes into `signoff/pending` with its figure;
   the rows there now list what is known to fail.
 - Hold in the lane: repair after the tree stopped at -78.2 ps on scan inputs whose chain neighbours sit
