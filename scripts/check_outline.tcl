@@ -8,39 +8,9 @@ set channel_limit 12.0
 set lane_master dict_lane
 set misses 0
 
-proc fail_now { message } {
-  puts "FAIL outline: $message"
-  puts "OUTLINE CHECK FAILED"
-  exit 1
-}
-
-proc report_check { name ok detail } {
-  if { $ok } {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::misses
-  }
-}
-
-# Open one database
-proc open_block { variable } {
-  if { ![info exists ::env($variable)] || $::env($variable) eq "" } {
-    fail_now "$variable is not set"
-  }
-  set file $::env($variable)
-  if { ![file readable $file] } {
-    fail_now "$variable: there is no file $file"
-  }
-  puts "Reading $file"
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $file
-  set chip [$db getChip]
-  if { $chip eq "NULL" || [$chip getBlock] eq "NULL" } {
-    fail_now "$file holds no block"
-  }
-  return [$chip getBlock]
-}
+set check_name outline
+set check_title "OUTLINE CHECK"
+source [file join [file dirname [info script]] measure_common.tcl]
 
 proc area { master dbu } {
   return [expr { double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]

@@ -6,39 +6,9 @@ if { [info exists ::env(SLVT_LIMIT_PCT)] } {
 }
 set misses 0
 
-proc fail_now { message } {
-  puts "FAIL slvt: $message"
-  puts "SLVT SHARE FAILED"
-  exit 1
-}
-
-proc report_check { name ok detail } {
-  if { $ok } {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::misses
-  }
-}
-
-# Open one database
-proc open_block { variable } {
-  if { ![info exists ::env($variable)] || $::env($variable) eq "" } {
-    fail_now "$variable is not set"
-  }
-  set file $::env($variable)
-  if { ![file readable $file] } {
-    fail_now "$variable: there is no file $file"
-  }
-  puts "Reading $file"
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $file
-  set chip [$db getChip]
-  if { $chip eq "NULL" || [$chip getBlock] eq "NULL" } {
-    fail_now "$file holds no block"
-  }
-  return [$chip getBlock]
-}
+set check_name slvt
+set check_title "SLVT SHARE"
+source [file join [file dirname [info script]] measure_common.tcl]
 
 # Count cells of one block by flavour
 # The judged share is that of logic cells. Fill, decap (LEF class CORE
