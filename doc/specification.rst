@@ -567,7 +567,10 @@ Inside a lane, the SRAM clock pins are taken off the clock net before the tree i
 builder would otherwise give them a tree of their own. Afterwards each pin gets a buffer beside the macro,
 fed from the register tree net that brings the pin nearest 50 ps before the mean arrival at the lane's
 registers. In lane run 17 the 13 pins arrived 55 to 99 ps before the mean of 325 ps at the slow corner,
-as the tree's levels allow. The ring tree is built the same way at low speed.
+as the tree's levels allow. The ring tree is built the same way at low speed, and a chain of buffers at
+the lane's ``ring_clk`` pin then delays it to the core tree's mean arrival. In shift mode ``scan_clk`` drives
+both trees, and without that delay every path between them, and every ring port against the shift
+budgets, would see the difference of the two trees (about 300 ps) as skew.
 
 The cluster's first pass (runs/cluster_route_first.rst) shows what this balancing costs. The lanes'
 clock pins are reached at about 0.6 ns and the spine's registers at about 1.05 ns, and over a tree of that
@@ -601,7 +604,9 @@ placement. A chain leaves its ports along one half of the block and comes back a
 both ends lie near the ports: in a lane, whose scan pins are at mid height on the spine edge, it runs to
 the south edge, jumps to the north edge and comes back down; in the spine, whose pins are at the south end,
 it runs north along the west half and back along the east half. Within a band of eight rows it runs west to
-east and back. The lane's chain 0 holds 9,978 flops and chain 1 holds 82; the spine's chain 16 holds
+east and back. The flops behind one clock gate are kept together and enter the chain at their centre, so
+that a chain changes between gated branches of the tree once for each gate. Each scan output is driven by a
+buffer at its port. The lane's chain 0 holds 9,978 flops and chain 1 holds 82; the spine's chain 16 holds
 5,892 and chain 17 holds 22, so the cluster's longest chain is 9,978 flops long.
 
 ``scan_en`` is the test enable of every clock gate, so all gates are open while shifting.

@@ -28,18 +28,75 @@ proc driver_arrivals { net } {
   return [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
 }
 
-# Find the mean register arrival of each clock
-set register_mean [dict create]
-dict for {clock pins} [::clock_arrival::latencies] {
-  set values {}
-  dict for {pin corners} $pins {
-    if { [dict exists $corners $slow] } {
-      lappend values [dict get $corners $slow]
+# Return the mean register arrival of each clock at the slow corner
+proc register_means { corner } {
+  set means [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set values {}
+    dict for {pin corners} $pins {
+      if { [dict exists $corners $corner] } {
+        lappend values [dict get $corners $corner]
+      }
     }
+    dict set means $clock [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
   }
-  dict set register_mean $clock [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
-  puts [format "Clock tree: %s registers at %.1f ps mean (%s, %d pins)" $clock \
-    [expr { [dict get $register_mean $clock] * 1e12 }] $slow [llength $values]]
+  return $means
+}
+
+# Delay the short tree to the long tree's mean arrival
+# In shift mode scan_clk drives both trees, so every path between them
+# would see the difference of the two trees as skew. A chain of buffers
+# at the short tree's port brings its registers to the other's mean.
+if { [info exists ::env(CTS_MATCH_CLOCKS)] } {
+  lassign $::env(CTS_MATCH_CLOCKS) short_clock long_clock
+  set port [$block findBTerm $short_clock]
+  set port_net [$port getNet]
+  set match_master [[ord::get_db] findMaster $::env(CTS_MATCH_BUFFER)]
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set chain_x [expr { min(max([$port_box xMin], [$core xMin]), [$core xMax] - [$match_master getWidth]) }]
+  set chain_y [expr { min(max([$port_box yMin], [$core yMin]), [$core yMax] - [$match_master getHeight]) }]
+  set loads [$port_net getITerms]
+  set chain_end $port_net
+  set start [dict get [register_means $slow] $short_clock]
+  set target [dict get [register_means $slow] $long_clock]
+  set added 0
+  set count [expr { $target > $start ? 1 : 0 }]
+
+  # Add buffers in rounds, each sized by the delay per buffer so far
+  for { set round 0 } { $round < 6 && $count > 0 } { incr round } {
+    for { set index 0 } { $index < $count } { incr index } {
+      set buffer [odb::dbInst_create $block $match_master "${short_clock}_match_buffer_$added"]
+      $buffer setLocation $chain_x $chain_y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "${short_clock}_match_net_$added"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $chain_end
+      [$buffer findITerm Y] connect $net
+      foreach load $loads {
+        $load disconnect
+        $load connect $net
+      }
+      set chain_end $net
+      incr added
+    }
+    estimate_parasitics -placement
+    set arrival [dict get [register_means $slow] $short_clock]
+    set step [expr { ($arrival - $start) / $added }]
+    if { $step <= 0 } {
+      utl::error FLW 33 "Buffers at the $short_clock port add no delay"
+    }
+    set count [expr { int(floor(($target - $arrival) / $step + 0.5)) }]
+  }
+  set means [register_means $slow]
+  puts [format "Clock tree: %s delayed by %d buffers to %.1f ps, %s at %.1f ps" $short_clock $added \
+    [expr { [dict get $means $short_clock] * 1e12 }] $long_clock [expr { [dict get $means $long_clock] * 1e12 }]]
+}
+
+# Find the mean register arrival of each clock
+set register_mean [register_means $slow]
+dict for {clock mean} $register_mean {
+  puts [format "Clock tree: %s registers at %.1f ps mean (%s)" $clock [expr { $mean * 1e12 }] $slow]
 }
 
 # Hang each SRAM clock pin on the register tree, about 50 ps early

@@ -19,6 +19,48 @@ proc is_synchronizer { inst } {
   return 0
 }
 
+# Return the instance that gates a flop's clock, or an empty string
+proc clock_gate_of { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  if { $net == "NULL" } {
+    return ""
+  }
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]] } {
+      return [[$term getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Return the sort key of a location: leg, step, position along the band
+proc chain_key { x y } {
+  set band [expr { $y / $::band_dbu }]
+  if { $::on_side_edge } {
+    set leg [expr { $band <= $::pin_band ? 0 : 1 }]
+    set step [expr { -$band }]
+  } else {
+    set leg [expr { $x <= [$::pin_box xMin] ? 0 : 1 }]
+    set step [expr { $leg == 0 ? $band : -$band }]
+  }
+  set along [expr { $band % 2 == 0 ? $x : -$x }]
+  return [list $leg $step $along]
+}
+
+# Order a group's flops band by band, west to east and back
+proc serpentine { members } {
+  set keyed {}
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set band [expr { $y / $::band_dbu }]
+    lappend keyed [list $band [expr { $band % 2 == 0 ? $x : -$x }] [$inst getName] $inst]
+  }
+  set keyed [lsort -index 2 $keyed]
+  set keyed [lsort -index 1 -integer $keyed]
+  set keyed [lsort -index 0 -integer $keyed]
+  return [lmap item $keyed { lindex $item 3 }]
+}
+
 # Collect flops of each tree
 set chained [dict create]
 set chains {}
@@ -60,6 +102,7 @@ set dbu [$block getDbUnitsPerMicron]
 set band_dbu [expr { int($band_height * $dbu) }]
 set die [$block getDieArea]
 set order_file [open $::env(STITCH_ORDER) w]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach {bit clock flops} $chains {
   set scan_in [$block findBTerm "scan_in\[$bit\]"]
   set scan_out [$block findBTerm "scan_out\[$bit\]"]
@@ -73,26 +116,35 @@ foreach {bit clock flops} $chains {
     utl::error FLW 25 "Scan port scan_in\[$bit\] is on neither a side edge nor the south edge"
   }
 
-  # Sort by leg, band, position along the band, then name (lsort is stable)
-  set keyed {}
+  # Gather the flops behind each clock gate into one group
+  # Neighbours on one gated branch share their clock, so hold holds on
+  # their scan hops. A group is ordered at its centre, and it enters and
+  # leaves the chain once.
+  set groups [dict create]
   foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set band [expr { $y / $band_dbu }]
-    if { $on_side_edge } {
-      set leg [expr { $band <= $pin_band ? 0 : 1 }]
-      set step [expr { -$band }]
-    } else {
-      set leg [expr { $x <= [$pin_box xMin] ? 0 : 1 }]
-      set step [expr { $leg == 0 ? $band : -$band }]
-    }
-    set along [expr { $band % 2 == 0 ? $x : -$x }]
-    lappend keyed [list $leg $step $along [$inst getName] $inst]
+    set gate [clock_gate_of $inst]
+    dict lappend groups [expr { $gate eq "" ? "flop:[$inst getName]" : "gate:$gate" }] $inst
   }
+  set keyed {}
+  dict for {group members} $groups {
+    set x_sum 0
+    set y_sum 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set x_sum [expr { $x_sum + $x }]
+      set y_sum [expr { $y_sum + $y }]
+    }
+    set x [expr { $x_sum / [llength $members] }]
+    set y [expr { $y_sum / [llength $members] }]
+    lappend keyed [concat [chain_key $x $y] [list $group [serpentine $members]]]
+  }
+
+  # Sort by leg, band, position along the band, then name (lsort is stable)
   set ordered [lsort -index 3 $keyed]
   set ordered [lsort -index 2 -integer $ordered]
   set ordered [lsort -index 1 -integer $ordered]
   set ordered [lsort -index 0 -integer $ordered]
-  set ordered [lmap item $ordered { lindex $item 4 }]
+  set ordered [concat {*}[lmap item $ordered { lindex $item 4 }]]
 
   # Move synchronizer flops away from both ends
   set plain {}
@@ -145,7 +197,21 @@ foreach {bit clock flops} $chains {
       odb::dbNet_destroy $tie_net
     }
   }
-  $scan_out connect $previous
+
+  # Drive scan_out through a buffer at the port
+  # The last flop's output also feeds its own logic, and a port must not
+  # meet logic directly.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
+  set out_net [odb::dbNet_create $block "scan_out_net_$bit"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  $scan_out connect $out_net
+  set out_box [[lindex [$scan_out getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set buffer_x [expr { min(max([$out_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }]
+  set buffer_y [expr { min(max([$out_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
   puts "Chain $bit ($clock): [llength $ordered] flops, [[lindex $ordered 0] getName] to [[lindex $ordered end] getName]"
 }
 close $order_file
@@ -163,5 +229,10 @@ foreach net [$block getNets] {
   }
 }
 puts "Scan stitch: [dict size $chained] flops on [expr { [llength $chains] / 3 }] chains, $removed loop nets removed"
+
+# Legalize and connect the scan output buffers
+detailed_placement
+check_placement
+global_connect
 
 write_db $::env(STITCH_OUTPUT)

@@ -10,3 +10,7 @@ export POST_CTS_TCL = $(COMMON_FLOW)/cts_finish.tcl
 export FLOW_SDC_FILE = $(LANE_SDC)
 export HOLD_SLACK_MARGIN = 8
 export SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+
+# ring_clk tree delayed to the core tree's mean, for shift mode
+export CTS_MATCH_CLOCKS = ring_clk clk
+export CTS_MATCH_BUFFER = BUFx2_ASAP7_75t_L

@@ -11,6 +11,12 @@ set core_right [expr { double([$core xMax]) / $dbu }]
 set core_bottom [expr { ceil(double([$core yMin]) / $dbu / 0.048) * 0.048 }]
 set core_top [expr { double([$core yMax]) / $dbu }]
 
+# Gap between stacked macros
+# Abutting macros put an edge pin of one within M4 spacing of the other (run
+# 19), and a wall of stacked macros makes every M4 route detour around its
+# end. Eight rows between stacked macros let M2 and M4 cross the columns.
+set stack_gap 2.160
+
 # Return the highest origin on the M4 grid that keeps a macro in the core
 proc top_flush { height } {
   return [expr { floor(($::core_top - $height) / 0.048) * 0.048 }]
@@ -38,26 +44,26 @@ set buffers [macros_of fakeram7_64x256]
 set buffer_width 33.250
 set buffer_height 46.800
 set buffer_x [expr { $core_right - $buffer_width }]
-set buffer_top [top_flush [expr { 2 * $buffer_height }]]
+set buffer_top [top_flush [expr { 2 * $buffer_height + $stack_gap }]]
 place_locked [lindex $buffers 0] $buffer_x $core_bottom R0
-place_locked [lindex $buffers 1] $buffer_x [expr { $core_bottom + $buffer_height }] R0
+place_locked [lindex $buffers 1] $buffer_x [expr { $core_bottom + $buffer_height + $stack_gap }] R0
 place_locked [lindex $buffers 2] $buffer_x $buffer_top R0
-place_locked [lindex $buffers 3] $buffer_x [expr { $buffer_top + $buffer_height }] R0
+place_locked [lindex $buffers 3] $buffer_x [expr { $buffer_top + $buffer_height + $stack_gap }] R0
 
 # Front columns: a hash channel between two columns that face it
 # The west column faces east (MY), the east column faces west (R0). The gap
-# at y 85 to 98 and the rows above y 182 carry the east-west buses.
+# at y 87 to 100 and the rows above y 186 carry the east-west buses.
 set west_column_x 19.980
 set heap_width 16.720
 set channel_east_x [expr { $west_column_x + $heap_width + 20.520 }]
-set upper_y 98.016
+set upper_y [expr { 98.016 + $stack_gap }]
 
 # Table banks: two in each column, flush south
 set banks [macros_of fakeram7_256x32]
 set bank_width 8.360
 set bank_height 42.000
 set bank_west_x [expr { $west_column_x + $heap_width - $bank_width }]
-set bank_upper_y [expr { $core_bottom + $bank_height }]
+set bank_upper_y [expr { $core_bottom + $bank_height + $stack_gap }]
 place_locked [lindex $banks 0] $bank_west_x $core_bottom MY
 place_locked [lindex $banks 1] $bank_west_x $bank_upper_y MY
 place_locked [lindex $banks 2] $channel_east_x $core_bottom R0
@@ -71,7 +77,7 @@ place_locked [lindex $heap 0] $west_column_x $upper_y MY
 set index [macros_of fakeram_256x64]
 set index_height 42.000
 place_locked [lindex $index 0] $channel_east_x $upper_y R0
-place_locked [lindex $index 1] $channel_east_x [expr { $upper_y + $index_height }] R0
+place_locked [lindex $index 1] $channel_east_x [expr { $upper_y + $index_height + $stack_gap }] R0
 
 # Remap: north edge, facing east to the final merge pass
 set remap [macros_of fakeregfile_64x64]

@@ -1,0 +1,127 @@
+# Timing repair on the routed database
+
+# One round on the routed and filled database: extracted parasitics, design
+# rule, setup and hold repair, legalization of the changed cells alone, and
+# detailed routing of the nets whose pins were changed or moved.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Set the routing layers as global routing had them
+source $::env(PLATFORM_DIR)/fastroute.tcl
+if { [info exists ::env(ECO_LAYER_ADJUSTMENT)] } {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ECO_LAYER_ADJUSTMENT)
+}
+
+# Extract the routed parasitics for every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef_file $::env(RESULTS_DIR)/5_4_eco_routed.spef
+write_spef $spef_file
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef_file
+}
+
+proc report_state { label } {
+  puts "ECO $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_state "before repair"
+
+# Record each net's pins and their places
+proc net_signature { net } {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]@[[$term getInst] getLocation]"
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair design rules, setup and hold
+remove_fillers
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
+  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
+
+# Legalize new and resized cells alone
+# Unchanged cells are locked, so that their wiring stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+    && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# Remove the wiring of every changed or new net
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { [dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "ECO: [llength $locked] cells held, $rerouted nets to route again"
+
+# Route the changed nets
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if { [info exists ::env(OR_SEED)] } {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+if { ![design_is_routed] } {
+  utl::error FLW 40 "Nets are left unrouted after the ECO"
+}
+
+# Fill and connect supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Time the result with the new wiring
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef_file
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef_file
+}
+report_state "after repair"
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
