@@ -43,3 +43,41 @@ delays or a look at the waveforms settles it.
 Each check was also seen to reject a bad input, by the targets named in the
 README (``measure-bad``, ``reset-x-bad``, ``latency-bad``,
 ``scan-shift-broken``, ``scan-shift-ports-broken``), during their writing.
+
+Latency result failure: a zero-delay race
+-----------------------------------------
+
+The failure was a race in the simulation, not a fault of the netlist. The
+spine's flops sit 34 to 49 cells behind the ``clk`` port, and a lane's
+registers 16 to 37, so with no delay in any cell a lane register updated in
+an earlier time step of the same edge than the spine register that samples
+it. A probe model that flags a flop whose D changes in the time step of its
+own clock edge, before the edge arrives, flagged 558 spine flops, all of
+them samplers of lane outputs (collector stations 1 to 3, the distributor's
+credit stations, two pin registers), and no lane flop. The first pin that
+differed from the RTL run was ``str_in_credit[0]`` at clock edge 279. Within
+one bus some bits raced and others did not, which split a result's data from
+its valid in station 1 (the unknown data above) and moved the last flag of
+lanes 0 and 4.
+
+The run-time model copies now delay every flop, latch and SRAM read output by
+10 ps, the kit models' time step, and leave clock gates at zero delay. The
+driver fails if a used flop model has no delay or a model cannot be patched.
+With the C10 cluster netlist and the routed lane netlist of run 19:
+
+==========================================  ===================================  =======================================
+Target                                      Zero delay                           10 ps clock to output
+==========================================  ===================================  =======================================
+``make latency-cluster``                    fail, 8 failures                     pass: strings 3 (pair 0) and 4, results
+                                                                                 2 (pair 0) and 3 (pairs 1 to 3), page
+                                                                                 bus 4 in each half, as on the RTL
+``make reset-x-lane``, ``reset-x-cluster``  pass                                 pass, same logs
+``make latency-bad``                        rejected, 10 failures                rejected, 2 failures (page bus 4 against
+                                                                                 a bound of 3 in each half)
+``make reset-x-bad``, ``cell-x-bad``        rejected                             rejected
+==========================================  ===================================  =======================================
+
+The three netlist testbenches now share their pins, drivers and checking
+tasks through ``tb/netlist/netlist_bench.svh``, and gave the same results
+after that change. A zero-delay run says nothing about hold on the
+lane-to-spine paths, which only timing with parasitics can show.

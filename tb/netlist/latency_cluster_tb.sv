@@ -3,56 +3,11 @@
 
 module latency_cluster_tb;
 
-    // pins
-    logic         clk = 1'b0;
-    logic         ring_clk = 1'b0;
-    logic         scan_clk = 1'b0;
-    logic         rst_n = 1'b0;
-    logic         ring_rst_n = 1'b0;
-    logic         test_mode = 1'b0;
-    logic         scan_en = 1'b0;
-    logic [17:0]  scan_in = '0;
-    logic [17:0]  scan_out;
-    logic         core_ready;
-    logic [3:0]   str_in_valid = '0;
-    logic [511:0] str_in_data = '0;
-    logic [7:0]   str_in_credit;
-    logic [1:0]   res_out_valid;
-    logic [255:0] res_out_data;
-    logic [5:0]   res_out_column;
-    logic [3:0]   res_out_kind;
-    logic [1:0]   res_out_last;
-    logic [1:0]   res_out_credit = '0;
-    logic [263:0] page_in = '0;
-    logic [263:0] page_out;
-    logic [8:0]   ring_in = '0;
-    logic [8:0]   ring_out;
+    // unused inputs held at 0
+    localparam string CHECK_NAME = "latency";
+    localparam logic  IDLE_INPUT = 1'b0;
 
-    dict_cluster dut (
-        .clk            (clk),
-        .ring_clk       (ring_clk),
-        .scan_clk       (scan_clk),
-        .rst_n          (rst_n),
-        .ring_rst_n     (ring_rst_n),
-        .test_mode      (test_mode),
-        .scan_en        (scan_en),
-        .scan_in        (scan_in),
-        .scan_out       (scan_out),
-        .core_ready     (core_ready),
-        .str_in_valid   (str_in_valid),
-        .str_in_data    (str_in_data),
-        .str_in_credit  (str_in_credit),
-        .res_out_valid  (res_out_valid),
-        .res_out_data   (res_out_data),
-        .res_out_column (res_out_column),
-        .res_out_kind   (res_out_kind),
-        .res_out_last   (res_out_last),
-        .res_out_credit (res_out_credit),
-        .page_in        (page_in),
-        .page_out       (page_out),
-        .ring_in        (ring_in),
-        .ring_out       (ring_out)
-    );
+`include "netlist_bench.svh"
 
     // lane registers under count, one bit per lane, found by the driver
     // Each is the output pin of a flop, whose polarity is taken from its value
@@ -63,20 +18,20 @@ module latency_cluster_tb;
 `include "latency_probes.svh"
 
     // run settings
-    int  string_bound = 6;
-    int  result_bound = 6;
-    int  page_bound = 7;
-    int  output_credits = 64;
-    int  capture_timeout = 40;
-    int  stripe_timeout = 5000;
-    real clock_period = 0.943;
-    real ring_period = 4.0;
-    real ring_phase = 1.3;
-    real drive_delay = 0.15;
+    int string_bound = 6;
+    int result_bound = 6;
+    int page_bound = 7;
+    int output_credits = 64;
+    int capture_timeout = 40;
+    int stripe_timeout = 5000;
+
+    initial begin
+        void'($value$plusargs("string_bound=%d", string_bound));
+        void'($value$plusargs("result_bound=%d", result_bound));
+        void'($value$plusargs("page_bound=%d", page_bound));
+    end
 
     // state of the run
-    longint     clk_edge = 0;
-    int         failures = 0;
     bit         counting = 1'b0;
     logic [7:0] input_idle;
     logic [7:0] output_idle;
@@ -93,12 +48,6 @@ module latency_cluster_tb;
     int         result_count [8];
     int         credits [8];
 
-    function automatic void fail(string message);
-        failures++;
-        if (failures <= 30)
-            $display("FAIL latency %s", message);
-    endfunction
-
     function automatic string lane_name(int lane);
         string name;
         if (lane < 4)
@@ -107,41 +56,6 @@ module latency_cluster_tb;
             name = $sformatf("%0d (W%0d)", lane, lane - 4);
         return name;
     endfunction
-
-    // clocks
-    initial begin
-        void'($value$plusargs("string_bound=%d", string_bound));
-        void'($value$plusargs("result_bound=%d", result_bound));
-        void'($value$plusargs("page_bound=%d", page_bound));
-        void'($value$plusargs("ring_phase=%f", ring_phase));
-        forever begin
-            #(clock_period / 2.0);
-            clk = ~clk;
-        end
-    end
-
-    initial begin
-        #(ring_phase);
-        forever begin
-            #(ring_period / 2.0);
-            ring_clk = ~ring_clk;
-        end
-    end
-
-    always @(posedge clk) clk_edge <= clk_edge + 1;
-
-    // hold both resets for their minimum length
-    initial begin
-        repeat (16) @(posedge clk);
-        #(drive_delay);
-        rst_n = 1'b1;
-    end
-
-    initial begin
-        repeat (4) @(posedge ring_clk);
-        #(drive_delay);
-        ring_rst_n = 1'b1;
-    end
 
     // watch the lane registers and the result pins in the middle of each cycle
     always @(negedge clk) begin
@@ -245,11 +159,11 @@ module latency_cluster_tb;
             return;
         end
         if (result_kind[lane][0] !== 2'd0 || result_data[lane][0] !== key || result_last[lane][0] !== 1'b0)
-            fail($sformatf("lane %s dictionary entry kind %0d data %h", lane_name(lane), result_kind[lane][0],
-                           result_data[lane][0]));
+            fail($sformatf("lane %s dictionary entry kind %0d last %b data %h", lane_name(lane),
+                           result_kind[lane][0], result_last[lane][0], result_data[lane][0]));
         if (result_kind[lane][1] !== 2'd1 || result_data[lane][1] !== '0 || result_last[lane][1] !== 1'b0)
-            fail($sformatf("lane %s packed IDs kind %0d data %h", lane_name(lane), result_kind[lane][1],
-                           result_data[lane][1]));
+            fail($sformatf("lane %s packed IDs kind %0d last %b data %h", lane_name(lane), result_kind[lane][1],
+                           result_last[lane][1], result_data[lane][1]));
         if (result_kind[lane][2] !== 2'd2 || result_data[lane][2] !== status || result_last[lane][2] !== 1'b1)
             fail($sformatf("lane %s status kind %0d last %b data %h", lane_name(lane), result_kind[lane][2],
                            result_last[lane][2], result_data[lane][2]));
@@ -408,11 +322,7 @@ module latency_cluster_tb;
         end else begin
             $display("COUNT page bus halves equal: PASS");
         end
-        if (failures == 0)
-            $display("RESULT PASS latency cluster");
-        else
-            $display("RESULT FAIL latency cluster: %0d failures", failures);
-        $finish;
+        finish_bench();
     endtask
 
     task automatic check_count(string path, int count, int bound);
