@@ -88,17 +88,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis; the RTL ties scan_out to 0"
 
-# Reset and toggle synchronizers of the ring to core crossing
+# Column and unused bits of the input word
+[[allow]]
+what = "unread_input"
+names = ["str_in_data[116]", "str_in_data[117]", "str_in_data[118]", "str_in_data[120]", "str_in_data[121]", "str_in_data[122]", "str_in_data[123]", "str_in_data[124]", "str_in_data[125]", "str_in_data[126]", "str_in_data[127]"]
+reason = "the lane reads bits 115:0 (string bytes and length) and bit 119 (close) of the input word; bits 118:116 carry the column, which only the spine uses to steer the word, and bits 127:120 are ignored (specification, Input word), so the input register keeps no flop for them"
+
+# Resets and toggles of the ring to core crossing, each through a 2-stage dict_sync
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_n_q", "*u_crossing*ring_xreset", "*u_crossing*core_xreset", "*u_crossing*request_toggle", "*u_crossing*acknowledge_toggle"]
-reason = "core reset to ring_clk, crossing resets both ways, request and acknowledge toggles, each through a 2-stage dict_sync"
+from = ["rst_n_q", "u_crossing.crossing_reset", "u_crossing.core_xreset", "u_crossing.request_toggle", "u_crossing.acknowledge_toggle"]
+reason = "core reset into ring_clk, ring_xreset (net crossing_reset) into clk, core_xreset back into ring_clk, and the request and acknowledge toggles; the toggle synchronizers are cleared by the crossing reset of their own side"
 
-# Held access fields and read data
+# Ring request fields into the core
 [[crossing]]
 scheme = "qualified"
-from = ["access_write", "access_address", "access_data", "access_read_data"]
-reason = "held stable from before their toggle changes until the other side has used them"
+from = ["u_ring_node.access_write", "u_ring_node.access_address", "u_ring_node.access_data"]
+to = ["u_registers.scratch", "u_registers.stripes", "u_crossing.access_read_data"]
+reason = "loaded from the packet before request_toggle changes and held until the access is answered; the core uses them only with core_access, which follows the request synchronizer"
+
+# Read data back to the ring
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.access_read_data"]
+to = ["u_ring_node.response_data"]
+reason = "loaded with core_access and held until the next request; the ring node takes it only on access_done, which follows the acknowledge synchronizer"
 
 # SRAM power at the specification's estimates, and the top's via stacks
 # BEGIN lane power sources, written by scripts/lane_ir_sources.py

@@ -238,12 +238,20 @@ module dict_cluster_tb;
   endfunction
 
   // Reset state seen at the pins
+  // The pins are low from time 0, so edge 0 samples them, as for a pulse driven
+  // after edge -1.
   bit     core_reset_active = 1'b1;
-  longint core_reset_low_cycle = 0;
+  longint core_reset_low_cycle = -1;
   longint core_reset_high_cycle = 64'd1_000_000_000;
   bit     ring_reset_active = 1'b1;
-  longint ring_reset_low_cycle = 0;
+  longint ring_reset_low_cycle = -1;
   longint ring_reset_high_cycle = 64'd1_000_000_000;
+
+  // Outputs are judged from the cycle in which the power-up reset has set them,
+  // through the pin synchronizer and the reset tree. A netlist starts from random
+  // flops, so before that no output has a value that the interface defines.
+  longint core_defined_cycle = 5;
+  longint ring_defined_cycle = 5;
   bit     early_close_word = 1'b0;
 
   // String driver
@@ -269,9 +277,9 @@ module dict_cluster_tb;
 
     // Count credits, cleared while core_ready is low
     for (lane = 0; lane < 8; lane++) begin
-      if (str_in_credit[lane]) begin
+      if (str_in_credit[lane] && cycle >= core_defined_cycle) begin
         input_credits[lane]++;
-        if (cycle >= core_reset_low_cycle + 7 && cycle <= core_reset_high_cycle + 256)
+        if (cycle >= core_reset_low_cycle + 6 && cycle <= core_reset_high_cycle + 256)
           fail($sformatf("string credit of lane %0d %0d cycles after reset release, before the table clear",
                          lane, cycle - core_reset_high_cycle));
         if (input_credits[lane] > 16)
@@ -388,15 +396,15 @@ module dict_cluster_tb;
     int grants;
 
     // Check the two slots, slot 0 first
-    if (res_out_valid[0])
+    if (res_out_valid[0] && cycle >= core_defined_cycle)
       check_slot(0);
-    if (res_out_valid[1])
+    if (res_out_valid[1] && cycle >= core_defined_cycle)
       check_slot(1);
     if (outstanding < 0) begin
       fail("result sent without an output credit");
       outstanding = 0;
     end
-    if ((res_out_valid != 2'b00 || str_in_credit != 8'h00) && cycle >= core_reset_low_cycle + 7
+    if ((res_out_valid != 2'b00 || str_in_credit != 8'h00) && cycle >= core_reset_low_cycle + 6
         && cycle <= core_reset_high_cycle + 1)
       fail($sformatf("result valid %b or string credit %b during core reset", res_out_valid, str_in_credit));
 
@@ -462,10 +470,8 @@ module dict_cluster_tb;
       fail("core_ready not high in the cycle after clk edge 4");
   end
 
-  // Scan outputs tied to 0
-  always @(posedge clk)
-    if (scan_out !== '0)
-      fail($sformatf("scan_out %b in functional mode", scan_out));
+  // scan_out is not judged. The RTL ties it to 0, but in a netlist it shows the
+  // last flop of its chain, which is free in functional mode.
 
   // Page bus, 4 cycles in each half
   logic [263:0] page_history [0:3];
@@ -513,7 +519,10 @@ module dict_cluster_tb;
   int         ring_byte_count = 0;
 
   always @(posedge ring_clk) begin
-    if (ring_cycle >= ring_reset_low_cycle + 6 && ring_cycle <= ring_reset_high_cycle + 1) begin
+    if (ring_cycle < ring_defined_cycle) begin
+      ring_byte_count = 0;
+    end
+    else if (ring_cycle >= ring_reset_low_cycle + 6 && ring_cycle <= ring_reset_high_cycle + 1) begin
       if (ring_out !== 9'h000)
         fail($sformatf("ring_out %h during ring reset", ring_out));
       ring_byte_count = 0;
