@@ -41,12 +41,16 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 17   chains end at ports      global route failed       0.1             -78.2  11             8,093      56.5 %       lane_route_first
 18   18% track reserve        stopped in hold repair    -15.9           -97.7  0                                      lane_route_first
 19   setup repair only at GR  routed, GDS               -15.9           -78.2  0         5                            lane_route_first
+20a  gaps, lifted banks       global route, stopped     -15.8           8.0    overflow                               lane_route_second
+20   gaps, scan groups, ring  routed, GDS, sign-off     -55.2   -1.4e4  -79.0  0         0    7,658      55.3 %       lane_route_second
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
 built clock tree, with ``scan_en`` free and placement-estimated parasitics,
 except run 15, which stopped at placement, and runs 18 and 19, whose setup figure is after repair with
-global-route parasitics. Run 19's DRC column is the detailed router's final count. Run 17 repeats run 16 with the
+global-route parasitics. Run 19's DRC column is the detailed router's final count. Run 20's slack
+figures are sign-off's on the routed lane (setup at SS, hold at FF) and its
+area and utilization come from sign-off and the outline script. Run 17 repeats run 16 with the
 chain order that ends each chain at its ports and gives the same tree and
 repair; its first global route continued past the overflow, and the
 incremental route after repair stopped on it.
@@ -114,6 +118,7 @@ C7   muxes at clock pins     placed, stopped             -256.0                 
 C8   buffer limit 60%        global route                -1,260  -893,202  1.0    1,963                     cluster_route_first
 C9   hold buffers allowed    stopped at synthesis                                                           cluster_route_first
 C10  views of lane run 17    routed, final database      -406.9            -37.3  0         0               cluster_route_first
+C11  views of lane run 19    routed, GDS, sign-off       -250.2  -26,320   -41.0  0         0               cluster_route_second
 ===  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
 
