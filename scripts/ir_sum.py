@@ -27,7 +27,8 @@ def read_level(name, path):
     ir = report.get("checks", {}).get("ir")
     if ir is None:
         raise Missing(f"{name}: {path} has no ir check; run signoff run signoff/{name}.toml --only ir")
-    if ir.get("status") not in ("pass", "fail"):
+    # An open check ran and failed under a pending row, so its figures stand
+    if ir.get("status") not in ("pass", "fail", "open"):
         texts = "; ".join(item.get("text", "") for item in ir.get("items", []))
         raise Missing(f"{name}: the ir check did not run (status {ir.get('status')}): {texts}")
 
@@ -36,9 +37,12 @@ def read_level(name, path):
     for source in (report.get("figures", {}), ir.get("figures", {})):
         for key in ("ir_drop_pct", "ir_drop_mv"):
             if key in source:
-                if key in figures and figures[key] != source[key]:
-                    raise Missing(f"{name}: {key} is {figures[key]} in the run and {source[key]} in the ir check")
-                figures[key] = source[key]
+                value = source[key]
+                if isinstance(value, dict):
+                    value = value.get("value")
+                if key in figures and figures[key] != value:
+                    raise Missing(f"{name}: {key} is {figures[key]} in the run and {value} in the ir check")
+                figures[key] = value
     for key in ("ir_drop_pct", "ir_drop_mv"):
         if not isinstance(figures.get(key), (int, float)):
             raise Missing(f"{name}: figure {key} is missing or not a number in {path}")
