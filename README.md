@@ -24,8 +24,11 @@ SPEF and GDS built by `make`, and both have had a full `signoff run`:
   93.6 ps, clock slew 172.7 ps), electrical (data slew on 92 pins) and ir (5.66% against 1%). Routing is
   marked failed only because its pending row had nothing left to hold, and is taken out of
   `signoff/pending` here (runs/lane_route_second.rst).
-- Cluster, run C11 on the hand-off views of lane run 19: SIGNOFF FAIL, see runs/cluster_route_second.rst
-  for the list. Its timing misses come from the spine's clock tree of about 1.05 ns.
+- Cluster, run C11 on the hand-off views of lane run 19: SIGNOFF FAIL with 22 checks passing, LVS,
+  equivalence, gatesim, crossings and power among them. Failed: ir (5.03% against 2%), drc (918 M6 width
+  markers at the power via stacks), clocks, electrical, and record; open: slack (setup -250.2 ps, hold
+  -41.0 ps) and levels (the lane's run fails). The timing misses come from the spine's clock tree of about
+  1.07 ns (runs/cluster_route_second.rst).
 
 Every miss stands in `signoff/pending` with its figure. The flow's own repair stage on the routed lane
 (`lane-eco`) failed in its detailed route and is not on the way to the final database.
@@ -65,8 +68,8 @@ derate, so every timing and power figure that passes through an SRAM is an estim
 | Lane setup at SS, hold at FF | 0 | -55.2 ps, -79.0 ps (sign-off) | lane run 20 |
 | Cluster setup and hold | 0 | -250.2 ps at SS, -41.0 ps at SS (sign-off, lane views of run 19) | cluster run C11 |
 | Flat timing with parasitics | met | setup -287.3 ps at SS, hold -123.5 ps at FF (`make flat-timing`, fails) | C11 with lane run 19 |
-| Routing | no violation | lane 0, cluster 0 | runs 20, C11 |
-| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 5.66%, cluster 5.03% (VDD, sign-off) | runs 20, C11 |
+| Routing | no violation | lane 0, cluster 0 (router); cluster DRC 918 M6 width markers at the power via stacks | runs 20, C11 |
+| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 5.66%, cluster 5.03% (VDD, sign-off), 10.69% added (`make ir-sum`, fails) | runs 20, C11 |
 | SLVT share | at most 35% | lane 15.5%, spine 9.1%, cluster with lanes 15.0% (`make slvt-share`) | lane run 20, cluster run C11 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 28 and 17 | `make ci` |
 | Latency, strings in, results out, page bus | 6, 6 and 7 cycles, halves equal | strings 3 to 4, results 2 to 3, page bus 4 in each half, halves equal (`make latency-cluster` passes) | C11 with lane run 19 |
@@ -96,7 +99,9 @@ cluster's own checks ran on C11 with the lane netlist of run 19, on whose views 
 - The cluster was built on the hand-off views of lane run 19; it needs a run on those of run 20.
 - The lane outline recomputed at RTL freeze (154.656 x 231.930 um, cluster 371.592 x 966.330 um) is derived
   in the specification but not yet adopted; every run so far used 149.472 x 224.910 um.
-- The cluster's IR sources are the sign-off default (every top strap); the chip's bump map is not known here.
+- The cluster's power grid: the M6 pads of its M5-to-M8 via stacks break the M6 width rule under the
+  1.6 um M8 straps, and its drop is 5.03% against 2% at the spine's clock buffers. Its IR sources are the
+  sign-off default (every top strap); the chip's bump map is not known here.
 
 ## Building and testing
 
@@ -122,5 +127,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit ec74a66, with the flow running beside it, `make ci` passed 12 of 12 steps in
-1,178 s on 15 cores.
+From a clean clone of commit c150119, with a sign-off run of the cluster beside it, `make ci` passed 12 of 12
+steps in 1,076 s on 15 cores.
