@@ -11,15 +11,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_height [expr { double([$die dy]) / $dbu }]
 set misses 0
-
-proc report_check { name ok detail } {
-  if { $ok } {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::misses
-  }
-}
+source [file join [file dirname [file normalize [info script]]] measure_common.tcl]
 
 proc microns { value } {
   return [expr { double($value) / $::dbu }]
