@@ -27,7 +27,7 @@ The first two full runs of ``signoff run signoff/dict_cluster.toml`` were
 stopped by the out-of-memory killer while the lane was being routed beside
 them. The third, with ``-j 6``, ran beside the lane's repair stage; its
 routing rules item could not run because its router was killed for memory
-in one tile, and that item was run again on its own afterwards (below).
+in one tile, and the check was run again on its own afterwards.
 
 It took 95 minutes, most of them in the DRC deck, and gave::
 
@@ -58,7 +58,9 @@ ir          VDD 5.03% (35.2 mV) and VSS 4.57% against 2%, at the spine's clock b
 drc         918 M6.W.2 markers (M6 wider than 0.64 um) on the 696 windows that the deck
             samples: the M6 landing pads of the M5-to-M8 via stacks under the 1.6 um M8
             straps are as wide as the straps
-routing     the rules item was stopped for memory in the full run; run again alone below
+routing     the rules item's router was killed for memory in one tile during the full run,
+            beside the lane's repair stage; ``--only routing`` run alone afterwards passed
+            all 6 items (router's checker, opens, shorts, wires inside the die)
 levels      the lane's report then still said FAIL (run 19)
 record      no row in ``runs/signoff.csv``, which only a passing run writes
 ==========  ==============================================================================

@@ -89,18 +89,18 @@ database is the routed one without repair.
 Sign-off run
 ------------
 
-``signoff run signoff/dict_lane.toml -j 6`` on run 20 took about 17 minutes
-and gave::
+``signoff run signoff/dict_lane.toml -j 6`` on run 20, from the main
+checkout at commit e8e3124 with the routing row already taken out of
+``signoff/pending``, took 16 minutes and gave::
 
-    SIGNOFF FAIL dict_lane (not signed off): 22 passed; failed: routing; open: ir, slack, clocks,
-    electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN dict_lane (not signed off): 24 passed; open: ir, slack, clocks, electrical,
+    record; not applicable: frozen, antenna, rebuilt, levels, faults
     setup_slack_ns=-0.055232 hold_slack_ns=-0.079015 cell_area_um2=7657.8 power_mw=102.64
 
-Routing fails only because its pending row had nothing left to hold: the
-router's checker, the opens, shorts and DRC all pass. The lock check was
-not applicable in that run because it ran from a second checkout, outside
-the folder where the lock is kept; the run of the same files in the main
-checkout is the one to record.
+No check fails outright: every miss stands under its pending row. An
+earlier run of the same files from a second checkout, with the routing row
+still in place, gave SIGNOFF FAIL only because that row had nothing left to
+hold (routing passed all its items, with DRC clean).
 
 =====================  ===================================  ===================================
 Check                  Run 19                               Run 20

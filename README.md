@@ -19,15 +19,15 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 The design is not signed off. Both levels are routed with no violation and have a final database, netlist,
 SPEF and GDS built by `make`, and both have had a full `signoff run`:
 
-- Lane, run 20: SIGNOFF FAIL with 22 checks passing, DRC, LVS, equivalence, gatesim, crossings, power and
-  routing's own items among them. Open: slack (setup -55.2 ps, hold -79.0 ps), clocks (port register skew
-  93.6 ps, clock slew 172.7 ps), electrical (data slew on 92 pins) and ir (5.66% against 1%). Routing is
-  marked failed only because its pending row had nothing left to hold, and is taken out of
-  `signoff/pending` here (runs/lane_route_second.rst).
+- Lane, run 20: SIGNOFF OPEN with 24 checks passing, DRC, LVS, routing, equivalence, gatesim, crossings
+  and power among them, and none failing. Open, each under its row in `signoff/pending`: slack (setup
+  -55.2 ps, hold -79.0 ps), clocks (port register skew 93.6 ps, clock slew 172.7 ps), electrical (data
+  slew on 92 pins), ir (5.66% against 1%) and record (runs/lane_route_second.rst).
 - Cluster, run C11 on the hand-off views of lane run 19: SIGNOFF FAIL with 22 checks passing, LVS,
   equivalence, gatesim, crossings and power among them. Failed: ir (5.03% against 2%), drc (918 M6 width
-  markers at the power via stacks), clocks, electrical, and record; open: slack (setup -250.2 ps, hold
-  -41.0 ps) and levels (the lane's run fails). The timing misses come from the spine's clock tree of about
+  markers at the power via stacks), clocks, electrical, record, and routing, whose rules item was killed for
+  memory in that run and passed when run alone; open: slack (setup -250.2 ps, hold -41.0 ps) and levels (the
+  lane is not signed off). The timing misses come from the spine's clock tree of about
   1.07 ns (runs/cluster_route_second.rst).
 
 Every miss stands in `signoff/pending` with its figure. The flow's own repair stage on the routed lane
@@ -47,13 +47,13 @@ report, a review or a failing test, cited in its commit message. Coverage runs i
 | Lane clock trees | built; SRAM clock pins 36 to 73 ps before the registers' mean; ring tree delayed to the core tree's mean for shift mode |
 | Lane routing | run 20: no overflow, no violation, GDS and hand-off views at three corners |
 | Cluster clock trees and routing | run C11: no violation, GDS merged with the lane's; setup and hold open |
-| Full `signoff run` | lane: SIGNOFF FAIL (run 20); cluster: SIGNOFF FAIL (run C11) |
+| Full `signoff run` | lane: SIGNOFF OPEN (run 20); cluster: SIGNOFF FAIL (run C11) |
 | Own checks on final netlists | all run; flat timing and the IR sum fail (see below) |
 
 ## Targets and measured results
 
 Lane figures come from run 20, built from commit 41e1d5b with the repair stage taken off the final path
-(commit 59face8); cluster figures come from run C11, built from commit f57f2b6's flow on the hand-off views
+(commit 59face8), and its sign-off run at commit e8e3124; cluster figures come from run C11, built from commit f57f2b6's flow on the hand-off views
 of lane run 19. Sign-off figures use extracted parasitics and the kit's typical-only SRAM views with a 10%
 derate, so every timing and power figure that passes through an SRAM is an estimate.
 
@@ -127,5 +127,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit c150119, with a sign-off run of the cluster beside it, `make ci` passed 12 of 12
-steps in 1,076 s on 15 cores.
+From a clean clone of commit e8e3124, with sign-off runs beside it, `make ci` passed 12 of 12 steps in
+1,040 s on 15 cores.
