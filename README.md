@@ -16,8 +16,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is not signed off. Both levels are routed with no violation and have a final database, netlist,
-SPEF and GDS built by `make`, and both have had a full `signoff run`:
+The design is not signed off. Both levels are routed with no router violation and have a final database,
+netlist, SPEF and GDS built by `make`, and both have had a full `signoff run` (the lane's DRC is clean; the
+cluster's DRC deck finds M6 width markers at its power via stacks):
 
 - Lane, run 20: SIGNOFF OPEN with 24 checks passing, DRC, LVS, routing, equivalence, gatesim, crossings
   and power among them, and none failing. Open, each under its row in `signoff/pending`: slack (setup
