@@ -82,7 +82,9 @@ violations after its first pass and crashed with a segmentation fault. A
 first attempt, with ``scan_en`` still in the repair, had spent 6,750
 iterations and 3.2% of area on ``scan_en`` pins, which no sign-off mode
 times (it is held by case analysis in both), and now leaves it out. The
-cause of the routing failure was not found; the stage stays in the
+cause of the routing failure was not found. One candidate is that the stage
+extracts parasitics from the routed database before it routes again, and
+extraction drops the detailed router's patch shapes; that was not tested. The stage stays in the
 Makefile but off the way to the final database, and run 20's final
 database is the routed one without repair.
 
