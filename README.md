@@ -128,5 +128,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit e8e3124, with sign-off runs beside it, `make ci` passed 12 of 12 steps in
-1,040 s on 15 cores.
+From a clean clone of commit 5f4da74, with nothing else running, `make ci` passed 12 of 12 steps in 779 s on
+15 cores.
