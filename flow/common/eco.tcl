@@ -22,13 +22,16 @@ if { [info exists ::env(ECO_LAYER_ADJUSTMENT)] } {
 }
 
 # Extract the routed parasitics for every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef_file $::env(RESULTS_DIR)/5_4_eco_routed.spef
-write_spef $spef_file
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef_file
+proc read_routed_parasitics {} {
+  set spef_file $::env(RESULTS_DIR)/5_4_eco_routed.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_file
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_file
+  }
 }
+define_process_corner -ext_model_index 0 X
+read_routed_parasitics
 
 proc report_state { label } {
   puts "ECO $label"
@@ -122,11 +125,7 @@ global_connect
 check_placement
 
 # Time the result with the new wiring
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef_file
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef_file
-}
+read_routed_parasitics
 report_state "after repair"
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
