@@ -128,3 +128,13 @@ Own checks
 
 The first runs of the project's own checks on netlists and layouts are
 recorded in ``own_checks_first.rst``.
+The latency check's zero-delay race and its fix are recorded there too.
+Flat timing and the IR sum on run C11 with lane run 19 are in
+``cluster_route_second.rst``.
+
+Sign-off analyses
+-----------------
+
+The lane's static IR drop on run 19, traced to the macros' connections to
+the grid, with the grid change estimated for the next run, is recorded in
+``lane_ir_first.rst``.
