@@ -75,3 +75,17 @@ input register (``u_lane_7/u_front/u_input_queue/input_data``), where the
 spine's late clock eats the lane's input budget; the worst hold paths are
 inside the lanes (the gated stash entries of run 19, 118 to 124 ps), and
 across the boundary on the ``page_out`` registers (-112.1 ps).
+
+IR sum
+------
+
+``make ir-sum`` on the sign-off reports of lane run 20 and C11::
+
+    dict_lane: worst rail 5.662 % (39.63 mV), share 1.0 %, sign-off ir check open
+    dict_cluster: worst rail 5.028 % (35.19 mV), share 2.0 %, sign-off ir check fail
+    FAIL ir_sum: lane plus top 10.690 % (74.83 mV) on the worst rails, limit 3.0 % per rail
+
+The script had only run on its bad cases before. On these reports it took
+the lane's open check for one that did not run and compared the run's plain
+figure with the check's value record; both were corrected before this run,
+and its bad cases are still rejected.
