@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 15,000 cells of the top's own logic
+# Planned cells of the top's own logic: the estimate of 15,000 corrected to
+# the first placed spine (26,413), rounded up
 cells = 30000
 
 # Core clock, 1.06 GHz at SS 0.63 V 100 C
@@ -78,3 +79,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_stripe_cycles"
 max = 10500
+
+# Outline from eight lanes at 53%, the spine and channels of at most 12 um:
+# 371.592 x 966.330 um, with 1% for the spine's routing
+[[goal]]
+figure = "die_area_um2"
+max = 362700

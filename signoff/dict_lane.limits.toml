@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 25,000 cells
+# Planned cells: the estimate of 25,000 corrected to the first synthesis at
+# the smallest sort network (45,201 at NET_WIDTH 2), rounded up
 cells = 50000
 
 # Core clock, 1.06 GHz at SS 0.63 V 100 C
@@ -39,3 +40,10 @@ top_supply_layer = "M5"
 [[goal]]
 figure = "bench_stripe_cycles"
 max = 10500
+
+# Outline at 53% utilization: cells, taps and macros at RTL freeze over the
+# core of a 3:2 outline of 154.656 x 231.930 um, within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 35510
+max = 36230
