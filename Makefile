@@ -214,8 +214,8 @@ ci-cases: ci-model
 	@$(call ci_step,cases,python3 model/make_cases.py --check)
 ci-net-width: ci-cases
 	@$(call ci_step,net-width,scripts/check_net_width.sh)
-ci-ir-sources: ci-cases
-	@$(call ci_step,ir-sources,$(MAKE) -j 1 --no-print-directory lane-ir-sources-check lane-ir-sources-bad)
+ci-ir-sources: ci-lane-flow
+	@$(call ci_step,ir-sources,$(MAKE) -j 1 --no-print-directory lane-ir-sources-check lane-ir-sources-bad,lane-flow)
 ci-scan-ports: ci-cases
 	@$(call ci_step,scan-ports,$(MAKE) -j 1 --no-print-directory scan-shift-ports scan-shift-ports-broken)
 
@@ -271,27 +271,30 @@ own-checks: scan-shift-lane scan-shift-cluster reset-x-lane reset-x-cluster late
 signoff: signoff-lane signoff-cluster own-checks
 
 # Lane power sources from the top's mesh
-# The settings are read from the two levels' flow files.
+# The mesh settings are read from the cluster's flow files, and the lane's
+# M5 supply pins from its floorplan.
 mk_value = $(shell sed -n 's/^export $(1) = //p' $(2))
 lane_ir_CLUSTER = flow/dict_cluster/config.mk
-lane_ir_LANE = flow/dict_lane/floorplan.mk
+lane_ir_PINS = $(lane_WORK)/supply_pins.txt
 lane_ir_PITCH = $(shell awk 'BEGIN { printf "%.3f", $(call mk_value,LANE_HEIGHT,$(lane_ir_CLUSTER)) + \
     $(call mk_value,LANE_CHANNEL,$(lane_ir_CLUSTER)) }')
 lane_ir_ARGS = --config signoff/dict_lane.toml --core-bottom 0.540 --lane-pitch $(lane_ir_PITCH) \
     $(foreach name,MESH_PITCH MESH_OFFSET MESH_WIDTH MESH_SPACING LANE_WIDTH LANE_HEIGHT, \
       --$(subst _,-,$(shell echo $(name) | tr A-Z a-z)) $(call mk_value,$(name),$(lane_ir_CLUSTER))) \
-    --lane-bottom $(call mk_value,CLUSTER_EDGE_Y,$(lane_ir_CLUSTER)) \
-    --strap-pitch $(call mk_value,LANE_STRAP_PITCH,$(lane_ir_LANE)) \
-    --strap-offset $(call mk_value,LANE_STRAP_OFFSET,$(lane_ir_LANE)) --strap-width 0.120 --strap-spacing 0.072
-.PHONY: lane-ir-sources lane-ir-sources-check lane-ir-sources-bad
-lane-ir-sources:
+    --lane-bottom $(call mk_value,CLUSTER_EDGE_Y,$(lane_ir_CLUSTER)) --pins $(lane_ir_PINS)
+.PHONY: lane-ir-sources lane-ir-sources-check lane-ir-sources-bad lane-supply-pins
+lane-supply-pins: lane-floorplan
+	PINS_ODB=$(lane_RESULTS)/2_floorplan.odb PINS_OUT=$(lane_ir_PINS) \
+	  openroad -no_init -no_splash -exit $(CURDIR)/scripts/lane_supply_pins.tcl
+
+lane-ir-sources: lane-supply-pins
 	python3 scripts/lane_ir_sources.py $(lane_ir_ARGS)
 
-lane-ir-sources-check:
+lane-ir-sources-check: lane-supply-pins
 	python3 scripts/lane_ir_sources.py $(lane_ir_ARGS) --check
 
 # A mesh pitch that does not divide the lane pitch must be refused
-lane-ir-sources-bad:
+lane-ir-sources-bad: lane-supply-pins
 	@if python3 scripts/lane_ir_sources.py $(subst --mesh-pitch $(call mk_value,MESH_PITCH,$(lane_ir_CLUSTER)),--mesh-pitch 20.000,$(lane_ir_ARGS)) --check; then \
 	  echo "FAIL: a 20 um mesh pitch was accepted"; exit 1; \
 	else \

@@ -29,10 +29,7 @@ def main():
     parser.add_argument("--lane-pitch", type=float, required=True)
     parser.add_argument("--lane-width", type=float, required=True)
     parser.add_argument("--lane-height", type=float, required=True)
-    parser.add_argument("--strap-pitch", type=float, required=True)
-    parser.add_argument("--strap-offset", type=float, required=True)
-    parser.add_argument("--strap-width", type=float, required=True)
-    parser.add_argument("--strap-spacing", type=float, required=True)
+    parser.add_argument("--pins", required=True)
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
 
@@ -53,17 +50,41 @@ def main():
         first = (top - args.lane_bottom) % args.mesh_pitch
         rows[net] = centres(first, args.mesh_pitch, args.lane_height)
 
-    # Find lane M5 strap centres
-    vss_x = args.strap_offset
-    vdd_x = vss_x + args.strap_width + args.strap_spacing
-    columns = {"VDD": centres(vdd_x, args.strap_pitch, args.lane_width),
-               "VSS": centres(vss_x, args.strap_pitch, args.lane_width)}
+    # Read the lane's M5 supply pins
+    pins = {"VDD": [], "VSS": []}
+    try:
+        with open(args.pins) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if len(fields) != 5 or fields[0] not in pins:
+                    print(f"FAIL lane-ir-sources: {args.pins} line {number} is not 'NET x0 y0 x1 y1'")
+                    return 1
+                pins[fields[0]].append(tuple(float(value) for value in fields[1:]))
+    except OSError as error:
+        print(f"FAIL lane-ir-sources: {error}")
+        return 1
+    for net in pins:
+        if not pins[net]:
+            print(f"FAIL lane-ir-sources: {args.pins} has no {net} pin")
+            return 1
+
+    # Put a feed point where an M8 strap crosses a pin of its own net
+    # The top's via stack needs the whole M8 strap width on the pin.
+    half = args.mesh_width / 2
+    points = {}
+    for net in ("VDD", "VSS"):
+        found = set()
+        for y in rows[net]:
+            for x0, y0, x1, y1 in pins[net]:
+                if y0 <= y - half and y + half <= y1:
+                    found.add((round((x0 + x1) / 2, 3), y))
+        points[net] = sorted(found, key=lambda point: (point[1], point[0]))
 
     # Write the section
     lines = [BEGIN,
              f"# The top's M8 straps cross every lane at the same heights (mesh pitch {args.mesh_pitch} um,",
              f"# {round(args.lane_pitch / args.mesh_pitch)} to a lane pitch), with a via stack to every lane M5 "
-             "strap of the same net.",
+             "pin of the same net.",
              "# The lane is fed only at those points.",
              "[power]",
              "macro_mw = { fakeram7_256x32 = 2.0, fakeram_256x128 = 6.0, fakeram_256x64 = 4.0, "
@@ -71,8 +92,9 @@ def main():
     for net in ("VDD", "VSS"):
         lines.append(f"sources.{net} = [")
         for y in rows[net]:
-            points = ", ".join(f'["M5", {x:.3f}, {y:.3f}]' for x in columns[net])
-            lines.append(f"    {points},")
+            row = [x for x, row_y in points[net] if row_y == y]
+            if row:
+                lines.append("    " + ", ".join(f'["M5", {x:.3f}, {y:.3f}]' for x in row) + ",")
         lines.append("]")
     lines.append(END)
     section = "\n".join(lines) + "\n"
@@ -85,7 +107,7 @@ def main():
     head = text[:text.index(BEGIN)]
     tail = text[text.index(END) + len(END) + 1:]
     updated = head + section + tail
-    count = sum(len(rows[net]) * len(columns[net]) for net in rows)
+    count = sum(len(points[net]) for net in points)
     if args.check:
         if updated != text:
             print(f"FAIL lane-ir-sources: {args.config} differs from the mesh settings")

@@ -47,10 +47,13 @@ set y [place_west [ports_by_bit res_out_kind*] $y $pitch]
 set y [place_west [ports_by_bit res_out_data*] $y $pitch]
 
 # Page bus band on M5 tracks, clear of the supply straps
-# A track is skipped when it lies within 0.4 um of the strap pair that pdn.tcl
+# A track is skipped when it lies within 0.3 um of the strap pair that pdn.tcl
 # draws at LANE_STRAP_OFFSET + k * LANE_STRAP_PITCH.
 set strap_pitch $::env(LANE_STRAP_PITCH)
 set strap_offset $::env(LANE_STRAP_OFFSET)
+set strap_width $::env(LANE_STRAP_WIDTH)
+set clear_above [expr { 1.5 * $strap_width + 0.072 + 0.300 }]
+set clear_below [expr { $strap_pitch - 0.5 * $strap_width - 0.300 }]
 set track_pitch 0.048
 set track_offset 0.012
 # The band starts east of the remap macro on the north edge, because a
@@ -63,7 +66,7 @@ set placed 0
 while { $placed < [llength $page_in] } {
   set x [expr { $track_offset + $track * $track_pitch }]
   set phase [expr { fmod($x - $strap_offset + $strap_pitch, $strap_pitch) }]
-  if { $phase > 0.712 && $phase < $strap_pitch - 0.400 } {
+  if { $phase > $clear_above && $phase < $clear_below } {
     place_pin -pin_name [lindex $page_in $placed] -layer M5 -location [list $x $die_top] \
       -pin_size {0.024 0.240} -force_to_die_boundary
     place_pin -pin_name [lindex $page_out $placed] -layer M5 -location [list $x 0] \
