@@ -80,6 +80,7 @@
       "+test=credits",
       "+test=ring",
       "+test=resets",
+      "+test=ring_cut",
       "+test=random +seed=1"
     ]
   },

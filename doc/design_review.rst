@@ -10,7 +10,7 @@ command's bench check of both levels on the RTL of commit 63f5b14 (lane stripe_c
 10,306). A run marked planned has not run yet.
 
 The lane bench runs are basic, workload, collisions, stash, overflow, followups, back_to_back, credits, ring,
-resets and random. The cluster bench runs are smoke, workload, one_lane, three_lanes, lane_after_idle, ring,
+resets, ring_cut and random. The cluster bench runs are smoke, workload, one_lane, three_lanes, lane_after_idle, ring,
 resets, page and credits.
 
 .. list-table::

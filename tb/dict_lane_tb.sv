@@ -463,7 +463,8 @@ module dict_lane_tb;
     else begin
       if (ring_out !== 9'h000)
         fail($sformatf("ring idle byte %h is not 9'h000", ring_out));
-      if (ring_byte_count != 0 && ring_byte_count != 4)
+      // Allow a response cut short by a ring reset
+      if (ring_byte_count != 0 && ring_byte_count != 4 && !ring_reset_active)
         fail($sformatf("ring packet of %0d bytes", ring_byte_count));
       ring_byte_count = 0;
     end
@@ -973,6 +974,149 @@ module dict_lane_tb;
       $display("run %s: ring read SCRATCH after a cut write ok, %h", test_name, response.data);
   endtask
 
+  // Ring reset in each cycle of a SCRATCH write
+  // The offset counts ring cycles from the one in which the header is on ring_in
+  // to the first one in which ring_rst_n is low there. Eight clk phases are tried
+  // at every offset, because the core performs the access on clk.
+  task automatic run_ring_cut();
+    packet_t response;
+    bit answered;
+    bit performed;
+    int span;
+    int phase_bin;
+    int offset_failures;
+    int offset_written;
+    int offset_answered;
+    int failures_before;
+    int tries;
+    real phase;
+    int phases = 8;
+    logic [15:0] expected [0:6];
+    logic [15:0] previous;
+    logic [15:0] written;
+    string failed_offsets;
+    string changes;
+
+    // Count stripes, so that a stray write to STRIPES shows
+    run_cases('{"basic"}, 20000);
+    expected = '{16'h4443, 16'h0005, 16'h0020, 16'h0020, 16'h0000, 16'h0000, 16'h0000};
+    for (int address = 0; address < 7; address++)
+      ring_check(1'b0, 8'(address), 16'h0000, expected[address], $sformatf("read register %0d before the sweep", address));
+
+    // Measure an uncut write from its header to its last response byte
+    previous = 16'hc3a5;
+    ring_access(4'd0, 1'b1, 8'h05, previous, response, answered);
+    if (!answered || response.header != 8'hc0 || response.data != previous)
+      fail("reference write of SCRATCH not answered normally");
+    span = int'(response.cycle - ring_sent_cycle);
+    expected[5] = previous;
+    $display("run %s: a SCRATCH write takes %0d ring cycles from header to response", test_name, span);
+
+    failed_offsets = "";
+    for (int offset = 0; offset <= span + 1; offset++) begin
+      offset_failures = 0;
+      offset_written = 0;
+      offset_answered = 0;
+      for (int bin = 0; bin < phases; bin++) begin
+        failures_before = failures;
+        written = previous ^ 16'hfffe ^ 16'(offset << 4) ^ 16'(bin << 12);
+
+        // Start the packet at a ring edge in the chosen phase of clk
+        tries = 0;
+        do begin
+          @(posedge ring_clk);
+          phase = ($realtime + 4.0 - clock_period / 2.0) / clock_period;
+          phase = phase - $floor(phase);
+          phase_bin = int'($floor(phase * real'(phases)));
+          tries++;
+        end while (phase_bin != bin && tries < 40);
+        if (phase_bin != bin)
+          fail($sformatf("no ring edge found in clk phase %0d/%0d", bin, phases));
+
+        // Cut the write with a ring reset of minimum length
+        ring_received.delete();
+        fork
+          ring_send(8'h40, 8'h05, written);
+          begin
+            repeat (offset) @(posedge ring_clk);
+            ring_reset_pulse(4);
+          end
+        join
+        repeat (span + 8) @(posedge ring_clk);
+
+        // A response must be whole, correct and sent before the reset
+        performed = 1'b0;
+        while (ring_received.size() != 0) begin
+          response = ring_received.pop_front();
+          if (response.header != 8'hc0 || response.address != 8'h05 || response.data != written
+              || response.cycle > ring_reset_low_cycle + 2 || performed)
+            fail($sformatf("offset %0d: response %h %h %h at ring cycle %0d, reset from %0d", offset,
+                           response.header, response.address, response.data, response.cycle,
+                           ring_reset_low_cycle));
+          performed = 1'b1;
+        end
+        if (performed)
+          offset_answered++;
+
+        // Read every register, SCRATCH old or new
+        changes = "";
+        for (int address = 0; address < 7; address++) begin
+          ring_access(4'd0, 1'b0, 8'(address), 16'h0000, response, answered);
+          if (!answered || response.header != 8'h80 || response.address != 8'(address)) begin
+            fail($sformatf("offset %0d: read of register %0d after the ring reset not answered normally", offset,
+                           address));
+            changes = {changes, $sformatf(" %0d:no-answer", address)};
+          end
+          else if (address == 5) begin
+            if (!(response.data == previous && !performed) && response.data != written)
+              changes = {changes, $sformatf(" SCRATCH=%h(old %h new %h)", response.data, previous, written)};
+            else if (response.data == written)
+              offset_written++;
+          end
+          else if (response.data != expected[address]) begin
+            changes = {changes, $sformatf(" %s=%h(expected %h)",
+                                          address == 1 ? "STRIPES" : $sformatf("register%0d", address),
+                                          response.data, expected[address])};
+          end
+        end
+        if (changes != "")
+          fail($sformatf("ring reset at offset %0d, phase %0d/%0d: registers changed:%s", offset, bin, phases, changes));
+
+        // Recover with a normal write and read
+        previous = written ^ 16'h0f0f;
+        ring_check(1'b1, 8'h05, previous, previous, $sformatf("write SCRATCH after offset %0d", offset));
+        ring_check(1'b0, 8'h05, 16'h0000, previous, $sformatf("read SCRATCH after offset %0d", offset));
+        ring_check(1'b0, 8'h01, 16'h0000, expected[1], $sformatf("read STRIPES after offset %0d", offset));
+
+        // Count stripes again after a failure, so that the next phase can fail too
+        if (failures != failures_before) begin
+          offset_failures++;
+          run_cases('{"basic"}, 20000);
+          ring_access(4'd0, 1'b0, 8'h01, 16'h0000, response, answered);
+          expected = '{16'h4443, response.data, 16'h0020, 16'h0020, 16'h0000, 16'h0000, 16'h0000};
+          if (response.data == 16'h0000)
+            fail("STRIPES reads 0 after a stripe");
+        end
+      end
+      $display("run %s: ring reset at offset %0d: %s, write performed in %0d and answered in %0d", test_name,
+               offset, offset_failures == 0 ? $sformatf("ok in %0d phases", phases) : $sformatf("failed in %0d of %0d phases", offset_failures, phases),
+               offset_written, offset_answered);
+
+      // Check that the sweep starts before the access and ends after it
+      if (offset == 0 && offset_written != 0)
+        fail("write performed although the ring reset met its header");
+      if (offset == span + 1 && offset_answered != phases)
+        fail("write not answered although the ring reset followed its response");
+      if (offset_failures != 0)
+        failed_offsets = {failed_offsets, $sformatf(" %0d", offset)};
+    end
+
+    if (failed_offsets == "")
+      $display("RING CUT PASS: offsets 0 to %0d, %0d clk phases each, no other register changed", span + 1, phases);
+    else
+      $display("RING CUT FAIL at offsets%s", failed_offsets);
+  endtask
+
   task automatic run_random();
     string names [$];
     string pool [$];
@@ -1052,6 +1196,7 @@ module dict_lane_tb;
       "credits": run_credits();
       "ring": run_ring();
       "resets": run_resets();
+      "ring_cut": run_ring_cut();
       "random": run_random();
       default: fail({"unknown test ", test_name});
     endcase
