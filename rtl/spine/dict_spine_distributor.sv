@@ -13,13 +13,14 @@ module dict_spine_distributor (
 );
 
     logic [3:0]           pin_valid;
-    logic [3:0][127:0]    pin_data;
+    logic [3:0][119:0]    pin_data;
     logic [7:0]           steer_valid;
-    logic [7:0][127:0]    steer_data;
+    logic [7:0][119:0]    steer_data;
     logic [7:0]           steer_valid_next;
-    logic [7:0][127:0]    steer_data_next;
+    logic [7:0][119:0]    steer_data_next;
     logic [3:1][3:0]      station_control;
-    logic [3:1][255:0]    station_data;
+    logic [3:1][239:0]    station_data;
+    logic [7:0][119:0]    lane_word;
     logic [7:0]           credit_return;
     logic [3:0][2:0]      pin_column;
 
@@ -31,8 +32,10 @@ module dict_spine_distributor (
             pin_valid <= str_in_valid & {4{ready}};
     end
 
+    // Every lane ignores bits 127:120, so they are dropped at the pins.
     always_ff @(posedge clk) begin
-        pin_data <= str_in_data;
+        for (int slot = 0; slot < 4; slot++)
+            pin_data[slot] <= str_in_data[128 * slot +: 120];
     end
 
     // steer each slot to the lane of its column
@@ -67,14 +70,14 @@ module dict_spine_distributor (
     // deliver pair 0 from the steer register
     assign lane_valid[0] = steer_valid[0];
     assign lane_valid[4] = steer_valid[4];
-    assign lane_data[0] = steer_data[0];
-    assign lane_data[4] = steer_data[4];
+    assign lane_word[0] = steer_data[0];
+    assign lane_word[4] = steer_data[4];
     assign credit_return[0] = lane_credit[0];
     assign credit_return[4] = lane_credit[4];
 
     // deliver pairs 1 to 3 through one station
     for (genvar pair = 1; pair < 4; pair++) begin : g_station
-        dict_spine_station #(.CONTROL_WIDTH(4), .DATA_WIDTH(256)) u_station (
+        dict_spine_station #(.CONTROL_WIDTH(4), .DATA_WIDTH(240)) u_station (
             .clk         (clk),
             .reset       (reset[pair]),
             .control_in  ({lane_credit[pair + 4], lane_credit[pair], steer_valid[pair + 4], steer_valid[pair]}),
@@ -87,8 +90,13 @@ module dict_spine_distributor (
         assign lane_valid[pair + 4] = station_control[pair][1];
         assign credit_return[pair] = station_control[pair][2];
         assign credit_return[pair + 4] = station_control[pair][3];
-        assign lane_data[pair] = station_data[pair][127:0];
-        assign lane_data[pair + 4] = station_data[pair][255:128];
+        assign lane_word[pair] = station_data[pair][119:0];
+        assign lane_word[pair + 4] = station_data[pair][239:120];
+    end
+
+    // tie the unused lane input bits
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane_data
+        assign lane_data[lane] = {8'd0, lane_word[lane]};
     end
 
     // register credit pins
