@@ -146,8 +146,9 @@ one. The first credits are the sixteen initial pulses, sent after the 256-cycle 
 reset, so the sender never holds more than 16 credits. A string word is one row, and a close word ends the
 stripe.
 
-The lane reads bits 115:0 and bit 119 of ``str_in_data``. In the cluster, bits 127:120 of every lane's
-``str_in_data`` are tied to 0, because the spine's registers do not carry them.
+The lane reads bits 115:0 and bit 119 of ``str_in_data``. In the cluster, bits 127:120 and the column field
+(bits 118:116) of every lane's ``str_in_data`` are tied to 0, because the spine's registers do not carry them
+beyond the steering.
 
 Results out
 -----------

@@ -15,12 +15,12 @@ module dict_spine_distributor (
     logic [3:0]           pin_valid;
     logic [3:0][119:0]    pin_data;
     logic [7:0]           steer_valid;
-    logic [7:0][119:0]    steer_data;
+    logic [7:0][116:0]    steer_data;
     logic [7:0]           steer_valid_next;
-    logic [7:0][119:0]    steer_data_next;
+    logic [7:0][116:0]    steer_data_next;
     logic [3:1][3:0]      station_control;
-    logic [3:1][239:0]    station_data;
-    logic [7:0][119:0]    lane_word;
+    logic [3:1][233:0]    station_data;
+    logic [7:0][116:0]    lane_word;
     logic [7:0]           credit_return;
     logic [3:0][2:0]      pin_column;
 
@@ -43,6 +43,8 @@ module dict_spine_distributor (
         assign pin_column[slot] = pin_data[slot][118:116];
     end
 
+    // The lanes ignore the column, so only the close bit and bits 115:0 are
+    // steered on.
     always_comb begin
         steer_valid_next = '0;
         steer_data_next = '0;
@@ -50,7 +52,7 @@ module dict_spine_distributor (
             for (int slot = 0; slot < 4; slot++) begin
                 if (pin_valid[slot] && pin_column[slot] == 3'(lane)) begin
                     steer_valid_next[lane] = 1'b1;
-                    steer_data_next[lane] = steer_data_next[lane] | pin_data[slot];
+                    steer_data_next[lane] = steer_data_next[lane] | {pin_data[slot][119], pin_data[slot][115:0]};
                 end
             end
         end
@@ -77,7 +79,7 @@ module dict_spine_distributor (
 
     // deliver pairs 1 to 3 through one station
     for (genvar pair = 1; pair < 4; pair++) begin : g_station
-        dict_spine_station #(.CONTROL_WIDTH(4), .DATA_WIDTH(240)) u_station (
+        dict_spine_station #(.CONTROL_WIDTH(4), .DATA_WIDTH(234)) u_station (
             .clk         (clk),
             .reset       (reset[pair]),
             .control_in  ({lane_credit[pair + 4], lane_credit[pair], steer_valid[pair + 4], steer_valid[pair]}),
@@ -90,13 +92,13 @@ module dict_spine_distributor (
         assign lane_valid[pair + 4] = station_control[pair][1];
         assign credit_return[pair] = station_control[pair][2];
         assign credit_return[pair + 4] = station_control[pair][3];
-        assign lane_word[pair] = station_data[pair][119:0];
-        assign lane_word[pair + 4] = station_data[pair][239:120];
+        assign lane_word[pair] = station_data[pair][116:0];
+        assign lane_word[pair + 4] = station_data[pair][233:117];
     end
 
     // tie the unused lane input bits
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane_data
-        assign lane_data[lane] = {8'd0, lane_word[lane]};
+        assign lane_data[lane] = {8'd0, lane_word[lane][116], 3'd0, lane_word[lane][115:0]};
     end
 
     // register credit pins
