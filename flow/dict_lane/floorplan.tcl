@@ -79,9 +79,12 @@ set index_height 42.000
 place_locked [lindex $index 0] $channel_east_x $upper_y R0
 place_locked [lindex $index 1] $channel_east_x [expr { $upper_y + $index_height + $stack_gap }] R0
 
-# Remap: north edge, facing east to the final merge pass
+# Remap: in the gap of the buffer column, facing west to the final merge pass
+# On the north edge beside the index buffer (run 21a) its column of power
+# straps ran the full height of the merge logic and took a fifth of M3 and
+# M5 there at global routing.
 set remap [macros_of fakeregfile_64x64]
 set remap_height 28.000
-set remap_x [expr { $channel_east_x + 16.720 + 1.080 }]
-set remap_y [top_flush $remap_height]
-place_locked [lindex $remap 0] $remap_x $remap_y MY
+set gap_bottom [expr { $core_bottom + 2 * $buffer_height + $stack_gap }]
+set remap_y [expr { floor(($gap_bottom + ($buffer_top - $gap_bottom - $remap_height) / 2) / 0.048) * 0.048 }]
+place_locked [lindex $remap 0] $buffer_x $remap_y R0
