@@ -1,8 +1,9 @@
 # Timing repair on the routed database
 
-# One round on the routed and filled database: extracted parasitics, design
-# rule, setup and hold repair, legalization of the changed cells alone, and
-# detailed routing of the nets whose pins were changed or moved.
+# One round on the routed and filled database: parasitics extracted in an
+# earlier session, design rule, setup and hold repair, legalization of the
+# changed cells alone, and detailed routing of the nets whose pins were
+# changed or moved.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -21,17 +22,10 @@ if { [info exists ::env(ECO_LAYER_ADJUSTMENT)] } {
     $::env(ECO_LAYER_ADJUSTMENT)
 }
 
-# Extract the routed parasitics for every corner
-proc read_routed_parasitics {} {
-  set spef_file $::env(RESULTS_DIR)/5_4_eco_routed.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef_file
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef_file
-  }
+# Read the routed parasitics for every corner
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
 }
-define_process_corner -ext_model_index 0 X
-read_routed_parasitics
 
 proc report_state { label } {
   puts "ECO $label"
@@ -42,11 +36,12 @@ proc report_state { label } {
 }
 report_state "before repair"
 
-# Record each net's pins and their places
+# Record each net's pins, their cells and places
 proc net_signature { net } {
   set pins {}
   foreach term [$net getITerms] {
-    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]@[[$term getInst] getLocation]"
+    set inst [$term getInst]
+    lappend pins "[$inst getName]/[[$term getMTerm] getName]:[[$inst getMaster] getName]@[$inst getLocation]"
   }
   foreach term [$net getBTerms] {
     lappend pins [$term getName]
@@ -124,8 +119,16 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Time the result with the new wiring
-read_routed_parasitics
-report_state "after repair"
-
+# Write the repaired database
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# Time the result with the new wiring
+# This comes after the database is written, because extraction changes the
+# wiring in memory.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+report_state "after repair"
