@@ -69,19 +69,19 @@ lane_route_COMMANDS = $(call orfs_make,lane) do-5_2_route do-5_3_fillcell do-5_r
 $(eval $(call flow_stage,lane,route,grt,$(lane_COMMON),$(lane_SETTINGS),lane_route_COMMANDS))
 
 # Repair on the routed lane with extracted parasitics
-# Hold keeps 15 ps for the difference between the flow's extraction and
-# sign-off's. The layer adjustment is global routing's. The stage is not yet
-# on the way to the final database: in run 20 its detailed route of the
-# 11,401 changed nets reported 2.4 million violations after its first pass
-# and then crashed (runs/lane_route_second.rst).
-lane_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=15 ECO_HOLD_BUFFER_PERCENT=20 ECO_LAYER_ADJUSTMENT=0.18
-lane_eco_COMMANDS = $(call orfs_run,lane,$(CURDIR)/flow/common/eco.tcl,5_4_eco) $(lane_ECO_SETTINGS) && \
+# Hold keeps 5 ps for the difference between the lane timed alone and flat.
+# The layer adjustment is global routing's. The parasitics are extracted in
+# a session of their own, because extraction rewrites the wiring in memory
+# and drops the detailed router's patches (runs/lane_route_second.rst).
+lane_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=20 ECO_LAYER_ADJUSTMENT=0.18
+lane_eco_COMMANDS = $(call orfs_run,lane,$(CURDIR)/flow/common/eco_parasitics.tcl,5_4_eco_parasitics) && \
+    $(call orfs_run,lane,$(CURDIR)/flow/common/eco.tcl,5_4_eco) $(lane_ECO_SETTINGS) && \
     cp $(lane_RESULTS)/5_4_eco.odb $(lane_RESULTS)/5_route.odb
-$(eval $(call flow_stage,lane,eco,route,flow/common/eco.tcl,$(lane_SETTINGS) $(lane_ECO_SETTINGS),lane_eco_COMMANDS))
+$(eval $(call flow_stage,lane,eco,route,flow/common/eco_parasitics.tcl flow/common/eco.tcl,$(lane_SETTINGS) $(lane_ECO_SETTINGS),lane_eco_COMMANDS))
 
 # Metal fill, final database, netlist, parasitics and GDS
 lane_final_COMMANDS = $(call orfs_make,lane) do-finish && $(call orfs_make,lane) do-gds
-$(eval $(call flow_stage,lane,final,route,$(lane_COMMON) flow/dict_lane/route.mk,$(lane_SETTINGS),lane_final_COMMANDS))
+$(eval $(call flow_stage,lane,final,eco,$(lane_COMMON) flow/dict_lane/route.mk,$(lane_SETTINGS),lane_final_COMMANDS))
 
 # Hand-off views of the routed lane: abstract LEF and Liberty at the slow,
 # typical and fast corners, one session each, from the extracted parasitics
