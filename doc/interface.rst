@@ -214,7 +214,8 @@ delays in functional mode. In shift mode every port has 30% of the ``scan_clk`` 
      - 1
      -
      -
-     - scan shift clock, 10 ns, held low in functional mode
+     - scan shift clock, 10 ns. Hold it low throughout functional operation, because the functional
+       constraints set it to 0 and time no path from it.
    * - ``rst_n``
      - in
      - 1
