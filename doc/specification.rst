@@ -223,8 +223,8 @@ end discards what it has received, skips the merge and the rewrite, and queues t
 2, 4 and 8, and elaboration fails for any other value. With any other width the even runs of a full stripe
 overflow bank 0 of a ping-pong buffer (for width 5, 26 even runs of 5 give 130 entries against 128), and
 odd widths would share rows that the macro cannot write by halves. After the first synthesis it was set,
-among 2, 4 and 8, to the value that brings the lane nearest 25,000 cells, which is 2 (45,201 cells against
-49,408 at 4 and 55,905 at 8).
+among 2, 4 and 8, to the value that brings the lane nearest the plan's estimate of 25,000 cells, which is 2
+(45,201 cells against 49,408 at 4 and 55,905 at 8).
 
 Table clear
 -----------
@@ -407,6 +407,38 @@ Each latency is counted in simulation of the final netlists.
 Floorplan
 =========
 
+Planned sizes
+-------------
+
+The plan estimated 25,000 cells for a lane and 15,000 for the spine's own logic. The first synthesis of
+the lane and the first placement of the spine came out well above those estimates, so the planned sizes
+are corrected to them. The sign-off limits give the corrected sizes, rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 14 14
+
+   * - Block
+     - Plan estimate
+     - First figure
+     - Planned size
+     - Sign-off limits
+   * - ``dict_lane``, ``NET_WIDTH`` = 2
+     - 25,000
+     - 45,201, first synthesis
+     - about 45,000
+     - 50,000
+   * - spine of ``dict_cluster``
+     - 15,000
+     - 26,413, first placement (cluster run C5)
+     - about 26,000
+     - 30,000
+
+Most of the lane's excess lies in three groups. In the synthesis at ``NET_WIDTH`` = 4 the input queue,
+whose sixteen entries are flops, took 5,510 cells, each of the two merge head queues 4,311 and the sort
+network 7,295. The spine holds about 5,900 flops, and most of its other cells are the distributor's and
+collector's multiplexers and the repeaters on the lane buses.
+
 Lane outline
 ------------
 
@@ -513,7 +545,7 @@ M2 to M5 with no overflow and M6 and M7 nearly empty, so the spine is 60.024 um 
 361.224 um wide and 939.870 um tall.
 
 Crossing the lanes on M6 and M7 is kept in reserve, because the lanes' power via stacks pass through those
-layers. The top's own logic is expected at about 20,000 cells as placed, about 5,000 of them bus repeaters.
+layers. The top's own logic is planned at about 26,000 cells, as given in `Planned sizes`_.
 
 The page bus crosses the cluster north to south. The west column carries bits 131:0 and the east column
 bits 263:132, each through one register in each of its four lanes. Its pins are at equal offsets on the
