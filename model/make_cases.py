@@ -383,6 +383,13 @@ def case_workload(name, seed, summary):
 
 
 # Cluster cases
+def full_stripe_cases():
+    ordinals = ["third", "fourth", "fifth", "sixth", "seventh", "eighth"]
+    return [case_workload(f"workload_{number}", 130 + number,
+                          f"{ordinals[number - 3]} full stripe: 4,096 rows of 256 other distinct strings")
+            for number in range(3, 9)]
+
+
 def cluster_short_cases():
     generator = random.Random(120)
     cases = []
@@ -419,7 +426,7 @@ def all_cases():
         case_workload("workload_1", 131, "first full stripe: 4,096 rows of 256 distinct strings, lengths 0 to 14"),
         case_workload("workload_2", 132, "second full stripe: 4,096 rows of 256 other distinct strings"),
     ]
-    return cases + cluster_short_cases()
+    return cases + full_stripe_cases() + cluster_short_cases()
 
 
 # Expected flags per case
