@@ -85,6 +85,7 @@
       "+test=workload",
       "+test=one_lane",
       "+test=three_lanes",
+      "+test=eight_lanes",
       "+test=lane_after_idle",
       "+test=ring",
       "+test=resets",

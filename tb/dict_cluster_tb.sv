@@ -340,6 +340,15 @@ module dict_cluster_tb;
   longint dictionary_first_cycle [8];
   longint dictionary_span [8];
 
+  // Result rate at the pins while several lanes stream their dictionaries
+  int     rate_lanes = 3;
+  int     rate_min_per_1000 = 1400;
+  bit     rate_enable = 1'b0;
+  longint rate_cycles = 0;
+  longint rate_results = 0;
+  longint rate_first_cycle = -1;
+  longint rate_last_cycle = -1;
+
   task automatic check_slot(int slot);
     int lane;
     logic [1:0] kind;
@@ -394,6 +403,20 @@ module dict_cluster_tb;
 
   always @(posedge clk) begin
     int grants;
+    int streaming;
+
+    // Count lanes between their first and last dictionary entry at the pins
+    streaming = 0;
+    for (int lane = 0; lane < 8; lane++)
+      if (dictionary_count[lane] > 0 && expected_queue[lane].size() > 0 && expected_queue[lane][0].kind == 2'd0)
+        streaming++;
+    if (rate_enable && streaming >= rate_lanes && cycle >= core_defined_cycle) begin
+      if (rate_first_cycle < 0)
+        rate_first_cycle = cycle;
+      rate_last_cycle = cycle;
+      rate_cycles++;
+      rate_results = rate_results + int'(res_out_valid[0]) + int'(res_out_valid[1]);
+    end
 
     // Check the two slots, slot 0 first
     if (res_out_valid[0] && cycle >= core_defined_cycle)
@@ -713,6 +736,20 @@ module dict_cluster_tb;
       fail($sformatf("lane %0d took %0d cycles for its dictionary, limit %0d", lane, dictionary_span[lane], limit));
   endtask
 
+  task automatic check_result_rate();
+    longint rate;
+    rate = rate_cycles > 0 ? rate_results * 1000 / rate_cycles : 0;
+    $display("run %s: %0d results in %0d cycles with %0d or more lanes streaming, cycles %0d to %0d", test_name,
+             rate_results, rate_cycles, rate_lanes, rate_first_cycle, rate_last_cycle);
+    $display("FIGURE results_per_1000_cycles %0d", rate);
+    if (rate_cycles < 256)
+      fail($sformatf("only %0d cycles with %0d or more lanes streaming, too few to measure", rate_cycles,
+                     rate_lanes));
+    else if (rate < rate_min_per_1000)
+      fail($sformatf("%0d results per 1000 cycles while %0d or more lanes stream, required %0d", rate,
+                     rate_lanes, rate_min_per_1000));
+  endtask
+
   // Runs
   task automatic run_smoke();
     for (int lane = 0; lane < 8; lane++)
@@ -744,7 +781,19 @@ module dict_cluster_tb;
     load_case("basic", 0);
     load_case("same_set", 3);
     load_case("collision", 6);
+    rate_enable = 1'b1;
     wait_done(40000);
+    rate_enable = 1'b0;
+    check_result_rate();
+  endtask
+
+  task automatic run_eight_lanes();
+    for (int lane = 0; lane < 8; lane++)
+      load_case($sformatf("workload_%0d", lane + 1), lane);
+    rate_enable = 1'b1;
+    wait_done(60000);
+    rate_enable = 1'b0;
+    check_result_rate();
   endtask
 
   task automatic run_lane_after_idle();
@@ -1080,6 +1129,7 @@ module dict_cluster_tb;
       "workload": run_workload();
       "one_lane": run_one_lane();
       "three_lanes": run_three_lanes();
+      "eight_lanes": run_eight_lanes();
       "lane_after_idle": run_lane_after_idle();
       "ring": run_ring();
       "resets": run_resets();
