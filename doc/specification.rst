@@ -403,6 +403,26 @@ credit loop of the far pair.
 
 Each latency is counted in simulation of the final netlists.
 
+Result rate
+-----------
+
+The collector's 16 entries form four banks of four. Each grant reserves an entry, which is freed when its
+result leaves at the pins. Each bank has a single write port, so it holds the reservations of one lane at a
+time and passes to another lane only when every result reserved in it has arrived. A lane fills its own
+banks first and takes an unreserved bank when they are full, so with its 8 credits outstanding it holds two
+banks.
+
+A lane streaming alone sends one result per cycle (256 dictionary entries in 256 cycles) from its 8
+entries, so an entry turns round in at most 8 cycles and one bank carries 0.5 results per cycle. With three
+or more lanes streaming at least three banks are in use, which gives 1.5 results per cycle, less the cycles
+in which a bank changes lanes. The sustained rate is therefore specified as follows.
+
+While three or more lanes are between their first and last dictionary entry at the cluster's result pins,
+the cluster must send at least 1.4 results per cycle, averaged over those cycles. This holds when the
+stripe writer grants two output credits per cycle up to 32 outstanding. The cluster bench checks it with
+three lanes and with all eight lanes each on a full stripe at once, and prints the figure as
+``FIGURE results_per_1000_cycles N``.
+
 
 Floorplan
 =========
