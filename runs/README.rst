@@ -132,6 +132,13 @@ The latency check's zero-delay race and its fix are recorded there too.
 Flat timing and the IR sum on run C11 with lane run 19 are in
 ``cluster_route_second.rst``.
 
+Benches
+-------
+
+The cluster bench's result rate with three and with eight lanes streaming,
+and the collector's grant rule behind the eight-lane miss, are recorded in
+``cluster_result_rate.rst``.
+
 Sign-off analyses
 -----------------
 
