@@ -483,8 +483,10 @@ Collector grants among lanes
 The collector grants output credits only to a lane whose ``res_out_request`` is 1 and which has fewer than 8
 credits outstanding, at most two per cycle and at most one to any lane in a cycle. Its credits outstanding
 plus the results in its buffer never exceed 16, and with the buffer full it grants nothing. Grants rotate,
-so a lane that stays eligible is passed over by at most seven grants to other lanes. The order of results
-between lanes at the pins is free, and the order within one lane is kept.
+and lanes that hold a bank may be granted while the first lane in order waits for one. A lane that stays
+eligible is passed over by at most the number of grants to other lanes that the specification gives in
+section Result rate. The order of results between lanes at the pins is free, and the order within one
+lane is kept.
 
 At a lane port, a credit and a release in the same cycle both count. A credit that reaches a lane whose
 output queue is empty is returned by a release.

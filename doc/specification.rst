@@ -412,10 +412,23 @@ time and passes to another lane only when every result reserved in it has arrive
 banks first and takes an unreserved bank when they are full, so with its 8 credits outstanding it holds two
 banks.
 
+Grants follow a round robin over the eligible lanes, which request and have fewer than 8 credits
+outstanding. The first lane in order is granted when it has a bank with a free entry or an unreserved
+bank is free, and the next eligible lane with it when both can be served. The round robin then moves past
+them. When the first lane has no bank, it waits and the round robin stays on it. The lowest reserved bank
+then takes no new grant, so its lane drains it within one credit loop and it opens for the waiting lane.
+Meanwhile lanes that hold other banks are granted into them, for at most 8 cycles of one wait, after
+which every grant is held until a bank opens. A lane that stays eligible is therefore passed over by at
+most 7 + 8 x 2 x 8 = 135 grants to other lanes. The round robin moves past at most seven lanes ahead of
+it with one grant each, and at most eight waits come before its own grant, each with at most two grants
+in each of its 8 cycles.
+
 A lane streaming alone sends one result per cycle (256 dictionary entries in 256 cycles) from its 8
 entries, so an entry turns round in at most 8 cycles and one bank carries 0.5 results per cycle. With three
 or more lanes streaming at least three banks are in use, which gives 1.5 results per cycle, less the cycles
-in which a bank changes lanes. The sustained rate is therefore specified as follows.
+in which a bank changes lanes. With more streaming lanes than banks, the three upper banks mostly keep
+their lanes and the lowest bank passes from one waiting lane to the next. The sustained rate is therefore
+specified as follows.
 
 While three or more lanes are between their first and last dictionary entry at the cluster's result pins,
 the cluster must send at least 1.4 results per cycle, averaged over those cycles. This holds when the

@@ -136,8 +136,8 @@ Benches
 -------
 
 The cluster bench's result rate with three and with eight lanes streaming,
-and the collector's grant rule behind the eight-lane miss, are recorded in
-``cluster_result_rate.rst``.
+the collector's grant rule behind the eight-lane miss and its fix are
+recorded in ``cluster_result_rate.rst``.
 
 Sign-off analyses
 -----------------

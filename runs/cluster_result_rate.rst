@@ -19,29 +19,60 @@ which 7.5 s simulation for the ten runs together).
 
 Every result of the eight stripes matched the model, so the miss is one of rate alone.
 
-=====================================  ===============  ===============
-Figure                                 ``three_lanes``  ``eight_lanes``
-=====================================  ===============  ===============
-Lanes streaming their dictionary       3                8
-Results in the window                  754              2,044
-Cycles in the window                   522              3,323
-Results per 1000 cycles                1,444            615
-Dictionary of one lane (cycles)        528              3,302 to 3,318
-Stripe, first word to status (cycles)  not full         17,112 to 17,148
-=====================================  ===============  ===============
-
-With eight lanes the collector sends fewer results per cycle than with three. A scratch copy of the bench
+With eight lanes the collector sent fewer results per cycle than with three. A scratch copy of the bench
 that read the collector's state showed why. In 2,044 of the 3,323 cycles a lane was eligible for a grant
-and none was made, and in the same cycles no bank was unreserved. The collector grants only when the first
-eligible lane in round robin order can be served, and holds every grant back otherwise, so that a lane
-waiting for a bank is passed over at most seven times. With four banks held by four lanes, the first lane
-in order is mostly one of the other four. Nothing is then granted until a bank's reserved results have all
-arrived, and that lane takes it for about one result before the pointer moves on. So each bank changes
-lanes about once per result, and the four banks carry 0.62 results per cycle instead of up to 2.
+and none was made, and in the same cycles no bank was unreserved. The collector granted only when the
+first eligible lane in round robin order could be served, and held every grant back otherwise, so that a
+lane waiting for a bank was passed over at most seven times. With four banks held by four lanes, the
+first lane in order was mostly one of the other four. Nothing was then granted until a bank's reserved
+results had all arrived, and that lane took it for about one result before the pointer moved on. So each
+bank changed lanes about once per result, and the four banks carried 0.62 results per cycle instead of up
+to 2.
 
-The RTL was not changed. The grant rule of the collector is the candidate cause. A rule that lets a lane
-which holds a bank take grants while the first lane waits would have to keep the bound of seven grants
-passed over, and is not tested.
+Fix
+---
+
+While the first lane in order has no bank, the collector now lets lanes that hold a bank pass it and be
+granted into their own banks, and leaves the round robin pointer on the waiting lane. The lowest reserved
+bank takes no grant meanwhile. A lane's results and releases fill its lowest reserved bank first, so that
+bank drains within one credit loop and opens for the waiting lane. Passing stops after 8 cycles of one
+wait, and every grant is then held until a bank opens, as before. The bound on how often a waiting lane
+is passed over becomes 7 + 8 x 2 x 8 = 135 grants, derived in the specification (section Result rate)
+and in a comment at the grant logic. The ports, the credit rules and the order of results within a lane
+are unchanged.
+
+The bench was run with
+``signoff run signoff/dict_cluster.toml -j 4 --only lock,design,bench,mutants,coverage``.
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        15 of 15 items passed, 63 s
+   PASS  coverage     3 of 3 items passed, 68 s
+   PASS  mutants      2 of 2 items passed, 708 s
+   figures: bench_stripe_cycles=10306 bench_results_per_1000_cycles=1679
+
+=====================================  ===============  ===============  ===============  ===============
+Figure                                 ``three_lanes``  ``three_lanes``  ``eight_lanes``  ``eight_lanes``
+                                       before           after            before           after
+=====================================  ===============  ===============  ===============  ===============
+Results in the window                  754              665              2,044            1,760
+Cycles in the window                   522              396              3,323            1,093
+Results per 1000 cycles                1,444            1,679            615              1,610
+Dictionary of one lane (cycles)        528              398 to 472       3,302 to 3,318   528 to 1,377
+Stripe, first word to status (cycles)  not full         not full         17,112 to 17,148 14,584 to 15,280
+=====================================  ===============  ===============  ===============  ===============
+
+The workload's ``bench_stripe_cycles`` stays at 10,306, because a lane streaming alone always finds a
+bank. The mutants check caught 28 of 30 mutants over all modules and 18 of 20 in control logic, against
+28 and 17 before. None of the four survivors is in the collector.
+
+In ``eight_lanes`` the three upper banks mostly keep their lanes, and the lowest bank passes from one
+waiting lane to the next, so one lane's dictionary takes between 528 and 1,377 cycles. A
+scratch probe in the collector counted at most 6 cycles in one wait and at most 63 grants passing one
+eligible lane in that run, against the bound of 135. The 8-cycle limit was reached only in the
+``credits`` run, in which output credits are withheld for 40 to 400 cycles at a time.
 
 The stripe time of ``eight_lanes`` is mostly ingest, because the four string slots feed eight lanes, so
 each lane gets a word every other cycle. It is not held to the 10,500 cycles of the specification, which
@@ -54,5 +85,6 @@ required 1500``. With the window set to four or more lanes, which that run never
 ``BENCH FAIL run three_lanes cycle 4846: only 0 cycles with 4 or more lanes streaming, too few to
 measure``.
 
-Not run: gate-level simulation, coverage and mutants with the new run, and the eight-lane run on
-netlists.
+The bench cannot see grants at the cluster ports, so the bound of 135 rests on the derivation and is
+not checked in simulation. Not run: equivalence and gate-level simulation, which need a new synthesis, and
+the timing of the longer grant path.

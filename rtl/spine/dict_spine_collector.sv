@@ -25,6 +25,7 @@ module dict_spine_collector (
     localparam int BANK_SIZE = ENTRIES / BANKS;
     localparam int PAYLOAD_WIDTH = 131;
     localparam int ENTRY_WIDTH = PAYLOAD_WIDTH + 3;
+    localparam int PASS_CYCLES = 8;
 
     logic [7:0][PAYLOAD_WIDTH-1:0]   lane_payload;
     logic [3:1][7:0]                 station_control;
@@ -75,6 +76,17 @@ module dict_spine_collector (
     logic [7:0]                      second_lane;
     logic [BANKS-1:0]                first_bank;
     logic [BANKS-1:0]                second_bank;
+    logic                            waiting;
+    logic                            passing;
+    logic [3:0]                      wait_cycles;
+    logic [BANKS-1:0]                drain_bank;
+    logic [BANKS-1:0]                pass_usable [8];
+    logic [BANKS-1:0]                pass_bank [8];
+    logic [7:0]                      passable;
+    logic [7:0]                      pass_first;
+    logic [7:0]                      pass_second;
+    logic [7:0]                      chosen_first;
+    logic [7:0]                      chosen_second;
     logic                            grant_first;
     logic                            grant_second;
     logic [7:0]                      grant_next;
@@ -233,29 +245,68 @@ module dict_spine_collector (
         end
     end
 
-    // grant the first lane, or nobody while it cannot be served
-    // Holding every grant back keeps a lane that waits for a bank from being
-    // passed over more than seven times.
+    // let lanes with banks pass a first lane that has none
+    // While the first lane waits, the lowest reserved bank takes no grant. Its
+    // owner's results and releases use its lowest bank first, so that bank
+    // drains and opens for the waiting lane. Passing grants leave the pointer
+    // in place and stop after PASS_CYCLES cycles of one wait. Every grant is
+    // then held until a bank opens, as for a lane that nobody can pass.
+    //
+    // A lane that stays eligible is passed over by at most 7 + 16 x PASS_CYCLES
+    // = 135 grants. Grants in order move the pointer past each lane that they
+    // serve, so at most seven lanes ahead of it get one each. Every wait ends in
+    // a grant in order, so at most eight waits come before its own grant, and
+    // each passes it with at most two grants in each of PASS_CYCLES cycles.
+    assign waiting = |first_lane & ~|(first_lane & servable);
+    assign passing = waiting & (wait_cycles != 4'(PASS_CYCLES));
+    assign drain_bank = BANKS'(lowest_bit(16'(bank_reserved)));
+
+    always_comb begin
+        for (int lane = 0; lane < 8; lane++) begin
+            pass_usable[lane] = own_usable[lane] & ~drain_bank;
+            pass_bank[lane] = BANKS'(lowest_bit(16'(pass_usable[lane])));
+            passable[lane] = passing & eligible[lane] & |pass_usable[lane];
+        end
+        for (int lane = 0; lane < 8; lane++) begin
+            pass_first[lane] = passable[lane] & ~|(passable & ahead[lane]);
+            pass_second[lane] = passable[lane] & exactly_one(16'(passable & ahead[lane]));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset[0])
+            wait_cycles <= '0;
+        else if (!waiting)
+            wait_cycles <= '0;
+        else if (passing)
+            wait_cycles <= wait_cycles + 4'd1;
+    end
+
+    // choose the granted lanes and their banks
+    assign chosen_first = waiting ? pass_first : first_lane;
+    assign chosen_second = waiting ? pass_second : second_lane;
+
     always_comb begin
         first_bank = '0;
         second_bank = '0;
         first_index = '0;
         second_index = '0;
         for (int lane = 0; lane < 8; lane++) begin
-            first_bank = first_bank | (low_bank[lane] & {BANKS{first_lane[lane]}});
-            second_bank = second_bank | (high_bank[lane] & {BANKS{second_lane[lane]}});
+            first_bank = first_bank | ((waiting ? pass_bank[lane] : low_bank[lane]) & {BANKS{chosen_first[lane]}});
+            second_bank = second_bank | ((waiting ? pass_bank[lane] : high_bank[lane]) & {BANKS{chosen_second[lane]}});
             first_index = first_index | (3'(lane) & {3{first_lane[lane]}});
             second_index = second_index | (3'(lane) & {3{second_lane[lane]}});
         end
     end
 
-    // The two lanes can only meet in a bank when neither has one of its own and
-    // a single bank is open.
+    // Two lanes in order can only meet in a bank when neither has one of its
+    // own and a single bank is open. Passing lanes use their own banks.
     assign first_own = |(first_lane & own_any);
     assign second_own = |(second_lane & own_any);
-    assign grant_first = |(first_lane & servable);
-    assign grant_second = grant_first & |(second_lane & servable) & (first_own | second_own | open_two);
-    assign grant_next = (first_lane & {8{grant_first}}) | (second_lane & {8{grant_second}});
+    assign grant_first = waiting ? |pass_first : |(first_lane & servable);
+    assign grant_second = waiting ? |pass_second
+                                  : grant_first & |(second_lane & servable) & (first_own | second_own | open_two);
+    assign grant_next = (chosen_first & {8{grant_first}}) | (chosen_second & {8{grant_second}});
 
     // allocate the first free entry of each chosen bank
     always_comb begin
@@ -347,9 +398,9 @@ module dict_spine_collector (
                 bank_free[bank] <= bank_freed[bank] | bank_free_two[bank] | (bank_free_any[bank] & ~bank_allocated[bank]);
                 bank_reserved[bank] <= bank_left[bank] | bank_allocated[bank];
                 if (grant_first && first_bank[bank])
-                    bank_owner[bank] <= first_lane;
+                    bank_owner[bank] <= chosen_first;
                 else if (grant_second && second_bank[bank])
-                    bank_owner[bank] <= second_lane;
+                    bank_owner[bank] <= chosen_second;
                 else if (!bank_left[bank])
                     bank_owner[bank] <= '0;
             end
@@ -394,16 +445,16 @@ module dict_spine_collector (
         end
     end
 
-    // register grants and move the pointer
+    // register grants and move the pointer past lanes granted in order
     always_ff @(posedge clk) begin
         if (reset[0]) begin
             grant <= '0;
             grant_pointer <= '0;
         end else begin
             grant <= grant_next;
-            if (grant_second)
+            if (grant_second && !waiting)
                 grant_pointer <= second_index + 3'd1;
-            else if (grant_first)
+            else if (grant_first && !waiting)
                 grant_pointer <= first_index + 3'd1;
         end
     end

@@ -61,7 +61,7 @@ derate, so every timing and power figure that passes through an SRAM is an estim
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Full stripe, 4,096 rows, 256 distinct | at most 10,500 cycles | lane 10,298, cluster 10,306 (far pair) | lane and cluster bench `workload` |
-| Result rate, three or more lanes streaming | at least 1.4 results per cycle | three lanes 1.444; eight lanes 0.615 (fails) | cluster bench `three_lanes`, `eight_lanes` ([runs/cluster_result_rate.rst](runs/cluster_result_rate.rst)) |
+| Result rate, three or more lanes streaming | at least 1.4 results per cycle | three lanes 1.679, eight lanes 1.610 | cluster bench `three_lanes`, `eight_lanes` ([runs/cluster_result_rate.rst](runs/cluster_result_rate.rst)) |
 | `NET_WIDTH` nearest 25,000 lane cells | 2, 4 or 8 | 2 (45,201 cells; 49,408 at 4, 55,905 at 8) | [runs/lane_net_width.rst](runs/lane_net_width.rst) |
 | Lane cells | ceiling 50,000 (synthesized) | 45,189 synthesized | lane run 20, sign-off |
 | Spine cells | ceiling 30,000 | 26,413 placed (C5) | cluster run C5 |
@@ -98,10 +98,6 @@ cluster's own checks ran on C11 with the lane netlist of run 19, on whose views 
   reach about 1.05 ns, which costs setup on the spine-to-lane paths (flat -287.3 ps), hold at the input
   ports and 8,795 hold buffers in C11. A trunk to the lane pins, lighter than the tree builder's, is the
   next step.
-- Cluster result rate: with all eight lanes streaming full stripes the collector sends 0.615 results per
-  cycle against at least 1.4 (three lanes: 1.444). It grants nothing while the first lane in round robin
-  order holds no bank, so its four banks change lanes about once per result (runs/cluster_result_rate.rst).
-  The RTL is unchanged, and the bench's `eight_lanes` run fails.
 - The cluster was built on the hand-off views of lane run 19; it needs a run on those of run 20.
 - The lane outline recomputed at RTL freeze (154.656 x 231.930 um, cluster 371.592 x 966.330 um) is derived
   in the specification but not yet adopted; every run so far used 149.472 x 224.910 um.
