@@ -223,8 +223,8 @@ end discards what it has received, skips the merge and the rewrite, and queues t
 2, 4 and 8, and elaboration fails for any other value. With any other width the even runs of a full stripe
 overflow bank 0 of a ping-pong buffer (for width 5, 26 even runs of 5 give 130 entries against 128), and
 odd widths would share rows that the macro cannot write by halves. After the first synthesis it was set,
-among 2, 4 and 8, to the value that brings the lane nearest 25,000 cells, which is 2 (45,201 cells against
-49,408 at 4 and 55,905 at 8).
+among 2, 4 and 8, to the value that brings the lane nearest the plan's estimate of 25,000 cells, which is 2
+(45,201 cells against 49,408 at 4 and 55,905 at 8).
 
 Table clear
 -----------
@@ -403,9 +403,74 @@ credit loop of the far pair.
 
 Each latency is counted in simulation of the final netlists.
 
+Result rate
+-----------
+
+The collector's 16 entries form four banks of four. Each grant reserves an entry, which is freed when its
+result leaves at the pins. Each bank has a single write port, so it holds the reservations of one lane at a
+time and passes to another lane only when every result reserved in it has arrived. A lane fills its own
+banks first and takes an unreserved bank when they are full, so with its 8 credits outstanding it holds two
+banks.
+
+Grants follow a round robin over the eligible lanes, which request and have fewer than 8 credits
+outstanding. The first lane in order is granted when it has a bank with a free entry or an unreserved
+bank is free, and the next eligible lane with it when both can be served. The round robin then moves past
+them. When the first lane has no bank, it waits and the round robin stays on it. The lowest reserved bank
+then takes no new grant, so its lane drains it within one credit loop and it opens for the waiting lane.
+Meanwhile lanes that hold other banks are granted into them, for at most 8 cycles of one wait, after
+which every grant is held until a bank opens. A lane that stays eligible is therefore passed over by at
+most 7 + 8 x 2 x 8 = 135 grants to other lanes. The round robin moves past at most seven lanes ahead of
+it with one grant each, and at most eight waits come before its own grant, each with at most two grants
+in each of its 8 cycles.
+
+A lane streaming alone sends one result per cycle (256 dictionary entries in 256 cycles) from its 8
+entries, so an entry turns round in at most 8 cycles and one bank carries 0.5 results per cycle. With three
+or more lanes streaming at least three banks are in use, which gives 1.5 results per cycle, less the cycles
+in which a bank changes lanes. With more streaming lanes than banks, the three upper banks mostly keep
+their lanes and the lowest bank passes from one waiting lane to the next. The sustained rate is therefore
+specified as follows.
+
+While three or more lanes are between their first and last dictionary entry at the cluster's result pins,
+the cluster must send at least 1.4 results per cycle, averaged over those cycles. This holds when the
+stripe writer grants two output credits per cycle up to 32 outstanding. The cluster bench checks it with
+three lanes and with all eight lanes each on a full stripe at once, and prints the figure as
+``FIGURE results_per_1000_cycles N``.
+
 
 Floorplan
 =========
+
+Planned sizes
+-------------
+
+The plan estimated 25,000 cells for a lane and 15,000 for the spine's own logic. The first synthesis of
+the lane and the first placement of the spine came out well above those estimates, so the planned sizes
+are corrected to them. The sign-off limits give the corrected sizes, rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 14 14
+
+   * - Block
+     - Plan estimate
+     - First figure
+     - Planned size
+     - Sign-off limits
+   * - ``dict_lane``, ``NET_WIDTH`` = 2
+     - 25,000
+     - 45,201, first synthesis
+     - about 45,000
+     - 50,000
+   * - spine of ``dict_cluster``
+     - 15,000
+     - 26,413, first placement (cluster run C5)
+     - about 26,000
+     - 30,000
+
+Most of the lane's excess lies in three groups. In the synthesis at ``NET_WIDTH`` = 4 the input queue,
+whose sixteen entries are flops, took 5,510 cells, each of the two merge head queues 4,311 and the sort
+network 7,295. The spine holds about 5,900 flops, and most of its other cells are the distributor's and
+collector's multiplexers and the repeaters on the lane buses.
 
 Lane outline
 ------------
@@ -513,7 +578,7 @@ M2 to M5 with no overflow and M6 and M7 nearly empty, so the spine is 60.024 um 
 361.224 um wide and 939.870 um tall.
 
 Crossing the lanes on M6 and M7 is kept in reserve, because the lanes' power via stacks pass through those
-layers. The top's own logic is expected at about 20,000 cells as placed, about 5,000 of them bus repeaters.
+layers. The top's own logic is planned at about 26,000 cells, as given in `Planned sizes`_.
 
 The page bus crosses the cluster north to south. The west column carries bits 131:0 and the east column
 bits 263:132, each through one register in each of its four lanes. Its pins are at equal offsets on the

@@ -61,6 +61,7 @@ derate, so every timing and power figure that passes through an SRAM is an estim
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Full stripe, 4,096 rows, 256 distinct | at most 10,500 cycles | lane 10,298, cluster 10,306 (far pair) | lane and cluster bench `workload` |
+| Result rate, three or more lanes streaming | at least 1.4 results per cycle | three lanes 1.679, eight lanes 1.610 | cluster bench `three_lanes`, `eight_lanes` ([runs/cluster_result_rate.rst](runs/cluster_result_rate.rst)) |
 | `NET_WIDTH` nearest 25,000 lane cells | 2, 4 or 8 | 2 (45,201 cells; 49,408 at 4, 55,905 at 8) | [runs/lane_net_width.rst](runs/lane_net_width.rst) |
 | Lane cells | ceiling 50,000 (synthesized) | 45,189 synthesized | lane run 20, sign-off |
 | Spine cells | ceiling 30,000 | 26,413 placed (C5) | cluster run C5 |
