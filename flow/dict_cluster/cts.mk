@@ -1,10 +1,23 @@
 # Cluster clock tree settings
 
-# Tree of large buffers on M4 and M5
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Trunks up the spine
+# The trunk is routed on M6 and M7 at 0.16 um, the narrowest wide wire in
+# the layers' width table (a double width of 0.064 um is not in it), with
+# the spacing that the layers ask of wide wires.
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_RING_BUFFER = BUFx8_ASAP7_75t_L
+export CLOCK_TRUNK_SEGMENT = 125
+export CLOCK_TRUNK_WIDTH = 0.160
+export CLOCK_TRUNK_SPACING = 0.072
+export MIN_CLK_ROUTING_LAYER = M6
 export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts_prepare.tcl
 
-# Repair after the SDC is read again on the built tree
+# Trees below the taps
+export CLOCK_LOCAL_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+
+# Balance, then repair after the SDC is read again on the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CLUSTER_FLOW)/cts_finish.tcl
 export FLOW_SDC_FILE = $(CLUSTER_SDC)

@@ -1,5 +1,171 @@
 # Clock tree completion
 
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read the lane's insertion delay from its views
+# Each corner's lane view gives the earliest and latest clock arrival at
+# the lane's registers (min_ and max_clock_tree_path of the clock pin), and
+# their mean is the lane's insertion at that corner.
+set corners $::env(CORNERS)
+set ::lane_insertion {}
+foreach corner $corners {
+  set view [lsearch -inline -glob $::env(${corner}_LIB_FILES) *dict_lane*.lib]
+  set stream [open $view]
+  set text [read $stream]
+  close $stream
+  foreach lane_pin {clk ring_clk} {
+    set pin_start [string first "pin(\"$lane_pin\")" $text]
+    set pin_text [string range $text $pin_start [string first "pin(" $text $pin_start+5]]
+    set times {}
+    foreach side {min max} {
+      set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;.*?values\("([0-9.]+)"}]
+      regexp $pattern $pin_text -> time
+      lappend times $time
+    }
+    dict set ::lane_insertion $lane_pin $corner [expr { ([lindex $times 0] + [lindex $times 1]) / 2 }]
+    puts [format "Lane %s insertion at %s: %.1f ps (%.1f to %.1f, %s)" $lane_pin $corner \
+      [dict get $::lane_insertion $lane_pin $corner] {*}$times [file tail $view]]
+  }
+}
+
+# Group the clock pins by tree net
+# Each register's clock pin is traced up to the tap or the tree net that it
+# hangs from, through the tree builder's buffers and the clock gates.
+proc clock_pin_groups {roots} {
+  set groups {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+      if { [dict exists $roots [$net getName]] } {
+        dict lappend groups [$net getName] $pin
+        break
+      }
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set input "NULL"
+      foreach candidate [[$driver getInst] getITerms] {
+        if { [$candidate isInputSignal] && [$candidate getNet] ne "NULL" } {
+          if { $input eq "NULL" || [[$candidate getNet] getSigType] eq "CLOCK" } {
+            set input $candidate
+          }
+        }
+      }
+      set net [expr { $input eq "NULL" ? "NULL" : [$input getNet] }]
+    }
+  }
+  return $groups
+}
+
+# Mean arrival of pins in ps at one corner
+proc mean_arrival {pins clock corner} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if { [dict exists $times $clock $corner] } {
+      set sum [expr { $sum + [dict get $times $clock $corner] }]
+      incr count
+    }
+  }
+  return [expr { $count ? 1e12 * $sum / $count : "" }]
+}
+
+# Put one delay buffer at the root of a tree net
+proc add_delay_buffer {net} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set location [[$driver getInst] getLocation]
+  set index [incr ::clock_delay_index]
+  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+  set inst [odb::dbInst_create $block $master clock_delay_$index]
+  set delay_net [odb::dbNet_create $block clock_delay_$index]
+  $delay_net setSigType CLOCK
+  $driver disconnect
+  $driver connect $delay_net
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] eq "SIGNAL" } {
+      [$inst findITerm [$mterm getName]] connect \
+        [expr { [$mterm getIoType] eq "INPUT" ? $delay_net : $net }]
+    }
+  }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+
+# Find the tree nets and their taps
+set roots {}
+foreach net [$block getNets] {
+  if { [regexp {^(clk|ring_clk)_(local|gates)_\d+$} [$net getName] -> clock] } {
+    foreach iterm [[[$net getFirstOutput] getInst] getITerms] {
+      if { [$iterm isInputSignal] } {
+        set tap [$iterm getNet]
+      }
+    }
+    set lane_pins {}
+    foreach iterm [$tap getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        lappend lane_pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    dict set roots [$net getName] [list $clock $lane_pins]
+  }
+}
+
+# Balance each tree against its row's lanes
+# The spine's registers must see their clock one lane insertion after the
+# lane pins of their row. The deficit is made up by delay buffers at the
+# root of each tree net, counted at the slow corner: a first buffer
+# measures the step, then the rest follow, and a last pass trims by one.
+source /opt/signoff/sdc.tcl
+set ::clock_delay_index 0
+set corner [lindex $corners 0]
+set steps {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  sta::worst_slack_cmd max
+  set groups [clock_pin_groups $roots]
+  set added 0
+  dict for {name root} $roots {
+    if { ![dict exists $groups $name] } {
+      continue
+    }
+    lassign $root clock lane_pins
+    set target [expr { [mean_arrival $lane_pins $clock $corner] + [dict get $::lane_insertion $clock $corner] }]
+    set mean [mean_arrival [dict get $groups $name] $clock $corner]
+    set deficit [expr { $target - $mean }]
+    puts [format "Clock balance pass %d: %s, %d sinks at %.1f ps, target %.1f ps, deficit %.1f ps" $pass $name \
+      [llength [dict get $groups $name]] $mean $target $deficit]
+
+    # Measure the step of the buffers added in the last pass
+    if { [dict exists $steps $name] && [dict get $steps $name count] > 0 } {
+      set last [dict get $steps $name last]
+      dict set steps $name unit [expr { max(1.0, ($last - $deficit) / [dict get $steps $name count]) }]
+    }
+    set count 0
+    if { ![dict exists $steps $name unit] } {
+      set count [expr { $deficit > 0 ? 1 : 0 }]
+    } else {
+      set count [expr { max(0, int(round($deficit / [dict get $steps $name unit]))) }]
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      add_delay_buffer [$block findNet $name]
+    }
+    dict set steps $name last $deficit
+    dict set steps $name count $count
+    incr added $count
+  }
+  if { $added == 0 } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "Clock balance: $::clock_delay_index delay buffers"
+
 # Time the built tree
 # Port budgets follow the tree's mean arrival, so the SDC is read again
 # with the tree marked as built.
@@ -9,13 +175,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup and hold on the built tree
-# The spine's registers are balanced against the lanes' insertion delay, so
-# each input port's hold check spans a tree of about 1 ns on one side and
-# none on the other, and takes several delay cells. The kit's hold buffers
+# Each input port's hold check spans the spine's tree on one side and none
+# on the other, and takes several delay cells. The kit's hold buffers
 # (HB1xp67 to HB4xp67), barred from mapping with the other weak cells, are
 # allowed here, and the buffer count may reach 60% of the cells.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing_helper -max_buffer_percent 60
+if { ![info exists ::env(CLOCK_SKIP_REPAIR)] } {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing_helper -max_buffer_percent 60
+}
 detailed_placement
 global_connect
 check_placement -verbose
