@@ -558,11 +558,6 @@ Between ``clk`` and ``ring_clk`` only the resets and the request and acknowledge
 node pass 2-stage synchronizers. The address, write data and read data of a ring access cross as held
 values, which stay stable from before their toggle changes until the other side has used them.
 
-The ``clk`` tree starts at the clock mux at the spine's south end, which the flow locks in the second row
-beside the ``clk`` pin, and runs up the spine to each lane's ``clk`` pin. The lane trees are built to one
-insertion delay, and the top's stations are balanced against it: the tree builder reads each lane's
-insertion delay from its view and delays the spine's registers to match.
-
 Inside a lane, the SRAM clock pins are taken off the clock net before the tree is built, because the tree
 builder would otherwise give them a tree of their own. Afterwards each pin gets a buffer beside the macro,
 fed from the register tree net that brings the pin nearest 50 ps before the mean arrival at the lane's
@@ -584,6 +579,99 @@ further logic, and every macro input is driven from a register.
 Where a group of registers loads rarely, its clock passes a clock gate: the input queue entries, the stash
 entries, the output queue entries and the merge and rewrite datapath while idle. The gate's wrapper opens
 the gate while its domain is in reset, so every synchronous reset behind it acts.
+
+Cluster clock trunk
+-------------------
+
+The ``clk`` tree starts at the clock mux at the spine's south end, which the flow locks in the second row
+beside the ``clk`` pin. A trunk of ``BUFx16f_ASAP7_75t_L`` buffers runs from the mux up the spine's centre line
+to the middle of the four lane rows, and there splits in two, and each half splits again, so that every
+row is reached through the same buffers and the same lengths of wire. The last buffer of each branch is the
+row's tap. It sits at the height of the row's lane ``clk`` pins, half way between the east and the west lane,
+and drives both pins and the roots of the spine's own trees in that row. The trunk is routed on M7 along the
+spine and on M6 across it, at 0.16 um width with 0.072 um spacing, because the width table of M6 and M7
+allows no double width (0.064 um). No trunk segment is longer than 125 um.
+
+Every other sink of the clock net joins the tap of the nearest row: the registers on one tree, the clock
+gates on another. The tree builder builds those trees and the trees behind the clock gates
+(``u_collector/g_entry[*].u_gate.gated_clk``, 16 nets), and nothing above the taps. Delay buffers
+(``BUFx4_ASAP7_75t_L``) are then added at the root of each tree until its registers' mean arrival is one lane
+insertion after the row's lane pins at the slow corner. The lane insertion is the mean of the
+``min_clock_tree_path`` and ``max_clock_tree_path`` values of the ``clk`` pin in the lane's slow view.
+
+``ring_clk`` has its own trunk of the same shape, of ``BUFx8_ASAP7_75t_L``, from its mux, and the ring root's
+registers are balanced the same way against the lane's ``ring_clk`` insertion. In shift mode ``scan_clk``
+passes both muxes and drives both trunks, so it needs no tree of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 18 24
+
+   * - Stage
+     - Cells
+     - Layer
+     - Length (um)
+     - Delay at SS (ps)
+   * - clock mux
+     - ``AO22x2_ASAP7_75t_L``
+     - M2 to M4
+     - 1
+     - 34
+   * - root branch to the rows' middle
+     - 4 ``BUFx16f``
+     - M7
+     - 4 x 118
+     - 215
+   * - branch to a pair of rows
+     - 2 ``BUFx16f``
+     - M7
+     - 2 x 118
+     - 130
+   * - branch to a row
+     - 1 ``BUFx16f``
+     - M7
+     - 118
+     - 68
+   * - tap to the two lane pins
+     - 1 ``BUFx16f``
+     - M6, M4 at the pin
+     - 2 x 30
+     - 85
+   * - local root and delay chain
+     - ``BUFx12f``, 6 to 12 ``BUFx4``
+     - M2 to M5
+     - under 5
+     - 160 to 300
+   * - register tree
+     - ``BUFx12f``, ``BUFx8``, ``BUFx4``
+     - M2 to M7
+     - up to 120 per row
+     - 120 to 190
+
+Lengths are those of the outline with a 235.44 um lane pitch, and the delays are from placement parasitics,
+which take every clock wire as M5. A wide M7 wire has about a fifth of that resistance, so the trunk's real
+delay is lower. At the 241.92 um pitch each segment is 121 um, and the trunk keeps the same buffers.
+
+Clock targets
+-------------
+
+The lane's and the spine's port budgets both count from the mean clock arrival at their own registers
+(see the lane port budgets), so a path between them is timed correctly only if the spine's registers see
+the clock one lane insertion after the lane's ``clk`` pin. The lane views of run 19 give an insertion of
+345 ps at SS (211 to 479 ps) and 227 ps at FF. The balance must hold within the smallest margin left in the
+lane budgets, the 23 ps between the 427 ps that a station needs and the 450 ps output budget, so each tree's
+mean is set within half a delay buffer (about 12 ps) of its target at SS.
+
+The skew among the eight lane pins must be small against the 47 ps (5% of 943 ps) that sign-off allows
+between any port register and the mean, because the spine's registers inherit it. The mirrored trunk makes
+the eight paths equal, so the target is 10 ps, left mostly to placement.
+
+The insertion itself costs hold. With the 5% early and late derates, every input port's hold check sees
+about a tenth of the register insertion, because its budget counts from a register at the mean. The trunk
+should therefore take no more than about a third of the period (300 ps), which puts the spine's registers
+at about 650 ps. With placement parasitics, whose M5 clock wires overstate the trunk, the lane pins are
+reached at 504 ps and the spine's registers at 850 ps at SS, against 635 ps and 1,132 ps with the tree
+builder's own tree on the same placement.
 
 
 Modes and test
