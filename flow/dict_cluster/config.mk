@@ -23,17 +23,18 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CLUSTER_LANE_VIEWS)/dict_lane_fast.
 export MAX_ROUTING_LAYER = M7
 
 # Outline: two columns of four lanes about the spine
-# SPINE_WIDTH is an odd multiple of 0.024 um, so that the east lanes (R0)
-# and the west lanes (MY) both have their page pins on M5 tracks. Global
-# routing of the placed spine showed no overflow at 90 um or at 60 um, with
-# the lane buses on M2 to M5 and M6 and M7 almost free, so the narrower
-# spine is used and the upper layers stay in reserve. A 10.53 um channel
-# puts the lane pitch at 235.44 um, a multiple of 2.16 um, so every lane
-# origin is on both the rows and the M4 tracks, within the 12 um limit.
-export LANE_WIDTH = 149.472
-export LANE_HEIGHT = 224.910
+# SPINE_WIDTH is an odd multiple of 0.024 um and LANE_WIDTH a multiple of
+# 0.432 um, so that the east lanes (R0) and the west lanes (MY) both have
+# their page pins on M5 tracks. Global routing of the placed spine showed
+# no overflow at 90 um or at 60 um, with the lane buses on M2 to M5 and M6
+# and M7 almost free, so the narrower spine is used and the upper layers
+# stay in reserve. A 9.99 um channel puts the lane pitch at 241.92 um, a
+# multiple of 2.16 um, so every lane origin is on both the rows and the M4
+# tracks, within the 12 um limit.
+export LANE_WIDTH = 154.656
+export LANE_HEIGHT = 231.930
 export SPINE_WIDTH = 60.024
-export LANE_CHANNEL = 10.530
+export LANE_CHANNEL = 9.990
 export CLUSTER_EDGE_X = 1.128
 export CLUSTER_EDGE_Y = 4.320
 CLUSTER_WIDTH := $(shell awk 'BEGIN { printf "%.3f", 2 * ($(CLUSTER_EDGE_X) + $(LANE_WIDTH)) + $(SPINE_WIDTH) }')
@@ -53,15 +54,15 @@ export MACRO_ROWS_HALO_X = 0.540
 export MACRO_ROWS_HALO_Y = 0.540
 
 # Power grid
-# M8 and M9 straps of each rail every 26.16 um, VSS and VDD half a pitch
+# M8 and M9 straps of each rail every 26.88 um, VSS and VDD half a pitch
 # apart. Nine pitches make one lane pitch, so every lane is fed at the same
 # heights, and the straps of a rail stay within the 30 um that the lane's
 # own drop allows. The offset is the centre of the first VSS strap above
 # the core's south edge.
-export MESH_PITCH = 26.160
+export MESH_PITCH = 26.880
 export MESH_OFFSET = 9.520
 export MESH_WIDTH = 1.600
-export MESH_SPACING = 11.480
+export MESH_SPACING = 11.840
 export SPINE_STRAP_PITCH = 10.752
 export SPINE_STRAP_OFFSET = 2.700
 
