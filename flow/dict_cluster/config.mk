@@ -65,6 +65,12 @@ export MESH_WIDTH = 1.600
 export MESH_SPACING = 11.840
 export SPINE_STRAP_PITCH = 10.752
 export SPINE_STRAP_OFFSET = 2.700
+# Via stacks from M8 down to M5 take at most 8 rows and 2 columns of cuts,
+# which keeps their M6 pads 0.614 um tall and their M7 pads at most
+# 0.112 um wide, within the 0.64 um that both layers allow and off the even
+# multiples of 0.064 um that they forbid.
+export STACK_ROWS = 8
+export STACK_COLUMNS = 2
 
 # Placement
 # The spine logic fills a few percent of the free rows, so the target

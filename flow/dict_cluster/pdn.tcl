@@ -22,14 +22,21 @@ add_pdn_stripe -grid spine -layer M9 -width $::env(MESH_WIDTH) -spacing $::env(M
 add_pdn_connect -grid spine -layers {M1 M2}
 add_pdn_connect -grid spine -layers {M2 M5}
 
-# Stacked vias above M5
-# pdngen's default cut arrays break the via spacing rules from V5 up, so
-# the cut pitch is set by hand: 0.08 um for V5 to V7, 0.114 um for V8.
-add_pdn_connect -grid spine -layers {M5 M8} -cut_pitch 0.080
+# Bounded via stacks from M8 to M5
+# A stack that fills the whole crossing leaves an M6 pad as tall as the M8
+# strap, over the 0.64 um that M6 allows (M6.W.2), and an M7 pad as wide as
+# the M5 strap. The cut arrays are bounded instead, so that every M6 pad
+# stays under 0.64 um tall and every M7 pad under 0.64 um wide, on the
+# spine's straps and on the lanes' widest supply pins alike. pdngen's
+# default cut arrays break the via spacing rules from V5 up, so the cut
+# pitch is set by hand: 0.08 um for V5 to V7, 0.114 um for V8.
+add_pdn_connect -grid spine -layers {M5 M8} -cut_pitch 0.080 \
+  -max_rows $::env(STACK_ROWS) -max_columns $::env(STACK_COLUMNS)
 add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
 # Lane supply pins
 # Every M8 strap that crosses a lane gets a via stack down to each lane M5
-# strap under it.
+# pin under it, bounded as in the spine.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells dict_lane -orient {R0 MY}
-add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.080
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.080 \
+  -max_rows $::env(STACK_ROWS) -max_columns $::env(STACK_COLUMNS)
