@@ -116,11 +116,13 @@ set_output_delay {*}$ring -min 0 $ring_scan_outputs
 
 # Reset pins
 # rst_n and ring_rst_n are asynchronous and feed only the 2-flop reset
-# synchronizers of their own domain. Each arrives at its pin at the edge of
-# its own clock, and the path from the pin is bounded to one period of that
-# domain, so a change reaches the first stage within a cycle.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+# synchronizers of their own domain. The path from each pin to its first
+# stage is bounded to one period of that domain, so a change reaches the
+# first stage within a cycle. Both ends leave out the clock tree: the input
+# delay is given against the ideal clock, without the mean arrival of the
+# port budgets, and the bound ignores the latency at the first stage.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 4000 -from [get_ports ring_rst_n]
 # An asynchronous pin has no hold relation to the clock; the bound above stays.
