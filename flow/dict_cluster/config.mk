@@ -80,7 +80,9 @@ export TNS_END_PERCENT = 100
 
 # The page bus has no logic in the top: its pins connect straight to the
 # lane pins above and below them, so port buffering and repair leave it alone.
-export PRE_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/page_bus.tcl
+# The reset synchronizers are locked beside their pins before global
+# placement, which then places the reset tree from there.
+export PRE_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/place_prepare.tcl
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/clock_muxes.tcl
 
 # Cells added by repair get their supplies

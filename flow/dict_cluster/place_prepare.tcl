@@ -1,0 +1,101 @@
+# Placement preparation
+
+source $::env(CLUSTER_FLOW)/page_bus.tcl
+
+# Lock each reset synchronizer beside its reset pin
+# Both flops of a synchronizer are locked in the fourth row above the pin,
+# the rst_n pair ending at its pin and the ring_rst_n pair starting at its
+# pin, so that the pin's path stays a short stub and the second row is left
+# to the clock muxes. A pair that would overlap a fixed cell moves up two
+# rows, which keeps the row orientation.
+set block [ord::get_db_block]
+
+proc row_under { block x index } {
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box xMin] <= $x && $x < [$box xMax] } {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  return [lindex [lsort -integer -index 0 $rows] $index 1]
+}
+
+proc span_is_free { block x_low x_high y_low y_high } {
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER} } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box xMin] < $x_high && $x_low < [$box xMax] && [$box yMin] < $y_high && $y_low < [$box yMax] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+foreach {prefix pin_name side} {u_core_reset.u_synchronizer. rst_n west u_ring_reset.u_synchronizer. ring_rst_n east} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if { [string first $prefix [$inst getName]] == 0 } {
+      lappend cells $inst
+    }
+  }
+  if { [llength $cells] == 0 } {
+    utl::error FLW 11 "No cells of the $pin_name synchronizer ($prefix*)"
+  }
+
+  # Put the first stage, the one on the pin's net, at the pin end
+  set pin_net [[$block findBTerm $pin_name] getNet]
+  set first {}
+  set rest {}
+  foreach inst $cells {
+    set on_pin 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] eq $pin_net } {
+        set on_pin 1
+      }
+    }
+    if { $on_pin } {
+      lappend first $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  set cells [concat $first $rest]
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+
+  # Find a free span in the rows above the pin
+  set pin_x [[lindex [[$block findBTerm $pin_name] getBPins] 0] getBBox]
+  set pin_x [expr { ([$pin_x xMin] + [$pin_x xMax]) / 2 }]
+  for { set index 3 } { $index < 40 } { incr index 2 } {
+    set row [row_under $block $pin_x $index]
+    set row_box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set x [expr { [$row_box xMin] + ($pin_x - [$row_box xMin]) / $site_width * $site_width }]
+    if { $side eq "west" } {
+      set x [expr { $x - int(ceil(double($width) / $site_width)) * $site_width }]
+    } else {
+      set x [expr { $x + $site_width }]
+    }
+    if { [span_is_free $block $x [expr { $x + $width }] [$row_box yMin] [$row_box yMax]] } {
+      break
+    }
+  }
+
+  # Lock the flops side by side
+  if { $side eq "west" } {
+    set cells [lreverse $cells]
+  }
+  foreach inst $cells {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus LOCKED
+    puts [format "Reset synchronizer cell %s locked at %.3f %.3f beside pin %s" [$inst getName] \
+      [expr { $x / 1000.0 }] [expr { [$row_box yMin] / 1000.0 }] $pin_name]
+    set x [expr { $x + [[$inst getMaster] getWidth] }]
+  }
+}
