@@ -58,12 +58,14 @@ export MACRO_ROWS_HALO_Y = 0.540
 # apart. Nine pitches make one lane pitch, so every lane is fed at the same
 # heights, and the straps of a rail stay within the 30 um that the lane's
 # own drop allows. The offset is the centre of the first VSS strap above
-# the core's south edge.
+# the core's south edge. The spine's M5 straps are twice as dense as the
+# mesh needs, because the clock trunk's large buffers along the spine draw
+# their current through the M2 rails between them.
 export MESH_PITCH = 26.880
 export MESH_OFFSET = 9.520
 export MESH_WIDTH = 1.600
 export MESH_SPACING = 11.840
-export SPINE_STRAP_PITCH = 10.752
+export SPINE_STRAP_PITCH = 5.376
 export SPINE_STRAP_OFFSET = 2.700
 # Via stacks from M8 down to M5 take at most 8 rows and 2 columns of cuts,
 # which keeps their M6 pads 0.614 um tall and their M7 pads at most
