@@ -477,9 +477,8 @@ leaves 9.990 um channels, within the 12 um limit. The cluster is then 2 x (1.128
 371.592 um wide and 2 x 4.320 + 4 x 231.930 + 3 x 9.990 = 966.330 um tall, and the M8 and M9 mesh pitch
 becomes 241.920 / 9 = 26.880 um.
 
-The implementation of this release still uses the outline of 149.472 x 224.910 um and the cluster of
-361.224 x 939.870 um, on which every run so far was made. The recomputed outline is the one to adopt
-at the next floorplan iteration.
+Every run so far was made on the earlier outline of 149.472 x 224.910 um and the cluster of
+361.224 x 939.870 um. The cluster's flow settings use the recomputed outline.
 
 Inside the lane
 ---------------
@@ -503,14 +502,14 @@ The cluster holds two columns of four lanes, mirrored about a vertical spine. Th
 placed MY, so the pin heights match across the spine. Lanes k and k+4 form pair k, with pair 0 at the south
 end beside the cluster ports.
 
-The lanes are stacked at a pitch of 235.44 um, a multiple of 2.16 um so that every lane's rows and tracks
-line up, which leaves channels of 10.53 um (at most 12 um are allowed). The spine's width is set by the lane buses.
+The lanes are stacked at a pitch of 241.92 um, a multiple of 2.16 um so that every lane's rows and tracks
+line up, which leaves channels of 9.99 um (at most 12 um are allowed). The spine's width is set by the lane buses.
 Each lane has 290 signal pins on the spine edge, so 8 x 290 = 2,320 bits run north from the south end. They
 run on M5 (48 nm pitch) and M7 (64 nm pitch), 20.8 + 15.6 = 36.4 tracks per um. At 70% track use that is
 25.5 bits per um, and 2,320 / 25.5 gives a spine of about 90 um. The buses turn into the lane pins on M6.
 Global routing of the top at its first placement set the width: at 90 um and at 60 um the buses fitted on
 M2 to M5 with no overflow and M6 and M7 nearly empty, so the spine is 60.024 um wide. The cluster is then
-361.224 um wide and 939.870 um tall.
+371.592 um wide and 966.330 um tall.
 
 Crossing the lanes on M6 and M7 is kept in reserve, because the lanes' power via stacks pass through those
 layers. The top's own logic is expected at about 20,000 cells as placed, about 5,000 of them bus repeaters.
@@ -523,14 +522,78 @@ Power
 -----
 
 Each lane has M1 and M2 rails and M5 straps over its macros and rows, with its supply pins on M5. The top
-has M8 and M9 straps and via stacks down to the lane pins and to the spine's own grid. M6 and M7 carry no
-power, so their tracks stay free for the buses. Over the lanes, the M8 straps of each rail are at most 30 um
-apart, with a via stack to every lane M5 strap that they cross.
+has M1 and M2 rails and M5 straps in the spine and the channels, an M8 and M9 mesh over the whole cluster,
+and via stacks from M8 down to the lane pins and to the spine's M5 straps. M6 and M7 carry no power straps,
+so their tracks stay free for the buses.
 
-The static drop limit of 3% per rail is shared as 1.0% in a lane and 2.0% in the top. A lane's own
-analysis takes its supply only at those via stack points, so its figure includes the drop along M5 between
-them. A lane draws about 61 mW, of which 48 mW is SRAM (4 x 2 + 1 x 6 + 2 x 4 + 4 x 6 + 1 x 2 mW, at the
-estimates of 2 mW for a 256x32 or 64x64, 4 mW for a 256x64 and 6 mW for a 256x128 or 64x256).
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 20 45
+
+   * - Layer
+     - Width (um)
+     - Pitch of a rail (um)
+     - Placement
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails on the rows
+   * - M5 (spine)
+     - 0.120
+     - 5.376
+     - vertical, VDD 0.192 um east of VSS, cut where a lane covers M5
+   * - M8
+     - 1.600
+     - 26.880
+     - horizontal, first VSS centre 9.520 um above the core's south edge, VDD 13.44 um above VSS
+   * - M9
+     - 1.600
+     - 26.880
+     - vertical, first VSS centre 9.520 um from the west edge, VDD 13.44 um east of VSS
+
+Nine mesh pitches make one lane pitch, so every lane is crossed by its M8 straps at the same heights, and
+the straps of a rail are 26.88 um apart, within the 30 um that the lane's own drop allows. A via stack joins
+every M8 strap to each M5 strap or lane pin of its rail that it crosses. Its cut arrays take at most 8 rows
+and 2 columns at a pitch of 0.08 um, so its M6 pad is 0.614 um tall and its M7 pad 0.032 um wide on a
+0.120 um strap and 0.112 um wide on the lanes' wider pins (0.216 um core straps and 0.576 um macro
+straps). Both stay under the 0.64 um maximum width of their layer, and neither is an even multiple of the
+0.064 um that the PDK forbids. A stack that filled the whole crossing would leave an M6 pad 1.574 um
+tall. The spine's M5 straps are twice as dense as the mesh needs, because the clock trunk's large buffers
+along the spine centre draw their current through the M2 rails between two straps.
+
+The chip is assumed to supply VDD and VSS on Pad-layer straps above M9, under its bumps. Each lies over every
+second M8 strap of its rail, so the straps of one rail are 53.76 um apart and the two rails alternate, and
+each is joined through V9 to every M9 strap of its rail that it crosses. The drop in the chip's own grid and
+bumps above those points is the chip's share and is not counted here.
+
+The static drop limit of 3% per rail is shared as 1.0% in a lane and 2.0% in the top. Each level's analysis
+takes its supply only at the points where the level above joins it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - Level
+     - Source points
+     - Written by
+   * - Lane
+     - every crossing of a top M8 strap with a lane M5 pin of the same rail (the top's via stacks), on M5
+     - ``scripts/lane_ir_sources.py`` into ``signoff/dict_lane.toml``
+   * - Top
+     - every crossing of a chip Pad strap with an M9 strap of the same rail (486 points), on M9
+     - ``scripts/cluster_ir_sources.py`` into ``signoff/dict_cluster.toml``
+
+Both scripts read the mesh settings of the cluster's flow, and with ``--check`` they fail when the
+configuration differs from them. A lane's figure therefore includes the drop along M5 between the
+stacks, and the top's figure the drop in the mesh and the stacks.
+
+A lane draws about 61 mW, of which 48 mW is SRAM (4 x 2 + 1 x 6 + 2 x 4 + 4 x 6 + 1 x 2 mW, at the
+estimates of 2 mW for a 256x32 or 64x64, 4 mW for a 256x64 and 6 mW for a 256x128 or 64x256). Note that
+the top's analysis counts the spine's cells only. The lane's Liberty views carry no power, and a lane's
+power given to the analysis as one figure is drawn at a single node, which gave 15% of drop there. The
+lanes' own current in the top's mesh is estimated by hand instead: 87 mA per lane spread over its area gives
+about 5.9 mV along an M9 strap between two Pad straps, 1.5 mV along an M8 strap between two M9 straps and
+1.2 mV in a via stack of 8 cuts a level, about 8.6 mV or 1.2% in the middle of a lane.
 
 
 Clocking
