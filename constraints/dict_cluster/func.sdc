@@ -88,13 +88,22 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Scan enable
 # scan_en reaches the clock gates and scan flops of both trees, the lanes'
-# too. Each tree takes it against its own clock. The clk budget is short, so
-# that the unregistered route along the spine to the far lanes fits the cycle.
+# too. It changes only while test_mode is 1, when both trees run on
+# scan_clk, and the tester drives it within the shift budget of 30% of the
+# 10 ns scan period. Functional sign-off holds it at 0, and shift mode is
+# timed apart.
 set_input_delay {*}$core -max 100 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 if {![info exists ::SIGNOFF_MODE]} {
-    set_input_delay {*}$ring -max 1800 [get_ports scan_en] -add_delay
+    # The flow leaves scan_en free and times it against both clocks, so that
+    # repair buffers the enable tree and repairs its hold. Its setup is
+    # bounded by the shift budget, 3 ns at the pin within a 10 ns cycle, so
+    # the unregistered route to the far lanes gets the 7 ns that it has in
+    # test. Against one core period it was about 230 ps short.
+    set_input_delay {*}$core -max 3000 [get_ports scan_en]
+    set_input_delay {*}$ring -max 3000 [get_ports scan_en] -add_delay
     set_input_delay {*}$ring -min 0 [get_ports scan_en] -add_delay
+    set_max_delay 10000 -from [get_ports scan_en]
     # scan_en changes only while both trees are stopped or run on scan_clk, so
     # its arrival against one clock is no path to the other clock's registers.
     # Functional sign-off holds scan_en at 0 instead.
