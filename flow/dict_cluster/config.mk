@@ -80,6 +80,12 @@ export STACK_COLUMNS = 2
 export PLACE_DENSITY = 0.40
 export TNS_END_PERCENT = 100
 
+# Keep design repair 25% under the slew limit
+# Repair at placement sees estimated wires, and no repair_design runs after
+# routing. In C11 a scan enable buffer placed then drove 130 pins and reached
+# 0.585 ns at the slow corner once routed, against 0.32 ns.
+export SLEW_MARGIN = 25
+
 # The page bus has no logic in the top: its pins connect straight to the
 # lane pins above and below them, so port buffering and repair leave it alone.
 # The reset synchronizers are locked beside their pins before global
