@@ -88,13 +88,22 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Scan enable
 # scan_en reaches the clock gates and scan flops of both trees, the lanes'
-# too. Each tree takes it against its own clock. The clk budget is short, so
-# that the unregistered route along the spine to the far lanes fits the cycle.
+# too. It changes only while test_mode is 1, when both trees run on
+# scan_clk, and the tester drives it within the shift budget of 30% of the
+# 10 ns scan period. Functional sign-off holds it at 0, and shift mode is
+# timed apart.
 set_input_delay {*}$core -max 100 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 if {![info exists ::SIGNOFF_MODE]} {
-    set_input_delay {*}$ring -max 1800 [get_ports scan_en] -add_delay
+    # The flow leaves scan_en free and times it against both clocks, so that
+    # repair buffers the enable tree and repairs its hold. Its setup is
+    # bounded by the shift budget, 3 ns at the pin within a 10 ns cycle, so
+    # the unregistered route to the far lanes gets the 7 ns that it has in
+    # test. Against one core period it was about 230 ps short.
+    set_input_delay {*}$core -max 3000 [get_ports scan_en]
+    set_input_delay {*}$ring -max 3000 [get_ports scan_en] -add_delay
     set_input_delay {*}$ring -min 0 [get_ports scan_en] -add_delay
+    set_max_delay 10000 -from [get_ports scan_en]
     # scan_en changes only while both trees are stopped or run on scan_clk, so
     # its arrival against one clock is no path to the other clock's registers.
     # Functional sign-off holds scan_en at 0 instead.
@@ -116,11 +125,13 @@ set_output_delay {*}$ring -min 0 $ring_scan_outputs
 
 # Reset pins
 # rst_n and ring_rst_n are asynchronous and feed only the 2-flop reset
-# synchronizers of their own domain. Each arrives at its pin at the edge of
-# its own clock, and the path from the pin is bounded to one period of that
-# domain, so a change reaches the first stage within a cycle.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+# synchronizers of their own domain. The path from each pin to its first
+# stage is bounded to one period of that domain, so a change reaches the
+# first stage within a cycle. Both ends leave out the clock tree: the input
+# delay is given against the ideal clock, without the mean arrival of the
+# port budgets, and the bound ignores the latency at the first stage.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 4000 -from [get_ports ring_rst_n]
 # An asynchronous pin has no hold relation to the clock; the bound above stays.
