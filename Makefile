@@ -215,7 +215,7 @@ ci-cases: ci-model
 ci-net-width: ci-cases
 	@$(call ci_step,net-width,scripts/check_net_width.sh)
 ci-ir-sources: ci-lane-flow
-	@$(call ci_step,ir-sources,$(MAKE) -j 1 --no-print-directory lane-ir-sources-check lane-ir-sources-bad,lane-flow)
+	@$(call ci_step,ir-sources,$(MAKE) -j 1 --no-print-directory lane-ir-sources-check lane-ir-sources-bad cluster-ir-sources-check,lane-flow)
 ci-scan-ports: ci-cases
 	@$(call ci_step,scan-ports,$(MAKE) -j 1 --no-print-directory scan-shift-ports scan-shift-ports-broken)
 
@@ -292,6 +292,21 @@ lane-ir-sources: lane-supply-pins
 
 lane-ir-sources-check: lane-supply-pins
 	python3 scripts/lane_ir_sources.py $(lane_ir_ARGS) --check
+
+# Cluster power sources at the chip's straps above the mesh
+cluster_ir_SIZE = $(shell awk 'BEGIN { w = 2 * ($(call mk_value,CLUSTER_EDGE_X,$(lane_ir_CLUSTER)) + \
+    $(call mk_value,LANE_WIDTH,$(lane_ir_CLUSTER))) + $(call mk_value,SPINE_WIDTH,$(lane_ir_CLUSTER)); \
+    h = 2 * $(call mk_value,CLUSTER_EDGE_Y,$(lane_ir_CLUSTER)) + 4 * $(call mk_value,LANE_HEIGHT,$(lane_ir_CLUSTER)) + \
+    3 * $(call mk_value,LANE_CHANNEL,$(lane_ir_CLUSTER)); printf "--die-width %.3f --die-height %.3f", w, h }')
+cluster_ir_ARGS = --config signoff/dict_cluster.toml $(cluster_ir_SIZE) --core-bottom 0.540 \
+    $(foreach name,MESH_PITCH MESH_OFFSET MESH_WIDTH MESH_SPACING, \
+      --$(subst _,-,$(shell echo $(name) | tr A-Z a-z)) $(call mk_value,$(name),$(lane_ir_CLUSTER)))
+.PHONY: cluster-ir-sources cluster-ir-sources-check
+cluster-ir-sources:
+	python3 scripts/cluster_ir_sources.py $(cluster_ir_ARGS)
+
+cluster-ir-sources-check:
+	python3 scripts/cluster_ir_sources.py $(cluster_ir_ARGS) --check
 
 # A mesh pitch that does not divide the lane pitch must be refused
 lane-ir-sources-bad: lane-supply-pins

@@ -116,30 +116,30 @@ reason = "loaded with core_access and held until the next request; the ring node
 
 # SRAM power at the specification's estimates, and the top's via stacks
 # BEGIN lane power sources, written by scripts/lane_ir_sources.py
-# The top's M8 straps cross every lane at the same heights (mesh pitch 26.16 um,
-# 9 to a lane pitch), with a via stack to every lane M5 strap of the same net.
+# The top's M8 straps cross every lane at the same heights (mesh pitch 26.88 um,
+# 9 to a lane pitch), with a via stack to every lane M5 pin of the same net.
 # The lane is fed only at those points.
 [power]
 macro_mw = { fakeram7_256x32 = 2.0, fakeram_256x128 = 6.0, fakeram_256x64 = 4.0, fakeram7_64x256 = 6.0, fakeregfile_64x64 = 2.0 }
 sources.VDD = [
-    ["M5", 2.892, 18.820], ["M5", 8.268, 18.820], ["M5", 13.644, 18.820], ["M5", 19.020, 18.820], ["M5", 24.396, 18.820], ["M5", 29.772, 18.820], ["M5", 35.148, 18.820], ["M5", 40.524, 18.820], ["M5", 45.900, 18.820], ["M5", 51.276, 18.820], ["M5", 56.652, 18.820], ["M5", 62.028, 18.820], ["M5", 67.404, 18.820], ["M5", 72.780, 18.820], ["M5", 78.156, 18.820], ["M5", 83.532, 18.820], ["M5", 88.908, 18.820], ["M5", 94.284, 18.820], ["M5", 99.660, 18.820], ["M5", 105.036, 18.820], ["M5", 110.412, 18.820], ["M5", 115.788, 18.820], ["M5", 121.164, 18.820], ["M5", 126.540, 18.820], ["M5", 131.916, 18.820], ["M5", 137.292, 18.820], ["M5", 142.668, 18.820], ["M5", 148.044, 18.820],
-    ["M5", 2.892, 44.980], ["M5", 8.268, 44.980], ["M5", 13.644, 44.980], ["M5", 19.020, 44.980], ["M5", 24.396, 44.980], ["M5", 29.772, 44.980], ["M5", 35.148, 44.980], ["M5", 40.524, 44.980], ["M5", 45.900, 44.980], ["M5", 51.276, 44.980], ["M5", 56.652, 44.980], ["M5", 62.028, 44.980], ["M5", 67.404, 44.980], ["M5", 72.780, 44.980], ["M5", 78.156, 44.980], ["M5", 83.532, 44.980], ["M5", 88.908, 44.980], ["M5", 94.284, 44.980], ["M5", 99.660, 44.980], ["M5", 105.036, 44.980], ["M5", 110.412, 44.980], ["M5", 115.788, 44.980], ["M5", 121.164, 44.980], ["M5", 126.540, 44.980], ["M5", 131.916, 44.980], ["M5", 137.292, 44.980], ["M5", 142.668, 44.980], ["M5", 148.044, 44.980],
-    ["M5", 2.892, 71.140], ["M5", 8.268, 71.140], ["M5", 13.644, 71.140], ["M5", 19.020, 71.140], ["M5", 24.396, 71.140], ["M5", 29.772, 71.140], ["M5", 35.148, 71.140], ["M5", 40.524, 71.140], ["M5", 45.900, 71.140], ["M5", 51.276, 71.140], ["M5", 56.652, 71.140], ["M5", 62.028, 71.140], ["M5", 67.404, 71.140], ["M5", 72.780, 71.140], ["M5", 78.156, 71.140], ["M5", 83.532, 71.140], ["M5", 88.908, 71.140], ["M5", 94.284, 71.140], ["M5", 99.660, 71.140], ["M5", 105.036, 71.140], ["M5", 110.412, 71.140], ["M5", 115.788, 71.140], ["M5", 121.164, 71.140], ["M5", 126.540, 71.140], ["M5", 131.916, 71.140], ["M5", 137.292, 71.140], ["M5", 142.668, 71.140], ["M5", 148.044, 71.140],
-    ["M5", 2.892, 97.300], ["M5", 8.268, 97.300], ["M5", 13.644, 97.300], ["M5", 19.020, 97.300], ["M5", 24.396, 97.300], ["M5", 29.772, 97.300], ["M5", 35.148, 97.300], ["M5", 40.524, 97.300], ["M5", 45.900, 97.300], ["M5", 51.276, 97.300], ["M5", 56.652, 97.300], ["M5", 62.028, 97.300], ["M5", 67.404, 97.300], ["M5", 72.780, 97.300], ["M5", 78.156, 97.300], ["M5", 83.532, 97.300], ["M5", 88.908, 97.300], ["M5", 94.284, 97.300], ["M5", 99.660, 97.300], ["M5", 105.036, 97.300], ["M5", 110.412, 97.300], ["M5", 115.788, 97.300], ["M5", 121.164, 97.300], ["M5", 126.540, 97.300], ["M5", 131.916, 97.300], ["M5", 137.292, 97.300], ["M5", 142.668, 97.300], ["M5", 148.044, 97.300],
-    ["M5", 2.892, 123.460], ["M5", 8.268, 123.460], ["M5", 13.644, 123.460], ["M5", 19.020, 123.460], ["M5", 24.396, 123.460], ["M5", 29.772, 123.460], ["M5", 35.148, 123.460], ["M5", 40.524, 123.460], ["M5", 45.900, 123.460], ["M5", 51.276, 123.460], ["M5", 56.652, 123.460], ["M5", 62.028, 123.460], ["M5", 67.404, 123.460], ["M5", 72.780, 123.460], ["M5", 78.156, 123.460], ["M5", 83.532, 123.460], ["M5", 88.908, 123.460], ["M5", 94.284, 123.460], ["M5", 99.660, 123.460], ["M5", 105.036, 123.460], ["M5", 110.412, 123.460], ["M5", 115.788, 123.460], ["M5", 121.164, 123.460], ["M5", 126.540, 123.460], ["M5", 131.916, 123.460], ["M5", 137.292, 123.460], ["M5", 142.668, 123.460], ["M5", 148.044, 123.460],
-    ["M5", 2.892, 149.620], ["M5", 8.268, 149.620], ["M5", 13.644, 149.620], ["M5", 19.020, 149.620], ["M5", 24.396, 149.620], ["M5", 29.772, 149.620], ["M5", 35.148, 149.620], ["M5", 40.524, 149.620], ["M5", 45.900, 149.620], ["M5", 51.276, 149.620], ["M5", 56.652, 149.620], ["M5", 62.028, 149.620], ["M5", 67.404, 149.620], ["M5", 72.780, 149.620], ["M5", 78.156, 149.620], ["M5", 83.532, 149.620], ["M5", 88.908, 149.620], ["M5", 94.284, 149.620], ["M5", 99.660, 149.620], ["M5", 105.036, 149.620], ["M5", 110.412, 149.620], ["M5", 115.788, 149.620], ["M5", 121.164, 149.620], ["M5", 126.540, 149.620], ["M5", 131.916, 149.620], ["M5", 137.292, 149.620], ["M5", 142.668, 149.620], ["M5", 148.044, 149.620],
-    ["M5", 2.892, 175.780], ["M5", 8.268, 175.780], ["M5", 13.644, 175.780], ["M5", 19.020, 175.780], ["M5", 24.396, 175.780], ["M5", 29.772, 175.780], ["M5", 35.148, 175.780], ["M5", 40.524, 175.780], ["M5", 45.900, 175.780], ["M5", 51.276, 175.780], ["M5", 56.652, 175.780], ["M5", 62.028, 175.780], ["M5", 67.404, 175.780], ["M5", 72.780, 175.780], ["M5", 78.156, 175.780], ["M5", 83.532, 175.780], ["M5", 88.908, 175.780], ["M5", 94.284, 175.780], ["M5", 99.660, 175.780], ["M5", 105.036, 175.780], ["M5", 110.412, 175.780], ["M5", 115.788, 175.780], ["M5", 121.164, 175.780], ["M5", 126.540, 175.780], ["M5", 131.916, 175.780], ["M5", 137.292, 175.780], ["M5", 142.668, 175.780], ["M5", 148.044, 175.780],
-    ["M5", 2.892, 201.940], ["M5", 8.268, 201.940], ["M5", 13.644, 201.940], ["M5", 19.020, 201.940], ["M5", 24.396, 201.940], ["M5", 29.772, 201.940], ["M5", 35.148, 201.940], ["M5", 40.524, 201.940], ["M5", 45.900, 201.940], ["M5", 51.276, 201.940], ["M5", 56.652, 201.940], ["M5", 62.028, 201.940], ["M5", 67.404, 201.940], ["M5", 72.780, 201.940], ["M5", 78.156, 201.940], ["M5", 83.532, 201.940], ["M5", 88.908, 201.940], ["M5", 94.284, 201.940], ["M5", 99.660, 201.940], ["M5", 105.036, 201.940], ["M5", 110.412, 201.940], ["M5", 115.788, 201.940], ["M5", 121.164, 201.940], ["M5", 126.540, 201.940], ["M5", 131.916, 201.940], ["M5", 137.292, 201.940], ["M5", 142.668, 201.940], ["M5", 148.044, 201.940],
+    ["M5", 2.988, 19.180], ["M5", 5.676, 19.180], ["M5", 8.364, 19.180], ["M5", 11.052, 19.180], ["M5", 13.740, 19.180], ["M5", 16.428, 19.180], ["M5", 19.116, 19.180], ["M5", 21.264, 19.180], ["M5", 22.608, 19.180], ["M5", 23.952, 19.180], ["M5", 25.296, 19.180], ["M5", 26.640, 19.180], ["M5", 27.984, 19.180], ["M5", 29.328, 19.180], ["M5", 30.672, 19.180], ["M5", 32.016, 19.180], ["M5", 33.360, 19.180], ["M5", 34.704, 19.180], ["M5", 36.048, 19.180], ["M5", 37.932, 19.180], ["M5", 40.620, 19.180], ["M5", 43.308, 19.180], ["M5", 45.996, 19.180], ["M5", 48.684, 19.180], ["M5", 51.372, 19.180], ["M5", 54.060, 19.180], ["M5", 56.748, 19.180], ["M5", 58.512, 19.180], ["M5", 59.856, 19.180], ["M5", 61.200, 19.180], ["M5", 62.544, 19.180], ["M5", 63.888, 19.180], ["M5", 65.232, 19.180], ["M5", 66.576, 19.180], ["M5", 67.920, 19.180], ["M5", 69.264, 19.180], ["M5", 70.608, 19.180], ["M5", 71.952, 19.180], ["M5", 73.296, 19.180], ["M5", 75.564, 19.180], ["M5", 78.252, 19.180], ["M5", 80.940, 19.180], ["M5", 83.628, 19.180], ["M5", 86.316, 19.180], ["M5", 89.004, 19.180], ["M5", 91.692, 19.180], ["M5", 94.380, 19.180], ["M5", 97.068, 19.180], ["M5", 99.756, 19.180], ["M5", 102.444, 19.180], ["M5", 105.132, 19.180], ["M5", 107.820, 19.180], ["M5", 110.508, 19.180], ["M5", 113.196, 19.180], ["M5", 115.884, 19.180], ["M5", 118.572, 19.180], ["M5", 122.928, 19.180], ["M5", 124.272, 19.180], ["M5", 125.616, 19.180], ["M5", 126.960, 19.180], ["M5", 128.304, 19.180], ["M5", 129.648, 19.180], ["M5", 130.992, 19.180], ["M5", 132.336, 19.180], ["M5", 133.680, 19.180], ["M5", 135.024, 19.180], ["M5", 136.368, 19.180], ["M5", 137.712, 19.180], ["M5", 139.056, 19.180], ["M5", 140.400, 19.180], ["M5", 141.744, 19.180], ["M5", 143.088, 19.180], ["M5", 144.432, 19.180], ["M5", 145.776, 19.180], ["M5", 147.120, 19.180], ["M5", 148.464, 19.180], ["M5", 149.808, 19.180], ["M5", 151.152, 19.180], ["M5", 152.496, 19.180], ["M5", 153.840, 19.180],
+    ["M5", 2.988, 46.060], ["M5", 5.676, 46.060], ["M5", 8.364, 46.060], ["M5", 11.052, 46.060], ["M5", 13.740, 46.060], ["M5", 16.428, 46.060], ["M5", 19.116, 46.060], ["M5", 21.264, 46.060], ["M5", 22.608, 46.060], ["M5", 23.952, 46.060], ["M5", 25.296, 46.060], ["M5", 26.640, 46.060], ["M5", 27.984, 46.060], ["M5", 29.328, 46.060], ["M5", 30.672, 46.060], ["M5", 32.016, 46.060], ["M5", 33.360, 46.060], ["M5", 34.704, 46.060], ["M5", 36.048, 46.060], ["M5", 37.932, 46.060], ["M5", 40.620, 46.060], ["M5", 43.308, 46.060], ["M5", 45.996, 46.060], ["M5", 48.684, 46.060], ["M5", 51.372, 46.060], ["M5", 54.060, 46.060], ["M5", 56.748, 46.060], ["M5", 58.512, 46.060], ["M5", 59.856, 46.060], ["M5", 61.200, 46.060], ["M5", 62.544, 46.060], ["M5", 63.888, 46.060], ["M5", 65.232, 46.060], ["M5", 66.576, 46.060], ["M5", 67.920, 46.060], ["M5", 69.264, 46.060], ["M5", 70.608, 46.060], ["M5", 71.952, 46.060], ["M5", 73.296, 46.060], ["M5", 75.564, 46.060], ["M5", 78.252, 46.060], ["M5", 80.940, 46.060], ["M5", 83.628, 46.060], ["M5", 86.316, 46.060], ["M5", 89.004, 46.060], ["M5", 91.692, 46.060], ["M5", 94.380, 46.060], ["M5", 97.068, 46.060], ["M5", 99.756, 46.060], ["M5", 102.444, 46.060], ["M5", 105.132, 46.060], ["M5", 107.820, 46.060], ["M5", 110.508, 46.060], ["M5", 113.196, 46.060], ["M5", 115.884, 46.060], ["M5", 118.572, 46.060], ["M5", 122.928, 46.060], ["M5", 124.272, 46.060], ["M5", 125.616, 46.060], ["M5", 126.960, 46.060], ["M5", 128.304, 46.060], ["M5", 129.648, 46.060], ["M5", 130.992, 46.060], ["M5", 132.336, 46.060], ["M5", 133.680, 46.060], ["M5", 135.024, 46.060], ["M5", 136.368, 46.060], ["M5", 137.712, 46.060], ["M5", 139.056, 46.060], ["M5", 140.400, 46.060], ["M5", 141.744, 46.060], ["M5", 143.088, 46.060], ["M5", 144.432, 46.060], ["M5", 145.776, 46.060], ["M5", 147.120, 46.060], ["M5", 148.464, 46.060], ["M5", 149.808, 46.060], ["M5", 151.152, 46.060], ["M5", 152.496, 46.060], ["M5", 153.840, 46.060],
+    ["M5", 2.988, 72.940], ["M5", 5.676, 72.940], ["M5", 8.364, 72.940], ["M5", 11.052, 72.940], ["M5", 13.740, 72.940], ["M5", 16.428, 72.940], ["M5", 19.116, 72.940], ["M5", 21.264, 72.940], ["M5", 22.608, 72.940], ["M5", 23.952, 72.940], ["M5", 25.296, 72.940], ["M5", 26.640, 72.940], ["M5", 27.984, 72.940], ["M5", 29.328, 72.940], ["M5", 30.672, 72.940], ["M5", 32.016, 72.940], ["M5", 33.360, 72.940], ["M5", 34.704, 72.940], ["M5", 36.048, 72.940], ["M5", 37.932, 72.940], ["M5", 40.620, 72.940], ["M5", 43.308, 72.940], ["M5", 45.996, 72.940], ["M5", 48.684, 72.940], ["M5", 51.372, 72.940], ["M5", 54.060, 72.940], ["M5", 56.748, 72.940], ["M5", 58.512, 72.940], ["M5", 59.856, 72.940], ["M5", 61.200, 72.940], ["M5", 62.544, 72.940], ["M5", 63.888, 72.940], ["M5", 65.232, 72.940], ["M5", 66.576, 72.940], ["M5", 67.920, 72.940], ["M5", 69.264, 72.940], ["M5", 70.608, 72.940], ["M5", 71.952, 72.940], ["M5", 73.296, 72.940], ["M5", 75.564, 72.940], ["M5", 78.252, 72.940], ["M5", 80.940, 72.940], ["M5", 83.628, 72.940], ["M5", 86.316, 72.940], ["M5", 89.004, 72.940], ["M5", 91.692, 72.940], ["M5", 94.380, 72.940], ["M5", 97.068, 72.940], ["M5", 99.756, 72.940], ["M5", 102.444, 72.940], ["M5", 105.132, 72.940], ["M5", 107.820, 72.940], ["M5", 110.508, 72.940], ["M5", 113.196, 72.940], ["M5", 115.884, 72.940], ["M5", 118.572, 72.940], ["M5", 122.928, 72.940], ["M5", 124.272, 72.940], ["M5", 125.616, 72.940], ["M5", 126.960, 72.940], ["M5", 128.304, 72.940], ["M5", 129.648, 72.940], ["M5", 130.992, 72.940], ["M5", 132.336, 72.940], ["M5", 133.680, 72.940], ["M5", 135.024, 72.940], ["M5", 136.368, 72.940], ["M5", 137.712, 72.940], ["M5", 139.056, 72.940], ["M5", 140.400, 72.940], ["M5", 141.744, 72.940], ["M5", 143.088, 72.940], ["M5", 144.432, 72.940], ["M5", 145.776, 72.940], ["M5", 147.120, 72.940], ["M5", 148.464, 72.940], ["M5", 149.808, 72.940], ["M5", 151.152, 72.940], ["M5", 152.496, 72.940], ["M5", 153.840, 72.940],
+    ["M5", 2.988, 99.820], ["M5", 5.676, 99.820], ["M5", 8.364, 99.820], ["M5", 11.052, 99.820], ["M5", 13.740, 99.820], ["M5", 16.428, 99.820], ["M5", 19.116, 99.820], ["M5", 21.264, 99.820], ["M5", 22.608, 99.820], ["M5", 23.952, 99.820], ["M5", 25.296, 99.820], ["M5", 26.640, 99.820], ["M5", 27.984, 99.820], ["M5", 29.328, 99.820], ["M5", 30.672, 99.820], ["M5", 32.016, 99.820], ["M5", 33.360, 99.820], ["M5", 34.704, 99.820], ["M5", 36.048, 99.820], ["M5", 37.932, 99.820], ["M5", 40.620, 99.820], ["M5", 43.308, 99.820], ["M5", 45.996, 99.820], ["M5", 48.684, 99.820], ["M5", 51.372, 99.820], ["M5", 54.060, 99.820], ["M5", 56.748, 99.820], ["M5", 58.512, 99.820], ["M5", 59.856, 99.820], ["M5", 61.200, 99.820], ["M5", 62.544, 99.820], ["M5", 63.888, 99.820], ["M5", 65.232, 99.820], ["M5", 66.576, 99.820], ["M5", 67.920, 99.820], ["M5", 69.264, 99.820], ["M5", 70.608, 99.820], ["M5", 71.952, 99.820], ["M5", 73.296, 99.820], ["M5", 75.564, 99.820], ["M5", 78.252, 99.820], ["M5", 80.940, 99.820], ["M5", 83.628, 99.820], ["M5", 86.316, 99.820], ["M5", 89.004, 99.820], ["M5", 91.692, 99.820], ["M5", 94.380, 99.820], ["M5", 97.068, 99.820], ["M5", 99.756, 99.820], ["M5", 102.444, 99.820], ["M5", 105.132, 99.820], ["M5", 107.820, 99.820], ["M5", 110.508, 99.820], ["M5", 113.196, 99.820], ["M5", 115.884, 99.820], ["M5", 118.572, 99.820], ["M5", 122.928, 99.820], ["M5", 124.272, 99.820], ["M5", 125.616, 99.820], ["M5", 126.960, 99.820], ["M5", 128.304, 99.820], ["M5", 129.648, 99.820], ["M5", 130.992, 99.820], ["M5", 132.336, 99.820], ["M5", 133.680, 99.820], ["M5", 135.024, 99.820], ["M5", 136.368, 99.820], ["M5", 137.712, 99.820], ["M5", 139.056, 99.820], ["M5", 140.400, 99.820], ["M5", 141.744, 99.820], ["M5", 143.088, 99.820], ["M5", 144.432, 99.820], ["M5", 145.776, 99.820], ["M5", 147.120, 99.820], ["M5", 148.464, 99.820], ["M5", 149.808, 99.820], ["M5", 151.152, 99.820], ["M5", 152.496, 99.820], ["M5", 153.840, 99.820],
+    ["M5", 2.988, 126.700], ["M5", 5.676, 126.700], ["M5", 8.364, 126.700], ["M5", 11.052, 126.700], ["M5", 13.740, 126.700], ["M5", 16.428, 126.700], ["M5", 19.116, 126.700], ["M5", 21.264, 126.700], ["M5", 22.608, 126.700], ["M5", 23.952, 126.700], ["M5", 25.296, 126.700], ["M5", 26.640, 126.700], ["M5", 27.984, 126.700], ["M5", 29.328, 126.700], ["M5", 30.672, 126.700], ["M5", 32.016, 126.700], ["M5", 33.360, 126.700], ["M5", 34.704, 126.700], ["M5", 36.048, 126.700], ["M5", 37.932, 126.700], ["M5", 40.620, 126.700], ["M5", 43.308, 126.700], ["M5", 45.996, 126.700], ["M5", 48.684, 126.700], ["M5", 51.372, 126.700], ["M5", 54.060, 126.700], ["M5", 56.748, 126.700], ["M5", 58.512, 126.700], ["M5", 59.856, 126.700], ["M5", 61.200, 126.700], ["M5", 62.544, 126.700], ["M5", 63.888, 126.700], ["M5", 65.232, 126.700], ["M5", 66.576, 126.700], ["M5", 67.920, 126.700], ["M5", 69.264, 126.700], ["M5", 70.608, 126.700], ["M5", 71.952, 126.700], ["M5", 73.296, 126.700], ["M5", 75.564, 126.700], ["M5", 78.252, 126.700], ["M5", 80.940, 126.700], ["M5", 83.628, 126.700], ["M5", 86.316, 126.700], ["M5", 89.004, 126.700], ["M5", 91.692, 126.700], ["M5", 94.380, 126.700], ["M5", 97.068, 126.700], ["M5", 99.756, 126.700], ["M5", 102.444, 126.700], ["M5", 105.132, 126.700], ["M5", 107.820, 126.700], ["M5", 110.508, 126.700], ["M5", 113.196, 126.700], ["M5", 115.884, 126.700], ["M5", 118.572, 126.700], ["M5", 122.928, 126.700], ["M5", 124.272, 126.700], ["M5", 125.616, 126.700], ["M5", 126.960, 126.700], ["M5", 128.304, 126.700], ["M5", 129.648, 126.700], ["M5", 130.992, 126.700], ["M5", 132.336, 126.700], ["M5", 133.680, 126.700], ["M5", 135.024, 126.700], ["M5", 136.368, 126.700], ["M5", 137.712, 126.700], ["M5", 139.056, 126.700], ["M5", 140.400, 126.700], ["M5", 141.744, 126.700], ["M5", 143.088, 126.700], ["M5", 144.432, 126.700], ["M5", 145.776, 126.700], ["M5", 147.120, 126.700], ["M5", 148.464, 126.700], ["M5", 149.808, 126.700], ["M5", 151.152, 126.700], ["M5", 152.496, 126.700], ["M5", 153.840, 126.700],
+    ["M5", 2.988, 153.580], ["M5", 5.676, 153.580], ["M5", 8.364, 153.580], ["M5", 11.052, 153.580], ["M5", 13.740, 153.580], ["M5", 16.428, 153.580], ["M5", 19.116, 153.580], ["M5", 21.264, 153.580], ["M5", 22.608, 153.580], ["M5", 23.952, 153.580], ["M5", 25.296, 153.580], ["M5", 26.640, 153.580], ["M5", 27.984, 153.580], ["M5", 29.328, 153.580], ["M5", 30.672, 153.580], ["M5", 32.016, 153.580], ["M5", 33.360, 153.580], ["M5", 34.704, 153.580], ["M5", 36.048, 153.580], ["M5", 37.932, 153.580], ["M5", 40.620, 153.580], ["M5", 43.308, 153.580], ["M5", 45.996, 153.580], ["M5", 48.684, 153.580], ["M5", 51.372, 153.580], ["M5", 54.060, 153.580], ["M5", 56.748, 153.580], ["M5", 58.512, 153.580], ["M5", 59.856, 153.580], ["M5", 61.200, 153.580], ["M5", 62.544, 153.580], ["M5", 63.888, 153.580], ["M5", 65.232, 153.580], ["M5", 66.576, 153.580], ["M5", 67.920, 153.580], ["M5", 69.264, 153.580], ["M5", 70.608, 153.580], ["M5", 71.952, 153.580], ["M5", 73.296, 153.580], ["M5", 75.564, 153.580], ["M5", 78.252, 153.580], ["M5", 80.940, 153.580], ["M5", 83.628, 153.580], ["M5", 86.316, 153.580], ["M5", 89.004, 153.580], ["M5", 91.692, 153.580], ["M5", 94.380, 153.580], ["M5", 97.068, 153.580], ["M5", 99.756, 153.580], ["M5", 102.444, 153.580], ["M5", 105.132, 153.580], ["M5", 107.820, 153.580], ["M5", 110.508, 153.580], ["M5", 113.196, 153.580], ["M5", 115.884, 153.580], ["M5", 118.572, 153.580], ["M5", 122.928, 153.580], ["M5", 124.272, 153.580], ["M5", 125.616, 153.580], ["M5", 126.960, 153.580], ["M5", 128.304, 153.580], ["M5", 129.648, 153.580], ["M5", 130.992, 153.580], ["M5", 132.336, 153.580], ["M5", 133.680, 153.580], ["M5", 135.024, 153.580], ["M5", 136.368, 153.580], ["M5", 137.712, 153.580], ["M5", 139.056, 153.580], ["M5", 140.400, 153.580], ["M5", 141.744, 153.580], ["M5", 143.088, 153.580], ["M5", 144.432, 153.580], ["M5", 145.776, 153.580], ["M5", 147.120, 153.580], ["M5", 148.464, 153.580], ["M5", 149.808, 153.580], ["M5", 151.152, 153.580], ["M5", 152.496, 153.580], ["M5", 153.840, 153.580],
+    ["M5", 2.988, 180.460], ["M5", 5.676, 180.460], ["M5", 8.364, 180.460], ["M5", 11.052, 180.460], ["M5", 13.740, 180.460], ["M5", 16.428, 180.460], ["M5", 19.116, 180.460], ["M5", 21.264, 180.460], ["M5", 22.608, 180.460], ["M5", 23.952, 180.460], ["M5", 25.296, 180.460], ["M5", 26.640, 180.460], ["M5", 27.984, 180.460], ["M5", 29.328, 180.460], ["M5", 30.672, 180.460], ["M5", 32.016, 180.460], ["M5", 33.360, 180.460], ["M5", 34.704, 180.460], ["M5", 36.048, 180.460], ["M5", 37.932, 180.460], ["M5", 40.620, 180.460], ["M5", 43.308, 180.460], ["M5", 45.996, 180.460], ["M5", 48.684, 180.460], ["M5", 51.372, 180.460], ["M5", 54.060, 180.460], ["M5", 56.748, 180.460], ["M5", 58.512, 180.460], ["M5", 59.856, 180.460], ["M5", 61.200, 180.460], ["M5", 62.544, 180.460], ["M5", 63.888, 180.460], ["M5", 65.232, 180.460], ["M5", 66.576, 180.460], ["M5", 67.920, 180.460], ["M5", 69.264, 180.460], ["M5", 70.608, 180.460], ["M5", 71.952, 180.460], ["M5", 73.296, 180.460], ["M5", 75.564, 180.460], ["M5", 78.252, 180.460], ["M5", 80.940, 180.460], ["M5", 83.628, 180.460], ["M5", 86.316, 180.460], ["M5", 89.004, 180.460], ["M5", 91.692, 180.460], ["M5", 94.380, 180.460], ["M5", 97.068, 180.460], ["M5", 99.756, 180.460], ["M5", 102.444, 180.460], ["M5", 105.132, 180.460], ["M5", 107.820, 180.460], ["M5", 110.508, 180.460], ["M5", 113.196, 180.460], ["M5", 115.884, 180.460], ["M5", 118.572, 180.460], ["M5", 122.928, 180.460], ["M5", 124.272, 180.460], ["M5", 125.616, 180.460], ["M5", 126.960, 180.460], ["M5", 128.304, 180.460], ["M5", 129.648, 180.460], ["M5", 130.992, 180.460], ["M5", 132.336, 180.460], ["M5", 133.680, 180.460], ["M5", 135.024, 180.460], ["M5", 136.368, 180.460], ["M5", 137.712, 180.460], ["M5", 139.056, 180.460], ["M5", 140.400, 180.460], ["M5", 141.744, 180.460], ["M5", 143.088, 180.460], ["M5", 144.432, 180.460], ["M5", 145.776, 180.460], ["M5", 147.120, 180.460], ["M5", 148.464, 180.460], ["M5", 149.808, 180.460], ["M5", 151.152, 180.460], ["M5", 152.496, 180.460], ["M5", 153.840, 180.460],
+    ["M5", 2.988, 207.340], ["M5", 5.676, 207.340], ["M5", 8.364, 207.340], ["M5", 11.052, 207.340], ["M5", 13.740, 207.340], ["M5", 16.428, 207.340], ["M5", 19.116, 207.340], ["M5", 21.264, 207.340], ["M5", 22.608, 207.340], ["M5", 23.952, 207.340], ["M5", 25.296, 207.340], ["M5", 26.640, 207.340], ["M5", 27.984, 207.340], ["M5", 29.328, 207.340], ["M5", 30.672, 207.340], ["M5", 32.016, 207.340], ["M5", 33.360, 207.340], ["M5", 34.704, 207.340], ["M5", 36.048, 207.340], ["M5", 37.932, 207.340], ["M5", 40.620, 207.340], ["M5", 43.308, 207.340], ["M5", 45.996, 207.340], ["M5", 48.684, 207.340], ["M5", 51.372, 207.340], ["M5", 54.060, 207.340], ["M5", 56.748, 207.340], ["M5", 58.512, 207.340], ["M5", 59.856, 207.340], ["M5", 61.200, 207.340], ["M5", 62.544, 207.340], ["M5", 63.888, 207.340], ["M5", 65.232, 207.340], ["M5", 66.576, 207.340], ["M5", 67.920, 207.340], ["M5", 69.264, 207.340], ["M5", 70.608, 207.340], ["M5", 71.952, 207.340], ["M5", 73.296, 207.340], ["M5", 75.564, 207.340], ["M5", 78.252, 207.340], ["M5", 80.940, 207.340], ["M5", 83.628, 207.340], ["M5", 86.316, 207.340], ["M5", 89.004, 207.340], ["M5", 91.692, 207.340], ["M5", 94.380, 207.340], ["M5", 97.068, 207.340], ["M5", 99.756, 207.340], ["M5", 102.444, 207.340], ["M5", 105.132, 207.340], ["M5", 107.820, 207.340], ["M5", 110.508, 207.340], ["M5", 113.196, 207.340], ["M5", 115.884, 207.340], ["M5", 118.572, 207.340], ["M5", 122.928, 207.340], ["M5", 124.272, 207.340], ["M5", 125.616, 207.340], ["M5", 126.960, 207.340], ["M5", 128.304, 207.340], ["M5", 129.648, 207.340], ["M5", 130.992, 207.340], ["M5", 132.336, 207.340], ["M5", 133.680, 207.340], ["M5", 135.024, 207.340], ["M5", 136.368, 207.340], ["M5", 137.712, 207.340], ["M5", 139.056, 207.340], ["M5", 140.400, 207.340], ["M5", 141.744, 207.340], ["M5", 143.088, 207.340], ["M5", 144.432, 207.340], ["M5", 145.776, 207.340], ["M5", 147.120, 207.340], ["M5", 148.464, 207.340], ["M5", 149.808, 207.340], ["M5", 151.152, 207.340], ["M5", 152.496, 207.340], ["M5", 153.840, 207.340],
 ]
 sources.VSS = [
-    ["M5", 2.700, 5.740], ["M5", 8.076, 5.740], ["M5", 13.452, 5.740], ["M5", 18.828, 5.740], ["M5", 24.204, 5.740], ["M5", 29.580, 5.740], ["M5", 34.956, 5.740], ["M5", 40.332, 5.740], ["M5", 45.708, 5.740], ["M5", 51.084, 5.740], ["M5", 56.460, 5.740], ["M5", 61.836, 5.740], ["M5", 67.212, 5.740], ["M5", 72.588, 5.740], ["M5", 77.964, 5.740], ["M5", 83.340, 5.740], ["M5", 88.716, 5.740], ["M5", 94.092, 5.740], ["M5", 99.468, 5.740], ["M5", 104.844, 5.740], ["M5", 110.220, 5.740], ["M5", 115.596, 5.740], ["M5", 120.972, 5.740], ["M5", 126.348, 5.740], ["M5", 131.724, 5.740], ["M5", 137.100, 5.740], ["M5", 142.476, 5.740], ["M5", 147.852, 5.740],
-    ["M5", 2.700, 31.900], ["M5", 8.076, 31.900], ["M5", 13.452, 31.900], ["M5", 18.828, 31.900], ["M5", 24.204, 31.900], ["M5", 29.580, 31.900], ["M5", 34.956, 31.900], ["M5", 40.332, 31.900], ["M5", 45.708, 31.900], ["M5", 51.084, 31.900], ["M5", 56.460, 31.900], ["M5", 61.836, 31.900], ["M5", 67.212, 31.900], ["M5", 72.588, 31.900], ["M5", 77.964, 31.900], ["M5", 83.340, 31.900], ["M5", 88.716, 31.900], ["M5", 94.092, 31.900], ["M5", 99.468, 31.900], ["M5", 104.844, 31.900], ["M5", 110.220, 31.900], ["M5", 115.596, 31.900], ["M5", 120.972, 31.900], ["M5", 126.348, 31.900], ["M5", 131.724, 31.900], ["M5", 137.100, 31.900], ["M5", 142.476, 31.900], ["M5", 147.852, 31.900],
-    ["M5", 2.700, 58.060], ["M5", 8.076, 58.060], ["M5", 13.452, 58.060], ["M5", 18.828, 58.060], ["M5", 24.204, 58.060], ["M5", 29.580, 58.060], ["M5", 34.956, 58.060], ["M5", 40.332, 58.060], ["M5", 45.708, 58.060], ["M5", 51.084, 58.060], ["M5", 56.460, 58.060], ["M5", 61.836, 58.060], ["M5", 67.212, 58.060], ["M5", 72.588, 58.060], ["M5", 77.964, 58.060], ["M5", 83.340, 58.060], ["M5", 88.716, 58.060], ["M5", 94.092, 58.060], ["M5", 99.468, 58.060], ["M5", 104.844, 58.060], ["M5", 110.220, 58.060], ["M5", 115.596, 58.060], ["M5", 120.972, 58.060], ["M5", 126.348, 58.060], ["M5", 131.724, 58.060], ["M5", 137.100, 58.060], ["M5", 142.476, 58.060], ["M5", 147.852, 58.060],
-    ["M5", 2.700, 84.220], ["M5", 8.076, 84.220], ["M5", 13.452, 84.220], ["M5", 18.828, 84.220], ["M5", 24.204, 84.220], ["M5", 29.580, 84.220], ["M5", 34.956, 84.220], ["M5", 40.332, 84.220], ["M5", 45.708, 84.220], ["M5", 51.084, 84.220], ["M5", 56.460, 84.220], ["M5", 61.836, 84.220], ["M5", 67.212, 84.220], ["M5", 72.588, 84.220], ["M5", 77.964, 84.220], ["M5", 83.340, 84.220], ["M5", 88.716, 84.220], ["M5", 94.092, 84.220], ["M5", 99.468, 84.220], ["M5", 104.844, 84.220], ["M5", 110.220, 84.220], ["M5", 115.596, 84.220], ["M5", 120.972, 84.220], ["M5", 126.348, 84.220], ["M5", 131.724, 84.220], ["M5", 137.100, 84.220], ["M5", 142.476, 84.220], ["M5", 147.852, 84.220],
-    ["M5", 2.700, 110.380], ["M5", 8.076, 110.380], ["M5", 13.452, 110.380], ["M5", 18.828, 110.380], ["M5", 24.204, 110.380], ["M5", 29.580, 110.380], ["M5", 34.956, 110.380], ["M5", 40.332, 110.380], ["M5", 45.708, 110.380], ["M5", 51.084, 110.380], ["M5", 56.460, 110.380], ["M5", 61.836, 110.380], ["M5", 67.212, 110.380], ["M5", 72.588, 110.380], ["M5", 77.964, 110.380], ["M5", 83.340, 110.380], ["M5", 88.716, 110.380], ["M5", 94.092, 110.380], ["M5", 99.468, 110.380], ["M5", 104.844, 110.380], ["M5", 110.220, 110.380], ["M5", 115.596, 110.380], ["M5", 120.972, 110.380], ["M5", 126.348, 110.380], ["M5", 131.724, 110.380], ["M5", 137.100, 110.380], ["M5", 142.476, 110.380], ["M5", 147.852, 110.380],
-    ["M5", 2.700, 136.540], ["M5", 8.076, 136.540], ["M5", 13.452, 136.540], ["M5", 18.828, 136.540], ["M5", 24.204, 136.540], ["M5", 29.580, 136.540], ["M5", 34.956, 136.540], ["M5", 40.332, 136.540], ["M5", 45.708, 136.540], ["M5", 51.084, 136.540], ["M5", 56.460, 136.540], ["M5", 61.836, 136.540], ["M5", 67.212, 136.540], ["M5", 72.588, 136.540], ["M5", 77.964, 136.540], ["M5", 83.340, 136.540], ["M5", 88.716, 136.540], ["M5", 94.092, 136.540], ["M5", 99.468, 136.540], ["M5", 104.844, 136.540], ["M5", 110.220, 136.540], ["M5", 115.596, 136.540], ["M5", 120.972, 136.540], ["M5", 126.348, 136.540], ["M5", 131.724, 136.540], ["M5", 137.100, 136.540], ["M5", 142.476, 136.540], ["M5", 147.852, 136.540],
-    ["M5", 2.700, 162.700], ["M5", 8.076, 162.700], ["M5", 13.452, 162.700], ["M5", 18.828, 162.700], ["M5", 24.204, 162.700], ["M5", 29.580, 162.700], ["M5", 34.956, 162.700], ["M5", 40.332, 162.700], ["M5", 45.708, 162.700], ["M5", 51.084, 162.700], ["M5", 56.460, 162.700], ["M5", 61.836, 162.700], ["M5", 67.212, 162.700], ["M5", 72.588, 162.700], ["M5", 77.964, 162.700], ["M5", 83.340, 162.700], ["M5", 88.716, 162.700], ["M5", 94.092, 162.700], ["M5", 99.468, 162.700], ["M5", 104.844, 162.700], ["M5", 110.220, 162.700], ["M5", 115.596, 162.700], ["M5", 120.972, 162.700], ["M5", 126.348, 162.700], ["M5", 131.724, 162.700], ["M5", 137.100, 162.700], ["M5", 142.476, 162.700], ["M5", 147.852, 162.700],
-    ["M5", 2.700, 188.860], ["M5", 8.076, 188.860], ["M5", 13.452, 188.860], ["M5", 18.828, 188.860], ["M5", 24.204, 188.860], ["M5", 29.580, 188.860], ["M5", 34.956, 188.860], ["M5", 40.332, 188.860], ["M5", 45.708, 188.860], ["M5", 51.084, 188.860], ["M5", 56.460, 188.860], ["M5", 61.836, 188.860], ["M5", 67.212, 188.860], ["M5", 72.588, 188.860], ["M5", 77.964, 188.860], ["M5", 83.340, 188.860], ["M5", 88.716, 188.860], ["M5", 94.092, 188.860], ["M5", 99.468, 188.860], ["M5", 104.844, 188.860], ["M5", 110.220, 188.860], ["M5", 115.596, 188.860], ["M5", 120.972, 188.860], ["M5", 126.348, 188.860], ["M5", 131.724, 188.860], ["M5", 137.100, 188.860], ["M5", 142.476, 188.860], ["M5", 147.852, 188.860],
-    ["M5", 2.700, 215.020], ["M5", 8.076, 215.020], ["M5", 13.452, 215.020], ["M5", 18.828, 215.020], ["M5", 24.204, 215.020], ["M5", 29.580, 215.020], ["M5", 34.956, 215.020], ["M5", 40.332, 215.020], ["M5", 45.708, 215.020], ["M5", 51.084, 215.020], ["M5", 56.460, 215.020], ["M5", 61.836, 215.020], ["M5", 67.212, 215.020], ["M5", 72.588, 215.020], ["M5", 77.964, 215.020], ["M5", 83.340, 215.020], ["M5", 88.716, 215.020], ["M5", 94.092, 215.020], ["M5", 99.468, 215.020], ["M5", 104.844, 215.020], ["M5", 110.220, 215.020], ["M5", 115.596, 215.020], ["M5", 120.972, 215.020], ["M5", 126.348, 215.020], ["M5", 131.724, 215.020], ["M5", 137.100, 215.020], ["M5", 142.476, 215.020], ["M5", 147.852, 215.020],
+    ["M5", 2.700, 5.740], ["M5", 5.388, 5.740], ["M5", 8.076, 5.740], ["M5", 10.764, 5.740], ["M5", 13.452, 5.740], ["M5", 16.140, 5.740], ["M5", 18.828, 5.740], ["M5", 20.592, 5.740], ["M5", 21.936, 5.740], ["M5", 23.280, 5.740], ["M5", 24.624, 5.740], ["M5", 25.968, 5.740], ["M5", 27.312, 5.740], ["M5", 28.656, 5.740], ["M5", 30.000, 5.740], ["M5", 31.344, 5.740], ["M5", 32.688, 5.740], ["M5", 34.032, 5.740], ["M5", 35.376, 5.740], ["M5", 37.644, 5.740], ["M5", 40.332, 5.740], ["M5", 43.020, 5.740], ["M5", 45.708, 5.740], ["M5", 48.396, 5.740], ["M5", 51.084, 5.740], ["M5", 53.772, 5.740], ["M5", 56.460, 5.740], ["M5", 57.840, 5.740], ["M5", 59.184, 5.740], ["M5", 60.528, 5.740], ["M5", 61.872, 5.740], ["M5", 63.216, 5.740], ["M5", 64.560, 5.740], ["M5", 65.904, 5.740], ["M5", 67.248, 5.740], ["M5", 68.592, 5.740], ["M5", 69.936, 5.740], ["M5", 71.280, 5.740], ["M5", 72.624, 5.740], ["M5", 75.276, 5.740], ["M5", 77.964, 5.740], ["M5", 80.652, 5.740], ["M5", 83.340, 5.740], ["M5", 86.028, 5.740], ["M5", 88.716, 5.740], ["M5", 91.404, 5.740], ["M5", 94.092, 5.740], ["M5", 96.780, 5.740], ["M5", 99.468, 5.740], ["M5", 102.156, 5.740], ["M5", 104.844, 5.740], ["M5", 107.532, 5.740], ["M5", 110.220, 5.740], ["M5", 112.908, 5.740], ["M5", 115.596, 5.740], ["M5", 118.284, 5.740], ["M5", 122.256, 5.740], ["M5", 123.600, 5.740], ["M5", 124.944, 5.740], ["M5", 126.288, 5.740], ["M5", 127.632, 5.740], ["M5", 128.976, 5.740], ["M5", 130.320, 5.740], ["M5", 131.664, 5.740], ["M5", 133.008, 5.740], ["M5", 134.352, 5.740], ["M5", 135.696, 5.740], ["M5", 137.040, 5.740], ["M5", 138.384, 5.740], ["M5", 139.728, 5.740], ["M5", 141.072, 5.740], ["M5", 142.416, 5.740], ["M5", 143.760, 5.740], ["M5", 145.104, 5.740], ["M5", 146.448, 5.740], ["M5", 147.792, 5.740], ["M5", 149.136, 5.740], ["M5", 150.480, 5.740], ["M5", 151.824, 5.740], ["M5", 153.168, 5.740],
+    ["M5", 2.700, 32.620], ["M5", 5.388, 32.620], ["M5", 8.076, 32.620], ["M5", 10.764, 32.620], ["M5", 13.452, 32.620], ["M5", 16.140, 32.620], ["M5", 18.828, 32.620], ["M5", 20.592, 32.620], ["M5", 21.936, 32.620], ["M5", 23.280, 32.620], ["M5", 24.624, 32.620], ["M5", 25.968, 32.620], ["M5", 27.312, 32.620], ["M5", 28.656, 32.620], ["M5", 30.000, 32.620], ["M5", 31.344, 32.620], ["M5", 32.688, 32.620], ["M5", 34.032, 32.620], ["M5", 35.376, 32.620], ["M5", 37.644, 32.620], ["M5", 40.332, 32.620], ["M5", 43.020, 32.620], ["M5", 45.708, 32.620], ["M5", 48.396, 32.620], ["M5", 51.084, 32.620], ["M5", 53.772, 32.620], ["M5", 56.460, 32.620], ["M5", 57.840, 32.620], ["M5", 59.184, 32.620], ["M5", 60.528, 32.620], ["M5", 61.872, 32.620], ["M5", 63.216, 32.620], ["M5", 64.560, 32.620], ["M5", 65.904, 32.620], ["M5", 67.248, 32.620], ["M5", 68.592, 32.620], ["M5", 69.936, 32.620], ["M5", 71.280, 32.620], ["M5", 72.624, 32.620], ["M5", 75.276, 32.620], ["M5", 77.964, 32.620], ["M5", 80.652, 32.620], ["M5", 83.340, 32.620], ["M5", 86.028, 32.620], ["M5", 88.716, 32.620], ["M5", 91.404, 32.620], ["M5", 94.092, 32.620], ["M5", 96.780, 32.620], ["M5", 99.468, 32.620], ["M5", 102.156, 32.620], ["M5", 104.844, 32.620], ["M5", 107.532, 32.620], ["M5", 110.220, 32.620], ["M5", 112.908, 32.620], ["M5", 115.596, 32.620], ["M5", 118.284, 32.620], ["M5", 122.256, 32.620], ["M5", 123.600, 32.620], ["M5", 124.944, 32.620], ["M5", 126.288, 32.620], ["M5", 127.632, 32.620], ["M5", 128.976, 32.620], ["M5", 130.320, 32.620], ["M5", 131.664, 32.620], ["M5", 133.008, 32.620], ["M5", 134.352, 32.620], ["M5", 135.696, 32.620], ["M5", 137.040, 32.620], ["M5", 138.384, 32.620], ["M5", 139.728, 32.620], ["M5", 141.072, 32.620], ["M5", 142.416, 32.620], ["M5", 143.760, 32.620], ["M5", 145.104, 32.620], ["M5", 146.448, 32.620], ["M5", 147.792, 32.620], ["M5", 149.136, 32.620], ["M5", 150.480, 32.620], ["M5", 151.824, 32.620], ["M5", 153.168, 32.620],
+    ["M5", 2.700, 59.500], ["M5", 5.388, 59.500], ["M5", 8.076, 59.500], ["M5", 10.764, 59.500], ["M5", 13.452, 59.500], ["M5", 16.140, 59.500], ["M5", 18.828, 59.500], ["M5", 20.592, 59.500], ["M5", 21.936, 59.500], ["M5", 23.280, 59.500], ["M5", 24.624, 59.500], ["M5", 25.968, 59.500], ["M5", 27.312, 59.500], ["M5", 28.656, 59.500], ["M5", 30.000, 59.500], ["M5", 31.344, 59.500], ["M5", 32.688, 59.500], ["M5", 34.032, 59.500], ["M5", 35.376, 59.500], ["M5", 37.644, 59.500], ["M5", 40.332, 59.500], ["M5", 43.020, 59.500], ["M5", 45.708, 59.500], ["M5", 48.396, 59.500], ["M5", 51.084, 59.500], ["M5", 53.772, 59.500], ["M5", 56.460, 59.500], ["M5", 57.840, 59.500], ["M5", 59.184, 59.500], ["M5", 60.528, 59.500], ["M5", 61.872, 59.500], ["M5", 63.216, 59.500], ["M5", 64.560, 59.500], ["M5", 65.904, 59.500], ["M5", 67.248, 59.500], ["M5", 68.592, 59.500], ["M5", 69.936, 59.500], ["M5", 71.280, 59.500], ["M5", 72.624, 59.500], ["M5", 75.276, 59.500], ["M5", 77.964, 59.500], ["M5", 80.652, 59.500], ["M5", 83.340, 59.500], ["M5", 86.028, 59.500], ["M5", 88.716, 59.500], ["M5", 91.404, 59.500], ["M5", 94.092, 59.500], ["M5", 96.780, 59.500], ["M5", 99.468, 59.500], ["M5", 102.156, 59.500], ["M5", 104.844, 59.500], ["M5", 107.532, 59.500], ["M5", 110.220, 59.500], ["M5", 112.908, 59.500], ["M5", 115.596, 59.500], ["M5", 118.284, 59.500], ["M5", 122.256, 59.500], ["M5", 123.600, 59.500], ["M5", 124.944, 59.500], ["M5", 126.288, 59.500], ["M5", 127.632, 59.500], ["M5", 128.976, 59.500], ["M5", 130.320, 59.500], ["M5", 131.664, 59.500], ["M5", 133.008, 59.500], ["M5", 134.352, 59.500], ["M5", 135.696, 59.500], ["M5", 137.040, 59.500], ["M5", 138.384, 59.500], ["M5", 139.728, 59.500], ["M5", 141.072, 59.500], ["M5", 142.416, 59.500], ["M5", 143.760, 59.500], ["M5", 145.104, 59.500], ["M5", 146.448, 59.500], ["M5", 147.792, 59.500], ["M5", 149.136, 59.500], ["M5", 150.480, 59.500], ["M5", 151.824, 59.500], ["M5", 153.168, 59.500],
+    ["M5", 2.700, 86.380], ["M5", 5.388, 86.380], ["M5", 8.076, 86.380], ["M5", 10.764, 86.380], ["M5", 13.452, 86.380], ["M5", 16.140, 86.380], ["M5", 18.828, 86.380], ["M5", 20.592, 86.380], ["M5", 21.936, 86.380], ["M5", 23.280, 86.380], ["M5", 24.624, 86.380], ["M5", 25.968, 86.380], ["M5", 27.312, 86.380], ["M5", 28.656, 86.380], ["M5", 30.000, 86.380], ["M5", 31.344, 86.380], ["M5", 32.688, 86.380], ["M5", 34.032, 86.380], ["M5", 35.376, 86.380], ["M5", 37.644, 86.380], ["M5", 40.332, 86.380], ["M5", 43.020, 86.380], ["M5", 45.708, 86.380], ["M5", 48.396, 86.380], ["M5", 51.084, 86.380], ["M5", 53.772, 86.380], ["M5", 56.460, 86.380], ["M5", 57.840, 86.380], ["M5", 59.184, 86.380], ["M5", 60.528, 86.380], ["M5", 61.872, 86.380], ["M5", 63.216, 86.380], ["M5", 64.560, 86.380], ["M5", 65.904, 86.380], ["M5", 67.248, 86.380], ["M5", 68.592, 86.380], ["M5", 69.936, 86.380], ["M5", 71.280, 86.380], ["M5", 72.624, 86.380], ["M5", 75.276, 86.380], ["M5", 77.964, 86.380], ["M5", 80.652, 86.380], ["M5", 83.340, 86.380], ["M5", 86.028, 86.380], ["M5", 88.716, 86.380], ["M5", 91.404, 86.380], ["M5", 94.092, 86.380], ["M5", 96.780, 86.380], ["M5", 99.468, 86.380], ["M5", 102.156, 86.380], ["M5", 104.844, 86.380], ["M5", 107.532, 86.380], ["M5", 110.220, 86.380], ["M5", 112.908, 86.380], ["M5", 115.596, 86.380], ["M5", 118.284, 86.380], ["M5", 122.256, 86.380], ["M5", 123.600, 86.380], ["M5", 124.944, 86.380], ["M5", 126.288, 86.380], ["M5", 127.632, 86.380], ["M5", 128.976, 86.380], ["M5", 130.320, 86.380], ["M5", 131.664, 86.380], ["M5", 133.008, 86.380], ["M5", 134.352, 86.380], ["M5", 135.696, 86.380], ["M5", 137.040, 86.380], ["M5", 138.384, 86.380], ["M5", 139.728, 86.380], ["M5", 141.072, 86.380], ["M5", 142.416, 86.380], ["M5", 143.760, 86.380], ["M5", 145.104, 86.380], ["M5", 146.448, 86.380], ["M5", 147.792, 86.380], ["M5", 149.136, 86.380], ["M5", 150.480, 86.380], ["M5", 151.824, 86.380], ["M5", 153.168, 86.380],
+    ["M5", 2.700, 113.260], ["M5", 5.388, 113.260], ["M5", 8.076, 113.260], ["M5", 10.764, 113.260], ["M5", 13.452, 113.260], ["M5", 16.140, 113.260], ["M5", 18.828, 113.260], ["M5", 20.592, 113.260], ["M5", 21.936, 113.260], ["M5", 23.280, 113.260], ["M5", 24.624, 113.260], ["M5", 25.968, 113.260], ["M5", 27.312, 113.260], ["M5", 28.656, 113.260], ["M5", 30.000, 113.260], ["M5", 31.344, 113.260], ["M5", 32.688, 113.260], ["M5", 34.032, 113.260], ["M5", 35.376, 113.260], ["M5", 37.644, 113.260], ["M5", 40.332, 113.260], ["M5", 43.020, 113.260], ["M5", 45.708, 113.260], ["M5", 48.396, 113.260], ["M5", 51.084, 113.260], ["M5", 53.772, 113.260], ["M5", 56.460, 113.260], ["M5", 57.840, 113.260], ["M5", 59.184, 113.260], ["M5", 60.528, 113.260], ["M5", 61.872, 113.260], ["M5", 63.216, 113.260], ["M5", 64.560, 113.260], ["M5", 65.904, 113.260], ["M5", 67.248, 113.260], ["M5", 68.592, 113.260], ["M5", 69.936, 113.260], ["M5", 71.280, 113.260], ["M5", 72.624, 113.260], ["M5", 75.276, 113.260], ["M5", 77.964, 113.260], ["M5", 80.652, 113.260], ["M5", 83.340, 113.260], ["M5", 86.028, 113.260], ["M5", 88.716, 113.260], ["M5", 91.404, 113.260], ["M5", 94.092, 113.260], ["M5", 96.780, 113.260], ["M5", 99.468, 113.260], ["M5", 102.156, 113.260], ["M5", 104.844, 113.260], ["M5", 107.532, 113.260], ["M5", 110.220, 113.260], ["M5", 112.908, 113.260], ["M5", 115.596, 113.260], ["M5", 118.284, 113.260], ["M5", 122.256, 113.260], ["M5", 123.600, 113.260], ["M5", 124.944, 113.260], ["M5", 126.288, 113.260], ["M5", 127.632, 113.260], ["M5", 128.976, 113.260], ["M5", 130.320, 113.260], ["M5", 131.664, 113.260], ["M5", 133.008, 113.260], ["M5", 134.352, 113.260], ["M5", 135.696, 113.260], ["M5", 137.040, 113.260], ["M5", 138.384, 113.260], ["M5", 139.728, 113.260], ["M5", 141.072, 113.260], ["M5", 142.416, 113.260], ["M5", 143.760, 113.260], ["M5", 145.104, 113.260], ["M5", 146.448, 113.260], ["M5", 147.792, 113.260], ["M5", 149.136, 113.260], ["M5", 150.480, 113.260], ["M5", 151.824, 113.260], ["M5", 153.168, 113.260],
+    ["M5", 2.700, 140.140], ["M5", 5.388, 140.140], ["M5", 8.076, 140.140], ["M5", 10.764, 140.140], ["M5", 13.452, 140.140], ["M5", 16.140, 140.140], ["M5", 18.828, 140.140], ["M5", 20.592, 140.140], ["M5", 21.936, 140.140], ["M5", 23.280, 140.140], ["M5", 24.624, 140.140], ["M5", 25.968, 140.140], ["M5", 27.312, 140.140], ["M5", 28.656, 140.140], ["M5", 30.000, 140.140], ["M5", 31.344, 140.140], ["M5", 32.688, 140.140], ["M5", 34.032, 140.140], ["M5", 35.376, 140.140], ["M5", 37.644, 140.140], ["M5", 40.332, 140.140], ["M5", 43.020, 140.140], ["M5", 45.708, 140.140], ["M5", 48.396, 140.140], ["M5", 51.084, 140.140], ["M5", 53.772, 140.140], ["M5", 56.460, 140.140], ["M5", 57.840, 140.140], ["M5", 59.184, 140.140], ["M5", 60.528, 140.140], ["M5", 61.872, 140.140], ["M5", 63.216, 140.140], ["M5", 64.560, 140.140], ["M5", 65.904, 140.140], ["M5", 67.248, 140.140], ["M5", 68.592, 140.140], ["M5", 69.936, 140.140], ["M5", 71.280, 140.140], ["M5", 72.624, 140.140], ["M5", 75.276, 140.140], ["M5", 77.964, 140.140], ["M5", 80.652, 140.140], ["M5", 83.340, 140.140], ["M5", 86.028, 140.140], ["M5", 88.716, 140.140], ["M5", 91.404, 140.140], ["M5", 94.092, 140.140], ["M5", 96.780, 140.140], ["M5", 99.468, 140.140], ["M5", 102.156, 140.140], ["M5", 104.844, 140.140], ["M5", 107.532, 140.140], ["M5", 110.220, 140.140], ["M5", 112.908, 140.140], ["M5", 115.596, 140.140], ["M5", 118.284, 140.140], ["M5", 122.256, 140.140], ["M5", 123.600, 140.140], ["M5", 124.944, 140.140], ["M5", 126.288, 140.140], ["M5", 127.632, 140.140], ["M5", 128.976, 140.140], ["M5", 130.320, 140.140], ["M5", 131.664, 140.140], ["M5", 133.008, 140.140], ["M5", 134.352, 140.140], ["M5", 135.696, 140.140], ["M5", 137.040, 140.140], ["M5", 138.384, 140.140], ["M5", 139.728, 140.140], ["M5", 141.072, 140.140], ["M5", 142.416, 140.140], ["M5", 143.760, 140.140], ["M5", 145.104, 140.140], ["M5", 146.448, 140.140], ["M5", 147.792, 140.140], ["M5", 149.136, 140.140], ["M5", 150.480, 140.140], ["M5", 151.824, 140.140], ["M5", 153.168, 140.140],
+    ["M5", 2.700, 167.020], ["M5", 5.388, 167.020], ["M5", 8.076, 167.020], ["M5", 10.764, 167.020], ["M5", 13.452, 167.020], ["M5", 16.140, 167.020], ["M5", 18.828, 167.020], ["M5", 20.592, 167.020], ["M5", 21.936, 167.020], ["M5", 23.280, 167.020], ["M5", 24.624, 167.020], ["M5", 25.968, 167.020], ["M5", 27.312, 167.020], ["M5", 28.656, 167.020], ["M5", 30.000, 167.020], ["M5", 31.344, 167.020], ["M5", 32.688, 167.020], ["M5", 34.032, 167.020], ["M5", 35.376, 167.020], ["M5", 37.644, 167.020], ["M5", 40.332, 167.020], ["M5", 43.020, 167.020], ["M5", 45.708, 167.020], ["M5", 48.396, 167.020], ["M5", 51.084, 167.020], ["M5", 53.772, 167.020], ["M5", 56.460, 167.020], ["M5", 57.840, 167.020], ["M5", 59.184, 167.020], ["M5", 60.528, 167.020], ["M5", 61.872, 167.020], ["M5", 63.216, 167.020], ["M5", 64.560, 167.020], ["M5", 65.904, 167.020], ["M5", 67.248, 167.020], ["M5", 68.592, 167.020], ["M5", 69.936, 167.020], ["M5", 71.280, 167.020], ["M5", 72.624, 167.020], ["M5", 75.276, 167.020], ["M5", 77.964, 167.020], ["M5", 80.652, 167.020], ["M5", 83.340, 167.020], ["M5", 86.028, 167.020], ["M5", 88.716, 167.020], ["M5", 91.404, 167.020], ["M5", 94.092, 167.020], ["M5", 96.780, 167.020], ["M5", 99.468, 167.020], ["M5", 102.156, 167.020], ["M5", 104.844, 167.020], ["M5", 107.532, 167.020], ["M5", 110.220, 167.020], ["M5", 112.908, 167.020], ["M5", 115.596, 167.020], ["M5", 118.284, 167.020], ["M5", 122.256, 167.020], ["M5", 123.600, 167.020], ["M5", 124.944, 167.020], ["M5", 126.288, 167.020], ["M5", 127.632, 167.020], ["M5", 128.976, 167.020], ["M5", 130.320, 167.020], ["M5", 131.664, 167.020], ["M5", 133.008, 167.020], ["M5", 134.352, 167.020], ["M5", 135.696, 167.020], ["M5", 137.040, 167.020], ["M5", 138.384, 167.020], ["M5", 139.728, 167.020], ["M5", 141.072, 167.020], ["M5", 142.416, 167.020], ["M5", 143.760, 167.020], ["M5", 145.104, 167.020], ["M5", 146.448, 167.020], ["M5", 147.792, 167.020], ["M5", 149.136, 167.020], ["M5", 150.480, 167.020], ["M5", 151.824, 167.020], ["M5", 153.168, 167.020],
+    ["M5", 2.700, 193.900], ["M5", 5.388, 193.900], ["M5", 8.076, 193.900], ["M5", 10.764, 193.900], ["M5", 13.452, 193.900], ["M5", 16.140, 193.900], ["M5", 18.828, 193.900], ["M5", 20.592, 193.900], ["M5", 21.936, 193.900], ["M5", 23.280, 193.900], ["M5", 24.624, 193.900], ["M5", 25.968, 193.900], ["M5", 27.312, 193.900], ["M5", 28.656, 193.900], ["M5", 30.000, 193.900], ["M5", 31.344, 193.900], ["M5", 32.688, 193.900], ["M5", 34.032, 193.900], ["M5", 35.376, 193.900], ["M5", 37.644, 193.900], ["M5", 40.332, 193.900], ["M5", 43.020, 193.900], ["M5", 45.708, 193.900], ["M5", 48.396, 193.900], ["M5", 51.084, 193.900], ["M5", 53.772, 193.900], ["M5", 56.460, 193.900], ["M5", 57.840, 193.900], ["M5", 59.184, 193.900], ["M5", 60.528, 193.900], ["M5", 61.872, 193.900], ["M5", 63.216, 193.900], ["M5", 64.560, 193.900], ["M5", 65.904, 193.900], ["M5", 67.248, 193.900], ["M5", 68.592, 193.900], ["M5", 69.936, 193.900], ["M5", 71.280, 193.900], ["M5", 72.624, 193.900], ["M5", 75.276, 193.900], ["M5", 77.964, 193.900], ["M5", 80.652, 193.900], ["M5", 83.340, 193.900], ["M5", 86.028, 193.900], ["M5", 88.716, 193.900], ["M5", 91.404, 193.900], ["M5", 94.092, 193.900], ["M5", 96.780, 193.900], ["M5", 99.468, 193.900], ["M5", 102.156, 193.900], ["M5", 104.844, 193.900], ["M5", 107.532, 193.900], ["M5", 110.220, 193.900], ["M5", 112.908, 193.900], ["M5", 115.596, 193.900], ["M5", 118.284, 193.900], ["M5", 122.256, 193.900], ["M5", 123.600, 193.900], ["M5", 124.944, 193.900], ["M5", 126.288, 193.900], ["M5", 127.632, 193.900], ["M5", 128.976, 193.900], ["M5", 130.320, 193.900], ["M5", 131.664, 193.900], ["M5", 133.008, 193.900], ["M5", 134.352, 193.900], ["M5", 135.696, 193.900], ["M5", 137.040, 193.900], ["M5", 138.384, 193.900], ["M5", 139.728, 193.900], ["M5", 141.072, 193.900], ["M5", 142.416, 193.900], ["M5", 143.760, 193.900], ["M5", 145.104, 193.900], ["M5", 146.448, 193.900], ["M5", 147.792, 193.900], ["M5", 149.136, 193.900], ["M5", 150.480, 193.900], ["M5", 151.824, 193.900], ["M5", 153.168, 193.900],
+    ["M5", 2.700, 220.780], ["M5", 5.388, 220.780], ["M5", 8.076, 220.780], ["M5", 10.764, 220.780], ["M5", 13.452, 220.780], ["M5", 16.140, 220.780], ["M5", 18.828, 220.780], ["M5", 20.592, 220.780], ["M5", 21.936, 220.780], ["M5", 23.280, 220.780], ["M5", 24.624, 220.780], ["M5", 25.968, 220.780], ["M5", 27.312, 220.780], ["M5", 28.656, 220.780], ["M5", 30.000, 220.780], ["M5", 31.344, 220.780], ["M5", 32.688, 220.780], ["M5", 34.032, 220.780], ["M5", 35.376, 220.780], ["M5", 37.644, 220.780], ["M5", 40.332, 220.780], ["M5", 43.020, 220.780], ["M5", 45.708, 220.780], ["M5", 48.396, 220.780], ["M5", 51.084, 220.780], ["M5", 53.772, 220.780], ["M5", 56.460, 220.780], ["M5", 57.840, 220.780], ["M5", 59.184, 220.780], ["M5", 60.528, 220.780], ["M5", 61.872, 220.780], ["M5", 63.216, 220.780], ["M5", 64.560, 220.780], ["M5", 65.904, 220.780], ["M5", 67.248, 220.780], ["M5", 68.592, 220.780], ["M5", 69.936, 220.780], ["M5", 71.280, 220.780], ["M5", 72.624, 220.780], ["M5", 75.276, 220.780], ["M5", 77.964, 220.780], ["M5", 80.652, 220.780], ["M5", 83.340, 220.780], ["M5", 86.028, 220.780], ["M5", 88.716, 220.780], ["M5", 91.404, 220.780], ["M5", 94.092, 220.780], ["M5", 96.780, 220.780], ["M5", 99.468, 220.780], ["M5", 102.156, 220.780], ["M5", 104.844, 220.780], ["M5", 107.532, 220.780], ["M5", 110.220, 220.780], ["M5", 112.908, 220.780], ["M5", 115.596, 220.780], ["M5", 118.284, 220.780], ["M5", 122.256, 220.780], ["M5", 123.600, 220.780], ["M5", 124.944, 220.780], ["M5", 126.288, 220.780], ["M5", 127.632, 220.780], ["M5", 128.976, 220.780], ["M5", 130.320, 220.780], ["M5", 131.664, 220.780], ["M5", 133.008, 220.780], ["M5", 134.352, 220.780], ["M5", 135.696, 220.780], ["M5", 137.040, 220.780], ["M5", 138.384, 220.780], ["M5", 139.728, 220.780], ["M5", 141.072, 220.780], ["M5", 142.416, 220.780], ["M5", 143.760, 220.780], ["M5", 145.104, 220.780], ["M5", 146.448, 220.780], ["M5", 147.792, 220.780], ["M5", 149.136, 220.780], ["M5", 150.480, 220.780], ["M5", 151.824, 220.780], ["M5", 153.168, 220.780],
 ]
 # END lane power sources
