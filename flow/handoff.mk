@@ -66,3 +66,27 @@ $(cluster_handoff_STAMP): | $(lane_handoff_STAMP)
 handoff: lane-handoff cluster-handoff
 	@echo "== hand-off views in $(HANDOFF_DIR):"
 	@ls -l $(HANDOFF_DIR)/dict_lane $(HANDOFF_DIR)/dict_cluster
+
+# Bus plan and pin tables from the routed cluster
+# Name the run that made the database, for example BUS_PLAN_RUN='run C12'.
+BUS_PLAN_RUN ?= commit $(shell git rev-parse --short HEAD)
+.PHONY: bus-plan
+bus-plan: cluster-final
+	$(call orfs_run,cluster,$(CURDIR)/scripts/bus_plan.tcl,bus_plan) CORNERS=WC \
+	  BUS_PLAN_ODB=$(cluster_RESULTS)/6_final.odb BUS_PLAN_SPEF=$(cluster_RESULTS)/6_final.spef \
+	  BUS_PLAN_OUTPUT=$(CURDIR)/doc/bus_plan_table.rst BUS_PLAN_PINS=$(CURDIR)/doc/pin_table.rst \
+	  BUS_PLAN_RUN='$(BUS_PLAN_RUN)'
+
+# Flat timing through each lane interface, for the budget comparison
+# The inputs are flat timing's own (scripts/measure.mk).
+#   $(1) corner (slow or fast), $(2) Liberty files
+handoff_interfaces = FLAT_CORNER=$(1) FLAT_LIBERTY='$(strip $(2))' \
+    FLAT_NETLISTS='$(MEASURE_CLUSTER_NETLIST) $(MEASURE_LANE_NETLIST)' \
+    FLAT_SDC=$(CURDIR)/constraints/dict_cluster/func.sdc FLAT_SPEF=$(MEASURE_CLUSTER_SPEF) \
+    FLAT_BLOCK_SPEF=$(MEASURE_LANE_SPEF) $(MEASURE_STA) $(CURDIR)/scripts/flat_interfaces.tcl
+.PHONY: flat-interfaces
+flat-interfaces:
+	@echo "== flat timing by lane interface, setup at the slow corner"
+	@$(call handoff_interfaces,slow,$(MEASURE_SLOW_LIBERTY))
+	@echo "== flat timing by lane interface, hold at the fast corner"
+	@$(call handoff_interfaces,fast,$(MEASURE_FAST_LIBERTY))
