@@ -1,5 +1,6 @@
-Lane port budgets
-=================
+===================
+Maxixe-DICT budgets
+===================
 
 The lane is hardened once and placed eight times, so its port budgets must hold for the worst copy. They are
 set from the top's plan: every lane port is driven or captured by a register of the spine (a station, the
@@ -10,6 +11,9 @@ the mean clock arrival at their own registers, and the two parts of a path add u
 
 The budgets are written into the lane's functional constraints, and the lane's sign-off configuration holds
 them as its port limits.
+
+Lane budgets
+============
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +56,9 @@ them as its port limits.
 Every minimum delay is 0, so the lane repairs hold at its pins as if the top's register sat right at the
 pin. Each input is driven by a ``BUFx4_ASAP7_75t_L``, the top's last repeater, and each output sees 10 fF,
 which covers the first repeater of the top and a short stub of wire to it.
+
+How the budgets are set
+=======================
 
 Spine buses
 -----------
@@ -130,3 +137,96 @@ lane budgets above, so that it buffers the enable tree and repairs hold on the s
 the ``clk`` tree and chain 1 on the ``ring_clk`` tree, so each chain end takes the budget of its own clock.
 In shift mode ``scan_clk`` reaches the lane on ``clk`` and ``ring_clk``, and every port has 30% of the
 10 ns scan period.
+
+Budgets against flat timing
+===========================
+
+The lane is signed off alone against the budgets above, with the top's registers standing in as ideal
+delays at its pins. Flat timing reads both levels' final netlists and extracted parasitics, with eight
+copies of the lane, so it shows whether the split of each cycle holds in the real layout. Both must be
+taken from the same commit, because a budget that the lane meets can still fail in the flat view when the
+top uses more than its share.
+
+``make flat-timing`` (``scripts/flat_timing.tcl``) gives the worst setup and hold slack of the whole
+cluster and the worst paths across a lane edge, but not the slack of each interface. ``make
+flat-interfaces`` (``scripts/flat_interfaces.tcl``) reads the same inputs and prints, for each lane and
+each interface, the worst slack of the paths through that lane's pins, setup at SS and hold at FF. The
+lane's own port slack comes from its sign-off run.
+
+The figures below are from cluster run C11 with the lane of run 19, on the old outline. Neither level is
+signed off. Replace them with those of the final runs: the lane column from the lane's sign-off report,
+the flat columns from ``make flat-interfaces`` on the same commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - Interface
+     - Lane budget in / out (ps)
+     - Lane port slack at sign-off (ps)
+     - Flat setup at SS, worst lane (ps)
+     - Flat hold at FF, worst lane (ps)
+     - Worst lanes
+   * - Strings in
+     - 500 /
+     - not taken
+     - -287.3
+     - 63.9
+     - W3 at SS, W2 at FF
+   * - String credits
+     - / 450
+     - not taken
+     - 396.9
+     - -21.9
+     - W1 at SS, E3 at FF
+   * - Results out
+     - / 450
+     - not taken
+     - -85.8
+     - -10.5
+     - E0 at SS, E2 at FF
+   * - Result credits
+     - 500 /
+     - not taken
+     - 170.9
+     - 93.7
+     - W3 at SS, W2 at FF
+   * - ``page_in``
+     - 530 /
+     - not taken
+     - 19.2
+     - -112.1
+     - E3 at SS, W3 at FF
+   * - ``page_out``
+     - / 480
+     - not taken
+     - 170.3
+     - 16.9
+     - E0 at SS, E2 at FF
+   * - ``ring_in``
+     - 2,100 /
+     - not taken
+     - 3,185.5
+     - 46.6
+     - W2 at SS, E0 at FF
+   * - ``ring_out``
+     - / 2,100
+     - not taken
+     - 3,185.5
+     - 65.8
+     - W3 at SS, E3 at FF
+   * - Resets
+     - 500 or 2,100 /
+     - not taken
+     - -130.6
+     - 74.8
+     - W0 at SS, E0 at FF
+
+In C11 the setup misses are at the far pair and at the south pair. The strings of W3 and E3 miss by about
+285 ps between the pair 3 station and the lane's input register, and the results of E0 and W0 miss by 65
+to 86 ps from the lane's output register into the collector. The reset misses of up to 131 ps are the
+spine's second tree stage driving the lanes' ``rst_n`` pins, which the bus plan shows as one unregistered
+run of up to about 840 um. Hold misses at FF on three interfaces: ``page_in`` of the north lanes E3 and W3
+by up to 112 ps, where the bus comes straight from the cluster pins with a minimum input delay of 0 and
+meets the lane's late register clock, and the string credits of E3 and the results of E2 by up to 22 ps. The lane port slack at sign-off was not taken from the lane's report for
+this table.

@@ -12,4 +12,7 @@ sorted IDs.
 
    specification
    interface
+   budgets
+   bus_plan
+   integration
    design_review

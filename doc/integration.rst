@@ -48,10 +48,11 @@ the ``clk`` pin at SS and 668 ps at FF.
 Pins
 ====
 
-Every signal pin except the page bus is at the south end of the spine, on alternate M5 and M7 tracks in
-the order strings with their credits and ``core_ready``, ring, resets, clocks and test, scan, then results. The page bus pins sit on M5 above
-and below the page pins of the north and south lanes of each column, so each ``page_out`` bit leaves at
-the offset at which its ``page_in`` bit enters. Offsets are from the south-west corner of the block.
+Every signal pin except the page bus is at the south end of the spine, on alternate M5 and M7 tracks in the
+order strings with their credits and ``core_ready``, ring, resets, clocks and test, scan, then results. The
+page bus pins sit on M5 above and below the page pins of the north and south lanes of each column, so each
+``page_out`` bit leaves at the offset at which its ``page_in`` bit enters. Offsets are from the south-west
+corner of the block.
 
 The table is written by ``make bus-plan`` from the routed cluster of the run that it names. The figures
 below are from run C11 (outline 361.224 x 939.870 um) and will move with the recomputed outline of
