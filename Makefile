@@ -113,6 +113,7 @@ include flow/dict_cluster/cluster.mk
 include scripts/scan.mk
 include scripts/sim.mk
 include scripts/measure.mk
+include flow/handoff.mk
 
 # Bad inputs that the checks must reject
 #   $(1) level, $(2) check, $(3) script, $(4) case name, $(5) settings
