@@ -9,6 +9,10 @@ the specification, the interface description and the RTL. The bench runs named b
 command's bench check of both levels on the RTL of commit 63f5b14 (lane stripe_cycles 10,298, cluster
 10,306). A run marked planned has not run yet.
 
+Later changes to the microarchitecture or the clock architecture are reviewed in the same way, each in a
+section of its own after the table, by reading the change in full and working cases through it. Findings
+that still need action are listed there as open items.
+
 The lane bench runs are basic, workload, collisions, stash, overflow, followups, back_to_back, credits, ring,
 resets, ring_cut and random. The cluster bench runs are smoke, workload, one_lane, three_lanes, lane_after_idle, ring,
 resets, page and credits.
@@ -181,3 +185,201 @@ resets, page and credits.
      - The reference model's stash statistics, which measure the refusal rate over random full stripes.
        Over 100,000 random stripes of 256 distinct strings the 24-entry stash refused none, where an
        8-entry stash would have refused 6. Lane bench stash and overflow passed.
+
+Collector grant rule
+====================
+
+Commit 7eb8ede lets lanes that hold a bank be granted while the first lane in round robin order waits for
+one (specification, section Result rate, and interface description, section Collector grants among
+lanes). The collector's RTL was read in full after the change, with the change itself, both document
+sections and the run record of the cluster result rate.
+
+The cluster bench was run with ``signoff run signoff/dict_cluster.toml --only design,bench``. Both checks
+passed, with 1,679 results per 1000 cycles in ``three_lanes``, 1,610 in ``eight_lanes`` and
+``stripe_cycles`` 10,306. A scratch testbench outside the repository joined eight copies of the lane's
+output queue to the collector. It numbers each lane's results, checks their order and count at the
+pins, allows one write per bank and cycle, and requires every credit back and every entry free at the
+end. It also counts the grants that pass each eligible lane. It ran six traffic patterns (eight lanes at
+full rate, mixed rates, one slow lane, output credits withheld for 40 to 400 cycles at a time, random
+rates, three lanes) and twelve seeds of the random pattern, on the new collector and on the one before
+the change. It failed, as it should, on a copy in which the second grant's bank takes the first lane as
+owner (results lost, 12 entries left reserved). The collector alone was synthesized before and after
+the change with Yosys and ABC at 943 ps on the LVT slow-corner libraries and timed in OpenSTA with an
+ideal clock and no wires. Coverage, mutants, gate-level simulation and the cluster flow were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 34 9 23
+
+   * - Case
+     - Case worked
+     - Finding
+     - Severity
+     - What follows
+   * - CG-1
+     - Order within a lane that holds two banks, while passing grants refill its upper bank and its
+       lower bank drains.
+     - Entries leave in the order in which they were written, and a lane writes at most one result a
+       cycle, so its order does not depend on the bank or entry that takes each result. Passing grants go
+       only into banks that the lane owns, so each bank keeps a single writer. The scratch bench found no
+       order error in 4,800 results of each run.
+     - none
+     - Cluster bench ``three_lanes`` and ``eight_lanes`` against the model. Passed.
+   * - CG-2
+     - Two passing grants in one cycle, a bank granted again in the cycle in which its last reservation
+       arrives, and a waiting lane that owns the lowest reserved bank.
+     - The two passing lanes differ, and each is granted into a bank that it owns and that has a free
+       entry, so no bank takes two allocations. The owner is cleared only when no reservation is left.
+       The lowest reserved bank is also its owner's lowest bank, which that lane's results and releases
+       use first. Every scratch run ended with no credit outstanding and no entry reserved or written, so
+       no result was lost or sent twice.
+     - none
+     - Cluster bench ``credits`` and ``eight_lanes``. Passed.
+   * - CG-3
+     - The bound of 135 grants that pass an eligible lane.
+     - The derivation holds. A wait ends only when the first lane can be served, and that cycle grants it
+       in order. The pointer moves only on grants in order and never past an eligible lane that was not
+       granted, so at most seven lanes ahead get one grant each and at most eight waits come first. The
+       wait counter stops at 8 and clears only when no lane waits, so a new first lane within one wait
+       does not restart it. The scratch bench counted at most 59 grants (7 before the change). The bound
+       is in grants: in cycles a wait lasts as long as the writer withholds credits (732 cycles in the
+       scratch run with long credit gaps), as before the change. Nothing in the project checks the bound
+       that the interface description gives, because the cluster bench cannot see grants.
+     - moderate
+     - Open. An assertion in the collector, or a bench of the collector alone, that counts the grants
+       passing each eligible lane and fails above 135, seen to fail once with the limit lowered.
+   * - CG-4
+     - The specification's statement that the lowest reserved bank drains within one credit loop and
+       opens for the waiting lane.
+     - The bank opens only when its reservations have arrived and one of its entries has also left at the
+       pins. With output credits withheld it stays full, and the drained bank is no longer the lowest
+       reserved one, so passing turns to the next bank.
+     - minor
+     - Open. Reword the specification, section Result rate.
+   * - CG-5
+     - Timing of the grant path at 943 ps, with the wait decision and a second round robin select between
+       the first-lane select and the entry reservations.
+     - Before the change the collector mapped to 10,280 cells with a worst register path of 923 ps (13
+       cells, 2 ps of slack). After it, 10,452 cells and 1,353 ps (16 cells, -424 ps), on the grant
+       path from ``grant_pointer`` to ``entry_reserved``. ABC leaves
+       large fanouts unbuffered (one NOR2xp33 drives 56 loads for 402 ps), so both figures overstate a
+       placed design, but the same mapping met the period before and misses it after. The passing select
+       does not need the first-lane result, because ``passing`` factors out of ``passable``, so the added
+       depth can be cut to a final select on ``waiting``.
+     - serious
+     - Open. Restructure the select, or take the wait decision from registers one cycle earlier, and time
+       the collector in the cluster flow at the slow corner before the rule is relied on.
+   * - CG-6
+     - Reset, alone and in mid-traffic.
+     - ``wait_cycles`` is reset with the rest of the collector by ``reset[0]``. After reset every bank is
+       free and unreserved, so no lane waits. The rule adds no other state.
+     - none
+     - Cluster bench ``resets``. Passed. A reset during a wait was not run on its own.
+   * - CG-7
+     - Progress of lanes outside the three upper banks with eight lanes streaming.
+     - The lowest bank passes from one waiting lane to the next, usually after one grant, so those lanes
+       advance slowly (one lane's dictionary took 528 to 1,377 cycles in ``eight_lanes``). No lane
+       starves (CG-3), and the rate target is set for the cluster, not for a lane.
+     - none
+     - None.
+
+Open items: CG-3, CG-4 and CG-5.
+
+Cluster clock trunk
+===================
+
+Commits 358d82c and d7aac82 build a trunk up the spine for ``clk`` and one for ``ring_clk``, each from its
+clock mux, with mirrored branches to one tap per lane row, and balance the spine's own trees to the lane
+insertion. The settings and both hook scripts of the cluster's clock tree stage were read in full, with
+the specification, sections Cluster clock trunk and Clock targets, and the lane port budgets. Against
+them were read the platform's technology LEF for M6 and M7, the flow's KLayout deck for ASAP7, the sign-off
+command's list of rules that stock blocks break, the platform's global routing script, and the hand-off
+views and sign-off figures of lane run 20. The flow was not run. The figures below come from those files
+and from arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 34 9 23
+
+   * - Case
+     - Case worked
+     - Finding
+     - Severity
+     - What follows
+   * - CT-1
+     - The trunk at the new outline, with lane ``clk`` pins at 120.3, 362.2, 604.1 and 846.0 um and the
+       rows' middle at 483.1 um.
+     - The recursion gives four buffers to the root branch (481 um), two to each pair branch (242 um)
+       and one to each row branch (121 um), plus the tap, so every lane pin is reached through the mux
+       and eight ``BUFx16f`` over equal lengths, and no segment exceeds 125 um. The tap is placed at the
+       mean x of the eight lane pins, which is the spine's centre line, so the east (R0) and west (MY)
+       pins are 30 um either side. ``ring_clk`` gets the same shape, and the root of each trunk is the net
+       on the lanes' pins, so it starts after its mux and ``scan_clk`` drives both trunks in shift mode.
+       Each scan chain stays in one tree, so the two trunks' different insertion creates no shift path
+       between them. The first buffers of both halves of a split are created on the same point and are
+       only placed, not fixed, so detailed placement moves them apart by a few microns.
+     - none
+     - Lane pins at 502 to 507 ps at SS on the placement of cluster run C11, as recorded with the change.
+   * - CT-2
+     - The lane insertion that the spine's trees are balanced to.
+     - The script takes the mean of ``min_clock_tree_path`` and ``max_clock_tree_path`` of the lane
+       view, which is the midpoint between the earliest and the latest clock pin. The port budgets count
+       from the mean arrival at the lane's registers. In lane run 20 the slow view gives 218.7 to 410.0 ps,
+       a midpoint of 314.4 ps, while the lane's sign-off measures the mean at 331.4 ps at SS. The spine's
+       registers would be balanced 17.0 ps early, beyond the 12 ps that the specification allows. At FF
+       the midpoint is 215.3 ps against a mean of 202.1 ps. For ``ring_clk`` the error is 4.2 ps at SS. The
+       specification also still quotes the views of run 19 (345 ps).
+     - moderate
+     - Open. Hand the registers' mean over with the lane views and balance to it, and state it so in
+       the specification, section Cluster clock trunk.
+   * - CT-3
+     - The margin that sets the balance and skew targets (12 ps and 10 ps against the 23 ps between 427 ps
+       and the 450 ps output budget).
+     - The 427 ps counts the route and setup only. The 5% early derate on the capture clock below the tap
+       (about 331 ps of local tree and delay chain at SS) takes about 17 ps more, so the targets add up to
+       about 39 ps against 23 ps. No path fails from it today, because the lane's outputs leave about
+       120 ps after its clock against the 463 ps that the lane is allowed, and the top times the lane by
+       its view. The derivation should still name the margin that limits.
+     - minor
+     - Open. Count the clock derates in the specification, section Clock targets.
+   * - CT-4
+     - Routing layers of the clock nets below the taps.
+     - The platform's global routing script applies ``MIN_CLK_ROUTING_LAYER`` to every clock net
+       (``set_routing_layers -clock``), so with M6 every register tree, delay chain and gated net below
+       the taps is routed on M6 and M7, with a via stack down to each of the spine's clock pins (about
+       6,100 flops). The specification places these trees on M2 to M5 and M2 to M7, the balance estimates
+       them as M5, and the spine's south end already leaves global routing overflow.
+     - moderate
+     - Open. Restrict only the trunk nets to M6 and M7, or keep the range and show its effect in a global
+       route, and rebalance or state the change in the specification.
+   * - CT-5
+     - Legality of the 0.16 um wires on M6 and M7 at 0.072 um spacing.
+     - 0.16 um is in the layers' width table (0.032, 0.16, 0.288 and up) and is five times the minimum
+       width, which the deck's M6.W.3 and M7.W.3 allow (even multiples are barred). 0.072 um is the
+       technology LEF's spacing for wires over 0.033 um wide. The trunk runs in each layer's preferred
+       direction (M7 along the spine, M6 across). A via narrower than the wide wire raises V5.M6.AUX.2
+       and V6.M7.AUX.2, which the sign-off command counts among the rules that stock blocks break
+       (cluster run C11 already has 18,320 V5.M6.AUX.2 markers).
+     - none
+     - DRC of the first routed cluster with the trunk. Not run yet.
+   * - CT-6
+     - The insertion target of about 300 ps to the lane pins and 650 ps at the spine's registers, and its
+       hold cost.
+     - The only figures are 504 ps and 850 ps with every clock wire estimated as M5. A 0.16 um M7 wire has
+       about 2.5 ohm/um against the platform's 19.3 ohm/um for M5, so the routed trunk will be faster,
+       but eight buffer stages and the mux remain, and the target is not shown. With 5% derates each of
+       the 518 ``clk`` inputs (strings and output credits) sees about a tenth of the registers' insertion
+       in its hold check, so every 100 ps of trunk costs about 10 ps of hold at each input.
+     - moderate
+     - Open. Measure the trunk and the spine's mean with extracted parasitics after the first route. If
+       it is well over 300 ps, lengthen the segments on wide M7 to save stages.
+   * - CT-7
+     - The balance loop that adds delay buffers.
+     - The loop measures each tree at the start of a pass and stops after four passes. Buffers added in
+       the last pass are never measured, an overshoot is not undone, and nothing reports a tree left
+       beyond the 12 ps.
+     - minor
+     - Open. Measure once more after the last pass, print each tree's error and stop the stage when one
+       exceeds the tolerance.
+
+Open items: CT-2, CT-3, CT-4, CT-6 and CT-7.
