@@ -43,6 +43,8 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 19   setup repair only at GR  routed, GDS               -15.9           -78.2  0         5                            lane_route_first
 20a  gaps, lifted banks       global route, stopped     -15.8           8.0    overflow                               lane_route_second
 20   gaps, scan groups, ring  routed, GDS, sign-off     -55.2   -1.4e4  -79.0  0         0    7,658      55.3 %       lane_route_second
+21a  macro-column grid        global route, stopped     -9.4                   overflow                               lane_route_third
+21   remap in buffer gap      global route, stopped     -14.7   -1,044  8.0    10,678                    50.5 %       lane_route_third
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
@@ -53,7 +55,9 @@ figures are sign-off's on the routed lane (setup at SS, hold at FF) and its
 area and utilization come from sign-off and the outline script. Run 17 repeats run 16 with the
 chain order that ends each chain at its ports and gives the same tree and
 repair; its first global route continued past the overflow, and the
-incremental route after repair stopped on it.
+incremental route after repair stopped on it. Run 21's setup figures are
+from placement, its hold figure is the tree stage's repair, and its overflow
+is global routing's after 25 extra iterations.
 
 No stage up to placement draws random numbers: the pins and macros are
 placed by script, and global placement, repair and legalization are

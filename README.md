@@ -16,8 +16,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is not signed off. Both levels are routed with no router violation and have a final database,
-netlist, SPEF and GDS built by `make`, and both have had a full `signoff run` (the lane's DRC is clean; the
+The design is not signed off. At the head of `main` the flow builds a new outline and grid that have not
+reached a routed database (see Open items). The last routed databases, lane run 20 and cluster run C11 on the
+old outline, had a final database, netlist, SPEF and GDS built by `make`, and both had a full `signoff run` (the lane's DRC is clean; the
 cluster's DRC deck finds M6 width markers at its power via stacks):
 
 - Lane, run 20: SIGNOFF OPEN with 24 checks passing, DRC, LVS, routing, equivalence, gatesim, crossings
@@ -65,7 +66,7 @@ derate, so every timing and power figure that passes through an SRAM is an estim
 | `NET_WIDTH` nearest 25,000 lane cells | 2, 4 or 8 | 2 (45,201 cells; 49,408 at 4, 55,905 at 8) | [runs/lane_net_width.rst](runs/lane_net_width.rst) |
 | Lane cells | ceiling 50,000 (synthesized) | 45,189 synthesized | lane run 20, sign-off |
 | Spine cells | ceiling 30,000 | 26,413 placed (C5) | cluster run C5 |
-| Lane utilization, outline 3:2 | 53% | 55.3%, ratio 1.505 (`make outline` passes); recomputed outline 154.656 x 231.930 um not adopted | lane run 20 |
+| Lane utilization, outline 3:2 | 53% | 55.3%, ratio 1.505 (`make outline` passes) in run 20; outline 154.656 x 231.930 um adopted from run 21 (50.5% at placement), not yet routed | lane runs 20, 21 |
 | Cluster channels | at most 12 um | 10.53 um, columns mirrored (`make outline` passes) | cluster run C11 |
 | Lane setup at SS, hold at FF | 0 | -55.2 ps, -79.0 ps (sign-off) | lane run 20 |
 | Cluster setup and hold | 0 | -250.2 ps at SS, -41.0 ps at SS (sign-off, lane views of run 19) | cluster run C11 |
@@ -84,26 +85,42 @@ cluster's own checks ran on C11 with the lane netlist of run 19, on whose views 
 
 ## Open items
 
-- Lane timing: setup misses in the merge unit (-55.2 ps) and hold on `page_in` to `page_out` and on scan
-  hops (-79.0 ps) need a repair on the routed lane. The scripted repair stage (`flow/common/eco.tcl`)
-  repaired setup and most hold in its own view but its detailed route of 11,401 changed nets reported
-  2.4 million violations and crashed; the cause is not found.
-- Lane clocks: the tree builder clusters sinks across the macro columns, so gated stash branches see up to
-  172.7 ps of clock slew and the `page_out` registers arrive 94 ps after the mean. The gaps between stacked
-  macros shortened the detours but did not remove them.
-- Lane IR drop: 5.66% against 1%, at the remap macro. The drop is in each macro's V4 vias and M4 pin bars
-  under one narrow M5 strap; a grid with straps of their own over the macros is estimated at 0.78%
-  (runs/lane_ir_first.rst) and is the next floorplan change.
-- The cluster's clock tree: the spine's registers are balanced against the lanes' insertion delay and
-  reach about 1.05 ns, which costs setup on the spine-to-lane paths (flat -287.3 ps), hold at the input
-  ports and 8,795 hold buffers in C11. A trunk to the lane pins, lighter than the tree builder's, is the
-  next step.
-- The cluster was built on the hand-off views of lane run 19; it needs a run on those of run 20.
-- The lane outline recomputed at RTL freeze (154.656 x 231.930 um, cluster 371.592 x 966.330 um) is derived
-  in the specification but not yet adopted; every run so far used 149.472 x 224.910 um.
-- The cluster's power grid: the M6 pads of its M5-to-M8 via stacks break the M6 width rule under the
-  1.6 um M8 straps, and its drop is 5.03% against 2% at the spine's clock buffers. Its IR sources are the
-  sign-off default (every top strap); the chip's bump map is not known here.
+The flow now carries the outlines of RTL freeze (lane 154.656 x 231.930 um, cluster 371.592 x 966.330 um)
+and the changes below, but none of them has reached a routed database yet. Lane run 21 (commit 465f6c8) on
+the new outline stopped at global routing with 10,678 units of overflow (runs/lane_route_third.rst), and no
+cluster run was made on it. The sign-off figures in the table above therefore still come from lane run 20
+and cluster run C11 on the old outline, and the lane misses its outline goal (`dict_lane:goals`).
+
+- Lane power grid: wide M5 strap pairs over every macro column are estimated at 0.78% drop (model only),
+  but their via stacks to the rails block M2 and M4 in the columns' cell rows and in the gaps between
+  stacked macros, where the east-west buses run. The next grid keeps the wide straps over the macros only.
+- Lane clocks: each clock gate is now placed at its flops and gated flops are moved off macro sides before
+  the tree (53 gates, 264 flops in run 21). A leaf of its own for the page bus registers at each edge is not
+  written yet. Lane hold is now repaired after global routing too, with 25% slew margin.
+- Lane setup: -55.2 ps in run 20 in the merge unit; -14.7 ps at placement in run 21. The look-ahead merge
+  was not tried.
+- Repair stage on the routed lane: its routing failure came from extracting parasitics before the reroute,
+  which drops the router's patch shapes. With extraction in a session of its own a test ECO routed to 0
+  violations, and the stage is now on the final path with a 5 ps hold margin; the full-size stage has not
+  run.
+- Cluster clock: a trunk of `BUFx16f` on M6 and M7 to one tap per lane row, mirrored east and west, with
+  the spine's trees hung from the taps and balanced to the lane views' insertion, replaces the stock tree.
+  On C11's placed spine it gave 4.6 ps of skew among the lane pins and half the hold buffers; hold after
+  repair (-103 ps) and 68 port registers over the skew limit at FF remain. The review in
+  doc/design_review.rst lists open items CT-2 to CT-7, among them that `MIN_CLK_ROUTING_LAYER = M6` moves
+  every clock net of the spine to M6 and M7.
+- Cluster power grid: via stacks bounded to 8 x 2 cuts keep the M6 and M7 pads under the width rule (grid
+  layers only checked), the spine's M5 straps are doubled, and the drop is fed at the chip's straps above M9
+  (486 points, `make cluster-ir-sources`). On C11's spine this read 1.17%, without the lanes' current.
+- Collector: its grant rule now lets lanes that hold a bank go on while the first lane waits, which lifts
+  eight streaming lanes from 0.615 to 1.610 results per cycle (runs/cluster_result_rate.rst). The review
+  found the grant logic about 1,350 ps deep in a quick synthesis at 943 ps (CG-5) and no check of its
+  fairness bound (CG-3); both are open, and the spine has not been through the flow since.
+- Spine: the stations no longer carry input bits 127:120 or the column bits after steering (186 flops).
+- Hand-off: `make handoff`, `make bus-plan` and `make flat-interfaces` are written and were tried on C11's
+  database by their scripts; the make targets themselves have not run. doc/bus_plan.rst,
+  doc/integration.rst and doc/budgets.rst carry figures from C11 with lane run 19.
+- Release 1.0 is not made: no level is signed off.
 
 ## Building and testing
 
@@ -117,7 +134,8 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 |---|---|
 | `make ci` | the test command: model tests, case check, elaboration check, IR source check, scan bench port check, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane flow through placement with its checks, and `signoff run --early` on both levels |
 | `make lane-final` | the lane from synthesis to its routed database, netlist, parasitics and GDS |
-| `make lane-eco` | the repair stage on the routed lane; not on the way to the final database (see Open items) |
+| `make lane-eco` | the repair stage on the routed lane, on the way to `make lane-final` |
+| `make handoff` | hand-off views of both levels in `build/handoff/` (see doc/integration.rst) |
 | `make lane-views` | the routed lane's hand-off LEF and Liberty at the slow, typical and fast corners |
 | `make cluster-gds` | the cluster to GDS on views of the routed lane (`LANE_VIEW_STAGE=cts` starts it from the lane after its clock tree) |
 | `make -k signoff` | both levels to GDS, `signoff run` on each, and the own checks below |
