@@ -147,5 +147,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit 5f4da74, with nothing else running, `make ci` passed 12 of 12 steps in 779 s on
+From a clean clone of commit cf8b8ea, beside a lane global route for part of its run, `make ci` passed 12 of 12 steps in 1,130 s on
 15 cores.
