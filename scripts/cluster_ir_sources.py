@@ -4,6 +4,8 @@
 import argparse
 import sys
 
+from config_section import update_section
+
 BEGIN = "# BEGIN cluster power sources, written by scripts/cluster_ir_sources.py"
 END = "# END cluster power sources"
 STEPS = {1: "every", 2: "every second", 3: "every third", 4: "every fourth"}
@@ -66,25 +68,8 @@ def main():
     lines.append(END)
     section = "\n".join(lines) + "\n"
 
-    with open(args.config) as handle:
-        text = handle.read()
-    if BEGIN not in text or END not in text:
-        print(f"FAIL cluster-ir-sources: markers not found in {args.config}")
-        return 1
-    head = text[:text.index(BEGIN)]
-    tail = text[text.index(END) + len(END) + 1:]
-    updated = head + section + tail
     count = sum(len(feeds[net]) * len(columns[net]) for net in feeds)
-    if args.check:
-        if updated != text:
-            print(f"FAIL cluster-ir-sources: {args.config} differs from the mesh settings")
-            return 1
-        print(f"PASS cluster-ir-sources: {count} feed points in {args.config} match the mesh")
-        return 0
-    with open(args.config, "w") as handle:
-        handle.write(updated)
-    print(f"Wrote {count} feed points to {args.config}")
-    return 0
+    return update_section(args.config, BEGIN, END, section, args.check, "cluster-ir-sources", count)
 
 
 if __name__ == "__main__":
