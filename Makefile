@@ -25,7 +25,8 @@ $(eval $(call flow_stage,lane,synth,,$(LANE_RTL) $(LANE_SDC) $(lane_COMMON) flow
 
 # Floorplan, macros, taps, power grid and scan swap
 lane_floorplan_FILES = $(LANE_SDC) $(lane_COMMON) flow/dict_lane/floorplan.mk flow/common/scan_swap.tcl \
-    flow/dict_lane/floorplan.tcl flow/dict_lane/io.tcl flow/dict_lane/pdn.tcl
+    flow/dict_lane/floorplan.tcl flow/dict_lane/io.tcl flow/dict_lane/pdn.tcl \
+    flow/dict_lane/pdn_thin.tcl
 lane_floorplan_COMMANDS = $(call orfs_make,lane) do-floorplan
 $(eval $(call flow_stage,lane,floorplan,synth,$(lane_floorplan_FILES),$(lane_SETTINGS),lane_floorplan_COMMANDS))
 

@@ -15,6 +15,7 @@ export SCAN_ENABLE_PORT = scan_en
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/floorplan.tcl
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(LANE_FLOW)/pdn_thin.tcl
 
 # Power straps on M5, on the routing grid
 # Straps are at most 0.504 um wide, so that a via stack from the top's M8
@@ -24,6 +25,10 @@ export LANE_STRAP_OFFSET = 2.700
 export LANE_STRAP_WIDTH = 0.216
 export LANE_MACRO_STRAP_WIDTH = 0.504
 export LANE_MACRO_STRAP_PITCH = 1.344
+
+# Rails under the wide straps keep a via stack to them within this distance
+# of every point (flow/dict_lane/pdn_thin.tcl)
+export LANE_RAIL_FEED_DISTANCE = 6.0
 
 # Rows beside macros
 export MACRO_ROWS_HALO_X = 1.08
