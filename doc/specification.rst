@@ -724,8 +724,10 @@ Every other sink of the clock net joins the tap of the nearest row: the register
 gates on another. The tree builder builds those trees and the trees behind the clock gates
 (``u_collector/g_entry[*].u_gate.gated_clk``, 16 nets), and nothing above the taps. Delay buffers
 (``BUFx4_ASAP7_75t_L``) are then added at the root of each tree until its registers' mean arrival is one lane
-insertion after the row's lane pins at the slow corner. The lane insertion is the mean of the
-``min_clock_tree_path`` and ``max_clock_tree_path`` values of the ``clk`` pin in the lane's slow view.
+insertion after the row's lane pins at the slow corner. The lane insertion is the mean clock arrival at
+the lane's registers, which the lane's port budgets count from. It is written with each lane view (a
+``.insertion`` file beside the Liberty view), because the midpoint of the view's earliest and latest clock
+pin can lie 17 ps away from it. A tree left more than 12 ps from its target stops the clock tree stage.
 
 ``ring_clk`` has its own trunk of the same shape, of ``BUFx8_ASAP7_75t_L``, from its mux, and the ring root's
 registers are balanced the same way against the lane's ``ring_clk`` insertion. In shift mode ``scan_clk``
@@ -785,8 +787,8 @@ Clock targets
 
 The lane's and the spine's port budgets both count from the mean clock arrival at their own registers
 (see the lane port budgets), so a path between them is timed correctly only if the spine's registers see
-the clock one lane insertion after the lane's ``clk`` pin. The lane views of run 19 give an insertion of
-345 ps at SS (211 to 479 ps) and 227 ps at FF. The balance must hold within the smallest margin left in the
+the clock one lane insertion after the lane's ``clk`` pin. Lane run 20 puts the mean at 331.4 ps at SS and
+202.1 ps at FF. The balance must hold within the smallest margin left in the
 lane budgets, the 23 ps between the 427 ps that a station needs and the 450 ps output budget, so each tree's
 mean is set within half a delay buffer (about 12 ps) of its target at SS.
 

@@ -54,6 +54,20 @@ puts "Lane database [file tail $::env(LANE_ODB)]: $clock_buffers clock buffers"
 set_clock_latency -source 0 [all_clocks]
 set corner [lindex $::env(CORNERS) 0]
 set view $::env(ABSTRACT_VIEW)
+
+# Write the registers' mean clock arrival
+# The cluster balances its trees to the mean arrival at the lane's
+# registers, which the port budgets count from. The view's earliest and
+# latest clock pin (min_ and max_clock_tree_path) can lie 17 ps off it.
+set insertion [open $::env(ABSTRACT_DIR)/dict_lane_$view.insertion w]
+foreach clock {clk ring_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [expr { [dict exists $means $corner] ? [dict get $means $corner] : 0.0 }]
+  puts $insertion [format "%s %.2f" $clock [expr { $mean * 1e12 }]]
+  puts [format "Lane %s registers at %.1f ps mean (%s, %d registers)" $clock [expr { $mean * 1e12 }] \
+    $corner [dict size $pins]]
+}
+close $insertion
 write_timing_model -scene $corner -library_name dict_lane_$view \
   $::env(ABSTRACT_DIR)/dict_lane_$view.lib
 if { $view eq "slow" } {

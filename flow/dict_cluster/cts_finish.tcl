@@ -5,29 +5,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Read the lane's insertion delay from its views
-# Each corner's lane view gives the earliest and latest clock arrival at
-# the lane's registers (min_ and max_clock_tree_path of the clock pin), and
-# their mean is the lane's insertion at that corner.
+# Each corner's view comes with the mean clock arrival at the lane's
+# registers, in ps, which the lane's port budgets count from.
 set corners $::env(CORNERS)
 set ::lane_insertion {}
 foreach corner $corners {
   set view [lsearch -inline -glob $::env(${corner}_LIB_FILES) *dict_lane*.lib]
-  set stream [open $view]
-  set text [read $stream]
-  close $stream
-  foreach lane_pin {clk ring_clk} {
-    set pin_start [string first "pin(\"$lane_pin\")" $text]
-    set pin_text [string range $text $pin_start [string first "pin(" $text $pin_start+5]]
-    set times {}
-    foreach side {min max} {
-      set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;.*?values\("([0-9.]+)"}]
-      regexp $pattern $pin_text -> time
-      lappend times $time
-    }
-    dict set ::lane_insertion $lane_pin $corner [expr { ([lindex $times 0] + [lindex $times 1]) / 2 }]
-    puts [format "Lane %s insertion at %s: %.1f ps (%.1f to %.1f, %s)" $lane_pin $corner \
-      [dict get $::lane_insertion $lane_pin $corner] {*}$times [file tail $view]]
+  set stream [open [file rootname $view].insertion]
+  foreach {lane_pin mean} [read $stream] {
+    dict set ::lane_insertion $lane_pin $corner $mean
+    puts [format "Lane %s insertion at %s: %.1f ps (%s)" $lane_pin $corner $mean [file tail $view]]
   }
+  close $stream
 }
 
 # Group the clock pins by tree net
@@ -120,15 +109,18 @@ foreach net [$block getNets] {
 # The spine's registers must see their clock one lane insertion after the
 # lane pins of their row. The deficit is made up by delay buffers at the
 # root of each tree net, counted at the slow corner: a first buffer
-# measures the step, then the rest follow, and a last pass trims by one.
+# measures the step, then the rest follow, and later passes trim. The last
+# pass only measures, and a tree left beyond the tolerance stops the stage.
 source /opt/signoff/sdc.tcl
 set ::clock_delay_index 0
 set corner [lindex $corners 0]
 set steps {}
-for {set pass 0} {$pass < 4} {incr pass} {
+set last_pass 4
+for {set pass 0} {$pass <= $last_pass} {incr pass} {
   sta::worst_slack_cmd max
   set groups [clock_pin_groups $roots]
   set added 0
+  set errors {}
   dict for {name root} $roots {
     if { ![dict exists $groups $name] } {
       continue
@@ -139,6 +131,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set deficit [expr { $target - $mean }]
     puts [format "Clock balance pass %d: %s, %d sinks at %.1f ps, target %.1f ps, deficit %.1f ps" $pass $name \
       [llength [dict get $groups $name]] $mean $target $deficit]
+    dict set errors $name $deficit
+    if { $pass == $last_pass } {
+      continue
+    }
 
     # Measure the step of the buffers added in the last pass
     if { [dict exists $steps $name] && [dict get $steps $name count] > 0 } {
@@ -165,6 +161,20 @@ for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -placement
 }
 puts "Clock balance: $::clock_delay_index delay buffers"
+
+# Check the balance
+set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+set unbalanced 0
+dict for {name deficit} $errors {
+  if { abs($deficit) > $tolerance } {
+    puts [format "Clock balance: %s left %.1f ps from its target, beyond %.1f ps" $name $deficit $tolerance]
+    incr unbalanced
+  }
+}
+if { $unbalanced > 0 } {
+  utl::error FLW 41 "$unbalanced clock trees are not balanced to their lanes within $tolerance ps"
+}
+puts "Clock balance: every tree within $tolerance ps of its target"
 
 # Time the built tree
 # Port budgets follow the tree's mean arrival, so the SDC is read again
