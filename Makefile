@@ -321,11 +321,11 @@ lane-ir-sources-bad: lane-supply-pins
 # Pictures of the routed layouts, from the final DEF and the LEF views
 .PHONY: lane-routed-picture cluster-routed-picture
 lane-routed-picture: lane-final
-	klayout -zz -rd layout=$(lane_RESULTS)/6_final.def -rd lefs="$(LANE_PICTURE_LEFS)" \
+	klayout -zz -rd layout=$(lane_RESULTS)/6_final.def -rd lefs="$(LANE_PICTURE_LEFS)" -rd wires="M4 M5" \
 	  -rd image=$(CURDIR)/doc/images/lane_routed.png -rd width=300 -rd height=450 \
 	  -r $(CURDIR)/flow/common/layout_picture.py
 
 cluster-routed-picture: cluster-final
-	klayout -zz -rd layout=$(cluster_RESULTS)/6_final.def -rd lefs="$(CLUSTER_PICTURE_LEFS)" \
+	klayout -zz -rd layout=$(cluster_RESULTS)/6_final.def -rd lefs="$(CLUSTER_PICTURE_LEFS)" -rd wires="M5 M7" \
 	  -rd image=$(CURDIR)/doc/images/cluster_routed.png -rd width=300 -rd height=780 \
 	  -r $(CURDIR)/flow/common/layout_picture.py
