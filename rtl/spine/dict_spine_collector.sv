@@ -74,21 +74,27 @@ module dict_spine_collector (
     logic [7:0]                      ahead [8];
     logic [7:0]                      first_lane;
     logic [7:0]                      second_lane;
-    logic [BANKS-1:0]                first_bank;
-    logic [BANKS-1:0]                second_bank;
+    logic                            order_first;
+    logic                            order_second;
+    logic [BANKS-1:0]                order_second_bank;
     logic                            waiting;
     logic                            passing;
+    logic                            pass_open;
     logic [3:0]                      wait_cycles;
     logic [BANKS-1:0]                drain_bank;
     logic [BANKS-1:0]                pass_usable [8];
     logic [BANKS-1:0]                pass_bank [8];
-    logic [7:0]                      passable;
-    logic [7:0]                      pass_first;
-    logic [7:0]                      pass_second;
-    logic [7:0]                      chosen_first;
-    logic [7:0]                      chosen_second;
-    logic                            grant_first;
-    logic                            grant_second;
+    logic [7:0]                      pass_ready;
+    logic [7:0]                      pass_first_lane;
+    logic [7:0]                      pass_second_lane;
+    logic [BANKS-1:0]                pass_first_bank;
+    logic [BANKS-1:0]                pass_second_bank;
+    logic [BANKS-1:0]                first_choice [8];
+    logic [BANKS-1:0]                wait_choice [8];
+    logic [BANKS-1:0]                first_bank;
+    logic [BANKS-1:0]                second_bank;
+    logic [7:0]                      owner_first;
+    logic [7:0]                      owner_second;
     logic [7:0]                      grant_next;
     logic [2:0]                      first_index;
     logic [2:0]                      second_index;
@@ -257,21 +263,33 @@ module dict_spine_collector (
     // serve, so at most seven lanes ahead of it get one each. Every wait ends in
     // a grant in order, so at most eight waits come before its own grant, and
     // each passes it with at most two grants in each of PASS_CYCLES cycles.
-    assign waiting = |first_lane & ~|(first_lane & servable);
-    assign passing = waiting & (wait_cycles != 4'(PASS_CYCLES));
     assign drain_bank = BANKS'(lowest_bit(16'(bank_reserved)));
+    assign pass_open = wait_cycles != 4'(PASS_CYCLES);
 
+    // pick passing lanes beside the lanes in order
+    // Passing lanes are picked in every cycle and gated only where the first
+    // lane's bank is chosen, so the wait adds no round robin after the first.
     always_comb begin
         for (int lane = 0; lane < 8; lane++) begin
             pass_usable[lane] = own_usable[lane] & ~drain_bank;
             pass_bank[lane] = BANKS'(lowest_bit(16'(pass_usable[lane])));
-            passable[lane] = passing & eligible[lane] & |pass_usable[lane];
+            pass_ready[lane] = eligible[lane] & |pass_usable[lane];
         end
         for (int lane = 0; lane < 8; lane++) begin
-            pass_first[lane] = passable[lane] & ~|(passable & ahead[lane]);
-            pass_second[lane] = passable[lane] & exactly_one(16'(passable & ahead[lane]));
+            pass_first_lane[lane] = pass_ready[lane] & ~|(pass_ready & ahead[lane]);
+            pass_second_lane[lane] = pass_ready[lane] & exactly_one(16'(pass_ready & ahead[lane]));
         end
     end
+
+    // serve the lanes in order, or wait
+    // Two lanes in order can only meet in a bank when neither has one of its
+    // own and a single bank is open. Passing lanes use their own banks.
+    assign first_own = |(first_lane & own_any);
+    assign second_own = |(second_lane & own_any);
+    assign order_first = |(first_lane & servable);
+    assign order_second = order_first & |(second_lane & servable) & (first_own | second_own | open_two);
+    assign waiting = |(first_lane & ~servable);
+    assign passing = waiting & pass_open;
 
     always_ff @(posedge clk) begin
         if (reset[0])
@@ -282,37 +300,52 @@ module dict_spine_collector (
             wait_cycles <= wait_cycles + 4'd1;
     end
 
-    // choose the granted lanes and their banks
-    assign chosen_first = waiting ? pass_first : first_lane;
-    assign chosen_second = waiting ? pass_second : second_lane;
+    // find the bank of each grant, zero without a grant
+    // A first lane that cannot be served has no bank, so it takes the passing
+    // grants' banks in its place. The wait is then decided in the same AND-OR
+    // as the first lane's own bank.
+    always_comb begin
+        for (int lane = 0; lane < 8; lane++) begin
+            first_choice[lane] = servable[lane] ? low_bank[lane] : pass_first_bank & {BANKS{pass_open}};
+            wait_choice[lane] = servable[lane] ? '0 : pass_second_bank & {BANKS{pass_open}};
+        end
+    end
 
     always_comb begin
+        order_second_bank = '0;
+        pass_first_bank = '0;
+        pass_second_bank = '0;
         first_bank = '0;
         second_bank = '0;
         first_index = '0;
         second_index = '0;
         for (int lane = 0; lane < 8; lane++) begin
-            first_bank = first_bank | ((waiting ? pass_bank[lane] : low_bank[lane]) & {BANKS{chosen_first[lane]}});
-            second_bank = second_bank | ((waiting ? pass_bank[lane] : high_bank[lane]) & {BANKS{chosen_second[lane]}});
+            pass_first_bank = pass_first_bank | (pass_bank[lane] & {BANKS{pass_first_lane[lane]}});
+            pass_second_bank = pass_second_bank | (pass_bank[lane] & {BANKS{pass_second_lane[lane]}});
+            order_second_bank = order_second_bank | (high_bank[lane] & {BANKS{second_lane[lane]}});
             first_index = first_index | (3'(lane) & {3{first_lane[lane]}});
             second_index = second_index | (3'(lane) & {3{second_lane[lane]}});
         end
+        for (int lane = 0; lane < 8; lane++) begin
+            first_bank = first_bank | (first_choice[lane] & {BANKS{first_lane[lane]}});
+            second_bank = second_bank | (wait_choice[lane] & {BANKS{first_lane[lane]}});
+        end
+        second_bank = second_bank | (order_second_bank & {BANKS{order_second}});
     end
 
-    // Two lanes in order can only meet in a bank when neither has one of its
-    // own and a single bank is open. Passing lanes use their own banks.
-    assign first_own = |(first_lane & own_any);
-    assign second_own = |(second_lane & own_any);
-    assign grant_first = waiting ? |pass_first : |(first_lane & servable);
-    assign grant_second = waiting ? |pass_second
-                                  : grant_first & |(second_lane & servable) & (first_own | second_own | open_two);
-    assign grant_next = (chosen_first & {8{grant_first}}) | (chosen_second & {8{grant_second}});
+    // choose the granted lanes
+    // A lane in order takes a bank only with order_first or order_second set,
+    // and neither is set during a wait.
+    assign owner_first = order_first ? first_lane : pass_first_lane;
+    assign owner_second = order_second ? second_lane : pass_second_lane;
+    assign grant_next = (first_lane & {8{order_first}}) | (second_lane & {8{order_second}})
+                      | ((pass_first_lane | pass_second_lane) & {8{passing}});
 
     // allocate the first free entry of each chosen bank
     always_comb begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            allocate_first[entry] = grant_first & first_bank[entry / BANK_SIZE] & free_first_in_bank[entry];
-            allocate_second[entry] = grant_second & second_bank[entry / BANK_SIZE] & free_first_in_bank[entry];
+            allocate_first[entry] = first_bank[entry / BANK_SIZE] & free_first_in_bank[entry];
+            allocate_second[entry] = second_bank[entry / BANK_SIZE] & free_first_in_bank[entry];
         end
     end
 
@@ -383,7 +416,7 @@ module dict_spine_collector (
     // keep bank summaries in registers
     always_comb begin
         for (int bank = 0; bank < BANKS; bank++) begin
-            bank_allocated[bank] = (grant_first & first_bank[bank]) | (grant_second & second_bank[bank]);
+            bank_allocated[bank] = first_bank[bank] | second_bank[bank];
             bank_freed[bank] = |(read_now[bank*BANK_SIZE +: BANK_SIZE] | release_now[bank*BANK_SIZE +: BANK_SIZE]);
         end
     end
@@ -397,10 +430,10 @@ module dict_spine_collector (
             end else begin
                 bank_free[bank] <= bank_freed[bank] | bank_free_two[bank] | (bank_free_any[bank] & ~bank_allocated[bank]);
                 bank_reserved[bank] <= bank_left[bank] | bank_allocated[bank];
-                if (grant_first && first_bank[bank])
-                    bank_owner[bank] <= chosen_first;
-                else if (grant_second && second_bank[bank])
-                    bank_owner[bank] <= chosen_second;
+                if (first_bank[bank])
+                    bank_owner[bank] <= owner_first;
+                else if (second_bank[bank])
+                    bank_owner[bank] <= owner_second;
                 else if (!bank_left[bank])
                     bank_owner[bank] <= '0;
             end
@@ -452,9 +485,9 @@ module dict_spine_collector (
             grant_pointer <= '0;
         end else begin
             grant <= grant_next;
-            if (grant_second && !waiting)
+            if (order_second)
                 grant_pointer <= second_index + 3'd1;
-            else if (grant_first && !waiting)
+            else if (order_first)
                 grant_pointer <= first_index + 3'd1;
         end
     end
