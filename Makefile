@@ -152,6 +152,11 @@ lane-check-floorplan: lane-placecheck
 lane-early: lane-placecheck
 	signoff run signoff/dict_lane.toml --early $(lane_RESULTS)/3_place.odb $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
 
+# Collector grants against the fairness bound, and one run with the bound lowered
+.PHONY: collector-bench
+collector-bench:
+	scripts/collector_bench.sh
+
 # Flow part of continuous integration
 .PHONY: ci-flow
 ci-flow: lane-check-floorplan lane-early flow-tests
@@ -169,8 +174,8 @@ cluster-early: cluster-synth
 # never stops the rest, and make ci fails at the end if any step failed.
 CI_DIR = $(CURDIR)/build/ci
 CI_CORES = 8
-CI_STEPS = model cases net-width ir-sources scan-ports signoff-lane signoff-cluster lane-flow lane-floorplan lane-early flow-tests \
-    cluster-early
+CI_STEPS = model cases net-width collector ir-sources scan-ports signoff-lane signoff-cluster lane-flow lane-floorplan lane-early \
+    flow-tests cluster-early
 
 # Run one step
 #   $(1) step, $(2) command, $(3) steps that must have passed first
@@ -216,6 +221,8 @@ ci-cases: ci-model
 	@$(call ci_step,cases,python3 model/make_cases.py --check)
 ci-net-width: ci-cases
 	@$(call ci_step,net-width,scripts/check_net_width.sh)
+ci-collector:
+	@$(call ci_step,collector,scripts/collector_bench.sh)
 ci-ir-sources: ci-lane-flow
 	@$(call ci_step,ir-sources,$(MAKE) -j 1 --no-print-directory lane-ir-sources-check lane-ir-sources-bad cluster-ir-sources-check,lane-flow)
 ci-scan-ports: ci-cases

@@ -132,7 +132,7 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, elaboration check, IR source check, scan bench port check, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane flow through placement with its checks, and `signoff run --early` on both levels |
+| `make ci` | the test command: model tests, case check, elaboration check, collector grant bench, IR source check, scan bench port check, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane flow through placement with its checks, and `signoff run --early` on both levels |
 | `make lane-final` | the lane from synthesis to its routed database, netlist, parasitics and GDS |
 | `make lane-eco` | the repair stage on the routed lane, on the way to `make lane-final` |
 | `make handoff` | hand-off views of both levels in `build/handoff/` (see doc/integration.rst) |
@@ -143,6 +143,7 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `make reset-x-lane reset-x-cluster` | four-state reset simulation of the final netlists in Icarus |
 | `make latency-cluster` | counts each latency of the specification on the final netlists |
 | `make slvt-share outline flat-timing ir-sum` | SLVT share, utilization, outline and channels, flat timing with parasitics, and the two levels' IR drop added |
+| `make collector-bench` | the collector alone with eight lane output queues: result order, grant rules and the bound on grants that pass a lane, then one run with the bound lowered to 7, which must fail |
 | `make flow-tests measure-bad reset-x-bad latency-bad scan-shift-broken lane-ir-sources-bad` | show that each own check rejects its bad input |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
