@@ -415,13 +415,19 @@ banks.
 Grants follow a round robin over the eligible lanes, which request and have fewer than 8 credits
 outstanding. The first lane in order is granted when it has a bank with a free entry or an unreserved
 bank is free, and the next eligible lane with it when both can be served. The round robin then moves past
-them. When the first lane has no bank, it waits and the round robin stays on it. The lowest reserved bank
-then takes no new grant, so its lane drains it within one credit loop and it opens for the waiting lane.
-Meanwhile lanes that hold other banks are granted into them, for at most 8 cycles of one wait, after
-which every grant is held until a bank opens. A lane that stays eligible is therefore passed over by at
-most 7 + 8 x 2 x 8 = 135 grants to other lanes. The round robin moves past at most seven lanes ahead of
-it with one grant each, and at most eight waits come before its own grant, each with at most two grants
-in each of its 8 cycles.
+them. When the first lane has no bank, it waits and the round robin stays on it. Meanwhile lanes that hold
+other banks are granted into them, for at most 8 cycles of one wait, after which every grant is held until
+a bank opens. A lane that stays eligible is therefore passed over by at most 7 + 8 x 2 x 8 = 135 grants to
+other lanes. The round robin moves past at most seven lanes ahead of it with one grant each, and at most
+eight waits come before its own grant, each with at most two grants in each of its 8 cycles.
+
+During a wait the lowest reserved bank takes no new grant, so the results and releases of its lane settle
+its reservations. The bank opens for the waiting lane when all of its reservations have arrived or been
+released and one of its entries is free. A full bank therefore opens only after one of its results has
+left at the pins. While the stripe writer withholds output credits, no result leaves and the bank stays
+full. It then holds no reservation, so the next reserved bank becomes the lowest one, and passing grants
+keep out of that bank instead. The bound above counts grants. In cycles, a wait lasts as long as the
+output credits are withheld.
 
 A lane streaming alone sends one result per cycle (256 dictionary entries in 256 cycles) from its 8
 entries, so an entry turns round in at most 8 cycles and one bank carries 0.5 results per cycle. With three

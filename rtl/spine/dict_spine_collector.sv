@@ -253,10 +253,11 @@ module dict_spine_collector (
 
     // let lanes with banks pass a first lane that has none
     // While the first lane waits, the lowest reserved bank takes no grant. Its
-    // owner's results and releases use its lowest bank first, so that bank
-    // drains and opens for the waiting lane. Passing grants leave the pointer
-    // in place and stop after PASS_CYCLES cycles of one wait. Every grant is
-    // then held until a bank opens, as for a lane that nobody can pass.
+    // owner's results and releases use its lowest bank first, so that bank's
+    // reservations settle, and it opens once one of its entries has also left
+    // at the pins. Passing grants leave the pointer in place and stop after
+    // PASS_CYCLES cycles of one wait. Every grant is then held until a bank
+    // opens, as for a lane that nobody can pass.
     //
     // A lane that stays eligible is passed over by at most 7 + 16 x PASS_CYCLES
     // = 135 grants. Grants in order move the pointer past each lane that they
