@@ -246,8 +246,11 @@ ideal clock and no wires. Coverage, mutants, gate-level simulation and the clust
        scratch run with long credit gaps), as before the change. Nothing in the project checks the bound
        that the interface description gives, because the cluster bench cannot see grants.
      - moderate
-     - Open. An assertion in the collector, or a bench of the collector alone, that counts the grants
-       passing each eligible lane and fails above 135, seen to fail once with the limit lowered.
+     - Done. ``tb/dict_spine_collector_tb.sv`` joins eight lane output queues to the collector and counts,
+       in the collector's cycle, the grants that pass each eligible lane. ``scripts/collector_bench.sh``
+       (``make collector-bench``, CI step ``collector``) runs six traffic patterns in 11 runs, which pass
+       with at most 59 grants against the limit of 135. Its run with ``+pass_limit=7`` must fail, and does
+       (lane 0 passed over by 8 grants). The collector from before the grant rule change counts exactly 7.
    * - CG-4
      - The specification's statement that the lowest reserved bank drains within one credit loop and
        opens for the waiting lane.
@@ -255,7 +258,9 @@ ideal clock and no wires. Coverage, mutants, gate-level simulation and the clust
        pins. With output credits withheld it stays full, and the drained bank is no longer the lowest
        reserved one, so passing turns to the next bank.
      - minor
-     - Open. Reword the specification, section Result rate.
+     - Done. The specification, section Result rate, now states when the lowest reserved bank opens, that
+       it stays full while output credits are withheld and passing turns to the next reserved bank, and
+       that the bound counts grants and not cycles.
    * - CG-5
      - Timing of the grant path at 943 ps, with the wait decision and a second round robin select between
        the first-lane select and the entry reservations.
@@ -267,8 +272,17 @@ ideal clock and no wires. Coverage, mutants, gate-level simulation and the clust
        does not need the first-lane result, because ``passing`` factors out of ``passable``, so the added
        depth can be cut to a final select on ``waiting``.
      - serious
-     - Open. Restructure the select, or take the wait decision from registers one cycle earlier, and time
-       the collector in the cluster flow at the slow corner before the rule is relied on.
+     - Done in RTL. The passing lanes are picked beside the lanes in order, and a first lane that cannot be
+       served takes the passing grants' banks in its place, so the wait is decided in the same AND-OR as
+       the first lane's own bank. A Yosys equivalence check (``equiv_make``, ``equiv_simple``,
+       ``equiv_induct``) proved every register and output of the collector equal before and after the
+       change. In the same quick synthesis the grant path from ``grant_pointer`` to ``entry_reserved`` is
+       814 ps in 13 cells (was 1,353 ps in 16), and the collector maps to 10,584 cells (was 10,452). Its
+       worst register path is now the result select from ``lane_bank`` to ``second_select``, 922 ps in 11
+       cells, which the change did not touch and which mapped to 793 ps before. An unbuffered NAND2 with
+       30 loads takes 246 ps of it. With the flow's ABC script (``abc_speed``), which buffers and sizes,
+       the worst register path is 617 ps after and 651 ps before. Cluster bench, coverage and mutants
+       passed. The collector has not been timed in the cluster flow at the slow corner yet.
    * - CG-6
      - Reset, alone and in mid-traffic.
      - ``wait_cycles`` is reset with the rest of the collector by ``reset[0]``. After reset every bank is
@@ -283,7 +297,8 @@ ideal clock and no wires. Coverage, mutants, gate-level simulation and the clust
      - none
      - None.
 
-Open items: CG-3, CG-4 and CG-5.
+Open items: none. The slow-corner timing of the collector in the next cluster flow run still has to
+confirm CG-5.
 
 Cluster clock trunk
 ===================

@@ -113,9 +113,10 @@ and cluster run C11 on the old outline, and the lane misses its outline goal (`d
   layers only checked), the spine's M5 straps are doubled, and the drop is fed at the chip's straps above M9
   (486 points, `make cluster-ir-sources`). On C11's spine this read 1.17%, without the lanes' current.
 - Collector: its grant rule now lets lanes that hold a bank go on while the first lane waits, which lifts
-  eight streaming lanes from 0.615 to 1.610 results per cycle (runs/cluster_result_rate.rst). The review
-  found the grant logic about 1,350 ps deep in a quick synthesis at 943 ps (CG-5) and no check of its
-  fairness bound (CG-3); both are open, and the spine has not been through the flow since.
+  eight streaming lanes from 0.615 to 1.610 results per cycle (runs/cluster_result_rate.rst). The grant
+  logic, which the review found about 1,350 ps deep in a quick synthesis at 943 ps (CG-5), now picks the
+  passing lanes beside the lanes in order and reads 814 ps there, with grants proven unchanged. A bench of
+  the collector alone checks the fairness bound in CI (CG-3). The spine has not been through the flow since.
 - Spine: the stations no longer carry input bits 127:120 or the column bits after steering (186 flops).
 - Hand-off: `make handoff`, `make bus-plan` and `make flat-interfaces` are written and were tried on C11's
   database by their scripts; the make targets themselves have not run. doc/bus_plan.rst,
