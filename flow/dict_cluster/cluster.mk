@@ -92,7 +92,7 @@ $(eval $(call flow_stage,cluster,cts,placecheck,$(CLUSTER_SDC) $(cluster_COMMON)
 
 # Global route
 cluster_grt_COMMANDS = $(call orfs_make,cluster) do-grt
-$(eval $(call flow_stage,cluster,grt,cts,$(cluster_COMMON) flow/dict_cluster/route.mk,$(cluster_SETTINGS),cluster_grt_COMMANDS))
+$(eval $(call flow_stage,cluster,grt,cts,$(cluster_COMMON) flow/dict_cluster/route.mk flow/dict_cluster/trunk_guides.tcl,$(cluster_SETTINGS),cluster_grt_COMMANDS))
 
 # Detailed route and fill cells
 cluster_route_COMMANDS = $(call orfs_make,cluster) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

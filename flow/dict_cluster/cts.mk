@@ -3,13 +3,14 @@
 # Trunks up the spine
 # The trunk is routed on M6 and M7 at 0.16 um, the narrowest wide wire in
 # the layers' width table (a double width of 0.064 um is not in it), with
-# the spacing that the layers ask of wide wires.
+# the spacing that the layers ask of wide wires. Its guides are moved to
+# those layers after global routing (trunk_guides.tcl), and every other
+# clock net keeps the platform's clock layers.
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_RING_BUFFER = BUFx8_ASAP7_75t_L
 export CLOCK_TRUNK_SEGMENT = 125
 export CLOCK_TRUNK_WIDTH = 0.160
 export CLOCK_TRUNK_SPACING = 0.072
-export MIN_CLK_ROUTING_LAYER = M6
 export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts_prepare.tcl
 
 # Trees below the taps

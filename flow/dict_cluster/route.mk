@@ -1,7 +1,7 @@
 # Cluster routing settings
 
-# Cells added by repair after global route get their supplies
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
+# Clock trunk guides onto M6 and M7, then supplies for cells added by repair
+export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/trunk_guides.tcl
 
 # Lane layout for the GDS merge
 export ADDITIONAL_GDS = $(CLUSTER_LANE_GDS)
