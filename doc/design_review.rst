@@ -300,6 +300,130 @@ ideal clock and no wires. Coverage, mutants, gate-level simulation and the clust
 Open items: none. The slow-corner timing of the collector in the next cluster flow run still has to
 confirm CG-5.
 
+Collector grant select
+======================
+
+Commit 9c867f3 picks the passing lanes beside the lanes in order and lets a first lane that cannot be
+served take the passing grants' banks, so that the wait is decided in the same AND-OR as the first lane's
+own bank. Commit 3114bd4 adds the bench of the collector alone (``tb/dict_spine_collector_tb.sv``,
+``scripts/collector_bench.sh``), commit 4684547 rewords the specification, section Result rate, and
+commit b40d1af records the result under CG-3, CG-4 and CG-5 above. All four changes were read in full, with
+the collector's RTL as it now stands, the specification, sections Spine and Result rate, and the interface
+description, section Collector grants among lanes.
+
+``make collector-bench`` passed 12 of 12 runs in 13 s, with at most 59 grants passing an eligible lane,
+and its run with the limit at 7 failed as required. ``signoff run signoff/dict_cluster.toml --only
+design,bench`` passed, with ``stripe_cycles`` 10,306, 1,679 results per 1000 cycles in ``three_lanes``
+and 1,610 in ``eight_lanes``. The equivalence check of the collector before and after 9c867f3 was run
+again on the committed files, once as recorded and once with the gated entries written as enabled
+flops. The collector bench was also run on altered copies of the collector and of the bench, and on
+copies with probes of the wait logic, all outside the repository. The quick synthesis was repeated for the
+committed collector. The recorded netlists of the other mappings were timed again, this time with the
+clock uncertainty. A SymbiYosys cover of the cap holding back a grant was stopped unfinished at 16
+cycles after 6 minutes. Coverage, mutants, gate-level simulation, the four-state reset simulation and
+the cluster flow were not run, and a reset during a wait was not run on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 34 9 23
+
+   * - Case
+     - Case worked
+     - Finding
+     - Severity
+     - What follows
+   * - GS-1
+     - Grants, banks, owners and pointer before and after the change, with no lane eligible, a first lane
+       that can be served with and without a second, a first lane that waits while passing is open and
+       after the 8 cycles, and a wait with no lane ready to pass.
+     - The old ``first_bank`` was already zero in every cycle without a first grant, so the new one, which
+       is zero without a grant by construction, is the same net. The old ``second_bank`` carried the
+       second lane's upper bank also when ``grant_second`` was 0, and only the new one is zero then. The
+       owner and pointer updates pick the same lane in each case, because ``order_first`` equals the old
+       ``grant_first & ~waiting`` and neither order term is set during a wait. The equivalence check on
+       the committed files proved 11,362 of 11,362 ``$equiv`` cells.
+     - none
+     - None.
+   * - GS-2
+     - The two shortcuts of the proof: ``second_bank`` left out of the matching, and the clock gate cell
+       modelled as a wire.
+     - ``second_bank`` is a net, not a register, and every register and output is matched. Without the
+       blacklist 20 cells stay unproven, the 4 bits of ``second_bank`` and the 16 of ``allocate_second``.
+       The latter fail only because a matched net becomes a cut point that carries the old value into the
+       new logic. With it left out, ``allocate_second``, ``bank_allocated``, ``entry_reserved`` and
+       ``bank_owner`` are proven, so every use of the changed net is checked. The wire model cannot hide
+       an enable change, because each entry's ``u_gate.enable`` net is matched by name. A copy with those
+       enables tied to 0 leaves 16 cells unproven. With each gated entry written as a flop loaded on
+       ``write_now | reset | scan_en`` in both designs, all 11,362 cells are proven again. A copy in which
+       the second passing grant ignores the 8-cycle cap is rejected with 15 unproven cells. The proof
+       holds from any pair of equal states, not only after reset, and covers Yosys's reading of the RTL.
+     - none
+     - None.
+   * - GS-3
+     - The bench's reconstruction of grants at the ports, for pair 0 and for pairs 1 to 3.
+     - Pair 0 is seen by the collector in its own cycle and gets its credit one cycle after the grant.
+       Pairs 1 to 3 are seen one cycle later and get their credits two cycles after the grant. The bench's
+       history indices match both. Each grant is one bit of ``grant`` for one cycle and reaches one credit
+       pulse, so no grant is lost or counted twice. The lane output queue never sends a result and a
+       release in one cycle, because a send needs a queue that is not empty and a release an empty one,
+       and the collector also counts such a cycle once, so the two outstanding counts agree. With the
+       credits read one cycle late the bench reports 3 grants in one cycle, and with the requests read
+       one cycle early it reports a grant to a lane whose request is 0, so a slip is caught.
+     - none
+     - None.
+   * - GS-4
+     - The run with the limit at 7, and whether any run depends on the 8-cycle cap or on the bank kept out
+       during a wait.
+     - The limit-7 run fails (lane 0, 8 grants, cycle 17). On the collector from before the grant rule all
+       ten runs with eight lanes count exactly 7 and the limit-7 run passes, so the script tells the two
+       rules apart. No run depends on the cap, though. With the cap removed, with ``PASS_CYCLES`` at 15
+       and with the copy of GS-2, all 11 runs give the same figures. Without the kept-out bank they all
+       pass too, at up to 80. In the 11 runs waits beyond 8 cycles occur only while output credits are
+       scarce and every bank is full, so the cap never holds back a grant. Over 3,000 short random runs with
+       output credits at 10 to 100% it held back a grant in 35 runs, for 1 to 3 cycles, and without the
+       cap no run passed 65. With both removed, 10 of the 11 runs fail at 136 or 137, and a pointer that
+       never moves fails all 11. The check therefore catches starvation, but not the loss of either
+       mechanism alone.
+     - minor
+     - Open. Prove the bound of 135 on the collector with the lane output queues, or add a directed run
+       that keeps the lowest reserved bank full while the other banks turn over, seen to fail without the
+       cap. Otherwise state in the specification that the cap is a backstop that traffic seldom reaches.
+   * - GS-5
+     - The limit of 8 credits outstanding, which the bench checks with each grant.
+     - In the bench a lane output queue is joined straight to the collector, so the loop is shorter than in
+       the cluster. No lane has more than 6 credits outstanding, in the 11 runs, in 600 short random runs
+       or with 1, 2, 3 or 8 lanes streaming. A copy of the collector that ignores the limit passes every
+       run. The check of grants to eligible lanes therefore tests the request and not the limit.
+     - minor
+     - Open. Delay the credits or results between the queues and the collector in one run, as long as the
+       far pair's 7-cycle loop, so that the limit binds, and see the run fail without it.
+   * - GS-6
+     - The path figures: 1,353 ps to 814 ps on the grant path, and the result select at 922 ps, at 943 ps.
+     - The quick synthesis of the committed collector repeats the recorded netlist exactly (10,584 cells).
+       Its grant path from ``grant_pointer`` to ``entry_reserved`` is 814.4 ps in 13 cells, and its worst
+       path reaches ``second_select`` at 921.8 ps. The timing script sets no clock uncertainty. With the
+       specification's 30 ps the worst path has -26.2 ps of slack, where +3.8 ps is recorded, and the grant
+       path has +81 ps. In the buffered mapping (``abc_speed``) the grant path to ``entry_reserved`` is
+       651.1 ps before and 575.5 ps after, and the worst path 651.1 ps and 616.9 ps, with 277.5 ps of slack
+       after. The 1,353 ps that made CG-5 serious belongs to the unbuffered mapping, and in a buffered one
+       the change gains 75 ps. The result select, which the change did not touch, moved from 793 ps to
+       922 ps between two unbuffered mappings, so those figures cannot decide a path to within about 130
+       ps.
+     - minor
+     - Open. Quote the collector's paths from the buffered mapping with the 30 ps uncertainty, and confirm
+       them at SS in the next cluster flow run, as CG-5 already requires.
+   * - GS-7
+     - The reworded specification, section Result rate, and the comment at the grant logic, against the
+       RTL.
+     - ``bank_open`` is ``bank_free & ~bank_reserved``, and ``drain_bank`` is the lowest bank with a
+       reservation left, or none. The text on when the kept-out bank opens, on a full bank waiting for a
+       result to leave, and on passing turning to the next reserved bank matches them. The behaviour
+       that the text describes is the same before and after 9c867f3 (GS-1).
+     - none
+     - None.
+
+Open items: GS-4, GS-5 and GS-6.
+
 Cluster clock trunk
 ===================
 
