@@ -86,6 +86,26 @@ proc add_delay_buffer {net} {
   $inst setPlacementStatus PLACED
 }
 
+# Take back the last delay buffer of a tree net, if it has one
+proc remove_delay_buffer {net} {
+  set output [$net getFirstOutput]
+  set inst [$output getInst]
+  if { ![string match clock_delay_* [$inst getName]] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      set delay_net [$iterm getNet]
+    }
+  }
+  set driver [$delay_net getFirstOutput]
+  $driver disconnect
+  $driver connect $net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $delay_net
+  return 1
+}
+
 # Find the tree nets and their taps
 set roots {}
 foreach net [$block getNets] {
@@ -109,13 +129,14 @@ foreach net [$block getNets] {
 # The spine's registers must see their clock one lane insertion after the
 # lane pins of their row. The deficit is made up by delay buffers at the
 # root of each tree net, counted at the slow corner: a first buffer
-# measures the step, then the rest follow, and later passes trim. The last
-# pass only measures, and a tree left beyond the tolerance stops the stage.
+# measures the step, then the rest follow, and later passes trim by one
+# buffer either way. The last pass only measures, and a tree left beyond
+# the tolerance stops the stage.
 source /opt/signoff/sdc.tcl
 set ::clock_delay_index 0
 set corner [lindex $corners 0]
 set steps {}
-set last_pass 4
+set last_pass 5
 for {set pass 0} {$pass <= $last_pass} {incr pass} {
   sta::worst_slack_cmd max
   set groups [clock_pin_groups $roots]
@@ -145,14 +166,18 @@ for {set pass 0} {$pass <= $last_pass} {incr pass} {
     if { ![dict exists $steps $name unit] } {
       set count [expr { $deficit > 0 ? 1 : 0 }]
     } else {
-      set count [expr { max(0, int(round($deficit / [dict get $steps $name unit]))) }]
+      set count [expr { int(round($deficit / [dict get $steps $name unit])) }]
     }
     for {set i 0} {$i < $count} {incr i} {
       add_delay_buffer [$block findNet $name]
     }
+    if { $count < 0 && ![remove_delay_buffer [$block findNet $name]] } {
+      set count 0
+    }
+    set count [expr { max($count, -1) }]
     dict set steps $name last $deficit
     dict set steps $name count $count
-    incr added $count
+    incr added [expr { abs($count) }]
   }
   if { $added == 0 } {
     break
