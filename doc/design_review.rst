@@ -469,8 +469,9 @@ and from arithmetic.
        the midpoint is 215.3 ps against a mean of 202.1 ps. For ``ring_clk`` the error is 4.2 ps at SS. The
        specification also still quotes the views of run 19 (345 ps).
      - moderate
-     - Open. Hand the registers' mean over with the lane views and balance to it, and state it so in
-       the specification, section Cluster clock trunk.
+     - Closed in commit 1272dd0. Each lane view is written with the mean arrival at the lane's registers
+       (``dict_lane_VIEW.insertion``, by the sign-off SDC's own measure), and the balance reads it. The
+       specification states it. On lane run 22's tree the slow view gives 355.9 ps.
    * - CT-3
      - The margin that sets the balance and skew targets (12 ps and 10 ps against the 23 ps between 427 ps
        and the 450 ps output budget).
@@ -489,8 +490,11 @@ and from arithmetic.
        6,100 flops). The specification places these trees on M2 to M5 and M2 to M7, the balance estimates
        them as M5, and the spine's south end already leaves global routing overflow.
      - moderate
-     - Open. Restrict only the trunk nets to M6 and M7, or keep the range and show its effect in a global
-       route, and rebalance or state the change in the specification.
+     - Closed in the flow, not yet routed in detail. On the new outline, M6 as every clock net's lowest
+       layer stopped global routing (GRT-0229, edge usage 65,258 against 3,400), and with M2 to M7 the
+       router put the trunk on M3 at minimum width. Every clock net now keeps the platform's range, and
+       ``trunk_guides.tcl`` moves the trunk's guides onto M6 and M7 after global routing, with guide
+       stacks at each pin and bend. The specification states it.
    * - CT-5
      - Legality of the 0.16 um wires on M6 and M7 at 0.072 um spacing.
      - 0.16 um is in the layers' width table (0.032, 0.16, 0.288 and up) and is five times the minimum
@@ -518,7 +522,9 @@ and from arithmetic.
        the last pass are never measured, an overshoot is not undone, and nothing reports a tree left
        beyond the 12 ps.
      - minor
-     - Open. Measure once more after the last pass, print each tree's error and stop the stage when one
-       exceeds the tolerance.
+     - Closed in commits 1272dd0 and the next. A last pass only measures, each tree's error is printed,
+       and a tree beyond ``CLOCK_BALANCE_TOLERANCE`` (12 ps) stops the stage. The first run with the
+       check stopped on an overshoot of 12.2 ps, so a later pass now takes back one buffer where a tree
+       is more than half a step late.
 
-Open items: CT-2, CT-3, CT-4, CT-6 and CT-7.
+Open items: CT-3 and CT-6.

@@ -724,7 +724,10 @@ row is reached through the same buffers and the same lengths of wire. The last b
 row's tap. It sits at the height of the row's lane ``clk`` pins, half way between the east and the west lane,
 and drives both pins and the roots of the spine's own trees in that row. The trunk is routed on M7 along the
 spine and on M6 across it, at 0.16 um width with 0.072 um spacing, because the width table of M6 and M7
-allows no double width (0.064 um). No trunk segment is longer than 125 um.
+allows no double width (0.064 um). No trunk segment is longer than 125 um. Global routing gives every clock
+net the platform's clock layers (M4 to M7), and the trunk's guides are then moved onto M6 and M7, with a
+stack of guides down to each buffer pin. With M6 as the lowest layer of every clock net, global routing
+stopped (GRT-0229), and left alone it put the trunk on M3 at minimum width.
 
 Every other sink of the clock net joins the tap of the nearest row: the registers on one tree, the clock
 gates on another. The tree builder builds those trees and the trees behind the clock gates
