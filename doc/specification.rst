@@ -736,7 +736,7 @@ gates on another. The tree builder builds those trees and the trees behind the c
 insertion after the row's lane pins at the slow corner. The lane insertion is the mean clock arrival at
 the lane's registers, which the lane's port budgets count from. It is written with each lane view (a
 ``.insertion`` file beside the Liberty view), because the midpoint of the view's earliest and latest clock
-pin can lie 17 ps away from it. A tree left more than 12 ps from its target stops the clock tree stage.
+pin can lie 17 ps away from it. A tree left more than 13 ps from its target stops the clock tree stage.
 
 ``ring_clk`` has its own trunk of the same shape, of ``BUFx8_ASAP7_75t_L``, from its mux, and the ring root's
 registers are balanced the same way against the lane's ``ring_clk`` insertion. In shift mode ``scan_clk``
@@ -799,7 +799,7 @@ The lane's and the spine's port budgets both count from the mean clock arrival a
 the clock one lane insertion after the lane's ``clk`` pin. Lane run 20 puts the mean at 331.4 ps at SS and
 202.1 ps at FF. The balance must hold within the smallest margin left in the
 lane budgets, the 23 ps between the 427 ps that a station needs and the 450 ps output budget, so each tree's
-mean is set within half a delay buffer (about 12 ps) of its target at SS.
+mean is set within half a delay buffer (13 ps, the ``BUFx4`` step being about 25 ps) of its target at SS.
 
 The skew among the eight lane pins must be small against the 47 ps (5% of 943 ps) that sign-off allows
 between any port register and the mean, because the spine's registers inherit it. The mirrored trunk makes

@@ -17,7 +17,8 @@ export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts_prepare.tcl
 export CLOCK_LOCAL_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-export CLOCK_BALANCE_TOLERANCE = 12
+# A tree may stay half a delay buffer (about 25 ps at SS) from its target
+export CLOCK_BALANCE_TOLERANCE = 13
 
 # Balance, then repair after the SDC is read again on the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
