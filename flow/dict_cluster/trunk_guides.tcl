@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set gcell [lindex [[$block getGCellGrid] getGridX] 1]
 set ndr [$block findNonDefaultRule clock_trunk]
-set stack_layers {M2 M3 M4 M5 M6 M7}
+set ::stack_layers {M2 M3 M4 M5 M6 M7}
 
 proc add_guide { net layer_name via_name box_list } {
   set key "$layer_name $box_list"
