@@ -12,12 +12,11 @@
 # adds later beside the ports, which belong to no group.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+lassign $::env(LANE_QUEUE_REGION) x0 y0 x1 y1
 set region [odb::dbRegion_create $block output_queue]
 $region setRegionType INCLUSIVE
-foreach {x0 y0 x1 y1} $::env(LANE_QUEUE_REGION) {
-  odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
-    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
-}
+odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+  [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
 set group [odb::dbGroup_create $region output_queue]
 set members 0
 foreach inst [$block getInsts] {
@@ -29,4 +28,4 @@ foreach inst [$block getInsts] {
 if { $members == 0 } {
   utl::error FLW 43 "No output queue cell was found for its placement region"
 }
-puts "Placement region: $members output queue cells in $::env(LANE_QUEUE_REGION) um"
+puts "Placement region: $members output queue cells in $x0 $y0 $x1 $y1 um"
