@@ -45,6 +45,8 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 20   gaps, scan groups, ring  routed, GDS, sign-off     -55.2   -1.4e4  -79.0  0         0    7,658      55.3 %       lane_route_second
 21a  macro-column grid        global route, stopped     -9.4                   overflow                               lane_route_third
 21   remap in buffer gap      global route, stopped     -14.7   -1,044  8.0    10,678                    50.5 %       lane_route_third
+22   thinned strap vias       global route, stopped     -47.0           8.0    5,840                                  lane_route_fourth
+23   output queue region      global route, stopped     1.7             8.0    1,338                                  lane_route_fourth
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
@@ -57,7 +59,11 @@ chain order that ends each chain at its ports and gives the same tree and
 repair; its first global route continued past the overflow, and the
 incremental route after repair stopped on it. Run 21's setup figures are
 from placement, its hold figure is the tree stage's repair, and its overflow
-is global routing's after 25 extra iterations.
+is global routing's after 25 extra iterations. Runs 22 and 23 give the tree
+stage's figures. Run 22's overflow is the quick route of its tree database
+(three extra iterations, no non-default rules), since its flow route was
+stopped without a report, and run 23's is the flow route's at iteration 20
+with the clock trees' non-default rules taken off (6,671 with them).
 
 No stage up to placement draws random numbers: the pins and macros are
 placed by script, and global placement, repair and legalization are
@@ -123,6 +129,8 @@ C8   buffer limit 60%        global route                -1,260  -893,202  1.0  
 C9   hold buffers allowed    stopped at synthesis                                                           cluster_route_first
 C10  views of lane run 17    routed, final database      -406.9            -37.3  0         0               cluster_route_first
 C11  views of lane run 19    routed, GDS, sign-off       -250.2  -26,320   -41.0  0         0               cluster_route_second
+E4   trunk, new outline      after the tree              -63.2   -42,024   -45.6                            cluster_trunk_first
+E5   trunk guides on M6, M7  global route                                         0                         cluster_trunk_first
 ===  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
 

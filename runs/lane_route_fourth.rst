@@ -3,9 +3,12 @@ Lane runs 22 and 23: via stacks under the wide straps, and the output queue
 
 Run 21 overflowed in global routing over the two front macro columns. Run 22
 thinned the via stacks under the columns' wide straps and still overflowed.
-The cause turned out to be the placement of the output queue, which run 23
-holds beside its ports. Both runs use 8 threads and the outline of RTL
-freeze.
+Most of its overflow came from the output queue, which run 23 holds beside
+its ports. Run 23 met setup and hold after the tree, and its global route
+still did not converge: the buses that cross the east column's table banks
+are left. Both runs use 8 threads and the outline of RTL freeze, and
+neither reached detailed routing, so every lane sign-off figure in the
+README still comes from run 20.
 
 Via stacks under the wide straps
 --------------------------------
@@ -27,7 +30,8 @@ Global routing of run 22
 
 Run 22 placed at -22.7 ps and ended the clock tree stage at -47.0 ps setup
 and +8.0 ps hold in the flow's view. Its global route was still in extra
-iterations after 30 of them and a restart, and was stopped. To find the
+iterations after 30 of them and a restart, and was stopped without a
+report. To find the
 cause, the placed and clock-tree databases were routed globally with three
 extra iterations and the trees' non-default rules removed, which is quick
 and comparable between runs:
@@ -61,6 +65,47 @@ belong to no group and could not be placed beside their ports. In the trial
 placement the queue lies between x = 0 and 20 um and the quick global route
 falls to 1,317 units, half of run 20's. What remains lies over the heap,
 on the queue's input bus from the back end.
+
+Two other trials were not kept. Adding the gap under the heap to the
+region failed detailed placement (DPL-0008, six cells outside the region).
+Moving the heap to the north edge, with the queue in the rows it freed,
+gave 2,820 units in the quick route, twice the region alone.
+
+Run 23
+------
+
+=============================  =========  ===========  ======
+Stage (flow's view)            Setup      TNS          Hold
+=============================  =========  ===========  ======
+run 22, placement              -22.7 ps   -2,295.8 ps  -10.6
+run 22, after the tree         -47.0 ps                 8.0
+run 23, placement              +15.5 ps   0            -12.4
+run 23, after the tree         +1.7 ps                  8.0
+=============================  =========  ===========  ======
+
+Run 23 placed with no failing setup endpoint in the flow's view, and the
+tree stage kept setup and hold met. The tree
+stage placed 53 clock gates at their groups and moved 147 flops off macro
+sides.
+
+Its global route with the flow's settings again ran 30 extra iterations
+without converging, with about 6,600 units left at iteration 20. The
+overflow now lay over the east column's table banks (x = 50 to 70 um, y =
+0 to 80 um), on the merge output entries, the queue's input bus and the
+stash match lines, which cross the column in the 2.16 um gap between the
+banks. The tree builder's nets carry double spacing there. With the rules
+taken off the clock nets before global routing (``global_route.tcl``) the
+overflow fell to 3,131 units at iteration 5 and about 1,300 from iteration
+10 on, still over the banks, and the run was stopped at iteration 21.
+
+What is left is capacity across the east column: the bank gap carries
+about 45 M4 and 55 M2 tracks for every bus between the hash channel and
+the merge region below y = 87 um. The next run should widen the gaps
+between stacked banks, or move the banks' east-west traffic into the big
+gap at y = 87 to 100 um, and be judged by the quick route of its placement
+before the tree is built. A clock change that puts lane clock nets on M2
+(``MIN_CLK_ROUTING_LAYER``) was also tried and gave the same overflow to
+the unit, so it was not kept.
 
 Clock tree edge leaves
 ----------------------

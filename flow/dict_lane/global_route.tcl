@@ -20,11 +20,10 @@ set ::env(CAP_MARGIN) 15
 # Route the clock trees without their non-default rules
 # The tree builder gives its nets double spacing. In run 23 those nets took
 # a double share of the 2.16 um gap between the east column's table banks,
-# and global routing left about 6,600 units of overflow over the banks
-# after 30 iterations, nearly all of it from signal buses pushed out of the
-# gap. The quick route of the same placement without the rules left 1,317
-# after three iterations. Sign-off checks no crosstalk, and the clock slew
-# limit is checked on the routed lane.
+# and global routing still had about 6,600 units of overflow over the banks
+# after 20 iterations, nearly all of it from signal buses pushed out of the
+# gap. With the rules taken off it fell to about 1,300. Sign-off checks no
+# crosstalk, and the clock slew limit is checked on the routed lane.
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getNonDefaultRule] ne "NULL" } {

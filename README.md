@@ -9,6 +9,8 @@ the sorted dictionary, the rows' sorted IDs and a status word. Each lane holds t
 
 ![Routed cluster](doc/images/cluster_routed.png) ![Routed lane](doc/images/lane_routed.png)
 
+Routed cluster C11 and lane run 20, drawn by `make cluster-routed-picture lane-routed-picture`: macros and lane blocks in blue, standard-cell rows in sand (khaki where logic is dense), and signal wiring of two layers (lane M4 and M5, cluster M5 and M7) in orange and purple, shaded by density.
+
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst), the lane's port budgets are derived in
@@ -16,9 +18,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is not signed off. At the head of `main` the flow builds a new outline and grid that have not
-reached a routed database (see Open items). The last routed databases, lane run 20 and cluster run C11 on the
-old outline, had a final database, netlist, SPEF and GDS built by `make`, and both had a full `signoff run` (the lane's DRC is clean; the
+The design is not signed off. At the head of `main` the flow builds the outlines of RTL freeze, and lane
+runs 21 to 23 and cluster runs E1 to E5 on them stopped at global routing (see Open items). The last routed
+databases, lane run 20 and cluster run C11 on the old outline, had a final database, netlist, SPEF and GDS built by `make`, and both had a full `signoff run` (the lane's DRC is clean; the
 cluster's DRC deck finds M6 width markers at its power via stacks):
 
 - Lane, run 20: SIGNOFF OPEN with 24 checks passing, DRC, LVS, routing, equivalence, gatesim, crossings
@@ -85,38 +87,41 @@ cluster's own checks ran on C11 with the lane netlist of run 19, on whose views 
 
 ## Open items
 
-The flow now carries the outlines of RTL freeze (lane 154.656 x 231.930 um, cluster 371.592 x 966.330 um)
-and the changes below, but none of them has reached a routed database yet. Lane run 21 (commit 465f6c8) on
-the new outline stopped at global routing with 10,678 units of overflow (runs/lane_route_third.rst), and no
-cluster run was made on it. The sign-off figures in the table above therefore still come from lane run 20
-and cluster run C11 on the old outline, and the lane misses its outline goal (`dict_lane:goals`).
+The flow carries the outlines of RTL freeze (lane 154.656 x 231.930 um, cluster 371.592 x 966.330 um), but
+no run on them has reached a routed database. The sign-off figures in the table above therefore still come
+from lane run 20 and cluster run C11 on the old outline, and the lane misses its outline goal
+(`dict_lane:goals`).
 
-- Lane power grid: wide M5 strap pairs over every macro column are estimated at 0.78% drop (model only),
-  but their via stacks to the rails block M2 and M4 in the columns' cell rows and in the gaps between
-  stacked macros, where the east-west buses run. The next grid keeps the wide straps over the macros only.
-- Lane clocks: each clock gate is now placed at its flops and gated flops are moved off macro sides before
-  the tree (53 gates, 264 flops in run 21). A leaf of its own for the page bus registers at each edge is not
-  written yet. Lane hold is now repaired after global routing too, with 25% slew margin.
-- Lane setup: -55.2 ps in run 20 in the merge unit; -14.7 ps at placement in run 21. The look-ahead merge
+- Lane routing: run 23 (commit 0d9bd3a through its tree, global route at e8883d0) meets setup (+1.7 ps) and
+  hold (+8.0 ps) after the tree in the flow's view, but its global route does not converge. About 1,300
+  units stay over the east column's table banks, on the buses that cross it in the 2.16 um gap between the
+  banks (runs/lane_route_fourth.rst). The next run widens that crossing and is judged by a quick route of
+  its placement first.
+- Lane power grid: wide M5 strap pairs over every macro column were estimated at 0.78% drop (resistor model
+  only, before the thinning below). Their via stacks to the rails are thinned to what the rails need (850 of 5,889 on VDD kept), which
+  removed the grid as a cause of overflow; no sign-off IR run has been made on it.
+- Lane placement: the output queue is held west of the west column, beside its ports, which halved the
+  quick route's overflow of the placed lane against run 20.
+- Lane clocks: clock gates are placed at their flops before the tree. On run 22's tree the page bus
+  registers sit 28 to 33 ps after the mean in the flow's estimate (limit 47.2 ps). Leaves of their own at
+  each edge were tried and gave up to 83.7 ps, so they are not used. The clock trees' non-default rules are
+  taken off before global routing.
+- Lane setup: -55.2 ps in run 20 in the merge unit; +1.7 ps after the tree in run 23. The look-ahead merge
   was not tried.
-- Repair stage on the routed lane: its routing failure came from extracting parasitics before the reroute,
-  which drops the router's patch shapes. With extraction in a session of its own a test ECO routed to 0
-  violations, and the stage is now on the final path with a 5 ps hold margin; the full-size stage has not
-  run.
-- Cluster clock: a trunk of `BUFx16f` on M6 and M7 to one tap per lane row, mirrored east and west, with
-  the spine's trees hung from the taps and balanced to the lane views' insertion, replaces the stock tree.
-  On C11's placed spine it gave 4.6 ps of skew among the lane pins and half the hold buffers; hold after
-  repair (-103 ps) and 68 port registers over the skew limit at FF remain. The review in
-  doc/design_review.rst lists open items CT-2 to CT-7, among them that `MIN_CLK_ROUTING_LAYER = M6` moves
-  every clock net of the spine to M6 and M7.
-- Cluster power grid: via stacks bounded to 8 x 2 cuts keep the M6 and M7 pads under the width rule (grid
-  layers only checked), the spine's M5 straps are doubled, and the drop is fed at the chip's straps above M9
-  (486 points, `make cluster-ir-sources`). On C11's spine this read 1.17%, without the lanes' current.
-- Collector: its grant rule now lets lanes that hold a bank go on while the first lane waits, which lifts
-  eight streaming lanes from 0.615 to 1.610 results per cycle (runs/cluster_result_rate.rst). The grant
-  logic, which the review found about 1,350 ps deep in a quick synthesis at 943 ps (CG-5), now picks the
-  passing lanes beside the lanes in order and reads 814 ps there, with grants proven unchanged. A bench of
-  the collector alone checks the fairness bound in CI (CG-3). The spine has not been through the flow since.
+- Repair stage on the routed lane: on the final path with a 5 ps hold margin, tested on a small ECO only.
+- Cluster clock: the trunk is balanced to the lane registers' mean arrival, which each lane view now
+  carries, and the balance stops the stage on a tree left beyond 13 ps. Only the trunk's guides are moved
+  onto M6 and M7 after global routing; M6 for every clock net stopped global routing (GRT-0229). Cluster
+  run E5 routes globally with no overflow (runs/cluster_trunk_first.rst). After the tree it reads -63.2 ps
+  setup on lane result requests into the collector's grant logic and -45.6 ps hold at lane `page_in`
+  pins, in the flow's view with lane views of run 22's tree; 1,562 hold buffers against C11's 8,795.
+  Review items CT-3 (derates in the margin) and CT-6 (trunk insertion, not yet measured routed) are open.
+- Cluster power grid: via stacks bounded to 8 x 2 cuts, doubled spine M5, and drop fed at the chip's straps
+  above M9 (486 points). On C11's spine this read 1.17%, without the lanes' current.
+- Collector: the grant select was restructured (814 ps against 1,353 ps in a quick synthesis, grants
+  proven unchanged, review GS-1 to GS-7 in doc/design_review.rst). The bench of the collector alone checks
+  the fairness bound in CI, but no run depends on the 8-cycle cap alone (GS-4) and the credit limit is
+  never reached (GS-5).
 - Spine: the stations no longer carry input bits 127:120 or the column bits after steering (186 flops).
 - Hand-off: `make handoff`, `make bus-plan` and `make flat-interfaces` are written and were tried on C11's
   database by their scripts; the make targets themselves have not run. doc/bus_plan.rst,
