@@ -154,5 +154,4 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit cf8b8ea, beside a lane global route for part of its run, `make ci` passed 12 of 12 steps in 1,130 s on
-15 cores.
+From a clean clone of commit 631ccab, with an empty `HOME`, `make ci` passed 13 of 13 steps in 1,094 s on 15 cores.
