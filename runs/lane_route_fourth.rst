@@ -66,8 +66,10 @@ placement the queue lies between x = 0 and 20 um and the quick global route
 falls to 1,317 units, half of run 20's. What remains lies over the heap,
 on the queue's input bus from the back end.
 
-Two other trials were not kept. Adding the gap under the heap to the
-region failed detailed placement (DPL-0008, six cells outside the region).
+Three other trials were not kept. Adding the gap under the heap to the
+region failed detailed placement (DPL-0008, six cells outside the region),
+and so did a region in the hash channel (x = 37.8 to 56.1 um, y = 70 to
+130 um, three cells outside).
 Moving the heap to the north edge, with the queue in the rows it freed,
 gave 2,820 units in the quick route, twice the region alone.
 
