@@ -98,10 +98,10 @@ from lane run 20 and cluster run C11 on the old outline, and the lane misses its
   banks (runs/lane_route_fourth.rst). The next run widens that crossing and is judged by a quick route of
   its placement first.
 - Lane power grid: wide M5 strap pairs over every macro column were estimated at 0.78% drop (resistor model
-  only, before the thinning below). Their via stacks to the rails are thinned to what the rails need (850 of 5,889 on VDD kept), which
-  removed the grid as a cause of overflow; no sign-off IR run has been made on it.
-- Lane placement: the output queue is held west of the west column, beside its ports, which halved the
-  quick route's overflow of the placed lane against run 20.
+  only, before the thinning below). Their via stacks to the rails are thinned to what the rails need (850
+  of 5,889 on VDD kept), which removed the grid as a cause of overflow. No sign-off IR run was made on it.
+- Lane placement: the output queue is held west of the west column, beside its ports, which cut the quick
+  route of the placed lane from 4,332 overflow units (run 22) to 1,317 in a trial placement.
 - Lane clocks: clock gates are placed at their flops before the tree. On run 22's tree the page bus
   registers sit 28 to 33 ps after the mean in the flow's estimate (limit 47.2 ps). Leaves of their own at
   each edge were tried and gave up to 83.7 ps, so they are not used. The clock trees' non-default rules are
