@@ -171,10 +171,9 @@ for {set pass 0} {$pass <= $last_pass} {incr pass} {
     for {set i 0} {$i < $count} {incr i} {
       add_delay_buffer [$block findNet $name]
     }
-    if { $count < 0 && ![remove_delay_buffer [$block findNet $name]] } {
-      set count 0
+    if { $count < 0 } {
+      set count [expr { [remove_delay_buffer [$block findNet $name]] ? -1 : 0 }]
     }
-    set count [expr { max($count, -1) }]
     dict set steps $name last $deficit
     dict set steps $name count $count
     incr added [expr { abs($count) }]

@@ -9,7 +9,6 @@
 # it, and every guide end and pin gets a stack of guides from M2 to M7, so
 # the detailed router can reach the wide wires.
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set gcell [lindex [[$block getGCellGrid] getGridX] 1]
 set ndr [$block findNonDefaultRule clock_trunk]
 set ::stack_layers {M2 M3 M4 M5 M6 M7}
