@@ -68,3 +68,20 @@ from the lane pin unregistered, so the lane's output budget and the spine's
 wire share the cycle with the grant. The worst hold miss is at the lane
 input ``u_lane_7/page_in[121]`` (-45.6 ps), which repair left after 1,562
 buffers (RSZ-0064). Both are open.
+
+Report lines
+------------
+
+From the flow logs of E1, E4 and E5::
+
+  [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (325, 646) usage=65258 limit=3400
+  Clock balance: 41 delay buffers
+  Clock balance: every tree within 13 ps of its target
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  [INFO RSZ-0032] Inserted 1562 hold buffers.
+  worst slack max -63.2
+  worst slack min -45.6
+  M6             3889282          7101            0.18%             0 /  0 /  0
+  M7             6614550         73314            1.11%             0 /  0 /  0
+  Total         18579290       1723311            9.28%             0 /  0 /  0
+  Clock trunk: 66 guides of 32 nets lifted onto M6 and M7

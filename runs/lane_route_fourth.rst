@@ -118,3 +118,19 @@ ps from the mean, against the 47.2 ps limit, because no tree net near the
 edges arrives early enough. It was not kept. On run 22's tree, without it,
 the page bus registers are 28 to 33 ps after the mean in the flow's
 estimate.
+
+Report lines
+------------
+
+From the flow logs of runs 22 and 23 (floorplan, placement, tree and global
+route stages)::
+
+  VDD: 48 wide straps, 1116 rails; kept 850 and removed 5039 via stacks under the wide straps
+  VSS: 48 wide straps, 1118 rails; kept 848 and removed 4963 via stacks under the wide straps
+  PASS supplies: VDD and VSS pass check_power_grid, every supply pin connected
+  Placement region: 3826 output queue cells in 2.7 88 19 184 um
+  worst slack max 15.5        (run 23, placement)
+  worst slack max 1.7         (run 23, after the tree)
+  worst slack min 8.0
+  Global route: non-default rules taken off 121 clock nets
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_front\/u_stash\/g_entry\[21\].entry_clk
