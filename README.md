@@ -154,4 +154,4 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit 2362a3e, with an empty `HOME`, `make ci` passed 13 of 13 steps in 1,190 s on 15 cores.
+From a clean clone of commit 7de860f, with an empty `HOME`, `make ci` passed 13 of 13 steps in 1,198 s on 15 cores.
