@@ -558,7 +558,12 @@ The description is for an east lane, with the spine edge at x = 0. The lane pins
 edge: strings in the south half, results in the north half, and ``clk`` at mid height. The four
 ``fakeram7_64x256`` form the outer column, their pins (all on the macro's left edge, on M4) facing the merge
 unit. The table banks, the heap and the index buffer face the hash pipeline, and the remap sits beside the
-final stage of the merge unit.
+final stage of the merge unit. The hash pipeline lies in a channel between two front columns: the west
+column holds two table banks under the heap, the east column two table banks under the two halves of the
+index buffer. The banks are half as wide as the heap and the index buffer. In the west column they stand
+on the channel side, so that the rows behind them join the rows along the spine edge; in the east column
+they stand on the outer side, so that no strip of rows is left between them and the merge unit, and the
+channel is 28.9 um wide beside them and 20.5 um beside the heap.
 
 The macros block M1 to M4 and the top owns M6, so an east-west bus can cross a macro column only through a
 gap left in it. Every such gap is planned from the buses that use it. The page bus runs north to south on M5

@@ -59,15 +59,24 @@ set channel_east_x [expr { $west_column_x + $heap_width + 20.520 }]
 set upper_y [expr { 98.016 + $stack_gap }]
 
 # Table banks: two in each column, flush south
+# The banks are half as wide as the heap and the index buffer. The west
+# column's banks stand on its channel side, so that the rows behind them
+# join the rows along the spine edge. The east column's banks stand on its
+# outer side: set on the channel side (run 23), they left a strip of rows
+# between the banks and the merge unit, which global placement filled with
+# lookup, stash and confirm cells whose nets then crossed the column in the
+# 2.16 um gap between the banks, most of that run's global route overflow.
+# The channel is now 28.9 um wide below the index buffer.
 set banks [macros_of fakeram7_256x32]
 set bank_width 8.360
 set bank_height 42.000
 set bank_west_x [expr { $west_column_x + $heap_width - $bank_width }]
+set bank_east_x [expr { $channel_east_x + $heap_width - $bank_width }]
 set bank_upper_y [expr { $core_bottom + $bank_height + $stack_gap }]
 place_locked [lindex $banks 0] $bank_west_x $core_bottom MY
 place_locked [lindex $banks 1] $bank_west_x $bank_upper_y MY
-place_locked [lindex $banks 2] $channel_east_x $core_bottom R0
-place_locked [lindex $banks 3] $channel_east_x $bank_upper_y R0
+place_locked [lindex $banks 2] $bank_east_x $core_bottom R0
+place_locked [lindex $banks 3] $bank_east_x $bank_upper_y R0
 
 # Heap: west column, above the gap
 set heap [macros_of fakeram_256x128]
