@@ -32,3 +32,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Global route: non-default rules taken off $cleared clock nets"
+
+# Repair no hold from scan_en (see the script)
+source $::env(COMMON_FLOW)/scan_enable_hold.tcl
