@@ -59,11 +59,11 @@ $(eval $(call flow_stage,lane,placecheck,scan,$(lane_placecheck_FILES),$(lane_SE
 # Clock trees, SRAM clock pins on the register tree, repair
 lane_cts_COMMANDS = $(call orfs_make,lane) do-cts
 $(eval $(call flow_stage,lane,cts,placecheck,$(LANE_SDC) $(lane_COMMON) flow/dict_lane/cts.mk \
-    flow/common/cts_macros_off.tcl flow/common/cts_finish.tcl flow/common/scan_enable_hold.tcl,$(lane_SETTINGS),lane_cts_COMMANDS))
+    flow/common/cts_macros_off.tcl flow/common/cts_finish.tcl flow/common/scan_enable.tcl,$(lane_SETTINGS),lane_cts_COMMANDS))
 
 # Global route
 lane_grt_COMMANDS = $(call orfs_make,lane) do-grt
-$(eval $(call flow_stage,lane,grt,cts,$(lane_COMMON) flow/dict_lane/route.mk flow/dict_lane/global_route.tcl flow/common/scan_enable_hold.tcl,$(lane_SETTINGS),lane_grt_COMMANDS))
+$(eval $(call flow_stage,lane,grt,cts,$(lane_COMMON) flow/dict_lane/route.mk flow/dict_lane/global_route.tcl flow/common/scan_enable.tcl,$(lane_SETTINGS),lane_grt_COMMANDS))
 
 # Detailed route and fill cells
 lane_route_COMMANDS = $(call orfs_make,lane) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -78,7 +78,7 @@ lane_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT
 lane_eco_COMMANDS = $(call orfs_run,lane,$(CURDIR)/flow/common/eco_parasitics.tcl,5_4_eco_parasitics) && \
     $(call orfs_run,lane,$(CURDIR)/flow/common/eco.tcl,5_4_eco) $(lane_ECO_SETTINGS) && \
     cp $(lane_RESULTS)/5_4_eco.odb $(lane_RESULTS)/5_route.odb
-$(eval $(call flow_stage,lane,eco,route,flow/common/eco_parasitics.tcl flow/common/eco.tcl,$(lane_SETTINGS) $(lane_ECO_SETTINGS),lane_eco_COMMANDS))
+$(eval $(call flow_stage,lane,eco,route,flow/common/eco_parasitics.tcl flow/common/eco.tcl flow/common/scan_enable.tcl,$(lane_SETTINGS) $(lane_ECO_SETTINGS),lane_eco_COMMANDS))
 
 # Metal fill, final database, netlist, parasitics and GDS
 lane_final_COMMANDS = $(call orfs_make,lane) do-finish && $(call orfs_make,lane) do-gds

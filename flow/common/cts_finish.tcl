@@ -5,7 +5,7 @@
 # with the tree marked as built.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
-source $::env(COMMON_FLOW)/scan_enable_hold.tcl
+source $::env(COMMON_FLOW)/scan_enable.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set slow [lindex $::env(CORNERS) 0]

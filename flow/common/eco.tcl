@@ -9,11 +9,8 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Leave scan_en out of the repair
-# It is a constant in every sign-off mode (case analysis), but free in the
-# flow's constraints, and hold repair spent thousands of buffers on its fan-out
-# in vain. The exception stays in this session and is not written out.
-set_false_path -from [get_ports scan_en]
+# Leave scan_en out of the repair (see the script)
+source $::env(COMMON_FLOW)/scan_enable.tcl
 
 # Set the routing layers as global routing had them
 source $::env(PLATFORM_DIR)/fastroute.tcl

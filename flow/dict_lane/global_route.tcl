@@ -33,5 +33,28 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Global route: non-default rules taken off $cleared clock nets"
 
-# Repair no hold from scan_en (see the script)
-source $::env(COMMON_FLOW)/scan_enable_hold.tcl
+# Leave scan_en out of the repair (see the script)
+source $::env(COMMON_FLOW)/scan_enable.tcl
+
+# Release the output queue's placement region
+# The region holds the queue beside its ports during global placement
+# (place_regions.tcl). The legalizer keeps cells of no group out of it, and
+# the repairs after global routing add such cells on the queue's nets; in
+# run 24 they found no room beside the region and detailed placement failed
+# on 160 cells (DPL-0036). Placed cells stay where they are.
+set block [ord::get_db_block]
+set released 0
+foreach group [$block getGroups] {
+  if { [$group getName] eq "output_queue" } {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if { $region ne "NULL" } {
+      odb::dbRegion_destroy $region
+    }
+    incr released
+  }
+}
+if { $released != 1 } {
+  utl::error FLW 46 "The output queue's placement region was not found to release"
+}
+puts "Global route: output queue placement region released"

@@ -1,0 +1,98 @@
+# Repair on the global route, with the clock trunk on its own layers
+
+# The tree stage repairs with placement parasitics, which take every clock
+# wire as M5 and put each trunk stage at about 98 ps at SS. Read back from
+# the global route, with the trunk's guides on M6 and M7, the same stages
+# take about 38 ps (cluster run E6), so the tree stage's hold figures are
+# far from the routed ones. The stock global-route repair runs before the
+# trunk's guides are moved, so this session repairs on the stage's own
+# database instead: design rules, setup, then hold, each new cell placed
+# and its nets routed incrementally, the trunk's guides left as they are.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+if { ![grt::have_routes] } {
+  utl::error FLW 44 "The global route was not read back from the database"
+}
+estimate_parasitics -global_routing
+
+proc report_state { label } {
+  puts "Route repair $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+report_state "before"
+
+# Open the page bus inputs to hold repair
+# The page bus nets are kept from port buffering and repair (page_bus.tcl),
+# since each is a short stub from its pin to its lane pin. The two north
+# lanes take page_in straight from the ports, against a budget that counts
+# from the spine's mean register arrival. The trees are balanced at SS, and
+# at FF the spine's registers come about 46 ps before the lanes' (E6), so
+# those 264 inputs missed hold by up to 36 ps, with nothing to repair. Their
+# nets are opened here for delay cells; the outputs stay closed.
+set opened 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [regexp {^page_in\[} [$bterm getName]] } {
+    [$bterm getNet] setDoNotTouch 0
+    incr opened
+  }
+}
+puts "Route repair: $opened page bus input nets opened to hold repair"
+
+# Repair as the tree stage does
+# The kit's hold buffers are allowed here as in the tree stage, and the
+# margins for slew and capacitance are the lane's after global routing.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+global_route -start_incremental
+repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60 -verbose
+
+# Delay cells on the lane inputs that hold repair left
+# repair_timing leaves some port-driven lane inputs short of hold
+# (RSZ-0064, u_lane_7/page_in in E5 and E6). Each gets delay cells of its
+# own ahead of its lane pin, one at a time. A cell that leaves the pin
+# short of setup is taken out again, and the pin keeps what it had.
+set delay_cell [lindex [get_lib_cells */$::env(ROUTE_REPAIR_DELAY_CELL)] 0]
+set added 0
+set removed 0
+foreach pin [get_pins -quiet u_lane_*/*] {
+  if { [get_property $pin direction] ne "input" } {
+    continue
+  }
+  for {set step 0} {$step < 6} {incr step} {
+    set hold [get_property $pin slack_min]
+    if { $hold eq "INF" || $hold >= 0 } {
+      break
+    }
+    set name route_hold_[string map {/ _ [ _ ] _} [get_full_name $pin]]_$step
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name $name -net_name $name
+    set setup [get_property $pin slack_max]
+    if { $setup ne "INF" && $setup < 0 } {
+      set cell [get_cells -quiet ${name}*]
+      if { [llength $cell] != 1 } {
+        utl::error FLW 45 "Delay cell $name was not found to be taken out"
+      }
+      remove_buffers $cell
+      incr removed
+      break
+    }
+    incr added
+  }
+}
+puts "Route repair: $added delay cells ahead of lane inputs, $removed taken out for setup"
+
+# Place the new cells and route their nets
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+source $::env(COMMON_FLOW)/connect_supplies.tcl
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_state "after"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
