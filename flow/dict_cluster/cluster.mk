@@ -90,9 +90,11 @@ cluster_cts_COMMANDS = $(call orfs_make,cluster) do-cts
 $(eval $(call flow_stage,cluster,cts,placecheck,$(CLUSTER_SDC) $(cluster_COMMON) flow/dict_cluster/cts.mk \
     flow/dict_cluster/cts_prepare.tcl flow/dict_cluster/cts_finish.tcl,$(cluster_SETTINGS),cluster_cts_COMMANDS))
 
-# Global route
-cluster_grt_COMMANDS = $(call orfs_make,cluster) do-grt
-$(eval $(call flow_stage,cluster,grt,cts,$(cluster_COMMON) flow/dict_cluster/route.mk flow/dict_cluster/trunk_guides.tcl,$(cluster_SETTINGS),cluster_grt_COMMANDS))
+# Global route, then repair on it with the trunk on its own layers
+cluster_grt_COMMANDS = $(call orfs_make,cluster) do-grt && \
+    $(call orfs_run,cluster,$(CURDIR)/flow/dict_cluster/route_repair.tcl,5_1_route_repair)
+$(eval $(call flow_stage,cluster,grt,cts,$(cluster_COMMON) flow/dict_cluster/route.mk flow/dict_cluster/trunk_guides.tcl \
+    flow/dict_cluster/route_repair.tcl flow/common/connect_supplies.tcl,$(cluster_SETTINGS),cluster_grt_COMMANDS))
 
 # Detailed route and fill cells
 cluster_route_COMMANDS = $(call orfs_make,cluster) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

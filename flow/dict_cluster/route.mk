@@ -12,6 +12,17 @@ export ADDITIONAL_GDS = $(CLUSTER_LANE_GDS)
 # detailed router is left to resolve it, and a detailed route with opens
 # or shorts fails the routing check in sign-off. Repair after global
 # routing is skipped, because its incremental route stops on the same
-# overflow.
+# overflow. The repair follows in a session of its own (route_repair.tcl),
+# once the trunk's guides are on M6 and M7.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Repair after global routing (route_repair.tcl)
+# Slew and capacitance margins as in the lane's global-route repair, for the
+# difference between global-route and extracted parasitics. Lane inputs that
+# hold repair leaves get the kit's smallest hold buffer, one at a time: a
+# HB4xp67 added about 73 ps at FF and 161 ps at SS to a page bus input,
+# more than its setup slack allowed.
+export ROUTE_REPAIR_SLEW_MARGIN = 25
+export ROUTE_REPAIR_CAP_MARGIN = 15
+export ROUTE_REPAIR_DELAY_CELL = HB1xp67_ASAP7_75t_L
