@@ -74,11 +74,15 @@ $(eval $(call flow_stage,lane,route,grt,$(lane_COMMON),$(lane_SETTINGS),lane_rou
 # The layer adjustment is global routing's. The parasitics are extracted in
 # a session of their own, because extraction rewrites the wiring in memory
 # and drops the detailed router's patches (runs/lane_route_second.rst).
-lane_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=20 ECO_LAYER_ADJUSTMENT=0.18
+# Endpoints that hold repair leaves get the kit's smallest hold buffer, one
+# at a time (flow/common/hold_cells.tcl).
+lane_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=20 ECO_LAYER_ADJUSTMENT=0.18 \
+    ECO_HOLD_DELAY_CELL=HB1xp67_ASAP7_75t_L
 lane_eco_COMMANDS = $(call orfs_run,lane,$(CURDIR)/flow/common/eco_parasitics.tcl,5_4_eco_parasitics) && \
     $(call orfs_run,lane,$(CURDIR)/flow/common/eco.tcl,5_4_eco) $(lane_ECO_SETTINGS) && \
     cp $(lane_RESULTS)/5_4_eco.odb $(lane_RESULTS)/5_route.odb
-$(eval $(call flow_stage,lane,eco,route,flow/common/eco_parasitics.tcl flow/common/eco.tcl flow/common/scan_enable.tcl,$(lane_SETTINGS) $(lane_ECO_SETTINGS),lane_eco_COMMANDS))
+$(eval $(call flow_stage,lane,eco,route,flow/common/eco_parasitics.tcl flow/common/eco.tcl flow/common/scan_enable.tcl \
+    flow/common/hold_cells.tcl,$(lane_SETTINGS) $(lane_ECO_SETTINGS),lane_eco_COMMANDS))
 
 # Metal fill, final database, netlist, parasitics and GDS
 lane_final_COMMANDS = $(call orfs_make,lane) do-finish && $(call orfs_make,lane) do-gds

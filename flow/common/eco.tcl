@@ -64,6 +64,12 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
 
+# Delay cells where hold repair left endpoints short (RSZ-0064)
+source $::env(COMMON_FLOW)/hold_cells.tcl
+set delay_cell [lindex [get_lib_cells */$::env(ECO_HOLD_DELAY_CELL)] 0]
+lassign [hold_cells_ahead [hold_failing_pins 2000] $delay_cell eco_hold] added removed
+puts "ECO: $added delay cells ahead of hold endpoints, $removed taken out for setup"
+
 # Legalize new and resized cells alone
 # Unchanged cells are locked, so that their wiring stays valid.
 set locked {}

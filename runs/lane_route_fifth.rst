@@ -1,0 +1,74 @@
+Lane run 24: the east column's banks on its outer side
+======================================================
+
+Run 23's global route did not converge over the east column's table banks.
+Run 24 moves those two banks to the column's outer side, and takes scan_en
+and the output queue's placement region out of the repairs after
+placement. Both use 8 threads and the outline of RTL freeze.
+
+Where the overflow came from
+----------------------------
+
+Run 23's placement, routed globally with three extra iterations and the
+clock trees' non-default rules removed (the quick route of
+runs/lane_route_fourth.rst), gave 2,974 units: about 1,500 over the heap,
+on the output queue's input bus and the back end's glue to it, and about
+1,500 over the east column's banks. The nets over the banks belonged to the
+lookup unit (621 units), the stash (589) and the confirm unit (60), whose
+cells lay on both sides of the bank column: the banks are half as wide as
+the index buffer above them, and the strip of rows that they left between
+themselves and the merge unit (x = 65.6 to 73.9 um, y = 0 to 100 um) held
+about 380 lookup, 380 stash and 780 confirm cells. Their nets crossed the
+column in the 2.16 um gap between the banks.
+
+Three floorplans were placed and routed the same quick way:
+
+=====================================================  ========  ==========================
+Floorplan                                              Overflow  Where
+=====================================================  ========  ==========================
+run 23: banks on the channel side of both columns      2,974     heap, east banks
+both columns' banks on the outer side                  3,971     west banks (2,100), heap
+as above, with 6.48 um between stacked banks           4,084     west banks (2,300), heap
+east banks on the outer side, west banks as before     1,559     heap (1,250), west banks
+=====================================================  ========  ==========================
+
+With the west banks on the outer side, the rows behind them were cut off
+from the rows along the spine edge, and the input side's nets crossed the
+west column instead. The last floorplan keeps the west banks on the channel
+side and puts the east banks on the outer side, so the channel is 28.9 um
+wide beside them. Routed with 30 extra iterations, its placement reached no
+overflow at iteration 10. Its placement ended at +0.6 ps setup with no
+failing endpoint in the flow's view (``flow/dict_lane/floorplan.tcl``).
+
+scan_en in the repairs
+----------------------
+
+The flow's constraints leave scan_en free and time it against both clocks,
+with a 500 ps setup and a 0 ps hold budget; both sign-off modes hold it
+constant. The first global route of run 24 had no overflow after 11
+iterations, but its repair then worked on scan_en: setup -38.8 ps over
+3,621 endpoints, all scan enable pins, and hold stuck at -70.4 ps on
+``u_back/u_output_queue/credit_in``'s scan enable. It added 1,575 cells,
+and detailed placement failed on 42 cells beside the output queue's region
+(DPL-0036). With the hold checks from scan_en taken out, setup repair on it
+still ran 13 minutes (-36.7 ps over 4,044 pins, -18.6 ps left), the cell
+count rose from 45,607 to 48,324 during the timing repair, and detailed
+placement failed on 160 cells, again around the region: the legalizer keeps cells of no group out of it, and the
+repair's new cells on the queue's nets belong to no group.
+
+The flow now sets no path from scan_en in the tree stage, the global-route
+stage and the ECO (``flow/common/scan_enable.tcl``), and releases the
+queue's region in the global-route hook, after placement has used it. The
+enable tree is still buffered by design-rule repair, and the shift paths
+into the scan inputs stay timed.
+
+Report lines
+------------
+
+From the flow logs::
+
+  Placed u_front/u_table.g_way\[2\].u_bank/u_macro at   65.580    0.576 R0
+  Placed u_front/u_table.g_way\[3\].u_bank/u_macro at   65.580   44.736 R0
+  worst slack max 0.6          (placement)
+  Total          2666664        927761           34.79%             0 /  0 /  0   (quick route, 30 iterations)
+  [ERROR DPL-0036] Detailed placement failed.
