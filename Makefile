@@ -62,8 +62,10 @@ $(eval $(call flow_stage,lane,cts,placecheck,$(LANE_SDC) $(lane_COMMON) flow/dic
     flow/common/cts_macros_off.tcl flow/common/cts_finish.tcl flow/common/scan_enable.tcl,$(lane_SETTINGS),lane_cts_COMMANDS))
 
 # Global route
-lane_grt_COMMANDS = $(call orfs_make,lane) do-grt
-$(eval $(call flow_stage,lane,grt,cts,$(lane_COMMON) flow/dict_lane/route.mk flow/dict_lane/global_route.tcl flow/common/scan_enable.tcl,$(lane_SETTINGS),lane_grt_COMMANDS))
+lane_grt_COMMANDS = $(call orfs_make,lane) do-grt && \
+    $(call orfs_run,lane,$(CURDIR)/flow/dict_lane/route_repair.tcl,5_1_route_repair)
+$(eval $(call flow_stage,lane,grt,cts,$(lane_COMMON) flow/dict_lane/route.mk flow/dict_lane/global_route.tcl \
+    flow/dict_lane/route_repair.tcl flow/common/scan_enable.tcl flow/common/hold_cells.tcl flow/common/connect_supplies.tcl,$(lane_SETTINGS),lane_grt_COMMANDS))
 
 # Detailed route and fill cells
 lane_route_COMMANDS = $(call orfs_make,lane) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

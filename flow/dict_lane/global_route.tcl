@@ -7,15 +7,6 @@
 # setting in the database, so it is replaced here, before global routing.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.18
 
-# Repair with margins after global routing
-# Run 20 reached sign-off with 92 pins over the slew limit at SS, the worst
-# on nets that placement had judged short, and with hold at -79.0 ps, which
-# this stage had left to the clock tree stage's repair. Design rules are now
-# repaired here with 25% slew and 15% capacitance margin for the difference
-# between global-route and extracted parasitics, and hold with the clock tree
-# stage's margin, so that detailed routing starts with both met.
-set ::env(SLEW_MARGIN) 25
-set ::env(CAP_MARGIN) 15
 
 # Route the clock trees without their non-default rules
 # The tree builder gives its nets double spacing. In run 23 those nets took

@@ -1,0 +1,57 @@
+# Repair on the global route, in a session of its own
+
+# The stock repair inside the global-route stage stopped in run 24 with
+# GRT-0183 (heap underflow during 3D maze routing) on a net that design-rule
+# repair had just made, while rerouting it incrementally. This session reads
+# the stage's database back, with the global route taken from its guides,
+# and repairs there: design rules with margins, setup, hold, and delay cells
+# where hold repair leaves endpoints short, then places the new cells and
+# routes their nets incrementally.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+source $::env(COMMON_FLOW)/scan_enable.tcl
+if { ![grt::have_routes] } {
+  utl::error FLW 44 "The global route was not read back from the database"
+}
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTE_REPAIR_LAYER_ADJUSTMENT)
+estimate_parasitics -global_routing
+
+proc report_state { label } {
+  puts "Route repair $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_state "before"
+
+# Repair design rules, setup and hold
+# Run 20 reached sign-off with 92 pins over the slew limit at SS, the worst
+# on nets that placement had judged short, and with hold at -79.0 ps, which
+# had been left to the clock tree stage's repair. Design rules are repaired
+# here with 25% slew and 15% capacitance margin for the difference between
+# global-route and extracted parasitics, and hold with the tree stage's
+# margin, so that detailed routing starts with both met.
+global_route -start_incremental
+repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
+
+# Delay cells where hold repair left endpoints short (RSZ-0064)
+source $::env(COMMON_FLOW)/hold_cells.tcl
+set delay_cell [lindex [get_lib_cells */$::env(ROUTE_REPAIR_DELAY_CELL)] 0]
+lassign [hold_cells_ahead [hold_failing_pins 2000] $delay_cell route_hold] added removed
+puts "Route repair: $added delay cells ahead of hold endpoints, $removed taken out for setup"
+
+# Place the new cells and route their nets
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+source $::env(COMMON_FLOW)/connect_supplies.tcl
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_state "after"
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
