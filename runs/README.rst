@@ -47,6 +47,7 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 21   remap in buffer gap      global route, stopped     -14.7   -1,044  8.0    10,678                    50.5 %       lane_route_third
 22   thinned strap vias       global route, stopped     -47.0           8.0    5,840                                  lane_route_fourth
 23   output queue region      global route, stopped     1.7             8.0    1,338                                  lane_route_fourth
+24   east banks outer side    global route              -2.8    -3.3    3.8    0                                      lane_route_fifth
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
@@ -63,7 +64,9 @@ is global routing's after 25 extra iterations. Runs 22 and 23 give the tree
 stage's figures. Run 22's overflow is the quick route of its tree database
 (three extra iterations, no non-default rules), since its flow route was
 stopped without a report, and run 23's is the flow route's at iteration 20
-with the clock trees' non-default rules taken off (6,671 with them).
+with the clock trees' non-default rules taken off (6,671 with them). Run 24's
+figures are those of the repair session after its global route, with
+global-route parasitics.
 
 No stage up to placement draws random numbers: the pins and macros are
 placed by script, and global placement, repair and legalization are
@@ -131,7 +134,14 @@ C10  views of lane run 17    routed, final database      -406.9            -37.3
 C11  views of lane run 19    routed, GDS, sign-off       -250.2  -26,320   -41.0  0         0               cluster_route_second
 E4   trunk, new outline      after the tree              -63.2   -42,024   -45.6                            cluster_trunk_first
 E5   trunk guides on M6, M7  global route                                         0                         cluster_trunk_first
+E6   views of lane run 24    global route                -20.7             -36.4  0                         cluster_route_repair
+E7   repair on the route     global route, repaired      -14.4   -75.0     -18.9  0                         cluster_route_repair
 ===  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
+
+E4's figures are the tree stage's own. E6's come from a timing session on
+its global route read back with the trunk's guides, and E7's from the repair
+session after its global route, both with global-route parasitics and the
+tree views of lane run 24, so they are estimates.
 
 
 

@@ -62,6 +62,29 @@ queue's region in the global-route hook, after placement has used it. The
 enable tree is still buffered by design-rule repair, and the shift paths
 into the scan inputs stay timed.
 
+Global route and its repair
+---------------------------
+
+The stock repair inside the global-route stage then stopped with
+GRT-0183 (heap underflow during 3D maze routing) on a net that design-rule
+repair had just made. That repair now runs in a session of its own after
+the stage (``flow/dict_lane/route_repair.tcl``), which reads the route back
+from the database. Run 24's global route had no overflow (M2 31%, M3 51%,
+M4 20%, M5 41% of the derated tracks), and the session took setup from
+-57.3 ps to -2.8 ps (TNS -3.3 ps) and hold from -99.2 ps to +3.8 ps with
+739 hold buffers, after 209 buffers for design rules. No endpoint needed a
+delay cell of its own.
+
+Two kinds of slew miss were left. Signal drivers in the back end near the
+north edge (``u_back/_5310_`` and ``_6211_``, AO21 cells, up to 632 ps at SS
+against 320 ps) fan out to the ping-pong buffers' write data 135 um apart,
+and design-rule repair left them. The register tree's net
+``clknet_4_8_0_clk_regs`` runs from its buffer at x = 37.9 um, east of the
+heap, to seven leaf buffers at x = 1.7 um, west of it, beside the output
+queue's ports, so its wire detours round the heap and the leaf inputs see
+up to 405 ps at SS. The tree builder still groups sinks across a macro
+column here; the leaf buffers need a driver on their own side.
+
 Report lines
 ------------
 
@@ -72,3 +95,19 @@ From the flow logs::
   worst slack max 0.6          (placement)
   Total          2666664        927761           34.79%             0 /  0 /  0   (quick route, 30 iterations)
   [ERROR DPL-0036] Detailed placement failed.
+  [ERROR GRT-0183] Net u_back/u_sort_network/net12568: heap underflow during 3D maze routing.
+  M2              676069        210792           31.18%             0 /  0 /  0
+  M3              827958        425796           51.43%             0 /  0 /  0
+  M4              684165        136638           19.97%             0 /  0 /  0
+  M5              478467        196466           41.06%             0 /  0 /  0
+  Route repair before
+  worst slack max -57.3
+  worst slack min -99.2
+  [INFO RSZ-0038] Inserted 209 buffers in 112 nets.
+  [INFO RSZ-0032] Inserted 739 hold buffers.
+  Route repair: 0 delay cells ahead of hold endpoints, 0 taken out for setup
+  Route repair after
+  worst slack max -2.8
+  worst slack min 3.8
+  u_back/_5310_/Y                       320.00  632.08 -312.08 (VIOLATED)
+  clkbuf_leaf_54_clk_regs/A             320.00  404.57  -84.57 (VIOLATED)
