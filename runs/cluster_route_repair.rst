@@ -32,6 +32,14 @@ ones, and the cluster's global-route stage had no repair of its own
 (``SKIP_INCREMENTAL_REPAIR``), because the stock repair runs before the
 trunk's guides are moved.
 
+In the same session the trunk reaches the row 3 lane ``clk`` pin
+(``u_lane_7``) at 308.6 ps at SS with the early derate, through the mux and
+eight trunk buffers of 28 to 48 ps each, and a spine register of row 0
+(``u_collector/first_select[4]``) at 727.5 ps with the late derate, after a
+local root, six delay buffers and four tree levels. Review item CT-6 asked
+for the trunk with extracted parasitics against about 300 ps; these
+global-route figures put it there, but no extracted figure exists yet.
+
 A session after the global route (``flow/dict_cluster/route_repair.tcl``)
 now reads the stage's database back, with the route taken from its guides,
 and repairs design rules (25% slew and 15% capacitance margin), setup and

@@ -18,8 +18,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is not signed off. At the head of `main` the flow builds the outlines of RTL freeze, and lane
-runs 21 to 23 and cluster runs E1 to E5 on them stopped at global routing (see Open items). The last routed
+The design is not signed off. At the head of `main` the flow builds the outlines of RTL freeze. Lane run 24
+on it routes globally with no overflow and repairs to -2.8 ps setup and +3.8 ps hold with global-route
+parasitics; cluster runs E1 to E7 on it stopped at global routing (see Open items). The last routed
 databases, lane run 20 and cluster run C11 on the old outline, had a final database, netlist, SPEF and GDS built by `make`, and both had a full `signoff run` (the lane's DRC is clean; the
 cluster's DRC deck finds M6 width markers at its power via stacks):
 
@@ -92,11 +93,17 @@ no run on them has reached a routed database. The sign-off figures in the table 
 from lane run 20 and cluster run C11 on the old outline, and the lane misses its outline goal
 (`dict_lane:goals`).
 
-- Lane routing: run 23 (commit 0d9bd3a through its tree, global route at e8883d0) meets setup (+1.7 ps) and
-  hold (+8.0 ps) after the tree in the flow's view, but its global route does not converge. About 1,300
-  units stay over the east column's table banks, on the buses that cross it in the 2.16 um gap between the
-  banks (runs/lane_route_fourth.rst). The next run widens that crossing and is judged by a quick route of
-  its placement first.
+- Lane routing: run 23's global route did not converge over the east column's table banks, where lookup,
+  stash and confirm cells in the strip behind the banks crossed the column in its 2.16 um bank gap. Run 24
+  (commits d2fb6cf to 3655444) stands the east banks on the column's outer side: a quick route of its
+  placement fell from 2,974 to 1,559 units and reached none after 10 iterations, and the flow's global
+  route had no overflow. The stock repair inside the global-route stage stopped with GRT-0183, so it now
+  runs in a session of its own, and no repair after placement times `scan_en` (both sign-off modes hold it
+  constant), which had added over 2,000 cells and broken detailed placement beside the output queue's
+  region. After that repair two slew misses remain: back-end AO21 drivers to the ping-pong buffers' write
+  data (632 ps at SS) and a register-tree net that crosses the heap to seven leaf buffers (405 ps at their
+  inputs). Its detailed route was still running when these figures were written
+  (runs/lane_route_fifth.rst).
 - Lane power grid: wide M5 strap pairs over every macro column were estimated at 0.78% drop (resistor model
   only, before the thinning below). Their via stacks to the rails are thinned to what the rails need (850
   of 5,889 on VDD kept), which removed the grid as a cause of overflow. No sign-off IR run was made on it.
@@ -108,14 +115,23 @@ from lane run 20 and cluster run C11 on the old outline, and the lane misses its
   taken off before global routing.
 - Lane setup: -55.2 ps in run 20 in the merge unit; +1.7 ps after the tree in run 23. The look-ahead merge
   was not tried.
-- Repair stage on the routed lane: on the final path with a 5 ps hold margin, tested on a small ECO only.
+- Repair stage on the routed lane: on the final path with a 5 ps hold margin, tested on a small ECO only. It
+  now also adds the kit's smallest hold buffer ahead of endpoints that hold repair leaves
+  (`flow/common/hold_cells.tcl`), tried on run 24's tree database only.
 - Cluster clock: the trunk is balanced to the lane registers' mean arrival, which each lane view now
   carries, and the balance stops the stage on a tree left beyond 13 ps. Only the trunk's guides are moved
   onto M6 and M7 after global routing; M6 for every clock net stopped global routing (GRT-0229). Cluster
   run E5 routes globally with no overflow (runs/cluster_trunk_first.rst). After the tree it reads -63.2 ps
   setup on lane result requests into the collector's grant logic and -45.6 ps hold at lane `page_in`
   pins, in the flow's view with lane views of run 22's tree; 1,562 hold buffers against C11's 8,795.
-  Review items CT-3 (derates in the margin) and CT-6 (trunk insertion, not yet measured routed) are open.
+  Placement parasitics put each trunk stage at about 98 ps at SS; the global route read back with the
+  trunk's guides puts it at about 38 ps and the lane pins at about 310 ps. A repair session after the
+  global route (`route_repair.tcl`) now works on those figures: E7, on lane run 24's tree views, ends at
+  -14.4 ps setup (the same request path) and -18.9 ps hold on the north lanes' `page_in`, whose inputs
+  have no setup slack for more delay. The trees are balanced at SS, and at FF the spine's registers come
+  about 46 ps before the lanes'; a lane budget for `page_in` that allows for it needs a new lane run
+  (runs/cluster_route_repair.rst). Review items CT-3 (derates in the margin) and CT-6 (trunk insertion, not
+  yet measured with extracted parasitics) are open.
 - Cluster power grid: via stacks bounded to 8 x 2 cuts, doubled spine M5, and drop fed at the chip's straps
   above M9 (486 points). On C11's spine this read 1.17%, without the lanes' current.
 - Collector: the grant select was restructured (814 ps against 1,353 ps in a quick synthesis, grants
@@ -154,4 +170,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit 7de860f, with an empty `HOME`, `make ci` passed 13 of 13 steps in 1,198 s on 15 cores.
+From a clean clone of commit fe168f5, with an empty `HOME`, `make ci` passed 13 of 13 steps in 1,520 s on 15 cores,
+beside a detailed route of the lane on 8 threads (1,198 s alone at 7de860f).
