@@ -68,8 +68,14 @@ $(eval $(call flow_stage,lane,grt,cts,$(lane_COMMON) flow/dict_lane/route.mk flo
     flow/dict_lane/route_repair.tcl flow/common/scan_enable.tcl flow/common/hold_cells.tcl flow/common/connect_supplies.tcl,$(lane_SETTINGS),lane_grt_COMMANDS))
 
 # Detailed route and fill cells
-lane_route_COMMANDS = $(call orfs_make,lane) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-$(eval $(call flow_stage,lane,route,grt,$(lane_COMMON),$(lane_SETTINGS),lane_route_COMMANDS))
+# Run 24's detailed route came down to 8 violations by iteration 30 and to
+# 6 by iteration 40, all at the heap's and the index buffer's pin edges, and
+# then spent about 20 minutes on each further iteration of the stubborn
+# tiles. The route stops at iteration 30 and leaves what remains to the
+# repair stage's detailed route and to sign-off's routing check.
+lane_DRT_SETTINGS = DETAILED_ROUTE_END_ITERATION=30
+lane_route_COMMANDS = $(call orfs_make,lane) $(lane_DRT_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(eval $(call flow_stage,lane,route,grt,$(lane_COMMON),$(lane_SETTINGS) $(lane_DRT_SETTINGS),lane_route_COMMANDS))
 
 # Repair on the routed lane with extracted parasitics
 # Hold keeps 5 ps for the difference between the lane timed alone and flat.
