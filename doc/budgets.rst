@@ -113,6 +113,16 @@ Between two lanes, the upper lane's output arrives at most 913 - 480 = 433 ps af
 picoseconds in the channel, and the lower lane accepts it up to 530 ps. The budgets therefore agree with
 about 90 ps to spare.
 
+The minimum of 0 ps on ``page_in`` is too tight for the two north lanes, which take the bus straight from
+the cluster pins. The cluster's input budget counts from the spine's mean register arrival, and the trunk
+balances the spine's registers to the lanes' only at SS: at FF the spine's delay chains shrink more than
+the lane's insertion, and in cluster runs E6 and E7 the spine's registers came about 46 ps before the
+lanes' (runs/cluster_route_repair.rst). Those inputs then missed hold by up to 36 ps, and delay cells at
+the cluster level ran out of setup slack at -18.9 ps. A lane minimum of about -50 ps on ``page_in``
+would put that delay inside the lane, ahead of its page register, where the 530 ps maximum leaves room.
+The budget is not changed yet, because it needs a new lane run; until then the north lanes' ``page_in``
+hold is an open miss at the cluster.
+
 Ring
 ----
 

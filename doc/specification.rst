@@ -817,6 +817,13 @@ at about 650 ps. With placement parasitics, whose M5 clock wires overstate the t
 reached at 504 ps and the spine's registers at 850 ps at SS, against 635 ps and 1,132 ps with the tree
 builder's own tree on the same placement.
 
+The balance holds at SS only. The delay buffers (``BUFx4_ASAP7_75t_L``, 25.6 ps at SS and 13.3 ps at FF)
+shrink more from SS to FF than the lane's insertion (327.5 to 217.5 ps in lane run 24's tree views), so
+at FF the spine's registers come about 46 ps before the lanes' (cluster run E6). Inputs whose budget counts
+from the spine's mean and which reach a lane with no spine register between, the north lanes' ``page_in``,
+see that as a hold loss (see the lane port budgets). With global-route parasitics the trunk reaches the
+lane pins at about 310 ps at SS and a spine register at about 730 ps (E6), near the targets above.
+
 
 Modes and test
 ==============
