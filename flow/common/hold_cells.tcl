@@ -15,10 +15,11 @@ proc hold_cells_ahead { pins delay_cell prefix } {
         break
       }
       set name ${prefix}_[string map {/ _ [ _ ] _ $ _ . _} [get_full_name $pin]]_$step
-      insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name $name -net_name $name
+      set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name $name \
+        -net_name $name]
       set setup [get_property $pin slack_max]
       if { $setup ne "INF" && $setup < 0 } {
-        set cell [get_cells -quiet ${name}*]
+        set cell [get_cells -quiet [get_full_name $buffer]]
         if { [llength $cell] != 1 } {
           utl::error FLW 45 "Delay cell $name was not found to be taken out"
         }

@@ -52,36 +52,17 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 6
 
 # Delay cells on the lane inputs that hold repair left
 # repair_timing leaves some port-driven lane inputs short of hold
-# (RSZ-0064, u_lane_7/page_in in E5 and E6). Each gets delay cells of its
-# own ahead of its lane pin, one at a time. A cell that leaves the pin
-# short of setup is taken out again, and the pin keeps what it had.
-set delay_cell [lindex [get_lib_cells */$::env(ROUTE_REPAIR_DELAY_CELL)] 0]
-set added 0
-set removed 0
+# (RSZ-0064, u_lane_7/page_in in E5 and E6); each gets cells of its own
+# (flow/common/hold_cells.tcl).
+source $::env(COMMON_FLOW)/hold_cells.tcl
+set lane_inputs {}
 foreach pin [get_pins -quiet u_lane_*/*] {
-  if { [get_property $pin direction] ne "input" } {
-    continue
-  }
-  for {set step 0} {$step < 6} {incr step} {
-    set hold [get_property $pin slack_min]
-    if { $hold eq "INF" || $hold >= 0 } {
-      break
-    }
-    set name route_hold_[string map {/ _ [ _ ] _} [get_full_name $pin]]_$step
-    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name $name -net_name $name
-    set setup [get_property $pin slack_max]
-    if { $setup ne "INF" && $setup < 0 } {
-      set cell [get_cells -quiet ${name}*]
-      if { [llength $cell] != 1 } {
-        utl::error FLW 45 "Delay cell $name was not found to be taken out"
-      }
-      remove_buffers $cell
-      incr removed
-      break
-    }
-    incr added
+  if { [get_property $pin direction] eq "input" } {
+    lappend lane_inputs $pin
   }
 }
+set delay_cell [lindex [get_lib_cells */$::env(ROUTE_REPAIR_DELAY_CELL)] 0]
+lassign [hold_cells_ahead $lane_inputs $delay_cell route_hold] added removed
 puts "Route repair: $added delay cells ahead of lane inputs, $removed taken out for setup"
 
 # Place the new cells and route their nets
