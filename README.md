@@ -170,5 +170,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit fe168f5, with an empty `HOME`, `make ci` passed 13 of 13 steps in 1,520 s on 15 cores,
+From a clean clone of commit 147b551, with an empty `HOME`, `make ci` passed 13 of 13 steps in 1,357 s on 15 cores,
 beside a detailed route of the lane on 8 threads (1,198 s alone at 7de860f).
