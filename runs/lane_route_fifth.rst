@@ -85,6 +85,23 @@ queue's ports, so its wire detours round the heap and the leaf inputs see
 up to 405 ps at SS. The tree builder still groups sinks across a macro
 column here; the leaf buffers need a driver on their own side.
 
+Detailed route
+--------------
+
+The first detailed route of run 24 came down to 8 violations by iteration
+30 and 6 by iteration 40, all at the pin edges of the heap (its south-east
+corner, x = 36.7 um, y = 100 to 102 um) and of the index buffer, and then
+spent about 20 minutes on each further iteration of its stubborn tiles. It
+was stopped at iteration 43. The route now ends at iteration 30
+(``DETAILED_ROUTE_END_ITERATION``), and the second route of run 24 ran 81.8
+minutes on 8 threads (24.5 GB peak) and ended with 8 violations: two shorts
+between net ``u_back/net12492`` and the heap's obstruction on M2 and M3 at
+its south-east corner, four metal spacing and two end-of-line spacing
+markers at the heap's and the index buffer's pin edges, and no antenna
+violation. The repair stage's detailed route and sign-off's routing check
+follow. The cause is pin access at the heap's corner next to the gap under
+it, where the output queue's input bus turns west.
+
 Report lines
 ------------
 
@@ -111,3 +128,8 @@ From the flow logs::
   worst slack min 3.8
   u_back/_5310_/Y                       320.00  632.08 -312.08 (VIOLATED)
   clkbuf_leaf_54_clk_regs/A             320.00  404.57  -84.57 (VIOLATED)
+  [INFO DRT-0267] cpu time = 07:32:38, elapsed time = 01:18:00, memory = 20740.59 (MB), peak = 23965.59 (MB)
+  violation type: Short
+  	srcs: inst:u_front/u_confirm/u_heap/u_macro net:u_back/net12492
+  	bbox = (36.3550, 100.1760) - (36.7000, 100.1790) on Layer M2
+  [INFO ANT-0002] Found 0 net violations.

@@ -19,8 +19,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 ## Status
 
 The design is not signed off. At the head of `main` the flow builds the outlines of RTL freeze. Lane run 24
-on it routes globally with no overflow and repairs to -2.8 ps setup and +3.8 ps hold with global-route
-parasitics; cluster runs E1 to E7 on it stopped at global routing (see Open items). The last routed
+on it routes globally with no overflow, repairs to -2.8 ps setup and +3.8 ps hold with global-route
+parasitics, and routes in detail with 8 violations left; cluster runs E1 to E7 on it stopped at global
+routing (see Open items). The last routed
 databases, lane run 20 and cluster run C11 on the old outline, had a final database, netlist, SPEF and GDS built by `make`, and both had a full `signoff run` (the lane's DRC is clean; the
 cluster's DRC deck finds M6 width markers at its power via stacks):
 
@@ -102,8 +103,9 @@ from lane run 20 and cluster run C11 on the old outline, and the lane misses its
   constant), which had added over 2,000 cells and broken detailed placement beside the output queue's
   region. After that repair two slew misses remain: back-end AO21 drivers to the ping-pong buffers' write
   data (632 ps at SS) and a register-tree net that crosses the heap to seven leaf buffers (405 ps at their
-  inputs). Its detailed route was still running when these figures were written
-  (runs/lane_route_fifth.rst).
+  inputs). Its detailed route, now stopped at iteration 30, ended with 8 violations at the heap's south-east
+  corner and the index buffer's pin edge, two of them shorts (runs/lane_route_fifth.rst). The repair stage,
+  final database and sign-off of run 24 had not run when these figures were written.
 - Lane power grid: wide M5 strap pairs over every macro column were estimated at 0.78% drop (resistor model
   only, before the thinning below). Their via stacks to the rails are thinned to what the rails need (850
   of 5,889 on VDD kept), which removed the grid as a cause of overflow. No sign-off IR run was made on it.
