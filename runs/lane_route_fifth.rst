@@ -102,6 +102,14 @@ violation. The repair stage's detailed route and sign-off's routing check
 follow. The cause is pin access at the heap's corner next to the gap under
 it, where the output queue's input bus turns west.
 
+A later change to ``flow/common/hold_cells.tcl`` (commit 147b551, how a
+taken-out cell is found), an input of the global-route stage, made the
+stage run again. Its global route wrote a database with the same checksum
+(``7290b39c3ac16f825ca1`` in the flow's log) and its repair gave the same
+figures without adding a delay cell, so the detailed route was kept and its
+stage stamp written by hand, outside the repository, rather than routed a
+second time.
+
 Report lines
 ------------
 
