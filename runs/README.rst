@@ -47,7 +47,7 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 21   remap in buffer gap      global route, stopped     -14.7   -1,044  8.0    10,678                    50.5 %       lane_route_third
 22   thinned strap vias       global route, stopped     -47.0           8.0    5,840                                  lane_route_fourth
 23   output queue region      global route, stopped     1.7             8.0    1,338                                  lane_route_fourth
-24   east banks outer side    routed, 8 violations      -2.8    -3.3    3.8    0         8                            lane_route_fifth
+24   east banks outer side    routed, ECO stopped       -62.4   -1.3e4  -3.6   0         8                            lane_route_fifth
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
@@ -65,9 +65,10 @@ stage's figures. Run 22's overflow is the quick route of its tree database
 (three extra iterations, no non-default rules), since its flow route was
 stopped without a report, and run 23's is the flow route's at iteration 20
 with the clock trees' non-default rules taken off (6,671 with them). Run 24's
-slack figures are those of the repair session after its global route, with
-global-route parasitics, and its DRC column is the detailed router's count
-at iteration 30.
+slack figures are the repair stage's on the routed lane with extracted
+parasitics, before its repair (after the global-route repair they were
+-2.8 ps, -3.3 ps and +3.8 ps), and its DRC column is the detailed router's
+count at iteration 30.
 
 No stage up to placement draws random numbers: the pins and macros are
 placed by script, and global placement, repair and legalization are

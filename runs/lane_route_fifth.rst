@@ -110,6 +110,24 @@ figures without adding a delay cell, so the detailed route was kept and its
 stage stamp written by hand, outside the repository, rather than routed a
 second time.
 
+Repair stage on the routed lane
+-------------------------------
+
+The repair stage (``lane-eco``) read the routed lane with parasitics
+extracted in a session of its own: setup -62.4 ps at SS (TNS -13,349.6 ps,
+979 endpoints) and hold -3.6 ps at FF, in the flow's view, against -2.8 ps
+and +3.8 ps with global-route parasitics. The slew misses of the global
+route were still there (``u_back/_5310_`` at 646 ps, the register-tree leaf
+inputs at up to 393 ps). Its repair reached +5.2 ps setup with 46 resized
+cells and +5.0 ps hold with 44 buffers, no endpoint needed a delay cell of
+its own, and 221 nets were to be routed again with 50,813 cells held. The
+detailed route then stopped with DRT-1231 (no access point for the scan
+enable pin of ``u_front/u_crc/first_key[61]``, a cell the repair had not
+touched), as the sign-off tool's notes on closing describe for ECO routes.
+The remedy given there, destroying those nets' wires too and routing
+again, is not in ``eco.tcl`` yet, so run 24 has no final database, GDS or
+sign-off run.
+
 Report lines
 ------------
 
@@ -141,3 +159,10 @@ From the flow logs::
   	srcs: inst:u_front/u_confirm/u_heap/u_macro net:u_back/net12492
   	bbox = (36.3550, 100.1760) - (36.7000, 100.1790) on Layer M2
   [INFO ANT-0002] Found 0 net violations.
+  ECO before repair
+  worst slack max -62.41
+  worst slack min -3.60
+  tns max -13349.64
+  ECO: 0 delay cells ahead of hold endpoints, 0 taken out for setup
+  ECO: 50813 cells held, 221 nets to route again
+  [ERROR DRT-1231] Pin u_front/u_crc/first_key\[61\]$_DFFE_PP_/SE does not have access point

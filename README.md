@@ -20,8 +20,10 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The design is not signed off. At the head of `main` the flow builds the outlines of RTL freeze. Lane run 24
 on it routes globally with no overflow, repairs to -2.8 ps setup and +3.8 ps hold with global-route
-parasitics, and routes in detail with 8 violations left; cluster runs E1 to E7 on it stopped at global
-routing (see Open items). The last routed
+parasitics, and routes in detail with 8 violations left. With extracted parasitics the routed lane reads
+-62.4 ps setup and -3.6 ps hold; the repair stage fixed both in its session, but its detailed route stopped
+with DRT-1231, so run 24 has no final database or sign-off run. Cluster runs E1 to E7 on the new outline
+stopped at global routing (see Open items). The last routed
 databases, lane run 20 and cluster run C11 on the old outline, had a final database, netlist, SPEF and GDS built by `make`, and both had a full `signoff run` (the lane's DRC is clean; the
 cluster's DRC deck finds M6 width markers at its power via stacks):
 
@@ -104,8 +106,10 @@ from lane run 20 and cluster run C11 on the old outline, and the lane misses its
   region. After that repair two slew misses remain: back-end AO21 drivers to the ping-pong buffers' write
   data (632 ps at SS) and a register-tree net that crosses the heap to seven leaf buffers (405 ps at their
   inputs). Its detailed route, now stopped at iteration 30, ended with 8 violations at the heap's south-east
-  corner and the index buffer's pin edge, two of them shorts (runs/lane_route_fifth.rst). The repair stage,
-  final database and sign-off of run 24 had not run when these figures were written.
+  corner and the index buffer's pin edge, two of them shorts (runs/lane_route_fifth.rst). The repair stage
+  read -62.4 ps setup (979 endpoints) and -3.6 ps hold with extracted parasitics, repaired to +5.2 ps and
+  +5.0 ps in its session, and stopped in its detailed route with DRT-1231 on a scan enable pin of an
+  untouched cell; the remedy (destroy those nets' wires and route again) is not in `eco.tcl` yet.
 - Lane power grid: wide M5 strap pairs over every macro column were estimated at 0.78% drop (resistor model
   only, before the thinning below). Their via stacks to the rails are thinned to what the rails need (850
   of 5,889 on VDD kept), which removed the grid as a cause of overflow. No sign-off IR run was made on it.
@@ -117,9 +121,9 @@ from lane run 20 and cluster run C11 on the old outline, and the lane misses its
   taken off before global routing.
 - Lane setup: -55.2 ps in run 20 in the merge unit; +1.7 ps after the tree in run 23. The look-ahead merge
   was not tried.
-- Repair stage on the routed lane: on the final path with a 5 ps hold margin, tested on a small ECO only. It
-  now also adds the kit's smallest hold buffer ahead of endpoints that hold repair leaves
-  (`flow/common/hold_cells.tcl`), tried on run 24's tree database only.
+- Repair stage on the routed lane: on the final path with a 5 ps hold margin. On run 24 it repaired in its
+  session and then stopped in its detailed route (DRT-1231, see above). It also adds the kit's smallest hold
+  buffer ahead of endpoints that hold repair leaves (`flow/common/hold_cells.tcl`); run 24 needed none.
 - Cluster clock: the trunk is balanced to the lane registers' mean arrival, which each lane view now
   carries, and the balance stops the stage on a tree left beyond 13 ps. Only the trunk's guides are moved
   onto M6 and M7 after global routing; M6 for every clock net stopped global routing (GRT-0229). Cluster
