@@ -177,4 +177,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 
 `.ci/run` installs what the checks need and calls `make ci`.
 From a clean clone of commit 147b551, with an empty `HOME`, `make ci` passed 13 of 13 steps in 1,357 s on 15 cores,
-beside a detailed route of the lane on 8 threads (1,198 s alone at 7de860f).
+beside a detailed route of the lane on 8 threads (1,198 s alone at 7de860f); the commits after it change only
+the README, the run records and `signoff/pending`.
