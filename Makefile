@@ -86,11 +86,19 @@ $(eval $(call flow_stage,lane,route,grt,$(lane_COMMON),$(lane_SETTINGS) $(lane_D
 # at a time (flow/common/hold_cells.tcl).
 lane_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=20 ECO_LAYER_ADJUSTMENT=0.18 \
     ECO_HOLD_DELAY_CELL=HB1xp67_ASAP7_75t_L
+# The detailed route runs in sessions of its own, up to four: a session that
+# stops with DRT-1231 frees the named pins' nets and leaves them to the next
+# (flow/common/eco_route.tcl).
 lane_eco_COMMANDS = $(call orfs_run,lane,$(CURDIR)/flow/common/eco_parasitics.tcl,5_4_eco_parasitics) && \
     $(call orfs_run,lane,$(CURDIR)/flow/common/eco.tcl,5_4_eco) $(lane_ECO_SETTINGS) && \
+    rm -f $(lane_RESULTS)/5_4_eco.odb && \
+    for attempt in 1 2 3 4; do \
+      $(call orfs_run,lane,$(CURDIR)/flow/common/eco_route.tcl,5_4_eco_route_$$attempt) $(lane_ECO_SETTINGS) || break; \
+      test ! -f $(lane_RESULTS)/5_4_eco.odb || break; \
+    done && test -f $(lane_RESULTS)/5_4_eco.odb && \
     cp $(lane_RESULTS)/5_4_eco.odb $(lane_RESULTS)/5_route.odb
-$(eval $(call flow_stage,lane,eco,route,flow/common/eco_parasitics.tcl flow/common/eco.tcl flow/common/scan_enable.tcl \
-    flow/common/hold_cells.tcl,$(lane_SETTINGS) $(lane_ECO_SETTINGS),lane_eco_COMMANDS))
+$(eval $(call flow_stage,lane,eco,route,flow/common/eco_parasitics.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
+    flow/common/eco_report.tcl flow/common/scan_enable.tcl flow/common/hold_cells.tcl,$(lane_SETTINGS) $(lane_ECO_SETTINGS),lane_eco_COMMANDS))
 
 # Metal fill, final database, netlist, parasitics and GDS
 lane_final_COMMANDS = $(call orfs_make,lane) do-finish && $(call orfs_make,lane) do-gds

@@ -2,8 +2,9 @@
 
 # One round on the routed and filled database: parasitics extracted in an
 # earlier session, design rule, setup and hold repair, legalization of the
-# changed cells alone, and detailed routing of the nets whose pins were
-# changed or moved.
+# changed cells alone, and global routing of the nets whose pins were
+# changed or moved. Their detailed route follows in sessions of its own
+# (eco_route.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -24,13 +25,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
 }
 
-proc report_state { label } {
-  puts "ECO $label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
+source $::env(COMMON_FLOW)/eco_report.tcl
 report_state "before repair"
 
 # Record each net's pins, their cells and places
@@ -106,32 +101,6 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $locked] cells held, $rerouted nets to route again"
 
-# Route the changed nets
+# Route the changed nets globally and write the database for detailed routing
 global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if { [info exists ::env(OR_SEED)] } {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-if { ![design_is_routed] } {
-  utl::error FLW 40 "Nets are left unrouted after the ECO"
-}
-
-# Fill and connect supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Write the repaired database
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-
-# Time the result with the new wiring
-# This comes after the database is written, because extraction changes the
-# wiring in memory.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-}
-report_state "after repair"
+write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb

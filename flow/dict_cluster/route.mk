@@ -26,3 +26,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export ROUTE_REPAIR_SLEW_MARGIN = 25
 export ROUTE_REPAIR_CAP_MARGIN = 15
 export ROUTE_REPAIR_DELAY_CELL = HB1xp67_ASAP7_75t_L
+
+# Two rounds of that repair, each timed on the route of the one before
+export ROUTE_REPAIR_ROUNDS = 2

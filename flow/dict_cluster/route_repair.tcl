@@ -41,19 +41,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "Route repair: $opened page bus input nets opened to hold repair"
 
-# Repair as the tree stage does
+# Repair as the tree stage does, in rounds
 # The kit's hold buffers are allowed here as in the tree stage, and the
 # margins for slew and capacitance are the lane's after global routing.
+# Each round ends with the new cells placed, their nets routed and the
+# parasitics estimated again from the new route. On E7's database a second
+# session took setup from -14.4 to -2.1 ps, since the first round's figures
+# came from the route before its own buffers and delay cells.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-global_route -start_incremental
-repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60 -verbose
-
-# Delay cells on the lane inputs that hold repair left
-# repair_timing leaves some port-driven lane inputs short of hold
-# (RSZ-0064, u_lane_7/page_in in E5 and E6); each gets cells of its own
-# (flow/common/hold_cells.tcl).
 source $::env(COMMON_FLOW)/hold_cells.tcl
 set lane_inputs {}
 foreach pin [get_pins -quiet u_lane_*/*] {
@@ -62,17 +57,28 @@ foreach pin [get_pins -quiet u_lane_*/*] {
   }
 }
 set delay_cell [lindex [get_lib_cells */$::env(ROUTE_REPAIR_DELAY_CELL)] 0]
-lassign [hold_cells_ahead $lane_inputs $delay_cell route_hold] added removed
-puts "Route repair: $added delay cells ahead of lane inputs, $removed taken out for setup"
+for { set round 1 } { $round <= $::env(ROUTE_REPAIR_ROUNDS) } { incr round } {
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60 -verbose
 
-# Place the new cells and route their nets
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+  # Delay cells on the lane inputs that hold repair left
+  # repair_timing leaves some port-driven lane inputs short of hold
+  # (RSZ-0064, u_lane_7/page_in in E5 and E6); each gets cells of its own
+  # (flow/common/hold_cells.tcl).
+  lassign [hold_cells_ahead $lane_inputs $delay_cell route_hold_$round] added removed
+  puts "Route repair round $round: $added delay cells ahead of lane inputs, $removed taken out for setup"
+
+  # Place the new cells and route their nets
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+  estimate_parasitics -global_routing
+  report_state "after round $round"
+}
 source $::env(COMMON_FLOW)/connect_supplies.tcl
 check_placement -verbose
 
-estimate_parasitics -global_routing
-report_state "after"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
