@@ -526,9 +526,9 @@ holds both the 0.054 um site and the 0.048 um M5 track pitch, and the core to 82
 two rows of margin at the north and south edges, the lane outline is 149.472 um wide and 224.910 um tall,
 with the long edge on the spine.
 
-The lane has about 1,650 SRAM input pins, which need hold margin at the fast corner against the macros'
-50 ps hold time. Their clock pins are clocked about 50 ps early, and the remaining hold buffers are counted
-in the cell area.
+The lane has about 1,650 SRAM input pins, which need hold margin at the fast corner against the macros' 50
+ps hold time (an estimate, because the kit's SRAM view is typical-only). Their clock pins are clocked about
+50 ps early, and the remaining hold buffers are counted in the cell area.
 
 Outline at RTL freeze
 ---------------------
@@ -542,14 +542,14 @@ is then 35,695.3 / 154.656 = 230.8 um, or 855 rows of 0.27 um (230.85 um), and w
 at each edge the die is 231.930 um tall, a ratio of 1.500. The recomputed lane outline is therefore
 154.656 x 231.930 um.
 
-The cluster follows from it with the same spine and edges. The lane pitch must stay a multiple of
-2.16 um, so that every lane origin lies on the rows and the M4 tracks: 241.920 um (112 steps), which
-leaves 9.990 um channels, within the 12 um limit. The cluster is then 2 x (1.128 + 154.656) + 60.024 =
-371.592 um wide and 2 x 4.320 + 4 x 231.930 + 3 x 9.990 = 966.330 um tall, and the M8 and M9 mesh pitch
-becomes 241.920 / 9 = 26.880 um.
+The cluster follows from it with the same spine and edges. The lane pitch must stay a multiple of 2.16 um,
+so that every lane origin lies on the rows and the M4 tracks. It is 241.920 um (112 steps), which leaves
+9.990 um channels, within the specification's 12 um limit. The cluster is then 2 x (1.128 + 154.656) +
+60.024 = 371.592 um wide and 2 x 4.320 + 4 x 231.930 + 3 x 9.990 = 966.330 um tall, and the M8 and M9 mesh
+pitch becomes 241.920 / 9 = 26.880 um.
 
-Every run so far was made on the earlier outline of 149.472 x 224.910 um and the cluster of
-361.224 x 939.870 um. The cluster's flow settings use the recomputed outline.
+Lane runs 21 to 24 and cluster runs E1 to E7 use the recomputed outline. The routed lane run 20 and
+cluster run C11 used the earlier outline of 149.472 x 224.910 um and the cluster of 361.224 x 939.870 um.
 
 Inside the lane
 ---------------
@@ -561,9 +561,9 @@ unit. The table banks, the heap and the index buffer face the hash pipeline, and
 final stage of the merge unit. The hash pipeline lies in a channel between two front columns: the west
 column holds two table banks under the heap, the east column two table banks under the two halves of the
 index buffer. The banks are half as wide as the heap and the index buffer. In the west column they stand
-on the channel side, so that the rows behind them join the rows along the spine edge; in the east column
-they stand on the outer side, so that no strip of rows is left between them and the merge unit, and the
-channel is 28.9 um wide beside them and 20.5 um beside the heap.
+on the channel side, so that the rows behind them join the rows along the spine edge. In the east column
+they stand on the outer side, so that no strip of rows is left between them and the merge unit. The
+channel is 28.9 um wide beside the east banks and 20.5 um beside the heap.
 
 The macros block M1 to M4 and the top owns M6, so an east-west bus can cross a macro column only through a
 gap left in it. Every such gap is planned from the buses that use it. The page bus runs north to south on M5
@@ -579,13 +579,13 @@ placed MY, so the pin heights match across the spine. Lanes k and k+4 form pair 
 end beside the cluster ports.
 
 The lanes are stacked at a pitch of 241.92 um, a multiple of 2.16 um so that every lane's rows and tracks
-line up, which leaves channels of 9.99 um (at most 12 um are allowed). The spine's width is set by the lane buses.
-Each lane has 290 signal pins on the spine edge, so 8 x 290 = 2,320 bits run north from the south end. They
-run on M5 (48 nm pitch) and M7 (64 nm pitch), 20.8 + 15.6 = 36.4 tracks per um. At 70% track use that is
-25.5 bits per um, and 2,320 / 25.5 gives a spine of about 90 um. The buses turn into the lane pins on M6.
-Global routing of the top at its first placement set the width: at 90 um and at 60 um the buses fitted on
-M2 to M5 with no overflow and M6 and M7 nearly empty, so the spine is 60.024 um wide. The cluster is then
-371.592 um wide and 966.330 um tall.
+line up, which leaves channels of 9.99 um (the specification's limit is 12 um). The spine's width is set by
+the lane buses. Each lane has 290 signal pins on the spine edge, so 8 x 290 = 2,320 bits run north from the
+south end. They run on M5 (48 nm pitch) and M7 (64 nm pitch), 20.8 + 15.6 = 36.4 tracks per um. At 70% track
+use that is 25.5 bits per um, and 2,320 / 25.5 gives a spine of about 90 um. The buses turn into the lane
+pins on M6. Global routing of the first placements of the top (cluster runs C1 and C2) set the width. At 90
+um and at 60 um the buses fitted on M2 to M5 with no overflow and left M6 and M7 nearly empty, so the spine
+is 60.024 um wide. The cluster is then 371.592 um wide and 966.330 um tall.
 
 Crossing the lanes on M6 and M7 is kept in reserve, because the lanes' power via stacks pass through those
 layers. The top's own logic is planned at about 26,000 cells, as given in `Planned sizes`_.
@@ -642,8 +642,8 @@ second M8 strap of its rail, so the straps of one rail are 53.76 um apart and th
 each is joined through V9 to every M9 strap of its rail that it crosses. The drop in the chip's own grid and
 bumps above those points is the chip's share and is not counted here.
 
-The static drop limit of 3% per rail is shared as 1.0% in a lane and 2.0% in the top. Each level's analysis
-takes its supply only at the points where the level above joins it:
+The specification's static drop limit of 3% per rail is shared as 1.0% in a lane and 2.0% in the top. Each
+level's analysis takes its supply only at the points where the level above joins it:
 
 .. list-table::
    :header-rows: 1
@@ -663,13 +663,18 @@ Both scripts read the mesh settings of the cluster's flow, and with ``--check`` 
 configuration differs from them. A lane's figure therefore includes the drop along M5 between the
 stacks, and the top's figure the drop in the mesh and the stacks.
 
-A lane draws about 61 mW, of which 48 mW is SRAM (4 x 2 + 1 x 6 + 2 x 4 + 4 x 6 + 1 x 2 mW, at the
-estimates of 2 mW for a 256x32 or 64x64, 4 mW for a 256x64 and 6 mW for a 256x128 or 64x256). Note that
-the top's analysis counts the spine's cells only. The lane's Liberty views carry no power, and a lane's
-power given to the analysis as one figure is drawn at a single node, which gave 15% of drop there. The
-lanes' own current in the top's mesh is estimated by hand instead: 87 mA per lane spread over its area gives
+The plan estimates a lane's power at about 61 mW, of which 48 mW is SRAM (4 x 2 + 1 x 6 + 2 x 4 + 4 x 6 +
+1 x 2 mW, at the specification's estimates of 2 mW for a 256x32 or 64x64, 4 mW for a 256x64 and 6 mW for a
+256x128 or 64x256). Sign-off of lane run 19 reported 102.9 mW, because it adds those estimates to each
+macro's own Liberty power (run record *Lane static IR drop on run 19*).
+
+Note that the top's analysis counts the spine's cells only. The lane's Liberty views carry no power, and a
+lane's power given to the analysis as one figure is drawn at a single node. A trial of that gave 15% of drop
+at the node, and the run that gave it is not recorded. The lanes' own current in the top's mesh is
+therefore estimated from the layer resistance instead. At 87 mA per lane spread over its area, the drop is
 about 5.9 mV along an M9 strap between two Pad straps, 1.5 mV along an M8 strap between two M9 straps and
-1.2 mV in a via stack of 8 cuts a level, about 8.6 mV or 1.2% in the middle of a lane.
+1.2 mV in a via stack of 8 cuts a level. That is about 8.6 mV, or 1.2%, in the middle of a lane. This figure
+is an estimate from the planned 61 mW, and it grows in proportion to the lane's real current.
 
 
 Clocking
@@ -706,14 +711,15 @@ the lane's ``ring_clk`` pin then delays it to the core tree's mean arrival. In s
 both trees, and without that delay every path between them, and every ring port against the shift
 budgets, would see the difference of the two trees (about 300 ps) as skew.
 
-The cluster's first pass (runs/cluster_route_first.rst) shows what this balancing costs. The lanes'
-clock pins are reached at about 0.6 ns and the spine's registers at about 1.05 ns, and over a tree of that
-length the 5% derates open about 100 ps of hold at every input port, whose budget counts from the
+The first cluster clock trees (cluster runs C6 to C10) show what this balancing costs. From run C7 on, the
+lanes' clock pins were reached at about 0.6 ns and the spine's registers at about 1.05 ns. Over a tree of
+that length the 5% derates open about 100 ps of hold at every input port, whose budget counts from the
 registers' mean arrival. Each input then takes several delay cells.
 
-The core is pipelined for 943 ps at the slow corner. An SRAM read takes 218 ps from clock to output (240 ps
-with the 10% derate) and an SRAM input needs 50 ps of setup, so every macro output is registered before
-further logic, and every macro input is driven from a register.
+The core is pipelined for 943 ps at the slow corner. An SRAM read takes an estimated 218 ps from clock to
+output (240 ps with the 10% derate), from the kit's typical-only view, and an SRAM input needs 50 ps of
+setup. Every macro output is therefore registered before further logic, and every macro input is driven from
+a register.
 
 Where a group of registers loads rarely, its clock passes a clock gate: the input queue entries, the stash
 entries, the output queue entries and the merge and rewrite datapath while idle. The gate's wrapper opens
@@ -792,9 +798,10 @@ passes both muxes and drives both trunks, so it needs no tree of its own.
      - up to 120 per row
      - 120 to 190
 
-Lengths are those of the outline with a 235.44 um lane pitch, and the delays are from placement parasitics,
-which take every clock wire as M5. A wide M7 wire has about a fifth of that resistance, so the trunk's real
-delay is lower. At the 241.92 um pitch each segment is 121 um, and the trunk keeps the same buffers.
+Lengths are those of the earlier outline with a 235.44 um lane pitch. The delays are from placement
+parasitics, which take every clock wire as M5, and the run that gave them is not recorded. A wide M7 wire
+has about a fifth of that resistance, so the trunk's real delay is lower. At the 241.92 um pitch each
+segment is 121 um, and the trunk keeps the same buffers.
 
 Clock targets
 -------------
@@ -806,7 +813,7 @@ the clock one lane insertion after the lane's ``clk`` pin. Lane run 20 puts the 
 lane budgets, the 23 ps between the 427 ps that a station needs and the 450 ps output budget, so each tree's
 mean is set within half a delay buffer (13 ps, the ``BUFx4`` step being about 25 ps) of its target at SS.
 
-The skew among the eight lane pins must be small against the 47 ps (5% of 943 ps) that sign-off allows
+The skew among the eight lane pins must be small against the specification's limit of 47 ps (5% of 943 ps)
 between any port register and the mean, because the spine's registers inherit it. The mirrored trunk makes
 the eight paths equal, so the target is 10 ps, left mostly to placement.
 
@@ -815,7 +822,7 @@ about a tenth of the register insertion, because its budget counts from a regist
 should therefore take no more than about a third of the period (300 ps), which puts the spine's registers
 at about 650 ps. With placement parasitics, whose M5 clock wires overstate the trunk, the lane pins are
 reached at 504 ps and the spine's registers at 850 ps at SS, against 635 ps and 1,132 ps with the tree
-builder's own tree on the same placement.
+builder's own tree. All four figures come from the placed database of cluster run C11, before repair.
 
 The balance holds at SS only. The delay buffers (``BUFx4_ASAP7_75t_L``, 25.6 ps at SS and 13.3 ps at FF)
 shrink more from SS to FF than the lane's insertion (327.5 to 217.5 ps in lane run 24's tree views), so
@@ -840,13 +847,14 @@ each chain against its polarity as inserted. In the RTL the scan outputs are tie
 
 The flow swaps every flop for a scan flop after the floorplan and stitches the chains by location after
 placement. A chain leaves its ports along one half of the block and comes back along the other, so that
-both ends lie near the ports: in a lane, whose scan pins are at mid height on the spine edge, it runs to
-the south edge, jumps to the north edge and comes back down; in the spine, whose pins are at the south end,
+both ends lie near the ports. In a lane, whose scan pins are at mid height on the spine edge, it runs to
+the south edge, jumps to the north edge and comes back down. In the spine, whose pins are at the south end,
 it runs north along the west half and back along the east half. Within a band of eight rows it runs west to
 east and back. The flops behind one clock gate are kept together and enter the chain at their centre, so
 that a chain changes between gated branches of the tree once for each gate. Each scan output is driven by a
-buffer at its port. The lane's chain 0 holds 9,978 flops and chain 1 holds 82; the spine's chain 16 holds
-5,892 and chain 17 holds 22, so the cluster's longest chain is 9,978 flops long.
+buffer at its port. In the scan shift check on cluster run C10 with the lane netlist of run 19, a lane's
+chain 0 held 9,978 flops and chain 1 held 82. The spine's chain 16 held 5,892 flops and chain 17 held 22,
+so the cluster's longest chain was 9,978 flops long.
 
 ``scan_en`` is the test enable of every clock gate, so all gates are open while shifting.
 
@@ -892,14 +900,15 @@ What each reset does
 --------------------
 
 ``rst_n`` alone resets the spine's distributor, collector and ``core_ready``, and in every lane the front
-end, the back end, the counters, the ring registers and both sides of the ring crossing. Strings and results in flight are lost. The ring
-keeps running. A ring access to a lane whose core is in reset is answered at once with the core-in-reset
-bit set and data 0. After release each lane clears its table, then sends its sixteen initial credits.
+end, the back end, the counters, the ring registers and both sides of the ring crossing. Strings and results
+in flight are lost. The ring keeps running. A ring access to a lane whose core is in reset is answered at
+once with the core-in-reset bit set and data 0. After release each lane clears its table, then sends its
+sixteen initial credits.
 
 ``ring_rst_n`` alone resets the ring root, every lane's ring node and both sides of every lane's crossing.
-Packets on the ring and an access in progress are lost, so the ring master must be reset with it or give
-up its outstanding request. The lanes' ring registers keep their values, and a write that the core had already performed stays
-written. Strings and results are not affected.
+Packets on the ring and an access in progress are lost, so the ring master must be reset with it or give up
+its outstanding request. The lanes' ring registers keep their values, and a write that the core had already
+performed stays written. Strings and results are not affected.
 
 Both together reset everything. The page bus registers have no reset, so the page bus passes data through
 either reset.
@@ -998,8 +1007,8 @@ Ring
 The register ring lets an outside master on ``ring_clk`` read and write 16-bit registers in each lane. Bytes
 travel from the ``ring_in`` pins through the root's input register to lane E0, then E1, E2, E3, W3, W2, W1,
 W0, and through the root's output register to the ``ring_out`` pins. Each lane registers ``ring_in`` and
-drives ``ring_out`` from a register, so a byte spends one ring cycle in each node and the ring is 10
-registers from pin to pin.
+drives ``ring_out`` from a register, so a byte spends two ring cycles in each node and passes 18 registers
+from pin to pin.
 
 Packets
 -------
@@ -1031,8 +1040,7 @@ Access
 ------
 
 A lane is addressed by hop count, so the lanes need no identity straps. E0 to E3 are hops 0 to 3 and W3 to
-W0 hops 4 to 7, so hop k reaches lane k for E lanes and lane 11 - k for W lanes. Each node registers ``ring_in``
-and drives ``ring_out`` from a register, so a byte spends two ring cycles in a node. A node forwards a request
+W0 hops 4 to 7, so hop k reaches lane k for E lanes and lane 11 - k for W lanes. A node forwards a request
 with a hop count other than 0 with the count reduced by 1. It takes a request with hop count 0, sends idles
 in its place, performs the access in the core domain, and sends the response at the next idle: the header
 with bit 7 set, bit 6 as requested and bits 5:0 zero, the same address, and the read data or, for a write,
