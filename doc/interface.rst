@@ -2,10 +2,11 @@
 Maxixe-DICT interface
 =====================
 
-This document gives what you see at the ports of ``dict_lane`` and ``dict_cluster`` and in the ring
-registers, and the outcome wherever two requests can meet on one address or resource. The word formats, the
-ring packet format and the reset lengths are in the *Maxixe-DICT specification*, sections Word formats,
-Ring and Resets.
+``dict_cluster`` takes string words from the stripe parser in four 128-bit slots and returns results to the
+stripe writer in two, and each of its eight ``dict_lane`` partitions takes and returns up to one 128-bit
+word per cycle. Strings and results move as single-cycle transfers against credit pulses, and each lane
+holds 16-bit registers that you reach over the register ring. The word formats, the ring packet format and
+the reset lengths are in the *Maxixe-DICT specification*, sections Word formats, Ring and Resets.
 
 Both levels follow the same rules. Every transfer is a single-cycle pulse or word, sampled at the rising edge
 of the port's clock. Credit ports carry one credit per cycle in which they are 1. Control outputs are 0
@@ -172,9 +173,9 @@ reset. The register has no reset, so ``page_out`` is unknown until the first wor
 Ring
 ----
 
-``ring_in`` is registered, and ``ring_out`` is driven from a register, so a byte that is forwarded leaves one
-ring cycle after it arrives. The packet format and the node's behaviour are in the specification, section
-Ring. During ring reset ``ring_out`` is 9'h000.
+``ring_in`` is registered, and ``ring_out`` is driven from a register. The packet format, the node's
+behaviour and the latency through a node are in the specification, section Ring. During ring reset
+``ring_out`` is 9'h000.
 
 Reset
 -----
@@ -346,9 +347,10 @@ Ready
 -----
 
 ``core_ready`` is a registered output, driven from the core reset tree. It falls no later than the lanes
-enter core reset and rises in the same cycle as they leave it. While it is low, the cluster ignores ``str_in_valid`` and ``res_out_credit``, and you must clear your credit counts for
-both ports and send nothing. From the first cycle in which it is high, the cluster takes both. Grant your
-initial output credits after it rises. String credits follow later, after each lane's table clear.
+enter core reset and rises in the same cycle as they leave it. While it is low, the cluster ignores
+``str_in_valid`` and ``res_out_credit``, and you must clear your credit counts for both ports and send
+nothing. From the first cycle in which it is high, the cluster takes both. Grant your initial output credits
+after it rises. String credits follow later, after each lane's table clear.
 
 Strings in
 ----------
@@ -364,8 +366,8 @@ Results out
 
 Each slot carries one result with its column, kind and last flag, and either slot may be valid alone. The
 results of one lane leave in the lane's order, and when both slots carry results of one lane, slot 0 holds
-the earlier one. Results of different lanes interleave in any order. Without contention a result reaches the pins within 6
-cycles of the lane's output register.
+the earlier one. Results of different lanes interleave in any order. Without contention a result reaches the
+pins within 6 cycles of the lane's output register.
 
 The cluster keeps a count of output credits. Each 1 on a bit of ``res_out_credit`` adds one, and each valid
 slot uses one. You may grant two credits in one cycle. Keep at most 255 credits outstanding.
@@ -381,10 +383,9 @@ until the first word has passed.
 Ring
 ----
 
-The ring master drives ``ring_in`` and reads ``ring_out`` on ``ring_clk``. A byte passes 18 registers from
-pin to pin: the root's input register, two in each of the eight lanes (the ``ring_in`` port register and
-the ``ring_out`` register) and the root's output register. A response therefore leaves ``ring_out`` at least
-18 ring cycles after its request entered ``ring_in``, plus the time of the access in the lane's core.
+The ring master drives ``ring_in`` and reads ``ring_out`` on ``ring_clk``. A response leaves ``ring_out``
+no earlier than the ring's latency from pin to pin after its request entered ``ring_in``, plus the time of
+the access in the lane's core. The specification gives that latency in section Ring.
 
 
 Ring registers
@@ -453,14 +454,15 @@ Where requests meet
 ===================
 
 Each case below gives the outcome, or states that the order is free, wherever two requests can meet on one
-address or resource. Cases R2-1 to R2-5 refer to the design review.
+address or resource. Cases R2-1 to R2-5 are those of the *Maxixe-DICT design review*.
 
 Lookup against insert on one set
 --------------------------------
 
 A row can reach the table while an older row's insert to the same set is still in the pipeline. A younger row
-with the same string takes the older insert's ID and inserts nothing. A younger new string chooses its way
-with the older insert's way counted as taken, and likewise for stash entries (R2-1). A lookup never reads a
+with the same string takes the older insert's ID and inserts nothing. The older new string takes the first
+free way, and a younger new string chooses its way with the older insert's way counted as taken. When the
+set has no free way left, they take different stash entries in the same way (R2-1). A lookup never reads a
 bank in the cycle in which an insert writes it, because each insert takes a bubble. The outcome is exactly
 that of looking up the rows one at a time in row order: IDs in order of first appearance, and every
 distinct string held once.
@@ -470,7 +472,8 @@ Table clear against a lookup
 
 They never meet. After a reset the lane sends no credit until the clear has finished, so no word arrives
 during it. After a close word the next stripe's first lookup waits until the clear has finished and the
-back end has queued the previous stripe's status word (R2-2). A stripe that repeats the strings of the
+back end has queued the previous stripe's status word (R2-2). Meanwhile the lane takes up to 16 words of
+the next stripe into its input queue and then sends no credit. A stripe that repeats the strings of the
 stripe before it gets IDs 0, 1, 2 and so on afresh, and never matches an entry left by it.
 
 Two candidates for one heap read
@@ -545,19 +548,6 @@ With no output credit, the cluster drives no valid slot. Its buffer fills, it st
 the lanes hold their results and stall their back ends, and their input queues fill in turn. No result or
 word is lost or reordered, and traffic resumes with the first credit. Because a lane starts a stripe only
 after the previous stripe's status word is queued, a stalled back end never stalls a lookup.
-
-Two new strings of one set (R2-1)
----------------------------------
-
-Two new strings of one set in flight at once take different ways, the older the first free way. When the
-set has no free way left, they take different stash entries.
-
-Next stripe during the previous one (R2-2)
-------------------------------------------
-
-Words of the next stripe offered while the back end still holds the previous stripe wait in the input queue.
-The lane takes up to 16 of them and then stops sending credits. The first lookup of the next stripe comes
-after the previous status word is queued and the table clear has finished.
 
 Credits across a core reset (R2-3)
 ----------------------------------
