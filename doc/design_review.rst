@@ -2,20 +2,20 @@
 Maxixe-DICT design review
 =========================
 
-The plan was reviewed before any design work, from the block implementation specification and the plan
-alone, by working concrete cases through it and recomputing its budgets. The fixes of that review were then reviewed in the same way.
-Cases DR-1 to DR-12 come from the first review and cases R2-1 to R2-5 from the second. Every fix below is in
-the specification, the interface description and the RTL. The bench runs named below passed in the sign-off
-command's bench check of both levels on the RTL of commit 63f5b14 (lane stripe_cycles 10,298, cluster
-10,306). A run marked planned has not run yet.
+The plan was reviewed before any design work by working concrete cases through it and recomputing its
+budgets, and the fixes of that review were reviewed in the same way. Cases DR-1 to DR-12 come from the first
+review and cases R2-1 to R2-5 from the second. Every fix below is in the *Maxixe-DICT specification*, the
+*Maxixe-DICT interface* and the RTL. The bench runs named below passed in the sign-off command's bench check
+of both levels on the RTL of commit 63f5b14 (lane stripe_cycles 10,298, cluster 10,306). A run that has not
+been made is marked as such.
 
 Later changes to the microarchitecture or the clock architecture are reviewed in the same way, each in a
 section of its own after the table, by reading the change in full and working cases through it. Findings
 that still need action are listed there as open items.
 
-The lane bench runs are basic, workload, collisions, stash, overflow, followups, back_to_back, credits, ring,
-resets, ring_cut and random. The cluster bench runs are smoke, workload, one_lane, three_lanes, lane_after_idle, ring,
-resets, page and credits.
+The lane bench runs are basic, workload, collisions, stash, overflow, followups, back_to_back, credits,
+ring, resets, ring_cut and random. The cluster bench runs are smoke, workload, one_lane, three_lanes,
+lane_after_idle, ring, resets, page and credits.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +77,7 @@ resets, page and credits.
      - ``NET_WIDTH`` takes only 2, 4 and 8, checked at elaboration, and the cell-count rule chooses among
        them.
      - ``scripts/check_net_width.sh``: widths 3, 5 and 6 must fail to elaborate, 2, 4 and 8 must pass.
-       Passed, and seen to fail with the check removed. Lane bench workload at width 2 passed.
+       Passed. A run with the check removed failed. Lane bench workload at width 2 passed.
    * - DR-6
      - A lane's IR analysis fed from every M5 strap along its whole length shows about 0.02 mV. The real
        drop along lane M5 between the top's M8 feed points (6 mW on the 1,556 um\ :sup:`2` of a
@@ -86,9 +86,10 @@ resets, page and credits.
      - M8 straps at most 30 um apart over the lanes, with a via stack to every lane M5 strap that they
        cross. The lane's analysis takes its supply only at those points.
      - Lane sign-off IR run with those sources, and the project's script that adds the drops of both
-       levels. Partly done: the top's mesh pitch is 26.16 um, nine to a lane pitch, so all eight lanes are
-       fed at the same points, and the lane's sign-off sources are generated from the mesh settings and
-       checked in CI. No IR run has been made yet.
+       levels. Partly done. The mesh pitch is 26.880 um, nine to a lane pitch, so all eight lanes are fed
+       at the same points, and the lane's sign-off sources are generated from the mesh settings and checked
+       in CI. On the earlier outline, lane run 20's sign-off IR run reads 5.66% against the lane's 1%
+       (open), and its sum with cluster run C11 reads 10.69% against 3% (failed).
    * - DR-7
      - The sort key was bits 115:0 of the word, which puts the length above byte 0, so "b" sorts before
        "aa".
@@ -111,7 +112,9 @@ resets, page and credits.
        first cycle after reset.
      - moderate
      - The clock gate wrapper ORs the reset into the enable.
-     - Four-state reset simulation, and gate-level simulation from random and all-ones states. Planned.
+     - Four-state reset simulation (``make reset-x-lane``, ``make reset-x-cluster``) on the final netlist
+       of cluster run C10 and the routed lane netlist of run 19. Passed. Gate-level simulation from random
+       and all-ones states has not run.
    * - DR-10
      - At the fast corner a flop driving an SRAM input has about 29 ps from clock to output, against the
        macro's 50 ps hold and 10 ps of uncertainty. Each of the lane's about 1,650 SRAM input pins needs one
@@ -122,7 +125,8 @@ resets, page and credits.
      - Lane hold at the fast corner in the sign-off timing run, and the cell count after clock tree
        synthesis in the run table. Partly done: in lane run 17 the 13 SRAM clock pins arrive 55 to 99 ps
        before the registers' mean, the lane has 55,223 cells after the tree, and the outline is
-       recomputed in the specification. The sign-off timing run has not been made.
+       recomputed in the specification. Lane run 20's sign-off reads -79.0 ps hold at FF, which is
+       open.
    * - DR-11
      - ``NET_WIDTH`` = 2 has 127 run-pair starts over seven passes. At two cycles each to load both heads
        the stripe takes about 10,604 cycles.
@@ -190,22 +194,22 @@ Collector grant rule
 ====================
 
 Commit 7eb8ede lets lanes that hold a bank be granted while the first lane in round robin order waits for
-one (specification, section Result rate, and interface description, section Collector grants among
-lanes). The collector's RTL was read in full after the change, with the change itself, both document
-sections and the run record of the cluster result rate.
+one (*Maxixe-DICT specification*, section Result rate, and *Maxixe-DICT interface*, section Collector
+grants among lanes). The collector's RTL was read in full after the change, with the change, both document
+sections and the run record *Cluster result rate*.
 
-The cluster bench was run with ``signoff run signoff/dict_cluster.toml --only design,bench``. Both checks
-passed, with 1,679 results per 1000 cycles in ``three_lanes``, 1,610 in ``eight_lanes`` and
-``stripe_cycles`` 10,306. A scratch testbench outside the repository joined eight copies of the lane's
-output queue to the collector. It numbers each lane's results, checks their order and count at the
-pins, allows one write per bank and cycle, and requires every credit back and every entry free at the
-end. It also counts the grants that pass each eligible lane. It ran six traffic patterns (eight lanes at
-full rate, mixed rates, one slow lane, output credits withheld for 40 to 400 cycles at a time, random
-rates, three lanes) and twelve seeds of the random pattern, on the new collector and on the one before
-the change. It failed, as it should, on a copy in which the second grant's bank takes the first lane as
-owner (results lost, 12 entries left reserved). The collector alone was synthesized before and after
-the change with Yosys and ABC at 943 ps on the LVT slow-corner libraries and timed in OpenSTA with an
-ideal clock and no wires. Coverage, mutants, gate-level simulation and the cluster flow were not run.
+The cluster bench passed its design and bench checks (``signoff run signoff/dict_cluster.toml --only
+design,bench``), with 1,679 results per 1000 cycles in ``three_lanes``, 1,610 in ``eight_lanes`` and
+``stripe_cycles`` 10,306. A scratch testbench outside the repository joined eight lane output queues to
+the collector. It checked the order and count of each lane's results, one write per bank and cycle, and
+every credit and entry returned at the end, and it counted the grants that passed each eligible lane. It
+ran six traffic patterns (eight lanes at full rate, mixed rates, one slow lane, output credits withheld for
+40 to 400 cycles at a time, random rates, three lanes) and twelve random seeds, on the collector before and
+after the change. It failed on a copy in which the second grant's bank takes the first lane as owner
+(results lost, 12 entries left reserved). The collector alone was synthesized before and after the change
+with Yosys and ABC at 943 ps on the LVT slow-corner libraries and timed in OpenSTA with an ideal clock and
+no wires. Coverage, mutants, gate-level simulation and the cluster flow were not run. Checks made outside
+the repository are not kept.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +248,7 @@ ideal clock and no wires. Coverage, mutants, gate-level simulation and the clust
        does not restart it. The scratch bench counted at most 59 grants (7 before the change). The bound
        is in grants: in cycles a wait lasts as long as the writer withholds credits (732 cycles in the
        scratch run with long credit gaps), as before the change. Nothing in the project checks the bound
-       that the interface description gives, because the cluster bench cannot see grants.
+       that the *Maxixe-DICT interface* gives, because the cluster bench cannot see grants.
      - moderate
      - Done. ``tb/dict_spine_collector_tb.sv`` joins eight lane output queues to the collector and counts,
        in the collector's cycle, the grants that pass each eligible lane. ``scripts/collector_bench.sh``
@@ -306,22 +310,21 @@ Collector grant select
 Commit 9c867f3 picks the passing lanes beside the lanes in order and lets a first lane that cannot be
 served take the passing grants' banks, so that the wait is decided in the same AND-OR as the first lane's
 own bank. Commit 3114bd4 adds the bench of the collector alone (``tb/dict_spine_collector_tb.sv``,
-``scripts/collector_bench.sh``), commit 4684547 rewords the specification, section Result rate, and
-commit b40d1af records the result under CG-3, CG-4 and CG-5 above. All four changes were read in full, with
-the collector's RTL as it now stands, the specification, sections Spine and Result rate, and the interface
-description, section Collector grants among lanes.
+``scripts/collector_bench.sh``), commit 4684547 rewords the *Maxixe-DICT specification*, section Result
+rate, and commit b40d1af records the result under CG-3, CG-4 and CG-5 above. All four changes were read in
+full, with the collector's RTL as it now stands, the specification, sections Spine and Result rate, and the
+*Maxixe-DICT interface*, section Collector grants among lanes.
 
-``make collector-bench`` passed 12 of 12 runs in 13 s, with at most 59 grants passing an eligible lane,
-and its run with the limit at 7 failed as required. ``signoff run signoff/dict_cluster.toml --only
-design,bench`` passed, with ``stripe_cycles`` 10,306, 1,679 results per 1000 cycles in ``three_lanes``
-and 1,610 in ``eight_lanes``. The equivalence check of the collector before and after 9c867f3 was run
-again on the committed files, once as recorded and once with the gated entries written as enabled
-flops. The collector bench was also run on altered copies of the collector and of the bench, and on
-copies with probes of the wait logic, all outside the repository. The quick synthesis was repeated for the
-committed collector. The recorded netlists of the other mappings were timed again, this time with the
-clock uncertainty. A SymbiYosys cover of the cap holding back a grant was stopped unfinished at 16
-cycles after 6 minutes. Coverage, mutants, gate-level simulation, the four-state reset simulation and
-the cluster flow were not run, and a reset during a wait was not run on its own.
+``make collector-bench`` passed 12 of 12 runs in 13 s, with at most 59 grants passing an eligible lane, and
+its run with the limit at 7 failed as required. ``signoff run signoff/dict_cluster.toml --only
+design,bench`` passed with the same figures as above. The equivalence check of the collector before and
+after 9c867f3 was run again on the committed files, once as recorded and once with the gated entries written
+as enabled flops. The quick synthesis was repeated for the committed collector, and the recorded netlists of
+the other mappings were timed again with the clock uncertainty. Outside the repository, the collector bench
+was run on altered copies of the collector and of the bench and on copies with probes of the wait logic, and
+a SymbiYosys cover of the cap holding back a grant was stopped unfinished at 16 cycles after 6 minutes.
+These checks are not kept. Coverage, mutants, gate-level simulation, the four-state reset simulation and the
+cluster flow were not run, and a reset during a wait was not run on its own.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +389,7 @@ the cluster flow were not run, and a reset during a wait was not run on its own.
        mechanism alone.
      - minor
      - Open. Prove the bound of 135 on the collector with the lane output queues, or add a directed run
-       that keeps the lowest reserved bank full while the other banks turn over, seen to fail without the
+       that keeps the lowest reserved bank full while the other banks turn over and that fails without the
        cap. Otherwise state in the specification that the cap is a backstop that traffic seldom reaches.
    * - GS-5
      - The limit of 8 credits outstanding, which the bench checks with each grant.
@@ -396,7 +399,7 @@ the cluster flow were not run, and a reset during a wait was not run on its own.
        run. The check of grants to eligible lanes therefore tests the request and not the limit.
      - minor
      - Open. Delay the credits or results between the queues and the collector in one run, as long as the
-       far pair's 7-cycle loop, so that the limit binds, and see the run fail without it.
+       far pair's 7-cycle loop, so that the limit binds, and check that the run fails without it.
    * - GS-6
      - The path figures: 1,353 ps to 814 ps on the grant path, and the result select at 922 ps, at 943 ps.
      - The quick synthesis of the committed collector repeats the recorded netlist exactly (10,584 cells).
@@ -429,12 +432,12 @@ Cluster clock trunk
 
 Commits 358d82c and d7aac82 build a trunk up the spine for ``clk`` and one for ``ring_clk``, each from its
 clock mux, with mirrored branches to one tap per lane row, and balance the spine's own trees to the lane
-insertion. The settings and both hook scripts of the cluster's clock tree stage were read in full, with
-the specification, sections Cluster clock trunk and Clock targets, and the lane port budgets. Against
-them were read the platform's technology LEF for M6 and M7, the flow's KLayout deck for ASAP7, the sign-off
-command's list of rules that stock blocks break, the platform's global routing script, and the hand-off
-views and sign-off figures of lane run 20. The flow was not run. The figures below come from those files
-and from arithmetic.
+insertion. The settings and both hook scripts of the cluster's clock tree stage were read in full against
+the *Maxixe-DICT specification*, sections Cluster clock trunk and Clock targets, and *Maxixe-DICT budgets*.
+They were checked against the platform's technology LEF for M6 and M7, the flow's KLayout deck for ASAP7,
+the sign-off command's list of rules that stock blocks break, the platform's global routing script, and the
+hand-off views and sign-off figures of lane run 20. The flow was not run, and the figures below come from
+those files and from arithmetic.
 
 .. list-table::
    :header-rows: 1
