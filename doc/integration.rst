@@ -120,7 +120,7 @@ leaves at ``scan_out[k]``.
 
    * - Chains
      - Tree
-     - Flops in each (last measured)
+     - Flops in each (cluster run C10, lane run 19)
    * - 0, 2, 4, ... 14
      - ``clk``
      - 9,978 (lane)
@@ -134,8 +134,8 @@ leaves at ``scan_out[k]``.
      - ``ring_clk``
      - 22 (spine)
 
-The lengths are those given in the *Maxixe-DICT specification*, section Modes and test, from the run
-that it names. The order of each chain is written by the flow to ``scan_chains.txt`` in each level's build
+The lengths are those of the scan shift check that the *Maxixe-DICT specification* gives in section Modes
+and test. The order of each chain is written by the flow to ``scan_chains.txt`` in each level's build
 folder, and ``make scan-shift-cluster`` shifts through every chain of the final netlist. A chain may be
 inverted by the scan flops' inverted outputs, so compare each chain against its polarity as stitched.
 
@@ -152,9 +152,9 @@ pitch is set by ``MESH_PITCH`` in the cluster settings: 26.160 um in run C11, an
 recomputed outline, so that nine pitches make one lane pitch. Via stacks join the M8 straps to each lane's
 M5 straps and to the spine's own grid.
 
-The LEF gives the M9 straps as the supply pins. You must connect every M9 strap of each rail from above
-or along M9 at its full width, and hold each at the nominal supply, because the block's drop analysis
-takes its supply at every strap. The static drop limit of 3% per rail is shared as 1.0% in a lane and
+The LEF gives the M9 straps as the supply pins. You must connect every M9 strap of each rail from above or
+along M9 at its full width, and hold each at the nominal supply, because the block's drop analysis takes its
+supply at every strap. The specification's static drop limit of 3% per rail is shared as 1.0% in a lane and
 2.0% in the top. The drop of your own grid down to the M9 straps is not part of it.
 
 Port budgets
@@ -229,8 +229,8 @@ The following were not run at the time of writing, so treat them as open:
 * No chip-level run has read the LEF, Liberty or SDC. The LEF's supply pins were rewritten by the flow
   from the M9 straps and were checked only by reading the file.
 * The views and figures in this guide come from run C11 and the lane views of run 19, on the old outline.
-  Neither level is signed off (*Maxixe-DICT budgets*, section Budgets against flat timing, and the
-  sign-off records in ``runs/``).
+  Neither level is signed off (*Maxixe-DICT budgets*, section Budgets against flat timing, and the run
+  records of lane run 20 and cluster run C11).
 * The three SPEF files are one extraction, because the kit has a single RC model. No RC corner was
   checked.
 * The Liberty models are for functional mode. Scan shift is timed only in the block's own shift-mode
