@@ -807,7 +807,7 @@ Clock targets
 -------------
 
 The lane's and the spine's port budgets both count from the mean clock arrival at their own registers
-(see the lane port budgets), so a path between them is timed correctly only if the spine's registers see
+(see *Maxixe-DICT budgets*), so a path between them is timed correctly only if the spine's registers see
 the clock one lane insertion after the lane's ``clk`` pin. Lane run 20 puts the mean at 331.4 ps at SS and
 202.1 ps at FF. The balance must hold within the smallest margin left in the
 lane budgets, the 23 ps between the 427 ps that a station needs and the 450 ps output budget, so each tree's
@@ -828,7 +828,7 @@ The balance holds at SS only. The delay buffers (``BUFx4_ASAP7_75t_L``, 25.6 ps 
 shrink more from SS to FF than the lane's insertion (327.5 to 217.5 ps in lane run 24's tree views), so
 at FF the spine's registers come about 46 ps before the lanes' (cluster run E6). Inputs whose budget counts
 from the spine's mean and which reach a lane with no spine register between, the north lanes' ``page_in``,
-see that as a hold loss (see the lane port budgets). With global-route parasitics the trunk reaches the
+see that as a hold loss (see *Maxixe-DICT budgets*). With global-route parasitics the trunk reaches the
 lane pins at about 310 ps at SS and a spine register at about 730 ps (E6), near the targets above.
 
 
