@@ -4,8 +4,8 @@ Cluster placement on the new lane outline
 This run (C3) takes the cluster through synthesis, floorplan, placement and
 their checks with ``make cluster-place``, on the lane of run 10 (149.472 by
 224.910 um) and with the committed functional constraints. The two earlier
-trials (C1, C2) needed a copy of the constraints and a placement step run by
-hand, because the floorplan check failed on the constraints. All flow checks
+trials (C1, C2) needed a copy of the constraints and a placement step run
+outside the flow, because the floorplan check failed on the constraints. All flow checks
 now pass at both stages:
 
 .. code-block:: text

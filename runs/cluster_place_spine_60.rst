@@ -3,8 +3,8 @@ Cluster placement trial, spine 60 um
 
 The first trial routed globally without overflow at a 90 um spine, with M6 and M7 almost unused.
 This run repeats it with the spine at 60.024 um and nothing else changed: the same trial lane
-abstract, the same copy of the functional constraints, and the placement step run by hand after the
-floorplan check that fails on the constraints (see the record of the 90 um trial).
+abstract, the same copy of the functional constraints, and the placement step run outside the flow
+after the floorplan check that fails on the constraints (see the record of the 90 um trial).
 
 The 858 cluster pins at the spine's south end alternate between M5 and M7, 0.068 um apart, so pins
 on one layer stand about 0.14 um apart. The page bus pins sit above and below the lane page pins,

@@ -26,8 +26,8 @@ The floorplan checks failed on the constraints, not on the layout:
 
 The unconstrained endpoints are ``scan_out`` pins, which the lane view leaves without arcs until the
 lane's chains are stitched. To reach placement, the trial used a copy of the functional constraints
-with input delays on the three pins and a false path to ``scan_out``, and ran the placement step by
-hand after the failed check. The committed constraints and the lane view still need those fixes.
+with input delays on the three pins and a false path to ``scan_out``, and ran the placement step
+outside the flow after the failed check. The committed constraints and the lane view still need those fixes.
 
 Each M8 strap over a lane carries a via stack to every lane M5 strap that it crosses: 250 stacks for
 VDD and 275 for VSS on ``u_lane_0``, with 10 and 11 straps 20 um apart per rail.

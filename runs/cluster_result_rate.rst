@@ -46,23 +46,24 @@ The bench was run with
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 6 s
    PASS  bench        15 of 15 items passed, 63 s
    PASS  coverage     3 of 3 items passed, 68 s
    PASS  mutants      2 of 2 items passed, 708 s
    figures: bench_stripe_cycles=10306 bench_results_per_1000_cycles=1679
 
-=====================================  ===============  ===============  ===============  ===============
-Figure                                 ``three_lanes``  ``three_lanes``  ``eight_lanes``  ``eight_lanes``
-                                       before           after            before           after
-=====================================  ===============  ===============  ===============  ===============
-Results in the window                  754              665              2,044            1,760
-Cycles in the window                   522              396              3,323            1,093
-Results per 1000 cycles                1,444            1,679            615              1,610
-Dictionary of one lane (cycles)        528              398 to 472       3,302 to 3,318   528 to 1,377
-Stripe, first word to status (cycles)  not full         not full         17,112 to 17,148 14,584 to 15,280
-=====================================  ===============  ===============  ===============  ===============
+The lock check did not apply, because the checkout has no lock file.
+
+=====================================  ===============  ===============  ================  ================
+Figure                                 ``three_lanes``  ``three_lanes``  ``eight_lanes``   ``eight_lanes``
+                                       before           after            before            after
+=====================================  ===============  ===============  ================  ================
+Results in the window                  754              665              2,044             1,760
+Cycles in the window                   522              396              3,323             1,093
+Results per 1000 cycles                1,444            1,679            615               1,610
+Dictionary of one lane (cycles)        528              398 to 472       3,302 to 3,318    528 to 1,377
+Stripe, first word to status (cycles)  not full         not full         17,112 to 17,148  14,584 to 15,280
+=====================================  ===============  ===============  ================  ================
 
 The workload's ``bench_stripe_cycles`` stays at 10,306, because a lane streaming alone always finds a
 bank. The mutants check caught 28 of 30 mutants over all modules and 18 of 20 in control logic, against
@@ -78,7 +79,7 @@ The stripe time of ``eight_lanes`` is mostly ingest, because the four string slo
 each lane gets a word every other cycle. It is not held to the 10,500 cycles of the specification, which
 are counted with one column fed at one word per cycle and its results drained without contention.
 
-The check was seen to fail on two bad inputs in scratch copies of the bench. With the required rate
+The check failed on two bad inputs in scratch copies of the bench. With the required rate
 raised to 1,500 per 1000 cycles, ``three_lanes`` printed
 ``BENCH FAIL run three_lanes cycle 4846: 1444 results per 1000 cycles while 3 or more lanes stream,
 required 1500``. With the window set to four or more lanes, which that run never reaches, it printed

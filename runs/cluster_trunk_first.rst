@@ -31,8 +31,8 @@ late against a 12 ps tolerance, with a delay step of about 25 ps. The
 balance now takes back a buffer from a tree more than half a step late, and
 the tolerance is half a step (13 ps). The lane pins are reached at about
 800 ps in the placement estimate (eight ``BUFx16f`` of about 97 ps each on
-the clock wire model), which the routed trunk on M7 should lower (review
-item CT-6, not yet measured).
+the clock wire model), which the routed trunk on M7 should lower (item
+CT-6 of the *Maxixe-DICT design review*, not yet measured).
 
 Global routing
 --------------
@@ -58,16 +58,19 @@ E2, placement              -49.9       -49.5
 E4, after the tree         -63.2       -45.6       1,562
 =========================  ==========  ==========  =============
 
+These figures use placement parasitics and lane views with a typical-only
+SRAM model, so they are estimates.
+
 The worst setup path after the tree runs from ``u_lane_0`` through
 ``res_out_request`` into the collector's grant logic
-(``u_collector/entry_reserved[10]``, -68.6 ps at SS): 593 ps inside the lane
-view, 190 ps in three repeaters along the spine, and about 480 ps of grant
-logic, against 943 ps less the 30 ps uncertainty. The restructured select
-removed the 1,353 ps path of the quick synthesis, but the request arrives
-from the lane pin unregistered, so the lane's output budget and the spine's
-wire share the cycle with the grant. The worst hold miss is at the lane
-input ``u_lane_7/page_in[121]`` (-45.6 ps), which repair left after 1,562
-buffers (RSZ-0064). Both are open.
+(``u_collector/entry_reserved[10]``, -68.6 ps at SS). It spends 593 ps
+inside the lane view, 190 ps in three repeaters along the spine, and about
+480 ps of grant logic, against 943 ps less the 30 ps uncertainty. The
+restructured select removed the 1,353 ps path of the quick synthesis, but
+the request arrives from the lane pin unregistered, so the lane's output
+budget and the spine's wire share the cycle with the grant. The worst hold
+miss is at the lane input ``u_lane_7/page_in[121]`` (-45.6 ps), which repair
+left after 1,562 buffers (RSZ-0064). Both are open.
 
 Report lines
 ------------

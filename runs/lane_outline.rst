@@ -91,8 +91,8 @@ Hold WNS at FF (ps)            -10.8           -15.2
 =============================  ==============  ==============
 
 The placed cells grew 1.17 times from synthesis, a little over the estimate,
-which leaves the lane at 53.6%, within the limits. The worst setup paths are
-still in the merge loop (head A to head B), and the hold misses are on SRAM
-write data before the clock tree and hold repair. The clock tree and its hold
-buffers are not yet counted, so the outline is checked again after clock tree
-synthesis.
+which leaves the lane at 53.6%, within the specification's limits. The worst
+setup paths are still in the merge loop (head A to head B), and the hold
+misses are on SRAM write data before the clock tree and hold repair. The
+clock tree and its hold buffers are not yet counted, so the outline is
+checked again after clock tree synthesis.

@@ -18,14 +18,14 @@ and every flow check passed. The floorplan check failed on utilization only.
 Size
 ----
 
-The lane is about twice the size that the outline was drawn for. Synthesis
-gives 48,359 cells (10,567 flops, 53 clock gates) and 6,740 um2 of cells,
-against the plan's 25,000 cells and about 4,000 um2. After the scan swap and
-placement repair the cells take 7,570 um2, so the 136 by 204 um outline is
-66.5% full, where the plan asks for 53%. About half of the cell area is scan flops.
-The largest units are the sort network (6,244 cells), the input queue (5,510)
-and the two merge heads (4,311 each). The limits allow 50,000 cells, and the
-placed lane holds 47,918, before the clock tree and hold repair.
+The lane is about twice the size that the outline was drawn for. Synthesis gives
+48,359 cells (10,567 flops, 53 clock gates) and 6,740 um2 of cells, against the
+plan's 25,000 cells and about 4,000 um2. After the scan swap and placement repair
+the cells take 7,570 um2, so the 136 by 204 um outline is 66.5% full, where the plan
+asks for 53%. About half of the cell area is scan flops. The largest units are the
+sort network (6,244 cells), the input queue (5,510) and the two merge heads (4,311
+each). The specification's limits allow 50,000 cells, and the placed lane holds
+47,918, before the clock tree and hold repair.
 
 =====================================  ==========  ==========
 Figure                                 plan        placed
@@ -34,7 +34,7 @@ cells                                  25,000      47,918
 flops                                  -           10,556
 cell area (um2)                        4,000       7,573
 utilization                            53 %        66.5 %
-SLVT share (limit 35 %)                -           20.3 %
+SLVT share (at most 35 %)              -           20.3 %
 =====================================  ==========  ==========
 
 Timing

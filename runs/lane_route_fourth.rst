@@ -5,8 +5,8 @@ Run 21 overflowed in global routing over the two front macro columns. Run 22
 thinned the via stacks under the columns' wide straps and still overflowed.
 Most of its overflow came from the output queue, which run 23 holds beside
 its ports. Run 23 met setup and hold after the tree, and its global route
-still did not converge: the buses that cross the east column's table banks
-are left. Both runs use 8 threads and the outline of RTL freeze, and
+still did not converge, because of the buses that cross the east column's
+table banks. Both runs use 8 threads and the outline of RTL freeze, and
 neither reached detailed routing, so every lane sign-off figure in the
 README still comes from run 20.
 
@@ -100,7 +100,7 @@ taken off the clock nets before global routing (``global_route.tcl``) the
 overflow fell to 3,131 units at iteration 5 and about 1,300 from iteration
 10 on, still over the banks, and the run was stopped at iteration 21.
 
-What is left is capacity across the east column: the bank gap carries
+What is left is capacity across the east column. The bank gap carries
 about 45 M4 and 55 M2 tracks for every bus between the hash channel and
 the merge region below y = 87 um. The next run should widen the gaps
 between stacked banks, or move the banks' east-west traffic into the big
@@ -114,10 +114,10 @@ Clock tree edge leaves
 
 A change that gives the page bus registers at each edge leaves of their own
 was tried on run 21's placement. The leaves came out between -29.0 and +83.7
-ps from the mean, against the 47.2 ps limit, because no tree net near the
-edges arrives early enough. It was not kept. On run 22's tree, without it,
-the page bus registers are 28 to 33 ps after the mean in the flow's
-estimate.
+ps from the mean, against the specification's 47.2 ps limit, because no tree
+net near the edges arrives early enough. It was not kept. On run 22's tree,
+without it, the page bus registers are 28 to 33 ps after the mean in the
+flow's estimate.
 
 Report lines
 ------------

@@ -125,5 +125,5 @@ The worst hold paths are now ``page_in`` to ``page_out`` registers, whose
 clock arrives about 90 ps after the registers' mean, and scan hops inside
 the decide stage. The clock slew and the ``page_out`` skew remain: the gaps
 shortened the detours but the tree builder still clusters sinks across the
-bank columns. Both need a tree that is told about the macros, or the
-``page_out`` registers' leaf buffers placed by hand.
+bank columns. Both need a tree that is told about the macros, or leaf
+buffers for the ``page_out`` registers placed by a script of their own.

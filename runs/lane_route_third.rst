@@ -11,18 +11,19 @@ Power grid
 ----------
 
 Run 20's drop sat in each macro's V4 vias and M4 bars under one 0.12 um
-strap (runs/lane_ir_first.rst). A first try gave each macro its own grid of
-wide straps, promoted to pins after pdngen. The floorplan check then failed
-(``PSM-0069 Check connectivity failed on VDD``): the macro straps met the
-core grid nowhere inside the lane, and sign-off's grid check asks for each
-supply net in one piece. The grid that was run instead puts 0.504 um strap
-pairs at 1.344 um over each macro column, full height, and 0.216 um straps
-at 2.688 um between the columns, all in the core grid. Straps stay under
-0.64 um, the M6 width limit of the top's via stacks. The resistor model of
-the IR analysis (run 19's loads, where the east column's macros then stood
-5.2 um further west) gave 1.14 mV on VDD and 0.94 mV on VSS at the worst
-macro and 5.45 mV at the worst cell, 0.78% of 0.7 V. This is an estimate
-only: the model is not sign-off, and the loads are typical-only SRAM views.
+strap (run record *Lane static IR drop on run 19*). A first try gave each
+macro its own grid of wide straps, promoted to pins after pdngen. The
+floorplan check then failed (``PSM-0069 Check connectivity failed on VDD``):
+the macro straps met the core grid nowhere inside the lane, and sign-off's
+grid check asks for each supply net in one piece. The grid that was run
+instead puts 0.504 um strap pairs at 1.344 um over each macro column, full
+height, and 0.216 um straps at 2.688 um between the columns, all in the core
+grid. Straps stay under 0.64 um, the M6 width limit of the top's via stacks.
+The resistor model of the IR analysis (run 19's loads, where the east
+column's macros then stood 5.2 um further west) gave 1.14 mV on VDD and 0.94
+mV on VSS at the worst macro and 5.45 mV at the worst cell, 0.78% of 0.7 V.
+This is an estimate only: the model is not sign-off, and the loads are
+typical-only SRAM views.
 
 The lane's IR source points are now derived from its real M5 pins where the
 top's M8 straps cross them (``make lane-ir-sources``, 1,360 points at the

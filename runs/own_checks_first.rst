@@ -40,9 +40,9 @@ registers do, so a race between the two trees is suspected; it has not
 been confirmed, and the failure stands as a listed miss until a run with
 delays or a look at the waveforms settles it.
 
-Each check was also seen to reject a bad input, by the targets named in the
-README (``measure-bad``, ``reset-x-bad``, ``latency-bad``,
-``scan-shift-broken``, ``scan-shift-ports-broken``), during their writing.
+Each check also rejected a bad input when it was written, through the
+targets ``measure-bad``, ``reset-x-bad``, ``latency-bad``,
+``scan-shift-broken`` and ``scan-shift-ports-broken``.
 
 Latency result failure: a zero-delay race
 -----------------------------------------
