@@ -85,10 +85,12 @@ $(eval $(call flow_stage,lane,route,grt,$(lane_COMMON),$(lane_SETTINGS) $(lane_D
 # Endpoints that hold repair leaves get the kit's smallest hold buffer, one
 # at a time (flow/common/hold_cells.tcl).
 lane_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=20 ECO_LAYER_ADJUSTMENT=0.18 \
-    ECO_HOLD_DELAY_CELL=HB1xp67_ASAP7_75t_L
+    ECO_HOLD_DELAY_CELL=HB1xp67_ASAP7_75t_L ECO_ROUTE_END_ITERATION=30
 # The detailed route runs in sessions of its own, up to four: a session that
 # stops with DRT-1231 frees the named pins' nets and leaves them to the next
-# (flow/common/eco_route.tcl).
+# (flow/common/eco_route.tcl). It ends at iteration 30 as the route stage
+# does: in run 24 it was down to 6 violations by iteration 20 and then spent
+# more than ten minutes on iteration 41 alone.
 lane_eco_COMMANDS = $(call orfs_run,lane,$(CURDIR)/flow/common/eco_parasitics.tcl,5_4_eco_parasitics) && \
     $(call orfs_run,lane,$(CURDIR)/flow/common/eco.tcl,5_4_eco) $(lane_ECO_SETTINGS) && \
     rm -f $(lane_RESULTS)/5_4_eco.odb && \

@@ -51,7 +51,8 @@ proc destroy_pin_net_wires { block pins } {
 # sign-off tool's closing notes advise ("asap7, at 20,000 cells and more").
 # A second route in the same session kept the stopped route's 286
 # violations in lane run 24 and held at about 294 for 40 iterations.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
 if { [info exists ::env(OR_SEED)] } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
