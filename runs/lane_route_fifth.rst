@@ -11,7 +11,7 @@ Where the overflow came from
 
 Run 23's placement, routed globally with three extra iterations and the
 clock trees' non-default rules removed (the quick route of
-runs/lane_route_fourth.rst), gave 2,974 units: about 1,500 over the heap,
+the record *Lane runs 22 and 23*), gave 2,974 units: about 1,500 over the heap,
 on the output queue's input bus and the back end's glue to it, and about
 1,500 over the east column's banks. The nets over the banks belonged to the
 lookup unit (621 units), the stash (589) and the confirm unit (60), whose
@@ -107,8 +107,8 @@ taken-out cell is found), an input of the global-route stage, made the
 stage run again. Its global route wrote a database with the same checksum
 (``7290b39c3ac16f825ca1`` in the flow's log) and its repair gave the same
 figures without adding a delay cell, so the detailed route was kept and its
-stage stamp written by hand, outside the repository, rather than routed a
-second time.
+stage stamp was written outside the flow rather than routed a second time.
+A build from a clean checkout routes it in the stage as usual.
 
 Repair stage on the routed lane
 -------------------------------
@@ -116,17 +116,79 @@ Repair stage on the routed lane
 The repair stage (``lane-eco``) read the routed lane with parasitics
 extracted in a session of its own: setup -62.4 ps at SS (TNS -13,349.6 ps,
 979 endpoints) and hold -3.6 ps at FF, in the flow's view, against -2.8 ps
-and +3.8 ps with global-route parasitics. The slew misses of the global
-route were still there (``u_back/_5310_`` at 646 ps, the register-tree leaf
-inputs at up to 393 ps). Its repair reached +5.2 ps setup with 46 resized
-cells and +5.0 ps hold with 44 buffers, no endpoint needed a delay cell of
-its own, and 221 nets were to be routed again with 50,813 cells held. The
-detailed route then stopped with DRT-1231 (no access point for the scan
-enable pin of ``u_front/u_crc/first_key[61]``, a cell the repair had not
-touched), as the sign-off tool's notes on closing describe for ECO routes.
-The remedy given there, destroying those nets' wires too and routing
-again, is not in ``eco.tcl`` yet, so run 24 has no final database, GDS or
-sign-off run.
+and +3.8 ps with global-route parasitics. Its repair reached +5.2 ps setup
+with 46 resized cells and +5.0 ps hold with 44 buffers, and 221 nets were
+to be routed again with 50,813 cells held. Its design-rule repair found
+only 2 of the slew misses (``EST-0027``: the routed nets have no estimated
+parasitics, so repair_design falls back to wire-load models), and the AO21
+drivers and the leaf buffer inputs west of the heap kept their slew.
+
+Its first detailed route stopped with DRT-1231 (no access point for the
+scan enable pin of ``u_front/u_crc/first_key[61]``, a cell the repair had
+not touched). A second ``detailed_route`` in the same session, after the
+wires of that pin's net (``net10174``, 65 pins) were removed, started from
+the stopped route's 286 violations and held at about 294 for 40
+iterations, so it was stopped. The route now runs in sessions of its own
+(``flow/common/eco_route.tcl``): the first stopped with DRT-1231 as before,
+removed that net's wires and wrote the database back, and the second routed
+past the pin. It came down from 1,190 violations after its first iteration
+to 6 by iteration 20, then spent more than ten minutes on iteration 41
+alone and was stopped. With the route ending at iteration 30, as the route
+stage's does, the repair stage finished with 6 violations.
+
+======================================  =========  ========  =============
+Repair stage, flow's view               Setup      Hold      Setup TNS
+======================================  =========  ========  =============
+before (extracted parasitics)           -62.4 ps   -3.6 ps   -13,349.6 ps
+repair session's own estimate           +5.2 ps    +5.0 ps
+after its route, extracted again        -77.9 ps   -4.9 ps   -15,200.7 ps
+======================================  =========  ========  =============
+
+The repair session's estimate of its changed nets was far from their routed
+figures, and the route of the changes made setup 15 ps worse than before
+the repair. The final stage (fill, database, netlist, SPEF, GDS) took
+207 s.
+
+Sign-off of run 24
+------------------
+
+``make signoff-lane`` at commit 393dd31: SIGNOFF FAIL, 22 checks passed,
+failed routing, ir and goals (the last two only because their pending rows
+were no longer needed), open slack, clocks, electrical and record.
+
+==========================  ==========================================  ======================
+Check                       Run 24 at sign-off                          Limit
+==========================  ==========================================  ======================
+ir                          VSS 0.71% (4.94 mV), VDD 0.62% (estimate)   1%
+drc                         0 markers of the deck's 258 rules           0
+routing                     6 router violations (2 shorts)              0
+goals                       die area 35,869 um2                         35,510 to 36,230 um2
+slack, setup at SS          -77.9 ps, 913 endpoints                     0
+slack, hold at FF           -4.9 ps, 1 endpoint (scan hop)              0
+clocks, port skew           105.1 ps on 96 of 387 port registers        47.2 ps
+clocks, slew at TT          127.7 ps on 44 pins                         60 ps
+electrical, slew at SS      0.646 ns on 18 pins                         0.32 ns
+==========================  ==========================================  ======================
+
+The IR figure rests on the macros' power from their typical-only views, so
+it is an estimate. The grid of runs 22 to 24 (wide straps over the macro
+columns, via stacks thinned) meets the lane's share of drop; run 20's was
+5.66%.
+
+The worst setup path runs from ``u_back/u_merge/u_head_a/head[101]`` to
+``u_back/u_merge/live_a``. Its data takes 884 ps from the clock pin, against
+888 ps that the cycle leaves after uncertainty and setup, so the loss is
+the clock's: the head register sits behind the merge unit's clock gate and
+is clocked at 393.4 ps, and ``live_a`` on the ungated register tree at
+311.6 ps (SS), 82 ps earlier. The gated branch has four tree levels below
+the gate, and the ungated tree's root four delay buffers, and the two were
+not balanced at the registers. The port
+register skew has the same source at the west edge: the output queue's
+registers are clocked up to 455.6 ps against the 350.5 ps mean, because
+``clknet_4_8_0_clk_regs`` detours round the heap to reach their leaf
+buffers. The remaining router violations lie at the heap's south-east
+corner (two shorts of ``net14225`` with the heap's obstruction on M2 and
+M3) and at the index buffer's pin edge on M4.
 
 Report lines
 ------------
@@ -166,3 +228,19 @@ From the flow logs::
   ECO: 0 delay cells ahead of hold endpoints, 0 taken out for setup
   ECO: 50813 cells held, 221 nets to route again
   [ERROR DRT-1231] Pin u_front/u_crc/first_key\[61\]$_DFFE_PP_/SE does not have access point
+  ECO: detailed route stopped at pins without access ({u_front/u_crc/first_key\[61\]$_DFFE_PP_/SE}); wires of 1 nets removed (net10174), to be routed by the next session
+  [INFO DRT-0199]   Number of violations = 1190.
+  [INFO DRT-0199]   Number of violations = 6.
+  ECO after repair
+  worst slack max -77.87
+  worst slack min -4.88
+  tns max -15200.74
+
+From the sign-off run (``build/signoff/dict_lane``)::
+
+  FAIL  routing      5 of 10 items passed, 811 s
+  FAIL  ir           2 of 3 items passed, 616 s
+  ir drop/VSS pass 0.70557 % (at most 1), 4.94 mV at clkbuf_4_8_0_clk_regs (38.232, 144.18)
+  setup/func/SS fail -0.077874 ns (at least 0), u_back/u_merge/u_head_a/head[101]$_DFFE_PP_/QN to u_back/u_merge/live_a$_DFFE_PP_/D; 913 of 21779 endpoints miss
+  port_skew/func/SS/clk fail 0.10511 ns (at most 0.04715), u_back/u_output_queue/res_out_data[12]$_DFFE_PP_/CLK at 0.4556, mean 0.3505
+  SIGNOFF FAIL dict_lane (not signed off): 22 passed; failed: routing, ir, goals; open: slack, clocks, electrical, record
