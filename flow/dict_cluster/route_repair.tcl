@@ -47,7 +47,10 @@ puts "Route repair: $opened page bus input nets opened to hold repair"
 # Each round ends with the new cells placed, their nets routed and the
 # parasitics estimated again from the new route. On E7's database a second
 # session took setup from -14.4 to -2.1 ps, since the first round's figures
-# came from the route before its own buffers and delay cells.
+# came from the route before its own buffers and delay cells. Setup repair
+# sizes and swaps cells only: in E8 its rebuffering left a net whose route
+# could not be restored from the guides (GRT-0304), and the incremental
+# route then stopped with GRT-0228.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source $::env(COMMON_FLOW)/hold_cells.tcl
 set lane_inputs {}
@@ -60,7 +63,7 @@ set delay_cell [lindex [get_lib_cells */$::env(ROUTE_REPAIR_DELAY_CELL)] 0]
 for { set round 1 } { $round <= $::env(ROUTE_REPAIR_ROUNDS) } { incr round } {
   global_route -start_incremental
   repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60 -verbose
 
   # Delay cells on the lane inputs that hold repair left
