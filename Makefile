@@ -65,7 +65,8 @@ $(eval $(call flow_stage,lane,cts,placecheck,$(LANE_SDC) $(lane_COMMON) flow/dic
 lane_grt_COMMANDS = $(call orfs_make,lane) do-grt && \
     $(call orfs_run,lane,$(CURDIR)/flow/dict_lane/route_repair.tcl,5_1_route_repair)
 $(eval $(call flow_stage,lane,grt,cts,$(lane_COMMON) flow/dict_lane/route.mk flow/dict_lane/global_route.tcl \
-    flow/dict_lane/route_repair.tcl flow/common/scan_enable.tcl flow/common/hold_cells.tcl flow/common/connect_supplies.tcl,$(lane_SETTINGS),lane_grt_COMMANDS))
+    flow/dict_lane/route_repair.tcl flow/common/route_repair_start.tcl flow/common/route_repair_finish.tcl \
+    flow/common/scan_enable.tcl flow/common/hold_cells.tcl flow/common/connect_supplies.tcl,$(lane_SETTINGS),lane_grt_COMMANDS))
 
 # Detailed route and fill cells
 # Run 24's detailed route came down to 8 violations by iteration 30 and to
@@ -84,7 +85,7 @@ $(eval $(call flow_stage,lane,route,grt,$(lane_COMMON),$(lane_SETTINGS) $(lane_D
 # and drops the detailed router's patches (runs/lane_route_second.rst).
 # Endpoints that hold repair leaves get the kit's smallest hold buffer, one
 # at a time (flow/common/hold_cells.tcl).
-lane_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=20 ECO_LAYER_ADJUSTMENT=0.18 \
+lane_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=20 \
     ECO_HOLD_DELAY_CELL=HB1xp67_ASAP7_75t_L ECO_ROUTE_END_ITERATION=30
 # The detailed route runs in sessions of its own, up to four: a session that
 # stops with DRT-1231 frees the named pins' nets and leaves them to the next

@@ -53,8 +53,8 @@ Lane budgets
      - 3,000
      - ``scan_clk``
 
-Every minimum delay is 0, so the lane repairs hold at its pins as if the top's register sat right at the
-pin. Each input is driven by a ``BUFx4_ASAP7_75t_L``, the top's last repeater, and each output sees 10 fF,
+Every minimum delay is 0 except that of ``page_in``, which is -50 ps (see the page bus below). The lane
+therefore repairs hold at its pins as if the top's register sat right at the pin. Each input is driven by a ``BUFx4_ASAP7_75t_L``, the top's last repeater, and each output sees 10 fF,
 which covers the first repeater of the top and a short stub of wire to it.
 
 How the budgets are set
@@ -113,15 +113,14 @@ Between two lanes, the upper lane's output arrives at most 913 - 480 = 433 ps af
 picoseconds in the channel, and the lower lane accepts it up to 530 ps. The budgets therefore agree with
 about 90 ps to spare.
 
-The minimum of 0 ps on ``page_in`` is too tight for the two north lanes, which take the bus straight from
+A minimum of 0 ps on ``page_in`` is too tight for the two north lanes, which take the bus straight from
 the cluster pins. The cluster's input budget counts from the spine's mean register arrival, and the trunk
-balances the spine's registers to the lanes' only at SS: at FF the spine's delay chains shrink more than
-the lane's insertion, and in cluster runs E6 and E7 the spine's registers came about 46 ps before the
-lanes' (runs/cluster_route_repair.rst). Those inputs then missed hold by up to 36 ps, and delay cells at
-the cluster level ran out of setup slack at -18.9 ps. A lane minimum of about -50 ps on ``page_in``
-would put that delay inside the lane, ahead of its page register, where the 530 ps maximum leaves room.
-The budget is not changed yet, because it needs a new lane run; until then the north lanes' ``page_in``
-hold is an open miss at the cluster.
+balances the spine's registers to the lanes' only at SS. At FF the spine's delay chains shrink more than
+the lane's insertion, and in cluster runs E6 and E7 the spine's registers were clocked about 46 ps before
+the lanes' (run record *Cluster runs E6 and E7*). Those inputs then missed hold by up to 36 ps, and delay
+cells at the cluster level ran out of setup slack at -18.9 ps. The lane's ``page_in`` minimum is therefore
+-50 ps, which puts that delay inside the lane, ahead of its page registers, where the 530 ps maximum leaves
+room. Lane run 25 is the first built with it.
 
 Ring
 ----

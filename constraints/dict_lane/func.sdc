@@ -51,8 +51,12 @@ set_output_delay {*}$core -max 450 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # Page bus
+# page_in may change 50 ps before the lane's mean clock arrival, so that the
+# lane holds it with delay ahead of its page registers. The north lanes take
+# page_in straight from the cluster's pins, and at FF the spine's registers
+# are clocked about 46 ps before the lane's (cluster runs E6 and E7).
 set_input_delay {*}$core -max 530 $page_inputs
-set_input_delay {*}$core -min 0 $page_inputs
+set_input_delay {*}$core -min -50 $page_inputs
 set_output_delay {*}$core -max 480 $page_outputs
 set_output_delay {*}$core -min 0 $page_outputs
 

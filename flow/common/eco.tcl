@@ -15,9 +15,9 @@ source $::env(COMMON_FLOW)/scan_enable.tcl
 
 # Set the routing layers as global routing had them
 source $::env(PLATFORM_DIR)/fastroute.tcl
-if { [info exists ::env(ECO_LAYER_ADJUSTMENT)] } {
+if { [info exists ::env(ROUTE_LAYER_ADJUSTMENT)] } {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    $::env(ECO_LAYER_ADJUSTMENT)
+    $::env(ROUTE_LAYER_ADJUSTMENT)
 }
 
 # Read the routed parasitics for every corner
@@ -61,8 +61,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
 
 # Delay cells where hold repair left endpoints short (RSZ-0064)
 source $::env(COMMON_FLOW)/hold_cells.tcl
-set delay_cell [lindex [get_lib_cells */$::env(ECO_HOLD_DELAY_CELL)] 0]
-lassign [hold_cells_ahead [hold_failing_pins 2000] $delay_cell eco_hold] added removed
+lassign [hold_cells_ahead [hold_failing_pins 2000] $::env(ECO_HOLD_DELAY_CELL) eco_hold] added removed
 puts "ECO: $added delay cells ahead of hold endpoints, $removed taken out for setup"
 
 # Legalize new and resized cells alone

@@ -1,11 +1,12 @@
 # Delay cells ahead of pins that hold repair left
 
 # repair_timing can leave endpoints short of hold (RSZ-0064), among them
-# macro data pins and lane inputs. Each pin gets cells of the given delay
+# macro data pins and lane inputs. Each pin gets cells of the named delay
 # cell of its own, one at a time, until its hold is met or six are in. A cell
 # that leaves the pin short of setup is taken out again, and the pin keeps
 # what it had. Returns the cells added and taken out.
-proc hold_cells_ahead { pins delay_cell prefix } {
+proc hold_cells_ahead { pins cell_name prefix } {
+  set delay_cell [lindex [get_lib_cells */$cell_name] 0]
   set added 0
   set removed 0
   foreach pin $pins {

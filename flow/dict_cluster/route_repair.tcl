@@ -8,20 +8,7 @@
 # trunk's guides are moved, so this session repairs on the stage's own
 # database instead: design rules, setup, then hold, each new cell placed
 # and its nets routed incrementally, the trunk's guides left as they are.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
-if { ![grt::have_routes] } {
-  utl::error FLW 44 "The global route was not read back from the database"
-}
-estimate_parasitics -global_routing
-
-proc report_state { label } {
-  puts "Route repair $label"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-}
+source $::env(COMMON_FLOW)/route_repair_start.tcl
 report_state "before"
 
 # Open the page bus inputs to hold repair
@@ -56,7 +43,6 @@ foreach pin [get_pins -quiet u_lane_*/*] {
     lappend lane_inputs $pin
   }
 }
-set delay_cell [lindex [get_lib_cells */$::env(ROUTE_REPAIR_DELAY_CELL)] 0]
 for { set round 1 } { $round <= $::env(ROUTE_REPAIR_ROUNDS) } { incr round } {
   global_route -start_incremental
   repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
@@ -67,7 +53,7 @@ for { set round 1 } { $round <= $::env(ROUTE_REPAIR_ROUNDS) } { incr round } {
   # repair_timing leaves some port-driven lane inputs short of hold
   # (RSZ-0064, u_lane_7/page_in in E5 and E6); each gets cells of its own
   # (flow/common/hold_cells.tcl).
-  lassign [hold_cells_ahead $lane_inputs $delay_cell route_hold_$round] added removed
+  lassign [hold_cells_ahead $lane_inputs $::env(ROUTE_REPAIR_DELAY_CELL) route_hold_$round] added removed
   puts "Route repair round $round: $added delay cells ahead of lane inputs, $removed taken out for setup"
 
   # Place the new cells and route their nets
@@ -76,10 +62,4 @@ for { set round 1 } { $round <= $::env(ROUTE_REPAIR_ROUNDS) } { incr round } {
   estimate_parasitics -global_routing
   report_state "after round $round"
 }
-source $::env(COMMON_FLOW)/connect_supplies.tcl
-check_placement -verbose
-
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
-write_db $::env(RESULTS_DIR)/5_1_grt.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
+source $::env(COMMON_FLOW)/route_repair_finish.tcl

@@ -5,8 +5,8 @@
 # between the table banks and the index buffer at 38% use, and the router
 # itself proposed 18% (GRT-0704). The floorplan stores the platform's
 # setting in the database, so it is replaced here, before global routing.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.18
-
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTE_LAYER_ADJUSTMENT)
 
 # Route the clock trees without their non-default rules
 # The tree builder gives its nets double spacing. In run 23 those nets took
@@ -23,9 +23,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Global route: non-default rules taken off $cleared clock nets"
-
-# Leave scan_en out of the repair (see the script)
-source $::env(COMMON_FLOW)/scan_enable.tcl
 
 # Release the output queue's placement region
 # The region holds the queue beside its ports during global placement

@@ -7,24 +7,14 @@
 # and repairs there: design rules with margins, setup, hold, and delay cells
 # where hold repair leaves endpoints short, then places the new cells and
 # routes their nets incrementally.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
-source $::env(COMMON_FLOW)/scan_enable.tcl
-if { ![grt::have_routes] } {
-  utl::error FLW 44 "The global route was not read back from the database"
-}
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  $::env(ROUTE_REPAIR_LAYER_ADJUSTMENT)
-estimate_parasitics -global_routing
+source $::env(COMMON_FLOW)/route_repair_start.tcl
 
-proc report_state { label } {
-  puts "Route repair $label"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
+# Leave scan_en out of the repair (see the script)
+source $::env(COMMON_FLOW)/scan_enable.tcl
+
+# Route with global routing's layer adjustment
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTE_LAYER_ADJUSTMENT)
 report_state "before"
 
 # Repair design rules, setup and hold
@@ -41,17 +31,12 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2
 
 # Delay cells where hold repair left endpoints short (RSZ-0064)
 source $::env(COMMON_FLOW)/hold_cells.tcl
-set delay_cell [lindex [get_lib_cells */$::env(ROUTE_REPAIR_DELAY_CELL)] 0]
-lassign [hold_cells_ahead [hold_failing_pins 2000] $delay_cell route_hold] added removed
+lassign [hold_cells_ahead [hold_failing_pins 2000] $::env(ROUTE_REPAIR_DELAY_CELL) route_hold] added removed
 puts "Route repair: $added delay cells ahead of hold endpoints, $removed taken out for setup"
 
 # Place the new cells and route their nets
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
-source $::env(COMMON_FLOW)/connect_supplies.tcl
-check_placement -verbose
-
 estimate_parasitics -global_routing
 report_state "after"
-write_db $::env(RESULTS_DIR)/5_1_grt.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
+source $::env(COMMON_FLOW)/route_repair_finish.tcl
