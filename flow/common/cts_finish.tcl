@@ -44,6 +44,10 @@ proc register_means { corner } {
   return $means
 }
 
+# Give the loads across a macro a buffer of their own
+source $::env(COMMON_FLOW)/clock_crossings.tcl
+estimate_parasitics -placement
+
 # Delay the short tree to the long tree's mean arrival
 # In shift mode scan_clk drives both trees, so every path between them
 # would see the difference of the two trees as skew. A chain of buffers
