@@ -48,6 +48,9 @@ proc register_means { corner } {
 source $::env(COMMON_FLOW)/clock_crossings.tcl
 estimate_parasitics -placement
 
+# Balance the gated groups at their registers
+source $::env(COMMON_FLOW)/clock_gate_balance.tcl
+
 # Delay the short tree to the long tree's mean arrival
 # In shift mode scan_clk drives both trees, so every path between them
 # would see the difference of the two trees as skew. A chain of buffers
