@@ -17,15 +17,25 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
   $::env(ROUTE_LAYER_ADJUSTMENT)
 report_state "before"
 
-# Repair design rules, setup and hold
-# Run 20 reached sign-off with 92 pins over the slew limit at SS, the worst
-# on nets that placement had judged short, and with hold at -79.0 ps, which
-# had been left to the clock tree stage's repair. Design rules are repaired
-# here with 25% slew and 15% capacitance margin for the difference between
-# global-route and extracted parasitics, and hold with the tree stage's
-# margin, so that detailed routing starts with both met.
+# Repair design rules on placement parasitics
+# Run 20 reached sign-off with 92 pins over the slew limit at SS, and with
+# hold at -79.0 ps, which had been left to the clock tree stage's repair.
+# Design rules are repaired here with 25% slew and 15% capacitance margin,
+# and hold with the tree stage's margin, so that detailed routing starts
+# with both met. Design-rule repair timed on the global route stopped run
+# 25 with GRT-0183 (heap underflow) on nets that it had just made, so it
+# runs on placement parasitics, and its cells are placed and their nets
+# routed before the timing repair.
+estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_state "after design rules"
+
+# Repair setup and hold on the global route
+global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
 
@@ -33,6 +43,10 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2
 source $::env(COMMON_FLOW)/hold_cells.tcl
 lassign [hold_cells_ahead [hold_failing_pins 2000] $::env(ROUTE_REPAIR_DELAY_CELL) route_hold] added removed
 puts "Route repair: $added delay cells ahead of hold endpoints, $removed taken out for setup"
+
+# Buffer the drivers still over the slew limit (see the script)
+source $::env(COMMON_FLOW)/slew_drivers.tcl
+puts "Route repair: [buffer_slow_drivers $::env(ROUTE_REPAIR_SLEW_BUFFER) route_slew] buffers at slow drivers"
 
 # Place the new cells and route their nets
 detailed_placement

@@ -1,0 +1,66 @@
+# Buffers at drivers that design-rule repair leaves over the slew limit
+
+# Design-rule repair on placement parasitics does not see a route that
+# detours round a macro column. In run 24 four AO21 cells near the north
+# edge drove the ping-pong buffers' write data at the south edge through
+# such routes, at up to 0.646 ns at SS against 0.32 ns. Each signal net
+# that still has a pin over the limit with global-route parasitics gets a
+# buffer of the given cell beside its driver, which then drives the net's
+# loads. Returns the number of buffers.
+proc buffer_slow_drivers { cell_name prefix } {
+  set master [[ord::get_db] findMaster $cell_name]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if { [llength $pin] != 1 } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { [llength $net] == 1 && [lsearch -exact $nets [get_full_name $net]] < 0 } {
+      lappend nets [get_full_name $net]
+    }
+  }
+  set block [ord::get_db_block]
+  set added 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver $term
+      }
+    }
+    if { $driver eq "" } {
+      continue
+    }
+    set buffer_name ${prefix}_$added
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set buffered_net [odb::dbNet_create $block $buffer_name]
+    foreach term [$net getITerms] {
+      if { $term ne $driver } {
+        $term disconnect
+        $term connect $buffered_net
+      }
+    }
+    foreach term [$buffer getITerms] {
+      if { [$term isInputSignal] } {
+        $term connect $net
+      } elseif { [$term isOutputSignal] } {
+        $term connect $buffered_net
+      }
+    }
+    incr added
+  }
+  return $added
+}
