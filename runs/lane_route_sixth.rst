@@ -1,0 +1,105 @@
+Lane run 25: page bus hold, clock tree fixes and the repair order
+=================================================================
+
+Run 25 takes the misses of run 24's sign-off at their causes, on the same
+floorplan, 8 threads and the outline of RTL freeze. It was built three
+times to its global route (25a to 25c), each time with more of the changes
+below, and it has not been routed in detail.
+
+Changes
+-------
+
+* ``page_in`` may change 50 ps before the lane's mean clock arrival
+  (``constraints/dict_lane/func.sdc``), so that the lane holds the north
+  lanes' page bus with delay ahead of its page registers. At FF the spine's
+  registers are clocked about 46 ps before the lanes' (cluster runs E6 and
+  E7).
+* A tree net driven on one side of a macro and loaded on the other gets a
+  buffer among the far loads (``flow/common/clock_crossings.tcl``). In run
+  24 ``clknet_4_8_0_clk_regs`` detoured round the heap to the output
+  queue's leaf buffers, whose registers were clocked 105 ps after the mean.
+* Each clock gate whose registers lie more than 12 ps from the clock's
+  mean moves onto a tree net within 30 um that suits it, and a move that
+  does not help is taken back (``flow/common/clock_gate_balance.tcl``). Run
+  24's worst setup path lost 82 ps between the merge unit's gated registers
+  and the ungated tree.
+* The repair after global routing fixes design rules on placement
+  parasitics and legalizes and routes its cells before the timing repair,
+  then buffers each driver still over the slew limit on the global route
+  (``flow/common/slew_drivers.tcl``).
+* One layer adjustment setting for global routing, its repair and the
+  repair stage, and a common start and end of the lane's and the cluster's
+  repairs on the global route.
+
+Builds to the global route
+--------------------------
+
+=====  ==========================================  ===========  ============  ============  ==========================
+Build  Flow                                        After tree   Hold buffers  Route repair  Left
+=====  ==========================================  ===========  ============  ============  ==========================
+24     run 24                                      +2.7 / +8.0  1,888         -2.8 / +3.8   AO21 and clock leaf slew
+25a    page bus minimum, common repair script      +2.7 / +8.0  2,493         -4.5 / -5.5   AO21 and clock leaf slew
+25b    as 25a, loads across macros buffered        +2.7 / +8.0  2,698         stopped       GRT-0183
+25c    as 25b, gates balanced, new repair order    +2.1 / +8.0  2,455         +0.5 / -12.4  58 pins over the slew limit
+=====  ==========================================  ===========  ============  ============  ==========================
+
+Figures are the flow's own setup and hold slack in ps, after the tree with
+placement parasitics and after the repair with global-route parasitics.
+Every global route had no overflow (36.4% of the derated tracks used in
+25c).
+
+In 25b the repair's design-rule pass, timed on the global route, stopped
+with GRT-0183 (heap underflow during 3D maze routing) on a net that it had
+just made. It stopped the same way with ``-max_wire_length 100`` and with a
+full global route after it. Three trials on 25b's global route, outside
+the flow, led to 25c's order:
+
+==========================================================  ==============  ===================
+Trial on 25b's global route                                 Setup / hold    Slew misses left
+==========================================================  ==============  ===================
+design rules on placement parasitics, 100 um wire limit     -20.2 / +7.6    AO21 drivers
+design rules on placement parasitics, routed incrementally  +0.1 / +8.0     55 pins
+as above, then a BUFx6f beside each slow driver             +0.1 / +8.0     none
+==========================================================  ==============  ===================
+
+In 25c the clock gate balance moved 18 of 24 gates in the flow, among them
+the output queue's entry gates from up to +46.1 ps to within 4.4 ps of the
+mean and the merge unit's gate from -36.4 to -9.2 ps. The repair left one
+hold miss (``page_out[125]``, -12.4 ps, a ``page_in`` path) and 58 pins
+over the slew limit, 49 of them scan enable pins of the sort network's
+registers at up to 377 ps. Those are fanout nets of the enable tree: design
+rules repaired on placement parasitics do not see their routed slew, and a
+buffer beside the driver does not split the load.
+
+What is not done
+----------------
+
+Run 25 is not routed in detail, so none of its changes has a sign-off
+figure. The scan enable slew of 25c needs design rules repaired once more
+on the global route after the cells are legal, which was not tried. The
+gate balance was first tried alone on 25b's tree database, where it kept
+17 of 34 moves.
+
+Report lines
+------------
+
+From the flow logs of 25c::
+
+  Clock tree: 8 nets split, 52 loads moved across macros
+  Clock tree: u_back/u_merge/u_clock_gate.u_icg registers from -36.4 to -9.2 ps of the mean, on delaynet_7_clk
+  Clock tree: 17 of 19 clock gate moves kept in the first pass
+  Clock tree: 1 of 5 clock gate moves kept in the second pass
+  [INFO RSZ-0032] Inserted 2455 hold buffers.
+  Total          2666661        969401           36.35%             0 /  0 /  0
+  Route repair before
+  worst slack max -82.8
+  worst slack min -21.3
+  Route repair: 27 buffers at slow drivers
+  Route repair after
+  worst slack max 0.5
+  worst slack min -12.4
+  tns max 0.0
+
+From 25b::
+
+  [ERROR GRT-0183] Net u_back/net13267: heap underflow during 3D maze routing.
