@@ -7,8 +7,8 @@ floorplan, placement and their checks, and writes the placement report to
 ``make lane-check-floorplan`` holds the placed lane to the floorplan and scan
 targets, and ``make flow-tests`` shows that each flow check rejects its bad
 input. Slack is in ps at SS (setup) and FF (hold) with 5% derates and 30 ps of
-setup uncertainty, from placement with ideal clocks. No run is routed yet, so
-overflow and DRC counts are blank.
+setup uncertainty, from placement with ideal clocks. Overflow and DRC counts are
+blank where a run did not reach that stage.
 
 Runs 1 to 7 used scratch constraints with the lane's clocks, 300 ps port
 delays and asynchronous clock groups, written before the functional
@@ -47,7 +47,7 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 21   remap in buffer gap      global route, stopped     -14.7   -1,044  8.0    10,678                    50.5 %       lane_route_third
 22   thinned strap vias       global route, stopped     -47.0           8.0    5,840                                  lane_route_fourth
 23   output queue region      global route, stopped     1.7             8.0    1,338                                  lane_route_fourth
-24   east banks outer side    routed, ECO stopped       -62.4   -1.3e4  -3.6   0         8                            lane_route_fifth
+24   east banks outer side    routed, GDS, sign-off     -77.9   -1.5e4  -4.9   0         6    7,843      52.3 %       lane_route_fifth
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
@@ -55,7 +55,9 @@ built clock tree, with ``scan_en`` free and placement-estimated parasitics,
 except run 15, which stopped at placement, and runs 18 and 19, whose setup figure is after repair with
 global-route parasitics. Run 19's DRC column is the detailed router's final count. Run 20's slack
 figures are sign-off's on the routed lane (setup at SS, hold at FF) and its
-area and utilization come from sign-off and the outline script. Run 17 repeats run 16 with the
+area and utilization come from sign-off and the outline script. Run 24's
+slack figures are sign-off's too, after the repair stage, and its DRC column
+is the repair stage's router count (sign-off's deck found no marker). Run 17 repeats run 16 with the
 chain order that ends each chain at its ports and gives the same tree and
 repair; its first global route continued past the overflow, and the
 incremental route after repair stopped on it. Run 21's setup figures are
@@ -123,8 +125,8 @@ trial lane view, whose clocks are ideal, so each is an estimate.
 ===  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 Run  Change                  Stage reached               WNS     TNS       Hold   Overflow  DRC  Cell area  Record
 ===  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
-C1   spine 89.976 um         global route, by hand       -546.5  -125,032         0              7,200      cluster_place_spine_90
-C2   spine 60.024 um         global route, by hand       -537.6  -133,944         0              7,191      cluster_place_spine_60
+C1   spine 89.976 um         global route, own script    -546.5  -125,032         0              7,200      cluster_place_spine_90
+C2   spine 60.024 um         global route, own script    -537.6  -133,944         0              7,191      cluster_place_spine_60
 C3   lane outline, SDC       placed, checks pass         47.8    0                               3,657      cluster_place_outline
 C4   collector in banks      global route trial          51.8    0         11.2   0              3,672      cluster_place_outline
 C5   views of lane run 13    global route trial          53.6    0         10.4   0              3,673      cluster_place_outline
