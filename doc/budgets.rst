@@ -117,7 +117,7 @@ A minimum of 0 ps on ``page_in`` is too tight for the two north lanes, which tak
 the cluster pins. The cluster's input budget counts from the spine's mean register arrival, and the trunk
 balances the spine's registers to the lanes' only at SS. At FF the spine's delay chains shrink more than
 the lane's insertion, and in cluster runs E6 and E7 the spine's registers were clocked about 46 ps before
-the lanes' (run record *Cluster runs E6 and E7*). Those inputs then missed hold by up to 36 ps, and delay
+the lanes' (run record *Cluster runs E6 to E8*). Those inputs then missed hold by up to 36 ps, and delay
 cells at the cluster level ran out of setup slack at -18.9 ps. The lane's ``page_in`` minimum is therefore
 -50 ps, which puts that delay inside the lane, ahead of its page registers, where the 530 ps maximum leaves
 room. Lane run 25 is the first built with it.

@@ -725,6 +725,15 @@ Where a group of registers loads rarely, its clock passes a clock gate: the inpu
 entries, the output queue entries and the merge and rewrite datapath while idle. The gate's wrapper opens
 the gate while its domain is in reset, so every synchronous reset behind it acts.
 
+Two steps after the lane's tree is built keep its skew within the port budgets. The tree builder groups
+sinks by distance and does not see the macros, and no lane layer crosses a macro east to west. A tree net
+that is driven on one side of a macro and loaded on the other therefore gets a buffer among its far loads,
+so that one wire goes round the macro's end. In run 24 such a net reached the output queue's registers west
+of the heap 105 ps after the mean. The gated groups are not balanced with the ungated registers either:
+in run 24 the merge unit's gated registers were clocked 82 ps after the ungated registers beside them. Each gate whose registers lie more than 12 ps from the clock's mean is therefore
+moved onto a tree net within 30 um whose arrival brings them nearer. Both steps are first built in lane run
+25, which is not yet routed in detail.
+
 Cluster clock trunk
 -------------------
 

@@ -1,5 +1,5 @@
-Cluster runs E6 and E7: repair on the global route
-==================================================
+Cluster runs E6 to E8: repair on the global route
+=================================================
 
 E6 and E7 build the cluster on the tree views of lane run 24
 (``LANE_VIEW_STAGE=cts``), 8 threads, the outline of RTL freeze and the
@@ -62,7 +62,7 @@ after the repair                             -14.4 ps  -18.9 ps  -75.0
 The worst setup paths end in the collector's grant logic
 (``u_collector/entry_reserved[10]``, ``bank_free[2]``, ``outstanding[18]``),
 from lane 0's ``res_out_request``, which reaches the grant logic with no
-register in the spine; runs/cluster_trunk_first.rst gives the path.
+register in the spine, as the record of cluster runs E1 to E5 shows.
 
 The worst hold misses are the page bus inputs of the two north lanes
 (``u_lane_3`` and ``u_lane_7``, ``page_in``), which take the bus straight
@@ -80,7 +80,7 @@ and takes out any that costs setup. In E7 it added 99 cells and took out
 51, and the inputs left at -18.9 ps have no setup slack for another cell.
 A lane budget that lets ``page_in`` arrive before the lane's mean clock by
 the spine's early margin at FF would move that delay into the lane, where
-the register's setup has room; it needs a new lane run.
+the register's setup has room. That needs a new lane run.
 
 Report lines
 ------------
