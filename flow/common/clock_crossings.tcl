@@ -1,13 +1,5 @@
 # Clock loads across a macro
 
-# A tree buffer on one side of a macro column can drive loads on the other
-# side. No lane layer crosses a macro east to west (the macros block M1 to
-# M4, and M6 is the top's), so such a wire goes round the column's end. In
-# lane run 24, clknet_4_8_0_clk_regs was driven east of the heap and reached
-# seven leaf buffers west of it with about 430 ps of slew at SS after global
-# routing. The loads across a macro get a buffer of the driver's cell of
-# their own, placed among them, so that a single wire makes the detour.
-
 # Collect the macro outlines
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -29,6 +21,13 @@ proc crosses_macro { boxes x1 x2 y } {
 }
 
 # Split each tree net whose loads lie across a macro from its driver
+# A tree buffer on one side of a macro column can drive loads on the other
+# side. No lane layer crosses a macro east to west (the macros block M1 to
+# M4, and M6 is the top's), so such a wire goes round the column's end. In
+# lane run 24, clknet_4_8_0_clk_regs was driven east of the heap and reached
+# seven leaf buffers west of it with about 430 ps of slew at SS after global
+# routing. The loads across a macro get a buffer of the driver's cell of
+# their own, placed among them, so that a single wire makes the detour.
 # A load counts as across when both L-shaped routes from the driver cross a
 # macro in their horizontal leg.
 set split_nets 0

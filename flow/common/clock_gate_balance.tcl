@@ -1,15 +1,5 @@
 # Gated groups balanced at their registers
 
-# The tree builder balances each clock gate's input against the ungated
-# registers, and the gate's own tree below it then comes on top. In lane run
-# 24 the merge unit's gated registers were clocked at 393 ps at SS and the
-# ungated registers beside them at 312 ps, which cost the worst setup path
-# 82 ps. Each gate whose registers lie more than 12 ps from the clock's
-# register mean is moved to the tree net, driven within 30 um of it, whose
-# arrival plus the gate's own delay to its registers lies nearest that mean.
-# A move that leaves the registers no nearer the mean is taken back. This
-# is done twice, the second time with the delays measured after the first.
-
 # Collect the nets of a tree from its root through buffers
 proc buffered_nets { root } {
   set nets [list $root]
@@ -82,6 +72,16 @@ proc gate_offsets { gates corner } {
   return $offsets
 }
 
+# Balance each gate's registers to the clock's mean
+# The tree builder does not balance the gated groups with the ungated
+# registers. In lane run 24 the merge unit's gated registers were clocked at
+# 393 ps at SS and the ungated registers beside them at 312 ps, which cost
+# the worst setup path 82 ps. Each gate whose registers lie more than 12 ps
+# from the clock's register mean is moved to the tree net, driven within
+# 30 um of it, whose arrival plus the gate's own delay to its registers lies
+# nearest that mean. A move that leaves the registers no nearer the mean is
+# taken back. This is done twice, the second time with the delays measured
+# after the first.
 set balance_radius [expr { 30 * $dbu }]
 set balance_window 12e-12
 set settled {}
