@@ -73,7 +73,7 @@ foreach net [$block getNets] {
   set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
   $buffer setLocation [expr { $sum_x / [llength $across] }] [expr { $sum_y / [llength $across] }]
   $buffer setPlacementStatus PLACED
-  set across_net [odb::dbNet_create $block $name]
+  set across_net [odb::dbNet_create $block ${name}_net]
   $across_net setSigType CLOCK
   foreach term [$buffer getITerms] {
     if { [$term isInputSignal] } {

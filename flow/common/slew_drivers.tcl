@@ -46,7 +46,7 @@ proc buffer_slow_drivers { cell_name prefix } {
     set buffer [odb::dbInst_create $block $master $buffer_name]
     $buffer setLocation {*}[[$driver getInst] getLocation]
     $buffer setPlacementStatus PLACED
-    set buffered_net [odb::dbNet_create $block $buffer_name]
+    set buffered_net [odb::dbNet_create $block ${buffer_name}_net]
     foreach term [$net getITerms] {
       if { $term ne $driver } {
         $term disconnect

@@ -72,7 +72,7 @@ proc add_delay_buffer {net} {
   set index [incr ::clock_delay_index]
   set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
   set inst [odb::dbInst_create $block $master clock_delay_$index]
-  set delay_net [odb::dbNet_create $block clock_delay_$index]
+  set delay_net [odb::dbNet_create $block clock_delay_net_$index]
   $delay_net setSigType CLOCK
   $driver disconnect
   $driver connect $delay_net

@@ -45,7 +45,7 @@ proc add_trunk_branch {prefix master_name x y_from y_to input_net} {
     set y [expr { $y_from + ($y_to - $y_from) * ($step - 1) / $steps }]
     set index [llength $::clock_trunk_nets]
     set output_net [add_clock_net ${prefix}_trunk_$index]
-    add_clock_buffer ${prefix}_trunk_$index $master_name $x $y $net $output_net
+    add_clock_buffer ${prefix}_trunk_buffer_$index $master_name $x $y $net $output_net
     lappend ::clock_trunk_nets $output_net
     set net $output_net
   }
@@ -139,7 +139,7 @@ foreach {lane_pin master_name} [list clk $::env(CLOCK_TRUNK_BUFFER) ring_clk $::
     lassign $key y kind
     set row [lsearch -exact $heights $y]
     set tree_net [add_clock_net ${prefix}_${kind}_$row]
-    add_clock_buffer ${prefix}_${kind}_$row $::env(CLOCK_LOCAL_BUFFER) $x_centre $y \
+    add_clock_buffer ${prefix}_${kind}_buffer_$row $::env(CLOCK_LOCAL_BUFFER) $x_centre $y \
       [dict get $::clock_taps $prefix $y] $tree_net
     foreach iterm $iterms {
       $iterm connect $tree_net
