@@ -82,6 +82,57 @@ A lane budget that lets ``page_in`` arrive before the lane's mean clock by
 the spine's early margin at FF would move that delay into the lane, where
 the register's setup has room. That needs a new lane run.
 
+E8 on the final views of lane run 24
+------------------------------------
+
+E8 is the first cluster run on the views of a routed lane of the new
+outline, lane run 24's final database, with the flow of commit 58f350a. The
+views give a lane ``clk`` insertion of 321.0 ps at SS and 201.5 ps at FF.
+
+========================================  =========  ========  ===========
+E8, flow's view                           Setup      Hold      Setup TNS
+========================================  =========  ========  ===========
+after placement                           -115.7 ps  -42.8 ps  -5,119.1 ps
+after the tree (placement parasitics)     -177.5 ps  -21.1 ps
+global route, before its repair           -204.0 ps  -2.0 ps   -11,819.1 ps
+after two rounds of repair                -158.2 ps  +8.1 ps   -10,014.1 ps
+========================================  =========  ========  ===========
+
+The worst setup endpoints are the ``rst_n`` pins of the north lanes
+(``u_lane_3`` at -158.2 ps, ``u_lane_7`` at -152.6 ps), ``u_lane_7``'s
+``scan_in[0]`` (-127.3 ps) and the collector's ``bank_owner`` registers
+(-111.9 ps). The routed lane's view asks for 106.1 ps of hold at ``rst_n``,
+because the lane's reset synchronizer sits among the output queue's
+registers west of the heap, whose clock came 105 ps after the mean in run
+24. The tree stage's hold repair (1,605 buffers) then delays the reset
+route to the far lanes. Run 25's buffers for tree loads across a macro
+address that clock. The north lanes' ``page_in`` hold, E7's worst miss, was
+met after the repair (52 hold buffers, no delay cell of its own needed).
+
+The first repair session stopped with GRT-0228 (an edge usage of 65535)
+during setup repair, after a rebuffered net's route could not be restored
+from its guides (GRT-0304). Setup repair in that session now sizes and
+swaps cells only, and E8's grt stage was run again with it.
+
+The detailed route of E8 ended with no violation in 54 minutes on 8
+threads (29.4 GB peak), and the final stage wrote its database, netlist,
+SPEF and merged GDS. Its final netlist then proved unusable for the
+netlist checks: the trunk script gave each trunk and local root buffer the
+name of the net that it drives (``clk_trunk_13`` is both), so the netlist
+simulations stopped at compile, and in the SPEF a node such as
+``ring_clk_trunk_30:47`` reads as a pin of the buffer. 67 clock nets, the
+trunk's and the local roots', were left short of parasitics in flat timing
+and in sign-off's parasitics check. The buffers are named apart from their
+nets from commit 6290a8b, which E8 does not include.
+
+``make flat-timing`` on E8 with lane run 24, both with those clock nets
+short of parasitics, so the figures are estimates: setup -266.3 ps at SS
+(TNS -132.8 ns), hold -5.5 ps at FF (TNS -1.2 ns). The worst setup paths
+across a block edge are ``scan_in[6]`` to lane 3's first scan flop
+(-266.3 ps), the spine's reset register to the north lanes' ``rst_n_q``
+(-163.6 ps) and a station to lane 7's input queue (-145.1 ps). C11 with
+lane run 19 read -287.3 ps and -123.5 ps.
+
 Report lines
 ------------
 
@@ -100,3 +151,16 @@ From the flow logs of E6 and E7::
   Route repair: 99 delay cells ahead of lane inputs, 51 taken out for setup
   worst slack max -14.4
   worst slack min -18.9
+
+From E8::
+
+  Lane clk insertion at WC: 321.0 ps (dict_lane_slow.lib)
+  Lane clk insertion at BC: 201.5 ps (dict_lane_fast.lib)
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (323, 767) usage=65535 limit=3300
+  Route repair after round 2
+  worst slack max -158.2
+  worst slack min 8.1
+  [INFO DRT-0199]   Number of violations = 0.
+  FAIL parasitics: 67 loaded nets short of parasitics {clk_local_0/Y short of some loads} ...
+  FAIL setup slow: WNS -266.3 ps, TNS -132754.8 ps
+  FAIL hold fast: WNS -5.5 ps, TNS -1188.1 ps
