@@ -48,6 +48,9 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 22   thinned strap vias       global route, stopped     -47.0           8.0    5,840                                  lane_route_fourth
 23   output queue region      global route, stopped     1.7             8.0    1,338                                  lane_route_fourth
 24   east banks outer side    routed, GDS, sign-off     -77.9   -1.5e4  -4.9   0         6    7,843      52.3 %       lane_route_fifth
+25a  page bus hold budget     global route, repaired    -4.5            -5.5   0                                      lane_route_sixth
+25b  loads across macros      global route, stopped     -68.5           -23.3  0                                      lane_route_sixth
+25c  gates balanced, repair   global route, repaired    0.5     0.0     -12.4  0                                      lane_route_sixth
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
@@ -57,7 +60,9 @@ global-route parasitics. Run 19's DRC column is the detailed router's final coun
 figures are sign-off's on the routed lane (setup at SS, hold at FF) and its
 area and utilization come from sign-off and the outline script. Run 24's
 slack figures are sign-off's too, after the repair stage, and its DRC column
-is the repair stage's router count (sign-off's deck found no marker). Run 17 repeats run 16 with the
+is the repair stage's router count (sign-off's deck found no marker). Run
+25's figures are its repair after global routing, with global-route
+parasitics. Run 17 repeats run 16 with the
 chain order that ends each chain at its ports and gives the same tree and
 repair; its first global route continued past the overflow, and the
 incremental route after repair stopped on it. Run 21's setup figures are
@@ -140,12 +145,14 @@ E4   trunk, new outline      after the tree              -63.2   -42,024   -45.6
 E5   trunk guides on M6, M7  global route                                         0                         cluster_trunk_first
 E6   views of lane run 24    global route                -20.7             -36.4  0                         cluster_route_repair
 E7   repair on the route     global route, repaired      -14.4   -75.0     -18.9  0                         cluster_route_repair
+E8   views of lane run 24    routed, GDS, sign-off       -185.7  -11,750   -0.6   0         26              cluster_route_repair
 ===  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
 E4's figures are the tree stage's own. E6's come from a timing session on
 its global route read back with the trunk's guides, and E7's from the repair
 session after its global route, both with global-route parasitics and the
-tree views of lane run 24, so they are estimates.
+tree views of lane run 24, so they are estimates. E8's are sign-off's on the
+final views of lane run 24, with 67 clock nets short of parasitics.
 
 
 

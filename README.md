@@ -7,42 +7,39 @@ result collector, register ring root, reset and clock muxing) and eight copies o
 with a heap confirm, sorts the distinct strings with a compare-exchange network and a merge unit, and emits
 the sorted dictionary, the rows' sorted IDs and a status word. Each lane holds twelve SRAM macros, 96 in all.
 
-![Routed cluster](doc/images/cluster_routed.png) ![Routed lane](doc/images/lane_routed.png)
+![Routed lane](doc/images/lane_routed.png)
 
-Routed cluster C11 and lane run 20, drawn by `make cluster-routed-picture lane-routed-picture`: macros and lane blocks in blue, standard-cell rows in sand (khaki where logic is dense), and signal wiring of two layers (lane M4 and M5, cluster M5 and M7) in orange and purple, shaded by density.
+Routed lane run 24, drawn by `make lane-routed-picture`: macros in blue, standard-cell rows in sand (khaki where logic is dense), and M4 and M5 signal wiring in orange and purple, shaded by density.
 
-The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the review of the plan is in
-[doc/design_review.rst](doc/design_review.rst), the lane's port budgets are derived in
-[doc/budgets.rst](doc/budgets.rst), and every run that decided something is recorded in [runs/](runs/).
+The design is described in the *Maxixe-DICT specification* ([doc/specification.rst](doc/specification.rst)), its ports
+and registers in *Maxixe-DICT interface* ([doc/interface.rst](doc/interface.rst)), the review of the plan in
+*Maxixe-DICT design review* ([doc/design_review.rst](doc/design_review.rst)), and the lane's port budgets in
+*Maxixe-DICT budgets* ([doc/budgets.rst](doc/budgets.rst)). Every run that decided something has a record in
+[runs/](runs/).
 
 ## Status
 
-The design is not signed off. At the head of `main` the flow builds the outlines of RTL freeze. Lane run 24
-on it routes globally with no overflow, repairs to -2.8 ps setup and +3.8 ps hold with global-route
-parasitics, and routes in detail with 8 violations left. With extracted parasitics the routed lane reads
--62.4 ps setup and -3.6 ps hold; the repair stage fixed both in its session, but its detailed route stopped
-with DRT-1231, so run 24 has no final database or sign-off run. Cluster runs E1 to E7 on the new outline
-stopped at global routing (see Open items). The last routed
-databases, lane run 20 and cluster run C11 on the old outline, had a final database, netlist, SPEF and GDS built by `make`, and both had a full `signoff run` (the lane's DRC is clean; the
-cluster's DRC deck finds M6 width markers at its power via stacks):
+The design is not signed off. Both levels are built on the outlines of RTL freeze (lane 154.656 x 231.930 um,
+cluster 371.592 x 966.330 um).
 
-- Lane, run 20: SIGNOFF OPEN with 24 checks passing, DRC, LVS, routing, equivalence, gatesim, crossings
-  and power among them, and none failing. Open, each under its row in `signoff/pending`: slack (setup
-  -55.2 ps, hold -79.0 ps), clocks (port register skew 93.6 ps, clock slew 172.7 ps), electrical (data
-  slew on 92 pins), ir (5.66% against 1%) and record (runs/lane_route_second.rst).
-- Cluster, run C11 on the hand-off views of lane run 19: SIGNOFF FAIL with 22 checks passing, LVS,
-  equivalence, gatesim, crossings and power among them. Failed: ir (5.03% against 2%), drc (918 M6 width
-  markers at the power via stacks), clocks, electrical, record, and routing, whose rules item was killed for
-  memory in that run and passed when run alone; open: slack (setup -250.2 ps, hold -41.0 ps) and levels (the
-  lane is not signed off). The timing misses come from the spine's clock tree of about
-  1.07 ns (runs/cluster_route_second.rst).
+- Lane, run 24: routed, repaired on the routed database, and built to its final database, netlist, SPEF and GDS
+  by `make` at commit 393dd31. Its sign-off run passed 22 checks, DRC (no marker), LVS, IR drop (0.71%, an
+  estimate), the outline goal, equivalence, gatesim and power among them. The misses stand in `signoff/pending`.
+  Setup is -77.9 ps at SS in the merge unit and hold -4.9 ps at FF on one scan hop. Port register skew is
+  105.1 ps and clock slew 127.7 ps at TT. Data slew is over the limit on 18 pins, and 6 router violations are
+  left at the heap's and the index buffer's pin edges (run record *Lane run 24*).
+- Cluster, run E8 on the views of lane run 24: routed with no router violation and built to its final
+  database, netlist, SPEF and merged GDS by `make` at commit 58f350a. Its sign-off run is summarized below
+  (run record *Cluster runs E6 to E8*). Its trunk and local root buffers carry the names of the nets that they
+  drive, so 67 clock nets lost their parasitics in the SPEF and the cluster netlist checks stopped at
+  compile. The names are separated from commit 6290a8b on, which E8 does not include.
+- Lane run 25 (commits 700f690 to 186d01b) takes run 24's misses at their causes and is built to its global
+  route only: a `page_in` hold budget for the north lanes, buffers for tree loads across a macro, clock gates
+  balanced at their registers, and a new order of repair after global routing. Its global route has no overflow
+  and repairs to +0.5 ps setup with one hold miss of -12.4 ps (run record *Lane run 25*).
 
-Every miss stands in `signoff/pending` with its figure. The flow's own repair stage on the routed lane
-(`lane-eco`) failed in its detailed route and is not on the way to the final database.
-
-RTL freeze: the RTL and models are frozen at commit 63f5b14. A later RTL change needs a reason from a
-report, a review or a failing test, cited in its commit message. Coverage runs in CI from this point.
+RTL freeze: the RTL and models were frozen at commit 63f5b14. A later RTL change needs a reason from a report, a
+review or a failing test, cited in its commit message. Coverage runs in CI from this point.
 
 | Item | State |
 |---|---|
@@ -51,103 +48,83 @@ report, a review or a failing test, cited in its commit message. Coverage runs i
 | RTL of lane and spine, `NET_WIDTH` = 2 | complete, frozen at 63f5b14 |
 | Lane and cluster benches, coverage, mutants | pass on the RTL and on both levels' netlists (sign-off's bench and gatesim) |
 | Constraints by mode (`func`, `shift`) at both levels | written; `signoff run --early` passes at both levels |
-| Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of both final netlists |
-| Lane clock trees | built; SRAM clock pins 36 to 73 ps before the registers' mean; ring tree delayed to the core tree's mean for shift mode |
-| Lane routing | run 20: no overflow, no violation, GDS and hand-off views at three corners |
-| Cluster clock trees and routing | run C11: no violation, GDS merged with the lane's; setup and hold open |
-| Full `signoff run` | lane: SIGNOFF OPEN (run 20); cluster: SIGNOFF FAIL (run C11) |
-| Own checks on final netlists | all run; flat timing and the IR sum fail (see below) |
+| Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on both chains of lane run 24's final netlist |
+| Lane clock trees | built; SRAM clock pins hung on the register tree ahead of its mean; ring tree delayed to the core tree's mean for shift mode |
+| Lane routing | run 24: no global-route overflow, 6 router violations, GDS and hand-off views at three corners |
+| Cluster clock trees and routing | run E8: trunk on M6 and M7, no router violation, GDS merged with the lane's; setup open |
+| Full `signoff run` | lane run 24: SIGNOFF FAIL at 393dd31 (22 passed); cluster run E8: SIGNOFF FAIL at 58f350a (15 passed) |
+| Own checks on final netlists | lane: scan shift, four-state reset, outline and SLVT share pass on run 24; cluster E8: outline and SLVT share pass, flat timing fails, the netlist simulations stop at compile |
 
 ## Targets and measured results
 
-Lane figures come from run 20, built from commit 41e1d5b with the repair stage taken off the final path
-(commit 59face8), and its sign-off run at commit e8e3124; cluster figures come from run C11, built from commit f57f2b6's flow on the hand-off views
-of lane run 19. Sign-off figures use extracted parasitics and the kit's typical-only SRAM views with a 10%
-derate, so every timing and power figure that passes through an SRAM is an estimate.
+Lane figures come from run 24, built by `make` from commit 393dd31, and its sign-off run at that commit.
+Cluster figures come from run E8, built by `make` from commit 58f350a on the views of lane run 24. Sign-off figures use extracted parasitics and the kit's typical-only SRAM views with a 10% derate,
+so every timing and power figure that passes through an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Full stripe, 4,096 rows, 256 distinct | at most 10,500 cycles | lane 10,298, cluster 10,306 (far pair) | lane and cluster bench `workload` |
-| Result rate, three or more lanes streaming | at least 1.4 results per cycle | three lanes 1.679, eight lanes 1.610 | cluster bench `three_lanes`, `eight_lanes` ([runs/cluster_result_rate.rst](runs/cluster_result_rate.rst)) |
-| `NET_WIDTH` nearest 25,000 lane cells | 2, 4 or 8 | 2 (45,201 cells; 49,408 at 4, 55,905 at 8) | [runs/lane_net_width.rst](runs/lane_net_width.rst) |
-| Lane cells | ceiling 50,000 (synthesized) | 45,189 synthesized | lane run 20, sign-off |
+| Result rate, three or more lanes streaming | at least 1.4 results per cycle | three lanes 1.679, eight lanes 1.610 | cluster bench `three_lanes`, `eight_lanes` (run record *Cluster result rate*) |
+| `NET_WIDTH` nearest 25,000 lane cells | 2, 4 or 8 | 2 (45,201 cells; 49,408 at 4, 55,905 at 8) | run record *Lane sort network width* |
+| Lane cells | ceiling 50,000 (synthesized) | 45,189 synthesized | lane run 24, sign-off |
 | Spine cells | ceiling 30,000 | 26,413 placed (C5) | cluster run C5 |
-| Lane utilization, outline 3:2 | 53% | 55.3%, ratio 1.505 (`make outline` passes) in run 20; outline 154.656 x 231.930 um adopted from run 21 (50.5% at placement), not yet routed | lane runs 20, 21 |
-| Cluster channels | at most 12 um | 10.53 um, columns mirrored (`make outline` passes) | cluster run C11 |
-| Lane setup at SS, hold at FF | 0 | -55.2 ps, -79.0 ps (sign-off) | lane run 20 |
-| Cluster setup and hold | 0 | -250.2 ps at SS, -41.0 ps at SS (sign-off, lane views of run 19) | cluster run C11 |
-| Flat timing with parasitics | met | setup -287.3 ps at SS, hold -123.5 ps at FF (`make flat-timing`, fails) | C11 with lane run 19 |
-| Routing | no violation | lane 0, cluster 0 (router); cluster DRC 918 M6 width markers at the power via stacks | runs 20, C11 |
-| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 5.66%, cluster 5.03% (VDD, sign-off), 10.69% added (`make ir-sum`, fails) | runs 20, C11 |
-| SLVT share | at most 35% | lane 15.5%, spine 9.1%, cluster with lanes 15.0% (`make slvt-share`) | lane run 20, cluster run C11 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 28 and 17 | `make ci` |
-| Latency, strings in, results out, page bus | 6, 6 and 7 cycles, halves equal | strings 3 to 4, results 2 to 3, page bus 4 in each half, halves equal (`make latency-cluster` passes) | C11 with lane run 19 |
-| Scan chains | every chain shifts | 2 of 2 lane chains (run 20) and 18 of 18 cluster chains (C11 with lane run 19) pass; longest 9,978 flops | `make scan-shift-lane scan-shift-cluster` |
-| Reset, no control output unknown | none unknown | none unknown at either level | `make reset-x-lane` (run 20), `make reset-x-cluster` (C11) |
+| Lane outline | 35,510 to 36,230 um2 | 35,869 um2 (154.656 x 231.930 um), utilization 52.3% | lane run 24, sign-off |
+| Cluster channels | at most 12 um | 9.990 um, columns mirrored (`make outline` passes) | cluster run E8 |
+| Lane setup at SS, hold at FF | 0 | -77.9 ps, -4.9 ps (sign-off) | lane run 24 |
+| Cluster setup and hold | 0 | -185.7 ps at SS (scan input into lane 3), -0.6 ps at FF, shift-mode hold -80.5 ps (sign-off, 67 clock nets short of parasitics) | cluster run E8 |
+| Flat timing with parasitics | met | setup -266.3 ps at SS, hold -5.5 ps at FF, 67 clock nets without parasitics (`make flat-timing` fails, estimate) | E8 with lane run 24 |
+| Routing | no violation | lane 6 router violations, DRC deck clean; cluster 0 router violations, DRC 26 M4.W.3 markers | lane run 24, cluster run E8 |
+| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 0.71% (VSS, sign-off, estimate); cluster not measured (its netlist does not read, see below); `make ir-sum` not run | lane run 24, cluster run E8 |
+| SLVT share | at most 35% | lane 14.6%, spine 12.9%, cluster with lanes 14.5% (`make slvt-share`) | lane run 24, cluster run E8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 28 and 17 | `make ci` at commit 43f8763 |
+| Latency, strings in, results out, page bus | 6, 6 and 7 cycles, halves equal | not measured on E8: its netlist does not compile (trunk buffer names); C11 with lane run 19 gave strings 3 to 4, results 2 to 3, page bus 4 in each half | `make latency-cluster` |
+| Scan chains | every chain shifts | 2 of 2 lane chains pass (longest 9,978 flops); cluster chains not shifted on E8 (netlist does not compile) | `make scan-shift-lane` on lane run 24, `make scan-shift-cluster` on E8 |
+| Reset, no control output unknown | none unknown | none unknown in the lane; cluster not simulated on E8 (netlist does not compile) | `make reset-x-lane` on lane run 24, `make reset-x-cluster` on E8 |
 
-The netlist simulations are zero-delay with a 10 ps clock-to-output in the run-time flop and SRAM models;
-without it the spine's deep clock tree raced the lanes' port registers (runs/own_checks_first.rst). The
-cluster's own checks ran on C11 with the lane netlist of run 19, on whose views C11 was built.
+The netlist simulations are zero-delay with a 10 ps clock-to-output in the run-time flop and SRAM models.
+Without it the spine's deep clock tree raced the lanes' port registers (run record *First runs of the own
+checks*).
 
 ## Open items
 
-The flow carries the outlines of RTL freeze (lane 154.656 x 231.930 um, cluster 371.592 x 966.330 um), but
-no run on them has reached a routed database. The sign-off figures in the table above therefore still come
-from lane run 20 and cluster run C11 on the old outline, and the lane misses its outline goal
-(`dict_lane:goals`).
-
-- Lane routing: run 23's global route did not converge over the east column's table banks, where lookup,
-  stash and confirm cells in the strip behind the banks crossed the column in its 2.16 um bank gap. Run 24
-  (commits d2fb6cf to 3655444) stands the east banks on the column's outer side: a quick route of its
-  placement fell from 2,974 to 1,559 units and reached none after 10 iterations, and the flow's global
-  route had no overflow. The stock repair inside the global-route stage stopped with GRT-0183, so it now
-  runs in a session of its own, and no repair after placement times `scan_en` (both sign-off modes hold it
-  constant), which had added over 2,000 cells and broken detailed placement beside the output queue's
-  region. After that repair two slew misses remain: back-end AO21 drivers to the ping-pong buffers' write
-  data (632 ps at SS) and a register-tree net that crosses the heap to seven leaf buffers (405 ps at their
-  inputs). Its detailed route, now stopped at iteration 30, ended with 8 violations at the heap's south-east
-  corner and the index buffer's pin edge, two of them shorts (runs/lane_route_fifth.rst). The repair stage
-  read -62.4 ps setup (979 endpoints) and -3.6 ps hold with extracted parasitics, repaired to +5.2 ps and
-  +5.0 ps in its session, and stopped in its detailed route with DRT-1231 on a scan enable pin of an
-  untouched cell; the remedy (destroy those nets' wires and route again) is not in `eco.tcl` yet.
-- Lane power grid: wide M5 strap pairs over every macro column were estimated at 0.78% drop (resistor model
-  only, before the thinning below). Their via stacks to the rails are thinned to what the rails need (850
-  of 5,889 on VDD kept), which removed the grid as a cause of overflow. No sign-off IR run was made on it.
-- Lane placement: the output queue is held west of the west column, beside its ports, which cut the quick
-  route of the placed lane from 4,332 overflow units (run 22) to 1,317 in a trial placement.
-- Lane clocks: clock gates are placed at their flops before the tree. On run 22's tree the page bus
-  registers sit 28 to 33 ps after the mean in the flow's estimate (limit 47.2 ps). Leaves of their own at
-  each edge were tried and gave up to 83.7 ps, so they are not used. The clock trees' non-default rules are
-  taken off before global routing.
-- Lane setup: -55.2 ps in run 20 in the merge unit; +1.7 ps after the tree in run 23. The look-ahead merge
-  was not tried.
-- Repair stage on the routed lane: on the final path with a 5 ps hold margin. On run 24 it repaired in its
-  session and then stopped in its detailed route (DRT-1231, see above). It also adds the kit's smallest hold
-  buffer ahead of endpoints that hold repair leaves (`flow/common/hold_cells.tcl`); run 24 needed none.
-- Cluster clock: the trunk is balanced to the lane registers' mean arrival, which each lane view now
-  carries, and the balance stops the stage on a tree left beyond 13 ps. Only the trunk's guides are moved
-  onto M6 and M7 after global routing; M6 for every clock net stopped global routing (GRT-0229). Cluster
-  run E5 routes globally with no overflow (runs/cluster_trunk_first.rst). After the tree it reads -63.2 ps
-  setup on lane result requests into the collector's grant logic and -45.6 ps hold at lane `page_in`
-  pins, in the flow's view with lane views of run 22's tree; 1,562 hold buffers against C11's 8,795.
-  Placement parasitics put each trunk stage at about 98 ps at SS; the global route read back with the
-  trunk's guides puts it at about 38 ps and the lane pins at about 310 ps. A repair session after the
-  global route (`route_repair.tcl`) now works on those figures: E7, on lane run 24's tree views, ends at
-  -14.4 ps setup (the same request path) and -18.9 ps hold on the north lanes' `page_in`, whose inputs
-  have no setup slack for more delay. The trees are balanced at SS, and at FF the spine's registers come
-  about 46 ps before the lanes'; a lane budget for `page_in` that allows for it needs a new lane run
-  (runs/cluster_route_repair.rst). Review items CT-3 (derates in the margin) and CT-6 (trunk insertion, not
-  yet measured with extracted parasitics) are open.
-- Cluster power grid: via stacks bounded to 8 x 2 cuts, doubled spine M5, and drop fed at the chip's straps
-  above M9 (486 points). On C11's spine this read 1.17%, without the lanes' current.
-- Collector: the grant select was restructured (814 ps against 1,353 ps in a quick synthesis, grants
-  proven unchanged, review GS-1 to GS-7 in doc/design_review.rst). The bench of the collector alone checks
-  the fairness bound in CI, but no run depends on the 8-cycle cap alone (GS-4) and the credit limit is
-  never reached (GS-5).
-- Spine: the stations no longer carry input bits 127:120 or the column bits after steering (186 flops).
-- Hand-off: `make handoff`, `make bus-plan` and `make flat-interfaces` are written and were tried on C11's
-  database by their scripts; the make targets themselves have not run. doc/bus_plan.rst,
-  doc/integration.rst and doc/budgets.rst carry figures from C11 with lane run 19.
+- Lane setup (-77.9 ps): the data of the worst path takes 884 ps, against 888 ps that the cycle leaves, and the
+  loss is the clock's. The merge unit's gated registers were clocked 82 ps after the ungated register tree.
+  Run 25 balances each clock gate's registers to the clock's mean. The look-ahead merge was not tried.
+- Lane clocks: the output queue's registers west of the heap were clocked up to 105 ps after the mean, because
+  their tree net detoured round the heap. Run 25 gives such loads a buffer of their own. Clock slew of 127.7 ps
+  at TT on 44 pins, the worst at `u_ring_node.access_data[14]`, is not yet traced.
+- Lane electrical: four AO21 drivers near the north edge drive the ping-pong buffers' write data at the south
+  edge through routes that detour round the macro columns (0.646 ns at SS). The repair stage's design-rule
+  repair does not see them, because the routed nets have no estimated parasitics (EST-0027). Run 25 buffers such
+  drivers after its repair on the global route. Its repair leaves 49 scan enable pins of the sort network at up
+  to 377 ps on the global route.
+- Lane routing: 6 router violations at the heap's south-east corner (two shorts with the heap's obstruction) and
+  at the index buffer's pin edge. The detailed route and the repair stage's route both end at iteration 30,
+  after which single iterations took 10 to 20 minutes.
+- Lane repair stage (`lane-eco`): on the final path. Its detailed route runs in sessions of its own, and a
+  session that stops with DRT-1231 frees the named pin's net for the next. On run 24 its own estimate (+5.2 ps
+  setup, +5.0 ps hold) was far from the routed result (-77.9 ps, -4.9 ps), and it made setup 15 ps worse than
+  before it.
+- Lane repair after global routing: design-rule repair timed on the global route stopped run 25 with GRT-0183,
+  so run 25 repairs design rules on placement parasitics first.
+- Cluster sign-off (run E8 at 58f350a): SIGNOFF FAIL with 15 checks passing, LVS, routing, the outline goal,
+  bench, mutants and coverage among them. The final netlist names several clock buffers like their nets
+  (`clk_gates_1`, `clk_trunk_13`), so yosys does not read it and gatesim, equivalence, rtl, structure,
+  crossings, power and ir could not run, and 67 clock nets lost their parasitics. Commit 6290a8b names
+  those buffers apart, and the cluster has not been built since. Open besides: setup -185.7 ps at SS on
+  scan inputs into lane 3, port register skew 109.6 ps in the distributor, 111 slew misses, 529 ports that
+  meet logic with no buffer (the page bus among them), and 26 M4.W.3 markers. C11's 918 M6 width markers
+  are gone.
+- Cluster route repair: setup repair there sizes and swaps cells only, since rebuffering stopped E8 with
+  GRT-0228. The north lanes' `rst_n` setup (-158.2 ps in the flow's view) follows from lane run 24's late
+  clock at the lane's reset synchronizer, which run 25 addresses.
+- Collector: the grant select was restructured (814 ps against 1,353 ps in a quick synthesis, grants proven
+  unchanged, items GS-1 to GS-7 of the *Maxixe-DICT design review*). The bench of the collector alone checks
+  the fairness bound in CI, but no run depends on the 8-cycle cap alone (GS-4) and the credit limit is never
+  reached (GS-5).
+- Hand-off: `make lane-handoff` built lane run 24's views (GDS, LEF, Liberty at three corners, netlist,
+  SPEF, SDC of both modes). The cluster's hand-off views were not built. `make bus-plan` regenerated
+  doc/bus_plan_table.rst and doc/pin_table.rst from E8.
 - Release 1.0 is not made: no level is signed off.
 
 ## Building and testing
@@ -176,6 +153,6 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit 147b551, with an empty `HOME`, `make ci` passed 13 of 13 steps in 1,357 s on 15 cores,
-beside a detailed route of the lane on 8 threads (1,198 s alone at 7de860f); the commits after it change only
-the README, the run records and `signoff/pending`.
+From a clean clone of commit 5096cc8, with an empty `HOME`, `make ci` passed 13 of 13 steps in 1,155 s on 15 cores,
+beside a detailed route of the cluster on 8 threads. The commits after it change the documents, run records,
+`signoff/pending` and the names of added clock and repair buffers.
