@@ -154,6 +154,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit 5096cc8, with an empty `HOME`, `make ci` passed 13 of 13 steps in 1,155 s on 15 cores,
-beside a detailed route of the cluster on 8 threads. The commits after it change the documents, run records,
-`signoff/pending` and the names of added clock and repair buffers.
+From a clean clone of commit 59cc053, with an empty `HOME`, `make ci` passed 13 of 13 steps in 1,038 s on 15 cores
+(1,155 s at 5096cc8, beside a detailed route of the cluster). The commit after it changes only this line.
