@@ -1,5 +1,7 @@
 # Clock loads across a macro
 
+source $::env(COMMON_FLOW)/buffer_loads.tcl
+
 # Collect the macro outlines
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -36,12 +38,7 @@ foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } {
     continue
   }
-  set driver ""
-  foreach term [$net getITerms] {
-    if { [$term isOutputSignal] } {
-      set driver $term
-    }
-  }
+  set driver [net_output_term $net]
   if { $driver eq "" || ![string match clkbuf* [[$driver getInst] getName]] } {
     continue
   }
@@ -70,22 +67,8 @@ foreach net [$block getNets] {
     incr sum_y $load_y
   }
   set name "[$net getName]_across"
-  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
-  $buffer setLocation [expr { $sum_x / [llength $across] }] [expr { $sum_y / [llength $across] }]
-  $buffer setPlacementStatus PLACED
-  set across_net [odb::dbNet_create $block ${name}_net]
-  $across_net setSigType CLOCK
-  foreach term [$buffer getITerms] {
-    if { [$term isInputSignal] } {
-      $term connect $net
-    } elseif { [$term isOutputSignal] } {
-      $term connect $across_net
-    }
-  }
-  foreach term $across {
-    $term disconnect
-    $term connect $across_net
-  }
+  buffer_loads $net $across [[$driver getInst] getMaster] $name \
+    [expr { $sum_x / [llength $across] }] [expr { $sum_y / [llength $across] }]
   incr split_nets
   incr moved_loads [llength $across]
   puts "Clock tree: [llength $across] loads of [$net getName] across a macro moved to $name"

@@ -88,6 +88,7 @@ set settled {}
 foreach pass {first second} {
   # Move each gate that is off its mean to a nearby tree net
   set offsets [gate_offsets $::clock_gates $slow]
+  set tree_nets [dict create]
   set trials {}
   foreach gate $::clock_gates {
     if { ![dict exists $offsets $gate] || $gate in $settled } {
@@ -107,7 +108,10 @@ foreach pass {first second} {
     lassign [$gate getLocation] gate_x gate_y
     set best ""
     set best_error 1.0
-    foreach net [buffered_nets [[$block findBTerm $clock] getNet]] {
+    if { ![dict exists $tree_nets $clock] } {
+      dict set tree_nets $clock [buffered_nets [[$block findBTerm $clock] getNet]]
+    }
+    foreach net [dict get $tree_nets $clock] {
       set driver [net_driver $net]
       if { $driver eq "" } {
         continue

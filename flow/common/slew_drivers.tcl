@@ -1,5 +1,7 @@
 # Buffers at drivers that design-rule repair leaves over the slew limit
 
+source $::env(COMMON_FLOW)/buffer_loads.tcl
+
 # Design-rule repair on placement parasitics does not see a route that
 # detours round a macro column. In run 24 four AO21 cells near the north
 # edge drove the ping-pong buffers' write data at the south edge through
@@ -33,33 +35,12 @@ proc buffer_slow_drivers { cell_name prefix } {
     if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 } {
       continue
     }
-    set driver ""
-    foreach term [$net getITerms] {
-      if { [$term isOutputSignal] } {
-        set driver $term
-      }
-    }
+    set driver [net_output_term $net]
     if { $driver eq "" } {
       continue
     }
-    set buffer_name ${prefix}_$added
-    set buffer [odb::dbInst_create $block $master $buffer_name]
-    $buffer setLocation {*}[[$driver getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    set buffered_net [odb::dbNet_create $block ${buffer_name}_net]
-    foreach term [$net getITerms] {
-      if { $term ne $driver } {
-        $term disconnect
-        $term connect $buffered_net
-      }
-    }
-    foreach term [$buffer getITerms] {
-      if { [$term isInputSignal] } {
-        $term connect $net
-      } elseif { [$term isOutputSignal] } {
-        $term connect $buffered_net
-      }
-    }
+    set loads [lsearch -all -inline -exact -not [$net getITerms] $driver]
+    buffer_loads $net $loads $master ${prefix}_$added {*}[[$driver getInst] getLocation]
     incr added
   }
   return $added
