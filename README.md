@@ -155,4 +155,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 
 `.ci/run` installs what the checks need and calls `make ci`.
 From a clean clone of commit 59cc053, with an empty `HOME`, `make ci` passed 13 of 13 steps in 1,038 s on 15 cores
-(1,155 s at 5096cc8, beside a detailed route of the cluster). The commit after it changes only this line.
+(1,155 s at 5096cc8, beside a detailed route of the cluster). The content of 59e6f22, which moves the buffer
+insertion of two flow scripts into one procedure, passed 13 of 13 in 1,095 s in the working tree.
