@@ -33,7 +33,7 @@ Routes and stations
      - From each lane's ``str_in_credit`` pin back through its pair's station to the credit pin registers
        and the ``str_in_credit`` pins.
    * - Results out
-     - one station for pairs 1 to 3, collector buffer, pin register
+     - one station for each pair, collector buffer, pin register
      - From each lane's result pins to its pair's station, south to the collector's buffer and its pin
        registers, and out at the ``res_out`` pins.
    * - Result credits

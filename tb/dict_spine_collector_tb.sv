@@ -234,13 +234,12 @@ module dict_spine_collector_tb;
   end
 
   // Follow grants in the collector's own cycle
-  // Pair 0 (lanes 0 and 4) is joined directly, pairs 1 to 3 through one station,
-  // which delays their requests, results and releases by one cycle and their
-  // credits by one more. A grant made in cycle t therefore reaches lane_credit
-  // in cycle t + 1 or t + 2, and the check runs two cycles behind the pins.
+  // Every pair passes through one station, which delays its requests, results
+  // and releases by one cycle and its credits by one more. A grant made in
+  // collector cycle t reaches lane_credit in cycle t + 2, so each credit at the
+  // pins is checked against the requests and releases of three cycles before.
   logic [7:0] request_history [4];
   logic [7:0] consume_history [4];
-  logic [7:0] credit_history [4];
   int         outstanding [8];
   int         passed [8];
   int         most_passed = 0;
@@ -256,7 +255,6 @@ module dict_spine_collector_tb;
     for (int index = 0; index < 4; index++) begin
       request_history[index] = '0;
       consume_history[index] = '0;
-      credit_history[index] = '0;
     end
   end
 
@@ -269,24 +267,15 @@ module dict_spine_collector_tb;
     for (int index = 3; index > 0; index--) begin
       request_history[index] = request_history[index - 1];
       consume_history[index] = consume_history[index - 1];
-      credit_history[index] = credit_history[index - 1];
     end
     request_history[0] = lane_request;
     consume_history[0] = lane_valid | lane_release;
-    credit_history[0] = lane_credit;
 
-    for (int lane = 0; lane < 8; lane++) begin
-      if (lane % 4 == 0) begin
-        request[lane] = request_history[2][lane];
-        consume[lane] = consume_history[2][lane];
-        granted[lane] = credit_history[1][lane];
-      end else begin
-        request[lane] = request_history[3][lane];
-        consume[lane] = consume_history[3][lane];
-        granted[lane] = credit_history[0][lane];
-      end
+    request = request_history[3];
+    consume = consume_history[3];
+    granted = lane_credit;
+    for (int lane = 0; lane < 8; lane++)
       eligible[lane] = request[lane] && outstanding[lane] < 8;
-    end
 
     // grant rules
     if ($countones(granted) > 2)

@@ -28,8 +28,8 @@ module dict_spine_collector (
     localparam int PASS_CYCLES = 8;
 
     logic [7:0][PAYLOAD_WIDTH-1:0]   lane_payload;
-    logic [3:1][7:0]                 station_control;
-    logic [3:1][2*PAYLOAD_WIDTH-1:0] station_data;
+    logic [3:0][7:0]                 station_control;
+    logic [3:0][2*PAYLOAD_WIDTH-1:0] station_data;
     logic [7:0]                      arrive_valid;
     logic [7:0][PAYLOAD_WIDTH-1:0]   arrive_payload;
     logic [7:0]                      request_seen;
@@ -161,20 +161,10 @@ module dict_spine_collector (
         assign lane_payload[lane] = {lane_kind[lane], lane_last[lane], lane_data[lane]};
     end
 
-    // take pair 0 directly
-    assign arrive_valid[0] = lane_valid[0];
-    assign arrive_valid[4] = lane_valid[4];
-    assign arrive_payload[0] = lane_payload[0];
-    assign arrive_payload[4] = lane_payload[4];
-    assign request_seen[0] = lane_request[0];
-    assign request_seen[4] = lane_request[4];
-    assign release_seen[0] = lane_release[0];
-    assign release_seen[4] = lane_release[4];
-    assign lane_credit[0] = grant[0];
-    assign lane_credit[4] = grant[4];
-
-    // pass pairs 1 to 3 through one station
-    for (genvar pair = 1; pair < 4; pair++) begin : g_station
+    // pass every pair through one station
+    // The south pair has a station too: the grant logic takes most of a
+    // cycle, so no lane pin can reach it in the same cycle.
+    for (genvar pair = 0; pair < 4; pair++) begin : g_station
         dict_spine_station #(.CONTROL_WIDTH(8), .DATA_WIDTH(2 * PAYLOAD_WIDTH)) u_station (
             .clk         (clk),
             .reset       (reset[pair]),
