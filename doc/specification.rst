@@ -369,8 +369,8 @@ north end.
    * - String credits
      - Carries each lane's credit pulses back through the same stations and registers them at the pins.
    * - Collector
-     - Takes results from the eight lanes into a shared buffer of 16 entries and drives two result slots per
-       cycle with column, kind and last flag. It grants output credits only to requesting lanes, at most two
+     - Takes results from the eight lanes, each pair through one station, into a shared buffer of 16
+       entries and drives two result slots per cycle with column, kind and last flag. It grants output credits only to requesting lanes, at most two
        per cycle and at most 8 outstanding to one lane, in round robin.
    * - Ring root
      - Registers the ring pins into lane E0 and the ring from lane W0 back out to the pins.
@@ -887,7 +887,8 @@ Reset path
    * - Pin synchronizer
      - two flops in the reset's own domain, without reset, on the raw pin
    * - Reset tree
-     - two register stages from the spine to the lanes
+     - two register stages from the spine to the lanes: one register for each pair, then one for each lane
+       and one for each pair's spine logic; synthesis keeps these equal registers apart
    * - Lane port register
      - one register of the lane's ``rst_n`` or ``ring_rst_n`` input
    * - Crossing resets

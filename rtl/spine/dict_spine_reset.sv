@@ -21,12 +21,14 @@ module dict_spine_reset (
     );
 
     // drive one first stage per pair
-    always_ff @(posedge clk) begin
+    // keep holds the equal registers apart, which synthesis would merge into
+    // one register driving every lane.
+    (* keep *) always_ff @(posedge clk) begin
         first_stage_n <= {4{synchronized_n}};
     end
 
     // drive lanes and spine from the second stage
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
         for (int lane = 0; lane < 8; lane++)
             lane_reset_n[lane] <= first_stage_n[lane % 4];
         spine_reset_n <= first_stage_n;
