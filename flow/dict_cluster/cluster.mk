@@ -67,7 +67,7 @@ $(eval $(call flow_stage,cluster,floorcheck,floorplan,$(cluster_floorcheck_FILES
 # Placement of the spine logic
 cluster_place_COMMANDS = $(call orfs_make,cluster) do-place
 $(eval $(call flow_stage,cluster,place,floorcheck,$(CLUSTER_SDC) $(cluster_COMMON) flow/dict_cluster/page_bus.tcl flow/dict_cluster/place_prepare.tcl \
-    flow/dict_cluster/clock_muxes.tcl flow/common/connect_supplies.tcl,$(cluster_SETTINGS),cluster_place_COMMANDS))
+    flow/dict_cluster/place_finish.tcl flow/dict_cluster/clock_muxes.tcl flow/common/connect_supplies.tcl,$(cluster_SETTINGS),cluster_place_COMMANDS))
 
 # Spine scan chains stitched by location, one for each clock tree
 # Chains 0 to 15 pass through the lanes, joined in the RTL.

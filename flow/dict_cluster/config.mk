@@ -89,9 +89,12 @@ export SLEW_MARGIN = 25
 # The page bus has no logic in the top: its pins connect straight to the
 # lane pins above and below them, so port buffering and repair leave it alone.
 # The reset synchronizers are locked beside their pins before global
-# placement, which then places the reset tree from there.
+# placement, which then places the reset tree from there. The collector's
+# result registers are held within CLUSTER_RESULT_ROWS_HEIGHT (um) of the
+# south edge, where their ports are, during global placement only.
 export PRE_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/place_prepare.tcl
-export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/clock_muxes.tcl
+export CLUSTER_RESULT_ROWS_HEIGHT = 40
+export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/place_finish.tcl
 
 # Cells added by repair get their supplies
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl

@@ -99,3 +99,32 @@ foreach {prefix pin_name side} {u_core_reset.u_synchronizer. rst_n west u_ring_r
     set x [expr { $x + [[$inst getMaster] getWidth] }]
   }
 }
+
+# Keep the result output registers at the south end
+# The collector sits near the middle of the spine, where the stations of the
+# four pairs meet. In run E8 its result registers were placed with it, 230
+# to 430 um north of their ports, and the result outputs missed their budget
+# by up to 79 ps. During global placement the registers are held in the
+# spine's rows within CLUSTER_RESULT_ROWS_HEIGHT of the south edge; the path
+# from the entries to them has a whole cycle. The region is released after
+# global placement (place_finish.tcl), since the detailed placer keeps the
+# cells of no group out of a region, and the port buffers belong there.
+source $::env(CLUSTER_FLOW)/lanes.tcl
+set dbu [$block getDbUnitsPerMicron]
+set region [odb::dbRegion_create $block result_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr { round($::spine_west_x * $dbu) }] 0 [expr { round($::spine_east_x * $dbu) }] \
+  [expr { round($::env(CLUSTER_RESULT_ROWS_HEIGHT) * $dbu) }]
+set group [odb::dbGroup_create $region result_registers]
+set members 0
+foreach inst [$block getInsts] {
+  if { [string match {u_collector/res_out_*} [$inst getName]] && [[$inst getMaster] isSequential] } {
+    $group addInst $inst
+    incr members
+  }
+}
+if { $members == 0 } {
+  utl::error FLW 49 "No result output register was found for its placement region"
+}
+puts [format "Placement region: %d result output registers within %.1f um of the south edge" $members \
+  $::env(CLUSTER_RESULT_ROWS_HEIGHT)]
