@@ -289,19 +289,31 @@ lane-picture: lane-placecheck
 
 # Full sign-off
 # Every level is built to GDS, the sign-off command runs on each, and the
-# project's own checks run on the final netlists and layouts. Run it with
-# make -k, so that one failing check does not stop the others.
+# project's own checks run on the final netlists and layouts. The cluster's
+# sign-off reads the lane's report whatever its verdict, and the own checks
+# read both levels' results, so the steps run in order: a build that fails
+# stops the target, and a sign-off or check that fails lets the rest run and
+# fails the target at the end. The lane's sign-off runs beside the cluster's
+# build under make -j.
 .PHONY: signoff signoff-lane signoff-cluster own-checks
 signoff-lane: lane-final
 	signoff run signoff/dict_lane.toml
 
-signoff-cluster: cluster-gds lane-views signoff-lane
+signoff-cluster: cluster-gds lane-views
 	signoff run signoff/dict_cluster.toml
 
 own-checks: scan-shift-lane scan-shift-cluster reset-x-lane reset-x-cluster latency-cluster slvt-share outline \
     flat-timing ir-sum
 
-signoff: signoff-lane signoff-cluster own-checks
+signoff:
+	@status=0; \
+	$(MAKE) lane-final lane-views || exit 1; \
+	$(MAKE) -k signoff-lane cluster-gds || status=1; \
+	$(MAKE) cluster-gds || exit 1; \
+	$(MAKE) signoff-cluster || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "== signoff: a sign-off run or an own check failed, see above"; fi; \
+	exit $$status
 
 # Lane power sources from the top's mesh
 # The mesh settings are read from the cluster's flow files, and the lane's
