@@ -21,17 +21,25 @@ module dict_spine_reset (
     );
 
     // drive one first stage per pair
-    // keep holds the equal registers apart, which synthesis would merge into
-    // one register driving every lane.
-    (* keep *) always_ff @(posedge clk) begin
-        first_stage_n <= {4{synchronized_n}};
+    // Each register of the tree is a block of its own with keep, since
+    // synthesis would otherwise merge these equal registers into one that
+    // drives every lane.
+    for (genvar pair = 0; pair < 4; pair++) begin : g_first_stage
+        (* keep *) always_ff @(posedge clk) begin
+            first_stage_n[pair] <= synchronized_n;
+        end
     end
 
     // drive lanes and spine from the second stage
-    (* keep *) always_ff @(posedge clk) begin
-        for (int lane = 0; lane < 8; lane++)
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane_stage
+        (* keep *) always_ff @(posedge clk) begin
             lane_reset_n[lane] <= first_stage_n[lane % 4];
-        spine_reset_n <= first_stage_n;
+        end
+    end
+    for (genvar pair = 0; pair < 4; pair++) begin : g_spine_stage
+        (* keep *) always_ff @(posedge clk) begin
+            spine_reset_n[pair] <= first_stage_n[pair];
+        end
     end
 
     assign spine_reset = ~spine_reset_n;
