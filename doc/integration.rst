@@ -3,7 +3,7 @@ Maxixe-DICT chip integration
 =============================
 
 ``dict_cluster`` is a hard block with its own power mesh on M8 and M9. You place it as a macro, connect
-its ports at the spine's south end, run the page bus through it from north to south, and tie your supply
+its ports at the spine's south end (the scan ports of the north lanes at its north end), run the page bus through it from north to south, and tie your supply
 to its M9 straps. The behaviour at the ports is specified in *Maxixe-DICT interface*, and the registers on
 each bus in *Maxixe-DICT bus plan*.
 
@@ -48,8 +48,11 @@ the ``clk`` pin at SS and 668 ps at FF.
 Pins
 ====
 
-Every signal pin except the page bus is at the south end of the spine, on alternate M5 and M7 tracks in the
-order strings with their credits and ``core_ready``, ring, resets, clocks and test, scan, then results. The
+Every signal pin except the page bus and the scan pins of the north lanes is at the south end of the spine,
+on alternate M5 and M7 tracks in the order strings with their credits and ``core_ready``, ring, resets,
+clocks and test, scan, then results. The ``scan_in`` and ``scan_out`` pins of chains 4 to 7 and 12 to 15
+(lanes 2, 3, 6 and 7) are at the north end of the spine, on alternate M5 and M7 tracks, since the route
+from the south end to those lanes is about 900 um, more than a cycle of the core clock. The
 page bus pins sit on M5 above and below the page pins of the north and south lanes of each column, so each
 ``page_out`` bit leaves at the offset at which its ``page_in`` bit enters. Offsets are from the south-west
 corner of the block.
