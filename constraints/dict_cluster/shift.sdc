@@ -36,3 +36,10 @@ set_input_delay {*}$scan -max 3000 $data_inputs
 set_input_delay {*}$scan -min 0 $data_inputs
 set_output_delay {*}$scan -max 3000 $data_outputs
 set_output_delay {*}$scan -min 0 $data_outputs
+
+# Reset pins
+# rst_n and ring_rst_n are asynchronous in shift mode as in functional mode,
+# and feed only the 2-flop reset synchronizers beside their pins. An
+# asynchronous pin has no hold relation to the clock; the setup bound above
+# stays.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
