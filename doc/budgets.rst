@@ -64,8 +64,8 @@ Spine buses
 -----------
 
 The buses run north along the spine on M7 and M5 and turn into the lane pins on M6. From the south end to
-the far pair the route is up to about 850 um. A station register splits the route for pairs 1 to 3, but the
-top decides where it sits, so each lane budget is set to carry the whole 850 um in one cycle.
+the far pair the route is up to about 850 um. A station register splits the string route for pairs 1 to 3 and
+the result route for every pair, but the top decides where it sits, so each lane budget is set to carry the whole 850 um in one cycle.
 
 The delay of such a route was timed in OpenSTA at the slow corner with the 5% derates, for a
 ``DFFHQNx2_ASAP7_75t_L`` launch, ``BUFx12f_ASAP7_75t_L`` repeaters, and the mean resistance and

@@ -532,3 +532,135 @@ those files and from arithmetic.
        step (13 ps).
 
 Open items: CT-3 and CT-6.
+
+South pair station and reset tree
+=================================
+
+Commit d39fd80 passes the south pair (lanes 0 and 4) through a collector station, as pairs 1 to 3 already
+were, and moves the collector bench to the new timing. Commit 4bcbaeb puts ``keep`` on both register stages
+of the reset tree, and states in the *Maxixe-DICT specification* that synthesis keeps the equal registers
+apart. ``rtl/spine/dict_spine_collector.sv`` and ``rtl/spine/dict_spine_reset.sv`` were read in full, with
+``rtl/spine/dict_spine_station.sv``, the lane output queue, the bench diff, the *Maxixe-DICT specification*,
+sections Spine, Result rate and Reset path, and the *Maxixe-DICT interface*, sections Ready and Collector
+grants among lanes. The setup report of cluster run E8's sign-off at SS was read for the paths named in
+both commits. Commit 348d0c7, which landed during the review, rewrites the reset tree so that each register
+is a block of its own with ``keep``, and it was read and checked as well (RT-2).
+
+``scripts/collector_bench.sh`` passed 12 of 12 runs in 12 s, with at most 61 grants passing an eligible
+lane, and its run with the limit at 7 failed as required. ``signoff run signoff/dict_cluster.toml --only
+design,bench`` passed on this branch before and after 348d0c7 and, for comparison, on an export of the tree
+before d39fd80. ``stripe_cycles`` is 10,306 in all three. The result rate fell from 1,679 to 1,633 per 1000
+cycles in ``three_lanes`` (lanes 0, 3 and 6) and from 1,610 to 1,527 in ``eight_lanes``. A scratch
+testbench outside the repository traced one result and a full-rate stream of single lanes through the
+collector before and after d39fd80. The collector bench was also run on altered copies of the collector and
+of the bench. The reset tree of d39fd80, 4bcbaeb and 348d0c7 was synthesized alone with Yosys
+(``read_slang``, ``synth``), and again with the steps of the flow's synthesis script replayed by hand and
+mapped to the LVT slow-corner library. The cluster netlist that the flow's synthesis wrote from 348d0c7 was
+read for the reset tree's registers. These checks are not kept. ``make latency-cluster
+SIM_CLUSTER_FROM=rtl`` stopped at compile (ST-1). Coverage, mutants, gate-level simulation, equivalence and
+the cluster flow were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 34 9 23
+
+   * - Case
+     - Case worked
+     - Finding
+     - Severity
+     - What follows
+   * - ST-1
+     - One result from lane 0, from its output register to the ``res_out`` pins, with credits in hand and no
+       other traffic.
+     - Before the change the result reached the collector's entry at the next edge and the pins one edge
+       later, 2 cycles in all. Now the station takes it at the first edge, the entry and the select at the
+       second and the pin register at the third, so 3 cycles and 4 registers with the lane's own, the same
+       as lanes 1 to 3. The scratch trace shows lane 0's output register at cycle 21 and the pins at 23
+       before, and 23 and 26 after. The bound of 6 cycles holds.
+     - minor
+     - Open. The project's latency count on the RTL stops at compile in Icarus 13 on
+       ``rtl/spine/dict_spine_distributor.sv`` line 55, which the change does not touch. Count the latency on
+       the netlists of the next cluster run.
+   * - ST-2
+     - The credit loop of lane 0 against lane 1, each streaming alone at one result per cycle.
+     - A grant decided in cycle t is registered at t+1, passes the station to the lane's pin at t+2, enters
+       the lane's credit register at t+3 and its credit count at t+4. The lane's output register sends the
+       result at t+5, and the station hands it to the collector at t+6, which counts it off for cycle t+7.
+       The loop is 7 cycles, where it was 5 for pair 0, because both the credit and the result now pass a
+       station. It grows by two cycles, not by one as the commit message says. Eight credits cover it. In the
+       scratch run lane 0 sent 2,000 results in 2,000 cycles with at most 6 credits outstanding (4 before),
+       the same as lane 1 before and after.
+     - none
+     - None. The specification's "7-cycle credit loop of the far pair" now holds for every pair (ST-6).
+   * - ST-3
+     - One result in lane 0's queue with no credit in hand, and the effect on the result rate.
+     - The lane's request counts only credits in hand, and the station makes it one cycle older. The
+       collector now grants lane 0 in five consecutive cycles for the one result and gets four back as
+       releases, where it granted three before. Each extra grant holds an entry for about 7 cycles, as it
+       already did for lanes 1 to 3. The rate figures fell accordingly (1,633 and 1,527 against 1,679 and
+       1,610) but stay above the 1,400 that the specification requires.
+     - minor
+     - Open. The README's table of targets still gives 1.679 and 1.610. Record the new figures there.
+   * - ST-4
+     - The passing rule with lane 0 first in round robin, and the bank rules.
+     - The change touches only the station loop, so every grant, bank, owner and count net of the collector
+       is the same logic in the collector's cycle, and the bound of 135 grants and the single writer of
+       each bank hold as in CG-2 and CG-3. Every lane now sees the same offsets, so the rules also hold at
+       the lane pins. Before, pair 0 took its credits one cycle ahead of pairs granted in the same cycle,
+       and the collector from before d39fd80 drives 3 credits at the lane pins in one cycle (lanes 4, 5 and
+       6 at cycle 13 of ``full``), against the two per cycle that the *Maxixe-DICT interface* allows. In
+       the runs in which lane 0 was the lane passed most, it was passed by at most 57 grants.
+     - none
+     - Collector bench, 12 of 12 runs.
+   * - ST-5
+     - The bench diff: requests, results and releases read three cycles before each credit at the pins, for
+       all eight lanes.
+     - The indices are right. A credit at the pins in cycle e-1 was decided in e-3 from the request at the
+       pins in e-4, and the results and releases counted with it left the lanes in e-4. The new bench fails
+       11 of 12 runs on the collector from before d39fd80, the old bench fails 11 of 12 on the new one, and a
+       copy that takes the requests one cycle nearer to the credit fails 11 of 12. A copy that takes the
+       results and releases one cycle nearer still passes 12 of 12, and so does a collector that ignores
+       the limit of 8 credits, because no lane goes beyond 6 outstanding. The limit and the alignment of the
+       result count stay untested, as in GS-5.
+     - minor
+     - Open, with GS-5. A run whose loop is long enough for the limit to bind would cover both.
+   * - ST-6
+     - The timing reason, and the text that the change leaves behind.
+     - In E8's sign-off setup report at SS, 143 collector endpoints miss from lanes 0 and 4 (98 from lane 0's
+       ``res_out_request``, 44 from its ``res_out_valid``, 1 from lane 4's request), the worst -128.6 ps at
+       ``bank_owner[22]``. The commit message says 138. The worst path spends 198 ps in three repeaters from
+       the lane pin and 488 ps in the grant logic. With a station register in front, the grant logic has
+       the whole cycle less the wire from the station. The station adds 270 flops. The specification still
+       says "of the far pair" for the 7-cycle loop, and the *Maxixe-DICT budgets*, section Spine buses,
+       still says that a station splits the route for pairs 1 to 3, which now holds only for strings.
+     - minor
+     - Open. Confirm the collector's setup at SS in the next cluster run, and reword both sentences.
+   * - RT-1
+     - Reset release at every lane, and ``core_ready``, edge by edge.
+     - 4bcbaeb changes only the attribute, and 348d0c7 splits the same assignments into blocks, so
+       simulation is unchanged. The pin is sampled high at edge 0, the synchronizer's output rises after
+       edge 1, the first stage after edge 2, every lane's ``rst_n`` and the spine's resets after edge 3, and
+       each lane's port register and ``core_ready`` after edge 4. That is the *Maxixe-DICT specification*,
+       section First transfer after release, and ``core_ready`` rises in the cycle in which the lanes leave
+       reset, as the *Maxixe-DICT interface*, section Ready, requires.
+       Pair 0's new station takes ``reset[0]`` from the deepest stage like the other senders, so its first
+       load is the reset grant register's 0.
+     - none
+     - Cluster bench ``resets``, before and after 348d0c7. Passed.
+   * - RT-2
+     - The number of flops that synthesis keeps in one reset tree, with and without ``keep``.
+     - At 4bcbaeb, Yosys's ``synth`` and the flow's synthesis steps both give 6 flops, against 5 before it,
+       where 19 are intended (2 in the synchronizer, 4 first stage, 8 lane and 4 spine registers, and
+       ``core_ready``). ``wreduce`` collapses the equal bits inside each multi-bit register ("Removed top 7
+       bits (of 8) from FF cell" for ``lane_reset_n``), which ``keep`` does not prevent, and the attribute
+       only stops ``opt_merge`` from joining the lane register with the spine register. So one register
+       still drove all eight lanes' ``rst_n`` (E8: -96.2 ps at ``u_lane_3`` and -93.4 ps at ``u_lane_7``),
+       and the specification's statement that synthesis keeps the registers apart was wrong for that RTL.
+     - serious
+     - Closed in commit 348d0c7, which writes each register as its own block with ``keep`` in generate
+       loops. Both synthesis runs then give 19 flops, and the flow's cluster netlist holds all 19 of
+       ``u_core_reset``. The reset timing at the north lanes still has to be confirmed in the next cluster
+       run.
+
+Open items: ST-1, ST-3, ST-5 and ST-6, and the reset timing at the north lanes (RT-2) in the next
+cluster run.

@@ -382,7 +382,7 @@ north end.
 A lane raises ``res_out_request`` while it has more results queued than credits in hand, and returns every
 credit that it holds with an empty output queue as a pulse on ``res_out_release``. So the collector's
 entries go where results wait, and an idle lane keeps none. Eight credits outstanding cover the 7-cycle
-credit loop of the far pair.
+credit loop of every pair, in which the credit and the result each pass the pair's station.
 
 .. list-table::
    :header-rows: 1

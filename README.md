@@ -65,7 +65,7 @@ so every timing and power figure that passes through an SRAM is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Full stripe, 4,096 rows, 256 distinct | at most 10,500 cycles | lane 10,298, cluster 10,306 (far pair) | lane and cluster bench `workload` |
-| Result rate, three or more lanes streaming | at least 1.4 results per cycle | three lanes 1.679, eight lanes 1.610 | cluster bench `three_lanes`, `eight_lanes` (run record *Cluster result rate*) |
+| Result rate, three or more lanes streaming | at least 1.4 results per cycle | three lanes 1.633, eight lanes 1.527 | cluster bench `three_lanes`, `eight_lanes` at commit 348d0c7 (every pair through a station; 1.679 and 1.610 before, run record *Cluster result rate*) |
 | `NET_WIDTH` nearest 25,000 lane cells | 2, 4 or 8 | 2 (45,201 cells; 49,408 at 4, 55,905 at 8) | run record *Lane sort network width* |
 | Lane cells | ceiling 50,000 (synthesized) | 45,189 synthesized | lane run 24, sign-off |
 | Spine cells | ceiling 30,000 | 26,413 placed (C5) | cluster run C5 |
