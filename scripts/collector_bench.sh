@@ -27,7 +27,7 @@ run() {
     runs=$((runs + 1))
     if timeout 60 "$bench" "+pattern=$1" "+seed=$2" > "$work/$name.log" 2>&1 \
             && [ "$(grep -v "^- " "$work/$name.log" | tail -n 1)" = "PASS run $1 seed $2" ]; then
-        grep "grants passed" "$work/$name.log"
+        grep -E "grants passed|credits outstanding" "$work/$name.log"
         echo "PASS $name"
     else
         grep -m 5 "^FAIL" "$work/$name.log"
@@ -36,7 +36,7 @@ run() {
     fi
 }
 
-for pattern in full mixed slow_lane withheld three_lanes; do
+for pattern in full mixed slow_lane withheld three_lanes limit; do
     run "$pattern" 1
 done
 for seed in 1 2 3 4 5 6; do

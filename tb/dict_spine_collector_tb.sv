@@ -16,6 +16,7 @@ module dict_spine_collector_tb;
   logic [7:0]         lane_request;
   logic [7:0]         lane_release;
   logic [7:0]         lane_credit;
+  logic [7:0]         queue_credit;
   logic [1:0]         res_out_valid;
   logic [255:0]       res_out_data;
   logic [5:0]         res_out_column;
@@ -34,7 +35,7 @@ module dict_spine_collector_tb;
       .push_last       (1'b0),
       .push_data       (push_data[lane]),
       .space_ok        (space_ok[lane]),
-      .res_out_credit  (lane_credit[lane]),
+      .res_out_credit  (queue_credit[lane]),
       .res_out_valid   (lane_valid[lane]),
       .res_out_data    (lane_data[lane]),
       .res_out_kind    (lane_kind[lane]),
@@ -102,6 +103,7 @@ module dict_spine_collector_tb;
   int lane_results [8];
   int credit_percent = 100;
   int withhold_percent = 0;
+  logic [7:0] late_lanes = '0;
 
   task automatic set_pattern();
     for (int lane = 0; lane < 8; lane++) begin
@@ -126,6 +128,12 @@ module dict_spine_collector_tb;
       "three_lanes": begin
         for (int lane = 3; lane < 8; lane++)
           lane_results[lane] = 0;
+      end
+      "limit": begin
+        late_lanes = 8'b0000_0010;
+        for (int lane = 0; lane < 8; lane++)
+          if (!late_lanes[lane])
+            lane_results[lane] = 0;
       end
       default: begin
         $display("FAIL unknown pattern %s", pattern);
@@ -209,6 +217,21 @@ module dict_spine_collector_tb;
     writer_credits += int'(credits[0]) + int'(credits[1]);
   end
 
+  // Delay the credits of late lanes by two cycles
+  // The loop from a grant to its result is then one cycle longer than 8
+  // credits cover, so a lane that streams alone holds 8 for one cycle of each
+  // loop. A count of results and releases taken a cycle early misses that
+  // cycle, and one taken a cycle late sees a ninth credit.
+  logic [7:0] credit_line = '0;
+  logic [7:0] late_credit = '0;
+
+  assign queue_credit = (lane_credit & ~late_lanes) | (late_credit & late_lanes);
+
+  always @(posedge clk) begin
+    late_credit <= #(drive_delay) credit_line;
+    credit_line = lane_credit;
+  end
+
   // Check results at the pins, in order within each lane
   always @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -246,11 +269,15 @@ module dict_spine_collector_tb;
   int         most_passed_lane = 0;
   longint     most_passed_cycle = 0;
   int         passing_grants = 0;
+  int         held_at_limit [8];
+  int         most_outstanding = 0;
+  int         most_outstanding_lane = 0;
 
   initial begin
     for (int lane = 0; lane < 8; lane++) begin
       outstanding[lane] = 0;
       passed[lane] = 0;
+      held_at_limit[lane] = 0;
     end
     for (int index = 0; index < 4; index++) begin
       request_history[index] = '0;
@@ -285,6 +312,11 @@ module dict_spine_collector_tb;
         fail($sformatf("grant to lane %0d with request %0d and %0d credits outstanding", lane, request[lane],
                        outstanding[lane]));
 
+    // count requests that the limit of 8 credits holds back
+    for (int lane = 0; lane < 8; lane++)
+      if (request[lane] && outstanding[lane] >= 8)
+        held_at_limit[lane]++;
+
     // count grants that pass each eligible lane
     for (int lane = 0; lane < 8; lane++) begin
       if (!eligible[lane] || granted[lane]) begin
@@ -307,6 +339,10 @@ module dict_spine_collector_tb;
       if (outstanding[lane] < 0) begin
         fail($sformatf("lane %0d sent a result or release without a credit", lane));
         outstanding[lane] = 0;
+      end
+      if (outstanding[lane] > most_outstanding) begin
+        most_outstanding = outstanding[lane];
+        most_outstanding_lane = lane;
       end
     end
   end
@@ -332,6 +368,13 @@ module dict_spine_collector_tb;
         fail($sformatf("lane %0d still holds %0d credits at the end", lane, outstanding[lane]));
     $display("run %s seed %0d: at most %0d grants passed an eligible lane (lane %0d, cycle %0d), limit %0d",
              pattern, seed, most_passed, most_passed_lane, most_passed_cycle, pass_limit);
+    $display("run %s seed %0d: at most %0d credits outstanding (lane %0d), limit reached in %0d cycles", pattern,
+             seed, most_outstanding, most_outstanding_lane, held_at_limit.sum());
+
+    // require every late lane to reach the limit
+    for (int lane = 0; lane < 8; lane++)
+      if (late_lanes[lane] && held_at_limit[lane] == 0)
+        fail($sformatf("lane %0d never reached 8 credits outstanding with its request set", lane));
     if (failures == 0) begin
       $display("PASS run %s seed %0d", pattern, seed);
       $finish;
