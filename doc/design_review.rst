@@ -398,8 +398,10 @@ cluster flow were not run, and a reset during a wait was not run on its own.
        or with 1, 2, 3 or 8 lanes streaming. A copy of the collector that ignores the limit passes every
        run. The check of grants to eligible lanes therefore tests the request and not the limit.
      - minor
-     - Open. Delay the credits or results between the queues and the collector in one run, as long as the
-       far pair's 7-cycle loop, so that the limit binds, and check that the run fails without it.
+     - Closed in commit 572aa69: the bench's ``limit`` run delays lane 1's credits by two cycles, so that its
+       loop is one cycle longer than 8 credits cover. The lane holds 8 credits with its request set in 250
+       cycles, and the run fails if it never does. A copy of the collector that ignores the limit fails
+       that run only.
    * - GS-6
      - The path figures: 1,353 ps to 814 ps on the grant path, and the result select at 922 ps, at 943 ps.
      - The quick synthesis of the committed collector repeats the recorded netlist exactly (10,584 cells).
@@ -425,7 +427,7 @@ cluster flow were not run, and a reset during a wait was not run on its own.
      - none
      - None.
 
-Open items: GS-4, GS-5 and GS-6.
+Open items: GS-4 and GS-6 (GS-5 closed later, see above).
 
 Cluster clock trunk
 ===================
@@ -623,7 +625,8 @@ the cluster flow were not run.
        the limit of 8 credits, because no lane goes beyond 6 outstanding. The limit and the alignment of the
        result count stay untested, as in GS-5.
      - minor
-     - Open, with GS-5. A run whose loop is long enough for the limit to bind would cover both.
+     - Closed in commit 572aa69 with GS-5. A copy of the bench that counts the results and releases one cycle
+       nearer to the credits, or one cycle further, fails the ``limit`` run only.
    * - ST-6
      - The timing reason, and the text that the change leaves behind.
      - In E8's sign-off setup report at SS, 143 collector endpoints miss from lanes 0 and 4 (98 from lane 0's
@@ -662,5 +665,5 @@ the cluster flow were not run.
        ``u_core_reset``. The reset timing at the north lanes still has to be confirmed in the next cluster
        run.
 
-Open items: ST-1, ST-3, ST-5 and ST-6, and the reset timing at the north lanes (RT-2) in the next
-cluster run.
+Open items: ST-1, ST-3 and ST-6, and the reset timing at the north lanes (RT-2) in the next cluster run.
+The README's rate figures (ST-3) and the two sentences of ST-6 were updated in commit edab6aa.
