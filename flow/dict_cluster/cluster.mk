@@ -94,7 +94,8 @@ $(eval $(call flow_stage,cluster,cts,placecheck,$(CLUSTER_SDC) $(cluster_COMMON)
 cluster_grt_COMMANDS = $(call orfs_make,cluster) do-grt && \
     $(call orfs_run,cluster,$(CURDIR)/flow/dict_cluster/route_repair.tcl,5_1_route_repair)
 $(eval $(call flow_stage,cluster,grt,cts,$(cluster_COMMON) flow/dict_cluster/route.mk flow/dict_cluster/trunk_guides.tcl \
-    flow/dict_cluster/route_repair.tcl flow/common/route_repair_start.tcl flow/common/route_repair_finish.tcl \
+    flow/dict_cluster/route_repair.tcl flow/dict_cluster/page_bus.tcl flow/common/route_repair_start.tcl \
+    flow/common/route_repair_finish.tcl \
     flow/common/hold_cells.tcl flow/common/connect_supplies.tcl,$(cluster_SETTINGS),cluster_grt_COMMANDS))
 
 # Detailed route and fill cells

@@ -86,15 +86,17 @@ export TNS_END_PERCENT = 100
 # 0.585 ns at the slow corner once routed, against 0.32 ns.
 export SLEW_MARGIN = 25
 
-# The page bus has no logic in the top: its pins connect straight to the
-# lane pins above and below them, so port buffering and repair leave it alone.
-# The reset synchronizers are locked beside their pins before global
+# The page bus has no logic in the top: each pin connects straight to the
+# lane pin above or below it, page_out through its port buffer, and repair
+# leaves its nets alone (place_prepare.tcl, place_finish.tcl). The reset synchronizers are locked beside their pins before global
 # placement, which then places the reset tree from there. The collector's
 # result registers are held within CLUSTER_RESULT_ROWS_HEIGHT (um) of the
 # south edge, where their ports are, during global placement only.
 export PRE_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/place_prepare.tcl
 export CLUSTER_RESULT_ROWS_HEIGHT = 40
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/place_finish.tcl
+# test_mode's port buffer, inserted after global placement
+export CLUSTER_TEST_MODE_BUFFER = BUFx4_ASAP7_75t_L
 
 # Cells added by repair get their supplies
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl

@@ -51,15 +51,24 @@ proc clock_pin_groups {roots} {
 }
 
 # Mean arrival of pins in ps at one corner
+# A pin that the clock does not reach at that corner is left out and
+# counted; with none reached the mean is empty.
 proc mean_arrival {pins clock corner} {
   set sum 0.0
   set count 0
+  set missing 0
   foreach pin $pins {
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if { [dict exists $times $clock $corner] } {
+    if { [dict exists $times $clock $corner] && [string is double -strict [dict get $times $clock $corner]] } {
       set sum [expr { $sum + [dict get $times $clock $corner] }]
       incr count
+    } else {
+      incr missing
     }
+  }
+  if { $missing > 0 } {
+    puts [format "Clock arrival: %d of %d pins not reached by %s at %s, first %s" $missing [llength $pins] \
+      $clock $corner [get_full_name [lindex $pins 0]]]
   }
   return [expr { $count ? 1e12 * $sum / $count : "" }]
 }
@@ -106,22 +115,31 @@ proc remove_delay_buffer {net} {
   return 1
 }
 
-# Find the tree nets and their taps
+# Find the tree nets and the lane clock pins of their rows
+# Each tree net's root buffer stands at its row's tap, at the height of the
+# row's two lane clock pins. The lane pins are found by that height, not on
+# the root buffer's input net, since the tree builder's repair of the clock
+# nets can put a buffer between the tap and the lane pins (E9a: the tap of
+# row 2 kept no lane pin).
 set roots {}
 foreach net [$block getNets] {
   if { [regexp {^(clk|ring_clk)_(local|gates)_\d+$} [$net getName] -> clock] } {
-    foreach iterm [[[$net getFirstOutput] getInst] getITerms] {
-      if { [$iterm isInputSignal] } {
-        set tap [$iterm getNet]
-      }
+    set root_y [lindex [[[$net getFirstOutput] getInst] getLocation] 1]
+    set distances {}
+    foreach pin [get_pins u_lane_*/$clock] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend distances [list [expr { abs($y - $root_y) }] $pin]
     }
+    set nearest [lindex [lsort -integer -index 0 $distances] 0 0]
     set lane_pins {}
-    foreach iterm [$tap getITerms] {
-      if { [[[$iterm getInst] getMaster] isBlock] } {
-        lappend lane_pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach entry $distances {
+      if { [lindex $entry 0] - $nearest <= $::env(CLOCK_ROW_PIN_SPREAD) * [$block getDbUnitsPerMicron] } {
+        lappend lane_pins [lindex $entry 1]
       }
     }
     dict set roots [$net getName] [list $clock $lane_pins]
+    puts [format "Clock balance: tree %s balanced against %s" [$net getName] \
+      [join [lmap pin $lane_pins { get_full_name $pin }] ", "]]
   }
 }
 
@@ -147,8 +165,13 @@ for {set pass 0} {$pass <= $last_pass} {incr pass} {
       continue
     }
     lassign $root clock lane_pins
-    set target [expr { [mean_arrival $lane_pins $clock $corner] + [dict get $::lane_insertion $clock $corner] }]
+    set lane_mean [mean_arrival $lane_pins $clock $corner]
     set mean [mean_arrival [dict get $groups $name] $clock $corner]
+    if { $lane_mean eq "" || $mean eq "" } {
+      utl::error FLW 51 [format "Clock balance: tree %s of %s has no arrival at %s (%d lane pins, %d sinks)" \
+        $name $clock $corner [llength $lane_pins] [llength [dict get $groups $name]]]
+    }
+    set target [expr { $lane_mean + [dict get $::lane_insertion $clock $corner] }]
     set deficit [expr { $target - $mean }]
     puts [format "Clock balance pass %d: %s, %d sinks at %.1f ps, target %.1f ps, deficit %.1f ps" $pass $name \
       [llength [dict get $groups $name]] $mean $target $deficit]

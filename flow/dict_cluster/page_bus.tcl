@@ -1,13 +1,30 @@
 # Page bus nets
 
-# Keep port buffers and repair off the page bus
-# Each page pin sits on the M5 track of its lane pin, so its net is a short
-# straight stub with nothing to buffer.
-set page_nets 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if { [regexp {^page_(in|out)\[} [$bterm getName]] } {
-    [$bterm getNet] setDoNotTouch 1
-    incr page_nets
+# Return the nets of the page ports that match a pattern
+# Each page pin sits on the M5 track of its lane pin, so its route is a short
+# straight stub. Where port buffering gives a port a buffer, the port has
+# its own net to the buffer and the buffer's net to the lane pin; both are
+# returned.
+proc page_bus_nets { pattern } {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { ![regexp $pattern [$bterm getName]] } {
+      continue
+    }
+    set net [$bterm getNet]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { ![string match BUF* [$master getName]] } {
+        continue
+      }
+      foreach other [[$iterm getInst] getITerms] {
+        set other_net [$other getNet]
+        if { $other_net ne "NULL" && $other_net ne $net && [$other_net getSigType] eq "SIGNAL" } {
+          lappend nets $other_net
+        }
+      }
+    }
   }
+  return $nets
 }
-puts "Page bus: $page_nets nets kept from port buffering and repair"

@@ -23,4 +23,26 @@ if { $released != 1 } {
 }
 puts "Placement: result register region released"
 
+# Keep repair off the page bus
+# Each page_out port has its buffer from port buffering, beside the pin. The
+# page nets are kept from further buffering and repair, since each is a
+# short stub from the pin to its lane pin.
+set page_nets [page_bus_nets {^page_(in|out)\[}]
+foreach net $page_nets {
+  $net setDoNotTouch 1
+}
+puts "Page bus: [llength $page_nets] nets kept from repair"
+
+# Buffer test_mode at its pin
+# Port buffering leaves out an input under case analysis, and test_mode is
+# held at 0 in the functional constraints, so its pin met the clock muxes'
+# logic directly (run E8).
+set pin_box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
+set buffer_name input_test_mode
+insert_buffer -buffer_cell $::env(CLUSTER_TEST_MODE_BUFFER) -net test_mode \
+  -location [list [expr { [$pin_box xMin] / 1000.0 }] [expr { [$pin_box yMax] / 1000.0 + 1.0 }]] \
+  -buffer_name $buffer_name -net_name test_mode_buffered
+set_dont_touch [get_cells $buffer_name]
+puts "Placement: test_mode buffered by $buffer_name"
+
 source $::env(CLUSTER_FLOW)/clock_muxes.tcl

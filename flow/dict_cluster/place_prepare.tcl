@@ -1,6 +1,17 @@
 # Placement preparation
 
+# Keep port buffering off the page bus inputs
+# The page_in ports go straight to the north lanes' page_in pins. The
+# spine's registers, from whose mean arrival the input budget counts, see
+# the clock about 50 ps after the lanes' registers (E8 sign-off), which left
+# page_in 11.9 ps of setup; a port buffer takes about 19 ps of it (E9a).
+# The page_out ports get their buffers (143 ps of margin in E8).
 source $::env(CLUSTER_FLOW)/page_bus.tcl
+set page_inputs [page_bus_nets {^page_in\[}]
+foreach net $page_inputs {
+  $net setDoNotTouch 1
+}
+puts "Page bus: [llength $page_inputs] input nets kept from port buffering"
 
 # Lock each reset synchronizer beside its reset pin
 # Both flops of a synchronizer are locked in the fourth row above the pin,

@@ -19,14 +19,12 @@ report_state "before"
 # at FF the spine's registers come about 46 ps before the lanes' (E6), so
 # those 264 inputs missed hold by up to 36 ps, with nothing to repair. Their
 # nets are opened here for delay cells; the outputs stay closed.
-set opened 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if { [regexp {^page_in\[} [$bterm getName]] } {
-    [$bterm getNet] setDoNotTouch 0
-    incr opened
-  }
+source $::env(CLUSTER_FLOW)/page_bus.tcl
+set opened [page_bus_nets {^page_in\[}]
+foreach net $opened {
+  $net setDoNotTouch 0
 }
-puts "Route repair: $opened page bus input nets opened to hold repair"
+puts "Route repair: [llength $opened] page bus input nets opened to hold repair"
 
 # Repair as the tree stage does, in rounds
 # The kit's hold buffers are allowed here as in the tree stage, and the
