@@ -146,13 +146,17 @@ E5   trunk guides on M6, M7  global route                                       
 E6   views of lane run 24    global route                -20.7             -36.4  0                         cluster_route_repair
 E7   repair on the route     global route, repaired      -14.4   -75.0     -18.9  0                         cluster_route_repair
 E8   views of lane run 24    routed, GDS, sign-off       -185.7  -11,750   -0.6   0         26              cluster_route_repair
+E9a  E8's misses at causes   global route, repaired      -32.3   -1,395    8.0    0                         cluster_route_third
 ===  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
 E4's figures are the tree stage's own. E6's come from a timing session on
 its global route read back with the trunk's guides, and E7's from the repair
 session after its global route, both with global-route parasitics and the
 tree views of lane run 24, so they are estimates. E8's are sign-off's on the
-final views of lane run 24, with 67 clock nets short of parasitics.
+final views of lane run 24, with 67 clock nets short of parasitics. E9a's
+come from a timing session on its repaired global route, on the final
+database of lane run 24 as its view and with 4 threads, so they are
+estimates.
 
 
 
