@@ -39,7 +39,9 @@ set_output_delay {*}$scan -min 0 $data_outputs
 
 # Reset pins
 # rst_n and ring_rst_n are asynchronous in shift mode as in functional mode,
-# and feed only the 2-flop reset synchronizers beside their pins. An
-# asynchronous pin has no hold relation to the clock; the setup bound above
-# stays.
+# and feed only the 2-flop reset synchronizers beside their pins. Each pin
+# must reach its synchronizer's first stage within one scan clock cycle,
+# counted without the tree's latency at the first stage.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n ring_rst_n}]
+# An asynchronous pin has no hold relation to the clock; the bound above stays.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
