@@ -51,6 +51,7 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 25a  page bus hold budget     global route, repaired    -4.5            -5.5   0                                      lane_route_sixth
 25b  loads across macros      global route, stopped     -68.5           -23.3  0                                      lane_route_sixth
 25c  gates balanced, repair   global route, repaired    0.5     0.0     -12.4  0                                      lane_route_sixth
+25   release build of 25c     routed, GDS, sign-off     -75.9   -2,492  -2.2   0         0    7,817      52.2 %       lane_route_sixth
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the

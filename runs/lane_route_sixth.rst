@@ -4,7 +4,8 @@ Lane run 25: page bus hold, clock tree fixes and the repair order
 Run 25 takes the misses of run 24's sign-off at their causes, on the same
 floorplan, 8 threads and the outline of RTL freeze. It was built three
 times to its global route (25a to 25c), each time with more of the changes
-below, and it has not been routed in detail.
+below, and then built from synthesis to its sign-off in the release build
+(below).
 
 Changes
 -------
@@ -71,14 +72,67 @@ registers at up to 377 ps. Those are fanout nets of the enable tree: design
 rules repaired on placement parasitics do not see their routed slew, and a
 buffer beside the driver does not split the load.
 
+Routed, repaired and signed off
+-------------------------------
+
+Run 25 was built by ``make signoff`` in an empty build folder from a clean
+clone of commit 974dade, whose lane stage stamps equal those of d63862c, 8
+threads. Its tree and global route repeated 25c exactly (+0.5 ps setup,
+-12.4 ps hold after the repair). Stage times: synthesis to placement checks
+12 minutes, tree 6, global route and repair 12, detailed route 86, repair
+stage 31, final 4, views 2.
+
+* Detailed route: 4 violations left at iteration 30 (run 24: 6).
+* Repair stage, before its repair, with parasitics extracted from the
+  route: setup -43.8 ps, TNS -1,608 ps, hold -2.6 ps. It then found 20
+  slew violations and put 11 buffers on 20 nets, resized 128 cells for
+  setup and added 169 hold buffers; 595 nets were routed again in two
+  sessions (the first stopped with DRT-1231 at two scan enable pins, whose
+  nets were freed for the second). After it, with extracted parasitics:
+  setup -75.9 ps, TNS -2,255 ps, hold +3.4 ps.
+* Sign-off at d63862c: SIGNOFF OPEN, 24 checks passed, open slack, clocks,
+  electrical and record. At d4f67d0 the same run gave SIGNOFF FAIL only
+  because the pending row for run 24's router violations was no longer
+  needed; the rows were brought up to run 25 and the run repeated.
+
+==========================  ==========================  ==========================
+Sign-off item               Run 24                      Run 25
+==========================  ==========================  ==========================
+setup at SS                 -77.9 ps, 913 endpoints     -75.9 ps, 87 endpoints
+TNS at SS                   -15.3 ns                    -2.49 ns
+hold (func, FF)             -4.9 ps                     +3.4 ps
+hold (shift, FF)            -4.9 ps                     -2.2 ps
+port register skew (SS)     105.1 ps, 96 registers      57.5 ps, 96 registers
+clock slew (TT)             127.7 ps, 44 pins           111.7 ps, 30 pins
+slew over 0.32 ns (SS)      18 pins, worst 0.646 ns     25 pins, worst 0.532 ns
+capacitance over limit      none                        3 pins, 26.9 fF
+router violations, DRC      6, clean                    0, clean
+IR drop (estimate)          0.71%                       0.57% (VDD)
+==========================  ==========================  ==========================
+
+The merge unit no longer misses: the clock gate balance took its gated
+registers to the tree's mean. The worst path now runs from
+``u_back/u_rewrite/push_valid`` to the output queue's entry 7, through
+``u_back/wire14007``, a buffer that the repair stage's design-rule repair
+put on a routed net, as ``HB1xp67_ASAP7_75t_L``: 204 ps at 0.503 ns of
+slew. All five of its buffers (``u_back/wire14004`` to ``wire14008``) are
+that delay cell, and they carry the worst slew and all three capacitance
+misses. The repair stage's session never applied the flow's list of cells
+not to use (``DONT_USE_CELLS``), which only the stock flow's own stages
+apply, so its design-rule repair took the smallest buffer-like cell, and
+its repair decided on wire-load estimates for the nets it changed
+(EST-0027). The repair stage therefore made setup 32 ps worse than the
+route it started from, as in run 24 (15 ps).
+
 What is not done
 ----------------
 
-Run 25 is not routed in detail, so none of its changes has a sign-off
-figure. The scan enable slew of 25c needs design rules repaired once more
-on the global route after the cells are legal, which was not tried. The
-gate balance was first tried alone on 25b's tree database, where it kept
-17 of 34 moves.
+The repair stage is still on the final path, and its design-rule and setup
+repair harm more than they mend. The next lane run applies the list of
+cells not to use in every repair session of the project's own. The scan
+enable slew of 25c, repaired on the global route after legalization, was
+not tried. The gate balance was first tried alone on 25b's tree database,
+where it kept 17 of 34 moves.
 
 Report lines
 ------------
