@@ -150,12 +150,12 @@ E8   views of lane run 24    routed, GDS, sign-off       -185.7  -11,750   -0.6 
 E9a  E8's misses at causes   global route, repaired      -32.3   -1,395    8.0    0                         cluster_route_third
 ===  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
-E4's figures are the tree stage's own. E6's come from a timing session on
+E4's figures are the tree stage's own. E6's come from a timing run on
 its global route read back with the trunk's guides, and E7's from the repair
-session after its global route, both with global-route parasitics and the
+run after its global route, both with global-route parasitics and the
 tree views of lane run 24, so they are estimates. E8's are sign-off's on the
 final views of lane run 24, with 67 clock nets short of parasitics. E9a's
-come from a timing session on its repaired global route, on the final
+come from a timing run on its repaired global route, on the final
 database of lane run 24 as its view and with 4 threads, so they are
 estimates.
 

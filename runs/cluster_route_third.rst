@@ -53,7 +53,7 @@ Causes and fixes
 Results after the global route's repair
 ---------------------------------------
 
-Figures from a timing session on E9a's global-route database
+Figures from a timing run on E9a's global-route database
 (``estimate_parasitics -global_routing``), SS for setup and FF for hold,
 against E8's sign-off figures for the same endpoints.
 
@@ -74,7 +74,7 @@ worst hold                              -0.6 ps         +8.0 ps
 After the repair, setup misses only at 86 ``page_in`` endpoints of the north
 lanes (``u_lane_3`` and ``u_lane_7``), worst -32.3 ps, TNS -1,394.8 ps. No
 other endpoint misses setup, none misses hold, and no pin is over the slew
-limit in the same session. The global route had no overflow.
+limit in the same timing run. The global route had no overflow.
 
 The page bus inputs
 -------------------

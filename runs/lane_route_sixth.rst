@@ -87,7 +87,7 @@ stage 31, final 4, views 2.
   route: setup -43.8 ps, TNS -1,608 ps, hold -2.6 ps. It then found 20
   slew violations and put 11 buffers on 20 nets, resized 128 cells for
   setup and added 169 hold buffers; 595 nets were routed again in two
-  sessions (the first stopped with DRT-1231 at two scan enable pins, whose
+  router runs (the first stopped with DRT-1231 at two scan enable pins, whose
   nets were freed for the second). After it, with extracted parasitics:
   setup -75.9 ps, TNS -2,255 ps, hold +3.4 ps.
 * Sign-off at d63862c: SIGNOFF OPEN, 24 checks passed, open slack, clocks,
@@ -117,7 +117,7 @@ registers to the tree's mean. The worst path now runs from
 put on a routed net, as ``HB1xp67_ASAP7_75t_L``: 204 ps at 0.503 ns of
 slew. All five of its buffers (``u_back/wire14004`` to ``wire14008``) are
 that delay cell, and they carry the worst slew and all three capacitance
-misses. The repair stage's session never applied the flow's list of cells
+misses. The repair stage's OpenROAD run never applied the flow's list of cells
 not to use (``DONT_USE_CELLS``), which only the stock flow's own stages
 apply, so its design-rule repair took the smallest buffer-like cell, and
 its repair decided on wire-load estimates for the nets it changed
@@ -129,7 +129,7 @@ What is not done
 
 The repair stage is still on the final path, and its design-rule and setup
 repair harm more than they mend. The next lane run applies the list of
-cells not to use in every repair session of the project's own. The scan
+cells not to use in every repair script of the project's own. The scan
 enable slew of 25c, repaired on the global route after legalization, was
 not tried. The gate balance was first tried alone on 25b's tree database,
 where it kept 17 of 34 moves.
