@@ -10,6 +10,9 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Keep the flow's cells out of the repair (see route_repair_start.tcl)
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Leave scan_en out of the repair (see the script)
 source $::env(COMMON_FLOW)/scan_enable.tcl
 
@@ -56,11 +59,11 @@ remove_fillers
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
+source $::env(COMMON_FLOW)/hold_cells.tcl
+hold_repair -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
 
 # Delay cells where hold repair left endpoints short (RSZ-0064)
-source $::env(COMMON_FLOW)/hold_cells.tcl
 lassign [hold_cells_ahead [hold_failing_pins 2000] $::env(ECO_HOLD_DELAY_CELL) eco_hold] added removed
 puts "ECO: $added delay cells ahead of hold endpoints, $removed taken out for setup"
 

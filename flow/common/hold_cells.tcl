@@ -45,3 +45,13 @@ proc hold_failing_pins { count } {
   }
   return $pins
 }
+
+# Hold repair with the kit's delay cells
+# The delay cells are among the cells not to use for every other repair;
+# hold repair alone may take them. The arguments go to repair_timing.
+proc hold_repair { args } {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $delay_cells
+}

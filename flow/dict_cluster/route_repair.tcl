@@ -27,8 +27,8 @@ foreach net $opened {
 puts "Route repair: [llength $opened] page bus input nets opened to hold repair"
 
 # Repair as the tree stage does, in rounds
-# The kit's hold buffers are allowed here as in the tree stage, and the
-# margins for slew and capacitance are the lane's after global routing.
+# The kit's delay cells are allowed for hold repair alone, as in the tree
+# stage, and the margins for slew and capacitance are the lane's after global routing.
 # Each round ends with the new cells placed, their nets routed and the
 # parasitics estimated again from the new route. On E7's database a second
 # session took setup from -14.4 to -2.1 ps, since the first round's figures
@@ -36,7 +36,6 @@ puts "Route repair: [llength $opened] page bus input nets opened to hold repair"
 # sizes and swaps cells only: in E8 its rebuffering left a net whose route
 # could not be restored from the guides (GRT-0304), and the incremental
 # route then stopped with GRT-0228.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source $::env(COMMON_FLOW)/hold_cells.tcl
 set lane_inputs {}
 foreach pin [get_pins -quiet u_lane_*/*] {
@@ -48,7 +47,7 @@ for { set round 1 } { $round <= $::env(ROUTE_REPAIR_ROUNDS) } { incr round } {
   global_route -start_incremental
   repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60 -verbose
+  hold_repair -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60 -verbose
 
   # Delay cells on the lane inputs that hold repair left
   # repair_timing leaves some port-driven lane inputs short of hold

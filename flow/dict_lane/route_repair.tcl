@@ -37,10 +37,10 @@ report_state "after design rules"
 # Repair setup and hold on the global route
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
+source $::env(COMMON_FLOW)/hold_cells.tcl
+hold_repair -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
 
 # Delay cells where hold repair left endpoints short (RSZ-0064)
-source $::env(COMMON_FLOW)/hold_cells.tcl
 lassign [hold_cells_ahead [hold_failing_pins 2000] $::env(ROUTE_REPAIR_DELAY_CELL) route_hold] added removed
 puts "Route repair: $added delay cells ahead of hold endpoints, $removed taken out for setup"
 
