@@ -162,9 +162,10 @@ flat-interfaces`` (``scripts/flat_interfaces.tcl``) reads the same inputs and pr
 each interface, the worst slack of the paths through that lane's pins, setup at SS and hold at FF. The
 lane's own port slack comes from its sign-off run.
 
-The figures below are from cluster run C11 with the lane of run 19, on the old outline. Neither level is
-signed off. Replace them with those of the final runs: the lane column from the lane's sign-off report,
-the flat columns from ``make flat-interfaces`` on the same commit.
+The figures below are from release 1.0: the lane column from the sign-off of lane run 25, the flat
+columns from ``make flat-interfaces`` on cluster run E9 with lane run 25, both at commit d63862c. Neither
+level is signed off, and every slack through a lane's SRAMs rests on their typical-only model, so the
+figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -172,70 +173,68 @@ the flat columns from ``make flat-interfaces`` on the same commit.
 
    * - Interface
      - Lane budget in / out (ps)
-     - Lane port slack at sign-off (ps)
+     - Lane port slack at sign-off, setup at SS / hold at FF (ps)
      - Flat setup at SS, worst lane (ps)
      - Flat hold at FF, worst lane (ps)
      - Worst lanes
    * - Strings in
      - 500 /
-     - not taken
-     - -287.3
-     - 63.9
-     - W3 at SS, W2 at FF
+     - 80.1 / 31.3
+     - -42.3
+     - 59.3
+     - E3 at SS, E1 at FF
    * - String credits
      - / 450
-     - not taken
-     - 396.9
-     - -21.9
-     - W1 at SS, E3 at FF
+     - 309.6 / 59.8
+     - 365.2
+     - 41.4
+     - E3 at SS, E0 at FF
    * - Results out
      - / 450
-     - not taken
-     - -85.8
-     - -10.5
-     - E0 at SS, E2 at FF
+     - 116.4 / 40.7
+     - 89.3
+     - -10.4
+     - E3 at SS, E1 at FF
    * - Result credits
      - 500 /
-     - not taken
-     - 170.9
-     - 93.7
-     - W3 at SS, W2 at FF
+     - 136.9 / 26.9
+     - 271.0
+     - 57.4
+     - E3 at SS, W1 at FF
    * - ``page_in``
      - 530 /
-     - not taken
-     - 19.2
-     - -112.1
+     - -12.3 / 12.7
+     - -60.1
+     - 28.0
      - E3 at SS, W3 at FF
    * - ``page_out``
      - / 480
-     - not taken
-     - 170.3
-     - 16.9
-     - E0 at SS, E2 at FF
+     - 135.4 / 48.2
+     - 121.8
+     - 60.8
+     - W0 at SS, E0 at FF
    * - ``ring_in``
      - 2,100 /
-     - not taken
-     - 3,185.5
-     - 46.6
-     - W2 at SS, E0 at FF
+     - 1,669.8 / 17.4
+     - 3,167.0
+     - 64.3
+     - W1 at SS, E0 at FF
    * - ``ring_out``
      - / 2,100
-     - not taken
-     - 3,185.5
-     - 65.8
-     - W3 at SS, E3 at FF
+     - 1,622.5 / 41.1
+     - 3,167.0
+     - 22.1
+     - W2 at SS, W0 at FF
    * - Resets
      - 500 or 2,100 /
-     - not taken
-     - -130.6
-     - 74.8
-     - W0 at SS, E0 at FF
+     - 114.0 / 22.3
+     - 456.0
+     - 57.0
+     - W0 at SS, W3 at FF
 
-In C11 the setup misses are at the far pair and at the south pair. The strings of W3 and E3 miss by about
-285 ps between the pair 3 station and the lane's input register, and the results of E0 and W0 miss by 65
-to 86 ps from the lane's output register into the collector. The reset misses of up to 131 ps are the
-spine's second tree stage driving the lanes' ``rst_n`` pins, which the bus plan shows as one unregistered
-run of up to about 840 um. Hold misses at FF on three interfaces: ``page_in`` of the north lanes E3 and W3
-by up to 112 ps, where the bus comes straight from the cluster pins with a minimum input delay of 0 and
-meets the lane's late register clock, and the string credits of E3 and the results of E2 by up to 22 ps. The lane port slack at sign-off was not taken from the lane's report for
-this table.
+The flat setup misses are at the north pair. The strings of E3 and W3 miss by up to 42 ps on the paths through
+their ``str_in`` pins, and ``page_in`` of E3 and W3 by up to 60 ps, where the bus comes
+straight from the cluster pins against a budget counted from the spine's registers, which see the clock
+later than the lanes' registers. The lane alone misses ``page_in`` by 12.3 ps, after the delay that it puts
+ahead of its page registers to hold the bus 50 ps before its clock. The one flat hold miss is the results of
+E1 by 10.4 ps. Every other interface meets its budget in both views.

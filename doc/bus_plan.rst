@@ -71,10 +71,9 @@ Measured hops
 
 The tables below are written by ``make bus-plan`` (``scripts/bus_plan.tcl``), which traces every bus
 through the routed cluster database and times it with the cluster's parasitics at the slow corner. The
-figures come from cluster run E8 on the outline of RTL freeze, with the views of lane run 24. Slack through
-a lane rests on its view and the typical-only SRAM model, so it is an estimate. In E8 the clock trunk's
-nets were read without parasitics (run record *Cluster runs E6 to E8*), so every clock arrival, and with it
-each delay and slack, is an estimate too. Run ``make bus-plan
+figures come from cluster run E9 of release 1.0 on the outline of RTL freeze, with the views of lane run
+25. Slack through a lane rests on its view and the typical-only SRAM model, so it is an estimate. Run
+``make bus-plan
 BUS_PLAN_RUN='run NAME'`` on the final database to regenerate them.
 
 Each row is one hop, from a register group, a lane pin or the cluster pins to the next. The script follows

@@ -42,8 +42,8 @@ The SDC files need neither the flow nor the sign-off scripts. Functional mode ho
 at sign-off. Each port budget is written with ``-reference_pin`` on the register nearest its clock's mean
 arrival, so it counts from the clock at the spine's registers and not from the clock pin. The end of each
 file lists the mean arrival of every clock at SS and FF. Add that figure to a budget to get the delay
-that it leaves you at the pin. In run C11 the core clock reached the spine's registers 1,065 ps after
-the ``clk`` pin at SS and 668 ps at FF.
+that it leaves you at the pin. In cluster run E9 of release 1.0 the core clock reached the spine's
+registers 710.6 ps after the ``clk`` pin at SS and 461.3 ps at FF, and ``ring_clk`` 752.8 ps and 465.4 ps.
 
 Pins
 ====
@@ -57,9 +57,8 @@ page bus pins sit on M5 above and below the page pins of the north and south lan
 ``page_out`` bit leaves at the offset at which its ``page_in`` bit enters. Offsets are from the south-west
 corner of the block.
 
-The table is written by ``make bus-plan`` from the routed cluster of the run that it names. The figures
-below are from run C11 (outline 361.224 x 939.870 um) and will move with the recomputed outline of
-371.592 x 966.330 um.
+The table is written by ``make bus-plan`` from the routed cluster of the run that it names, here cluster
+run E9 of release 1.0 on the outline of 371.592 x 966.330 um.
 
 .. include:: pin_table.rst
 
@@ -231,9 +230,8 @@ The following were not run at the time of writing, so treat them as open:
 
 * No chip-level run has read the LEF, Liberty or SDC. The LEF's supply pins were rewritten by the flow
   from the M9 straps and were checked only by reading the file.
-* The views and figures in this guide come from run C11 and the lane views of run 19, on the old outline.
-  Neither level is signed off (*Maxixe-DICT budgets*, section Budgets against flat timing, and the run
-  records of lane run 20 and cluster run C11).
+* The views come from release 1.0 (lane run 25, cluster run E9). Neither level is signed off (run record
+  *Release 1.0*). Figures in this guide that name an earlier run were not measured again.
 * The three SPEF files are one extraction, because the kit has a single RC model. No RC corner was
   checked.
 * The Liberty models are for functional mode. Scan shift is timed only in the block's own shift-mode
