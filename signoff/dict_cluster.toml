@@ -138,3 +138,8 @@ sources.VSS = [
     ["M9", 9.520, 923.980], ["M9", 36.400, 923.980], ["M9", 63.280, 923.980], ["M9", 90.160, 923.980], ["M9", 117.040, 923.980], ["M9", 143.920, 923.980], ["M9", 170.800, 923.980], ["M9", 197.680, 923.980], ["M9", 224.560, 923.980], ["M9", 251.440, 923.980], ["M9", 278.320, 923.980], ["M9", 305.200, 923.980], ["M9", 332.080, 923.980], ["M9", 358.960, 923.980],
 ]
 # END cluster power sources
+
+[[allow]]
+what = "unread_input"
+names = ["str_in_data[120]", "str_in_data[121]", "str_in_data[122]", "str_in_data[123]", "str_in_data[124]", "str_in_data[125]", "str_in_data[126]", "str_in_data[127]", "str_in_data[248]", "str_in_data[249]", "str_in_data[250]", "str_in_data[251]", "str_in_data[252]", "str_in_data[253]", "str_in_data[254]", "str_in_data[255]", "str_in_data[376]", "str_in_data[377]", "str_in_data[378]", "str_in_data[379]", "str_in_data[380]", "str_in_data[381]", "str_in_data[382]", "str_in_data[383]", "str_in_data[504]", "str_in_data[505]", "str_in_data[506]", "str_in_data[507]", "str_in_data[508]", "str_in_data[509]", "str_in_data[510]", "str_in_data[511]"]
+reason = "bits 127:120 of each string slot carry nothing that a lane uses (specification, Input word), so the distributor's pin registers keep no flop for them"
