@@ -148,6 +148,7 @@ E6   views of lane run 24    global route                -20.7             -36.4
 E7   repair on the route     global route, repaired      -14.4   -75.0     -18.9  0                         cluster_route_repair
 E8   views of lane run 24    routed, GDS, sign-off       -185.7  -11,750   -0.6   0         26              cluster_route_repair
 E9a  E8's misses at causes   global route, repaired      -32.3   -1,395    8.0    0                         cluster_route_third
+E9   release 1.0             routed, GDS, sign-off       -51.4   -3,066    -4.4   0         26              release_1_0
 ===  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
 E4's figures are the tree stage's own. E6's come from a timing run on
@@ -157,7 +158,7 @@ tree views of lane run 24, so they are estimates. E8's are sign-off's on the
 final views of lane run 24, with 67 clock nets short of parasitics. E9a's
 come from a timing run on its repaired global route, on the final
 database of lane run 24 as its view and with 4 threads, so they are
-estimates.
+estimates. E9's are sign-off's on the final views of lane run 25.
 
 
 
@@ -169,6 +170,8 @@ recorded in ``own_checks_first.rst``.
 The latency check's zero-delay race and its fix are recorded there too.
 Flat timing and the IR sum on run C11 with lane run 19 are in
 ``cluster_route_second.rst``.
+Release 1.0, its sign-off verdicts and every own check on its netlists
+and layouts are recorded in ``release_1_0.rst``.
 
 Benches
 -------
