@@ -85,6 +85,13 @@ The flat setup miss is lane run 25's own worst path (``u_back/u_rewrite/push_val
 in ``u_lane_5``). Across a block edge the worst is ``page_in`` into the north lanes, -60.1 ps, as in the
 budgets' table (*Maxixe-DICT budgets*, section Budgets against flat timing).
 
+Pictures
+--------
+
+``doc/images/lane_routed.png`` (``make lane-routed-picture``) shows lane run 25, and
+``doc/images/cluster_routed.png`` (``make cluster-routed-picture``) cluster run E9, with M5 and M7 signal
+wiring over the spine.
+
 Not done
 --------
 
