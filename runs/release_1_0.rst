@@ -88,9 +88,9 @@ budgets' table (*Maxixe-DICT budgets*, section Budgets against flat timing).
 Pictures
 --------
 
-``doc/images/lane_routed.png`` (``make lane-routed-picture``) shows lane run 25, and
-``doc/images/cluster_routed.png`` (``make cluster-routed-picture``) cluster run E9, with M5 and M7 signal
-wiring over the spine.
+``doc/images/lane_routed.png`` shows lane run 25 and ``doc/images/cluster_routed.png`` cluster run E9, with
+M5 and M7 signal wiring over the spine. Both were drawn by the commands of ``make lane-routed-picture`` and
+``make cluster-routed-picture`` on the release build, with the output written to the working checkout.
 
 Not done
 --------

@@ -9,7 +9,7 @@ the sorted dictionary, the rows' sorted IDs and a status word. Each lane holds t
 
 ![Routed lane](doc/images/lane_routed.png)
 
-Routed lane run 25 of release 1.0, drawn by `make lane-routed-picture`: macros in blue, standard-cell rows in sand (khaki where logic is dense), and M4 and M5 signal wiring in orange and purple, shaded by density.
+Routed lane run 25 of release 1.0, drawn by the command of `make lane-routed-picture` on the release build: macros in blue, standard-cell rows in sand (khaki where logic is dense), and M4 and M5 signal wiring in orange and purple, shaded by density.
 
 The design is described in the *Maxixe-DICT specification* ([doc/specification.rst](doc/specification.rst)), its ports
 and registers in *Maxixe-DICT interface* ([doc/interface.rst](doc/interface.rst)), the review of the plan in
