@@ -110,8 +110,10 @@ router violations, DRC      6, clean                    0, clean
 IR drop (estimate)          0.71%                       0.57% (VDD)
 ==========================  ==========================  ==========================
 
-The merge unit no longer misses: the clock gate balance took its gated
-registers to the tree's mean. The worst path now runs from
+Of the 87 endpoints that miss, 40 are in the output queue, 42 are page bus
+registers behind the delay that holds ``page_in`` (up to -12.3 ps), and 5
+are in the merge unit (up to -6.6 ps): the clock gate balance took the merge
+unit's gated registers close to the tree's mean. The worst path now runs from
 ``u_back/u_rewrite/push_valid`` to the output queue's entry 7, through
 ``u_back/wire14007``, a buffer that the repair stage's design-rule repair
 put on a routed net, as ``HB1xp67_ASAP7_75t_L``: 204 ps at 0.503 ns of

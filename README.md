@@ -93,8 +93,9 @@ checks*).
 
 ## Open items
 
-- Lane setup (-75.9 ps at SS, 87 endpoints): the merge unit meets timing since the clock gate balance of run
-  25. The worst path now runs through a delay cell (`HB1xp67`) that the repair stage put on a routed net as a
+- Lane setup (-75.9 ps at SS, 87 endpoints): 40 in the output queue, 42 page bus registers behind the delay
+  that holds `page_in` (up to -12.3 ps) and 5 in the merge unit (up to -6.6 ps, against -77.9 ps on 913
+  endpoints before the clock gate balance of run 25). The worst path runs through a delay cell (`HB1xp67`) that the repair stage put on a routed net as a
   wire buffer, because the project's own repair scripts did not apply the flow's list of cells not to use. Before
   the repair stage the route read -43.8 ps. Commit ff17f37 applies the list in every such script and frees the
   delay cells for hold repair alone; it is built to the lane's global route only, where it gives the same
