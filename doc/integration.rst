@@ -122,7 +122,7 @@ leaves at ``scan_out[k]``.
 
    * - Chains
      - Tree
-     - Flops in each (cluster run C10, lane run 19)
+     - Flops in each (release 1.0)
    * - 0, 2, 4, ... 14
      - ``clk``
      - 9,978 (lane)
@@ -131,13 +131,13 @@ leaves at ``scan_out[k]``.
      - 82 (lane)
    * - 16
      - ``clk``
-     - 5,892 (spine)
+     - 5,994 (spine)
    * - 17
      - ``ring_clk``
-     - 22 (spine)
+     - 33 (spine)
 
-The lengths are those of the scan shift check that the *Maxixe-DICT specification* gives in section Modes
-and test. The order of each chain is written by the flow to ``scan_chains.txt`` in each level's build
+The lengths are those that ``make scan-shift-cluster`` shifted through on the netlists of release 1.0, where
+every chain passed. The order of each chain is written by the flow to ``scan_chains.txt`` in each level's build
 folder, and ``make scan-shift-cluster`` shifts through every chain of the final netlist. A chain may be
 inverted by the scan flops' inverted outputs, so compare each chain against its polarity as stitched.
 
@@ -150,14 +150,16 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow corner. Its mesh has straps of
 each rail on M8 (horizontal) and M9 (vertical), 1.6 um wide, with the two rails half a pitch apart. The
-pitch is set by ``MESH_PITCH`` in the cluster settings: 26.160 um in run C11, and 26.880 um with the
-recomputed outline, so that nine pitches make one lane pitch. Via stacks join the M8 straps to each lane's
+pitch is set by ``MESH_PITCH`` in the cluster settings, 26.880 um, so that nine pitches make one lane
+pitch. Via stacks join the M8 straps to each lane's
 M5 straps and to the spine's own grid.
 
 The LEF gives the M9 straps as the supply pins. You must connect every M9 strap of each rail from above or
 along M9 at its full width, and hold each at the nominal supply, because the block's drop analysis takes its
 supply at every strap. The specification's static drop limit of 3% per rail is shared as 1.0% in a lane and
-2.0% in the top. The drop of your own grid down to the M9 straps is not part of it.
+2.0% in the top. The drop of your own grid down to the M9 straps is not part of it. In release 1.0 the lane
+dropped 0.57% and the cluster 4.78% (VDD, at a lane's pins), so the top's share is not met; both figures
+rest on the SRAMs' typical-only power and are estimates.
 
 Port budgets
 ============
