@@ -26,7 +26,7 @@ lane's set is for flat timing and for the GDS merge, which the cluster's GDS alr
      - abstract, with every signal pin, the M9 supply straps as ``VDD`` and ``VSS`` pins, and M1 to M8
        obstructed over the whole block
    * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
-     - timing models at SS, TT and FF, each written in a session of its own corner from the routed
+     - timing models at SS, TT and FF, each written in an OpenROAD run with its own corner alone from the routed
        database and its extracted parasitics
    * - ``NAME.v``
      - final netlist (the cluster's instantiates ``dict_lane`` eight times)

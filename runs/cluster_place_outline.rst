@@ -38,11 +38,11 @@ registers (in the flow, where it is free), which removes the ``clk`` to
 clocks in the spine, so the spine needs no bound between them.
 
 The ``scan_out`` endpoints were unconstrained because the lane view had no
-scan arcs. The lane's chains are not stitched yet, so the session that writes
+scan arcs. The lane's chains are not stitched yet, so the run that writes
 the lane views joins each chain's ends to a flop of its own tree, the one
 nearest its pin, as a stitched chain will. The views then carry a
 clock-to-output arc on each ``scan_out`` and a setup arc on each ``scan_in``.
-The placed database is not changed. The views are written in three sessions,
+The placed database is not changed. The views are written in three runs,
 one corner each, to ``build/dict_lane/views``, where the sign-off
 configuration reads them.
 

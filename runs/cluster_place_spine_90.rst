@@ -4,7 +4,7 @@ Cluster placement trial, spine 90 um
 The cluster was taken through synthesis, floorplan, power grid, global placement and a global-route
 trial with the spine at its planned width (89.976 um, on the track grid of both lane orientations).
 The lanes are an abstract written from the lane's placed database of the same day (LEF with supply
-pins on M5 and obstructions on M1 to M5, and a Liberty view at SS written in a session with only the
+pins on M5 and obstructions on M1 to M5, and a Liberty view at SS written in a run with only the
 slow corner loaded, from the lane constraints without ``set_driving_cell``). That database has no
 clock tree, so the lane arcs use ideal clocks. Every figure here that depends on the lane is an
 estimate from that trial view.

@@ -19,7 +19,7 @@ tree stage's report (placement parasitics)   -60.2 ps  -75.5 ps  1,496
 global route read back with its guides       -20.7 ps  -36.4 ps
 ===========================================  ========  ========  ============
 
-The second row comes from a separate timing session on E6's global-route
+The second row comes from a separate timing run on E6's global-route
 database (``estimate_parasitics -global_routing``), with the same
 constraints.
 
@@ -32,7 +32,7 @@ ones, and the cluster's global-route stage had no repair of its own
 (``SKIP_INCREMENTAL_REPAIR``), because the stock repair runs before the
 trunk's guides are moved.
 
-In the same session the trunk reaches the row 3 lane ``clk`` pin
+In the same timing run the trunk reaches the row 3 lane ``clk`` pin
 (``u_lane_7``) at 308.6 ps at SS with the early derate, through the mux and
 eight trunk buffers of 28 to 48 ps each, and a spine register of row 0
 (``u_collector/first_select[4]``) at 727.5 ps with the late derate, after a
@@ -40,7 +40,7 @@ local root, six delay buffers and four tree levels. Review item CT-6 asked
 for the trunk with extracted parasitics against about 300 ps; these
 global-route figures put it there, but no extracted figure exists yet.
 
-A session after the global route (``flow/dict_cluster/route_repair.tcl``)
+A separate OpenROAD run after the global route (``flow/dict_cluster/route_repair.tcl``)
 now reads the stage's database back, with the route taken from its guides,
 and repairs design rules (25% slew and 15% capacitance margin), setup and
 hold there. Tried on a copy of E6's database, it took setup from -20.7 to
@@ -49,7 +49,7 @@ hold there. Tried on a copy of E6's database, it took setup from -20.7 to
 What is left
 ------------
 
-E7 ran the same way with the session in the flow:
+E7 ran the same way with that run in the flow:
 
 ===========================================  ========  ========  ========
 E7, flow's view                              Setup     Hold      TNS
@@ -74,7 +74,7 @@ pins; at FF the spine's delay chains (``BUFx4_ASAP7_75t_L``, 25.6 ps at SS,
 so the spine's registers come about 46 ps before the lanes' (u_lane_7 in
 E6), and a page bus input with no delay misses hold by that much less the
 lane's own path. The page bus nets are kept from repair (``page_bus.tcl``);
-the session opens the input nets and adds the kit's smallest hold buffer
+the run opens the input nets and adds the kit's smallest hold buffer
 (``HB1xp67_ASAP7_75t_L``) ahead of each short lane input, one at a time,
 and takes out any that costs setup. In E7 it added 99 cells and took out
 51, and the inputs left at -18.9 ps have no setup slack for another cell.
@@ -109,9 +109,9 @@ route to the far lanes. Run 25's buffers for tree loads across a macro
 address that clock. The north lanes' ``page_in`` hold, E7's worst miss, was
 met after the repair (52 hold buffers, no delay cell of its own needed).
 
-The first repair session stopped with GRT-0228 (an edge usage of 65535)
+The first repair run stopped with GRT-0228 (an edge usage of 65535)
 during setup repair, after a rebuffered net's route could not be restored
-from its guides (GRT-0304). Setup repair in that session now sizes and
+from its guides (GRT-0304). Setup repair in that run now sizes and
 swaps cells only, and E8's grt stage was run again with it.
 
 The detailed route of E8 ended with no violation in 54 minutes on 8

@@ -3,7 +3,7 @@ Cluster run C11: routed on the routed lane's views, first full sign-off run
 
 Run C11 is the cluster flow of commit f57f2b6 with ``LANE_VIEW_STAGE=final``:
 its lane views were written from the routed lane of run 19 with that run's
-extracted parasitics, one corner in each session and from constraints
+extracted parasitics, one corner in each run and from constraints
 without driving cells. It was built with ``make cluster-gds
 LANE_VIEW_STAGE=final NUM_CORES=8``.
 

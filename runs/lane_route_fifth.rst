@@ -67,10 +67,10 @@ Global route and its repair
 
 The stock repair inside the global-route stage then stopped with
 GRT-0183 (heap underflow during 3D maze routing) on a net that design-rule
-repair had just made. That repair now runs in a session of its own after
+repair had just made. That repair now runs in an OpenROAD run of its own after
 the stage (``flow/dict_lane/route_repair.tcl``), which reads the route back
 from the database. Run 24's global route had no overflow (M2 31%, M3 51%,
-M4 20%, M5 41% of the derated tracks), and the session took setup from
+M4 20%, M5 41% of the derated tracks), and that run took setup from
 -57.3 ps to -2.8 ps (TNS -3.3 ps) and hold from -99.2 ps to +3.8 ps with
 739 hold buffers, after 209 buffers for design rules. No endpoint needed a
 delay cell of its own.
@@ -114,7 +114,7 @@ Repair stage on the routed lane
 -------------------------------
 
 The repair stage (``lane-eco``) read the routed lane with parasitics
-extracted in a session of its own: setup -62.4 ps at SS (TNS -13,349.6 ps,
+extracted in an OpenROAD run of its own: setup -62.4 ps at SS (TNS -13,349.6 ps,
 979 endpoints) and hold -3.6 ps at FF, in the flow's view, against -2.8 ps
 and +3.8 ps with global-route parasitics. Its repair reached +5.2 ps setup
 with 46 resized cells and +5.0 ps hold with 44 buffers, and 221 nets were
@@ -125,10 +125,10 @@ drivers and the leaf buffer inputs west of the heap kept their slew.
 
 Its first detailed route stopped with DRT-1231 (no access point for the
 scan enable pin of ``u_front/u_crc/first_key[61]``, a cell the repair had
-not touched). A second ``detailed_route`` in the same session, after the
+not touched). A second ``detailed_route`` in the same run, after the
 wires of that pin's net (``net10174``, 65 pins) were removed, started from
 the stopped route's 286 violations and held at about 294 for 40
-iterations, so it was stopped. The route now runs in sessions of its own
+iterations, so it was stopped. The route now runs in OpenROAD runs of its own
 (``flow/common/eco_route.tcl``): the first stopped with DRT-1231 as before,
 removed that net's wires and wrote the database back, and the second routed
 past the pin. It came down from 1,190 violations after its first iteration
@@ -140,11 +140,11 @@ stage's does, the repair stage finished with 6 violations.
 Repair stage, flow's view               Setup      Hold      Setup TNS
 ======================================  =========  ========  =============
 before (extracted parasitics)           -62.4 ps   -3.6 ps   -13,349.6 ps
-repair session's own estimate           +5.2 ps    +5.0 ps
+repair run's own estimate               +5.2 ps    +5.0 ps
 after its route, extracted again        -77.9 ps   -4.9 ps   -15,200.7 ps
 ======================================  =========  ========  =============
 
-The repair session's estimate of its changed nets was far from their routed
+The repair run's estimate of its changed nets was far from their routed
 figures, and the route of the changes made setup 15 ps worse than before
 the repair. The final stage (fill, database, netlist, SPEF, GDS) took
 207 s.
