@@ -38,10 +38,10 @@ puts "Page bus: [llength $page_nets] nets kept from repair"
 # held at 0 in the functional constraints, so its pin met the clock muxes'
 # logic directly (run E8).
 set pin_box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
-set buffer_name input_test_mode
-insert_buffer -buffer_cell $::env(CLUSTER_TEST_MODE_BUFFER) -net test_mode \
+set buffer [insert_buffer -buffer_cell $::env(CLUSTER_TEST_MODE_BUFFER) -net test_mode \
   -location [list [expr { [$pin_box xMin] / 1000.0 }] [expr { [$pin_box yMax] / 1000.0 + 1.0 }]] \
-  -buffer_name $buffer_name -net_name test_mode_buffered
+  -buffer_name input_test_mode -net_name test_mode_buffered]
+set buffer_name [get_full_name $buffer]
 set_dont_touch [get_cells $buffer_name]
 puts "Placement: test_mode buffered by $buffer_name"
 
