@@ -88,8 +88,9 @@ export SLEW_MARGIN = 25
 
 # The page bus has no logic in the top: each pin connects straight to the
 # lane pin above or below it, page_out through its port buffer, and repair
-# leaves its nets alone (place_prepare.tcl, place_finish.tcl). The reset synchronizers are locked beside their pins before global
-# placement, which then places the reset tree from there. The collector's
+# leaves its nets alone (place_prepare.tcl, place_finish.tcl). The reset
+# synchronizers are locked beside their pins before global placement, which
+# then places the reset tree from there. The collector's
 # result registers are held within CLUSTER_RESULT_ROWS_HEIGHT (um) of the
 # south edge, where their ports are, during global placement only.
 export PRE_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/place_prepare.tcl

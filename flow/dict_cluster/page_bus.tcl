@@ -28,3 +28,13 @@ proc page_bus_nets { pattern } {
   }
   return $nets
 }
+
+# Set or clear DoNotTouch on the page nets that match a pattern
+# Returns the number of nets.
+proc page_bus_do_not_touch { pattern value } {
+  set nets [page_bus_nets $pattern]
+  foreach net $nets {
+    $net setDoNotTouch $value
+  }
+  return [llength $nets]
+}

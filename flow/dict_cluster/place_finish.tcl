@@ -27,11 +27,7 @@ puts "Placement: result register region released"
 # Each page_out port has its buffer from port buffering, beside the pin. The
 # page nets are kept from further buffering and repair, since each is a
 # short stub from the pin to its lane pin.
-set page_nets [page_bus_nets {^page_(in|out)\[}]
-foreach net $page_nets {
-  $net setDoNotTouch 1
-}
-puts "Page bus: [llength $page_nets] nets kept from repair"
+puts "Page bus: [page_bus_do_not_touch {^page_(in|out)\[} 1] nets kept from repair"
 
 # Buffer test_mode at its pin
 # Port buffering leaves out an input under case analysis, and test_mode is

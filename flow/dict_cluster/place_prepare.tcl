@@ -7,11 +7,7 @@
 # page_in 11.9 ps of setup; a port buffer takes about 19 ps of it (E9a).
 # The page_out ports get their buffers (143 ps of margin in E8).
 source $::env(CLUSTER_FLOW)/page_bus.tcl
-set page_inputs [page_bus_nets {^page_in\[}]
-foreach net $page_inputs {
-  $net setDoNotTouch 1
-}
-puts "Page bus: [llength $page_inputs] input nets kept from port buffering"
+puts "Page bus: [page_bus_do_not_touch {^page_in\[} 1] input nets kept from port buffering"
 
 # Lock each reset synchronizer beside its reset pin
 # Both flops of a synchronizer are locked in the fourth row above the pin,

@@ -20,15 +20,12 @@ report_state "before"
 # those 264 inputs missed hold by up to 36 ps, with nothing to repair. Their
 # nets are opened here for delay cells; the outputs stay closed.
 source $::env(CLUSTER_FLOW)/page_bus.tcl
-set opened [page_bus_nets {^page_in\[}]
-foreach net $opened {
-  $net setDoNotTouch 0
-}
-puts "Route repair: [llength $opened] page bus input nets opened to hold repair"
+puts "Route repair: [page_bus_do_not_touch {^page_in\[} 0] page bus input nets opened to hold repair"
 
 # Repair as the tree stage does, in rounds
 # The kit's delay cells are allowed for hold repair alone, as in the tree
-# stage, and the margins for slew and capacitance are the lane's after global routing.
+# stage, and the margins for slew and capacitance are the lane's after
+# global routing.
 # Each round ends with the new cells placed, their nets routed and the
 # parasitics estimated again from the new route. On E7's database a second
 # session took setup from -14.4 to -2.1 ps, since the first round's figures
