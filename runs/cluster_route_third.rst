@@ -102,6 +102,23 @@ balance now takes the two lane clock pins nearest a tree's root buffer in
 height, and a tree with no arrival stops the stage with its name
 (``FLW-0051``).
 
+Report lines
+------------
+
+From E9a's first tree stage, and its global route read back in a timing run::
+
+  Clock balance pass 0: clk_local_1, 1211 sinks at 694.7 ps, target 838.5 ps, deficit 143.8 ps
+  Error: cts.tcl, 90 can't use empty string as operand of "+"
+  [ERROR FLW-0051] Clock balance: tree clk_local_2 of clk has no arrival at WC (0 lane pins, 1642 sinks)
+       2   27.9   20.1   28.6  374.1 ^ max_length28441/Y (BUFx16f_ASAP7_75t_SL)
+  u_lane_7/page_in[106] (dict_lane)    1229.01 1261.29  -32.28 (VIOLATED)
+  u_lane_3/rst_n (dict_lane)           1252.43  823.83  428.60 (MET)
+  u_lane_3/scan_in[0] (dict_lane)      1231.41  936.75  294.66 (MET)
+  res_out_data[96] (output)            1260.15  879.96  380.19 (MET)
+
+The FLW-0051 line is from the run with the stage's new message, before the lane pins were found by
+height.
+
 Not run
 -------
 

@@ -156,6 +156,19 @@ From the flow logs of 25c::
   worst slack min -12.4
   tns max 0.0
 
+From run 25 in the release build::
+
+  [INFO DRT-0199]   Number of violations = 4.
+  ECO before repair
+  worst slack max -43.82
+  worst slack min -2.59
+  ECO: 50488 cells held, 595 nets to route again
+  ECO: detailed route stopped at pins without access ({u_back/u_output_queue/g_entry\[3\].value\[38\]$_DFF_P_/SE} ...); wires of 2 nets removed (net9994 net10174), ...
+  worst slack max -75.88
+  worst slack min 3.36
+       1   26.2092    0.5033    0.2046    1.1212 ^ u_back/wire14007/Y (HB1xp67_ASAP7_75t_L)
+  SIGNOFF OPEN dict_lane (not signed off): 24 passed; open: slack, clocks, electrical, record; ...
+
 From 25b::
 
   [ERROR GRT-0183] Net u_back/net13267: heap underflow during 3D maze routing.

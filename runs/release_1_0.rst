@@ -92,6 +92,25 @@ Pictures
 M5 and M7 signal wiring over the spine. Both were drawn by the commands of ``make lane-routed-picture`` and
 ``make cluster-routed-picture`` on the release build, with the output written to the working checkout.
 
+Report lines
+------------
+
+From the sign-off runs and own checks of release 1.0::
+
+  SIGNOFF FAIL dict_lane (not signed off): 23 passed; failed: routing; open: slack, clocks, electrical, record; ...
+  SIGNOFF OPEN dict_lane (not signed off): 24 passed; open: slack, clocks, electrical, record; ...
+  FAIL  structure    5 of 6 items passed, 46 s
+  SIGNOFF FAIL dict_cluster (not signed off): 21 passed; failed: structure; open: ir, drc, slack, clocks, electrical, levels, record; ...
+  COUNT string pins to lane input register: 4 cycles, bound 6, PASS
+  COUNT lane output register to result pins: 3 cycles, bound 6, PASS
+  COUNT page bus west half: 4 cycles, bound 7, PASS
+  COUNT page bus halves equal: PASS
+  FAIL ir_sum: lane plus top 5.351 % (37.45 mV) on the worst rails, limit 3.0 % per rail
+  FAIL setup slow: WNS -74.3 ps, TNS -26599.6 ps
+  FAIL hold fast: WNS -10.4 ps, TNS -60.0 ps
+
+The first lane line is the run at d4f67d0, the second the run at d63862c.
+
 Not done
 --------
 
