@@ -152,6 +152,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit a8459e6, with an empty `HOME`, `.ci/run` passed 13 of 13 steps, `make ci` in
-1,026 s on 15 cores (ff17f37: 1,147 s, beside the cluster's detailed route of release 1.0). Later commits
-change documents, pictures and, in 2beeceb, the name by which placement marks the `test_mode` buffer.
+From a clean clone of commit ecb19ed, with an empty `HOME`, `.ci/run` passed 13 of 13 steps, `make ci` in
+1,076 s on 15 cores (a8459e6: 1,026 s). Later commits change run records and this file only.
