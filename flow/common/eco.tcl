@@ -55,11 +55,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair design rules, setup and hold
+source $::env(COMMON_FLOW)/hold_cells.tcl
+set trimmed [hold_cells_trim $::env(ECO_HOLD_MARGIN) 2000 BUFx2_ASAP7_75t_L]
+puts "ECO: $trimmed hold cells swapped for buffers on paths that miss setup"
+report_state "after hold cell trim"
 remove_fillers
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-source $::env(COMMON_FLOW)/hold_cells.tcl
 hold_repair -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
 
