@@ -102,7 +102,7 @@ lane_eco_COMMANDS = $(call orfs_run,lane,$(CURDIR)/flow/common/eco_parasitics.tc
     done && test -f $(lane_RESULTS)/5_4_eco.odb && \
     cp $(lane_RESULTS)/5_4_eco.odb $(lane_RESULTS)/5_route.odb
 $(eval $(call flow_stage,lane,eco,route,flow/common/eco_parasitics.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
-    flow/common/eco_report.tcl flow/common/scan_enable.tcl flow/common/hold_cells.tcl,$(lane_SETTINGS) $(lane_ECO_SETTINGS),lane_eco_COMMANDS))
+    flow/common/eco_report.tcl flow/common/scan_enable.tcl flow/common/hold_cells.tcl flow/common/hold_trim.tcl,$(lane_SETTINGS) $(lane_ECO_SETTINGS),lane_eco_COMMANDS))
 
 # Metal fill, final database, netlist, parasitics and GDS
 lane_final_COMMANDS = $(call orfs_make,lane) do-finish && $(call orfs_make,lane) do-gds

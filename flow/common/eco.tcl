@@ -56,6 +56,7 @@ foreach inst [$block getInsts] {
 
 # Repair design rules, setup and hold
 source $::env(COMMON_FLOW)/hold_cells.tcl
+source $::env(COMMON_FLOW)/hold_trim.tcl
 set trimmed [hold_cells_trim $::env(ECO_HOLD_MARGIN) 2000 BUFx2_ASAP7_75t_L]
 puts "ECO: $trimmed hold cells swapped for buffers on paths that miss setup"
 report_state "after hold cell trim"

@@ -91,23 +91,44 @@ $(eval $(call flow_stage,cluster,cts,placecheck,$(CLUSTER_SDC) $(cluster_COMMON)
     flow/dict_cluster/cts_prepare.tcl flow/dict_cluster/cts_finish.tcl,$(cluster_SETTINGS),cluster_cts_COMMANDS))
 
 # Global route, then repair on it with the trunk on its own layers
+# Hold in scan shift is repaired in a session of its own (shift_hold.tcl).
 cluster_grt_COMMANDS = $(call orfs_make,cluster) do-grt && \
-    $(call orfs_run,cluster,$(CURDIR)/flow/dict_cluster/route_repair.tcl,5_1_route_repair)
+    $(call orfs_run,cluster,$(CURDIR)/flow/dict_cluster/route_repair.tcl,5_1_route_repair) && \
+    $(call orfs_run,cluster,$(CURDIR)/flow/dict_cluster/shift_hold.tcl,5_1_shift_hold)
 $(eval $(call flow_stage,cluster,grt,cts,$(cluster_COMMON) flow/dict_cluster/route.mk flow/dict_cluster/trunk_guides.tcl \
     flow/dict_cluster/route_repair.tcl flow/dict_cluster/page_bus.tcl flow/common/route_repair_start.tcl \
-    flow/common/route_repair_finish.tcl \
+    flow/common/route_repair_finish.tcl flow/dict_cluster/shift_hold.tcl constraints/dict_cluster/shift.sdc \
     flow/common/hold_cells.tcl flow/common/connect_supplies.tcl,$(cluster_SETTINGS),cluster_grt_COMMANDS))
 
 # Detailed route and fill cells
 cluster_route_COMMANDS = $(call orfs_make,cluster) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 $(eval $(call flow_stage,cluster,route,grt,$(cluster_COMMON),$(cluster_SETTINGS),cluster_route_COMMANDS))
 
+# Repair on the routed cluster with extracted parasitics
+# Run E9 met setup and hold at global route and missed both at sign-off:
+# the extracted spine wires carry about a third more capacitance than the
+# platform's layer values, and the mean arrivals of the rows' trees spread
+# from 15 ps at global route to 35 ps once routed. The lane's repair stage
+# runs on the cluster too, with the lane's margins.
+cluster_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=20 \
+    ECO_HOLD_DELAY_CELL=HB1xp67_ASAP7_75t_L ECO_ROUTE_END_ITERATION=30
+cluster_eco_COMMANDS = $(call orfs_run,cluster,$(CURDIR)/flow/common/eco_parasitics.tcl,5_4_eco_parasitics) && \
+    $(call orfs_run,cluster,$(CURDIR)/flow/common/eco.tcl,5_4_eco) $(cluster_ECO_SETTINGS) && \
+    rm -f $(cluster_RESULTS)/5_4_eco.odb && \
+    for attempt in 1 2 3 4; do \
+      $(call orfs_run,cluster,$(CURDIR)/flow/common/eco_route.tcl,5_4_eco_route_$$attempt) $(cluster_ECO_SETTINGS) || break; \
+      test ! -f $(cluster_RESULTS)/5_4_eco.odb || break; \
+    done && test -f $(cluster_RESULTS)/5_4_eco.odb && \
+    cp $(cluster_RESULTS)/5_4_eco.odb $(cluster_RESULTS)/5_route.odb
+$(eval $(call flow_stage,cluster,eco,route,flow/common/eco_parasitics.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
+    flow/common/eco_report.tcl flow/common/scan_enable.tcl flow/common/hold_cells.tcl flow/common/hold_trim.tcl,$(cluster_SETTINGS) $(cluster_ECO_SETTINGS),cluster_eco_COMMANDS))
+
 # Metal fill, final database, netlist and parasitics
 # The final report's drop analysis needs M8 and M9 resistance, which the
 # hook gives.
 cluster_final_COMMANDS = $(call orfs_make,cluster) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/dict_cluster/final_report.tcl \
     do-finish
-$(eval $(call flow_stage,cluster,final,route,$(cluster_COMMON) flow/dict_cluster/route.mk flow/dict_cluster/final_report.tcl,$(cluster_SETTINGS),cluster_final_COMMANDS))
+$(eval $(call flow_stage,cluster,final,eco,$(cluster_COMMON) flow/dict_cluster/route.mk flow/dict_cluster/final_report.tcl,$(cluster_SETTINGS),cluster_final_COMMANDS))
 
 # GDS with the lane's layout
 # The merge reads the routed lane's GDS, whatever database the views came

@@ -19,6 +19,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # A tree may stay half a delay buffer (about 25 ps at SS) from its target
 export CLOCK_BALANCE_TOLERANCE = 13
+# Clock pins farther than this many um from their leaf buffer move to a
+# nearer leaf of the same tree (cts_finish.tcl)
+export CLOCK_SINK_REACH = 50
 # Lane clock pins within this many um of a tree's nearest lane pin in height
 # belong to its row (the two lanes of a row have their pins at one height)
 export CLOCK_ROW_PIN_SPREAD = 20

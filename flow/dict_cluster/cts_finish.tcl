@@ -115,6 +115,60 @@ proc remove_delay_buffer {net} {
   return 1
 }
 
+# Move clock pins that hang far from their leaf buffer
+# The tree builder can leave a single register on a leaf buffer whose other
+# sinks are far away. In run E9 the collector's station 0 control register
+# hung 95 um from its leaf, with a leaf of its own tree 13 um away, and its
+# clock slew at TT was 69 ps against the 60 ps that sign-off allows; the
+# flow times no corner at which it would show. Each such pin moves to the
+# nearest leaf of the same tree within the reach, before the balance below
+# measures the trees.
+set reach [expr { $::env(CLOCK_SINK_REACH) * [$block getDbUnitsPerMicron] }]
+set leaves {}
+foreach net [$block getNets] {
+  if { [regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree] && [$net getFirstOutput] ne "NULL" } {
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    dict lappend leaves $tree [list $net $x $y]
+  }
+}
+set moved 0
+dict for {tree nets} $leaves {
+  foreach entry $nets {
+    lassign $entry net x y
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      if { abs($sink_x - $x) + abs($sink_y - $y) <= $reach } {
+        continue
+      }
+      set nearest ""
+      set nearest_distance $reach
+      foreach other $nets {
+        lassign $other other_net other_x other_y
+        set distance [expr { abs($sink_x - $other_x) + abs($sink_y - $other_y) }]
+        if { $distance <= $nearest_distance } {
+          set nearest $other_net
+          set nearest_distance $distance
+        }
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if { $nearest eq "" } {
+        puts "Clock sinks: $name has no leaf of $tree within $::env(CLOCK_SINK_REACH) um"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $nearest
+      incr moved
+      puts [format "Clock sinks: %s moved from %s to %s, %.1f um away" $name [$net getName] \
+        [$nearest getName] [expr { $nearest_distance / double([$block getDbUnitsPerMicron]) }]]
+    }
+  }
+}
+puts "Clock sinks: $moved clock pins moved to a nearer leaf"
+estimate_parasitics -placement
+
 # Find the tree nets and the lane clock pins of their rows
 # Each tree net's root buffer stands at its row's tap, at the height of the
 # row's two lane clock pins. The lane pins are found by that height, not on

@@ -29,3 +29,6 @@ export ROUTE_REPAIR_DELAY_CELL = HB1xp67_ASAP7_75t_L
 
 # Two rounds of that repair, each timed on the route of the one before
 export ROUTE_REPAIR_ROUNDS = 2
+
+# Shift constraints for hold repair in scan shift (shift_hold.tcl)
+export CLUSTER_SHIFT_SDC = $(CLUSTER_ROOT)/constraints/dict_cluster/shift.sdc
