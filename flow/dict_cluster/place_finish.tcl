@@ -38,6 +38,9 @@ set buffer [insert_buffer -buffer_cell $::env(CLUSTER_TEST_MODE_BUFFER) -net tes
   -location [list [expr { [$pin_box xMin] / 1000.0 }] [expr { [$pin_box yMax] / 1000.0 + 1.0 }]] \
   -buffer_name input_test_mode -net_name test_mode_buffered]
 set buffer_name [get_full_name $buffer]
+
+# Connect its supplies before dont_touch, which global_connect then honours
+global_connect
 set_dont_touch [get_cells $buffer_name]
 puts "Placement: test_mode buffered by $buffer_name"
 
