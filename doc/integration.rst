@@ -150,7 +150,7 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow corner. Its mesh has straps of
 each rail on M8 (horizontal) and M9 (vertical), 1.6 um wide, with the two rails half a pitch apart. The
-pitch is set by ``MESH_PITCH`` in the cluster settings, 26.880 um, so that nine pitches make one lane
+pitch is set by ``MESH_PITCH`` in the cluster settings, 13.440 um, so that eighteen pitches make one lane
 pitch. Via stacks join the M8 straps to each lane's
 M5 straps and to the spine's own grid.
 

@@ -546,7 +546,7 @@ The cluster follows from it with the same spine and edges. The lane pitch must s
 so that every lane origin lies on the rows and the M4 tracks. It is 241.920 um (112 steps), which leaves
 9.990 um channels, within the specification's 12 um limit. The cluster is then 2 x (1.128 + 154.656) +
 60.024 = 371.592 um wide and 2 x 4.320 + 4 x 231.930 + 3 x 9.990 = 966.330 um tall, and the M8 and M9 mesh
-pitch becomes 241.920 / 9 = 26.880 um.
+pitch is 241.920 / 18 = 13.440 um (see Power grid).
 
 Lane runs 21 to 24 and cluster runs E1 to E7 use the recomputed outline. The routed lane run 20 and
 cluster run C11 used the earlier outline of 149.472 x 224.910 um and the cluster of 361.224 x 939.870 um.
@@ -620,15 +620,18 @@ so their tracks stay free for the buses.
      - vertical, VDD 0.192 um east of VSS, cut where a lane covers M5
    * - M8
      - 1.600
-     - 26.880
-     - horizontal, first VSS centre 9.520 um above the core's south edge, VDD 13.44 um above VSS
+     - 13.440
+     - horizontal, first VSS centre 15.586 um above the core's south edge, VDD 6.72 um above VSS
    * - M9
      - 1.600
-     - 26.880
-     - vertical, first VSS centre 9.520 um from the west edge, VDD 13.44 um east of VSS
+     - 13.440
+     - vertical, first VSS centre 15.586 um from the west edge, VDD 6.72 um east of VSS
 
-Nine mesh pitches make one lane pitch, so every lane is crossed by its M8 straps at the same heights, and
-the straps of a rail are 26.88 um apart, within the 30 um that the lane's own drop allows. A via stack joins
+Eighteen mesh pitches make one lane pitch, so every lane is crossed by its M8 straps, and by the chip's
+Pad straps above them, at the same heights. The offset puts a Pad-fed strap of each rail 3.36 um from the
+lanes' mid-height. With the earlier pitch of 26.880 um (nine to a lane pitch) the Pad straps, 53.76 um apart
+in each rail, met alternate lanes at different heights, and half the lanes had an unfed strap nearest
+their middle (cluster run E9, 4.78%). A via stack joins
 every M8 strap to each M5 strap or lane pin of its rail that it crosses. Its cut arrays take at most 8 rows
 and 2 columns at a pitch of 0.08 um, so its M6 pad is 0.614 um tall and its M7 pad 0.032 um wide on a
 0.120 um strap and 0.112 um wide on the lanes' wider pins (0.216 um core straps and 0.576 um macro
@@ -638,7 +641,7 @@ tall. The spine's M5 straps are twice as dense as the mesh needs, because the cl
 along the spine centre draw their current through the M2 rails between two straps.
 
 The chip is assumed to supply VDD and VSS on Pad-layer straps above M9, under its bumps. Each lies over every
-second M8 strap of its rail, so the straps of one rail are 53.76 um apart and the two rails alternate, and
+second M8 strap of its rail, so the straps of one rail are 26.88 um apart and the two rails alternate, and
 each is joined through V9 to every M9 strap of its rail that it crosses. The drop in the chip's own grid and
 bumps above those points is the chip's share and is not counted here.
 
@@ -656,7 +659,7 @@ level's analysis takes its supply only at the points where the level above joins
      - every crossing of a top M8 strap with a lane M5 pin of the same rail (the top's via stacks), on M5
      - ``scripts/lane_ir_sources.py`` into ``signoff/dict_lane.toml``
    * - Top
-     - every crossing of a chip Pad strap with an M9 strap of the same rail (486 points), on M9
+     - every crossing of a chip Pad strap with an M9 strap of the same rail (1,882 points), on M9
      - ``scripts/cluster_ir_sources.py`` into ``signoff/dict_cluster.toml``
 
 Both scripts read the mesh settings of the cluster's flow, and with ``--check`` they fail when the
@@ -668,13 +671,14 @@ The plan estimates a lane's power at about 61 mW, of which 48 mW is SRAM (4 x 2 
 256x128 or 64x256). Sign-off of lane run 19 reported 102.9 mW, because it adds those estimates to each
 macro's own Liberty power (run record *Lane static IR drop on run 19*).
 
-Note that the top's analysis counts the spine's cells only. The lane's Liberty views carry no power, and a
-lane's power given to the analysis as one figure is drawn at a single node. A trial of that gave 15% of drop
-at the node, and the run that gave it is not recorded. The lanes' own current in the top's mesh is
-therefore estimated from the layer resistance instead. At 87 mA per lane spread over its area, the drop is
-about 5.9 mV along an M9 strap between two Pad straps, 1.5 mV along an M8 strap between two M9 straps and
-1.2 mV in a via stack of 8 cuts a level. That is about 8.6 mV, or 1.2%, in the middle of a lane. This figure
-is an estimate from the planned 61 mW, and it grows in proportion to the lane's real current.
+Note that the lane's Liberty views carry no power, so the top's analysis takes each lane's power as one
+figure. It gives every lane supply pin one node at the middle of the pin and draws the lane's current
+there, so the top's figure also holds the drop along the lanes' M5 straps from the nearest fed M8 strap to
+the lanes' mid-height, which the lane's own figure counts as well. In cluster run E9 that part was about 29
+of the 33.5 mV at the worst lane. Spread over the lane's area instead, at the 148 mA (103 mW) per lane of
+E9's sign-off, the drop in the top's mesh is about 1.3 mV along an M9 strap between two Pad straps, 0.3 mV along
+an M8 strap between two M9 straps and 0.2 mV in a via stack, or about 1.8 mV (0.26%). This figure is an
+estimate from the layer resistance and the SRAMs' typical-only power.
 
 
 Clocking

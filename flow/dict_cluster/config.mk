@@ -54,17 +54,20 @@ export MACRO_ROWS_HALO_X = 0.540
 export MACRO_ROWS_HALO_Y = 0.540
 
 # Power grid
-# M8 and M9 straps of each rail every 26.88 um, VSS and VDD half a pitch
-# apart. Nine pitches make one lane pitch, so every lane is fed at the same
-# heights, and the straps of a rail stay within the 30 um that the lane's
-# own drop allows. The offset is the centre of the first VSS strap above
-# the core's south edge. The spine's M5 straps are twice as dense as the
-# mesh needs, because the clock trunk's large buffers along the spine draw
-# their current through the M2 rails between them.
-export MESH_PITCH = 26.880
-export MESH_OFFSET = 9.520
+# M8 and M9 straps of each rail every 13.44 um, VSS and VDD half a pitch
+# apart. Eighteen pitches make one lane pitch, so the chip's Pad straps, over
+# every second strap of a rail, cross every lane at the same heights. At
+# 26.88 um the Pad phase alternated from lane to lane, and half the lanes had
+# an unfed strap nearest their pins' middle (cluster run E9: 4.78%). The
+# offset puts a Pad-fed strap of each rail 3.36 um from the lanes' mid-height.
+# It is the centre of the first VSS strap above the core's south edge. The
+# spine's M5 straps are twice as dense as the mesh needs, because the clock
+# trunk's large buffers along the spine draw their current through the M2
+# rails between them.
+export MESH_PITCH = 13.440
+export MESH_OFFSET = 15.586
 export MESH_WIDTH = 1.600
-export MESH_SPACING = 11.840
+export MESH_SPACING = 5.120
 export SPINE_STRAP_PITCH = 5.376
 export SPINE_STRAP_OFFSET = 2.700
 # Via stacks from M8 down to M5 take at most 8 rows and 2 columns of cuts,
