@@ -52,6 +52,7 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 25b  loads across macros      global route, stopped     -68.5           -23.3  0                                      lane_route_sixth
 25c  gates balanced, repair   global route, repaired    0.5     0.0     -12.4  0                                      lane_route_sixth
 25   release build of 25c     routed, GDS, sign-off     -75.9   -2,492  -2.2   0         0    7,817      52.2 %       lane_route_sixth
+26   repair stage fixes       routed, GDS, sign-off     -25.9   -486    -0.0   0         0    7,821      52.3 %       lane_route_seventh
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
@@ -128,28 +129,29 @@ same on the views of lane run 13: 26,413 cells, no global-route overflow,
 +55.4 ps after global route, and -231.1 ps with ``scan_en`` free. Every figure rests on the
 trial lane view, whose clocks are ideal, so each is an estimate.
 
-===  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
-Run  Change                  Stage reached               WNS     TNS       Hold   Overflow  DRC  Cell area  Record
-===  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
-C1   spine 89.976 um         global route, own script    -546.5  -125,032         0              7,200      cluster_place_spine_90
-C2   spine 60.024 um         global route, own script    -537.6  -133,944         0              7,191      cluster_place_spine_60
-C3   lane outline, SDC       placed, checks pass         47.8    0                               3,657      cluster_place_outline
-C4   collector in banks      global route trial          51.8    0         11.2   0              3,672      cluster_place_outline
-C5   views of lane run 13    global route trial          53.6    0         10.4   0              3,673      cluster_place_outline
-C6   scan, clock trees       repair stopped (RSZ-0060)   -1,364                                             cluster_route_first
-C7   muxes at clock pins     placed, stopped             -256.0                                             cluster_route_first
-C8   buffer limit 60%        global route                -1,260  -893,202  1.0    1,963                     cluster_route_first
-C9   hold buffers allowed    stopped at synthesis                                                           cluster_route_first
-C10  views of lane run 17    routed, final database      -406.9            -37.3  0         0               cluster_route_first
-C11  views of lane run 19    routed, GDS, sign-off       -250.2  -26,320   -41.0  0         0               cluster_route_second
-E4   trunk, new outline      after the tree              -63.2   -42,024   -45.6                            cluster_trunk_first
-E5   trunk guides on M6, M7  global route                                         0                         cluster_trunk_first
-E6   views of lane run 24    global route                -20.7             -36.4  0                         cluster_route_repair
-E7   repair on the route     global route, repaired      -14.4   -75.0     -18.9  0                         cluster_route_repair
-E8   views of lane run 24    routed, GDS, sign-off       -185.7  -11,750   -0.6   0         26              cluster_route_repair
-E9a  E8's misses at causes   global route, repaired      -32.3   -1,395    8.0    0                         cluster_route_third
-E9   release 1.0             routed, GDS, sign-off       -51.4   -3,066    -4.4   0         26              release_1_0
-===  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
+====  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
+Run   Change                  Stage reached               WNS     TNS       Hold   Overflow  DRC  Cell area  Record
+====  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
+C1    spine 89.976 um         global route, own script    -546.5  -125,032         0              7,200      cluster_place_spine_90
+C2    spine 60.024 um         global route, own script    -537.6  -133,944         0              7,191      cluster_place_spine_60
+C3    lane outline, SDC       placed, checks pass         47.8    0                               3,657      cluster_place_outline
+C4    collector in banks      global route trial          51.8    0         11.2   0              3,672      cluster_place_outline
+C5    views of lane run 13    global route trial          53.6    0         10.4   0              3,673      cluster_place_outline
+C6    scan, clock trees       repair stopped (RSZ-0060)   -1,364                                             cluster_route_first
+C7    muxes at clock pins     placed, stopped             -256.0                                             cluster_route_first
+C8    buffer limit 60%        global route                -1,260  -893,202  1.0    1,963                     cluster_route_first
+C9    hold buffers allowed    stopped at synthesis                                                           cluster_route_first
+C10   views of lane run 17    routed, final database      -406.9            -37.3  0         0               cluster_route_first
+C11   views of lane run 19    routed, GDS, sign-off       -250.2  -26,320   -41.0  0         0               cluster_route_second
+E4    trunk, new outline      after the tree              -63.2   -42,024   -45.6                            cluster_trunk_first
+E5    trunk guides on M6, M7  global route                                         0                         cluster_trunk_first
+E6    views of lane run 24    global route                -20.7             -36.4  0                         cluster_route_repair
+E7    repair on the route     global route, repaired      -14.4   -75.0     -18.9  0                         cluster_route_repair
+E8    views of lane run 24    routed, GDS, sign-off       -185.7  -11,750   -0.6   0         26              cluster_route_repair
+E9a   E8's misses at causes   global route, repaired      -32.3   -1,395    8.0    0                         cluster_route_third
+E9    release 1.0             routed, GDS, sign-off       -51.4   -3,066    -4.4   0         26              release_1_0
+E10a  mesh 13.44 um, shift    global route, repaired      -35.0   -3,275    8.0    0                         cluster_route_fourth
+====  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
 E4's figures are the tree stage's own. E6's come from a timing run on
 its global route read back with the trunk's guides, and E7's from the repair
