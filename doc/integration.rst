@@ -158,8 +158,9 @@ The LEF gives the M9 straps as the supply pins. You must connect every M9 strap 
 along M9 at its full width, and hold each at the nominal supply, because the block's drop analysis takes its
 supply at every strap. The specification's static drop limit of 3% per rail is shared as 1.0% in a lane and
 2.0% in the top. The drop of your own grid down to the M9 straps is not part of it. In release 1.0 the lane
-dropped 0.57% and the cluster 4.78% (VDD, at a lane's pins), so the top's share is not met; both figures
-rest on the SRAMs' typical-only power and are estimates.
+dropped 0.57% and the cluster 4.78% (VDD, at a lane's pins), so the top's share was not met. With the
+13.440 um mesh, lane run 26 dropped 0.50% and cluster run E10 1.79%, 2.29% in all. Every figure rests on
+the SRAMs' typical-only power and is an estimate.
 
 Port budgets
 ============

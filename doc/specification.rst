@@ -546,7 +546,7 @@ The cluster follows from it with the same spine and edges. The lane pitch must s
 so that every lane origin lies on the rows and the M4 tracks. It is 241.920 um (112 steps), which leaves
 9.990 um channels, within the specification's 12 um limit. The cluster is then 2 x (1.128 + 154.656) +
 60.024 = 371.592 um wide and 2 x 4.320 + 4 x 231.930 + 3 x 9.990 = 966.330 um tall, and the M8 and M9 mesh
-pitch is 241.920 / 18 = 13.440 um (see Power grid).
+pitch is 241.920 / 18 = 13.440 um (see Power).
 
 Lane runs 21 to 24 and cluster runs E1 to E7 use the recomputed outline. The routed lane run 20 and
 cluster run C11 used the earlier outline of 149.472 x 224.910 um and the cluster of 361.224 x 939.870 um.

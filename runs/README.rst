@@ -151,6 +151,7 @@ E8    views of lane run 24    routed, GDS, sign-off       -185.7  -11,750   -0.6
 E9a   E8's misses at causes   global route, repaired      -32.3   -1,395    8.0    0                         cluster_route_third
 E9    release 1.0             routed, GDS, sign-off       -51.4   -3,066    -4.4   0         26              release_1_0
 E10a  mesh 13.44 um, shift    global route, repaired      -35.0   -3,275    8.0    0                         cluster_route_fourth
+E10   views of lane run 26    routed, GDS, sign-off       -39.6   -3,406    4.9    0         26   4,816      cluster_route_fourth
 ====  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
 E4's figures are the tree stage's own. E6's come from a timing run on

@@ -90,3 +90,92 @@ From E10a::
   Shift hold after repair
   worst slack min 8.0
   Clock sinks: 1 clock pins moved to a nearer leaf
+
+Run E10
+-------
+
+E10 was built at commit cae3fc9 on the views of lane run 26, 8 threads:
+synthesis to the tree 8 minutes, global route with its two repairs 8,
+detailed route 46 (no violation), repair stage 32, final and GDS 6.
+
+* Global route: no overflow. Its repair left -33.7 ps setup (``page_in`` of
+  the north lanes) and +8.1 ps hold; the shift session took shift-mode hold
+  from -72.4 to +8.1 ps. One clock pin moved to a nearer leaf
+  (``u_core_reset.ready``, 7.5 um); station 3's ``control_out[0]`` had no
+  leaf of its tree within 50 um and stayed.
+* Repair stage: the extracted route read -32.2 ps setup and -31.7 ps hold.
+  It inserted 10 buffers on 24 nets for slew, resized 42 cells, added 191
+  hold buffers and 4 delay cells, and its route ended with no violation in
+  one session. Extracted again: -35.8 ps setup, -0.9 ps hold.
+
+Sign-off at cae3fc9 gave SIGNOFF FAIL with 23 checks passing. The one
+failed check is ir, because the drop now meets the limit while E9's pending
+row was still listed. With that row removed, a run of the ir and levels
+checks alone (own output folder) passes ir and leaves levels open on the
+lane, so the verdict is OPEN by reading; the full run was not repeated.
+
+==========================  ==========================  ==========================
+Sign-off item               E9 (release 1.0)            E10
+==========================  ==========================  ==========================
+setup at SS                 -51.4 ps, 195 endpoints     -39.6 ps, 173 endpoints
+TNS at SS                   -3.07 ns                    -3.41 ns
+hold (func, FF)             -4.4 ps                     met
+hold (shift)                -4.5 ps (SS)                met
+port register skew (SS)     met                         77.1 ps, 5 of 765
+clock slew (TT)             69.2 ps, 1 pin              90.6 ps, 1 pin
+slew over 0.32 ns (SS)      53 pins, worst 0.380 ns     15 pins, worst 0.360 ns
+ports without a buffer      265                         265
+IR drop (estimate)          4.78% VDD, 3.70% VSS        1.79% VDD, 1.57% VSS
+router violations, DRC      0, 26 M4.W.3                0, 26 M4.W.3
+==========================  ==========================  ==========================
+
+The five worst setup endpoints that sign-off prints are ``page_in`` of lanes 3
+and 7 (``page_in[167]`` to ``u_lane_3/page_in[35]`` the worst). A timing run
+of the flow's constraints on the final database, with its SPEF, shows 23
+endpoints: 16 ``page_in`` and 7 in the collector (``outstanding[23]`` at
+-35.8 ps, ``grant_pointer[2]`` at -18.5 ps). The port skew is new: the
+distributor's ``pin_column[4]`` is clocked 77 ps after the mean at SS.
+
+Own checks at cae3fc9 on lane run 26 and E10: the IR sum passes (2.289%,
+lane 0.498% plus cluster 1.790%), as do scan shift on all 20 chains, the
+four-state reset of both levels, the latencies, the SLVT share and the
+outline. Flat hold passes (+2.7 ps at FF). Flat setup fails at -137.2 ps
+(TNS -11.2 ns): station 3's ``data_out[49]`` into lane 3's input queue. The
+spine's ``BUFx2`` (``place21532``) drives 49 fF to the lane pin with 202 ps
+of slew, and the lane's first hold delay cell there (``HB4xp67``) then takes
+516 ps; the capture register sees the clock 154 ps before the launch. The
+cluster's sign-off, which times the lane by its Liberty view, does not show
+the path.
+
+Report lines from E10::
+
+  worst slack max -33.7
+  worst slack min 8.1
+  Shift hold before repair
+  worst slack min -72.4
+  ECO before repair
+  worst slack max -32.17
+  worst slack min -31.65
+  [INFO RSZ-0032] Inserted 191 hold buffers.
+  ECO after repair
+  worst slack max -35.80
+  worst slack min -0.89
+  fail setup/func/SS: -0.039559 ns (at least 0), page_in[167] to u_lane_3/page_in[35]; 173 of 14182 endpoints miss, by 3.406 ns in all
+  fail pending/*: nothing fails under the pending row dict_cluster:ir: remove the row
+  Percentage drop  : 1.79 %
+  SIGNOFF FAIL dict_cluster (not signed off): 23 passed; failed: ir; open: drc, slack, clocks, electrical, levels, record; ...
+  PASS ir_sum: lane plus top 2.289 % (16.02 mV) on the worst rails, limit 3.0 % per rail
+  FAIL setup slow: WNS -137.2 ps, TNS -11166.5 ps
+      -137.2 ps  u_distributor/g_station[3].u_station.data_out[49]$_DFF_P_/QN -> u_lane_3/u_front/u_input_queue/input_data[49]$_DFF_P_/D
+  PASS hold fast: WNS 2.7 ps, TNS 0.0 ps
+
+Not done
+--------
+
+The north lanes' ``page_in`` budget and the flat setup across the string
+inputs are the next causes to take: the spine's trees against the lanes'
+on routed parasitics, and a lane whose port buffer stands ahead of its hold
+cells (or a spine driver sized for the lane pin's load). The new port skew
+and the clock slew on station 3 were not traced. The M4.W.3 markers were not
+traced. The collector endpoints in the flow's timing run were not compared
+with sign-off's list, which prints only five.

@@ -45,9 +45,11 @@ stopped with DRT-1231 at an untouched scan enable pin, whose net was freed
 for the second, which ended with 2 violations. Extracted again: -25.9 ps
 setup, +4.6 ps hold.
 
-Sign-off at cae3fc9 gives SIGNOFF FAIL, 24 checks passed. The one failed
-check is routing, the 2 violations left by the repair stage's route; the
-pending list names them.
+Sign-off at cae3fc9 gave SIGNOFF FAIL, 24 checks passed. The one failed
+check was routing, the 2 violations left by the repair stage's route. With
+a pending row naming them (commit ed1435e, no stage input changed), the run
+gives SIGNOFF OPEN, 24 checks passed, open routing, slack, clocks,
+electrical and record.
 
 ==========================  ==========================  ==========================
 Sign-off item               Run 25                      Run 26
@@ -94,6 +96,7 @@ Report lines
   worst slack min 4.60
   fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: inst:u_back/g_index_buffer[1].u_index_buffer/u_macro and u_back/insert_entry_q[112] at 57.212 171.900 um
   SIGNOFF FAIL dict_lane (not signed off): 24 passed; failed: routing; open: slack, clocks, electrical, record; ...
+  SIGNOFF OPEN dict_lane (not signed off): 24 passed; open: routing, slack, clocks, electrical, record; ...
 
 Stage times: global route and repair 10 minutes, detailed route 64, repair
 stage 26, final 3, views 2.

@@ -88,9 +88,10 @@ budgets' table (*Maxixe-DICT budgets*, section Budgets against flat timing).
 Pictures
 --------
 
-``doc/images/lane_routed.png`` shows lane run 25 and ``doc/images/cluster_routed.png`` cluster run E9, with
-M5 and M7 signal wiring over the spine. Both were drawn by the commands of ``make lane-routed-picture`` and
-``make cluster-routed-picture`` on the release build, with the output written to the working checkout.
+At the release, ``doc/images/lane_routed.png`` showed lane run 25 and ``doc/images/cluster_routed.png``
+cluster run E9, with M5 and M7 signal wiring over the spine. Both were drawn by the commands of ``make
+lane-routed-picture`` and ``make cluster-routed-picture`` on the release build, with the output written to
+the working checkout. Lane run 26 and cluster run E10 drew them again later.
 
 Report lines
 ------------
