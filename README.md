@@ -107,11 +107,11 @@ checks*).
   specification's 47.2 ps (51 of 387 registers, the output queue's `credit_in` the worst) and clock slew
   114.3 ps at TT against 60 ps on 27 pins of the merge unit's gated registers. Lane shift-mode hold misses by
   0.03 ps on the crossing's request toggle.
-- Lane electrical: 12 pins over the slew limit at SS (up to 0.360 ns, the rewrite unit), 2 at FF and TT at
+- Lane electrical: 12 pins over the slew limit at SS (up to 0.360 ns, the rewrite unit), 2 at FF and TT, up to
   0.3215 ns.
 - Cluster setup (-39.6 ps at SS, 173 endpoints): `page_in` of the north lanes, whose budget counts from the
-  spine's registers, which the trees clock later than the lanes'; the 264 `page_in` ports stay without a port
-  buffer for the same reason. A timing run of the flow's constraints on the final database also shows the
+  spine's registers, which the trees clock later than the lanes' (measured in trial E9a, not again in E10).
+  The 264 `page_in` ports stay without a port buffer for the same reason. A timing run of the flow's constraints on the final database also shows the
   collector's `outstanding` and `grant_pointer` registers at up to -35.8 ps.
 - Flat setup -137.2 ps at SS, the spine's station 3 into lane 3's string inputs: the lane's hold delay cells
   sit at its pins, so the spine's weak driver on a long wire (202 ps of slew) stretches an `HB4xp67` to 516 ps,
