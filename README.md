@@ -152,5 +152,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit ed1435e, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in 1,105 s on 15 cores
-(ecb19ed: 1,076 s). Later commits change run records, the pending list, documents and pictures only.
+From a clean clone of commit 0cc46d5, with an empty `HOME`, `.ci/run` passed 13 of 13 steps, `make ci` in 906 s on 15
+cores (ed1435e: 1,105 s, beside a cluster run). Later commits change this file only.
