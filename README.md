@@ -153,4 +153,4 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 
 `.ci/run` installs what the checks need and calls `make ci`.
 From a clean clone of commit 0cc46d5, with an empty `HOME`, `.ci/run` passed 13 of 13 steps, `make ci` in 906 s on 15
-cores (ed1435e: 1,105 s, beside a cluster run). Later commits change this file only.
+cores (ed1435e: 1,105 s, beside a cluster run). Later commits change this file and the generated bus plan tables only.
