@@ -9,6 +9,7 @@ SHELL := /usr/bin/env bash
 
 include flow/common/dont_use.mk
 include flow/common/stages.mk
+include flow/common/eco.mk
 include flow/dict_lane/files.mk
 
 # Lane level
@@ -79,30 +80,18 @@ lane_DRT_SETTINGS = DETAILED_ROUTE_END_ITERATION=30
 lane_route_COMMANDS = $(call orfs_make,lane) $(lane_DRT_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 $(eval $(call flow_stage,lane,route,grt,$(lane_COMMON),$(lane_SETTINGS) $(lane_DRT_SETTINGS),lane_route_COMMANDS))
 
-# Repair on the routed lane with extracted parasitics
+# Repair on the routed lane with extracted parasitics (flow/common/eco.mk)
 # Hold keeps 5 ps for the difference between the lane timed alone and flat.
-# The layer adjustment is global routing's. The parasitics are extracted in
-# a session of their own, because extraction rewrites the wiring in memory
-# and drops the detailed router's patches (runs/lane_route_second.rst).
 # Endpoints that hold repair leaves get the kit's smallest hold buffer, one
-# at a time (flow/common/hold_cells.tcl).
+# at a time (flow/common/hold_cells.tcl). The detailed route ends at
+# iteration 30 as the route stage does: in run 24 it was down to 6
+# violations by iteration 20 and then spent more than ten minutes on
+# iteration 41 alone.
 lane_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=20 \
+    ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L \
     ECO_HOLD_DELAY_CELL=HB1xp67_ASAP7_75t_L ECO_ROUTE_END_ITERATION=30
-# The detailed route runs in sessions of its own, up to four: a session that
-# stops with DRT-1231 frees the named pins' nets and leaves them to the next
-# (flow/common/eco_route.tcl). It ends at iteration 30 as the route stage
-# does: in run 24 it was down to 6 violations by iteration 20 and then spent
-# more than ten minutes on iteration 41 alone.
-lane_eco_COMMANDS = $(call orfs_run,lane,$(CURDIR)/flow/common/eco_parasitics.tcl,5_4_eco_parasitics) && \
-    $(call orfs_run,lane,$(CURDIR)/flow/common/eco.tcl,5_4_eco) $(lane_ECO_SETTINGS) && \
-    rm -f $(lane_RESULTS)/5_4_eco.odb && \
-    for attempt in 1 2 3 4; do \
-      $(call orfs_run,lane,$(CURDIR)/flow/common/eco_route.tcl,5_4_eco_route_$$attempt) $(lane_ECO_SETTINGS) || break; \
-      test ! -f $(lane_RESULTS)/5_4_eco.odb || break; \
-    done && test -f $(lane_RESULTS)/5_4_eco.odb && \
-    cp $(lane_RESULTS)/5_4_eco.odb $(lane_RESULTS)/5_route.odb
-$(eval $(call flow_stage,lane,eco,route,flow/common/eco_parasitics.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
-    flow/common/eco_report.tcl flow/common/scan_enable.tcl flow/common/hold_cells.tcl flow/common/hold_trim.tcl,$(lane_SETTINGS) $(lane_ECO_SETTINGS),lane_eco_COMMANDS))
+lane_eco_COMMANDS = $(call eco_commands,lane)
+$(eval $(call flow_stage,lane,eco,route,$(ECO_FILES),$(lane_SETTINGS) $(lane_ECO_SETTINGS),lane_eco_COMMANDS))
 
 # Metal fill, final database, netlist, parasitics and GDS
 lane_final_COMMANDS = $(call orfs_make,lane) do-finish && $(call orfs_make,lane) do-gds

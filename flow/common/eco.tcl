@@ -71,6 +71,13 @@ hold_repair -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
 lassign [hold_cells_ahead [hold_failing_pins 2000] $::env(ECO_HOLD_DELAY_CELL) eco_hold] added removed
 puts "ECO: $added delay cells ahead of hold endpoints, $removed taken out for setup"
 
+# Buffer the drivers still over the slew limit (see the script)
+# In lane run 26, design-rule repair on the extracted route left 12 pins
+# over the limit; the worst, at 0.365 ns before it and 0.360 ns after, were
+# the loads of one NAND2x2 driving five cells in u_rewrite.
+source $::env(COMMON_FLOW)/slew_drivers.tcl
+puts "ECO: [buffer_slow_drivers $::env(ECO_SLEW_BUFFER) eco_slew] buffers at slow drivers"
+
 # Legalize new and resized cells alone
 # Unchanged cells are locked, so that their wiring stays valid.
 set locked {}

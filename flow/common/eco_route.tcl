@@ -43,6 +43,57 @@ proc destroy_pin_net_wires { block pins } {
   return $nets
 }
 
+# Signal nets that the router's violation report names
+# Each violation lists its sources on one line ("srcs: net:NAME inst:NAME
+# ..."); the supplies and the pins of cells are not rerouted. A violation
+# without a srcs line, or a report that cannot be read, stops the stage.
+proc violation_net_names { report } {
+  if { ![file readable $report] } {
+    utl::error FLW 49 "The router's violation report $report cannot be read"
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  set violations 0
+  set sources 0
+  foreach line [split $text "\n"] {
+    if { [regexp {^violation type:} $line] } {
+      incr violations
+    } elseif { [regexp {^\s+srcs:(.*)$} $line -> names] } {
+      incr sources
+      foreach name [regexp -all -inline {\S+} $names] {
+        if { [regexp {^net:(.+)$} $name -> net] && $net ni {VDD VSS} } {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  if { $sources != $violations } {
+    utl::error FLW 50 "$report: $violations violations but $sources source lines"
+  }
+  return [lsort -unique $nets]
+}
+
+# Remove the wires of nets named as the router prints them
+# The router escapes brackets with a backslash; a name is looked up as
+# printed and then without the escapes.
+proc destroy_net_wires { block names } {
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net eq "NULL" } {
+      utl::error FLW 51 "The router's report names net $name, which is not in the design"
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 # Route the nets that the repair session left unrouted
 # The router can stop with DRT-1231 on a pin of an unchanged cell that has
 # no access point beside the kept wiring. The wires of the nets on the pins
@@ -56,6 +107,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 
 if { [info exists ::env(OR_SEED)] } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
+file delete $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 utl::teeStringBegin
 set failed [catch { detailed_route {*}$route_args } message]
 set output [utl::teeStringEnd]
@@ -73,6 +125,22 @@ if { $failed } {
 if { ![design_is_routed] } {
   utl::error FLW 40 "Nets are left unrouted after the ECO"
 }
+
+# Route again the nets at violations that the route left
+# The route ends at a fixed iteration, and in lane run 26 it left 2
+# violations between one net and a macro's pin edge. The wires of the nets
+# that the router's report names are removed and the database is written
+# back for the next session, as for DRT-1231, unless this is the last.
+set violation_nets [violation_net_names $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+if { [llength $violation_nets] > 0 && $::env(ECO_ROUTE_ATTEMPT) < $::env(ECO_ROUTE_ATTEMPTS) } {
+  destroy_net_wires $block $violation_nets
+  write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+  puts "ECO: detailed route left violations on [llength $violation_nets] nets ($violation_nets);\
+    their wires removed, to be routed by the next session"
+  exit 0
+}
+puts "ECO: detailed route left violations on [llength $violation_nets] nets, in session\
+  $::env(ECO_ROUTE_ATTEMPT) of $::env(ECO_ROUTE_ATTEMPTS)"
 
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)

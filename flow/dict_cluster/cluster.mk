@@ -109,19 +109,12 @@ $(eval $(call flow_stage,cluster,route,grt,$(cluster_COMMON),$(cluster_SETTINGS)
 # the extracted spine wires carry about a third more capacitance than the
 # platform's layer values, and the mean arrivals of the rows' trees spread
 # from 15 ps at global route to 35 ps once routed. The lane's repair stage
-# runs on the cluster too, with the lane's margins.
+# runs on the cluster too, with the lane's margins (flow/common/eco.mk).
 cluster_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=20 \
+    ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L \
     ECO_HOLD_DELAY_CELL=HB1xp67_ASAP7_75t_L ECO_ROUTE_END_ITERATION=30
-cluster_eco_COMMANDS = $(call orfs_run,cluster,$(CURDIR)/flow/common/eco_parasitics.tcl,5_4_eco_parasitics) && \
-    $(call orfs_run,cluster,$(CURDIR)/flow/common/eco.tcl,5_4_eco) $(cluster_ECO_SETTINGS) && \
-    rm -f $(cluster_RESULTS)/5_4_eco.odb && \
-    for attempt in 1 2 3 4; do \
-      $(call orfs_run,cluster,$(CURDIR)/flow/common/eco_route.tcl,5_4_eco_route_$$attempt) $(cluster_ECO_SETTINGS) || break; \
-      test ! -f $(cluster_RESULTS)/5_4_eco.odb || break; \
-    done && test -f $(cluster_RESULTS)/5_4_eco.odb && \
-    cp $(cluster_RESULTS)/5_4_eco.odb $(cluster_RESULTS)/5_route.odb
-$(eval $(call flow_stage,cluster,eco,route,flow/common/eco_parasitics.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
-    flow/common/eco_report.tcl flow/common/scan_enable.tcl flow/common/hold_cells.tcl flow/common/hold_trim.tcl,$(cluster_SETTINGS) $(cluster_ECO_SETTINGS),cluster_eco_COMMANDS))
+cluster_eco_COMMANDS = $(call eco_commands,cluster)
+$(eval $(call flow_stage,cluster,eco,route,$(ECO_FILES),$(cluster_SETTINGS) $(cluster_ECO_SETTINGS),cluster_eco_COMMANDS))
 
 # Metal fill, final database, netlist and parasitics
 # The final report's drop analysis needs M8 and M9 resistance, which the
