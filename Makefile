@@ -103,9 +103,13 @@ LANE_HANDOFF = $(lane_WORK)/handoff
 lane_view = $(call orfs_make,lane) WORK_HOME=$(lane_WORK)/handoff_work CORNERS=$(2) \
     TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ABSTRACT_VIEW=$(1) \
     LANE_ODB=$(lane_RESULTS)/6_final.odb LANE_SPEF=$(lane_RESULTS)/6_final.spef ABSTRACT_DIR=$(LANE_HANDOFF) \
+    LANE_INPUT_SLEW_LIMIT=$(LANE_INPUT_SLEW_LIMIT) \
     run RUN_SCRIPT=$(CURDIR)/flow/dict_cluster/abstract.tcl RUN_LOG_NAME_STEM=handoff_$(1)
+# Each data input of the views carries a slew limit in ps (see the script)
+LANE_INPUT_SLEW_LIMIT = 100
 lane_views_COMMANDS = $(call lane_view,slow,WC) && $(call lane_view,typical,TC) && $(call lane_view,fast,BC)
-$(eval $(call flow_stage,lane,views,final,$(LANE_SDC) flow/dict_cluster/abstract.tcl,$(lane_SETTINGS),lane_views_COMMANDS))
+$(eval $(call flow_stage,lane,views,final,$(LANE_SDC) flow/dict_cluster/abstract.tcl,$(lane_SETTINGS) \
+    LANE_INPUT_SLEW_LIMIT=$(LANE_INPUT_SLEW_LIMIT),lane_views_COMMANDS))
 
 .PHONY: all lane-place clean-lane
 all: lane-place

@@ -70,6 +70,45 @@ foreach clock {clk ring_clk} {
 close $insertion
 write_timing_model -scene $corner -library_name dict_lane_$view \
   $::env(ABSTRACT_DIR)/dict_lane_$view.lib
+
+# Give every data input a slew limit
+# The view is written with ideal edges at the inputs (no driving cell), so
+# it holds only for a fast edge at a pin, and write_timing_model gives the
+# inputs no max_transition. In cluster run E10, 281 lane inputs took edges
+# over the kit's 320 ps, up to 911 ps (string data of the north lanes and
+# the ring), which neither the cluster's repairs nor its sign-off saw; flat
+# timing put 516 ps on one lane's first cell (a HB4xp67 hold cell), against
+# about 80 ps for a fast edge. With a limit on each input but the clock
+# pins and the supplies, the cluster's repairs buffer those nets and its
+# sign-off checks them. At the limit the first cell is slower than the view
+# says: a HB4xp67 at SS by about 20 ps at 100 ps against 10 ps.
+proc limit_input_slews { lib_file limit skip } {
+  set stream [open $lib_file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set out {}
+  set name ""
+  set limited 0
+  foreach line $lines {
+    lappend out $line
+    if { [regexp {^\s*(?:pin|bus)\("([^"]+)"\)\s*\{} $line -> group] } {
+      set name $group
+    } elseif { [regexp {^(\s*)direction : input;} $line -> indent] && $name ni $skip } {
+      lappend out "${indent}max_transition : $limit;"
+      incr limited
+    }
+  }
+  if { $limited == 0 } {
+    utl::error FLW 52 "No input of $lib_file was given a slew limit"
+  }
+  set stream [open $lib_file w]
+  puts -nonewline $stream [join $out "\n"]
+  close $stream
+  return $limited
+}
+set limited [limit_input_slews $::env(ABSTRACT_DIR)/dict_lane_$view.lib $::env(LANE_INPUT_SLEW_LIMIT) \
+  {clk ring_clk VDD VSS}]
+puts "Slew limit of $::env(LANE_INPUT_SLEW_LIMIT) ps on $limited inputs and buses"
 if { $view eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/dict_lane.lef
 }
