@@ -22,6 +22,9 @@ export CLOCK_BALANCE_TOLERANCE = 13
 # Clock pins farther than this many um from their leaf buffer move to a
 # nearer leaf of the same tree (cts_finish.tcl)
 export CLOCK_SINK_REACH = 50
+# Loads of a tree net farther than this many um from its driver get a
+# repeater halfway (cts_finish.tcl)
+export CLOCK_BRANCH_REACH = 100
 # Lane clock pins within this many um of a tree's nearest lane pin in height
 # belong to its row (the two lanes of a row have their pins at one height)
 export CLOCK_ROW_PIN_SPREAD = 20

@@ -115,6 +115,41 @@ proc remove_delay_buffer {net} {
   return 1
 }
 
+# Give a clock pin a leaf buffer of its own beside it
+# The new buffer copies the pin's leaf buffer and hangs on the same net, so
+# the pin keeps its depth in the tree; detailed placement legalizes it.
+proc add_sink_leaf { leaf_net iterm } {
+  set block [ord::get_db_block]
+  set leaf [[$leaf_net getFirstOutput] getInst]
+  set input_net "NULL"
+  foreach candidate [$leaf getITerms] {
+    if { [$candidate isInputSignal] && [$candidate getNet] ne "NULL" } {
+      set input_net [$candidate getNet]
+    }
+  }
+  if { $input_net eq "NULL" } {
+    utl::error FLW 53 "Clock sinks: leaf buffer [$leaf getName] has no input net"
+  }
+  set index [incr ::clock_sink_leaf_index]
+  set master [$leaf getMaster]
+  set inst [odb::dbInst_create $block $master clock_sink_leaf_$index]
+  set net [odb::dbNet_create $block clock_sink_leaf_net_$index]
+  $net setSigType CLOCK
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] eq "SIGNAL" } {
+      [$inst findITerm [$mterm getName]] connect \
+        [expr { [$mterm getIoType] eq "INPUT" ? $input_net : $net }]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+  lassign [$iterm getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return [$inst getName]
+}
+set ::clock_sink_leaf_index 0
+
 # Move clock pins that hang far from their leaf buffer
 # The tree builder can leave a single register on a leaf buffer whose other
 # sinks are far away. In run E9 the collector's station 0 control register
@@ -122,7 +157,9 @@ proc remove_delay_buffer {net} {
 # clock slew at TT was 69 ps against the 60 ps that sign-off allows; the
 # flow times no corner at which it would show. Each such pin moves to the
 # nearest leaf of the same tree within the reach, before the balance below
-# measures the trees.
+# measures the trees. A pin with no such leaf gets one of its own: in run
+# E10 station 3's control register had none within 50 um, stayed on a leaf
+# far away, and its clock slew at TT was 90.6 ps.
 set reach [expr { $::env(CLOCK_SINK_REACH) * [$block getDbUnitsPerMicron] }]
 set leaves {}
 foreach net [$block getNets] {
@@ -132,6 +169,7 @@ foreach net [$block getNets] {
   }
 }
 set moved 0
+set added_leaves 0
 dict for {tree nets} $leaves {
   foreach entry $nets {
     lassign $entry net x y
@@ -155,7 +193,10 @@ dict for {tree nets} $leaves {
       }
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       if { $nearest eq "" } {
-        puts "Clock sinks: $name has no leaf of $tree within $::env(CLOCK_SINK_REACH) um"
+        set leaf [add_sink_leaf $net $iterm]
+        incr added_leaves
+        puts [format "Clock sinks: %s has no leaf of %s within %s um; new leaf %s beside it" $name $tree \
+          $::env(CLOCK_SINK_REACH) $leaf]
         continue
       }
       $iterm disconnect
@@ -166,7 +207,48 @@ dict for {tree nets} $leaves {
     }
   }
 }
-puts "Clock sinks: $moved clock pins moved to a nearer leaf"
+puts "Clock sinks: $moved clock pins moved to a nearer leaf, $added_leaves new leaves"
+
+# Put a repeater on long branches of the trees
+# The tree builder hung one leaf buffer of row 0's tree (over the pin
+# registers at the top of the row) 147 um from its parent in run E10. That
+# wire took 74 ps with a 251 ps slew at SS, and the leaf's five port
+# registers were clocked 77 ps after the mean. A load of a tree net farther
+# than the reach from its driver gets a repeater halfway.
+set branch_reach [expr { $::env(CLOCK_BRANCH_REACH) * [$block getDbUnitsPerMicron] }]
+set repeater_master [[ord::get_db] findMaster $::env(CLOCK_LOCAL_BUFFER)]
+set repeaters 0
+foreach net [$block getNets] {
+  if { ![string match clknet_* [$net getName]] || [$net getFirstOutput] eq "NULL" } {
+    continue
+  }
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found load_x load_y
+    if { abs($load_x - $x) + abs($load_y - $y) <= $branch_reach } {
+      continue
+    }
+    incr repeaters
+    set inst [odb::dbInst_create $block $repeater_master clock_repeater_$repeaters]
+    set branch [odb::dbNet_create $block clock_repeater_net_$repeaters]
+    $branch setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $branch
+    foreach mterm [$repeater_master getMTerms] {
+      if { [$mterm getSigType] eq "SIGNAL" } {
+        [$inst findITerm [$mterm getName]] connect [expr { [$mterm getIoType] eq "INPUT" ? $net : $branch }]
+      }
+    }
+    $inst setLocation [expr { ($x + $load_x) / 2 }] [expr { ($y + $load_y) / 2 }]
+    $inst setPlacementStatus PLACED
+    puts [format "Clock branches: repeater %s on %s to %s, %.1f um" [$inst getName] [$net getName] \
+      [[$iterm getInst] getName] [expr { (abs($load_x - $x) + abs($load_y - $y)) / double([$block getDbUnitsPerMicron]) }]]
+  }
+}
+puts "Clock branches: $repeaters repeaters"
 estimate_parasitics -placement
 
 # Find the tree nets and the lane clock pins of their rows
