@@ -296,7 +296,7 @@ signoff-cluster: cluster-gds lane-views
 	signoff run signoff/dict_cluster.toml
 
 own-checks: scan-shift-lane scan-shift-cluster reset-x-lane reset-x-cluster latency-cluster slvt-share outline \
-    flat-timing ir-sum
+    flat-timing ir-sum sram-pin-pads
 
 signoff:
 	@status=0; \

@@ -32,7 +32,7 @@ measure_liberty = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_21112
 MEASURE_SLOW_LIBERTY ?= $(call measure_liberty,SS)
 MEASURE_FAST_LIBERTY ?= $(call measure_liberty,FF)
 
-.PHONY: slvt-share outline ir-sum flat-timing measure-bad
+.PHONY: slvt-share outline ir-sum flat-timing sram-pin-pads measure-bad
 
 # SLVT share of each level
 slvt-share:
@@ -64,6 +64,18 @@ flat-timing:
 	$(call measure_flat,fast,$(MEASURE_FAST_LIBERTY),$(MEASURE_LANE_SPEF)); fast=$$?; \
 	[ $$slow -eq 0 ] && [ $$fast -eq 0 ]
 
+# M4 width rule on the lane with its SRAM pins drawn
+# The cluster's DRC draws no pins of the SRAMs inside a hardened lane, so
+# the lane's via pads on them stand alone there (signoff/pending); this
+# check stands in for that part of it.
+MEASURE_LANE_GDS ?= $(MEASURE_LANE_RESULTS)/6_final.gds
+PYTHON_EXE ?= python3
+measure_pads = $(PYTHON_EXE) $(CURDIR)/scripts/sram_pin_pads.py --gds $(MEASURE_LANE_GDS) \
+    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+sram-pin-pads:
+	@echo "== SRAM pin pads of the lane"
+	@$(measure_pads) --work $(MEASURE_BUILD)/sram_pin_pads
+
 # Bad inputs that the scripts must reject
 # The layout cases start from the newest lane database that exists.
 MEASURE_CASE_LANE_ODB ?= $(firstword $(wildcard $(MEASURE_LANE_RESULTS)/6_final.odb \
@@ -81,8 +93,8 @@ measure_expect = mkdir -p $(MEASURE_CASES); echo "== measure-bad $(1)"; \
     echo "FAIL: case $(1) failed without '$(2)', see $(MEASURE_CASES)/$(1).log"; exit 1; \
   fi
 
-.PHONY: measure-bad-cases measure-bad-slvt measure-bad-outline measure-bad-ir measure-bad-flat
-measure-bad: measure-bad-slvt measure-bad-outline measure-bad-ir measure-bad-flat
+.PHONY: measure-bad-cases measure-bad-slvt measure-bad-outline measure-bad-ir measure-bad-flat measure-bad-pads
+measure-bad: measure-bad-slvt measure-bad-outline measure-bad-ir measure-bad-flat measure-bad-pads
 
 # Write the bad databases
 measure-bad-cases:
@@ -133,3 +145,8 @@ measure-bad-flat:
 	@CASE_INPUT=$(MEASURE_LANE_SPEF) CASE_OUTPUT=$(MEASURE_CASES)/lane_dropped.spef \
 	  tclsh $(MEASURE_CASE_TCL)/spef_drop_nets.tcl
 	@$(call measure_expect,flat_dropped_nets,^FAIL parasitics:,$(call measure_lane_flat,$(MEASURE_CASES)/lane_dropped.spef))
+
+# SRAM pin pads: the lane without its SRAM pins
+measure-bad-pads:
+	@$(call measure_expect,pads_without_pins,^FAIL sram_pin_pads: M4.W.3 on the lane without,\
+	  $(measure_pads) --work $(MEASURE_CASES)/sram_pin_pads --no-pins)
