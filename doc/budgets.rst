@@ -57,6 +57,11 @@ Every minimum delay is 0 except that of ``page_in``, which is -50 ps (see the pa
 therefore repairs hold at its pins as if the top's register sat right at the pin. Each input is driven by a ``BUFx4_ASAP7_75t_L``, the top's last repeater, and each output sees 10 fF,
 which covers the first repeater of the top and a short stub of wire to it.
 
+The lane's timing views are written with ideal edges at its inputs, so every data input carries a slew
+limit of 100 ps in them, which the cluster's repairs and its sign-off then hold. At the limit the lane's
+first cell is slower than the view says, by about 20 ps for a ``HB4xp67_ASAP7_75t_L`` at SS, and flat
+timing shows the rest.
+
 How the budgets are set
 =======================
 
@@ -121,6 +126,13 @@ the lanes' (run record *Cluster runs E6 to E8*). Those inputs then missed hold b
 cells at the cluster level ran out of setup slack at -18.9 ps. The lane's ``page_in`` minimum is therefore
 -50 ps, which puts that delay inside the lane, ahead of its page registers, where the 530 ps maximum leaves
 room. Lane run 25 is the first built with it.
+
+The 10 ps allowance does not hold in the cluster's sign-off, with its 5% derates. There
+the input budget counts from the late arrival of the spine's reference register (791 ps at SS in cluster
+run E10, against 757 ps without the derate), while the lane's view carries the lane's own insertion
+without it. The north lanes' ``page_in`` therefore missed by up to 39.6 ps in E10, with 12 ps of wire on
+the path. Closing it needs about 40 ps more on the lane's side, a ``page_in`` budget near 570 ps that the
+lane must meet alone, which changes the lane's constraints and rebuilds the lane.
 
 Ring
 ----
