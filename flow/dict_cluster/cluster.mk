@@ -42,10 +42,12 @@ lane_view_final_STAGE = final
 cluster_abstract_VIEW = $(call orfs_make,lane) WORK_HOME=$(cluster_WORK)/abstract CORNERS=$(2) \
     TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ABSTRACT_VIEW=$(1) \
     LANE_ODB=$(cluster_LANE_ODB) LANE_SPEF=$(cluster_LANE_SPEF) ABSTRACT_DIR=$(CLUSTER_LANE_VIEWS) \
+    LANE_INPUT_SLEW_LIMIT=$(LANE_INPUT_SLEW_LIMIT) \
     run RUN_SCRIPT=$(CURDIR)/flow/dict_cluster/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1)
 cluster_abstract_COMMANDS = $(call cluster_abstract_VIEW,slow,WC) && $(call cluster_abstract_VIEW,typical,TC) && \
     $(call cluster_abstract_VIEW,fast,BC)
-$(eval $(call flow_stage,cluster,abstract,$(cluster_abstract_PREVIOUS),$(cluster_abstract_FILES),$(cluster_SETTINGS),cluster_abstract_COMMANDS))
+$(eval $(call flow_stage,cluster,abstract,$(cluster_abstract_PREVIOUS),$(cluster_abstract_FILES),$(cluster_SETTINGS) \
+    LANE_INPUT_SLEW_LIMIT=$(LANE_INPUT_SLEW_LIMIT),cluster_abstract_COMMANDS))
 
 # Synthesis of the spine, lanes as black boxes
 cluster_synth_COMMANDS = $(call orfs_make,cluster) do-yosys-canonicalize do-yosys do-1_synth
