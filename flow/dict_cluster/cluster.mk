@@ -118,12 +118,30 @@ cluster_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERC
 cluster_eco_COMMANDS = $(call eco_commands,cluster)
 $(eval $(call flow_stage,cluster,eco,route,$(ECO_FILES),$(cluster_SETTINGS) $(cluster_ECO_SETTINGS),cluster_eco_COMMANDS))
 
+# Nets that the repair stage left open
+# Extraction finds them (flow/common/open_nets.tcl); their wires are removed
+# and routed again by the repair stage's route sessions, up to two.
+cluster_opens_COMMANDS = $(call orfs_run,cluster,$(CURDIR)/flow/common/open_nets.tcl,5_5_open_nets_find) \
+    OPEN_NETS_MODE=find && \
+    if [ -s $(cluster_RESULTS)/5_5_open_nets.txt ]; then \
+      $(call orfs_run,cluster,$(CURDIR)/flow/common/open_nets.tcl,5_5_open_nets_free) OPEN_NETS_MODE=free && \
+      rm -f $(cluster_RESULTS)/5_4_eco.odb && \
+      for attempt in 1 2; do \
+        $(call orfs_run,cluster,$(CURDIR)/flow/common/eco_route.tcl,5_5_open_nets_route_$$attempt) \
+          $(cluster_ECO_SETTINGS) ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_ATTEMPTS=2 || break; \
+        test ! -f $(cluster_RESULTS)/5_4_eco.odb || break; \
+      done && test -f $(cluster_RESULTS)/5_4_eco.odb && \
+      cp $(cluster_RESULTS)/5_4_eco.odb $(cluster_RESULTS)/5_route.odb; \
+    fi
+$(eval $(call flow_stage,cluster,opens,eco,$(ECO_FILES) flow/common/open_nets.tcl,$(cluster_SETTINGS) \
+    $(cluster_ECO_SETTINGS),cluster_opens_COMMANDS))
+
 # Metal fill, final database, netlist and parasitics
 # The final report's drop analysis needs M8 and M9 resistance, which the
 # hook gives.
 cluster_final_COMMANDS = $(call orfs_make,cluster) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/dict_cluster/final_report.tcl \
     do-finish
-$(eval $(call flow_stage,cluster,final,eco,$(cluster_COMMON) flow/dict_cluster/route.mk flow/dict_cluster/final_report.tcl,$(cluster_SETTINGS),cluster_final_COMMANDS))
+$(eval $(call flow_stage,cluster,final,opens,$(cluster_COMMON) flow/dict_cluster/route.mk flow/dict_cluster/final_report.tcl,$(cluster_SETTINGS),cluster_final_COMMANDS))
 
 # GDS with the lane's layout
 # The merge reads the routed lane's GDS, whatever database the views came
