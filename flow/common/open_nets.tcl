@@ -1,9 +1,8 @@
 # Open nets of the routed database
 
 # Run E11's repair stage left the clock trunk net clk_trunk_8 open between
-# two trunk buffers although its route reported no violation; the router
-# had rerouted part of the trunk beside changed nets. Extraction shows such
-# a net as partly annotated. OPEN_NETS_MODE=find extracts the routed
+# two trunk buffers although its route reported no violation, and no cell on
+# the net had changed. Extraction shows such a net as partly annotated. OPEN_NETS_MODE=find extracts the routed
 # database and writes the open nets' names; OPEN_NETS_MODE=free, in a
 # session of its own (extraction rewrites the wiring in memory), removes
 # their wires and routes them globally for the repair stage's detailed
@@ -76,5 +75,13 @@ foreach name $names {
   }
 }
 global_route -end_incremental
+
+# Move the guides as the level's global route stage does
+# Without it the trunk's wide wires were routed on the low layers, and the
+# first route iteration on clk_trunk_8 alone ran 10 minutes into 487
+# violations.
+if { [info exists ::env(OPEN_NETS_GUIDES)] } {
+  source $::env(OPEN_NETS_GUIDES)
+}
 write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 puts "Open nets: wires of [llength $names] nets removed and routed globally"

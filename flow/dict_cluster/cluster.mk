@@ -124,7 +124,8 @@ $(eval $(call flow_stage,cluster,eco,route,$(ECO_FILES),$(cluster_SETTINGS) $(cl
 cluster_opens_COMMANDS = $(call orfs_run,cluster,$(CURDIR)/flow/common/open_nets.tcl,5_5_open_nets_find) \
     OPEN_NETS_MODE=find && \
     if [ -s $(cluster_RESULTS)/5_5_open_nets.txt ]; then \
-      $(call orfs_run,cluster,$(CURDIR)/flow/common/open_nets.tcl,5_5_open_nets_free) OPEN_NETS_MODE=free && \
+      $(call orfs_run,cluster,$(CURDIR)/flow/common/open_nets.tcl,5_5_open_nets_free) OPEN_NETS_MODE=free \
+        OPEN_NETS_GUIDES=$(CURDIR)/flow/dict_cluster/trunk_guides.tcl && \
       rm -f $(cluster_RESULTS)/5_4_eco.odb && \
       for attempt in 1 2; do \
         $(call orfs_run,cluster,$(CURDIR)/flow/common/eco_route.tcl,5_5_open_nets_route_$$attempt) \
@@ -133,7 +134,7 @@ cluster_opens_COMMANDS = $(call orfs_run,cluster,$(CURDIR)/flow/common/open_nets
       done && test -f $(cluster_RESULTS)/5_4_eco.odb && \
       cp $(cluster_RESULTS)/5_4_eco.odb $(cluster_RESULTS)/5_route.odb; \
     fi
-$(eval $(call flow_stage,cluster,opens,eco,$(ECO_FILES) flow/common/open_nets.tcl,$(cluster_SETTINGS) \
+$(eval $(call flow_stage,cluster,opens,eco,$(ECO_FILES) flow/common/open_nets.tcl flow/dict_cluster/trunk_guides.tcl,$(cluster_SETTINGS) \
     $(cluster_ECO_SETTINGS),cluster_opens_COMMANDS))
 
 # Metal fill, final database, netlist and parasitics
