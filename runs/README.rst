@@ -153,6 +153,7 @@ E9a   E8's misses at causes   global route, repaired      -32.3   -1,395    8.0 
 E9    release 1.0             routed, GDS, sign-off       -51.4   -3,066    -4.4   0         26              release_1_0
 E10a  mesh 13.44 um, shift    global route, repaired      -35.0   -3,275    8.0    0                         cluster_route_fourth
 E10   views of lane run 26    routed, GDS, sign-off       -39.6   -3,406    4.9    0         26   4,816      cluster_route_fourth
+E11   views of lane run 27    routed, GDS, sign-off       -45.6   -4,374    -0.3   0         14   4,906      cluster_route_fifth
 ====  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
 E4's figures are the tree stage's own. E6's come from a timing run on
@@ -162,7 +163,7 @@ tree views of lane run 24, so they are estimates. E8's are sign-off's on the
 final views of lane run 24, with 67 clock nets short of parasitics. E9a's
 come from a timing run on its repaired global route, on the final
 database of lane run 24 as its view and with 4 threads, so they are
-estimates. E9's are sign-off's on the final views of lane run 25.
+estimates. E9's are sign-off's on the final views of lane run 25, and E10's and E11's on those of lane runs 26 and 27; E11's DRC column counts the M4.W.3 markers in the windows that its sign-off drew.
 
 
 

@@ -9,7 +9,7 @@ the sorted dictionary, the rows' sorted IDs and a status word. Each lane holds t
 
 ![Routed lane](doc/images/lane_routed.png)
 
-Routed lane run 26, drawn by `make lane-routed-picture` at commit cae3fc9: macros in blue, standard-cell rows in sand (khaki where logic is dense), and M4 and M5 signal wiring in orange and purple, shaded by density.
+Routed lane run 27, drawn by `make lane-routed-picture` at commit 2989b48: macros in blue, standard-cell rows in sand (khaki where logic is dense), and M4 and M5 signal wiring in orange and purple, shaded by density.
 
 The design is described in the *Maxixe-DICT specification* ([doc/specification.rst](doc/specification.rst)), its ports
 and registers in *Maxixe-DICT interface* ([doc/interface.rst](doc/interface.rst)), the review of the plan in
@@ -19,31 +19,26 @@ and registers in *Maxixe-DICT interface* ([doc/interface.rst](doc/interface.rst)
 
 ## Status
 
-The design is not signed off. The newest build is lane run 26 and cluster run E10 on its views, both built
-at commit cae3fc9 in one build folder (the lane from run 25's clock tree database, whose stage stamps are
-equal), with their sign-off runs and the own checks at that commit. Release 1.0 (commit d63862c, tag `v1.0`,
-lane run 25 and cluster run E9) is the last release (run record *Release 1.0*).
+The design is not signed off. The newest build is lane run 27 and cluster run E11 on its views, both built
+in one build folder at commits whose stage stamps equal those of 2989b48, with their sign-off runs and
+the own checks. Release 1.0 (commit d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last
+release (run record *Release 1.0*).
 
-- Lane, run 26: routed, repaired on the routed database, GDS. Sign-off gives SIGNOFF OPEN with 24 checks
-  passing, DRC (no marker), LVS, IR drop (0.50%, an estimate), equivalence, gatesim and power among them
-  (commit ed1435e, whose lane stage files equal cae3fc9's). Routing is open on 2 router violations at one
-  place, which the repair stage's route left at the index buffer's pin edge; the first run at cae3fc9, before
-  the pending list named them, gave SIGNOFF FAIL on routing. Also open: setup -25.9 ps at SS on 75 endpoints (the
-  merge unit's compare loop the worst), shift-mode hold -0.03 ps at FF, port register skew 52.6 ps, clock
-  slew 114.3 ps at TT, and 12 pins over the slew limit (run record *Lane run 26*).
-- Cluster, run E10 on the views of lane run 26: routed with no router violation, repaired on the routed
-  database, merged GDS. Sign-off gives SIGNOFF FAIL with 23 checks passing (run record *Cluster runs E10a and E10*). IR drop is 1.79%
-  (VDD) and 1.57% (VSS), within the top's 2% (estimates), after the mesh pitch was halved to 13.44 um; the
-  check failed only because its pending row was still listed, and the row is removed. Hold is met in every
-  mode. Open: setup -39.6 ps at SS on 173 endpoints (`page_in` of the north lanes the worst), port register
-  skew 77.1 ps on 5 of 765 distributor pin registers, clock slew 90.6 ps at TT on one station register, 15
-  pins over the slew limit, the 265 ports without a port buffer (264 of them `page_in`) and 26 M4.W.3 DRC
-  markers, as in E8 and E9. A run of the ir and levels checks alone, with the row removed, passes ir, so the
-  verdict is OPEN by reading; the full run was not repeated.
-- Own checks at cae3fc9: scan shift (every chain of both levels), four-state reset, latency, SLVT share,
-  outline and channels pass, flat hold passes (+2.7 ps at FF), and the IR sum passes (2.29%). Flat setup fails at
-  -137.2 ps (the spine's station 3 into lane 3's string input, where a delay cell at the lane's pin takes a
-  202 ps input slew from the spine's driver).
+- Lane, run 27: run 26's route with the repair stage run again, which now routes again the nets at
+  violations that its route leaves and buffers drivers still over the slew limit. Sign-off gives SIGNOFF
+  OPEN with 26 checks passing, routing (no router violation), DRC (no marker), LVS, electrical, IR drop
+  (0.50%, an estimate), equivalence, gatesim and power among them. Open: setup -22.5 ps at SS on 73
+  endpoints (the merge unit's compare loop), shift-mode hold -1.9 ps at FF, port register skew 53.8 ps and
+  clock slew 114.3 ps at TT (run record *Lane run 27*).
+- Cluster, run E11 on the views of lane run 27, which now limit the slew at every lane input to 100 ps:
+  routed, repaired on the routed database, with the clock trunk net that the repair stage left open routed
+  again by a new stage, merged GDS. Sign-off gives SIGNOFF FAIL with 23 checks passing, LVS and parasitics among them once the trunk net was routed again; routing fails on one M6 spacing violation between the trunk net `clk_trunk_9` and a collector net, which that route left and the router did not report. Port register skew is met, and hold misses by 0.3 ps at FF
+  on two collector endpoints. Open: setup -45.6 ps at SS on 189 endpoints (`page_in` of the north lanes),
+  clock slew 76.5 ps at TT on 13 pins, one pin at 0.323 ns of slew, the 265 ports without a port buffer, and
+  the M4.W.3 markers of the lane's via pads, which the cluster's DRC leaves without the SRAMs' pins (a
+  `tool:` row; `make sram-pin-pads` passes) (run record *Cluster run E11*).
+- Own checks: scan shift (every chain of both levels), four-state reset, latency, SLVT share, outline and
+  channels, and the SRAM pin pads pass. The IR sum passes (2.29%). Flat timing fails: setup -70.2 ps at SS and hold -0.9 ps at FF.
 
 RTL freeze: the RTL and models were frozen at commit 63f5b14. A later RTL change needs a reason from a report, a
 review or a failing test, cited in its commit message. Coverage runs in CI from this point.
@@ -53,19 +48,19 @@ review or a failing test, cited in its commit message. Coverage runs in CI from 
 | Specification, interface, review table, lane budgets | written (`doc/`); outlines at RTL freeze derived in the specification |
 | Reference model and generated cases | done, 36 model tests pass |
 | RTL of lane and spine, `NET_WIDTH` = 2 | complete, frozen at 63f5b14 |
-| Lane and cluster benches, coverage, mutants | pass on the RTL and on both levels' netlists (sign-off's bench and gatesim, lane run 26 and cluster run E10) |
+| Lane and cluster benches, coverage, mutants | pass on the RTL and on both levels' netlists (sign-off's bench and gatesim, lane run 27 and cluster run E11) |
 | Constraints by mode (`func`, `shift`) at both levels | written; `signoff run --early` passes at both levels |
-| Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of both levels' final netlists (lane run 26 and cluster run E10) |
+| Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of both levels' final netlists (lane run 27 and cluster run E11) |
 | Lane clock trees | built; SRAM clock pins hung on the register tree ahead of its mean; ring tree delayed to the core tree's mean for shift mode |
-| Lane routing | run 26: no global-route overflow, 2 router violations left by the repair stage, DRC clean, GDS and views at three corners |
-| Cluster clock trees and routing | run E10: trunk on M6 and M7, repair on the routed database, no router violation, GDS merged with the lane's; setup open |
-| Full `signoff run` | lane run 26 SIGNOFF OPEN (24 passed, ed1435e), cluster run E10 SIGNOFF FAIL (23 passed, cae3fc9; OPEN by reading once its stale IR row is gone); release 1.0: lane run 25 OPEN, cluster run E9 FAIL |
-| Own checks on final netlists | cae3fc9: scan shift, four-state reset, latency, outline, SLVT share and IR sum pass; flat setup fails, flat hold passes |
+| Lane routing | run 27: no global-route overflow, no router violation after the repair stage, DRC clean, GDS and views at three corners, each data input of the views limited to 100 ps of slew |
+| Cluster clock trees and routing | run E11: trunk on M6 and M7, leaves and repeaters for far clock pins, repair on the routed database, open nets routed again, no router violation, GDS merged with the lane's; setup open |
+| Full `signoff run` | lane run 27 SIGNOFF OPEN (26 passed), cluster run E11 SIGNOFF FAIL (23 passed, routing failed); release 1.0: lane run 25 OPEN, cluster run E9 FAIL |
+| Own checks on final netlists | lane run 27 and E11: scan shift, four-state reset, latency, outline, SLVT share, SRAM pin pads and IR sum pass; flat setup and flat hold fail |
 
 ## Targets and measured results
 
-Figures come from lane run 26 and cluster run E10 on its views, built at commit cae3fc9, with their sign-off
-runs and the own checks at that commit, unless the row names another run. Sign-off figures use extracted
+Figures come from lane run 27 and cluster run E11 on its views, built at commits whose stage stamps equal
+those of 2989b48, with their sign-off runs and the own checks, unless the row names another run. Sign-off figures use extracted
 parasitics and the kit's typical-only SRAM views with a 10% derate, so every timing and power figure that
 passes through an SRAM is an estimate.
 
@@ -74,20 +69,20 @@ passes through an SRAM is an estimate.
 | Full stripe, 4,096 rows, 256 distinct | at most 10,500 cycles | lane 10,298, cluster 10,306 (far pair) | lane and cluster bench `workload` |
 | Result rate, three or more lanes streaming | at least 1.4 results per cycle | three lanes 1.633, eight lanes 1.527 | cluster bench `three_lanes`, `eight_lanes` at commit 348d0c7 (every pair through a station; 1.679 and 1.610 before, run record *Cluster result rate*) |
 | `NET_WIDTH` nearest 25,000 lane cells | 2, 4 or 8 | 2 (45,201 cells; 49,408 at 4, 55,905 at 8) | run record *Lane sort network width* |
-| Lane cells | ceiling 50,000 (synthesized) | 45,189 synthesized | lane run 26, sign-off |
-| Spine cells | ceiling 30,000 | 20,961 synthesized | cluster run E10, sign-off |
-| Lane outline | 35,510 to 36,230 um2 | 35,869 um2 (154.656 x 231.930 um), utilization 52.3% | lane run 26, sign-off |
-| Cluster channels | at most 12 um | 9.990 um, columns mirrored (`make outline` passes) | cluster run E10 |
-| Lane setup at SS, hold at FF | 0 | -25.9 ps at SS, -0.03 ps in shift mode at FF (sign-off) | lane run 26 |
-| Cluster setup and hold | 0 | -39.6 ps at SS (`page_in` of the north lanes), hold met in every mode (sign-off) | cluster run E10 |
-| Flat timing with parasitics | met | setup -137.2 ps at SS (spine into lane 3's string input), hold +2.7 ps at FF (`make flat-timing` fails, estimate) | E10 with lane run 26 |
-| Routing | no violation | lane 2 router violations, DRC deck clean; cluster 0 router violations, DRC 26 M4.W.3 markers | lane run 26, cluster run E10 |
-| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 0.50%, cluster 1.79% (VDD) and 1.57% (VSS), sum 2.29% (`make ir-sum` passes) (sign-off, estimates) | lane run 26, cluster run E10 |
-| SLVT share | at most 35% | lane 14.7%, spine 11.4%, cluster with lanes 14.4% (`make slvt-share`) | lane run 26, cluster run E10 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 28 and 18 | sign-off of lane run 26 and cluster run E10 |
-| Latency, strings in, results out, page bus | 6, 6 and 7 cycles, halves equal | strings 3 to 4, results 3, page bus 4 in each half | `make latency-cluster` at cae3fc9 |
-| Scan chains | every chain shifts | 2 of 2 lane chains and 18 of 18 cluster chains pass (longest 9,978 flops) | `make scan-shift-lane scan-shift-cluster` at cae3fc9 |
-| Reset, no control output unknown | none unknown | none unknown in either level | `make reset-x-lane reset-x-cluster` at cae3fc9 |
+| Lane cells | ceiling 50,000 (synthesized) | 45,189 synthesized | lane run 27, sign-off |
+| Spine cells | ceiling 30,000 | 20,961 synthesized | cluster run E11, sign-off |
+| Lane outline | 35,510 to 36,230 um2 | 35,869 um2 (154.656 x 231.930 um), utilization 52.3% | lane run 27, sign-off |
+| Cluster channels | at most 12 um | 9.990 um, columns mirrored (`make outline` passes) | cluster run E11 |
+| Lane setup at SS, hold at FF | 0 | -22.5 ps at SS, -1.9 ps in shift mode at FF (sign-off) | lane run 27 |
+| Cluster setup and hold | 0 | -45.6 ps at SS (`page_in` of the north lanes), -0.3 ps at FF (sign-off) | cluster run E11 |
+| Flat timing with parasitics | met | setup -70.2 ps at SS (`page_in` into lane 3), hold -0.9 ps at FF (`make flat-timing` fails, estimate) | E11 with lane run 27 |
+| Routing | no violation | lane and cluster 0 router violations; lane DRC deck clean, cluster 14 M4.W.3 markers in the sampled windows (a `tool:` row), and one M6 spacing violation at the trunk found by sign-off's routing check | lane run 27, cluster run E11 |
+| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 0.50%, cluster 1.79% (VDD) and 1.57% (VSS), sum 2.29% (`make ir-sum` passes) (sign-off, estimates) | lane run 27, cluster run E11 |
+| SLVT share | at most 35% | lane 14.7%, spine 10.9%, cluster with lanes 14.4% (`make slvt-share`) | lane run 27, cluster run E11 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 28 and 18 | sign-off of lane run 27 and cluster run E11 |
+| Latency, strings in, results out, page bus | 6, 6 and 7 cycles, halves equal | strings 4, results 3, page bus 4 in each half | `make latency-cluster` on E11 |
+| Scan chains | every chain shifts | 2 of 2 lane chains and 18 of 18 cluster chains pass (longest 9,978 flops) | `make scan-shift-lane scan-shift-cluster` on lane run 27 and E11 |
+| Reset, no control output unknown | none unknown | none unknown in either level | `make reset-x-lane reset-x-cluster` on lane run 27 and E11 |
 
 The netlist simulations are zero-delay with a 10 ps clock-to-output in the run-time flop and SRAM models.
 Without it the spine's deep clock tree raced the lanes' port registers (run record *First runs of the own
@@ -95,30 +90,43 @@ checks*).
 
 ## Open items
 
-- Lane setup (-25.9 ps at SS, 75 endpoints, TNS -0.49 ns): the worst in the merge unit's compare loop
-  (`u_head_a/head[106]` to `live_a`). The repair stage now applies the flow's cells not to use and swaps hold
-  delay cells for buffers where extraction shows hold to spare; it took setup from -38.7 ps on the extracted
-  route to -25.9 ps (run 25: from -43.8 to -75.9 ps). It still decides on no wire for the nets it adds
-  (EST-0027), and its hold repair adds about 165 buffers, most in rounds that do not move the last endpoint.
-- Lane routing: 2 violations at the index buffer's pin edge (net `u_back/insert_entry_q[112]`), left by the
-  repair stage's detailed route. Its route frees nets only at pins without access (DRT-1231), not at
-  violations that it leaves.
-- Lane clocks (the tree of run 25, not changed since): port register skew 52.6 ps against the
-  specification's 47.2 ps (51 of 387 registers, the output queue's `credit_in` the worst) and clock slew
-  114.3 ps at TT against 60 ps on 27 pins of the merge unit's gated registers. Lane shift-mode hold misses by
-  0.03 ps on the crossing's request toggle.
-- Lane electrical: 12 pins over the slew limit at SS (up to 0.360 ns, the rewrite unit), 2 at FF and TT, up to
-  0.3215 ns.
-- Cluster setup (-39.6 ps at SS, 173 endpoints): `page_in` of the north lanes, whose budget counts from the
-  spine's registers, which the trees clock later than the lanes' (measured in trial E9a, not again in E10).
-  The 264 `page_in` ports stay without a port buffer for the same reason. A timing run of the flow's constraints on the final database also shows the
-  collector's `outstanding` and `grant_pointer` registers at up to -35.8 ps.
-- Flat setup -137.2 ps at SS, the spine's station 3 into lane 3's string inputs: the lane's hold delay cells
-  sit at its pins, so the spine's weak driver on a long wire (202 ps of slew) stretches an `HB4xp67` to 516 ps,
-  which the lane's timing view at the cluster does not show.
-- Cluster clocks: port register skew 77.1 ps on 5 of 765 distributor pin registers, and clock slew 90.6 ps at
-  TT on one station register that has no leaf of its tree within 50 um. 15 pins over the slew limit.
-- Cluster DRC: 26 M4.W.3 markers near (345.2, 615.6 um), as in E8 and E9, not traced.
+Each item names its best figure, what limits it, and the attempts made on it.
+
+- Lane setup, -22.5 ps at SS on 73 endpoints (TNS -0.43 ns, run 27): the merge unit's compare loop
+  (`u_head_a/head[106]` to `live_a`). Attempts: the compare moved into a register (run 11, -903 ps, undone),
+  setup repair at placement (run 13, -3.0 ps there, -55.2 ps once routed in run 20), the clock gate balance
+  that brought the gated head registers to the tree's mean (run 25), and the repair stage on the routed lane
+  with the hold cell trim (runs 24 to 27, from -77.9 ps). A look-ahead merge, which takes the 116-bit compare
+  out of the loop, is the change left; it needs the RTL, bench, mutants and equivalence again.
+- Lane shift-mode hold, -1.9 ps at FF on the crossing's request toggle (run 27): no stage of the lane repairs
+  shift-mode hold. The cluster's shift-mode session after the global route (`shift_hold.tcl`) would serve.
+- Lane clocks (run 25's tree): port register skew 53.8 ps against the specification's 47.2 ps (67 of 387
+  registers, the output queue's `credit_in` the worst, whose tree net detours round the heap), and clock
+  slew 114.3 ps at TT against 60 ps on 27 gated registers of the merge unit. Attempts: SRAM clock pins hung
+  on the register tree (runs 14 to 19), clock gates placed with their flops (run 21), gated groups balanced
+  (run 25, skew 105.1 to 57.5 ps).
+- Cluster setup, -45.6 ps at SS on 189 endpoints (E11; -39.6 ps in E10): `page_in` of the north lanes. The
+  cluster's 520 ps and the lane's 530 ps budgets leave 10 ps for the wire, and the sign-off's derate moves
+  the spine's reference arrival about 34 ps later while the lane's view carries its own insertion without it
+  (*Maxixe-DICT budgets*, section Page bus). Attempts: the lane's `page_in` minimum of -50 ps, which moved the
+  hold delay from the cluster into the lane (lane run 25, first used by E9), the repair stage on the routed cluster (E10), and the hold cell trim at
+  the lane's page registers (lane run 26). A `page_in` budget near 570 ps in the lane closes it, and needs
+  the lane rebuilt. The 264 `page_in` ports stay without a port buffer for the same reason.
+- Cluster hold, -0.3 ps at FF on two collector endpoints (E11), after the open trunk net was routed again.
+- Flat setup -70.2 ps at SS (E11 with lane run 27; -137.2 ps in E10), now on `page_in` into lane 3's page
+  registers. The string input path of E10 is no longer the worst since the lane inputs' 100 ps slew limit.
+- Cluster clocks: clock slew 76.5 ps at TT on 13 pins (`u_ring_reset.spine_reset_n[0]` the worst), not
+  traced. Port register skew is met since the long branch of row 0's tree got a repeater.
+- Cluster electrical: one pin at 0.323 ns of slew (`u_distributor/place26559/A`), and the 265 ports without
+  a port buffer.
+- Cluster DRC: the M4.W.3 markers are the lane's own M4 via pads on the register file's VDD bars. The
+  lane's DRC draws the SRAM black boxes' pins, which the pads merge with; the cluster's DRC draws no SRAM
+  inside a hardened lane. The pending row starts with `tool:`, and `make sram-pin-pads` runs the kit deck's
+  M4.W.3 on the lane with the pins drawn (0 markers; 36 without them). Keeping the lane's macro straps clear
+  of the bars' ends would also remove them, at the next lane build.
+- The repair stage's route left the clock trunk net `clk_trunk_8` open in E11 with no violation reported.
+  The new stage after it finds open nets by extraction and routes them again; the lane has no such stage
+  yet, and why the route opened a net that it had no reason to touch is not known.
 - IR: the top's figure is taken with each lane's current drawn at the middle of its supply pins, so it also
   holds the lanes' own M5 drop, which the lane's figure counts as well (specification, section Power).
 - Collector: every pair passes a station (design review, section South pair station and reset tree). The
@@ -146,7 +154,7 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `make scan-shift-lane scan-shift-cluster` | shifts a pattern through every chain of the final netlists |
 | `make reset-x-lane reset-x-cluster` | four-state reset simulation of the final netlists in Icarus |
 | `make latency-cluster` | counts each latency of the specification on the final netlists |
-| `make slvt-share outline flat-timing ir-sum` | SLVT share, utilization, outline and channels, flat timing with parasitics, and the two levels' IR drop added |
+| `make slvt-share outline flat-timing ir-sum sram-pin-pads` | SLVT share, utilization, outline and channels, flat timing with parasitics, the two levels' IR drop added, and the M4 width rule on the lane with its SRAM pins drawn |
 | `make collector-bench` | the collector alone with eight lane output queues: result order, grant rules and the bound on grants that pass a lane, then one run with the bound lowered to 7, which must fail |
 | `make flow-tests measure-bad reset-x-bad latency-bad scan-shift-broken lane-ir-sources-bad` | show that each own check rejects its bad input |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
