@@ -78,9 +78,10 @@ open was not timed as built.
 Sign-off at 2989b48 gave SIGNOFF FAIL with 23 checks passing, parasitics
 and LVS among them. Routing failed on one M6 spacing violation between the
 trunk net ``clk_trunk_9`` and ``u_collector/_02189_`` at (192.7, 390.3 um),
-which the open-nets route left and the detailed router did not count; the
-sign-off notes that it holds nets with a non-default rule to the LEF's
-spacing. Open: drc, slack, clocks, electrical, levels and record.
+which the detailed router did not count; the sign-off notes that it holds
+nets with a non-default rule to the LEF's spacing. Whether the open-nets
+route made it was not checked, since the first sign-off run, on the database
+with the open net, was stopped before its routing check ended. Open: drc, slack, clocks, electrical, levels and record.
 
 ==========================  ==========================  ==========================
 Sign-off item               E10                         E11

@@ -32,13 +32,17 @@ release (run record *Release 1.0*).
   clock slew 114.3 ps at TT (run record *Lane run 27*).
 - Cluster, run E11 on the views of lane run 27, which now limit the slew at every lane input to 100 ps:
   routed, repaired on the routed database, with the clock trunk net that the repair stage left open routed
-  again by a new stage, merged GDS. Sign-off gives SIGNOFF FAIL with 23 checks passing, LVS and parasitics among them once the trunk net was routed again; routing fails on one M6 spacing violation between the trunk net `clk_trunk_9` and a collector net, which that route left and the router did not report. Port register skew is met, and hold misses by 0.3 ps at FF
-  on two collector endpoints. Open: setup -45.6 ps at SS on 189 endpoints (`page_in` of the north lanes),
+  again by a new stage, merged GDS. Sign-off gives SIGNOFF FAIL with 23
+  checks passing, LVS and parasitics among them once the trunk net was routed again;
+  routing fails on one M6 spacing violation between the trunk net `clk_trunk_9` and a collector net,
+  which the detailed router did not report; whether the second route made it was not checked. Port
+  register skew is met, and hold misses by 0.3 ps at FF on two collector endpoints. Open: setup -45.6 ps at SS on 189 endpoints (`page_in` of the north lanes),
   clock slew 76.5 ps at TT on 13 pins, one pin at 0.323 ns of slew, the 265 ports without a port buffer, and
   the M4.W.3 markers of the lane's via pads, which the cluster's DRC leaves without the SRAMs' pins (a
   `tool:` row; `make sram-pin-pads` passes) (run record *Cluster run E11*).
 - Own checks: scan shift (every chain of both levels), four-state reset, latency, SLVT share, outline and
-  channels, and the SRAM pin pads pass. The IR sum passes (2.29%). Flat timing fails: setup -70.2 ps at SS and hold -0.9 ps at FF.
+  channels, and the SRAM pin pads pass. The IR sum passes (2.29%). Flat timing fails: setup -70.2 ps at SS
+  and hold -0.9 ps at FF.
 
 RTL freeze: the RTL and models were frozen at commit 63f5b14. A later RTL change needs a reason from a report, a
 review or a failing test, cited in its commit message. Coverage runs in CI from this point.
@@ -124,6 +128,9 @@ Each item names its best figure, what limits it, and the attempts made on it.
   inside a hardened lane. The pending row starts with `tool:`, and `make sram-pin-pads` runs the kit deck's
   M4.W.3 on the lane with the pins drawn (0 markers; 36 without them). Keeping the lane's macro straps clear
   of the bars' ends would also remove them, at the next lane build.
+- Cluster routing: sign-off's routing check finds one M6 spacing violation between the trunk net
+  `clk_trunk_9` and a collector net in E11, which the detailed router did not count. E11's sign-off gave
+  SIGNOFF FAIL on it; the pending row was written after that run.
 - The repair stage's route left the clock trunk net `clk_trunk_8` open in E11 with no violation reported.
   The new stage after it finds open nets by extraction and routes them again; the lane has no such stage
   yet, and why the route opened a net that it had no reason to touch is not known.
