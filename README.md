@@ -167,5 +167,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit 0cc46d5, with an empty `HOME`, `.ci/run` passed 13 of 13 steps, `make ci` in 906 s on 15
-cores (ed1435e: 1,105 s, beside a cluster run). Later commits change this file and the generated bus plan tables only.
+From a clean clone of commit 1c1d832, with an empty `HOME`, `.ci/run` passed 13 of 13 steps, `make ci` in 920 s on 15
+cores (0859161: 1,169 s, beside a cluster run). Later commits change this file, a run record and the pending list only.
