@@ -63,11 +63,13 @@ $(eval $(call flow_stage,lane,cts,placecheck,$(LANE_SDC) $(lane_COMMON) flow/dic
     flow/common/cts_macros_off.tcl flow/common/cts_finish.tcl flow/common/clock_crossings.tcl flow/common/buffer_loads.tcl \
     flow/common/clock_gate_balance.tcl flow/common/scan_enable.tcl,$(lane_SETTINGS),lane_cts_COMMANDS))
 
-# Global route
+# Global route, repair, then hold repair in scan shift
 lane_grt_COMMANDS = $(call orfs_make,lane) do-grt && \
-    $(call orfs_run,lane,$(CURDIR)/flow/dict_lane/route_repair.tcl,5_1_route_repair)
+    $(call orfs_run,lane,$(CURDIR)/flow/dict_lane/route_repair.tcl,5_1_route_repair) && \
+    $(call orfs_run,lane,$(CURDIR)/flow/common/shift_hold.tcl,5_1_shift_hold)
 $(eval $(call flow_stage,lane,grt,cts,$(lane_COMMON) flow/dict_lane/route.mk flow/dict_lane/global_route.tcl \
     flow/dict_lane/route_repair.tcl flow/common/route_repair_start.tcl flow/common/route_repair_finish.tcl \
+    flow/common/shift_hold.tcl constraints/dict_lane/shift.sdc flow/common/hold_trim.tcl \
     flow/common/slew_drivers.tcl flow/common/buffer_loads.tcl flow/common/scan_enable.tcl flow/common/hold_cells.tcl flow/common/connect_supplies.tcl,$(lane_SETTINGS),lane_grt_COMMANDS))
 
 # Detailed route and fill cells

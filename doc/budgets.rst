@@ -33,7 +33,7 @@ Lane budgets
      - 450
      - ``clk``
    * - ``page_in``, ``page_out``
-     - 530
+     - 580
      - 480
      - ``clk``
    * - ``ring_in``, ``ring_out``, ``ring_rst_n``
@@ -111,12 +111,13 @@ Page bus
 
 The page bus passes through one register in each lane, and its pins are at the same x on the north and
 south edges, so between two lanes of a column only the 12 um channel separates an output pin from the next
-input pin. The cluster's own budgets are 520 ps in and 470 ps out. The lane adds 10 ps to each for the wire
-between a cluster pin and the nearest lane pin, which gives 530 ps in and 480 ps out.
+input pin. The cluster's own budgets are 520 ps in and 470 ps out. The lane adds 10 ps to its output budget
+for the wire between a lane pin and the nearest cluster pin, which gives 480 ps out. Its input budget is
+580 ps, the cluster's 520 ps, 10 ps of wire and 50 ps for the sign-off's derate, as explained below.
 
 Between two lanes, the upper lane's output arrives at most 913 - 480 = 433 ps after the clock, plus a few
-picoseconds in the channel, and the lower lane accepts it up to 530 ps. The budgets therefore agree with
-about 90 ps to spare.
+picoseconds in the channel, and the lower lane accepts it up to 580 ps. The budgets therefore agree with
+about 140 ps to spare.
 
 A minimum of 0 ps on ``page_in`` is too tight for the two north lanes, which take the bus straight from
 the cluster pins. The cluster's input budget counts from the spine's mean register arrival, and the trunk
@@ -124,15 +125,21 @@ balances the spine's registers to the lanes' only at SS. At FF the spine's delay
 the lane's insertion, and in cluster runs E6 and E7 the spine's registers were clocked about 46 ps before
 the lanes' (run record *Cluster runs E6 to E8*). Those inputs then missed hold by up to 36 ps, and delay
 cells at the cluster level ran out of setup slack at -18.9 ps. The lane's ``page_in`` minimum is therefore
--50 ps, which puts that delay inside the lane, ahead of its page registers, where the 530 ps maximum leaves
-room. Lane run 25 is the first built with it.
+-50 ps, which puts that delay inside the lane, ahead of its page registers. Lane run 25 is the first built
+with it.
 
-The 10 ps allowance does not hold in the cluster's sign-off, with its 5% derates. There
-the input budget counts from the late arrival of the spine's reference register (791 ps at SS in cluster
-run E10, against 757 ps without the derate), while the lane's view carries the lane's own insertion
-without it. The north lanes' ``page_in`` therefore missed by up to 39.6 ps in E10, with 12 ps of wire on
-the path. Closing it needs about 40 ps more on the lane's side, a ``page_in`` budget near 570 ps that the
-lane must meet alone, which changes the lane's constraints and rebuilds the lane.
+A 10 ps allowance on ``page_in`` did not hold in the cluster's sign-off, with its 5% derates. There the
+input budget counts from the late arrival of the spine's reference register (791 ps at SS in cluster run
+E10, against 757 ps without the derate), while the lane's view carries the lane's own insertion without
+it. The north lanes' ``page_in`` missed by up to 39.6 ps in E10 and 45.6 ps in E11, so the lane's budget
+went from 530 ps to 580 ps for lane run 28.
+
+The window that this leaves inside the lane is narrow. A ``page_in`` path must take at least about 90 ps
+at FF, for the -50 ps minimum and the page register's own clock arrival, and at most about 255 ps at SS.
+Hold repair at the clock tree and global route stages padded some of these paths far past their need in
+lane run 27: ``page_in[82]`` passed six hold buffers, 310 ps at SS, and missed setup by 14.3 ps at the
+530 ps budget with 64.1 ps of hold slack at FF. The repair stages therefore take such buffers out again
+where setup misses and hold allows (``hold_buffers_remove`` in ``flow/common/hold_trim.tcl``).
 
 Ring
 ----

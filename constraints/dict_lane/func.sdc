@@ -55,7 +55,11 @@ set_output_delay {*}$core -min 0 $core_outputs
 # lane holds it with delay ahead of its page registers. The north lanes take
 # page_in straight from the cluster's pins, and at FF the spine's registers
 # are clocked about 46 ps before the lane's (cluster runs E6 and E7).
-set_input_delay {*}$core -max 530 $page_inputs
+# The maximum is 50 ps above the cluster's 520 ps and 10 ps of wire, because
+# the cluster's sign-off counts page_in from the derated arrival of its own
+# reference register while the lane's view carries an underated insertion
+# (cluster run E11 missed by 45.6 ps on north lane inputs).
+set_input_delay {*}$core -max 580 $page_inputs
 set_input_delay {*}$core -min -50 $page_inputs
 set_output_delay {*}$core -max 480 $page_outputs
 set_output_delay {*}$core -min 0 $page_outputs

@@ -54,14 +54,18 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair design rules, setup and hold
+# Trim hold cells and buffers that setup cannot afford
 source $::env(COMMON_FLOW)/hold_cells.tcl
 source $::env(COMMON_FLOW)/hold_trim.tcl
-set trimmed [hold_cells_trim $::env(ECO_HOLD_MARGIN) 2000 BUFx2_ASAP7_75t_L]
-puts "ECO: $trimmed hold cells swapped for buffers on paths that miss setup"
-report_state "after hold cell trim"
 remove_fillers
 global_route -start_incremental
+set trimmed [hold_cells_trim $::env(ECO_HOLD_MARGIN) 2000 BUFx2_ASAP7_75t_L]
+puts "ECO: $trimmed hold cells swapped for buffers on paths that miss setup"
+set removed [hold_buffers_remove $::env(ECO_HOLD_MARGIN) 2000]
+puts "ECO: $removed hold buffers taken out on paths that miss setup"
+report_state "after hold cell trim"
+
+# Repair design rules, setup and hold
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 hold_repair -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \

@@ -1,8 +1,13 @@
 # Detailed route of the repair stage
 
-# Load the repaired database
+# Load the repaired database, or the routed one whose open nets are freed
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_repaired.odb 5_route.sdc
+set open_list $::env(RESULTS_DIR)/5_4_eco_open_nets.txt
+if { [file exists $open_list] } {
+  load_design 5_4_eco_open.odb 5_route.sdc
+} else {
+  load_design 5_4_eco_repaired.odb 5_route.sdc
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source $::env(COMMON_FLOW)/eco_report.tcl
@@ -94,6 +99,58 @@ proc destroy_net_wires { block names } {
   }
 }
 
+# Nets of the drivers that extraction annotates in part
+proc partly_annotated_nets { } {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set section none
+  set nets {}
+  foreach line [split $report "\n"] {
+    if { [regexp {^Found \d+ partially unannotated drivers\.$} $line] } {
+      set section partial
+    } elseif { [regexp {^Found \d+ unannotated drivers\.$} $line] } {
+      set section unannotated
+    } elseif { $section eq "partial" && [regexp {^ (\S+)$} $line -> driver] } {
+      set pin [get_pins -quiet $driver]
+      if { [llength $pin] != 1 } {
+        set pin [get_ports -quiet $driver]
+      }
+      if { [llength $pin] != 1 } {
+        utl::error FLW 54 "Open nets: driver $driver cannot be found"
+      }
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  if { $section eq "none" } {
+    utl::error FLW 55 "Open nets: the annotation report could not be read"
+  }
+  return [lsort -unique $nets]
+}
+
+# Free the open nets that the last session found
+# Their wires are removed and routed globally again, with the level's own
+# guide changes, before the detailed route below.
+if { [file exists $open_list] } {
+  set stream [open $open_list]
+  set open_nets [split [string trim [read $stream]] "\n"]
+  close $stream
+  remove_fillers
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  if { [info exists ::env(ROUTE_LAYER_ADJUSTMENT)] } {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      $::env(ROUTE_LAYER_ADJUSTMENT)
+  }
+  global_route -start_incremental
+  destroy_net_wires $block $open_nets
+  global_route -end_incremental
+  if { [info exists ::env(ECO_ROUTE_GUIDES)] } {
+    source $::env(ECO_ROUTE_GUIDES)
+  }
+  file delete $open_list
+  puts "ECO: wires of [llength $open_nets] open nets removed and routed globally ($open_nets)"
+}
+
 # Route the nets that the repair session left unrouted
 # The router can stop with DRT-1231 on a pin of an unchanged cell that has
 # no access point beside the kept wiring. The wires of the nets on the pins
@@ -158,5 +215,24 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+
+# Route again the nets that the route left open
+# Run E11's repair stage left the clock trunk net clk_trunk_8 open between
+# two trunk buffers, with no violation reported and no cell on the net
+# changed. Extraction shows such a net as a partly annotated driver. The
+# routed database is set aside for the next session, which frees and routes
+# those nets; open nets after the last session stop the stage.
+set open_nets [partly_annotated_nets]
+if { [llength $open_nets] > 0 } {
+  if { $::env(ECO_ROUTE_ATTEMPT) >= $::env(ECO_ROUTE_ATTEMPTS) } {
+    utl::error FLW 56 "Nets left open after the last route session: $open_nets"
+  }
+  set stream [open $open_list w]
+  puts $stream [join $open_nets "\n"]
+  close $stream
+  file rename -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_eco_open.odb
+  puts "ECO: [llength $open_nets] nets left open ($open_nets), to be routed by the next session"
+  exit 0
 }
 report_state "after repair"

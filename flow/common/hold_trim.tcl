@@ -1,4 +1,4 @@
-# Hold cell trim on the routed database
+# Hold cell and buffer trim
 
 # Hold cells that extraction shows to be slower than hold needs
 # Hold repair on estimated parasitics can pad a path well past its need, so
@@ -50,4 +50,101 @@ proc hold_cells_trim { margin count fast_cell } {
     }
   }
   return $swapped
+}
+
+# Hold buffers that extraction shows to be more than hold needs
+# Hold repair in the earlier stages pads some paths well past their need:
+# in lane run 27, page_in[82] reached its page register through six of its
+# BUFx2 cells, 310 ps at SS, and missed setup by 14.3 ps with 64.1 ps of
+# hold slack at FF. On each path that misses setup, the hold repair's
+# buffers (hold<N>) are taken out from the endpoint back, each only where
+# the worst hold path through it keeps the margin without the buffer's own
+# delay. A merged net has no parasitics until it is routed again, so later
+# checks on the same path read hold pessimistically. Returns the buffers
+# removed.
+proc hold_buffers_remove { margin count } {
+  set block [ord::get_db_block]
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count \
+      -endpoint_path_count 1 -slack_max 0] {
+    set names {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if { [regexp {^hold[0-9]+$} [get_full_name $cell]]
+        && [get_property [get_property $cell liberty_cell] is_buffer] } {
+        lappend names [get_full_name $cell]
+      }
+    }
+    if { $names ne {} } {
+      lappend endpoints [get_property $path_end endpoint] $names
+    }
+  }
+
+  set removed 0
+  foreach {endpoint names} $endpoints {
+    foreach name [lreverse $names] {
+      set setup [get_property $endpoint slack_max]
+      if { $setup eq "INF" || $setup >= 0 } {
+        break
+      }
+      if { [$block findInst $name] eq "NULL" } {
+        continue
+      }
+      set input [get_full_name [get_pins -of_objects [get_cells $name] -filter "direction == input"]]
+      set output [get_full_name [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+      set hold_path [find_timing_paths -path_delay min -through [get_pins $output]]
+      if { $hold_path eq {} } {
+        continue
+      }
+      set arrivals [dict create]
+      foreach point [get_property $hold_path points] {
+        dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+      }
+      if { ![dict exists $arrivals $input] || ![dict exists $arrivals $output] } {
+        continue
+      }
+      set delay [expr { [dict get $arrivals $output] - [dict get $arrivals $input] }]
+      if { [get_property $hold_path slack] - $delay < $margin } {
+        continue
+      }
+      incr removed [hold_buffer_bypass $block $name]
+    }
+  }
+  return $removed
+}
+
+# Take one buffer out and give its loads to its input net
+# remove_buffers refuses the hold repair's buffers once the flow's false
+# path from scan_en is set (RSZ-0097), so the database is edited directly.
+proc hold_buffer_bypass { block name } {
+  set inst [$block findInst $name]
+  set input_net NULL
+  set output_net NULL
+  foreach term [$inst getITerms] {
+    if { [$term isInputSignal] } {
+      set input_net [$term getNet]
+    } elseif { [$term isOutputSignal] } {
+      set output_net [$term getNet]
+    }
+  }
+  if { $input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0 } {
+    return 0
+  }
+  set loads {}
+  foreach term [$output_net getITerms] {
+    if { [$term getInst] ne $inst } {
+      lappend loads $term
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach term $loads {
+    $term disconnect
+    $term connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+  return 1
 }

@@ -93,13 +93,13 @@ $(eval $(call flow_stage,cluster,cts,placecheck,$(CLUSTER_SDC) $(cluster_COMMON)
     flow/dict_cluster/cts_prepare.tcl flow/dict_cluster/cts_finish.tcl,$(cluster_SETTINGS),cluster_cts_COMMANDS))
 
 # Global route, then repair on it with the trunk on its own layers
-# Hold in scan shift is repaired in a session of its own (shift_hold.tcl).
+# Hold in scan shift is repaired in a session of its own (flow/common/shift_hold.tcl).
 cluster_grt_COMMANDS = $(call orfs_make,cluster) do-grt && \
     $(call orfs_run,cluster,$(CURDIR)/flow/dict_cluster/route_repair.tcl,5_1_route_repair) && \
-    $(call orfs_run,cluster,$(CURDIR)/flow/dict_cluster/shift_hold.tcl,5_1_shift_hold)
+    $(call orfs_run,cluster,$(CURDIR)/flow/common/shift_hold.tcl,5_1_shift_hold)
 $(eval $(call flow_stage,cluster,grt,cts,$(cluster_COMMON) flow/dict_cluster/route.mk flow/dict_cluster/trunk_guides.tcl \
     flow/dict_cluster/route_repair.tcl flow/dict_cluster/page_bus.tcl flow/common/route_repair_start.tcl \
-    flow/common/route_repair_finish.tcl flow/dict_cluster/shift_hold.tcl constraints/dict_cluster/shift.sdc \
+    flow/common/route_repair_finish.tcl flow/common/shift_hold.tcl constraints/dict_cluster/shift.sdc \
     flow/common/hold_cells.tcl flow/common/connect_supplies.tcl,$(cluster_SETTINGS),cluster_grt_COMMANDS))
 
 # Detailed route and fill cells
@@ -116,33 +116,15 @@ cluster_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERC
     ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L \
     ECO_HOLD_DELAY_CELL=HB1xp67_ASAP7_75t_L ECO_ROUTE_END_ITERATION=30
 cluster_eco_COMMANDS = $(call eco_commands,cluster)
-$(eval $(call flow_stage,cluster,eco,route,$(ECO_FILES),$(cluster_SETTINGS) $(cluster_ECO_SETTINGS),cluster_eco_COMMANDS))
-
-# Nets that the repair stage left open
-# Extraction finds them (flow/common/open_nets.tcl); their wires are removed
-# and routed again by the repair stage's route sessions, up to two.
-cluster_opens_COMMANDS = $(call orfs_run,cluster,$(CURDIR)/flow/common/open_nets.tcl,5_5_open_nets_find) \
-    OPEN_NETS_MODE=find && \
-    if [ -s $(cluster_RESULTS)/5_5_open_nets.txt ]; then \
-      $(call orfs_run,cluster,$(CURDIR)/flow/common/open_nets.tcl,5_5_open_nets_free) OPEN_NETS_MODE=free \
-        OPEN_NETS_GUIDES=$(CURDIR)/flow/dict_cluster/trunk_guides.tcl && \
-      rm -f $(cluster_RESULTS)/5_4_eco.odb && \
-      for attempt in 1 2; do \
-        $(call orfs_run,cluster,$(CURDIR)/flow/common/eco_route.tcl,5_5_open_nets_route_$$attempt) \
-          $(cluster_ECO_SETTINGS) ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_ATTEMPTS=2 || break; \
-        test ! -f $(cluster_RESULTS)/5_4_eco.odb || break; \
-      done && test -f $(cluster_RESULTS)/5_4_eco.odb && \
-      cp $(cluster_RESULTS)/5_4_eco.odb $(cluster_RESULTS)/5_route.odb; \
-    fi
-$(eval $(call flow_stage,cluster,opens,eco,$(ECO_FILES) flow/common/open_nets.tcl flow/dict_cluster/trunk_guides.tcl,$(cluster_SETTINGS) \
-    $(cluster_ECO_SETTINGS),cluster_opens_COMMANDS))
+$(eval $(call flow_stage,cluster,eco,route,$(ECO_FILES) flow/dict_cluster/route.mk flow/dict_cluster/trunk_guides.tcl,$(cluster_SETTINGS) \
+    $(cluster_ECO_SETTINGS),cluster_eco_COMMANDS))
 
 # Metal fill, final database, netlist and parasitics
 # The final report's drop analysis needs M8 and M9 resistance, which the
 # hook gives.
 cluster_final_COMMANDS = $(call orfs_make,cluster) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/dict_cluster/final_report.tcl \
     do-finish
-$(eval $(call flow_stage,cluster,final,opens,$(cluster_COMMON) flow/dict_cluster/route.mk flow/dict_cluster/final_report.tcl,$(cluster_SETTINGS),cluster_final_COMMANDS))
+$(eval $(call flow_stage,cluster,final,eco,$(cluster_COMMON) flow/dict_cluster/route.mk flow/dict_cluster/final_report.tcl,$(cluster_SETTINGS),cluster_final_COMMANDS))
 
 # GDS with the lane's layout
 # The merge reads the routed lane's GDS, whatever database the views came

@@ -3,6 +3,12 @@
 # Clock trunk guides onto M6 and M7, then supplies for cells added by repair
 export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/trunk_guides.tcl
 
+# Trunk guides again for open nets that the repair stage routes anew
+# Without them the trunk's wide wires went to the low layers, and the first
+# route iteration on clk_trunk_8 alone (cluster run E11) ran 10 minutes into
+# 487 violations.
+export ECO_ROUTE_GUIDES = $(CLUSTER_FLOW)/trunk_guides.tcl
+
 # Lane layout for the GDS merge
 export ADDITIONAL_GDS = $(CLUSTER_LANE_GDS)
 
@@ -30,5 +36,5 @@ export ROUTE_REPAIR_DELAY_CELL = HB1xp67_ASAP7_75t_L
 # Two rounds of that repair, each timed on the route of the one before
 export ROUTE_REPAIR_ROUNDS = 2
 
-# Shift constraints for hold repair in scan shift (shift_hold.tcl)
-export CLUSTER_SHIFT_SDC = $(CLUSTER_ROOT)/constraints/dict_cluster/shift.sdc
+# Shift constraints for hold repair in scan shift (flow/common/shift_hold.tcl)
+export SHIFT_SDC = $(CLUSTER_ROOT)/constraints/dict_cluster/shift.sdc

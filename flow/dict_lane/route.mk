@@ -16,3 +16,6 @@ export ROUTE_REPAIR_SLEW_MARGIN = 25
 export ROUTE_REPAIR_CAP_MARGIN = 15
 export ROUTE_REPAIR_DELAY_CELL = HB1xp67_ASAP7_75t_L
 export ROUTE_REPAIR_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
+
+# Shift constraints for hold repair in scan shift (flow/common/shift_hold.tcl)
+export SHIFT_SDC = $(LANE_ROOT)/constraints/dict_lane/shift.sdc

@@ -1,19 +1,20 @@
 # Hold repair in scan shift on the global route
 
-# The flow times the functional constraints alone, in which each ring chain's
-# scan input counts from the ring tree's own mean arrival. In shift both
-# trees run on scan_clk and every scan input counts from the mean of all
-# registers, which the core tree sets about 45 ps before the ring tree at
-# SS. Those inputs therefore need more hold delay than the functional repair
-# gives them (run E9: scan_in[17] into the ring root, -15.8 ps on this
-# database and -4.5 ps at sign-off). Functional hold paths are the same in
-# shift and were repaired before, so the cells added here go to the scan
-# inputs and the scan ports, whose setup has the 10 ns scan period.
+# The flow times the functional constraints alone, in which each scan input
+# counts from its own tree's mean arrival, and crossings between the trees are
+# not timed. In shift every register runs on scan_clk, so the scan inputs and
+# the crossings' first synchronizer stages need hold delay that the functional
+# repair never gives them. In cluster run E9, scan_in[17] into the ring root
+# missed by 15.8 ps on this database and 4.5 ps at sign-off; in lane run 27,
+# u_crossing.request_toggle into its synchronizer missed by 1.9 ps at
+# sign-off. Functional hold paths are the same in shift and were repaired
+# before, so the cells added here go to those paths, whose setup in shift has
+# the 10 ns scan period.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_1_grt.odb
 set ::clock_tree_built 1
-read_sdc $::env(CLUSTER_SHIFT_SDC)
+read_sdc $::env(SHIFT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
