@@ -54,6 +54,7 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 25   release build of 25c     routed, GDS, sign-off     -75.9   -2,492  -2.2   0         0    7,817      52.2 %       lane_route_sixth
 26   repair stage fixes       routed, GDS, sign-off     -25.9   -486    -0.0   0         0    7,821      52.3 %       lane_route_seventh
 27   leftovers rerouted       routed, GDS, sign-off     -22.5   -426    -1.9   0         0    7,823      52.3 %       lane_route_eighth
+28a  clock leaves             global route, repaired    -0.3    -0.3    -10.5  0                                      lane_clock_leaves
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the

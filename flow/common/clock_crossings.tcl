@@ -32,6 +32,11 @@ proc crosses_macro { boxes x1 x2 y } {
 # their own, placed among them, so that a single wire makes the detour.
 # A load counts as across when both L-shaped routes from the driver cross a
 # macro in their horizontal leg.
+#
+# The new buffer is a copy of the driver on the driver's own input net, so
+# the loads keep their depth in the tree. Hung below the driver, it made
+# the output queue's branch one stage deeper in lane run 27, and its port
+# registers were clocked up to 53.8 ps after the mean at SS.
 set split_nets 0
 set moved_loads 0
 foreach net [$block getNets] {
@@ -58,7 +63,7 @@ foreach net [$block getNets] {
     continue
   }
 
-  # Place the new buffer at the loads' centre
+  # Find the loads' centre
   set sum_x 0
   set sum_y 0
   foreach term $across {
@@ -66,9 +71,29 @@ foreach net [$block getNets] {
     incr sum_x $load_x
     incr sum_y $load_y
   }
+  set centre_x [expr { $sum_x / [llength $across] }]
+  set centre_y [expr { $sum_y / [llength $across] }]
+
+  # Move a driver whose loads are all across
+  if { [llength $across] == [llength [$net getITerms]] - 1 } {
+    [$driver getInst] setLocation $centre_x $centre_y
+    incr moved_loads [llength $across]
+    puts "Clock tree: [[$driver getInst] getName] moved across a macro to its [llength $across] loads"
+    continue
+  }
+
+  # Copy the driver for the loads across
+  set input_net ""
+  foreach term [[$driver getInst] getITerms] {
+    if { [$term isInputSignal] && [$term getNet] ne "NULL" } {
+      set input_net [$term getNet]
+    }
+  }
+  if { $input_net eq "" } {
+    continue
+  }
   set name "[$net getName]_across"
-  buffer_loads $net $across [[$driver getInst] getMaster] $name \
-    [expr { $sum_x / [llength $across] }] [expr { $sum_y / [llength $across] }]
+  buffer_loads $input_net $across [[$driver getInst] getMaster] $name $centre_x $centre_y
   incr split_nets
   incr moved_loads [llength $across]
   puts "Clock tree: [llength $across] loads of [$net getName] across a macro moved to $name"

@@ -44,6 +44,10 @@ proc register_means { corner } {
   return $means
 }
 
+# Bring leaf buffers and their clock pins together
+source $::env(COMMON_FLOW)/clock_leaves.tcl
+estimate_parasitics -placement
+
 # Give the loads across a macro a buffer of their own
 source $::env(COMMON_FLOW)/clock_crossings.tcl
 estimate_parasitics -placement

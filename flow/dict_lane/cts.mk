@@ -11,6 +11,12 @@ export FLOW_SDC_FILE = $(LANE_SDC)
 export HOLD_SLACK_MARGIN = 8
 export SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 
+# Leaf buffers farther than this many um from the centre of their clock
+# pins move to it, and clock pins farther than the second figure from their
+# leaf buffer move to a nearer leaf of the same tree (clock_leaves.tcl)
+export CLOCK_LEAF_REACH = 20
+export CLOCK_SINK_REACH = 40
+
 # ring_clk tree delayed to the core tree's mean, for shift mode
 export CTS_MATCH_CLOCKS = ring_clk clk
 export CTS_MATCH_BUFFER = BUFx2_ASAP7_75t_L

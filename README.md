@@ -105,10 +105,12 @@ Each item names its best figure, what limits it, and the attempts made on it.
 - Lane shift-mode hold, -1.9 ps at FF on the crossing's request toggle (run 27): no stage of the lane repairs
   shift-mode hold. The cluster's shift-mode session after the global route (`shift_hold.tcl`) would serve.
 - Lane clocks (run 25's tree): port register skew 53.8 ps against the specification's 47.2 ps (67 of 387
-  registers, the output queue's `credit_in` the worst, whose tree net detours round the heap), and clock
-  slew 114.3 ps at TT against 60 ps on 27 gated registers of the merge unit. Attempts: SRAM clock pins hung
-  on the register tree (runs 14 to 19), clock gates placed with their flops (run 21), gated groups balanced
-  (run 25, skew 105.1 to 57.5 ps).
+  registers, the output queue's `credit_in` the worst, one buffer deeper than the rest behind the buffer that
+  takes its branch across the heap), and clock slew 114.3 ps at TT against 60 ps on 25 `ring_clk` registers
+  and 2 merge unit registers far from their leaf buffers. Attempts: SRAM clock pins hung on the register tree
+  (runs 14 to 19), clock gates placed with their flops (run 21), gated groups balanced (run 25, skew 105.1
+  to 57.5 ps), and leaf buffers and clock pins brought together, with the buffer across a macro at its
+  driver's depth (build 28a: 19.6 ps and 44.0 ps at global route, not yet routed).
 - Cluster setup, -45.6 ps at SS on 189 endpoints (E11; -39.6 ps in E10): `page_in` of the north lanes. The
   cluster's 520 ps and the lane's 530 ps budgets leave 10 ps for the wire, and the sign-off's derate moves
   the spine's reference arrival about 34 ps later while the lane's view carries its own insertion without it
