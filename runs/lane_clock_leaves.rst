@@ -6,7 +6,8 @@ It reruns the clock tree stage and the global route with its repair on run
 27's placement, at 4 threads, and stops there. It was neither routed nor
 signed off. The stage stamps of run 27's build were taken at 8 threads, so
 the two stages' commands were run directly. Its stage scripts differ from
-the commit that records it only in comments.
+the commit that records it only in comments, and the tree stage run again
+at that commit printed the same clock tree, repair and slack lines.
 
 Causes
 ------
