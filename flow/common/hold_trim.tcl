@@ -58,8 +58,10 @@ proc hold_cells_trim { margin count fast_cell } {
 # BUFx2 cells, 310 ps at SS, and missed setup by 14.3 ps with 64.1 ps of
 # hold slack at FF. On each path that misses setup, the hold repair's
 # buffers (hold<N>) are taken out from the endpoint back, each only where
-# the worst hold path through it keeps the margin without the buffer's own
-# delay. A merged net has no parasitics until it is routed again, so later
+# the worst hold slack through it keeps the margin without the buffer's own
+# fastest delay. A report through the buffer would keep its pins in a path
+# filter, and remove_buffers then refuses it (RSZ-0097), so pin and arc
+# properties are read instead. A merged net has no parasitics until it is routed again, so later
 # checks on the same path read hold pessimistically. Returns the buffers
 # removed.
 proc hold_buffers_remove { margin count } {
@@ -94,57 +96,22 @@ proc hold_buffers_remove { margin count } {
       if { [$block findInst $name] eq "NULL" } {
         continue
       }
-      set input [get_full_name [get_pins -of_objects [get_cells $name] -filter "direction == input"]]
-      set output [get_full_name [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
-      set hold_path [find_timing_paths -path_delay min -through [get_pins $output]]
-      if { $hold_path eq {} } {
+      set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+      set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+      set hold [get_property $output slack_min]
+      if { $hold eq "INF" } {
         continue
       }
-      set arrivals [dict create]
-      foreach point [get_property $hold_path points] {
-        dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
-      }
-      if { ![dict exists $arrivals $input] || ![dict exists $arrivals $output] } {
+      set edge [get_timing_edges -from $input -to $output]
+      set delay [expr { max([get_property $edge delay_min_rise], [get_property $edge delay_min_fall]) }]
+      if { $hold - $delay < $margin } {
         continue
       }
-      set delay [expr { [dict get $arrivals $output] - [dict get $arrivals $input] }]
-      if { [get_property $hold_path slack] - $delay < $margin } {
-        continue
+      remove_buffers $name
+      if { [$block findInst $name] eq "NULL" } {
+        incr removed
       }
-      incr removed [hold_buffer_bypass $block $name]
     }
   }
   return $removed
-}
-
-# Take one buffer out and give its loads to its input net
-# remove_buffers refuses the hold repair's buffers once the flow's false
-# path from scan_en is set (RSZ-0097), so the database is edited directly.
-proc hold_buffer_bypass { block name } {
-  set inst [$block findInst $name]
-  set input_net NULL
-  set output_net NULL
-  foreach term [$inst getITerms] {
-    if { [$term isInputSignal] } {
-      set input_net [$term getNet]
-    } elseif { [$term isOutputSignal] } {
-      set output_net [$term getNet]
-    }
-  }
-  if { $input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0 } {
-    return 0
-  }
-  set loads {}
-  foreach term [$output_net getITerms] {
-    if { [$term getInst] ne $inst } {
-      lappend loads $term
-    }
-  }
-  odb::dbInst_destroy $inst
-  foreach term $loads {
-    $term disconnect
-    $term connect $input_net
-  }
-  odb::dbNet_destroy $output_net
-  return 1
 }
