@@ -21,7 +21,11 @@ export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE = 13
 # Clock pins farther than this many um from their leaf buffer move to a
 # nearer leaf of the same tree (cts_finish.tcl)
-export CLOCK_SINK_REACH = 50
+# Leaf nets are routed on M2 and M3. In run E11 every clock pin within 40 um
+# of its leaf met the slew limit at TT. In a trial of the tree stage on
+# E11's placement with a reach of 50 um, pins 44 to 50 um from the leaf of
+# row 0's ring tree read 65 to 74 ps at TT with global-route parasitics.
+export CLOCK_SINK_REACH = 40
 # Loads of a tree net farther than this many um from its driver get a
 # repeater halfway (cts_finish.tcl)
 export CLOCK_BRANCH_REACH = 100

@@ -146,9 +146,19 @@ proc add_sink_leaf { leaf_net iterm } {
   lassign [$iterm getAvgXY] found x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  return [$inst getName]
+  return $net
 }
 set ::clock_sink_leaf_index 0
+
+# Tell whether a tree net drives register clock pins
+proc drives_clock_pins { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
 
 # Move clock pins that hang far from their leaf buffer
 # The tree builder can leave a single register on a leaf buffer whose other
@@ -157,13 +167,21 @@ set ::clock_sink_leaf_index 0
 # clock slew at TT was 69 ps against the 60 ps that sign-off allows; the
 # flow times no corner at which it would show. Each such pin moves to the
 # nearest leaf of the same tree within the reach, before the balance below
-# measures the trees. A pin with no such leaf gets one of its own: in run
-# E10 station 3's control register had none within 50 um, stayed on a leaf
-# far away, and its clock slew at TT was 90.6 ps.
+# measures the trees. A pin with no such leaf gets one of its own, which
+# later pins of the tree nearby share: in run E10 station 3's control
+# register had none within 50 um, stayed on a leaf far away, and its clock
+# slew at TT was 90.6 ps.
+# A tree too small for sink clustering has no leaf buffers, and the last
+# level of its H-tree drives the registers itself, so those nets count as
+# leaves too. Global routing keeps only the nets above the leaves on the
+# clock layers: in run E11 one such net of ring_clk_local_0 ran 110 um from
+# the ring reset synchronizer to the ring root on 157 um of M2 and M3, and
+# 13 of its 14 clock pins were over the limit at TT, up to 76.5 ps.
 set reach [expr { $::env(CLOCK_SINK_REACH) * [$block getDbUnitsPerMicron] }]
 set leaves {}
 foreach net [$block getNets] {
-  if { [regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree] && [$net getFirstOutput] ne "NULL" } {
+  if { [regexp {^clknet_(?:leaf_\d+|\d+_\d+__leaf)_(.+)$} [$net getName] -> tree]
+       && [$net getFirstOutput] ne "NULL" && [drives_clock_pins $net] } {
     lassign [[$net getFirstOutput] getAvgXY] found x y
     dict lappend leaves $tree [list $net $x $y]
   }
@@ -174,7 +192,7 @@ dict for {tree nets} $leaves {
   foreach entry $nets {
     lassign $entry net x y
     foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
+      if { [$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK" } {
         continue
       }
       lassign [$iterm getAvgXY] found sink_x sink_y
@@ -183,7 +201,7 @@ dict for {tree nets} $leaves {
       }
       set nearest ""
       set nearest_distance $reach
-      foreach other $nets {
+      foreach other [dict get $leaves $tree] {
         lassign $other other_net other_x other_y
         set distance [expr { abs($sink_x - $other_x) + abs($sink_y - $other_y) }]
         if { $distance <= $nearest_distance } {
@@ -193,10 +211,11 @@ dict for {tree nets} $leaves {
       }
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       if { $nearest eq "" } {
-        set leaf [add_sink_leaf $net $iterm]
+        set leaf_net [add_sink_leaf $net $iterm]
+        dict lappend leaves $tree [list $leaf_net $sink_x $sink_y]
         incr added_leaves
         puts [format "Clock sinks: %s has no leaf of %s within %s um; new leaf %s beside it" $name $tree \
-          $::env(CLOCK_SINK_REACH) $leaf]
+          $::env(CLOCK_SINK_REACH) [[[$leaf_net getFirstOutput] getInst] getName]]
         continue
       }
       $iterm disconnect
