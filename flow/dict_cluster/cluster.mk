@@ -111,8 +111,12 @@ $(eval $(call flow_stage,cluster,route,grt,$(cluster_COMMON),$(cluster_SETTINGS)
 # the extracted spine wires carry about a third more capacitance than the
 # platform's layer values, and the mean arrivals of the rows' trees spread
 # from 15 ps at global route to 35 ps once routed. The lane's repair stage
-# runs on the cluster too, with the lane's margins (flow/common/eco.mk).
-cluster_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=20 \
+# runs on the cluster too, with the lane's margins (flow/common/eco.mk)
+# except for hold, which is repaired to 8 ps. In E11 the open-nets stage
+# after it routed clk_trunk_8 again, which delayed row 1's tree by 5.4 ps
+# at FF, and u_collector/lane_bank[9], left by the repair at +5.7 ps, read
+# -0.3 ps at sign-off.
+cluster_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_HOLD_BUFFER_PERCENT=20 \
     ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L \
     ECO_HOLD_DELAY_CELL=HB1xp67_ASAP7_75t_L ECO_ROUTE_END_ITERATION=30
 cluster_eco_COMMANDS = $(call eco_commands,cluster)
