@@ -102,9 +102,9 @@ $(eval $(call flow_stage,cluster,grt,cts,$(cluster_COMMON) flow/dict_cluster/rou
     flow/common/route_repair_finish.tcl flow/common/shift_hold.tcl constraints/dict_cluster/shift.sdc \
     flow/common/hold_cells.tcl flow/common/connect_supplies.tcl,$(cluster_SETTINGS),cluster_grt_COMMANDS))
 
-# Detailed route and fill cells
+# Detailed route and fill cells, the trunk's wide wires drawn as shapes
 cluster_route_COMMANDS = $(call orfs_make,cluster) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-$(eval $(call flow_stage,cluster,route,grt,$(cluster_COMMON),$(cluster_SETTINGS),cluster_route_COMMANDS))
+$(eval $(call flow_stage,cluster,route,grt,$(cluster_COMMON) flow/dict_cluster/route.mk flow/dict_cluster/trunk_shapes.tcl,$(cluster_SETTINGS),cluster_route_COMMANDS))
 
 # Repair on the routed cluster with extracted parasitics
 # Run E9 met setup and hold at global route and missed both at sign-off:

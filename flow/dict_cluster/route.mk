@@ -9,6 +9,9 @@ export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/trunk_guides.tcl
 # 487 violations.
 export ECO_ROUTE_GUIDES = $(CLUSTER_FLOW)/trunk_guides.tcl
 
+# Clock trunk wide wires drawn as shapes for the later routes
+export POST_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/trunk_shapes.tcl
+
 # Lane layout for the GDS merge
 export ADDITIONAL_GDS = $(CLUSTER_LANE_GDS)
 
