@@ -69,7 +69,7 @@ lane_grt_COMMANDS = $(call orfs_make,lane) do-grt && \
     $(call orfs_run,lane,$(CURDIR)/flow/common/shift_hold.tcl,5_1_shift_hold)
 $(eval $(call flow_stage,lane,grt,cts,$(lane_COMMON) flow/dict_lane/route.mk flow/dict_lane/global_route.tcl \
     flow/dict_lane/route_repair.tcl flow/common/route_repair_start.tcl flow/common/route_repair_finish.tcl \
-    flow/common/shift_hold.tcl constraints/dict_lane/shift.sdc flow/common/hold_trim.tcl \
+    flow/common/shift_hold.tcl constraints/dict_lane/shift.sdc \
     flow/common/slew_drivers.tcl flow/common/buffer_loads.tcl flow/common/scan_enable.tcl flow/common/hold_cells.tcl flow/common/connect_supplies.tcl,$(lane_SETTINGS),lane_grt_COMMANDS))
 
 # Detailed route and fill cells

@@ -243,7 +243,15 @@ foreach entry $::sram_clock_pins {
 }
 
 # Repair setup and hold on the built tree
+# Hold on page_in is left to the repair after global routing. Placement
+# parasitics underrate the page bus wires, which cross half the lane, and
+# the hold cells that this repair put on page_in paths took more than their
+# setup allowed once routed: in lane run 28's first build, page_in[109]
+# passed five of them and missed setup by 88 ps at global route with the
+# 580 ps budget. The exception covers this repair alone.
+set_false_path -hold -from [get_ports page_in*]
 repair_timing_helper
+unset_path_exceptions -hold -from [get_ports page_in*]
 detailed_placement
 global_connect
 check_placement -verbose

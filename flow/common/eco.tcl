@@ -55,10 +55,13 @@ foreach inst [$block getInsts] {
 }
 
 # Trim hold cells and buffers that setup cannot afford
+# This comes before the incremental global route starts: removing buffers
+# inside it was followed by GRT-0232 (routing congestion too high) in the
+# hold repair of lane run 28's first global-route repair. A load pin of each
+# removed buffer is connected again once the route has started, so that
+# the router takes the merged net as changed.
 source $::env(COMMON_FLOW)/hold_cells.tcl
 source $::env(COMMON_FLOW)/hold_trim.tcl
-remove_fillers
-global_route -start_incremental
 set trimmed [hold_cells_trim $::env(ECO_HOLD_MARGIN) 2000 BUFx2_ASAP7_75t_L]
 puts "ECO: $trimmed hold cells swapped for buffers on paths that miss setup"
 set removed [hold_buffers_remove $::env(ECO_HOLD_MARGIN) 2000]
@@ -66,6 +69,15 @@ puts "ECO: $removed hold buffers taken out on paths that miss setup"
 report_state "after hold cell trim"
 
 # Repair design rules, setup and hold
+remove_fillers
+global_route -start_incremental
+foreach load $::hold_trim_loads {
+  lassign $load inst_name pin_name
+  set term [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$term getNet]
+  $term disconnect
+  $term connect $net
+}
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 hold_repair -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \

@@ -53,17 +53,18 @@ proc hold_cells_trim { margin count fast_cell } {
 }
 
 # Hold buffers that extraction shows to be more than hold needs
-# Hold repair in the earlier stages pads some paths well past their need:
-# in lane run 27, page_in[82] reached its page register through six of its
+# Hold repair in the earlier stages can pad paths well past their need: in
+# lane run 27, page_in[82] reached its page register through six of its
 # BUFx2 cells, 310 ps at SS, and missed setup by 14.3 ps with 64.1 ps of
 # hold slack at FF. On each path that misses setup, the hold repair's
 # buffers (hold<N>) are taken out from the endpoint back, each only where
 # the worst hold slack through it keeps the margin without the buffer's own
 # fastest delay. A report through the buffer would keep its pins in a path
 # filter, and remove_buffers then refuses it (RSZ-0097), so pin and arc
-# properties are read instead. A merged net has no parasitics until it is routed again, so later
-# checks on the same path read hold pessimistically. Returns the buffers
-# removed.
+# properties are read instead. A merged net has no extracted parasitics
+# until it is routed again, so later checks on the same path read hold
+# pessimistically. Returns the buffers removed, and leaves one former load
+# pin of each in ::hold_trim_loads.
 proc hold_buffers_remove { margin count } {
   set block [ord::get_db_block]
   set endpoints {}
@@ -87,6 +88,7 @@ proc hold_buffers_remove { margin count } {
   }
 
   set removed 0
+  set ::hold_trim_loads {}
   foreach {endpoint names} $endpoints {
     foreach name [lreverse $names] {
       set setup [get_property $endpoint slack_max]
@@ -107,9 +109,12 @@ proc hold_buffers_remove { margin count } {
       if { $hold - $delay < $margin } {
         continue
       }
+      set load [lindex [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] 0]
       remove_buffers $name
       if { [$block findInst $name] eq "NULL" } {
         incr removed
+        lappend ::hold_trim_loads [list [get_full_name [get_cells -of_objects $load]] \
+          [get_property $load lib_pin_name]]
       }
     }
   }

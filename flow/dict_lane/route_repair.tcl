@@ -37,12 +37,6 @@ report_state "after design rules"
 # Repair setup and hold on the global route
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-
-# Take out hold buffers that setup cannot afford (see the script)
-source $::env(COMMON_FLOW)/hold_trim.tcl
-puts "Route repair: [hold_buffers_remove $::env(HOLD_SLACK_MARGIN) 2000] hold buffers taken out on paths that miss setup"
-
-# Repair hold
 source $::env(COMMON_FLOW)/hold_cells.tcl
 hold_repair -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
 
