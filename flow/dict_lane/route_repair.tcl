@@ -31,6 +31,14 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
 detailed_placement
 global_route -end_incremental
+
+# Route every net again before the timing repair
+# In lane run 28's first builds, the timing repair's incremental route
+# could not restore two nets from their guides, which missed the nets'
+# driver pins (GRT-0304), and then stopped with GRT-0228 on an edge whose
+# usage fell below zero. A full route after the design-rule repair gives
+# every net a complete route.
+global_route -congestion_iterations 30 -verbose
 estimate_parasitics -global_routing
 report_state "after design rules"
 
