@@ -64,17 +64,20 @@ flat-timing:
 	$(call measure_flat,fast,$(MEASURE_FAST_LIBERTY),$(MEASURE_LANE_SPEF)); fast=$$?; \
 	[ $$slow -eq 0 ] && [ $$fast -eq 0 ]
 
-# M4 width rule on the lane with its SRAM pins drawn
-# The cluster's DRC draws no pins of the SRAMs inside a hardened lane, so
-# the lane's via pads on them stand alone there (signoff/pending); this
-# check stands in for that part of it.
+# M4 width rule on the lane with its SRAM pins drawn, and without them
+# The cluster's DRC draws no pins of the SRAMs inside a hardened lane, so a
+# via pad that lies on a pin only in part stands alone there. Until lane run
+# 28 the macro straps ended over the register file's bars and left 36 such
+# pads in each lane; the run without pins shows the lane as the cluster's
+# DRC sees it.
 MEASURE_LANE_GDS ?= $(MEASURE_LANE_RESULTS)/6_final.gds
 PYTHON_EXE ?= python3
 measure_pads = $(PYTHON_EXE) $(CURDIR)/scripts/sram_pin_pads.py --gds $(MEASURE_LANE_GDS) \
     --lef-dir $(FLOW_HOME)/platforms/asap7/lef --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 sram-pin-pads:
-	@echo "== SRAM pin pads of the lane"
+	@echo "== SRAM pin pads of the lane, with the pins and without them"
 	@$(measure_pads) --work $(MEASURE_BUILD)/sram_pin_pads
+	@$(measure_pads) --work $(MEASURE_BUILD)/sram_pin_pads_without --no-pins
 
 # Bad inputs that the scripts must reject
 # The layout cases start from the newest lane database that exists.
@@ -148,5 +151,5 @@ measure-bad-flat:
 
 # SRAM pin pads: the lane without its SRAM pins
 measure-bad-pads:
-	@$(call measure_expect,pads_without_pins,^FAIL sram_pin_pads: M4.W.3 on the lane without,\
-	  $(measure_pads) --work $(MEASURE_CASES)/sram_pin_pads --no-pins)
+	@$(call measure_expect,pads_lone,^FAIL sram_pin_pads: M4.W.3 on the lane without its,\
+	  $(measure_pads) --work $(MEASURE_CASES)/sram_pin_pads --no-pins --lone-pad)

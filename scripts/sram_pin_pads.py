@@ -62,6 +62,8 @@ def main():
     parser.add_argument("--deck", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--no-pins", action="store_true", help="leave the SRAM pins out")
+    parser.add_argument("--lone-pad", action="store_true",
+                        help="add one lone 0.274 x 0.096 um M4 via pad, as a strap ending over a bar left them")
     args = parser.parse_args()
 
     for path in (args.gds, args.lef_dir, args.deck):
@@ -97,6 +99,20 @@ def main():
           + (", left out" if args.no_pins else ""))
     if not args.no_pins:
         metal += pins
+
+    # Add a lone via pad where no M4 is near
+    if args.lone_pad:
+        pad = None
+        for step in range(4, 300):
+            x = step * 0.5
+            trial = db.DBox(x, 0.1, x + 0.274, 0.196).to_itype(layout.dbu)
+            if metal.interacting(db.Region(trial.enlarged(1000, 1000))).is_empty():
+                pad = trial
+                break
+        if pad is None:
+            fail("no free place for the lone pad along the south edge")
+        metal.insert(pad)
+        print(f"Added a lone M4 pad at {pad.to_dtype(layout.dbu)}")
 
     # Write the layer and run the rule on it
     merged = os.path.join(args.work, "lane_m4.gds")
