@@ -55,6 +55,7 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 26   repair stage fixes       routed, GDS, sign-off     -25.9   -486    -0.0   0         0    7,821      52.3 %       lane_route_seventh
 27   leftovers rerouted       routed, GDS, sign-off     -22.5   -426    -1.9   0         0    7,823      52.3 %       lane_route_eighth
 28a  clock leaves             global route, repaired    -0.3    -0.3    -10.5  0                                      lane_clock_leaves
+28   page budget 580, leaves  routed, GDS, sign-off     -47.8   -1,113  -13.5  0         0    7,820      52.3 %       lane_route_ninth
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
