@@ -103,9 +103,12 @@ the merge unit's (-15.7 ps); this was timed only, not built.
 The 29 slew pins are the inputs of the SRAM clock buffers on one leaf of
 the macro tree (``clknet_leaf_6_clk``, 13 loads over 84 by 145 um, 0.37 to
 0.46 ns), twelve loads of one net in the lookup unit (0.44 to 0.45 ns) and
-a few near the limit. In run 27 the same leaf had 14 loads over a larger
-box and about the same wire (512 against 554 um) and stayed under the
-limit. The cause was not found in this run.
+a few near the limit. The leaf is one ``BUFx12f`` driving 13 SRAM clock
+buffers over about 550 um of wire. In run 27 it had 14 loads, 512 um of
+wire and 81 fF of wire capacitance, and its worst load stood at 0.316 ns,
+4 ps under the limit; in run 28 its wire carries 102 fF. The macro tree's
+leaf therefore needs splitting near the SRAMs at the tree stage. The
+lookup unit's net was not traced.
 
 The macro straps give no M4.W.3 marker on the lane's GDS with or without
 the SRAM pins drawn (``make sram-pin-pads``; run 27 gave 36 without them).
