@@ -105,8 +105,8 @@ the macro tree (``clknet_leaf_6_clk``, 13 loads over 84 by 145 um, 0.37 to
 0.46 ns), twelve loads of one net in the lookup unit (0.44 to 0.45 ns) and
 a few near the limit. The leaf is one ``BUFx12f`` driving 13 SRAM clock
 buffers over about 550 um of wire. In run 27 it had 14 loads, 512 um of
-wire and 81 fF of wire capacitance, and its worst load stood at 0.316 ns,
-4 ps under the limit; in run 28 its wire carries 102 fF. The macro tree's
+wire and 81 fF of wire capacitance, and no pin of that lane was over
+0.316 ns; in run 28 its wire carries 102 fF. The macro tree's
 leaf therefore needs splitting near the SRAMs at the tree stage. The
 lookup unit's net was not traced.
 
