@@ -19,30 +19,27 @@ and registers in *Maxixe-DICT interface* ([doc/interface.rst](doc/interface.rst)
 
 ## Status
 
-The design is not signed off. The newest build is lane run 27 and cluster run E11 on its views, both built
-in one build folder at commits whose stage stamps equal those of 2989b48, with their sign-off runs and
-the own checks. Release 1.0 (commit d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last
-release (run record *Release 1.0*).
+The design is not signed off. The newest lane is run 28, rebuilt from synthesis at commits whose lane stage
+stamps equal those of c27f030. The newest cluster with a sign-off run is E11, built on the views of lane run
+27 in an earlier build folder. Release 1.0 (commit d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the
+last release (run record *Release 1.0*).
 
-- Lane, run 27: run 26's route with the repair stage run again, which now routes again the nets at
-  violations that its route leaves and buffers drivers still over the slew limit. Sign-off gives SIGNOFF
-  OPEN with 26 checks passing, routing (no router violation), DRC (no marker), LVS, electrical, IR drop
-  (0.50%, an estimate), equivalence, gatesim and power among them. Open: setup -22.5 ps at SS on 73
-  endpoints (the merge unit's compare loop), shift-mode hold -1.9 ps at FF, port register skew 53.8 ps and
-  clock slew 114.3 ps at TT (run record *Lane run 27*).
-- Cluster, run E11 on the views of lane run 27, which now limit the slew at every lane input to 100 ps:
-  routed, repaired on the routed database, with the clock trunk net that the repair stage left open routed
-  again by a new stage, merged GDS. Sign-off gives SIGNOFF FAIL with 23
-  checks passing, LVS and parasitics among them once the trunk net was routed again;
-  routing fails on one M6 spacing violation between the trunk net `clk_trunk_9` and a collector net,
-  which the detailed router did not report; whether the second route made it was not checked. Port
-  register skew is met, and hold misses by 0.3 ps at FF on two collector endpoints. Open: setup -45.6 ps at SS on 189 endpoints (`page_in` of the north lanes),
-  clock slew 76.5 ps at TT on 13 pins, one pin at 0.323 ns of slew, the 265 ports without a port buffer, and
-  the M4.W.3 markers of the lane's via pads, which the cluster's DRC leaves without the SRAMs' pins (a
-  `tool:` row; `make sram-pin-pads` passes) (run record *Cluster run E11*).
-- Own checks: scan shift (every chain of both levels), four-state reset, latency, SLVT share, outline and
-  channels, and the SRAM pin pads pass. The IR sum passes (2.29%). Flat timing fails: setup -70.2 ps at SS
-  and hold -0.9 ps at FF.
+- Lane, run 28: the 580 ps `page_in` budget, leaf buffers and clock pins brought together at the tree stage,
+  macro straps clear of the register file's bar ends, hold repair in scan shift, and the repair stage's
+  open-net check and hold buffer trim. Sign-off gives SIGNOFF FAIL with 25 checks passing, only because the
+  pending row of the clock checks had not been removed: port register skew (33.5 ps) and clock slew
+  (39.2 ps) now pass. Routing, DRC, LVS and IR drop (0.46%, an estimate) pass, and the lane's GDS has no
+  M4.W.3 pad with or without the SRAM pins. Open: setup -47.8 ps at SS and hold -13.5 ps at FF on page bus
+  bits, shift-mode hold -3.5 ps, and 29 pins over the slew limit (up to 0.461 ns, the SRAM clock leaf) (run
+  record *Lane run 28*).
+- Cluster, run E11 on the views of lane run 27: sign-off gives SIGNOFF FAIL with 23 checks passing; routing
+  fails on one M6 spacing violation beside the clock trunk. Open: setup -45.6 ps at SS on 189 endpoints
+  (`page_in` of the north lanes), hold -0.3 ps at FF, clock slew 76.5 ps at TT on 13 pins, one pin at
+  0.323 ns of slew, the 265 ports without a port buffer, and 14 M4.W.3 markers of the lane's via pads (run
+  record *Cluster run E11*, whose causes are traced there; the fixes are in the flow since 71a87aa).
+- Own checks: on lane run 27 and E11, scan shift, four-state reset, latency, SLVT share, outline and
+  channels, and the IR sum pass; flat timing fails (setup -70.2 ps, hold -0.9 ps). On lane run 28, the SRAM
+  pin pad check passes with and without the pins.
 
 RTL freeze: the RTL and models were frozen at commit 63f5b14. A later RTL change needs a reason from a report, a
 review or a failing test, cited in its commit message. Coverage runs in CI from this point.
@@ -96,46 +93,56 @@ checks*).
 
 Each item names its best figure, what limits it, and the attempts made on it.
 
-- Lane setup, -22.5 ps at SS on 73 endpoints (TNS -0.43 ns, run 27): the merge unit's compare loop
-  (`u_head_a/head[106]` to `live_a`). Attempts: the compare moved into a register (run 11, -903 ps, undone),
-  setup repair at placement (run 13, -3.0 ps there, -55.2 ps once routed in run 20), the clock gate balance
-  that brought the gated head registers to the tree's mean (run 25), and the repair stage on the routed lane
-  with the hold cell trim (runs 24 to 27, from -77.9 ps). A look-ahead merge, which takes the 116-bit compare
-  out of the loop, is the change left; it needs the RTL, bench, mutants and equivalence again.
-- Lane shift-mode hold, -1.9 ps at FF on the crossing's request toggle (run 27): no stage of the lane repairs
-  shift-mode hold. The cluster's shift-mode session after the global route (`shift_hold.tcl`) would serve.
-- Lane clocks (run 25's tree): port register skew 53.8 ps against the specification's 47.2 ps (67 of 387
-  registers, the output queue's `credit_in` the worst, one buffer deeper than the rest behind the buffer that
-  takes its branch across the heap), and clock slew 114.3 ps at TT against 60 ps on 25 `ring_clk` registers
-  and 2 merge unit registers far from their leaf buffers. Attempts: SRAM clock pins hung on the register tree
-  (runs 14 to 19), clock gates placed with their flops (run 21), gated groups balanced (run 25, skew 105.1
-  to 57.5 ps), and leaf buffers and clock pins brought together, with the buffer across a macro at its
-  driver's depth (build 28a: 19.6 ps and 44.0 ps at global route, not yet routed).
+- Lane setup, -47.8 ps at SS (run 28), on page bus bits, then the merge unit's compare loop at -15.7 ps.
+  The page bus paths sit in the window that the 580 ps `page_in` budget and its -50 ps minimum leave, and
+  the repair stage times the nets that it changes without extracted parasitics, so it put five delay cells
+  on `page_in[106]` (66.7 ps of hold slack once extracted) and left `page_in[3]` 13.5 ps short of hold at
+  FF. Counting delay cells as hold buffers in the trim takes three of the five out on the sign-off
+  parasitics (timed, not built). The merge loop has missed since run 9. Attempts: the compare moved into a
+  register (run 11, -903 ps, undone), setup repair at placement (run 13), the clock gate balance (run 25),
+  and the repair stage on the routed lane with the hold cell trim (runs 24 to 28). A look-ahead merge,
+  which takes the 116-bit compare out of the loop, is the change left; it needs the RTL, bench, mutants and
+  equivalence again.
+- Lane shift-mode hold, -3.5 ps at FF on one scan input (run 28), after the shift-mode hold repair that
+  the lane now runs after its global-route repair (-1.9 ps on another path in run 27).
+- Lane electrical, 29 pins over 0.32 ns at SS (run 28): the inputs of the SRAM clock buffers on one leaf of
+  the macro tree, one `BUFx12f` driving 13 of them over about 550 um of wire (up to 0.461 ns), and twelve
+  loads of one lookup unit net. Run 27's leaf had 81 fF of wire against 102 fF and no pin over 0.316 ns.
+  The leaf needs splitting near the SRAMs at the tree stage.
+- Lane clocks are met since run 28: port register skew 33.5 ps and clock slew 39.2 ps, after leaf buffers
+  and clock pins were brought together and the buffers across macros kept at their driver's depth (run
+  record *Lane build 28a*).
 - Cluster setup, -45.6 ps at SS on 189 endpoints (E11; -39.6 ps in E10): `page_in` of the north lanes. The
   cluster's 520 ps and the lane's 530 ps budgets leave 10 ps for the wire, and the sign-off's derate moves
   the spine's reference arrival about 34 ps later while the lane's view carries its own insertion without it
   (*Maxixe-DICT budgets*, section Page bus). Attempts: the lane's `page_in` minimum of -50 ps, which moved the
   hold delay from the cluster into the lane (lane run 25, first used by E9), the repair stage on the routed cluster (E10), and the hold cell trim at
-  the lane's page registers (lane run 26). A `page_in` budget near 570 ps in the lane closes it, and needs
-  the lane rebuilt. The 264 `page_in` ports stay without a port buffer for the same reason.
-- Cluster hold, -0.3 ps at FF on two collector endpoints (E11), after the open trunk net was routed again.
+  the lane's page registers (lane run 26). The lane's `page_in` budget is 580 ps since lane run 28; no
+  cluster run has been built on its views yet. The 264 `page_in` ports stay without a port buffer for the
+  same reason.
+- Cluster hold, -0.3 ps at FF on two collector endpoints (E11), after the open trunk net was routed again on
+  M5 and delayed row 1's tree by 5.4 ps; the repair stage now repairs hold to 8 ps at the cluster.
 - Flat setup -70.2 ps at SS (E11 with lane run 27; -137.2 ps in E10), now on `page_in` into lane 3's page
   registers. The string input path of E10 is no longer the worst since the lane inputs' 100 ps slew limit.
-- Cluster clocks: clock slew 76.5 ps at TT on 13 pins (`u_ring_reset.spine_reset_n[0]` the worst), not
-  traced. Port register skew is met since the long branch of row 0's tree got a repeater.
-- Cluster electrical: one pin at 0.323 ns of slew (`u_distributor/place26559/A`), and the 265 ports without
-  a port buffer.
-- Cluster DRC: the M4.W.3 markers are the lane's own M4 via pads on the register file's VDD bars. The
-  lane's DRC draws the SRAM black boxes' pins, which the pads merge with; the cluster's DRC draws no SRAM
-  inside a hardened lane. The pending row starts with `tool:`, and `make sram-pin-pads` runs the kit deck's
-  M4.W.3 on the lane with the pins drawn (0 markers; 36 without them). Keeping the lane's macro straps clear
-  of the bars' ends would also remove them, at the next lane build.
+- Cluster clocks: clock slew 76.5 ps at TT on 13 pins (`u_ring_reset.spine_reset_n[0]` the worst, E11),
+  on a net of a ring tree too small to get leaf buffers, routed on 157 um of M2 and M3. The tree stage now
+  gives far pins of such trees leaves of their own. Port register skew is met since the long branch of row
+  0's tree got a repeater.
+- Cluster electrical: one pin at 0.323 ns of slew (`u_distributor/place26559/A`, E11), passed by the repair
+  stage at 0.315 ns before its own route changed the wires beside it; the repair stage now holds slew to
+  0.304 ns. The 265 ports without a port buffer stay.
+- Cluster DRC: E11's M4.W.3 markers are the lane's own M4 via pads on the register file's VDD bars, which
+  merge with the SRAM pins that the lane's DRC draws and stand alone in the cluster's, which draws no SRAM
+  inside a hardened lane. The pending row starts with `tool:`. Since lane run 28 the macro straps end clear
+  of the bars, and `make sram-pin-pads` finds no marker on the lane's GDS with or without the pins (36
+  without them in run 27).
 - Cluster routing: sign-off's routing check finds one M6 spacing violation between the trunk net
-  `clk_trunk_9` and a collector net in E11, which the detailed router did not count. E11's sign-off gave
-  SIGNOFF FAIL on it; the pending row was written after that run.
+  `clk_trunk_9` and a collector net in E11, made by the repair stage's route, which checks the trunk's wide
+  paths against the narrow spacing and did not count it. The trunk's wide segments are now drawn as shapes
+  after the detailed route.
 - The repair stage's route left the clock trunk net `clk_trunk_8` open in E11 with no violation reported.
-  The new stage after it finds open nets by extraction and routes them again; the lane has no such stage
-  yet, and why the route opened a net that it had no reason to touch is not known.
+  Its route sessions now find open nets by extraction and route them again, at both levels; why the route
+  opened a net that it had no reason to touch is not known.
 - IR: the top's figure is taken with each lane's current drawn at the middle of its supply pins, so it also
   holds the lanes' own M5 drop, which the lane's figure counts as well (specification, section Power).
 - Collector: every pair passes a station (design review, section South pair station and reset tree). The
