@@ -9,7 +9,7 @@ the sorted dictionary, the rows' sorted IDs and a status word. Each lane holds t
 
 ![Routed lane](doc/images/lane_routed.png)
 
-Routed lane run 27, drawn by `make lane-routed-picture` at commit 2989b48: macros in blue, standard-cell rows in sand (khaki where logic is dense), and M4 and M5 signal wiring in orange and purple, shaded by density.
+Routed lane run 28, drawn by `make lane-routed-picture` at commit 2eee2f5: macros in blue, standard-cell rows in sand (khaki where logic is dense), and M4 and M5 signal wiring in orange and purple, shaded by density.
 
 The design is described in the *Maxixe-DICT specification* ([doc/specification.rst](doc/specification.rst)), its ports
 and registers in *Maxixe-DICT interface* ([doc/interface.rst](doc/interface.rst)), the review of the plan in
