@@ -142,3 +142,15 @@ Not done
 The repair stage was not run a second time on this route, so the delay
 cell trim and a repair timed on complete parasitics remain untried in a
 build. The lane's merge loop still misses by about 16 ps.
+
+A split of the SRAM clock leaf was tried on a copy of this build, at the
+tree and global-route stages only, and is kept off the flow (branch
+``s9-sram-clock``). The leaf's 12 SRAM clock buffers went into four groups,
+each with its own buffer at the driver, sized to keep the group's arrival
+within 4 ps. Their input slew fell from 0.209 to 0.460 ns to 0.111 to
+0.152 ns with global-route parasitics. The load had also delayed the
+merge unit's clock gate on the same leaf, so the merge unit's registers,
+23 ps after the register mean in run 28, came back to 2.6 ps after it, and
+the merge loop lost that much setup. The global-route repair of that build
+then stopped with GRT-0116 (congestion) in its last incremental route,
+which was not traced.
