@@ -134,12 +134,16 @@ E10, against 757 ps without the derate), while the lane's view carries the lane'
 it. The north lanes' ``page_in`` missed by up to 39.6 ps in E10 and 45.6 ps in E11, so the lane's budget
 went from 530 ps to 580 ps for lane run 28.
 
-The window that this leaves inside the lane is narrow. A ``page_in`` path must take at least about 90 ps
-at FF, for the -50 ps minimum and the page register's own clock arrival, and at most about 255 ps at SS.
-Hold repair at the clock tree and global route stages padded some of these paths far past their need in
-lane run 27: ``page_in[82]`` passed six hold buffers, 310 ps at SS, and missed setup by 14.3 ps at the
-530 ps budget with 64.1 ps of hold slack at FF. The repair stages therefore take such buffers out again
-where setup misses and hold allows (``hold_buffers_remove`` in ``flow/common/hold_trim.tcl``).
+The window that this leaves inside the lane is narrow. Both budgets count from the arrival of the lane's
+mean register, and with the 5% derates the page registers' clock arrives about 53 ps before that reference
+for setup at SS and about 39 ps after it for hold at FF (lane run 28). A ``page_in`` path must therefore
+take at least about 90 ps at FF and at most about 255 ps at SS. Hold repair that times new nets without
+their parasitics overshoots that window easily: in lane run 27, ``page_in[82]`` passed six hold buffers
+(310 ps at SS) and missed setup by 14.3 ps with 64.1 ps of hold slack at FF, and in lane run 28 five delay
+cells on ``page_in[106]`` left it 47.8 ps short of setup with 66.7 ps of hold slack. The tree stage
+therefore leaves ``page_in`` hold to the repair after global routing, and the repair stage on the routed
+lane takes hold buffers out again where setup misses and hold allows (``hold_buffers_remove`` in
+``flow/common/hold_trim.tcl``).
 
 Ring
 ----
