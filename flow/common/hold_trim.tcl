@@ -53,18 +53,15 @@ proc hold_cells_trim { margin count fast_cell } {
 }
 
 # Hold buffers that extraction shows to be more than hold needs
-# Hold repair in the earlier stages can pad paths well past their need: in
-# lane run 27, page_in[82] reached its page register through six of its
-# BUFx2 cells, 310 ps at SS, and missed setup by 14.3 ps with 64.1 ps of
-# hold slack at FF. On each path that misses setup, the hold repair's
-# buffers (hold<N>) are taken out from the endpoint back, each only where
-# the worst hold slack through it keeps the margin without the buffer's own
-# fastest delay. A report through the buffer would keep its pins in a path
-# filter, and remove_buffers then refuses it (RSZ-0097), so pin and arc
-# properties are read instead. A merged net has no extracted parasitics
-# until it is routed again, so later checks on the same path read hold
-# pessimistically. Returns the buffers removed, and leaves one former load
-# pin of each in ::hold_trim_loads.
+# Hold repair on estimated parasitics can pad a path far past its need (lane
+# run 28: five delay cells on page_in[106], -47.8 ps setup with 66.7 ps of
+# hold slack). On each path that misses setup, hold buffers (hold<N>) and
+# delay cells (route_hold_*, eco_hold_*) are taken out from the endpoint
+# back, each only where the worst hold slack through it keeps the margin
+# without the cell's fastest delay. Pin and arc properties are read rather
+# than a report through the cell, whose path filter makes remove_buffers
+# refuse it (RSZ-0097). Returns the cells removed, and leaves one former
+# load pin of each in ::hold_trim_loads.
 proc hold_buffers_remove { margin count } {
   set block [ord::get_db_block]
   set endpoints {}
@@ -77,7 +74,7 @@ proc hold_buffers_remove { margin count } {
         continue
       }
       set cell [get_cells -of_objects $pin]
-      if { [regexp {^hold[0-9]+$} [get_full_name $cell]]
+      if { [regexp {^(hold[0-9]+|(eco|route)_hold_.+)$} [get_full_name $cell]]
         && [get_property [get_property $cell liberty_cell] is_buffer] } {
         lappend names [get_full_name $cell]
       }
