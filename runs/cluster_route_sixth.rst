@@ -1,0 +1,81 @@
+Cluster run E12: views of lane run 28, trunk shapes and leafless trees
+======================================================================
+
+Run E12 was built from synthesis on the views of lane run 28, at 8 threads,
+in the same build folder as that lane, at commits whose cluster stage stamps
+equal those of c27f030. It is the first cluster run with the fixes traced
+in run E11 (run record *Cluster run E11*, section on the traced misses): far
+clock pins of trees without leaf buffers get leaves of their own, hold is
+repaired to 8 ps and slew to 0.304 ns on the routed cluster, and the trunk's
+wide segments are drawn as shapes after the detailed route. The repair
+stage's route sessions find open nets themselves, so the separate open-nets
+stage is gone.
+
+Results by stage
+----------------
+
+The tree stage moved 6 clock pins to nearer leaves, gave 4 far pins new
+leaves (two of them on ``ring_clk_local_0``, beside the ring reset
+synchronizer and the ring root) and one repeater to a branch of 131.6 um.
+The global-route repair ended at -17.5 ps setup (TNS -34.9 ps) and +8.0 ps
+hold, with no overflow, and the shift-mode session took hold from -35.0 to
++8.0 ps. The detailed route ended with no violation, and 275 wide segments
+of the 32 trunk nets were drawn as rectangles after it.
+
+The repair stage read -69.2 ps setup (TNS -1.01 ns) and -8.5 ps hold from
+the extracted route, found no hold cell or buffer to trim, resized 65
+cells, added 60 hold buffers and one buffer at a slow driver, and routed
+268 nets again in one session. That session began with 1,686 violations
+on M2 to M5 and ended with none after four iterations (35 minutes). No net
+was left open. Extracted again: -58.6 ps setup (TNS -0.19 ns), +8.0 ps hold.
+
+Sign-off
+--------
+
+==========================  ==========================  ==========================
+Sign-off item               E11                         E12
+==========================  ==========================  ==========================
+setup at SS                 -45.6 ps, 189 endpoints     -58.6 ps, 8 endpoints
+TNS at SS                   -4.37 ns                    -0.17 ns
+``page_in`` setup at SS     -45.6 ps                    -23.3 ps
+hold (all modes)            -0.3 ps at FF               met
+clock slew (TT)             76.5 ps, 13 pins            met
+port register skew          met                         met
+slew over 0.32 ns (SS)      1 pin, 0.323 ns             1 pin, 0.338 ns
+ports without a buffer      265                         73
+routing check               1 M6 spacing violation      pass
+LVS, parasitics, IR drop    pass                        pass
+==========================  ==========================  ==========================
+
+The worst setup path runs from station 0's ``control_out[2]`` to the
+collector's ``bank_reserved[2]``, from row 0's tree to the spine's tree at
+the banks, and passes a ``HB4xp67`` hold cell (116 ps at SS) that hold
+repair placed for the skew between those trees at FF. The report's other
+failing paths end at lane 3's and lane 7's ``page_in[106]`` (-23.3 ps),
+whose view carries the five delay cells that lane run 28's repair stage
+put on that bit (run record *Lane run 28*), and at the collector's
+``res_out_data[236]`` (-8.0 ps); the report does not list the remaining
+three of the eight endpoints. The one slew pin is ``u_distributor/steer_data[906]``, which the
+repair stage read at 0.338 ns against its 0.304 ns target and did not
+mend; that was not traced.
+
+Report lines
+------------
+
+::
+
+  Clock sinks: 6 clock pins moved to a nearer leaf, 4 new leaves
+  Clock trunk: 275 wide segments of 32 nets drawn as rectangles
+  ECO: 0 hold buffers taken out on paths that miss setup
+  ECO: 31781 cells held, 268 nets to route again
+  ECO: detailed route left violations on 0 nets, in session 1 of 5
+  worst slack max -58.57
+  worst slack min 8.02
+  fail setup/func/SS: -0.058569 ns (at least 0), u_collector/g_station[0].u_station.control_out[2]$_SDFF_PP0_/QN
+    to u_collector/bank_reserved[2]$_SDFF_PP0_/D; 8 of 14182 endpoints miss, by 0.1733 ns in all
+  fail slew/func/SS: 1 pins over; worst u_distributor/steer_data[906]$_DFF_P_/D 0.3383 ns (at most 0.32)
+  fail port_buffers: 73 ports meet logic with no buffer or pad between
+
+Stage times at 8 threads, in minutes: views 2, synthesis 1, floorplan and
+its check 1, placement 5, scan 0.5, placement checks 3, tree 2, global
+route and its repairs 9, detailed route 48, repair stage 35, final 6.
