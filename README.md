@@ -19,9 +19,9 @@ and registers in *Maxixe-DICT interface* ([doc/interface.rst](doc/interface.rst)
 
 ## Status
 
-The design is not signed off. The newest lane is run 28, rebuilt from synthesis at commits whose lane stage
-stamps equal those of c27f030. The newest cluster with a sign-off run is E11, built on the views of lane run
-27 in an earlier build folder. Release 1.0 (commit d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the
+The design is not signed off. The newest build is lane run 28 and cluster run E12 on its views, both rebuilt
+from synthesis in one build folder at commits whose stage stamps equal those of c27f030, with their sign-off
+runs and the own checks. Release 1.0 (commit d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the
 last release (run record *Release 1.0*).
 
 - Lane, run 28: the 580 ps `page_in` budget, leaf buffers and clock pins brought together at the tree stage,
@@ -32,14 +32,13 @@ last release (run record *Release 1.0*).
   M4.W.3 pad with or without the SRAM pins. Open: setup -47.8 ps at SS and hold -13.5 ps at FF on page bus
   bits, shift-mode hold -3.5 ps, and 29 pins over the slew limit (up to 0.461 ns, the SRAM clock leaf) (run
   record *Lane run 28*).
-- Cluster, run E11 on the views of lane run 27: sign-off gives SIGNOFF FAIL with 23 checks passing; routing
-  fails on one M6 spacing violation beside the clock trunk. Open: setup -45.6 ps at SS on 189 endpoints
-  (`page_in` of the north lanes), hold -0.3 ps at FF, clock slew 76.5 ps at TT on 13 pins, one pin at
-  0.323 ns of slew, the 265 ports without a port buffer, and 14 M4.W.3 markers of the lane's via pads (run
-  record *Cluster run E11*, whose causes are traced there; the fixes are in the flow since 71a87aa).
-- Own checks: on lane run 27 and E11, scan shift, four-state reset, latency, SLVT share, outline and
-  channels, and the IR sum pass; flat timing fails (setup -70.2 ps, hold -0.9 ps). On lane run 28, the SRAM
-  pin pad check passes with and without the pins.
+- Cluster, run E12 on the views of lane run 28: clock slew, port register skew, routing, LVS, parasitics and
+  IR drop pass, and hold is met in every mode. Open: setup -58.6 ps at SS on 8 endpoints (TNS -0.17 ns; a
+  collector path through a hold cell between two trees, and `page_in[106]` of lanes 3 and 7 at -23.3 ps,
+  against -45.6 ps on 189 endpoints in E11), one pin at 0.338 ns of slew, and 73 ports without a port
+  buffer (run record *Cluster run E12*).
+- Own checks on lane run 28 and E12: scan shift (every chain of both levels), four-state reset, latency,
+  SLVT share, outline and channels, and the SRAM pin pads (with and without the pins) pass.
 
 RTL freeze: the RTL and models were frozen at commit 63f5b14. A later RTL change needs a reason from a report, a
 review or a failing test, cited in its commit message. Coverage runs in CI from this point.
