@@ -59,6 +59,28 @@ three of the eight endpoints. The one slew pin is ``u_distributor/steer_data[906
 repair stage read at 0.338 ns against its 0.304 ns target and did not
 mend; that was not traced.
 
+Own checks
+----------
+
+On lane run 28 and E12, scan shift (2 lane chains and 18 cluster chains,
+the longest 9,978 flops), four-state reset, latency (strings 4, results 3,
+page bus 4 in each half), SLVT share (lane 14.9%, spine 10.8%, cluster
+with lanes 14.6%), outline and channels (lane utilization 52.3%, channels
+9.990 um) and the SRAM pin pads pass. Flat timing fails:
+
+==========================  ==========================  ==========================
+Flat timing                 E11 with lane run 27        E12 with lane run 28
+==========================  ==========================  ==========================
+setup at SS                 -70.2 ps (``page_in``)      -59.3 ps (collector)
+TNS at SS                   -11.2 ns                    -8.62 ns
+worst ``page_in`` path      -70.2 ps                    -47.1 ps, bit 106 only
+hold at FF                  -0.9 ps                     -3.5 ps (lane scan input)
+==========================  ==========================  ==========================
+
+Across a lane edge, the next ``page_in`` path after bit 106 has +42.0 ps at
+SS. The hold miss is the lanes' own shift-mode miss on the scan input of
+``res_out_data[69]``, seen in every copy.
+
 Report lines
 ------------
 
