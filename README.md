@@ -48,41 +48,42 @@ review or a failing test, cited in its commit message. Coverage runs in CI from 
 | Specification, interface, review table, lane budgets | written (`doc/`); outlines at RTL freeze derived in the specification |
 | Reference model and generated cases | done, 36 model tests pass |
 | RTL of lane and spine, `NET_WIDTH` = 2 | complete, frozen at 63f5b14 |
-| Lane and cluster benches, coverage, mutants | pass on the RTL and on both levels' netlists (sign-off's bench and gatesim, lane run 27 and cluster run E11) |
+| Lane and cluster benches, coverage, mutants | pass on the RTL and on both levels' netlists (sign-off's bench and gatesim, lane run 28 and cluster run E12) |
 | Constraints by mode (`func`, `shift`) at both levels | written; `signoff run --early` passes at both levels |
-| Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of both levels' final netlists (lane run 27 and cluster run E11) |
-| Lane clock trees | built; SRAM clock pins hung on the register tree ahead of its mean; ring tree delayed to the core tree's mean for shift mode |
-| Lane routing | run 27: no global-route overflow, no router violation after the repair stage, DRC clean, GDS and views at three corners, each data input of the views limited to 100 ps of slew |
-| Cluster clock trees and routing | run E11: trunk on M6 and M7, leaves and repeaters for far clock pins, repair on the routed database, open nets routed again, no router violation, GDS merged with the lane's; setup open |
-| Full `signoff run` | lane run 27 SIGNOFF OPEN (26 passed), cluster run E11 SIGNOFF FAIL (23 passed, routing failed); release 1.0: lane run 25 OPEN, cluster run E9 FAIL |
-| Own checks on final netlists | lane run 27 and E11: scan shift, four-state reset, latency, outline, SLVT share, SRAM pin pads and IR sum pass; flat setup and flat hold fail |
+| Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of both levels' final netlists (lane run 28 and cluster run E12) |
+| Lane clock trees | built; SRAM clock pins hung on the register tree ahead of its mean; ring tree delayed to the core tree's mean for shift mode; leaf buffers and clock pins brought together; clock slew and port register skew met (run 28) |
+| Lane routing | run 28: no global-route overflow, no router violation after the repair stage, DRC clean, no M4.W.3 pad with or without the SRAM pins, GDS and views at three corners |
+| Cluster clock trees and routing | run E12: trunk on M6 and M7 with its wide segments drawn as shapes, leaves and repeaters for far clock pins, repair on the routed database with its open-net check, no router violation, DRC clean, GDS merged with the lane's; clocks met, setup open |
+| Full `signoff run` | lane run 28 SIGNOFF FAIL (25 passed; stale clocks row, since removed) and cluster run E12 SIGNOFF FAIL (24 passed; stale clocks and routing rows, since removed); release 1.0: lane run 25 OPEN, cluster run E9 FAIL |
+| Own checks on final netlists | lane run 28 and E12: scan shift, four-state reset, latency, outline, SLVT share, SRAM pin pads and IR sum pass; flat setup and flat hold fail |
 
 ## Targets and measured results
 
-Figures come from lane run 27 and cluster run E11 on its views, built at commits whose stage stamps equal
-those of 2989b48, with their sign-off runs and the own checks, unless the row names another run. Sign-off figures use extracted
-parasitics and the kit's typical-only SRAM views with a 10% derate, so every timing and power figure that
-passes through an SRAM is an estimate.
+Figures come from lane run 28 and cluster run E12 on its views, built in one build folder at commits whose
+stage stamps equal those of c27f030, with their sign-off runs and the own checks, unless the row names
+another run. Sign-off figures use extracted parasitics and the kit's typical-only SRAM views with a 10%
+derate, so every timing and power figure that passes through an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Full stripe, 4,096 rows, 256 distinct | at most 10,500 cycles | lane 10,298, cluster 10,306 (far pair) | lane and cluster bench `workload` |
 | Result rate, three or more lanes streaming | at least 1.4 results per cycle | three lanes 1.633, eight lanes 1.527 | cluster bench `three_lanes`, `eight_lanes` at commit 348d0c7 (every pair through a station; 1.679 and 1.610 before, run record *Cluster result rate*) |
 | `NET_WIDTH` nearest 25,000 lane cells | 2, 4 or 8 | 2 (45,201 cells; 49,408 at 4, 55,905 at 8) | run record *Lane sort network width* |
-| Lane cells | ceiling 50,000 (synthesized) | 45,189 synthesized | lane run 27, sign-off |
-| Spine cells | ceiling 30,000 | 20,961 synthesized | cluster run E11, sign-off |
-| Lane outline | 35,510 to 36,230 um2 | 35,869 um2 (154.656 x 231.930 um), utilization 52.3% | lane run 27, sign-off |
-| Cluster channels | at most 12 um | 9.990 um, columns mirrored (`make outline` passes) | cluster run E11 |
-| Lane setup at SS, hold at FF | 0 | -22.5 ps at SS, -1.9 ps in shift mode at FF (sign-off) | lane run 27 |
-| Cluster setup and hold | 0 | -45.6 ps at SS (`page_in` of the north lanes), -0.3 ps at FF (sign-off) | cluster run E11 |
-| Flat timing with parasitics | met | setup -70.2 ps at SS (`page_in` into lane 3), hold -0.9 ps at FF (`make flat-timing` fails, estimate) | E11 with lane run 27 |
-| Routing | no violation | lane and cluster 0 router violations; lane DRC deck clean, cluster 14 M4.W.3 markers in the sampled windows (a `tool:` row), and one M6 spacing violation at the trunk found by sign-off's routing check | lane run 27, cluster run E11 |
-| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 0.50%, cluster 1.79% (VDD) and 1.57% (VSS), sum 2.29% (`make ir-sum` passes) (sign-off, estimates) | lane run 27, cluster run E11 |
-| SLVT share | at most 35% | lane 14.7%, spine 10.9%, cluster with lanes 14.4% (`make slvt-share`) | lane run 27, cluster run E11 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 28 and 18 | sign-off of lane run 27 and cluster run E11 |
-| Latency, strings in, results out, page bus | 6, 6 and 7 cycles, halves equal | strings 4, results 3, page bus 4 in each half | `make latency-cluster` on E11 |
-| Scan chains | every chain shifts | 2 of 2 lane chains and 18 of 18 cluster chains pass (longest 9,978 flops) | `make scan-shift-lane scan-shift-cluster` on lane run 27 and E11 |
-| Reset, no control output unknown | none unknown | none unknown in either level | `make reset-x-lane reset-x-cluster` on lane run 27 and E11 |
+| Lane cells | ceiling 50,000 (synthesized) | 45,189 synthesized | lane run 28, sign-off |
+| Spine cells | ceiling 30,000 | 20,961 synthesized | cluster run E12, sign-off |
+| Lane outline | 35,510 to 36,230 um2 | 35,869 um2 (154.656 x 231.930 um), utilization 52.3% | lane run 28, sign-off and `make outline` |
+| Cluster channels | at most 12 um | 9.990 um, columns mirrored (`make outline` passes) | cluster run E12 |
+| Lane setup at SS, hold at FF | 0 | -47.8 ps at SS, -13.5 ps at FF, -3.5 ps in shift mode at FF (sign-off) | lane run 28 |
+| Cluster setup and hold | 0 | -58.6 ps at SS on 8 endpoints, hold met (sign-off) | cluster run E12 |
+| Clock slew at TT, port register skew on `clk` at SS | 60 ps, 47.2 ps | lane 39.2 ps and 33.5 ps, cluster 46.7 ps and 42.8 ps (sign-off) | lane run 28, cluster run E12 |
+| Flat timing with parasitics | met | setup -59.3 ps at SS (collector), hold -3.5 ps at FF (lane scan input) (`make flat-timing` fails, estimate) | E12 with lane run 28 |
+| Routing | no violation | lane and cluster 0 router violations, DRC decks clean at both levels | lane run 28, cluster run E12 |
+| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 0.46%, cluster 1.78% (VDD) and 1.58% (VSS), sum 2.24% (`make ir-sum` passes) (sign-off, estimates) | lane run 28, cluster run E12 |
+| SLVT share | at most 35% | lane 14.9%, spine 10.8%, cluster with lanes 14.6% (`make slvt-share`) | lane run 28, cluster run E12 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 28 and 18 | sign-off of lane run 28 and cluster run E12 |
+| Latency, strings in, results out, page bus | 6, 6 and 7 cycles, halves equal | strings 4, results 3, page bus 4 in each half | `make latency-cluster` on E12 |
+| Scan chains | every chain shifts | 2 of 2 lane chains and 18 of 18 cluster chains pass (longest 9,978 flops) | `make scan-shift-lane scan-shift-cluster` on lane run 28 and E12 |
+| Reset, no control output unknown | none unknown | none unknown in either level | `make reset-x-lane reset-x-cluster` on lane run 28 and E12 |
 
 The netlist simulations are zero-delay with a 10 ps clock-to-output in the run-time flop and SRAM models.
 Without it the spine's deep clock tree raced the lanes' port registers (run record *First runs of the own
@@ -111,37 +112,23 @@ Each item names its best figure, what limits it, and the attempts made on it.
 - Lane clocks are met since run 28: port register skew 33.5 ps and clock slew 39.2 ps, after leaf buffers
   and clock pins were brought together and the buffers across macros kept at their driver's depth (run
   record *Lane build 28a*).
-- Cluster setup, -45.6 ps at SS on 189 endpoints (E11; -39.6 ps in E10): `page_in` of the north lanes. The
-  cluster's 520 ps and the lane's 530 ps budgets leave 10 ps for the wire, and the sign-off's derate moves
-  the spine's reference arrival about 34 ps later while the lane's view carries its own insertion without it
-  (*Maxixe-DICT budgets*, section Page bus). Attempts: the lane's `page_in` minimum of -50 ps, which moved the
-  hold delay from the cluster into the lane (lane run 25, first used by E9), the repair stage on the routed cluster (E10), and the hold cell trim at
-  the lane's page registers (lane run 26). The lane's `page_in` budget is 580 ps since lane run 28; no
-  cluster run has been built on its views yet. The 264 `page_in` ports stay without a port buffer for the
-  same reason.
-- Cluster hold, -0.3 ps at FF on two collector endpoints (E11), after the open trunk net was routed again on
-  M5 and delayed row 1's tree by 5.4 ps; the repair stage now repairs hold to 8 ps at the cluster.
-- Flat setup -70.2 ps at SS (E11 with lane run 27; -137.2 ps in E10), now on `page_in` into lane 3's page
-  registers. The string input path of E10 is no longer the worst since the lane inputs' 100 ps slew limit.
-- Cluster clocks: clock slew 76.5 ps at TT on 13 pins (`u_ring_reset.spine_reset_n[0]` the worst, E11),
-  on a net of a ring tree too small to get leaf buffers, routed on 157 um of M2 and M3. The tree stage now
-  gives far pins of such trees leaves of their own. Port register skew is met since the long branch of row
-  0's tree got a repeater.
-- Cluster electrical: one pin at 0.323 ns of slew (`u_distributor/place26559/A`, E11), passed by the repair
-  stage at 0.315 ns before its own route changed the wires beside it; the repair stage now holds slew to
-  0.304 ns. The 265 ports without a port buffer stay.
-- Cluster DRC: E11's M4.W.3 markers are the lane's own M4 via pads on the register file's VDD bars, which
-  merge with the SRAM pins that the lane's DRC draws and stand alone in the cluster's, which draws no SRAM
-  inside a hardened lane. The pending row starts with `tool:`. Since lane run 28 the macro straps end clear
-  of the bars, and `make sram-pin-pads` finds no marker on the lane's GDS with or without the pins (36
-  without them in run 27).
-- Cluster routing: sign-off's routing check finds one M6 spacing violation between the trunk net
-  `clk_trunk_9` and a collector net in E11, made by the repair stage's route, which checks the trunk's wide
-  paths against the narrow spacing and did not count it. The trunk's wide segments are now drawn as shapes
-  after the detailed route.
-- The repair stage's route left the clock trunk net `clk_trunk_8` open in E11 with no violation reported.
-  Its route sessions now find open nets by extraction and route them again, at both levels; why the route
-  opened a net that it had no reason to touch is not known.
+- Cluster setup, -58.6 ps at SS on 8 endpoints (E12, TNS -0.17 ns): a collector path from station 0's
+  `control_out[2]` on row 0's tree to `bank_reserved[2]` on the spine's tree, through a `HB4xp67` hold
+  cell (116 ps at SS) that hold repair placed for the skew between those trees at FF. Not yet attempted.
+- Cluster `page_in`, -23.3 ps at SS on bit 106 of lanes 3 and 7 (E12; -45.6 ps on 189 endpoints in E11):
+  the lane's view carries the five delay cells that lane run 28's repair stage put on that bit, and the
+  next bit has margin in flat timing (+42.0 ps). Attempts: the lane's `page_in` minimum of -50 ps (lane run
+  25), the repair stage on the routed cluster (E10), the hold cell trim at the lane's page registers (lane
+  run 26), and the lane's 580 ps budget (lane run 28). The delay cell trim of the lane is the next step.
+  The `page_in` ports stay without a port buffer for the same reason.
+- Flat setup -59.3 ps at SS and flat hold -3.5 ps at FF (E12 with lane run 28): the collector path above,
+  and the lanes' shift-mode miss on the scan input of `res_out_data[69]`, seen in every copy.
+- Cluster electrical: one pin at 0.338 ns of slew (`u_distributor/steer_data[906]`, E12), which the repair
+  stage left against its 0.304 ns target, not traced; 73 ports without a port buffer (265 in E11).
+- Cluster clocks, routing and DRC are met since E12: the far pins of trees without leaf buffers get leaves,
+  the trunk's wide segments are drawn as shapes after the detailed route, and the lane's macro straps end
+  clear of the register file's bars. The repair stage's route sessions find open nets by extraction and
+  route them again at both levels; E12 had none. Why E11's route opened `clk_trunk_8` is not known.
 - IR: the top's figure is taken with each lane's current drawn at the middle of its supply pins, so it also
   holds the lanes' own M5 drop, which the lane's figure counts as well (specification, section Power).
 - Collector: every pair passes a station (design review, section South pair station and reset tree). The
@@ -169,7 +156,7 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `make scan-shift-lane scan-shift-cluster` | shifts a pattern through every chain of the final netlists |
 | `make reset-x-lane reset-x-cluster` | four-state reset simulation of the final netlists in Icarus |
 | `make latency-cluster` | counts each latency of the specification on the final netlists |
-| `make slvt-share outline flat-timing ir-sum sram-pin-pads` | SLVT share, utilization, outline and channels, flat timing with parasitics, the two levels' IR drop added, and the M4 width rule on the lane with its SRAM pins drawn |
+| `make slvt-share outline flat-timing ir-sum sram-pin-pads` | SLVT share, utilization, outline and channels, flat timing with parasitics, the two levels' IR drop added, and the M4 width rule on the lane with its SRAM pins drawn and without them |
 | `make collector-bench` | the collector alone with eight lane output queues: result order, grant rules and the bound on grants that pass a lane, then one run with the bound lowered to 7, which must fail |
 | `make flow-tests measure-bad reset-x-bad latency-bad scan-shift-broken lane-ir-sources-bad` | show that each own check rejects its bad input |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
