@@ -162,5 +162,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit 1c1d832, with an empty `HOME`, `.ci/run` passed 13 of 13 steps, `make ci` in 920 s on 15
-cores (0859161: 1,169 s, beside a cluster run). Later commits change this file, a run record and the pending list only.
+From a clean clone of commit 8097a5c, with an empty `HOME`, `.ci/run` passed 13 of 13 steps, `make ci` in 929 s on 15
+cores. Later commits change this file only.
