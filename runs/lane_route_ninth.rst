@@ -139,9 +139,12 @@ tree 5, global route and its repairs 18, detailed route 55, repair stage
 Not done
 --------
 
-The repair stage was not run a second time on this route, so the delay
-cell trim and a repair timed on complete parasitics remain untried in a
-build. The lane's merge loop still misses by about 16 ps.
+The repair stage starts from the route stage's database each time it
+runs, so running it again with the delay cells counted in the trim would
+repeat this run: the five cells on ``page_in[106]`` do not exist until the
+stage's own hold repair adds them. A second repair round on the repaired
+and extracted database, which the flow does not have yet, is what would
+reach them. The lane's merge loop still misses by about 16 ps.
 
 A split of the SRAM clock leaf was tried on a copy of this build, at the
 tree and global-route stages only, and is kept off the flow (branch

@@ -98,7 +98,8 @@ Each item names its best figure, what limits it, and the attempts made on it.
   the repair stage times the nets that it changes without extracted parasitics, so it put five delay cells
   on `page_in[106]` (66.7 ps of hold slack once extracted) and left `page_in[3]` 13.5 ps short of hold at
   FF. Counting delay cells as hold buffers in the trim takes three of the five out on the sign-off
-  parasitics (timed, not built). The merge loop has missed since run 9. Attempts: the compare moved into a
+  parasitics (timed, not built); since the repair stage starts again from the route stage's database, the
+  trim can only reach its own delay cells in a second repair round, which the flow does not have yet. The merge loop has missed since run 9. Attempts: the compare moved into a
   register (run 11, -903 ps, undone), setup repair at placement (run 13), the clock gate balance (run 25),
   and the repair stage on the routed lane with the hold cell trim (runs 24 to 28). A look-ahead merge,
   which takes the 116-bit compare out of the loop, is the change left; it needs the RTL, bench, mutants and
