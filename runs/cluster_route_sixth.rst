@@ -57,8 +57,15 @@ LVS, parasitics, IR drop    pass                        pass
 
 The worst setup path runs from station 0's ``control_out[2]`` to the
 collector's ``bank_reserved[2]``, from row 0's tree to the spine's tree at
-the banks, and passes a ``HB4xp67`` hold cell (116 ps at SS) that hold
-repair placed for the skew between those trees at FF. The report's other
+the banks, and passes a ``HB4xp67`` hold cell (``u_collector/hold33342``,
+116 ps at SS) on a net that fans out to seven loads. The hold path that
+needs it ends at ``bank_owner[30]``, which keeps 45.0 ps of hold slack at
+FF through it, so a smaller delay cell there, or the cell moved onto that
+branch alone, would give the setup path back most of the 116 ps. Note that
+``hold_cells_trim`` checks hold only at the setup path's own endpoint when
+it swaps such a cell, so it cannot be trusted with a cell on a shared net
+as it stands; this was read from the sign-off parasitics after the run and
+not tried. The report's other
 failing paths end at lane 3's and lane 7's ``page_in[106]`` (-23.3 ps),
 whose view carries the five delay cells that lane run 28's repair stage
 put on that bit (run record *Lane run 28*), and at the collector's

@@ -115,7 +115,9 @@ Each item names its best figure, what limits it, and the attempts made on it.
   record *Lane build 28a*).
 - Cluster setup, -58.6 ps at SS on 8 endpoints (E12, TNS -0.17 ns): a collector path from station 0's
   `control_out[2]` on row 0's tree to `bank_reserved[2]` on the spine's tree, through a `HB4xp67` hold
-  cell (116 ps at SS) that hold repair placed for the skew between those trees at FF. Not yet attempted.
+  cell (116 ps at SS) on a net with seven loads. The hold path that needs it ends at `bank_owner[30]`,
+  with 45.0 ps of hold slack at FF, so a smaller cell or one on that branch alone would give most of the
+  116 ps back. Not yet attempted.
 - Cluster `page_in`, -23.3 ps at SS on bit 106 of lanes 3 and 7 (E12; -45.6 ps on 189 endpoints in E11):
   the lane's view carries the five delay cells that lane run 28's repair stage put on that bit, and the
   next bit has margin in flat timing (+42.0 ps). Attempts: the lane's `page_in` minimum of -50 ps (lane run
