@@ -149,7 +149,7 @@ measure-bad-flat:
 	  tclsh $(MEASURE_CASE_TCL)/spef_drop_nets.tcl
 	@$(call measure_expect,flat_dropped_nets,^FAIL parasitics:,$(call measure_lane_flat,$(MEASURE_CASES)/lane_dropped.spef))
 
-# SRAM pin pads: the lane without its SRAM pins
+# SRAM pin pads: the lane without its SRAM pins and with one lone via pad
 measure-bad-pads:
 	@$(call measure_expect,pads_lone,^FAIL sram_pin_pads: M4.W.3 on the lane without its,\
 	  $(measure_pads) --work $(MEASURE_CASES)/sram_pin_pads --no-pins --lone-pad)

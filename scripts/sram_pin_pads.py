@@ -100,14 +100,14 @@ def main():
     if not args.no_pins:
         metal += pins
 
-    # Add a lone via pad where no M4 is near
+    # Add a lone via pad with no M4 within 0.25 um
     if args.lone_pad:
         pad = None
         for step in range(4, 300):
             x = step * 0.5
-            trial = db.DBox(x, 0.1, x + 0.274, 0.196).to_itype(layout.dbu)
-            if metal.interacting(db.Region(trial.enlarged(1000, 1000))).is_empty():
-                pad = trial
+            trial = db.DBox(x, 0.1, x + 0.274, 0.196)
+            if metal.interacting(db.Region(trial.enlarged(0.25, 0.25).to_itype(layout.dbu))).is_empty():
+                pad = trial.to_itype(layout.dbu)
                 break
         if pad is None:
             fail("no free place for the lone pad along the south edge")

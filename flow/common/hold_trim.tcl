@@ -53,7 +53,7 @@ proc hold_cells_trim { margin count fast_cell } {
 }
 
 # Hold buffers that extraction shows to be more than hold needs
-# Hold repair on estimated parasitics can pad a path far past its need (lane
+# Hold repair on incomplete parasitics can pad a path far past its need (lane
 # run 28: five delay cells on page_in[106], -47.8 ps setup with 66.7 ps of
 # hold slack). On each path that misses setup, hold buffers (hold<N>) and
 # delay cells (route_hold_*, eco_hold_*) are taken out from the endpoint
