@@ -7,15 +7,30 @@
 # DRT-1231, or that leaves violations or open nets before the last, frees the
 # nets concerned and writes no 5_4_eco.odb, and the next routes them
 # (flow/common/eco_route.tcl).
+#   eco_round: $(1) level, $(2) round name, $(3) input database, $(4) mode
 ECO_ROUTE_ATTEMPTS = 5
-eco_commands = $(call orfs_run,$(1),$(CURDIR)/flow/common/eco_parasitics.tcl,5_4_eco_parasitics) && \
-    $(call orfs_run,$(1),$(CURDIR)/flow/common/eco.tcl,5_4_eco) $($(1)_ECO_SETTINGS) && \
+eco_round = $(call orfs_run,$(1),$(CURDIR)/flow/common/eco_parasitics.tcl,5_4_eco_parasitics_$(2)) ECO_INPUT=$(3) && \
+    $(call orfs_run,$(1),$(CURDIR)/flow/common/eco.tcl,5_4_eco_$(2)) $($(1)_ECO_SETTINGS) ECO_INPUT=$(3) ECO_MODE=$(4) ECO_ROUND=$(2) && \
     rm -f $($(1)_RESULTS)/5_4_eco.odb $($(1)_RESULTS)/5_4_eco_open.odb $($(1)_RESULTS)/5_4_eco_open_nets.txt && \
     for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-      $(call orfs_run,$(1),$(CURDIR)/flow/common/eco_route.tcl,5_4_eco_route_$$attempt) $($(1)_ECO_SETTINGS) \
+      $(call orfs_run,$(1),$(CURDIR)/flow/common/eco_route.tcl,5_4_eco_route_$(2)_$$attempt) $($(1)_ECO_SETTINGS) \
         ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) || break; \
       test ! -f $($(1)_RESULTS)/5_4_eco.odb || break; \
     done && test -f $($(1)_RESULTS)/5_4_eco.odb && \
+    mv $($(1)_RESULTS)/5_4_eco.odb $($(1)_RESULTS)/5_4_eco_$(2).odb
+
+# Rounds of the stage
+#   $(1) level; $(1)_ECO_ROUNDS lists each round's constraints, func or shift
+# The first round repairs the route stage's database. Each later round
+# starts from the one before, with the parasitics of its route: a round
+# times the nets that it changes without extracted parasitics, and in lane
+# run 28 the one round put five delay cells on page_in[106], which the
+# extracted route showed to be 66.7 ps more hold than the path needed. A
+# shift round repairs hold in scan shift alone (flow/common/eco.tcl).
+eco_round_input = $(if $(filter 1,$(2)),5_3_fillcell.odb,5_4_eco_r$(shell expr $(2) - 1).odb)
+eco_commands = $(foreach i,$(shell seq $(words $($(1)_ECO_ROUNDS))),\
+      $(call eco_round,$(1),r$(i),$(call eco_round_input,$(1),$(i)),$(word $(i),$($(1)_ECO_ROUNDS))) && ) \
+    cp $($(1)_RESULTS)/5_4_eco_r$(words $($(1)_ECO_ROUNDS)).odb $($(1)_RESULTS)/5_4_eco.odb && \
     cp $($(1)_RESULTS)/5_4_eco.odb $($(1)_RESULTS)/5_route.odb
 
 # The stage's input files, besides the level's own

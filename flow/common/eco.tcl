@@ -1,12 +1,25 @@
 # Timing repair on the routed database
 
-# One round on the routed and filled database: parasitics extracted in an
-# earlier session, design rule, setup and hold repair, legalization of the
-# changed cells alone, and global routing of the nets whose pins were
-# changed or moved. Their detailed route follows in sessions of its own
-# (eco_route.tcl).
+# One round on the routed and filled database (ECO_INPUT): parasitics
+# extracted in an earlier session, design rule, setup and hold repair,
+# legalization of the changed cells alone, and global routing of the nets
+# whose pins were changed or moved. Their detailed route follows in sessions
+# of its own (eco_route.tcl). A round in scan shift (ECO_MODE shift) times
+# the shift constraints (SHIFT_SDC) and repairs hold alone: every register
+# runs on scan_clk, and the paths into scan inputs, which the functional
+# constraints do not time, reach the margin. New cells are named after the
+# round (ECO_ROUND).
+set shift [expr { $::env(ECO_MODE) eq "shift" }]
+if { !$shift && $::env(ECO_MODE) ne "func" } {
+  utl::error FLW 58 "ECO_MODE is $::env(ECO_MODE), not func or shift"
+}
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+if { $shift } {
+  file copy -force $::env(SHIFT_SDC) $::env(RESULTS_DIR)/5_4_eco_shift.sdc
+  load_design $::env(ECO_INPUT) 5_4_eco_shift.sdc
+} else {
+  load_design $::env(ECO_INPUT) 5_route.sdc
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -62,37 +75,53 @@ foreach inst [$block getInsts] {
 # the router takes the merged net as changed.
 source $::env(COMMON_FLOW)/hold_cells.tcl
 source $::env(COMMON_FLOW)/hold_trim.tcl
-set trimmed [hold_cells_trim $::env(ECO_HOLD_MARGIN) 2000 BUFx2_ASAP7_75t_L]
-puts "ECO: $trimmed hold cells swapped for buffers on paths that miss setup"
-set removed [hold_buffers_remove $::env(ECO_HOLD_MARGIN) 2000]
-puts "ECO: $removed hold buffers taken out on paths that miss setup"
-report_state "after hold cell trim"
+set ::hold_trim_loads {}
+if { !$shift } {
+  set trimmed [hold_cells_trim $::env(ECO_HOLD_MARGIN) 2000 \
+    {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}]
+  puts "ECO: $trimmed hold cells swapped for faster cells on paths that miss setup"
+  set removed [hold_buffers_remove $::env(ECO_HOLD_MARGIN) 2000]
+  puts "ECO: $removed hold buffers taken out on paths that miss setup"
+  report_state "after hold cell trim"
+}
 
 # Repair design rules, setup and hold
+# A load that was itself removed later is skipped, because that removal
+# recorded its own load.
 remove_fillers
 global_route -start_incremental
 foreach load $::hold_trim_loads {
   lassign $load inst_name pin_name
-  set term [[$block findInst $inst_name] findITerm $pin_name]
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    continue
+  }
+  set term [$inst findITerm $pin_name]
   set net [$term getNet]
   $term disconnect
   $term connect $net
 }
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+if { !$shift } {
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+}
 hold_repair -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
 
 # Delay cells where hold repair left endpoints short (RSZ-0064)
-lassign [hold_cells_ahead [hold_failing_pins 2000] $::env(ECO_HOLD_DELAY_CELL) eco_hold] added removed
+lassign [hold_cells_ahead [hold_failing_pins 2000] $::env(ECO_HOLD_DELAY_CELL) \
+  eco_hold_$::env(ECO_ROUND)] added removed
 puts "ECO: $added delay cells ahead of hold endpoints, $removed taken out for setup"
 
 # Buffer the drivers still over the slew limit (see the script)
 # In lane run 26, design-rule repair on the extracted route left 12 pins
 # over the limit; the worst, at 0.365 ns before it and 0.360 ns after, were
 # the loads of one NAND2x2 driving five cells in u_rewrite.
-source $::env(COMMON_FLOW)/slew_drivers.tcl
-puts "ECO: [buffer_slow_drivers $::env(ECO_SLEW_BUFFER) eco_slew] buffers at slow drivers"
+if { !$shift } {
+  source $::env(COMMON_FLOW)/slew_drivers.tcl
+  puts "ECO: [buffer_slow_drivers $::env(ECO_SLEW_BUFFER) eco_slew_$::env(ECO_ROUND)] buffers at slow drivers"
+}
+report_state "after repair, before route"
 
 # Legalize new and resized cells alone
 # Unchanged cells are locked, so that their wiring stays valid.

@@ -1,7 +1,7 @@
-# Parasitics of the routed database
+# Parasitics of the routed database of one repair round
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 
 # Extract and write them, leaving the database unwritten
 # Extraction orders every net's wiring anew in memory and drops the detailed

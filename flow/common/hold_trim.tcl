@@ -3,12 +3,15 @@
 # Hold cells that extraction shows to be slower than hold needs
 # Hold repair on estimated parasitics can pad a path well past its need, so
 # that the extracted route misses setup with hold to spare. On each path that
-# misses setup, the hold repair's delay cells are swapped for the given fast
-# buffer, from the endpoint back, and a swap that leaves the endpoint short of the
-# hold margin is undone. The cells keep their nets, so that the incremental
-# global route is not disturbed. Returns the cells swapped.
-proc hold_cells_trim { margin count fast_cell } {
-  set fast [lindex [get_lib_cells */$fast_cell] 0]
+# misses setup, the hold repair's delay cells are swapped, from the endpoint
+# back, for the fastest of the given cells (listed fastest first) that keeps
+# the worst hold slack through the cell at the margin; a cell for which none
+# does keeps its own. The worst slack through the cell covers every endpoint
+# that the cell's net reaches: in cluster run E12, a HB4xp67 on a net with
+# seven loads sat on the worst setup path and held another endpoint's hold.
+# The cells keep their nets, so that the incremental global route is not
+# disturbed. Returns the cells swapped.
+proc hold_cells_trim { margin count fast_cells } {
   set endpoints {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count $count \
       -endpoint_path_count 1 -slack_max 0] {
@@ -37,15 +40,27 @@ proc hold_cells_trim { margin count fast_cell } {
       }
       set cell [get_cells $name]
       set master [get_property $cell liberty_cell]
-      if { ![string match HB*xp67* [get_property $master name]] } {
+      set master_name [get_property $master name]
+      if { ![string match HB*xp67* $master_name] } {
         continue
       }
-      replace_cell $cell $fast
-      set hold [get_property $endpoint slack_min]
-      if { $hold ne "INF" && $hold < $margin } {
-        replace_cell $cell $master
-      } else {
+      set kept 0
+      foreach fast_name $fast_cells {
+        if { $fast_name eq $master_name } {
+          break
+        }
+        replace_cell $cell [lindex [get_lib_cells */$fast_name] 0]
+        set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set hold [get_property $output slack_min]
+        if { $hold ne "INF" && $hold >= $margin } {
+          set kept 1
+          break
+        }
+      }
+      if { $kept } {
         incr swapped
+      } else {
+        replace_cell $cell $master
       }
     }
   }
@@ -61,7 +76,8 @@ proc hold_cells_trim { margin count fast_cell } {
 # without the cell's fastest delay. Pin and arc properties are read rather
 # than a report through the cell, whose path filter makes remove_buffers
 # refuse it (RSZ-0097). Returns the cells removed, and leaves one former
-# load pin of each in ::hold_trim_loads.
+# load pin of each in ::hold_trim_loads, by the database's instance name,
+# which escapes the brackets that the timer's name leaves bare.
 proc hold_buffers_remove { margin count } {
   set block [ord::get_db_block]
   set endpoints {}
@@ -110,8 +126,8 @@ proc hold_buffers_remove { margin count } {
       remove_buffers $name
       if { [$block findInst $name] eq "NULL" } {
         incr removed
-        lappend ::hold_trim_loads [list [get_full_name [get_cells -of_objects $load]] \
-          [get_property $load lib_pin_name]]
+        set load_inst [sta::sta_to_db_inst [lindex [get_cells -of_objects $load] 0]]
+        lappend ::hold_trim_loads [list [$load_inst getName] [get_property $load lib_pin_name]]
       }
     }
   }
