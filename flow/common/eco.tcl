@@ -15,6 +15,7 @@ if { !$shift && $::env(ECO_MODE) ne "func" } {
 }
 source $::env(SCRIPTS_DIR)/load.tcl
 if { $shift } {
+  set ::clock_tree_built 1
   file copy -force $::env(SHIFT_SDC) $::env(RESULTS_DIR)/5_4_eco_shift.sdc
   load_design $::env(ECO_INPUT) 5_4_eco_shift.sdc
 } else {
@@ -39,6 +40,15 @@ if { [info exists ::env(ROUTE_LAYER_ADJUSTMENT)] } {
 # Read the routed parasitics for every corner
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
+}
+
+# Read the shift constraints again on the routed parasitics
+# The input and output delays count from the registers' mean clock arrival,
+# measured when the constraints are read, and the tree counts as built. Read
+# on the database alone, without that flag, the lane's third round in run 29
+# took them from an ideal clock and saw -291 ps of hold on 265 endpoints.
+if { $shift } {
+  read_sdc $::env(RESULTS_DIR)/5_4_eco_shift.sdc
 }
 
 source $::env(COMMON_FLOW)/eco_report.tcl
