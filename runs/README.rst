@@ -56,6 +56,7 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 27   leftovers rerouted       routed, GDS, sign-off     -22.5   -426    -1.9   0         0    7,823      52.3 %       lane_route_eighth
 28a  clock leaves             global route, repaired    -0.3    -0.3    -10.5  0                                      lane_clock_leaves
 28   page budget 580, leaves  routed, GDS, sign-off     -47.8   -1,113  -13.5  0         0    7,820      52.3 %       lane_route_ninth
+29   repair stage in rounds   routed, GDS, sign-off     -17.0   -491    -12.8  0         0    7,821      52.3 %       lane_route_tenth
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
