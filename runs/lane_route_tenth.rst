@@ -94,11 +94,11 @@ the shift round now does, would time the page bus as sign-off does; this
 was not built.
 
 The 22 slew pins at SS are seven SRAM clock buffer inputs on
-``clknet_leaf_6_clk`` (0.34 to 0.46 ns), and the loads of the two buffers
-that the second round put at slow drivers. ``eco_slew_r2_1`` drives 15
-loads, scan enables of the confirm unit and three buffers (``place9798``,
-``place9799``, ``place9802``), and ``eco_slew_r2_0`` drives
-``u_back/_4120_/A1``. Such a buffer goes at the driver and takes over the
+``clknet_leaf_6_clk`` (0.37 to 0.46 ns), and loads of the two buffers that
+the second round put at slow drivers. ``eco_slew_r2_1`` drives 15 loads,
+of which 14 are over (0.32 to 0.36 ns): scan enables of the confirm unit
+and four buffers (``place9798`` to ``place9802``). ``eco_slew_r2_0``
+drives ``u_back/_4120_/A1`` (0.41 ns). Such a buffer goes at the driver and takes over the
 whole net, and its new net is timed without extracted parasitics in the
 round that adds it, so the last functional round can leave its loads over
 the limit. The lookup unit's net of run 28 is no longer over.

@@ -24,14 +24,12 @@ from synthesis in one build folder at commits whose stage stamps equal those of 
 runs and the own checks. Release 1.0 (commit d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the
 last release (run record *Release 1.0*).
 
-- Lane, run 28: the 580 ps `page_in` budget, leaf buffers and clock pins brought together at the tree stage,
-  macro straps clear of the register file's bar ends, hold repair in scan shift, and the repair stage's
-  open-net check and hold buffer trim. Sign-off gives SIGNOFF FAIL with 25 checks passing, only because the
-  pending row of the clock checks had not been removed: port register skew (33.5 ps) and clock slew
-  (39.2 ps) now pass. Routing, DRC, LVS and IR drop (0.46%, an estimate) pass, and the lane's GDS has no
-  M4.W.3 pad with or without the SRAM pins. Open: setup -47.8 ps at SS and hold -13.5 ps at FF on page bus
-  bits, shift-mode hold -3.5 ps, and 29 pins over the slew limit (up to 0.461 ns, the SRAM clock leaf) (run
-  record *Lane run 28*).
+- Lane, run 29: run 28's route with the repair stage run again in three rounds, two functional and one in
+  scan shift, each on the extracted route of the one before. Sign-off gives SIGNOFF OPEN with 26 checks
+  passing: clocks, routing, DRC, LVS and IR drop (0.46%, an estimate) pass, and shift-mode hold is met.
+  Open: setup -17.0 ps at SS (the merge unit's compare loop, 118 endpoints), hold -12.8 ps at FF on
+  `page_in[3]`, and 22 pins over the slew limit (up to 0.461 ns, the SRAM clock leaf and two slew buffers of
+  the last functional round) (run record *Lane run 29*).
 - Cluster, run E12 on the views of lane run 28: clock slew, port register skew, routing, LVS, parasitics and
   IR drop pass, and hold is met in every mode. Open: setup -58.6 ps at SS on 8 endpoints (TNS -0.17 ns; a
   collector path through a hold cell between two trees, and `page_in[106]` of lanes 3 and 7 at -23.3 ps,
