@@ -119,9 +119,11 @@ $(eval $(call flow_stage,cluster,route,grt,$(cluster_COMMON) flow/dict_cluster/r
 cluster_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_HOLD_BUFFER_PERCENT=20 \
     ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L \
     ECO_HOLD_DELAY_CELL=HB1xp67_ASAP7_75t_L ECO_ROUTE_END_ITERATION=30
-# Two functional rounds, the second on the first's extracted route: hold in
-# scan shift is met at sign-off without a round of its own (E12).
-cluster_ECO_ROUNDS = func func
+# One functional round: hold in scan shift is met at sign-off without a round
+# of its own (E12), and in E13 a second round stopped in hold repair with
+# RSZ-0074, a net whose route from the first round's guides reached one of
+# its two pins.
+cluster_ECO_ROUNDS = func
 cluster_eco_COMMANDS = $(call eco_commands,cluster)
 $(eval $(call flow_stage,cluster,eco,route,$(ECO_FILES) flow/dict_cluster/route.mk flow/dict_cluster/trunk_guides.tcl,$(cluster_SETTINGS) \
     $(cluster_ECO_SETTINGS) ECO_ROUNDS='$(cluster_ECO_ROUNDS)',cluster_eco_COMMANDS))
