@@ -13,14 +13,26 @@ set shift [expr { $::env(ECO_MODE) eq "shift" }]
 if { !$shift && $::env(ECO_MODE) ne "func" } {
   utl::error FLW 58 "ECO_MODE is $::env(ECO_MODE), not func or shift"
 }
-source $::env(SCRIPTS_DIR)/load.tcl
-if { $shift } {
-  set ::clock_tree_built 1
-  file copy -force $::env(SHIFT_SDC) $::env(RESULTS_DIR)/5_4_eco_shift.sdc
-  load_design $::env(ECO_INPUT) 5_4_eco_shift.sdc
-} else {
-  load_design $::env(ECO_INPUT) 5_route.sdc
+# Load the database and its routed parasitics, then the constraints
+# The port delays count from the registers' mean clock arrival, which the
+# constraints measure when they are read with the tree built, as sign-off
+# reads them. The flow's written constraints keep the reference register
+# chosen at an earlier stage: in lane run 29 they put page_in[3]'s hold at
+# FF about 18 ps from sign-off's, and in shift mode, read without the tree,
+# -291 ps from it.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
 }
+set ::clock_tree_built 1
+if { $shift } {
+  read_sdc $::env(SHIFT_SDC)
+} else {
+  read_sdc $::env(SDC_FILE)
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -35,20 +47,6 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 if { [info exists ::env(ROUTE_LAYER_ADJUSTMENT)] } {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     $::env(ROUTE_LAYER_ADJUSTMENT)
-}
-
-# Read the routed parasitics for every corner
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
-}
-
-# Read the shift constraints again on the routed parasitics
-# The input and output delays count from the registers' mean clock arrival,
-# measured when the constraints are read, and the tree counts as built. Read
-# on the database alone, without that flag, the lane's third round in run 29
-# took them from an ideal clock and saw -291 ps of hold on 265 endpoints.
-if { $shift } {
-  read_sdc $::env(RESULTS_DIR)/5_4_eco_shift.sdc
 }
 
 source $::env(COMMON_FLOW)/eco_report.tcl
@@ -170,5 +168,5 @@ foreach net [$block getNets] {
 puts "ECO: [llength $locked] cells held, $rerouted nets to route again"
 
 # Route the changed nets globally and write the database for detailed routing
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$::env(ECO_ROUND).rpt
 write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
