@@ -168,5 +168,9 @@ foreach net [$block getNets] {
 puts "ECO: [llength $locked] cells held, $rerouted nets to route again"
 
 # Route the changed nets globally and write the database for detailed routing
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$::env(ECO_ROUND).rpt
+# Overflow is allowed and left to the detailed route: on lane run 29's second
+# round database, a third round's 59 nets stopped with GRT-0116 on one unit
+# of overflow on M3 of one tile.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$::env(ECO_ROUND).rpt
 write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
