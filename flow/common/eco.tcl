@@ -13,6 +13,7 @@ set shift [expr { $::env(ECO_MODE) eq "shift" }]
 if { !$shift && $::env(ECO_MODE) ne "func" } {
   utl::error FLW 58 "ECO_MODE is $::env(ECO_MODE), not func or shift"
 }
+
 # Load the database and its routed parasitics, then the constraints
 # The port delays count from the registers' mean clock arrival, which the
 # constraints measure when they are read with the tree built, as sign-off
