@@ -152,6 +152,23 @@ to 56.7 fF, which delayed its other loads by 3 to 60 ps, among them the
 forward unit's gated tree, and gave the new hold misses. The leaf has to be
 split where the tree is built and balanced, not after routing.
 
+Source constraints in the repair stage
+--------------------------------------
+
+After the run, the repair session was changed to read the source
+constraints on its extracted parasitics with the tree counted as built, as
+sign-off reads them (commit 5712d5d), and run by hand on a copy of the
+second round's database. It read -17.0 ps setup and -13.7 ps hold at the
+start, against sign-off's -17.0 ps and -12.8 ps at FF, where the written
+constraints had read +5.0 ps of hold. Its repair put 16 delay cells ahead
+of 11 page register inputs and ended at +6.3 ps setup and +0.2 ps hold
+before routing. The incremental global route of its 59 nets then stopped
+with GRT-0116 on one unit of M3 overflow in one tile, as the first attempt
+at the shift round had on the same database with 2,400 nets. With
+``-allow_congestion`` (commit b81437f) the session ends with GRT-0115 and
+writes its database. Neither change has been through a detailed route or
+a build yet.
+
 Not done
 --------
 
