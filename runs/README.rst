@@ -158,6 +158,7 @@ E10a  mesh 13.44 um, shift    global route, repaired      -35.0   -3,275    8.0 
 E10   views of lane run 26    routed, GDS, sign-off       -39.6   -3,406    4.9    0         26   4,816      cluster_route_fourth
 E11   views of lane run 27    routed, GDS, sign-off       -45.6   -4,374    -0.3   0         14   4,906      cluster_route_fifth
 E12   views of lane run 28    routed, GDS, sign-off       -58.6   -173      8.0    0         0    5,134      cluster_route_sixth
+E13   views of lane run 29    routed, GDS, sign-off       -12.0   -105      7.2    0         0    5,103      cluster_route_seventh
 ====  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
 E4's figures are the tree stage's own. E6's come from a timing run on

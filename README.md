@@ -9,7 +9,7 @@ the sorted dictionary, the rows' sorted IDs and a status word. Each lane holds t
 
 ![Routed lane](doc/images/lane_routed.png)
 
-Routed lane run 28, drawn by `make lane-routed-picture` at commit 2eee2f5: macros in blue, standard-cell rows in sand (khaki where logic is dense), and M4 and M5 signal wiring in orange and purple, shaded by density.
+Routed lane run 29, drawn by `make lane-routed-picture` at commit b46ef00: macros in blue, standard-cell rows in sand (khaki where logic is dense), and M4 and M5 signal wiring in orange and purple, shaded by density.
 
 The design is described in the *Maxixe-DICT specification* ([doc/specification.rst](doc/specification.rst)), its ports
 and registers in *Maxixe-DICT interface* ([doc/interface.rst](doc/interface.rst)), the review of the plan in
@@ -19,10 +19,11 @@ and registers in *Maxixe-DICT interface* ([doc/interface.rst](doc/interface.rst)
 
 ## Status
 
-The design is not signed off. The newest build is lane run 28 and cluster run E12 on its views, both rebuilt
-from synthesis in one build folder at commits whose stage stamps equal those of c27f030, with their sign-off
-runs and the own checks. Release 1.0 (commit d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the
-last release (run record *Release 1.0*).
+The design is not signed off. The newest build is lane run 29 and cluster run E13 on its views, in one build
+folder whose stage stamps equal those of commit 323ad9d, with their sign-off runs and the own checks. Later
+commits change the repair stage's script and the lane's merge unit, so both levels rebuild from there (see
+Open items). Release 1.0 (commit d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last release
+(run record *Release 1.0*).
 
 - Lane, run 29: run 28's route with the repair stage run again in three rounds, two functional and one in
   scan shift, each on the extracted route of the one before. Sign-off gives SIGNOFF OPEN with 26 checks
@@ -30,13 +31,14 @@ last release (run record *Release 1.0*).
   Open: setup -17.0 ps at SS (the merge unit's compare loop, 118 endpoints), hold -12.8 ps at FF on
   `page_in[3]`, and 22 pins over the slew limit (up to 0.461 ns, the SRAM clock leaf and two slew buffers of
   the last functional round) (run record *Lane run 29*).
-- Cluster, run E12 on the views of lane run 28: clock slew, port register skew, routing, LVS, parasitics and
-  IR drop pass, and hold is met in every mode. Open: setup -58.6 ps at SS on 8 endpoints (TNS -0.17 ns; a
-  collector path through a hold cell between two trees, and `page_in[106]` of lanes 3 and 7 at -23.3 ps,
-  against -45.6 ps on 189 endpoints in E11), one pin at 0.338 ns of slew, and 73 ports without a port
-  buffer (run record *Cluster run E12*).
-- Own checks on lane run 28 and E12: scan shift (every chain of both levels), four-state reset, latency,
-  SLVT share, outline and channels, and the SRAM pin pads (with and without the pins) pass.
+- Cluster, run E13 on the views of lane run 29: routing, DRC, LVS, parasitics, IR drop and slew pass, and
+  hold is met in every mode. Sign-off gives SIGNOFF FAIL with 25 checks passing: port register skew is
+  50.2 ps on one of 765 registers (limit 47.2 ps). Open: setup -12.0 ps at SS on 14 endpoints (TNS
+  -0.11 ns, a collector path between two trees) and 73 ports without a port buffer (run record *Cluster run
+  E13*).
+- Own checks on lane run 29 and E13: scan shift (every chain of both levels), four-state reset, latency,
+  SLVT share, outline and channels, the IR sum, the SRAM pin pads and flat hold pass; flat setup fails at
+  -17.0 ps, the lanes' merge loop.
 
 RTL freeze: the RTL and models were frozen at commit 63f5b14. A later RTL change needs a reason from a report, a
 review or a failing test, cited in its commit message. Coverage runs in CI from this point.
@@ -45,21 +47,20 @@ review or a failing test, cited in its commit message. Coverage runs in CI from 
 |---|---|
 | Specification, interface, review table, lane budgets | written (`doc/`); outlines at RTL freeze derived in the specification |
 | Reference model and generated cases | done, 36 model tests pass |
-| RTL of lane and spine, `NET_WIDTH` = 2 | complete, frozen at 63f5b14 |
-| Lane and cluster benches, coverage, mutants | pass on the RTL and on both levels' netlists (sign-off's bench and gatesim, lane run 28 and cluster run E12) |
+| RTL of lane and spine, `NET_WIDTH` = 2 | complete, frozen at 63f5b14; the lane's merge unit changed since to a look-ahead compare (run record *Lane run 30*), not yet built past placement |
+| Lane and cluster benches, coverage, mutants | pass on the RTL and on both levels' netlists (sign-off's bench and gatesim, lane run 29 and cluster run E13) |
 | Constraints by mode (`func`, `shift`) at both levels | written; `signoff run --early` passes at both levels |
-| Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of both levels' final netlists (lane run 28 and cluster run E12) |
-| Lane clock trees | built; SRAM clock pins hung on the register tree ahead of its mean; ring tree delayed to the core tree's mean for shift mode; leaf buffers and clock pins brought together; clock slew and port register skew met (run 28) |
-| Lane routing | run 28: no global-route overflow, no router violation after the repair stage, DRC clean, no M4.W.3 pad with or without the SRAM pins, GDS and views at three corners |
-| Cluster clock trees and routing | run E12: trunk on M6 and M7 with its wide segments drawn as shapes, leaves and repeaters for far clock pins, repair on the routed database with its open-net check, no router violation, DRC clean, GDS merged with the lane's; clocks met, setup open |
-| Full `signoff run` | lane run 28 SIGNOFF FAIL (25 passed; stale clocks row, since removed) and cluster run E12 SIGNOFF FAIL (24 passed; stale clocks and routing rows, since removed); release 1.0: lane run 25 OPEN, cluster run E9 FAIL |
-| Own checks on final netlists | lane run 28 and E12: scan shift, four-state reset, latency, outline, SLVT share, SRAM pin pads and IR sum pass; flat setup and flat hold fail |
+| Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of both levels' final netlists (lane run 29 and cluster run E13) |
+| Lane clock trees | built; SRAM clock pins hung on the register tree ahead of its mean; ring tree delayed to the core tree's mean for shift mode; leaf buffers and clock pins brought together; clock slew and port register skew met (runs 28 and 29) |
+| Lane routing | run 29: no global-route overflow, no router violation after the repair stage's three rounds, DRC clean, no M4.W.3 pad with or without the SRAM pins, GDS and views at three corners |
+| Cluster clock trees and routing | run E13: trunk on M6 and M7 with its wide segments drawn as shapes, leaves and repeaters for far clock pins, repair on the routed database with its open-net check, no router violation, DRC clean, GDS merged with the lane's; clock slew met, port register skew 50.2 ps on one register, setup open |
+| Full `signoff run` | lane run 29 SIGNOFF OPEN (26 passed) and cluster run E13 SIGNOFF FAIL (25 passed; port register skew, row added since); release 1.0: lane run 25 OPEN, cluster run E9 FAIL |
+| Own checks on final netlists | lane run 29 and E13: scan shift, four-state reset, latency, outline, SLVT share, SRAM pin pads, IR sum and flat hold pass; flat setup fails |
 
 ## Targets and measured results
 
-Figures come from lane run 28 and cluster run E12 on its views, built in one build folder at commits whose
-stage stamps equal those of c27f030, with their sign-off runs and the own checks, unless the row names
-another run. Sign-off figures use extracted parasitics and the kit's typical-only SRAM views with a 10%
+Figures come from lane run 29 and cluster run E13 on its views, in one build folder whose stage stamps equal
+those of commit 323ad9d, with their sign-off runs and the own checks, unless the row names another run. Sign-off figures use extracted parasitics and the kit's typical-only SRAM views with a 10%
 derate, so every timing and power figure that passes through an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -67,21 +68,21 @@ derate, so every timing and power figure that passes through an SRAM is an estim
 | Full stripe, 4,096 rows, 256 distinct | at most 10,500 cycles | lane 10,298, cluster 10,306 (far pair) | lane and cluster bench `workload` |
 | Result rate, three or more lanes streaming | at least 1.4 results per cycle | three lanes 1.633, eight lanes 1.527 | cluster bench `three_lanes`, `eight_lanes` at commit 348d0c7 (every pair through a station; 1.679 and 1.610 before, run record *Cluster result rate*) |
 | `NET_WIDTH` nearest 25,000 lane cells | 2, 4 or 8 | 2 (45,201 cells; 49,408 at 4, 55,905 at 8) | run record *Lane sort network width* |
-| Lane cells | ceiling 50,000 (synthesized) | 45,189 synthesized | lane run 28, sign-off |
-| Spine cells | ceiling 30,000 | 20,961 synthesized | cluster run E12, sign-off |
-| Lane outline | 35,510 to 36,230 um2 | 35,869 um2 (154.656 x 231.930 um), utilization 52.3% | lane run 28, sign-off and `make outline` |
-| Cluster channels | at most 12 um | 9.990 um, columns mirrored (`make outline` passes) | cluster run E12 |
-| Lane setup at SS, hold at FF | 0 | -47.8 ps at SS, -13.5 ps at FF, -3.5 ps in shift mode at FF (sign-off) | lane run 28 |
-| Cluster setup and hold | 0 | -58.6 ps at SS on 8 endpoints, hold met (sign-off) | cluster run E12 |
-| Clock slew at TT, port register skew on `clk` at SS | 60 ps, 47.2 ps | lane 39.2 ps and 33.5 ps, cluster 46.7 ps and 42.8 ps (sign-off) | lane run 28, cluster run E12 |
-| Flat timing with parasitics | met | setup -59.3 ps at SS (collector), hold -3.5 ps at FF (lane scan input) (`make flat-timing` fails, estimate) | E12 with lane run 28 |
-| Routing | no violation | lane and cluster 0 router violations, DRC decks clean at both levels | lane run 28, cluster run E12 |
-| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 0.46%, cluster 1.78% (VDD) and 1.58% (VSS), sum 2.24% (`make ir-sum` passes) (sign-off, estimates) | lane run 28, cluster run E12 |
-| SLVT share | at most 35% | lane 14.9%, spine 10.8%, cluster with lanes 14.6% (`make slvt-share`) | lane run 28, cluster run E12 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 28 and 18 | sign-off of lane run 28 and cluster run E12 |
-| Latency, strings in, results out, page bus | 6, 6 and 7 cycles, halves equal | strings 4, results 3, page bus 4 in each half | `make latency-cluster` on E12 |
-| Scan chains | every chain shifts | 2 of 2 lane chains and 18 of 18 cluster chains pass (longest 9,978 flops) | `make scan-shift-lane scan-shift-cluster` on lane run 28 and E12 |
-| Reset, no control output unknown | none unknown | none unknown in either level | `make reset-x-lane reset-x-cluster` on lane run 28 and E12 |
+| Lane cells | ceiling 50,000 (synthesized) | 45,189 synthesized | lane run 29, sign-off |
+| Spine cells | ceiling 30,000 | 20,961 synthesized | cluster run E13, sign-off |
+| Lane outline | 35,510 to 36,230 um2 | 35,869 um2 (154.656 x 231.930 um), utilization 52.3% | lane run 29, sign-off and `make outline` |
+| Cluster channels | at most 12 um | 9.990 um, columns mirrored (`make outline` passes) | cluster run E13 |
+| Lane setup at SS, hold at FF | 0 | -17.0 ps at SS, -12.8 ps at FF, shift mode met (sign-off) | lane run 29 |
+| Cluster setup and hold | 0 | -12.0 ps at SS on 14 endpoints, hold met (sign-off) | cluster run E13 |
+| Clock slew at TT, port register skew on `clk` at SS | 60 ps, 47.2 ps | lane 39.2 ps and 33.6 ps, cluster 39.2 ps and 50.2 ps on one register (sign-off) | lane run 29, cluster run E13 |
+| Flat timing with parasitics | met | setup -17.0 ps at SS (the lanes' merge loop), hold +2.8 ps at FF (`make flat-timing` fails, estimate) | E13 with lane run 29 |
+| Routing | no violation | lane and cluster 0 router violations, DRC decks clean at both levels | lane run 29, cluster run E13 |
+| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 0.46%, cluster 1.78% on the worst rail, sum 2.24% (`make ir-sum` passes) (sign-off, estimates) | lane run 29, cluster run E13 |
+| SLVT share | at most 35% | lane 14.9%, spine 10.7%, cluster with lanes 14.6% (`make slvt-share`) | lane run 29, cluster run E13 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 28 and 18 | sign-off of lane run 29 and cluster run E13 |
+| Latency, strings in, results out, page bus | 6, 6 and 7 cycles, halves equal | strings 4, results 3, page bus 4 in each half | `make latency-cluster` on E13 |
+| Scan chains | every chain shifts | 2 of 2 lane chains and 18 of 18 cluster chains pass (longest 9,978 flops) | `make scan-shift-lane scan-shift-cluster` on lane run 29 and E13 |
+| Reset, no control output unknown | none unknown | none unknown in either level | `make reset-x-lane reset-x-cluster` on lane run 29 and E13 |
 
 The netlist simulations are zero-delay with a 10 ps clock-to-output in the run-time flop and SRAM models.
 Without it the spine's deep clock tree raced the lanes' port registers (run record *First runs of the own
@@ -91,45 +92,42 @@ checks*).
 
 Each item names its best figure, what limits it, and the attempts made on it.
 
-- Lane setup, -47.8 ps at SS (run 28), on page bus bits, then the merge unit's compare loop at -15.7 ps.
-  The page bus paths sit in the window that the 580 ps `page_in` budget and its -50 ps minimum leave, and
-  the repair stage times the nets that it changes without extracted parasitics, so it put five delay cells
-  on `page_in[106]` (66.7 ps of hold slack once extracted) and left `page_in[3]` 13.5 ps short of hold at
-  FF. Counting delay cells as hold buffers in the trim takes three of the five out on the sign-off
-  parasitics (timed, not built); since the repair stage starts again from the route stage's database, the
-  trim can only reach its own delay cells in a second repair round, which the flow does not have yet. The merge loop has missed since run 9. Attempts: the compare moved into a
-  register (run 11, -903 ps, undone), setup repair at placement (run 13), the clock gate balance (run 25),
-  and the repair stage on the routed lane with the hold cell trim (runs 24 to 28). A look-ahead merge,
-  which takes the 116-bit compare out of the loop, is the change left; it needs the RTL, bench, mutants and
-  equivalence again.
-- Lane shift-mode hold, -3.5 ps at FF on one scan input (run 28), after the shift-mode hold repair that
-  the lane now runs after its global-route repair (-1.9 ps on another path in run 27).
-- Lane electrical, 29 pins over 0.32 ns at SS (run 28): the inputs of the SRAM clock buffers on one leaf of
-  the macro tree, one `BUFx12f` driving 13 of them over about 550 um of wire (up to 0.461 ns), and twelve
-  loads of one lookup unit net. Run 27's leaf had 81 fF of wire against 102 fF and no pin over 0.316 ns.
-  The leaf needs splitting near the SRAMs at the tree stage.
-- Lane clocks are met since run 28: port register skew 33.5 ps and clock slew 39.2 ps, after leaf buffers
-  and clock pins were brought together and the buffers across macros kept at their driver's depth (run
-  record *Lane build 28a*).
-- Cluster setup, -58.6 ps at SS on 8 endpoints (E12, TNS -0.17 ns): a collector path from station 0's
-  `control_out[2]` on row 0's tree to `bank_reserved[2]` on the spine's tree, through a `HB4xp67` hold
-  cell (116 ps at SS) on a net with seven loads. The hold path that needs it ends at `bank_owner[30]`,
-  with 45.0 ps of hold slack at FF, so a smaller cell or one on that branch alone would give most of the
-  116 ps back. Not yet attempted.
-- Cluster `page_in`, -23.3 ps at SS on bit 106 of lanes 3 and 7 (E12; -45.6 ps on 189 endpoints in E11):
-  the lane's view carries the five delay cells that lane run 28's repair stage put on that bit, and the
-  next bit has margin in flat timing (+42.0 ps). Attempts: the lane's `page_in` minimum of -50 ps (lane run
-  25), the repair stage on the routed cluster (E10), the hold cell trim at the lane's page registers (lane
-  run 26), and the lane's 580 ps budget (lane run 28). The delay cell trim of the lane is the next step.
-  The `page_in` ports stay without a port buffer for the same reason.
-- Flat setup -59.3 ps at SS and flat hold -3.5 ps at FF (E12 with lane run 28): the collector path above,
-  and the lanes' shift-mode miss on the scan input of `res_out_data[69]`, seen in every copy.
-- Cluster electrical: one pin at 0.338 ns of slew (`u_distributor/steer_data[906]`, E12), which the repair
-  stage left against its 0.304 ns target, not traced; 73 ports without a port buffer (265 in E11).
-- Cluster clocks, routing and DRC are met since E12: the far pins of trees without leaf buffers get leaves,
-  the trunk's wide segments are drawn as shapes after the detailed route, and the lane's macro straps end
-  clear of the register file's bars. The repair stage's route sessions find open nets by extraction and
-  route them again at both levels; E12 had none. Why E11's route opened `clk_trunk_8` is not known.
+- Lane setup, -17.0 ps at SS (run 29, 118 endpoints, TNS -0.49 ns): the merge unit's compare loop, which
+  has missed since run 9. Attempts: the compare moved into a register (run 11, -903 ps, undone), setup
+  repair at placement (run 13), the clock gate balance (run 25), and the repair stage on the routed lane
+  with the hold cell trim, in three rounds in run 29 (runs 24 to 29). The look-ahead merge (run record
+  *Lane run 30*, reviewed in *Maxixe-DICT design review*, section Merge look-ahead compare) takes the
+  116-bit compare out of the loop and is proven equal to the former merge unit at its ports. At placement
+  the lane then meets setup (+3.4 ps on the merge buffer's read data into the new compare register, an
+  estimate on the SRAM's typical-only view, with the loop at +226 ps). It is in the RTL from commit
+  merge-lookahead onward and has not been built past placement.
+- Lane hold, -12.8 ps at FF on `page_in[3]` (run 29). The repair stage counted the port delays from the
+  reference register that the flow's written constraints name, about 18 ps from sign-off's. The stage now
+  reads the source constraints on its own extraction, as sign-off does; timed by hand on run 29's second
+  round, it then read -13.7 ps and met hold with 16 delay cells. Its incremental global route needed
+  `-allow_congestion` for one unit of overflow. Neither change has been through a build.
+- Lane electrical, 22 pins over 0.32 ns at SS (run 29): seven SRAM clock buffer inputs on one leaf of the
+  macro tree (up to 0.461 ns), and the loads of two slew buffers that the repair stage's second round put
+  at slow drivers, which no later round timed on extracted wires. A split of the leaf after routing moved
+  the SRAM clocks by up to 155 ps and was not taken (run record *Lane run 29*). A rework of the tree
+  stage's SRAM clock leaves meets the slew at global route (129 ps at most), but its global-route repair
+  stopped with GRT-0116; it is kept off the flow.
+- Lane clocks are met since run 28: port register skew 33.6 ps and clock slew 39.2 ps (run 29).
+- Cluster setup, -12.0 ps at SS on 14 endpoints (E13, TNS -0.11 ns): the collector path from station 0's
+  `control_out[2]` on row 0's tree to the bank registers on the spine's tree. The hold cell trim found no
+  cell on it to swap. A second repair round stopped with RSZ-0074 on a net whose routed guides reached one
+  of its two pins, so the cluster's stage runs one round; that was not traced.
+- Cluster clocks: port register skew 50.2 ps at SS on `u_distributor/pin_column[5]` (E13, limit 47.2 ps;
+  E12 42.8 ps), not traced. Clock slew is met (39.2 ps).
+- Cluster electrical: 73 ports without a port buffer, the `page_in` ports among them, which stay direct
+  because a port buffer would take more than their setup margin (run record *Cluster trial E9a*).
+  With lane run 29 the `page_in` paths keep at least +41.5 ps in flat timing, so this can be tried again.
+  Slew is met since E13.
+- Flat setup -17.0 ps at SS (E13 with lane run 29): the lanes' merge loop in every copy, then the collector
+  path at -13.2 ps. Flat hold is met (+2.8 ps).
+- Cluster routing and DRC are met since E12. The repair stage's route sessions find open nets by
+  extraction and route them again at both levels; no build has had one since E11, so that path is not
+  exercised. Why E11's route opened `clk_trunk_8` is not known.
 - IR: the top's figure is taken with each lane's current drawn at the middle of its supply pins, so it also
   holds the lanes' own M5 drop, which the lane's figure counts as well (specification, section Power).
 - Collector: every pair passes a station (design review, section South pair station and reset tree). The
