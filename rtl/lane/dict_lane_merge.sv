@@ -81,6 +81,10 @@ module dict_lane_merge
     // heads
     logic [123:0] head_a;
     logic [123:0] head_b;
+    logic [123:0] kept_a;
+    logic [123:0] kept_b;
+    logic [123:0] shifted_a;
+    logic [123:0] shifted_b;
     logic         ready_a;
     logic         ready_b;
     logic [2:0]   count_a;
@@ -88,8 +92,9 @@ module dict_lane_merge
     logic         head_clear;
 
     // compare and take
-    logic [115:0] key_a;
-    logic [115:0] key_b;
+    logic         less_neither;
+    logic         less_after_a;
+    logic         less_after_b;
     logic         less;
     logic         go;
     logic         take_a;
@@ -105,6 +110,11 @@ module dict_lane_merge
     logic         half;
     logic [123:0] low_entry;
     logic [5:0]   write_row [2];
+
+    // sort key, bytes first and length last
+    function automatic logic [115:0] sort_key(input logic [123:0] entry);
+        return {entry[111:0], entry[115:112]};
+    endfunction
 
     assign active = (state != STATE_IDLE);
 
@@ -210,33 +220,52 @@ module dict_lane_merge
 
     // run heads
     dict_lane_merge_head u_head_a (
-        .clk         (merge_clk),
-        .clear       (head_clear),
-        .consume     (take_a),
-        .land_valid  (land[0]),
-        .land_single (land_single[0]),
-        .land_row    ({read_data_0[251:128], read_data_0[123:0]}),
-        .head        (head_a),
-        .ready       (ready_a),
-        .count       (count_a)
+        .clk          (merge_clk),
+        .clear        (head_clear),
+        .consume      (take_a),
+        .land_valid   (land[0]),
+        .land_single  (land_single[0]),
+        .land_row     ({read_data_0[251:128], read_data_0[123:0]}),
+        .head         (head_a),
+        .kept_head    (kept_a),
+        .shifted_head (shifted_a),
+        .ready        (ready_a),
+        .count        (count_a)
     );
 
     dict_lane_merge_head u_head_b (
-        .clk         (merge_clk),
-        .clear       (head_clear),
-        .consume     (take_b),
-        .land_valid  (land[1]),
-        .land_single (land_single[1]),
-        .land_row    ({read_data_1[251:128], read_data_1[123:0]}),
-        .head        (head_b),
-        .ready       (ready_b),
-        .count       (count_b)
+        .clk          (merge_clk),
+        .clear        (head_clear),
+        .consume      (take_b),
+        .land_valid   (land[1]),
+        .land_single  (land_single[1]),
+        .land_row     ({read_data_1[251:128], read_data_1[123:0]}),
+        .head         (head_b),
+        .kept_head    (kept_b),
+        .shifted_head (shifted_b),
+        .ready        (ready_b),
+        .count        (count_b)
     );
 
-    // compare the two heads
-    assign key_a = {head_a[111:0], head_a[115:112]};
-    assign key_b = {head_b[111:0], head_b[115:112]};
-    assign less = (key_a < key_b);
+    // compare the next heads for each outcome
+    assign less_neither = (sort_key(kept_a) < sort_key(kept_b));
+    assign less_after_a = (sort_key(shifted_a) < sort_key(kept_b));
+    assign less_after_b = (sort_key(kept_a) < sort_key(shifted_b));
+
+    // Register the compare of the outcome that is taken. The heads load the
+    // same kept or shifted entries on the same gated clock, so after the
+    // first clock edge less equals the compare of the two heads in every
+    // cycle, and the take no longer waits for the 116-bit compare. A row that
+    // lands on an empty or emptying head is compared straight from the buffer
+    // read data, because the fetch reads it only one cycle ahead.
+    always_ff @(posedge merge_clk) begin
+        if (take_a)
+            less <= less_after_a;
+        else if (take_b)
+            less <= less_after_b;
+        else
+            less <= less_neither;
+    end
 
     assign go = (state == STATE_RUN) && (space_ok || !final_pass) && (live_a || live_b)
                 && (ready_a || !live_a) && (ready_b || !live_b);

@@ -8,6 +8,8 @@ module dict_lane_merge_head (
     input  logic         land_single,
     input  logic [247:0] land_row,
     output logic [123:0] head,
+    output logic [123:0] kept_head,
+    output logic [123:0] shifted_head,
     output logic         ready,
     output logic [2:0]   count
 );
@@ -60,6 +62,8 @@ module dict_lane_merge_head (
     end
 
     assign head = slot[0];
+    assign kept_head = keep_next[0];
+    assign shifted_head = shift_next[0];
     assign ready = (count != 3'd0);
 
 endmodule
