@@ -26,6 +26,8 @@ module dict_lane_merge
 );
 
     localparam int BASE_SHIFT = (NET_WIDTH == 8) ? 3 : ((NET_WIDTH == 4) ? 2 : 1);
+    localparam int KEY_PARTS = 4;
+    localparam int PART_WIDTH = 29;
 
     typedef enum logic [2:0] {
         STATE_IDLE,
@@ -34,6 +36,11 @@ module dict_lane_merge
         STATE_RUN,
         STATE_DRAIN
     } state_t;
+
+    typedef struct packed {
+        logic [KEY_PARTS-1:1] equal;
+        logic [KEY_PARTS-1:0] less;
+    } order_t;
 
     state_t       state;
     logic [2:0]   pass_index;
@@ -92,9 +99,10 @@ module dict_lane_merge
     logic         head_clear;
 
     // compare and take
-    logic         less_neither;
-    logic         less_after_a;
-    logic         less_after_b;
+    order_t       order_neither;
+    order_t       order_after_a;
+    order_t       order_after_b;
+    order_t       order;
     logic         less;
     logic         go;
     logic         take_a;
@@ -111,9 +119,19 @@ module dict_lane_merge
     logic [123:0] low_entry;
     logic [5:0]   write_row [2];
 
-    // sort key, bytes first and length last
-    function automatic logic [115:0] sort_key(input logic [123:0] entry);
-        return {entry[111:0], entry[115:112]};
+    // order of two sort keys, part by part
+    function automatic order_t key_order(input logic [123:0] entry_a, input logic [123:0] entry_b);
+        logic [115:0] key_a;
+        logic [115:0] key_b;
+        order_t       result;
+
+        key_a = {entry_a[111:0], entry_a[115:112]};
+        key_b = {entry_b[111:0], entry_b[115:112]};
+        for (int part = 0; part < KEY_PARTS; part++)
+            result.less[part] = (key_a[part * PART_WIDTH +: PART_WIDTH] < key_b[part * PART_WIDTH +: PART_WIDTH]);
+        for (int part = 1; part < KEY_PARTS; part++)
+            result.equal[part] = (key_a[part * PART_WIDTH +: PART_WIDTH] == key_b[part * PART_WIDTH +: PART_WIDTH]);
+        return result;
     endfunction
 
     assign active = (state != STATE_IDLE);
@@ -248,23 +266,31 @@ module dict_lane_merge
     );
 
     // compare the next heads for each outcome
-    assign less_neither = (sort_key(kept_a) < sort_key(kept_b));
-    assign less_after_a = (sort_key(shifted_a) < sort_key(kept_b));
-    assign less_after_b = (sort_key(kept_a) < sort_key(shifted_b));
+    assign order_neither = key_order(kept_a, kept_b);
+    assign order_after_a = key_order(shifted_a, kept_b);
+    assign order_after_b = key_order(kept_a, shifted_b);
 
     // Register the compare of the outcome that is taken. The heads load the
     // same kept or shifted entries on the same gated clock, so after the
-    // first clock edge less equals the compare of the two heads in every
-    // cycle, and the take no longer waits for the 116-bit compare. A row that
-    // lands on an empty or emptying head is compared straight from the buffer
-    // read data, because the fetch reads it only one cycle ahead.
+    // first clock edge the register holds the compare of the two heads in
+    // every cycle, and the take no longer waits for the 116-bit compare.
     always_ff @(posedge merge_clk) begin
         if (take_a)
-            less <= less_after_a;
+            order <= order_after_a;
         else if (take_b)
-            less <= less_after_b;
+            order <= order_after_b;
         else
-            less <= less_neither;
+            order <= order_neither;
+    end
+
+    // Combine the parts after the register. A row that lands on an empty or
+    // emptying head is compared straight from the buffer read data, because
+    // the fetch reads it only one cycle ahead, so only part compares fit in
+    // that cycle.
+    always_comb begin
+        less = order.less[0];
+        for (int part = 1; part < KEY_PARTS; part++)
+            less = order.less[part] | (order.equal[part] & less);
     end
 
     assign go = (state == STATE_RUN) && (space_ok || !final_pass) && (live_a || live_b)
