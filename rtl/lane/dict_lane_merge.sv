@@ -28,6 +28,7 @@ module dict_lane_merge
     localparam int BASE_SHIFT = (NET_WIDTH == 8) ? 3 : ((NET_WIDTH == 4) ? 2 : 1);
     localparam int KEY_PARTS = 4;
     localparam int PART_WIDTH = 29;
+    localparam int TREE_WIDTH = 32;
 
     typedef enum logic [2:0] {
         STATE_IDLE,
@@ -119,18 +120,39 @@ module dict_lane_merge
     logic [123:0] low_entry;
     logic [5:0]   write_row [2];
 
+    // Compare one key part as a tree of bit pairs. Synthesis maps a plain
+    // less-than to a carry chain, which is too slow behind the buffer read
+    // data. Returns {equal, less}.
+    function automatic logic [1:0] part_order(input logic [PART_WIDTH-1:0] key_a, input logic [PART_WIDTH-1:0] key_b);
+        logic [TREE_WIDTH-1:0] less;
+        logic [TREE_WIDTH-1:0] equal;
+
+        less = TREE_WIDTH'(~key_a & key_b);
+        equal = ~TREE_WIDTH'(key_a ^ key_b);
+        for (int span = 1; span < TREE_WIDTH; span = span * 2) begin
+            for (int index = 0; index < TREE_WIDTH; index = index + 2 * span) begin
+                less[index] = less[index + span] | (equal[index + span] & less[index]);
+                equal[index] = equal[index + span] & equal[index];
+            end
+        end
+        return {equal[0], less[0]};
+    endfunction
+
     // order of two sort keys, part by part
     function automatic order_t key_order(input logic [123:0] entry_a, input logic [123:0] entry_b);
         logic [115:0] key_a;
         logic [115:0] key_b;
+        logic [1:0]   part_result;
         order_t       result;
 
         key_a = {entry_a[111:0], entry_a[115:112]};
         key_b = {entry_b[111:0], entry_b[115:112]};
-        for (int part = 0; part < KEY_PARTS; part++)
-            result.less[part] = (key_a[part * PART_WIDTH +: PART_WIDTH] < key_b[part * PART_WIDTH +: PART_WIDTH]);
-        for (int part = 1; part < KEY_PARTS; part++)
-            result.equal[part] = (key_a[part * PART_WIDTH +: PART_WIDTH] == key_b[part * PART_WIDTH +: PART_WIDTH]);
+        for (int part = 0; part < KEY_PARTS; part++) begin
+            part_result = part_order(key_a[part * PART_WIDTH +: PART_WIDTH], key_b[part * PART_WIDTH +: PART_WIDTH]);
+            result.less[part] = part_result[0];
+            if (part != 0)
+                result.equal[part] = part_result[1];
+        end
         return result;
     endfunction
 
