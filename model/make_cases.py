@@ -373,6 +373,33 @@ def case_merge_shapes():
     return case
 
 
+def case_merge_bits():
+    generator = random.Random(115)
+    case = Case("merge_bits", "stripes whose strings first differ at each bit of one byte, and strings that differ only in length")
+    for position in range(model.MAX_LENGTH):
+        prefix = printable(generator, position)
+        texts = []
+
+        # Share the bits above each bit of the byte, so that compares decide at every bit
+        for bit in range(8):
+            mask = (1 << (bit + 1)) - 1
+            for _ in range(3):
+                high = generator.randrange(256) & ~mask
+                for _ in range(4):
+                    value = high | generator.randrange(mask + 1)
+                    rest = printable(generator, generator.randint(0, model.MAX_LENGTH - position - 1))
+                    texts.append(prefix + bytes([value]) + rest)
+        texts = list(dict.fromkeys(texts))
+        case.rows(mixed_rows(generator, texts, len(texts) + len(texts) // 4))
+        case.close()
+
+    # Equal bytes with every length, so that compares decide in the length field
+    texts = [stem + b"\0" * (length - len(stem)) for stem in (b"", b"a", b"q\0r") for length in range(len(stem), model.MAX_LENGTH + 1)]
+    case.rows(mixed_rows(generator, texts, len(texts) + len(texts) // 4))
+    case.close()
+    return case
+
+
 def case_workload(name, seed, summary):
     generator = random.Random(seed)
     case = Case(name, summary)
@@ -423,6 +450,7 @@ def all_cases():
         case_distinct_256(),
         case_stash_repeat(),
         case_merge_shapes(),
+        case_merge_bits(),
         case_workload("workload_1", 131, "first full stripe: 4,096 rows of 256 distinct strings, lengths 0 to 14"),
         case_workload("workload_2", 132, "second full stripe: 4,096 rows of 256 other distinct strings"),
     ]

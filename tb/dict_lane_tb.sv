@@ -267,6 +267,8 @@ module dict_lane_tb;
   int  unsolicited_percent = 0;
   int  burst_percent = 0;
   int  burst_left = 0;
+  int  grant_gap = 0;
+  int  since_grant = 0;
   bit  grants_stopped = 1'b0;
   longint credits_granted = 0;
   longint results_sent = 0;
@@ -374,6 +376,7 @@ module dict_lane_tb;
     if (grant_first_cycle && cycle == core_reset_high_cycle + 1)
       grant = 1'b1;
     else if (!core_reset_active && !grants_stopped && outstanding < 8 && withhold_cycles == 0
+             && since_grant >= grant_gap
              && (res_out_request || burst_left > 0
                  || (unsolicited_percent > 0 && random_range(0, 99) < unsolicited_percent)))
       grant = 1'b1;
@@ -382,6 +385,9 @@ module dict_lane_tb;
     if (grant) begin
       outstanding++;
       credits_granted++;
+      since_grant = 0;
+    end else if (since_grant < grant_gap) begin
+      since_grant++;
     end
     res_out_credit <= #(drive_delay) grant;
 
@@ -673,6 +679,13 @@ module dict_lane_tb;
     burst_percent = 2;
     run_cases('{"merge_shapes"}, 60000);
     burst_percent = 0;
+
+    // Compares that decide at every key bit. A credit every other cycle
+    // stalls the last pass after each entry, so each head pair is also
+    // compared while both heads stay.
+    grant_gap = 1;
+    run_cases('{"merge_bits"}, 60000);
+    grant_gap = 0;
   endtask
 
   task automatic run_credits();
