@@ -17,7 +17,7 @@ with ``scan_en`` held at 0 for their slack figures. Run 10 is the first on
 the outline for ``NET_WIDTH`` 2, with ``scan_en`` timed against each clock
 for its own tree, and its figures come straight from the placement report.
 The RTL changed between runs 3, 4, 5, 8, 9, 10 and 11, runs 6 and 7 used one
-copy of it, and run 12 went back to the RTL of run 10, which run 13 keeps. In runs 9 and 10 the failing endpoints are in the merge loop.
+copy of it, and run 12 went back to the RTL of run 10, which run 13 keeps. In runs 9 and 10 the failing endpoints are in the merge loop. Runs 30a to 30d ran at four threads and stopped after placement.
 
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 Run  Change                   Stage reached             WNS     TNS     Hold   Overflow  DRC  Cell area  Utilization  Record
@@ -57,6 +57,11 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 28a  clock leaves             global route, repaired    -0.3    -0.3    -10.5  0                                      lane_clock_leaves
 28   page budget 580, leaves  routed, GDS, sign-off     -47.8   -1,113  -13.5  0         0    7,820      52.3 %       lane_route_ninth
 29   repair stage in rounds   routed, GDS, sign-off     -17.0   -491    -12.8  0         0    7,821      52.3 %       lane_route_tenth
+30a  run 29 RTL, 4 threads    placed, checks pass       -4.4    -42.9   -11.9                 7,133      50.3 %       lane_merge_lookahead
+30b  look-ahead compare       placed, checks pass       -5.3    -5.3    -13.0                 7,293      50.8 %       lane_merge_lookahead
+30c  compare in four parts    placed, checks pass       -4.6    -4.6    -12.6                 7,236      50.6 %       lane_merge_lookahead
+30   part compares as trees   placed, checks pass       3.4     0.0     -12.6                 7,318      50.8 %       lane_merge_lookahead
+30d  eight part compares      placed, checks pass       -23.1   -42.1   -12.3                 7,233      50.6 %       lane_merge_lookahead
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the

@@ -101,9 +101,10 @@ Each item names its best figure, what limits it, and the attempts made on it.
   parasitics (timed, not built); since the repair stage starts again from the route stage's database, the
   trim can only reach its own delay cells in a second repair round, which the flow does not have yet. The merge loop has missed since run 9. Attempts: the compare moved into a
   register (run 11, -903 ps, undone), setup repair at placement (run 13), the clock gate balance (run 25),
-  and the repair stage on the routed lane with the hold cell trim (runs 24 to 28). A look-ahead merge,
-  which takes the 116-bit compare out of the loop, is the change left; it needs the RTL, bench, mutants and
-  equivalence again.
+  and the repair stage on the routed lane with the hold cell trim (runs 24 to 28). The look-ahead merge of
+  run 30 takes the 116-bit compare out of the loop and is proven equal to the merge unit of run 28 at its
+  ports. At placement the lane meets setup (+3.4 ps, on the buffer read data into the new compare register,
+  with the loop at +226 ps), but it has not been built past placement (run record *Lane run 30*).
 - Lane shift-mode hold, -3.5 ps at FF on one scan input (run 28), after the shift-mode hold repair that
   the lane now runs after its global-route repair (-1.9 ps on another path in run 27).
 - Lane electrical, 29 pins over 0.32 ns at SS (run 28): the inputs of the SRAM clock buffers on one leaf of
