@@ -117,9 +117,10 @@ and with the gate cell modelled as a latch and every register converted by
 ``clk2fflogic`` for any clock waveform. Both pass at ``NET_WIDTH`` 2, 4 and 8.
 Two broken copies fail both proofs: one that registers the neither-taken
 compare after a take of head B, and one whose part compare ORs the equal flags
-of a bit pair. A bounded check of the miter with ``sat -tempinduct`` from an
-all-zero start found no difference in the first 9 cycles, and was stopped
-during the 10th.
+of a bit pair. A bounded check of a miter of the two versions with
+``sat -tempinduct``, from an all-zero start with the gate open, found no
+difference in the first 10 cycles. Its own induction step, which lacks the
+matched registers, did not close, so it stands only as that bounded check.
 
 The lane bench passes every run, with stripe_cycles 10,298 as before, and also
 at ``NET_WIDTH`` 4 (10,038) and 8 (9,778). The first mutant run on the
