@@ -667,3 +667,187 @@ the cluster flow were not run.
 
 Open items: ST-1, ST-3 and ST-6, and the reset timing at the north lanes (RT-2) in the next cluster run.
 The README's rate figures (ST-3) and the two sentences of ST-6 were updated in commit edab6aa.
+
+Merge look-ahead compare
+========================
+
+Commits 2045159, 6302125 and 90c80a0 change the merge unit (``rtl/lane/dict_lane_merge.sv`` and
+``rtl/lane/dict_lane_merge_head.sv``) so that each take is decided from a register. Each head queue gives
+the entry that its first slot loads next without a take (``kept_head``) and with one (``shifted_head``).
+The compares of the next head pair for the three outcomes of a cycle (neither head, head A or head B taken)
+are formed in four 29-bit parts, each a tree of bit pairs. The less and equal flags of the outcome that the
+take selects are loaded into the 7-bit register ``order`` and combined into ``less`` after it. Commit
+afac63c adds the case ``merge_bits`` and the bench's ``grant_gap``, and commits dfb4a8d and e417015 add the
+run record *Lane run 30*, its rows in the runs table and the README's open item. All six commits were read
+in full, with both files of the merge unit as they now stand, the clock gate wrapper, the lane bench,
+``model/make_cases.py``, the *Maxixe-DICT specification*, sections Back end and Clocking, and the run
+record *Lane mutants: first run*. The figures of *Lane run 30* were compared with the logs and reports of
+its runs.
+
+``signoff run signoff/dict_lane.toml --only design,bench,mutants,coverage`` passed on commit e417015. The
+bench passed 12 of 12 runs with ``stripe_cycles`` 10,298, coverage reached 98.8% of lines and 98.3% of
+branches, and the mutant check caught 28 of 30 and 18 of 20 in control logic. Its four survivors are the ones
+that *Lane mutants: first run* explains (the table clear's constant, head B's ``ready``, the CRC stage's
+input-ready and the rewrite's ``rows_left``). The lock check was not run from this tree. The six Yosys
+induction proofs of the run record (clock gate open, and gate cell as a latch under ``clk2fflogic``, each at
+``NET_WIDTH`` 2, 4 and 8) were run again on the committed RTL and pass. At width 2 they prove 5,290 ``$equiv``
+cells with the gate open and 5,295 with the latch. The record's bounded check was run again (LM-9), and
+``python3 model/make_cases.py --check`` reported no file that differs. The record's merge timing script was
+run again on the placed database of run 30. Outside the repository, the lane bench was run on a copy of the
+RTL that checks at every clock edge after the first reset edge that ``less`` equals the 116-bit compare of the
+two heads, and counts the cases below. The proofs and the bench were also run on altered copies of the merge
+unit. These checks are not kept. The routed lane (clock tree, routing, repair stage and sign-off timing),
+gate-level simulation, the scan shift simulation, the four-state reset simulation and hold at FF after
+placement were not run on the new RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 34 9 23
+
+   * - Case
+     - Case worked
+     - Finding
+     - Severity
+     - What follows
+   * - LM-1
+     - The register ``order`` against the head slots after reset, after ``head_clear``, across cycles in
+       which the merge unit's clock gate is closed, and the clocks of both.
+     - ``order`` is expected to hold the compare of the two first slots in every cycle in which a take can
+       use it, and it does. It has neither reset nor enable. On every edge of ``merge_clk`` it loads the
+       part compares of the same ``kept_head`` or ``shifted_head`` entries that each first slot loads on
+       that edge, selected by the same ``take_a`` and ``take_b`` that drive ``consume``. After any edge it
+       is therefore the compare of the two first slots, whatever it held before. Reset opens the gate, so
+       the first edge of a reset refreshes it. ``head_clear`` clears only ``count``, and in
+       ``STATE_SETUP`` no row lands (``land`` holds the issue of ``STATE_DRAIN`` or ``STATE_IDLE``, which
+       is 0) and ``go`` is 0, so the slots and ``order`` keep their values together. While the gate is
+       closed neither loads. In the synthesized netlist of run 30, ``order`` and every register of both
+       head queues take their clock from ``u_clock_gate.u_icg``. The scratch check found no cycle in
+       which ``less`` differed from the compare of the heads, over 278,916 cycles of the 12 runs, of which
+       31,801 had both heads live and ``go`` set, the ``resets`` run included. It fired in 11 of 12 runs
+       on a copy in which a take of head B loads the neither-taken compare.
+     - none
+     - None.
+   * - LM-2
+     - A row landing on an empty head, a head with one entry taken in the cycle in which its next row
+       lands, one head taken many cycles running, and the last entry of a run with ``live_a`` or
+       ``live_b`` falling.
+     - On an empty head ``count`` is 0 and ``go`` is 0, because the head is not ready. ``keep_next[0]`` is the
+       row's first entry, so ``order`` is expected to compare it with the other head, and it loads
+       ``order_neither`` from the read data. In the bench this happened only in the first cycle of a pass. On
+       a head with one entry that is taken while a row of two lands, ``shift_next[0]`` is the row's first
+       entry (index 0 equals ``count`` minus 1), slot 1 takes the second, ``count`` stays at 2, and
+       ``order_after_a`` or ``order_after_b`` compares the landed entry, as expected. With one head taken
+       every cycle its ``count`` alternates between 2 and 1, and the read data reach ``order`` every other
+       cycle, as the run record says. The bench took one head up to 112 times running and met the take of a
+       head's only entry in the cycle in which its next row landed 3,588 times. When ``remaining_a`` is 1 the
+       take clears ``live_a``, and ``select_a`` then ignores ``less`` until the pair ends, while ``order``
+       keeps following the slots, which already hold the next run's first entries from the read ahead. The
+       pair's last take loads ``live_a``, ``live_b`` and the compare of the new heads on the same edge, so the
+       first take of the next pair is decided on its own heads, as expected.
+     - none
+     - None.
+   * - LM-3
+     - A pass boundary with ``head_clear``, the final pass with ``space_ok`` low, and a stall with ``go``
+       low while a row lands.
+     - Every row of both banks has been issued before the last take of a pass, so no row lands in
+       ``STATE_DRAIN`` or ``STATE_SETUP``. ``STATE_SETUP`` clears ``count``, ``STATE_PREPARE`` issues the
+       first row of each bank, and both rows land on empty heads in the first cycle of ``STATE_RUN``,
+       whose ``order`` compares the two read data entries. ``go`` waits for both heads, so the old pass's
+       entries left in the slots never decide a take. In a stall no head is consumed and ``order`` loads
+       ``order_neither``. A row that lands behind a head with entries does not change its first slot, so
+       the compare stays that of the same heads, as expected. The bench had 387 stalled cycles with a
+       landing, all on the final pass with ``space_ok`` low. The 11 bit-pair nodes of the neither-taken
+       compare that, according to the run record, no run reaches lie on this path, and the proofs cover
+       them.
+     - none
+     - None.
+   * - LM-4
+     - Equal keys on both heads, where the old strict ``less`` takes head B.
+     - Every part gives less 0 and equal 1, and the three pad bits of each 32-bit tree are equal and never
+       less, so ``less`` is 0 and head B is taken while both are live, as before. The bench cannot show a
+       tie, because the merge only sees distinct keys. A copy in which a tie takes head A passes all 12
+       runs, and both induction proofs reject it with one unproven ``$equiv`` cell.
+     - none
+     - None. The proofs hold the tie rule.
+   * - LM-5
+     - Unknown values and reset.
+     - ``order``, the slots and ``less`` have no reset. In four-state logic the slots stay unknown
+       until rows land and ``order`` follows them. ``less`` reaches only ``select_a``, ``take_a`` and
+       ``take_b``, and ``go`` holds both takes at 0 until ``STATE_RUN`` with both live heads ready.
+       ``read_enable``, ``write_enable``, ``out_valid``, ``source_b`` and ``done`` are held at 0 after reset
+       by ``state``, ``out_go``, ``pass_index`` and ``done``, which reset. Before the first edge of a reset
+       ``take_a`` can be unknown, and the RTL's ``if (take_a)`` then loads the neither-taken compare where a
+       netlist multiplexer gives an unknown value. That lasts only until the first edge of the reset. This
+       rests on reading the RTL.
+     - none
+     - Open. Run the four-state reset simulation on the new RTL with the next lane build.
+   * - LM-6
+     - The comments of both files against the RTL.
+     - The comments at ``part_order``, at ``order`` and at the combine after it are true. The head queue's
+       label "build both outcomes before the compare settles", kept from the old RTL, no longer is. The
+       outcomes now feed the look-ahead compare, and the take's compare comes from ``order`` before they
+       settle.
+     - minor
+     - Open. Reword the label to say that both outcomes feed the slots and the look-ahead compare.
+   * - LM-7
+     - The path from the buffer read data to ``order`` against the *Maxixe-DICT specification*, section
+       Clocking.
+     - The specification states that every macro output is registered before further logic, because an
+       SRAM read takes an estimated 240 ps with derate from the kit's typical-only view. The look-ahead puts
+       the bank select, the landing select, a five-level part compare and the outcome select between the
+       ``fakeram7_64x256`` read data and ``order``. At placement this is the lane's worst path (+3.4 ps,
+       of which the macro's clock to output is 239.8 ps), so the lane's setup figure now rests on the
+       typical-only SRAM view. The run record calls its figures estimates only because no clock tree was
+       built, and the README quotes +3.4 ps at placement without the SRAM caveat.
+     - moderate
+     - Open. State the exception and its budget in the specification, section Clocking, and mark the figure
+       in *Lane run 30* and the README as resting on the typical-only SRAM view.
+   * - LM-8
+     - Setup of the new worst path and of the loop after the clock tree and routing.
+     - At placement with ideal clocks the read data path has +3.4 ps and the loop from ``order`` to the
+       slots 225.9 ps. Run 30a, which places the old RTL, has the old loop at -4.4 ps, where the routed
+       runs 28 and 29 had it at -15.7 ps and -17.0 ps. The tree stage clocks the SRAM pins about 50 ps
+       early, which may cover such a loss on the read data path, but no run shows it. The loop has ample
+       margin.
+     - minor
+     - Open. Build the lane with this RTL through routing and sign-off. ``dict_lane:slack`` in
+       signoff/pending keeps run 28's figures until then.
+   * - LM-9
+     - The proofs, their assumptions and the record's broken copies.
+     - The induction matches ``less`` and every register that kept its name, and assumes that matched
+       signals agree at its start. The RTL gives that from the first edge of ``merge_clk`` (LM-1), as the
+       record says. The record's two broken copies are copies of run 30d's eight-part RTL (``KEY_PARTS``
+       8), not of the committed one. Copies of the committed RTL in which a take of head B loads the
+       neither-taken compare, a tie takes head A, or ``order`` loads only while ``go`` is set each leave
+       one ``$equiv`` cell unproven in both proofs. A copy that clocks ``order`` from the ungated ``clk``
+       passes the proof with the gate open and fails the one with the latch, so only the latter holds
+       ``order`` to the slots' clock. The bounded check (``sat -tempinduct`` from an all-zero start, gate
+       open) proved the base case for 10 cycles in 1,032 s and its induction step failed, as the record
+       says.
+     - minor
+     - Open. Say in *Lane run 30* that its broken copies are of run 30d's RTL, or name copies of the
+       committed RTL.
+   * - LM-10
+     - The figures of *Lane run 30* and of the runs table against the logs of runs 30a to 30d.
+     - The placement reports and merge timing logs of the five runs give every figure of the record's table
+       but one, and both path excerpts. Run 30's synthesis report gives 46,523 cells, 4,066 in the merge unit
+       and 4,399 in each head queue. The build directory holds run 30's database, built again after run 30d,
+       beside merge timing and failing endpoint logs that are still run 30d's (-23.1 ps). The merge timing
+       script, run again on that database, gives run 30's figures exactly (+3.4 ps, the loop 225.9 ps, heads
+       to ``order`` 239.6 ps, read data to the head queues 312.9 ps, no failing endpoint). Run 30b's 46,407
+       cells after synthesis are in no kept log, and the record's statement that run 30a repeats run 28's
+       placement was not checked. The note under the runs table gives the source of the slack columns for
+       every run from 14 on except rows 30a to 30d, which are at placement with ideal clocks and ``scan_en``
+       held at 0.
+     - minor
+     - Open. Add rows 30a to 30d to the note under the runs table.
+   * - LM-11
+     - The new case and the bench option.
+     - ``merge_bits.in.hex`` and ``merge_bits.out.hex`` are in tests/cases/. Their header and the cases'
+       README name ``model/make_cases.py``, whose ``case_merge_bits`` writes them. The README's row (1,683
+       words, 1,464 results, 15 stripes) matches the files. ``grant_gap`` is set only around this case in
+       ``back_to_back``, so the bench keeps its 12 runs.
+     - none
+     - None.
+
+Open items: LM-5 to LM-10. No fault was found in the merge unit's RTL.
