@@ -723,7 +723,10 @@ registers' mean arrival. Each input then takes several delay cells.
 The core is pipelined for 943 ps at the slow corner. An SRAM read takes an estimated 218 ps from clock to
 output (240 ps with the 10% derate), from the kit's typical-only view, and an SRAM input needs 50 ps of
 setup. Every macro output is therefore registered before further logic, and every macro input is driven from
-a register.
+a register. The merge unit is the one exception. Its look-ahead compare takes a row that lands on an empty
+head straight from the merge buffer's read data, because the fetch reads each row only one cycle before it
+is needed (run record *Lane run 30*). That path has the lane's least setup margin at placement, and its
+figure rests on the SRAM's typical-only view.
 
 Where a group of registers loads rarely, its clock passes a clock gate: the input queue entries, the stash
 entries, the output queue entries and the merge and rewrite datapath while idle. The gate's wrapper opens

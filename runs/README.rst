@@ -17,7 +17,7 @@ with ``scan_en`` held at 0 for their slack figures. Run 10 is the first on
 the outline for ``NET_WIDTH`` 2, with ``scan_en`` timed against each clock
 for its own tree, and its figures come straight from the placement report.
 The RTL changed between runs 3, 4, 5, 8, 9, 10 and 11, runs 6 and 7 used one
-copy of it, and run 12 went back to the RTL of run 10, which run 13 keeps. In runs 9 and 10 the failing endpoints are in the merge loop. Runs 30a to 30d ran at four threads and stopped after placement.
+copy of it, and run 12 went back to the RTL of run 10, which run 13 keeps. In runs 9 and 10 the failing endpoints are in the merge loop. Runs 30a to 30d ran at four threads and stopped after placement. Their slack figures are read from the placed database with ideal clocks and ``scan_en`` held at 0.
 
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 Run  Change                   Stage reached             WNS     TNS     Hold   Overflow  DRC  Cell area  Utilization  Record

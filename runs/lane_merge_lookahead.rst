@@ -100,7 +100,11 @@ register, which now carries the lane's worst slack:
                     3.4   slack (MET)
 
 The tree stage clocks the SRAM pins ahead of the registers, which this path
-gains and placement does not show. The loop itself keeps about 226 ps.
+gains and placement does not show. The loop itself keeps about 226 ps. The
+239.8 ps of the read come from the kit's typical-only SRAM view with the 10%
+derate, so this figure is an estimate, and the path is the one exception to
+the rule that every macro output is registered before further logic
+(*Maxixe-DICT specification*, section Clocking).
 
 Function
 --------
@@ -115,9 +119,11 @@ an all-zero start and after the first clock edge from any start in which
 their common registers are equal. It was run twice: with the clock gate open,
 and with the gate cell modelled as a latch and every register converted by
 ``clk2fflogic`` for any clock waveform. Both pass at ``NET_WIDTH`` 2, 4 and 8.
-Two broken copies fail both proofs: one that registers the neither-taken
-compare after a take of head B, and one whose part compare ORs the equal flags
-of a bit pair. A bounded check of a miter of the two versions with
+Two broken copies of run 30d's eight-part RTL fail both proofs: one that
+registers the neither-taken compare after a take of head B, and one whose part
+compare ORs the equal flags of a bit pair. Broken copies of the committed RTL
+fail them too (*Maxixe-DICT design review*, section Merge look-ahead compare,
+LM-9). A bounded check of a miter of the two versions with
 ``sat -tempinduct``, from an all-zero start with the gate open, found no
 difference in the first 10 cycles. Its own induction step, which lacks the
 matched registers, did not close, so it stands only as that bounded check.

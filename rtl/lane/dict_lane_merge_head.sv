@@ -27,7 +27,7 @@ module dict_lane_merge_head (
     assign second_entry = land_row[247:124];
     assign land_count = land_valid ? (land_single ? 3'd1 : 3'd2) : 3'd0;
 
-    // build both outcomes before the compare settles
+    // build both outcomes ahead of the take
     always_comb begin
         for (int index = 0; index < SLOTS; index++) begin
             keep_next[index] = slot[index];
