@@ -851,3 +851,8 @@ placement were not run on the new RTL.
      - None.
 
 Open items: LM-5 to LM-10. No fault was found in the merge unit's RTL.
+
+Commit 815f8a8 mends LM-6, LM-7, LM-9 and LM-10: the head queue's comment, the specification's rule on macro
+outputs with the look-ahead compare as its exception, the run record's estimate and broken copies, and the
+runs table's note. LM-5 (four-state reset simulation) and LM-8 (a routed figure) stay open until the lane is
+built with the new merge unit.
