@@ -94,11 +94,11 @@ the shift round now does, would time the page bus as sign-off does; this
 was not built.
 
 The 22 slew pins at SS are seven SRAM clock buffer inputs on
-``clknet_leaf_6_clk`` (0.34 to 0.46 ns), and the loads of the two buffers
-that the second round put at slow drivers. ``eco_slew_r2_1`` drives 15
-loads, scan enables of the confirm unit and three buffers (``place9798``,
-``place9799``, ``place9802``), and ``eco_slew_r2_0`` drives
-``u_back/_4120_/A1``. Such a buffer goes at the driver and takes over the
+``clknet_leaf_6_clk`` (0.37 to 0.46 ns), and loads of the two buffers that
+the second round put at slow drivers. ``eco_slew_r2_1`` drives 15 loads,
+of which 14 are over (0.32 to 0.36 ns): scan enables of the confirm unit
+and four buffers (``place9798`` to ``place9802``). ``eco_slew_r2_0``
+drives ``u_back/_4120_/A1`` (0.41 ns). Such a buffer goes at the driver and takes over the
 whole net, and its new net is timed without extracted parasitics in the
 round that adds it, so the last functional round can leave its loads over
 the limit. The lookup unit's net of run 28 is no longer over.
@@ -151,6 +151,23 @@ clocks about 130 ps before the register mean. The feed net grew from 38.7
 to 56.7 fF, which delayed its other loads by 3 to 60 ps, among them the
 forward unit's gated tree, and gave the new hold misses. The leaf has to be
 split where the tree is built and balanced, not after routing.
+
+Source constraints in the repair stage
+--------------------------------------
+
+After the run, the repair session was changed to read the source
+constraints on its extracted parasitics with the tree counted as built, as
+sign-off reads them (commit 5712d5d), and run by hand on a copy of the
+second round's database. It read -17.0 ps setup and -13.7 ps hold at the
+start, against sign-off's -17.0 ps and -12.8 ps at FF, where the written
+constraints had read +5.0 ps of hold. Its repair put 16 delay cells ahead
+of 11 page register inputs and ended at +6.3 ps setup and +0.2 ps hold
+before routing. The incremental global route of its 59 nets then stopped
+with GRT-0116 on one unit of M3 overflow in one tile, as the first attempt
+at the shift round had on the same database with 2,400 nets. With
+``-allow_congestion`` (commit b81437f) the session ends with GRT-0115 and
+writes its database. Neither change has been through a detailed route or
+a build yet.
 
 Not done
 --------
