@@ -26,6 +26,9 @@ module dict_lane_merge
 );
 
     localparam int BASE_SHIFT = (NET_WIDTH == 8) ? 3 : ((NET_WIDTH == 4) ? 2 : 1);
+    localparam int KEY_PARTS = 4;
+    localparam int PART_WIDTH = 29;
+    localparam int TREE_WIDTH = 32;
 
     typedef enum logic [2:0] {
         STATE_IDLE,
@@ -34,6 +37,11 @@ module dict_lane_merge
         STATE_RUN,
         STATE_DRAIN
     } state_t;
+
+    typedef struct packed {
+        logic [KEY_PARTS-1:1] equal;
+        logic [KEY_PARTS-1:0] less;
+    } order_t;
 
     state_t       state;
     logic [2:0]   pass_index;
@@ -81,6 +89,10 @@ module dict_lane_merge
     // heads
     logic [123:0] head_a;
     logic [123:0] head_b;
+    logic [123:0] kept_a;
+    logic [123:0] kept_b;
+    logic [123:0] shifted_a;
+    logic [123:0] shifted_b;
     logic         ready_a;
     logic         ready_b;
     logic [2:0]   count_a;
@@ -88,8 +100,10 @@ module dict_lane_merge
     logic         head_clear;
 
     // compare and take
-    logic [115:0] key_a;
-    logic [115:0] key_b;
+    order_t       order_neither;
+    order_t       order_after_a;
+    order_t       order_after_b;
+    order_t       order;
     logic         less;
     logic         go;
     logic         take_a;
@@ -105,6 +119,42 @@ module dict_lane_merge
     logic         half;
     logic [123:0] low_entry;
     logic [5:0]   write_row [2];
+
+    // Compare one key part as a tree of bit pairs. Synthesis maps a plain
+    // less-than to a carry chain, which is too slow behind the buffer read
+    // data. Returns {equal, less}.
+    function automatic logic [1:0] part_order(input logic [PART_WIDTH-1:0] key_a, input logic [PART_WIDTH-1:0] key_b);
+        logic [TREE_WIDTH-1:0] less;
+        logic [TREE_WIDTH-1:0] equal;
+
+        less = TREE_WIDTH'(~key_a & key_b);
+        equal = ~TREE_WIDTH'(key_a ^ key_b);
+        for (int span = 1; span < TREE_WIDTH; span = span * 2) begin
+            for (int index = 0; index < TREE_WIDTH; index = index + 2 * span) begin
+                less[index] = less[index + span] | (equal[index + span] & less[index]);
+                equal[index] = equal[index + span] & equal[index];
+            end
+        end
+        return {equal[0], less[0]};
+    endfunction
+
+    // order of two sort keys, part by part
+    function automatic order_t key_order(input logic [123:0] entry_a, input logic [123:0] entry_b);
+        logic [115:0] key_a;
+        logic [115:0] key_b;
+        logic [1:0]   part_result;
+        order_t       result;
+
+        key_a = {entry_a[111:0], entry_a[115:112]};
+        key_b = {entry_b[111:0], entry_b[115:112]};
+        for (int part = 0; part < KEY_PARTS; part++) begin
+            part_result = part_order(key_a[part * PART_WIDTH +: PART_WIDTH], key_b[part * PART_WIDTH +: PART_WIDTH]);
+            result.less[part] = part_result[0];
+            if (part != 0)
+                result.equal[part] = part_result[1];
+        end
+        return result;
+    endfunction
 
     assign active = (state != STATE_IDLE);
 
@@ -210,33 +260,60 @@ module dict_lane_merge
 
     // run heads
     dict_lane_merge_head u_head_a (
-        .clk         (merge_clk),
-        .clear       (head_clear),
-        .consume     (take_a),
-        .land_valid  (land[0]),
-        .land_single (land_single[0]),
-        .land_row    ({read_data_0[251:128], read_data_0[123:0]}),
-        .head        (head_a),
-        .ready       (ready_a),
-        .count       (count_a)
+        .clk          (merge_clk),
+        .clear        (head_clear),
+        .consume      (take_a),
+        .land_valid   (land[0]),
+        .land_single  (land_single[0]),
+        .land_row     ({read_data_0[251:128], read_data_0[123:0]}),
+        .head         (head_a),
+        .kept_head    (kept_a),
+        .shifted_head (shifted_a),
+        .ready        (ready_a),
+        .count        (count_a)
     );
 
     dict_lane_merge_head u_head_b (
-        .clk         (merge_clk),
-        .clear       (head_clear),
-        .consume     (take_b),
-        .land_valid  (land[1]),
-        .land_single (land_single[1]),
-        .land_row    ({read_data_1[251:128], read_data_1[123:0]}),
-        .head        (head_b),
-        .ready       (ready_b),
-        .count       (count_b)
+        .clk          (merge_clk),
+        .clear        (head_clear),
+        .consume      (take_b),
+        .land_valid   (land[1]),
+        .land_single  (land_single[1]),
+        .land_row     ({read_data_1[251:128], read_data_1[123:0]}),
+        .head         (head_b),
+        .kept_head    (kept_b),
+        .shifted_head (shifted_b),
+        .ready        (ready_b),
+        .count        (count_b)
     );
 
-    // compare the two heads
-    assign key_a = {head_a[111:0], head_a[115:112]};
-    assign key_b = {head_b[111:0], head_b[115:112]};
-    assign less = (key_a < key_b);
+    // compare the next heads for each outcome
+    assign order_neither = key_order(kept_a, kept_b);
+    assign order_after_a = key_order(shifted_a, kept_b);
+    assign order_after_b = key_order(kept_a, shifted_b);
+
+    // Register the compare of the outcome that is taken. The heads load the
+    // same kept or shifted entries on the same gated clock, so after the
+    // first clock edge the register holds the compare of the two heads in
+    // every cycle, and the take no longer waits for the 116-bit compare.
+    always_ff @(posedge merge_clk) begin
+        if (take_a)
+            order <= order_after_a;
+        else if (take_b)
+            order <= order_after_b;
+        else
+            order <= order_neither;
+    end
+
+    // Combine the parts after the register. A row that lands on an empty or
+    // emptying head is compared straight from the buffer read data, because
+    // the fetch reads it only one cycle ahead, so only part compares fit in
+    // that cycle.
+    always_comb begin
+        less = order.less[0];
+        for (int part = 1; part < KEY_PARTS; part++)
+            less = order.less[part] | (order.equal[part] & less);
+    end
 
     assign go = (state == STATE_RUN) && (space_ok || !final_pass) && (live_a || live_b)
                 && (ready_a || !live_a) && (ready_b || !live_b);
