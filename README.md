@@ -100,7 +100,7 @@ Each item names its best figure, what limits it, and the attempts made on it.
   116-bit compare out of the loop and is proven equal to the former merge unit at its ports. At placement
   the lane then meets setup (+3.4 ps on the merge buffer's read data into the new compare register, an
   estimate on the SRAM's typical-only view, with the loop at +226 ps). It is in the RTL from commit
-  merge-lookahead onward and has not been built past placement.
+  e8efecb and has not been built past placement.
 - Lane hold, -12.8 ps at FF on `page_in[3]` (run 29). The repair stage counted the port delays from the
   reference register that the flow's written constraints name, about 18 ps from sign-off's. The stage now
   reads the source constraints on its own extraction, as sign-off does; timed by hand on run 29's second
@@ -110,8 +110,8 @@ Each item names its best figure, what limits it, and the attempts made on it.
   macro tree (up to 0.461 ns), and the loads of two slew buffers that the repair stage's second round put
   at slow drivers, which no later round timed on extracted wires. A split of the leaf after routing moved
   the SRAM clocks by up to 155 ps and was not taken (run record *Lane run 29*). A rework of the tree
-  stage's SRAM clock leaves meets the slew at global route (129 ps at most), but its global-route repair
-  stopped with GRT-0116; it is kept off the flow.
+  stage's SRAM clock leaves (branch `sram-clock-tree`) gives the SRAM clock buffers leaves of their own,
+  but its global-route repair stopped with GRT-0116, so it is kept off the flow and has no run record yet.
 - Lane clocks are met since run 28: port register skew 33.6 ps and clock slew 39.2 ps (run 29).
 - Cluster setup, -12.0 ps at SS on 14 endpoints (E13, TNS -0.11 ns): the collector path from station 0's
   `control_out[2]` on row 0's tree to the bank registers on the spine's tree. The hold cell trim found no
