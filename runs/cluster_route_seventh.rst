@@ -62,7 +62,14 @@ The worst setup path still runs from station 0's ``control_out[2]`` on row
 at ``bank_owner[17]`` (-12.0 ps). The port register over the skew limit is
 ``u_distributor/pin_column[5]``, whose clock arrives at 773.4 ps against the
 port registers' mean of 723.2 ps (limit 47.2 ps). It is a neighbour of the
-register whose net stopped the second round; neither was traced further.
+register whose net stopped the second round. Read after the run on the
+sign-off view, its clock comes from ``clk_local_0``'s tree through
+``clkbuf_2_3__f_clk_local_0``, then the tree stage's ``clock_repeater_1``
+(66.6 ps) and ``clock_sink_leaf_5`` (44.9 ps), a repeater and a leaf that
+the stage adds for a far clock pin. Its neighbours ``pin_column[4]``, ``[6]``
+and ``[8]`` hang on ``clk_local_1``'s leaves at 784.7 to 789.8 ps. The two
+added stages take 111.5 ps where one leaf takes about 46 ps, and nothing
+balances them.
 
 Own checks
 ----------

@@ -118,7 +118,8 @@ Each item names its best figure, what limits it, and the attempts made on it.
   cell on it to swap. A second repair round stopped with RSZ-0074 on a net whose routed guides reached one
   of its two pins, so the cluster's stage runs one round; that was not traced.
 - Cluster clocks: port register skew 50.2 ps at SS on `u_distributor/pin_column[5]` (E13, limit 47.2 ps;
-  E12 42.8 ps), not traced. Clock slew is met (39.2 ps).
+  E12 42.8 ps): its clock passes the repeater and the leaf that the tree stage adds for a far clock pin,
+  111.5 ps against about 46 ps for one leaf, and nothing balances them. Clock slew is met (39.2 ps).
 - Cluster electrical: 73 ports without a port buffer, the `page_in` ports among them, which stay direct
   because a port buffer would take more than their setup margin (run record *Cluster trial E9a*).
   With lane run 29 the `page_in` paths keep at least +41.5 ps in flat timing, so this can be tried again.
