@@ -162,6 +162,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit 8097a5c, with an empty `HOME`, `.ci/run` passed 13 of 13 steps, `make ci` in 929 s on 15
-cores. Later commits change this file, two run records, comments in `flow/common/hold_trim.tcl` and
-`scripts/measure.mk`, and how `scripts/sram_pin_pads.py` writes its lone-pad clearance (no change in behaviour).
+From a clean clone of commit d3eb3c3, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in about 940 s on
+15 cores. Later commits change this file, one run record and the pending list only.
