@@ -124,18 +124,18 @@ module dict_lane_merge
     // less-than to a carry chain, which is too slow behind the buffer read
     // data. Returns {equal, less}.
     function automatic logic [1:0] part_order(input logic [PART_WIDTH-1:0] key_a, input logic [PART_WIDTH-1:0] key_b);
-        logic [TREE_WIDTH-1:0] less;
-        logic [TREE_WIDTH-1:0] equal;
+        logic [TREE_WIDTH-1:0] bit_less;
+        logic [TREE_WIDTH-1:0] bit_equal;
 
-        less = TREE_WIDTH'(~key_a & key_b);
-        equal = ~TREE_WIDTH'(key_a ^ key_b);
+        bit_less = TREE_WIDTH'(~key_a & key_b);
+        bit_equal = ~TREE_WIDTH'(key_a ^ key_b);
         for (int span = 1; span < TREE_WIDTH; span = span * 2) begin
             for (int index = 0; index < TREE_WIDTH; index = index + 2 * span) begin
-                less[index] = less[index + span] | (equal[index + span] & less[index]);
-                equal[index] = equal[index + span] & equal[index];
+                bit_less[index] = bit_less[index + span] | (bit_equal[index + span] & bit_less[index]);
+                bit_equal[index] = bit_equal[index + span] & bit_equal[index];
             end
         end
-        return {equal[0], less[0]};
+        return {bit_equal[0], bit_less[0]};
     endfunction
 
     // order of two sort keys, part by part
