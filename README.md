@@ -163,4 +163,6 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 
 `.ci/run` installs what the checks need and calls `make ci`.
 From a clean clone of commit d3eb3c3, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in about 940 s on
-15 cores. Later commits change this file, one run record and the pending list only.
+15 cores. Later commits change this file, one run record, the pending list, and the names of two local
+variables in the merge unit's part compare (sign-off's lane design, bench, coverage and mutants and the
+cluster's design and bench pass on it).
