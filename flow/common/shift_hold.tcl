@@ -32,7 +32,9 @@ source $::env(COMMON_FLOW)/hold_cells.tcl
 global_route -start_incremental
 hold_repair -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60 -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_shift_hold.rpt
+# Overflow is left to the detailed route, as in the global-route repair
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_shift_hold.rpt
 estimate_parasitics -global_routing
 puts "Shift hold after repair"
 report_worst_slack -min -digits 1

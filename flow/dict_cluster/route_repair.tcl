@@ -54,8 +54,10 @@ for { set round 1 } { $round <= $::env(ROUTE_REPAIR_ROUNDS) } { incr round } {
   puts "Route repair round $round: $added delay cells ahead of lane inputs, $removed taken out for setup"
 
   # Place the new cells and route their nets
+  # Overflow is left to the detailed route (see the lane's route_repair.tcl)
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
   estimate_parasitics -global_routing
   report_state "after round $round"
 }

@@ -30,7 +30,8 @@ estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_route_rules.rpt
 
 # Route every net again before the timing repair
 # In lane run 28's first builds, the timing repair's incremental route
@@ -57,8 +58,15 @@ source $::env(COMMON_FLOW)/slew_drivers.tcl
 puts "Route repair: [buffer_slow_drivers $::env(ROUTE_REPAIR_SLEW_BUFFER) route_slew] buffers at slow drivers"
 
 # Place the new cells and route their nets
+# Overflow is allowed here and left to the detailed route, whose first
+# iterations clear a few units. A trial of separate SRAM clock leaves on
+# lane run 28's placement stopped at this route with GRT-0116, as did the
+# repair stage's third round on run 29 with one unit of overflow on M3 of
+# one tile.
+# The overflow stands in the stage's log (GRT-0115) and congestion report.
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 estimate_parasitics -global_routing
 report_state "after"
 source $::env(COMMON_FLOW)/route_repair_finish.tcl
