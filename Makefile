@@ -40,7 +40,7 @@ $(eval $(call flow_stage,lane,floorcheck,floorplan,$(lane_floorcheck_FILES),$(la
 lane_place_COMMANDS = $(call orfs_make,lane) do-place && \
     $(call orfs_make,lane) do-3_6_place_repair_timing && \
     cp $(lane_RESULTS)/3_6_place_repair_timing.odb $(lane_RESULTS)/3_place.odb
-$(eval $(call flow_stage,lane,place,floorcheck,$(LANE_SDC) $(lane_COMMON) flow/dict_lane/place.mk flow/dict_lane/place_regions.tcl \
+$(eval $(call flow_stage,lane,place,floorcheck,$(LANE_SDC) $(lane_COMMON) flow/dict_lane/place.mk flow/dict_lane/place_regions.tcl flow/dict_lane/place_pocket.tcl \
     flow/common/connect_supplies.tcl,$(lane_SETTINGS),lane_place_COMMANDS))
 
 # Scan chains stitched by location, one chain for each clock tree
