@@ -7,7 +7,7 @@ export TNS_END_PERCENT = 100
 export PRE_GLOBAL_PLACE_TCL = $(LANE_FLOW)/place_regions.tcl
 export LANE_QUEUE_REGION = 2.7 88 19 184
 
-# The pocket east of the remap macro closed after global placement
+# Cells moved out of the pocket east of the remap macro after global placement
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/place_pocket.tcl
 
 # Cells added by repair get their supplies

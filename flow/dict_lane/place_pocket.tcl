@@ -6,19 +6,20 @@
 # With the look-ahead merge unit, global placement put 473 cells there (322
 # of the merge unit; run 29 had 53), and the global route stopped with 203
 # units of overflow in those gaps (GRT-0116).
-# The pocket is found from the macros and closed by a placement blockage
-# after global placement, which keeps it closed to every later placement.
-# A blockage made before global placement is counted by the global placer
-# as fixed area inside the output queue's region as well (GPL-0301 at
-# 114% utilization), so the cells that global placement put in the pocket
-# are moved here to the west edge of the macro column, at their own height,
-# and detailed placement then legalizes them there.
+# The pocket is found from the macros, and the cells that global placement
+# put there are moved to the west edge of the macro column, at their own
+# height; detailed placement then legalizes them there. A placement
+# blockage would keep later stages out as well, but one made before global
+# placement is counted by the global placer as fixed area inside the output
+# queue's region too (GPL-0301 at 114% utilization), and one made after it
+# fails detailed placement's checks on the tap and end cells inside it
+# (DPL-0033). The few cells that later repairs add there are left.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set remap [$block findInst u_back/u_remap/u_macro]
 if { $remap eq "NULL" } {
-  utl::error FLW 59 "The remap macro was not found to close the pocket beside it"
+  utl::error FLW 59 "The remap macro was not found to clear the pocket beside it"
 }
 set remap_box [$remap getBBox]
 set bottom [$core yMin]
@@ -40,8 +41,7 @@ foreach inst [$block getInsts] {
 }
 set left [$remap_box xMax]
 set right [$core xMax]
-odb::dbBlockage_create $block $left $bottom $right $top
-puts [format "Placement blockage: pocket east of the remap macro, %.2f %.2f %.2f %.2f um" \
+puts [format "Placement: pocket east of the remap macro, %.2f %.2f %.2f %.2f um" \
   [expr { $left / double($dbu) }] [expr { $bottom / double($dbu) }] \
   [expr { $right / double($dbu) }] [expr { $top / double($dbu) }]]
 
@@ -60,4 +60,4 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr { $column_west - $width - round(0.5 * $dbu) }] [$box yMin]
   incr moved
 }
-puts "Placement blockage: $moved cells moved from the pocket to the west edge of the macro column"
+puts "Placement: $moved cells moved from the pocket to the west edge of the macro column"
