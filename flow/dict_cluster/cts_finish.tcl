@@ -115,20 +115,69 @@ proc remove_delay_buffer {net} {
   return 1
 }
 
-# Give a clock pin a leaf buffer of its own beside it
-# The new buffer copies the pin's leaf buffer and hangs on the same net, so
-# the pin keeps its depth in the tree; detailed placement legalizes it.
-proc add_sink_leaf { leaf_net iterm } {
-  set block [ord::get_db_block]
-  set leaf [[$leaf_net getFirstOutput] getInst]
+# Return the input net of a leaf net's buffer, or NULL
+proc leaf_input_net { leaf_net } {
   set input_net "NULL"
-  foreach candidate [$leaf getITerms] {
+  foreach candidate [[[$leaf_net getFirstOutput] getInst] getITerms] {
     if { [$candidate isInputSignal] && [$candidate getNet] ne "NULL" } {
       set input_net [$candidate getNet]
     }
   }
+  return $input_net
+}
+
+# Count the buffers above a tree net, up to the first driver that is not a
+# buffer (a clock mux, a clock gate or a port)
+proc buffer_depth { net } {
+  set depth 0
+  while { $depth < 100 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return $depth
+    }
+    set net [leaf_input_net $net]
+    if { $net eq "NULL" } {
+      return $depth
+    }
+    incr depth
+  }
+  return $depth
+}
+
+# Give a clock pin a leaf buffer of its own beside it
+# The new buffer copies the pin's leaf buffer and hangs on a net that feeds
+# leaf buffers of the same tree, so the pin keeps its depth in the tree;
+# detailed placement legalizes it. Of those nets (tree_leaves lists the
+# tree's leaf nets) it takes the one whose driver is a buffer nearest the
+# pin, with as many buffers above it as the pin's old leaf input has. In
+# run E13 the new leaf of u_distributor/pin_column[5] hung on its old
+# leaf's input net, whose driver stood 146 um away; the repeater that the
+# long branch then took (below) put the register 50.2 ps after the mean at
+# sign-off, against 47.2 ps.
+proc add_sink_leaf { leaf_net iterm tree_leaves } {
+  set block [ord::get_db_block]
+  set leaf [[$leaf_net getFirstOutput] getInst]
+  set input_net [leaf_input_net $leaf_net]
   if { $input_net eq "NULL" } {
     utl::error FLW 53 "Clock sinks: leaf buffer [$leaf getName] has no input net"
+  }
+  lassign [$iterm getAvgXY] found sink_x sink_y
+  lassign [[$input_net getFirstOutput] getAvgXY] found x y
+  set nearest_distance [expr { abs($sink_x - $x) + abs($sink_y - $y) }]
+  set depth [buffer_depth $input_net]
+  foreach entry $tree_leaves {
+    set candidate [leaf_input_net [lindex $entry 0]]
+    if { $candidate eq "NULL" || [$candidate getFirstOutput] eq "NULL"
+         || ![string match BUF* [[[$candidate getFirstOutput] getInst] getMaster] getName]]
+         || [buffer_depth $candidate] != $depth } {
+      continue
+    }
+    lassign [[$candidate getFirstOutput] getAvgXY] found x y
+    set distance [expr { abs($sink_x - $x) + abs($sink_y - $y) }]
+    if { $distance < $nearest_distance } {
+      set input_net $candidate
+      set nearest_distance $distance
+    }
   }
   set index [incr ::clock_sink_leaf_index]
   set master [$leaf getMaster]
@@ -143,9 +192,10 @@ proc add_sink_leaf { leaf_net iterm } {
   }
   $iterm disconnect
   $iterm connect $net
-  lassign [$iterm getAvgXY] found x y
-  $inst setLocation $x $y
+  $inst setLocation $sink_x $sink_y
   $inst setPlacementStatus PLACED
+  puts [format "Clock sinks: %s hangs on %s, whose driver is %.1f um away" [$inst getName] \
+    [$input_net getName] [expr { $nearest_distance / double([$block getDbUnitsPerMicron]) }]]
   return $net
 }
 set ::clock_sink_leaf_index 0
@@ -211,7 +261,7 @@ dict for {tree nets} $leaves {
       }
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       if { $nearest eq "" } {
-        set leaf_net [add_sink_leaf $net $iterm]
+        set leaf_net [add_sink_leaf $net $iterm [dict get $leaves $tree]]
         dict lappend leaves $tree [list $leaf_net $sink_x $sink_y]
         incr added_leaves
         puts [format "Clock sinks: %s has no leaf of %s within %s um; new leaf %s beside it" $name $tree \

@@ -24,7 +24,7 @@ if { $released != 1 } {
 puts "Placement: result register region released"
 
 # Keep repair off the page bus
-# Each page_out port has its buffer from port buffering, beside the pin. The
+# Each page port has its buffer from port buffering, beside the pin. The
 # page nets are kept from further buffering and repair, since each is a
 # short stub from the pin to its lane pin.
 puts "Page bus: [page_bus_do_not_touch {^page_(in|out)\[} 1] nets kept from repair"

@@ -1,13 +1,13 @@
 # Placement preparation
 
-# Keep port buffering off the page bus inputs
-# The page_in ports go straight to the north lanes' page_in pins. The
-# spine's registers, from whose mean arrival the input budget counts, see
-# the clock about 50 ps after the lanes' registers (E8 sign-off), which left
-# page_in 11.9 ps of setup; a port buffer takes about 19 ps of it (E9a).
-# The page_out ports get their buffers (143 ps of margin in E8).
+# Port buffering on the page bus inputs
+# The page_in ports were kept from port buffering from E9 to E13, since in
+# E8 they had 11.9 ps of setup and a port buffer takes about 19 ps of it
+# (E9a). With the lane's page_in budget of 580 ps they keep at least
+# +41.5 ps in flat timing (E13 with lane run 29), and 73 of them met the
+# north lanes' pins with no buffer between, which sign-off counts against
+# the cluster's electrical check. They are now buffered as every other port.
 source $::env(CLUSTER_FLOW)/page_bus.tcl
-puts "Page bus: [page_bus_do_not_touch {^page_in\[} 1] input nets kept from port buffering"
 
 # Lock each reset synchronizer beside its reset pin
 # Both flops of a synchronizer are locked in the fourth row above the pin,
