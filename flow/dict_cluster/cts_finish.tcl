@@ -168,7 +168,7 @@ proc add_sink_leaf { leaf_net iterm tree_leaves } {
   foreach entry $tree_leaves {
     set candidate [leaf_input_net [lindex $entry 0]]
     if { $candidate eq "NULL" || [$candidate getFirstOutput] eq "NULL"
-         || ![string match BUF* [[[$candidate getFirstOutput] getInst] getMaster] getName]]
+         || ![string match BUF* [[[[$candidate getFirstOutput] getInst] getMaster] getName]]
          || [buffer_depth $candidate] != $depth } {
       continue
     }
