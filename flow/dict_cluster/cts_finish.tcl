@@ -428,6 +428,96 @@ if { $unbalanced > 0 } {
 }
 puts "Clock balance: every tree within $tolerance ps of its target"
 
+# Lift the repeater of a lone clock pin's leaf one level where that is nearer
+# A lone clock pin's new leaf hangs at its old leaf's depth, and a repeater
+# halfway along a long branch to it then adds one buffer. In E13 that put
+# u_distributor/pin_column[5] 50.2 ps after the mean of the port registers
+# at sign-off (limit 47.2 ps), through a repeater of 66.6 ps. Each such
+# repeater is tried on the net one level above its own, placed halfway from
+# that net's driver, so that the pin passes as many buffers as the rest of
+# its tree, and the place whose arrival is nearer the tree's mean at the
+# slow corner is kept.
+proc place_between { inst net iterm } {
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  lassign [$iterm getAvgXY] found load_x load_y
+  $inst setLocation [expr { ($x + $load_x) / 2 }] [expr { ($y + $load_y) / 2 }]
+}
+sta::worst_slack_cmd max
+set groups [clock_pin_groups $roots]
+set lifted 0
+foreach inst [$block getInsts] {
+  if { ![string match clock_repeater_* [$inst getName]] } {
+    continue
+  }
+  set input_iterm ""
+  set output_net "NULL"
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      set input_iterm $iterm
+    } elseif { [$iterm isOutputSignal] } {
+      set output_net [$iterm getNet]
+    }
+  }
+  if { $input_iterm eq "" || $output_net eq "NULL" } {
+    continue
+  }
+  set leaf_iterm ""
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm isInputSignal] && [string match clock_sink_leaf_* [[$iterm getInst] getName]] } {
+      set leaf_iterm $iterm
+    }
+  }
+  if { $leaf_iterm eq "" } {
+    continue
+  }
+  set leaf_net "NULL"
+  foreach iterm [[$leaf_iterm getInst] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set leaf_net [$iterm getNet]
+    }
+  }
+  set pins {}
+  set tree ""
+  dict for {name group} $groups {
+    foreach pin $group {
+      if { [[sta::sta_to_db_pin $pin] getNet] eq $leaf_net } {
+        lappend pins $pin
+        set tree $name
+      }
+    }
+  }
+  set net [$input_iterm getNet]
+  set upper [leaf_input_net $net]
+  if { $tree eq "" || $upper eq "NULL" || [$upper getFirstOutput] eq "NULL"
+       || ![string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]] } {
+    puts "Clock branches: [$inst getName] has no tree or no net above its own to try"
+    continue
+  }
+  set clock [lindex [dict get $roots $tree] 0]
+  set mean [mean_arrival [dict get $groups $tree] $clock $corner]
+  set before [expr { [mean_arrival $pins $clock $corner] - $mean }]
+  set location [$inst getLocation]
+  $input_iterm disconnect
+  $input_iterm connect $upper
+  place_between $inst $upper $leaf_iterm
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set after [expr { [mean_arrival $pins $clock $corner] - $mean }]
+  if { abs($after) < abs($before) } {
+    incr lifted
+    puts [format "Clock branches: %s lifted from %s to %s, its pins from %+.1f to %+.1f ps of %s's mean" \
+      [$inst getName] [$net getName] [$upper getName] $before $after $tree]
+  } else {
+    $input_iterm disconnect
+    $input_iterm connect $net
+    $inst setLocation {*}$location
+    estimate_parasitics -placement
+    puts [format "Clock branches: %s kept on %s, its pins %+.1f ps of %s's mean (%+.1f one level up)" \
+      [$inst getName] [$net getName] $before $tree $after]
+  }
+}
+puts "Clock branches: $lifted repeaters lifted one level"
+
 # Time the built tree
 # Port budgets follow the tree's mean arrival, so the SDC is read again
 # with the tree marked as built.
