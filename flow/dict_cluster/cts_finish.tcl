@@ -115,20 +115,69 @@ proc remove_delay_buffer {net} {
   return 1
 }
 
-# Give a clock pin a leaf buffer of its own beside it
-# The new buffer copies the pin's leaf buffer and hangs on the same net, so
-# the pin keeps its depth in the tree; detailed placement legalizes it.
-proc add_sink_leaf { leaf_net iterm } {
-  set block [ord::get_db_block]
-  set leaf [[$leaf_net getFirstOutput] getInst]
+# Return the input net of a leaf net's buffer, or NULL
+proc leaf_input_net { leaf_net } {
   set input_net "NULL"
-  foreach candidate [$leaf getITerms] {
+  foreach candidate [[[$leaf_net getFirstOutput] getInst] getITerms] {
     if { [$candidate isInputSignal] && [$candidate getNet] ne "NULL" } {
       set input_net [$candidate getNet]
     }
   }
+  return $input_net
+}
+
+# Count the buffers above a tree net, up to the first driver that is not a
+# buffer (a clock mux, a clock gate or a port)
+proc buffer_depth { net } {
+  set depth 0
+  while { $depth < 100 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return $depth
+    }
+    set net [leaf_input_net $net]
+    if { $net eq "NULL" } {
+      return $depth
+    }
+    incr depth
+  }
+  return $depth
+}
+
+# Give a clock pin a leaf buffer of its own beside it
+# The new buffer copies the pin's leaf buffer and hangs on a net that feeds
+# leaf buffers of the same tree, so the pin keeps its depth in the tree;
+# detailed placement legalizes it. Of those nets (tree_leaves lists the
+# tree's leaf nets) it takes the one whose driver is a buffer nearest the
+# pin, with as many buffers above it as the pin's old leaf input has. In
+# run E13 the new leaf of u_distributor/pin_column[5] hung on its old
+# leaf's input net, whose driver stood 146 um away; the repeater that the
+# long branch then took (below) put the register 50.2 ps after the mean at
+# sign-off, against 47.2 ps.
+proc add_sink_leaf { leaf_net iterm tree_leaves } {
+  set block [ord::get_db_block]
+  set leaf [[$leaf_net getFirstOutput] getInst]
+  set input_net [leaf_input_net $leaf_net]
   if { $input_net eq "NULL" } {
     utl::error FLW 53 "Clock sinks: leaf buffer [$leaf getName] has no input net"
+  }
+  lassign [$iterm getAvgXY] found sink_x sink_y
+  lassign [[$input_net getFirstOutput] getAvgXY] found x y
+  set nearest_distance [expr { abs($sink_x - $x) + abs($sink_y - $y) }]
+  set depth [buffer_depth $input_net]
+  foreach entry $tree_leaves {
+    set candidate [leaf_input_net [lindex $entry 0]]
+    if { $candidate eq "NULL" || [$candidate getFirstOutput] eq "NULL"
+         || ![string match BUF* [[[[$candidate getFirstOutput] getInst] getMaster] getName]]
+         || [buffer_depth $candidate] != $depth } {
+      continue
+    }
+    lassign [[$candidate getFirstOutput] getAvgXY] found x y
+    set distance [expr { abs($sink_x - $x) + abs($sink_y - $y) }]
+    if { $distance < $nearest_distance } {
+      set input_net $candidate
+      set nearest_distance $distance
+    }
   }
   set index [incr ::clock_sink_leaf_index]
   set master [$leaf getMaster]
@@ -143,9 +192,10 @@ proc add_sink_leaf { leaf_net iterm } {
   }
   $iterm disconnect
   $iterm connect $net
-  lassign [$iterm getAvgXY] found x y
-  $inst setLocation $x $y
+  $inst setLocation $sink_x $sink_y
   $inst setPlacementStatus PLACED
+  puts [format "Clock sinks: %s hangs on %s, whose driver is %.1f um away" [$inst getName] \
+    [$input_net getName] [expr { $nearest_distance / double([$block getDbUnitsPerMicron]) }]]
   return $net
 }
 set ::clock_sink_leaf_index 0
@@ -211,7 +261,7 @@ dict for {tree nets} $leaves {
       }
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       if { $nearest eq "" } {
-        set leaf_net [add_sink_leaf $net $iterm]
+        set leaf_net [add_sink_leaf $net $iterm [dict get $leaves $tree]]
         dict lappend leaves $tree [list $leaf_net $sink_x $sink_y]
         incr added_leaves
         puts [format "Clock sinks: %s has no leaf of %s within %s um; new leaf %s beside it" $name $tree \
@@ -377,6 +427,96 @@ if { $unbalanced > 0 } {
   utl::error FLW 41 "$unbalanced clock trees are not balanced to their lanes within $tolerance ps"
 }
 puts "Clock balance: every tree within $tolerance ps of its target"
+
+# Lift the repeater of a lone clock pin's leaf one level where that is nearer
+# A lone clock pin's new leaf hangs at its old leaf's depth, and a repeater
+# halfway along a long branch to it then adds one buffer. In E13 that put
+# u_distributor/pin_column[5] 50.2 ps after the mean of the port registers
+# at sign-off (limit 47.2 ps), through a repeater of 66.6 ps. Each such
+# repeater is tried on the net one level above its own, placed halfway from
+# that net's driver, so that the pin passes as many buffers as the rest of
+# its tree, and the place whose arrival is nearer the tree's mean at the
+# slow corner is kept.
+proc place_between { inst net iterm } {
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  lassign [$iterm getAvgXY] found load_x load_y
+  $inst setLocation [expr { ($x + $load_x) / 2 }] [expr { ($y + $load_y) / 2 }]
+}
+sta::worst_slack_cmd max
+set groups [clock_pin_groups $roots]
+set lifted 0
+foreach inst [$block getInsts] {
+  if { ![string match clock_repeater_* [$inst getName]] } {
+    continue
+  }
+  set input_iterm ""
+  set output_net "NULL"
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      set input_iterm $iterm
+    } elseif { [$iterm isOutputSignal] } {
+      set output_net [$iterm getNet]
+    }
+  }
+  if { $input_iterm eq "" || $output_net eq "NULL" } {
+    continue
+  }
+  set leaf_iterm ""
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm isInputSignal] && [string match clock_sink_leaf_* [[$iterm getInst] getName]] } {
+      set leaf_iterm $iterm
+    }
+  }
+  if { $leaf_iterm eq "" } {
+    continue
+  }
+  set leaf_net "NULL"
+  foreach iterm [[$leaf_iterm getInst] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set leaf_net [$iterm getNet]
+    }
+  }
+  set pins {}
+  set tree ""
+  dict for {name group} $groups {
+    foreach pin $group {
+      if { [[sta::sta_to_db_pin $pin] getNet] eq $leaf_net } {
+        lappend pins $pin
+        set tree $name
+      }
+    }
+  }
+  set net [$input_iterm getNet]
+  set upper [leaf_input_net $net]
+  if { $tree eq "" || $upper eq "NULL" || [$upper getFirstOutput] eq "NULL"
+       || ![string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]] } {
+    puts "Clock branches: [$inst getName] has no tree or no net above its own to try"
+    continue
+  }
+  set clock [lindex [dict get $roots $tree] 0]
+  set mean [mean_arrival [dict get $groups $tree] $clock $corner]
+  set before [expr { [mean_arrival $pins $clock $corner] - $mean }]
+  set location [$inst getLocation]
+  $input_iterm disconnect
+  $input_iterm connect $upper
+  place_between $inst $upper $leaf_iterm
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set after [expr { [mean_arrival $pins $clock $corner] - $mean }]
+  if { abs($after) < abs($before) } {
+    incr lifted
+    puts [format "Clock branches: %s lifted from %s to %s, its pins from %+.1f to %+.1f ps of %s's mean" \
+      [$inst getName] [$net getName] [$upper getName] $before $after $tree]
+  } else {
+    $input_iterm disconnect
+    $input_iterm connect $net
+    $inst setLocation {*}$location
+    estimate_parasitics -placement
+    puts [format "Clock branches: %s kept on %s, its pins %+.1f ps of %s's mean (%+.1f one level up)" \
+      [$inst getName] [$net getName] $before $tree $after]
+  }
+}
+puts "Clock branches: $lifted repeaters lifted one level"
 
 # Time the built tree
 # Port budgets follow the tree's mean arrival, so the SDC is read again
