@@ -164,6 +164,7 @@ E10   views of lane run 26    routed, GDS, sign-off       -39.6   -3,406    4.9 
 E11   views of lane run 27    routed, GDS, sign-off       -45.6   -4,374    -0.3   0         14   4,906      cluster_route_fifth
 E12   views of lane run 28    routed, GDS, sign-off       -58.6   -173      8.0    0         0    5,134      cluster_route_sixth
 E13   views of lane run 29    routed, GDS, sign-off       -12.0   -105      7.2    0         0    5,103      cluster_route_seventh
+E14a  lone pins, page_in      global route, repaired      5.2     0         8.0    0                         cluster_leaf_ports
 ====  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
 E4's figures are the tree stage's own. E6's come from a timing run on
@@ -173,7 +174,8 @@ tree views of lane run 24, so they are estimates. E8's are sign-off's on the
 final views of lane run 24, with 67 clock nets short of parasitics. E9a's
 come from a timing run on its repaired global route, on the final
 database of lane run 24 as its view and with 4 threads, so they are
-estimates. E9's are sign-off's on the final views of lane run 25, and E10's and E11's on those of lane runs 26 and 27; E11's DRC column counts the M4.W.3 markers in the windows that its sign-off drew.
+estimates. E14a's come from its global-route repair on lane run 29, with
+global-route parasitics, so they are estimates. E9's are sign-off's on the final views of lane run 25, and E10's and E11's on those of lane runs 26 and 27; E11's DRC column counts the M4.W.3 markers in the windows that its sign-off drew.
 
 
 
