@@ -60,7 +60,7 @@ $(eval $(call flow_stage,lane,placecheck,scan,$(lane_placecheck_FILES),$(lane_SE
 # Clock trees, SRAM clock pins on the register tree, repair
 lane_cts_COMMANDS = $(call orfs_make,lane) do-cts
 $(eval $(call flow_stage,lane,cts,placecheck,$(LANE_SDC) $(lane_COMMON) flow/dict_lane/cts.mk \
-    flow/common/cts_macros_off.tcl flow/common/cts_finish.tcl flow/common/clock_leaves.tcl flow/common/clock_crossings.tcl flow/common/buffer_loads.tcl \
+    flow/common/cts_macros_off.tcl flow/common/cts_finish.tcl flow/common/sram_clocks.tcl flow/common/clock_leaves.tcl flow/common/clock_crossings.tcl flow/common/buffer_loads.tcl \
     flow/common/clock_gate_balance.tcl flow/common/scan_enable.tcl,$(lane_SETTINGS),lane_cts_COMMANDS))
 
 # Global route, repair, then hold repair in scan shift

@@ -11,6 +11,13 @@ export FLOW_SDC_FILE = $(LANE_SDC)
 export HOLD_SLACK_MARGIN = 8
 export SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 
+# SRAM clock buffers within this outline of each other (width plus height,
+# um) share a leaf buffer, which taps a tree net with a pin within the reach
+# (um) of their centre (sram_clocks.tcl)
+export SRAM_CLOCK_LEAF_SPAN = 60
+export SRAM_CLOCK_LEAF_REACH = 120
+export SRAM_CLOCK_LEAF_BUFFER = BUFx8_ASAP7_75t_L
+
 # Leaf buffers farther than this many um from the centre of their clock
 # pins move to it, and clock pins farther than the second figure from their
 # leaf buffer move to a nearer leaf of the same tree (clock_leaves.tcl)
