@@ -55,6 +55,50 @@ estimate_parasitics -placement
 # Balance the gated groups at their registers
 source $::env(COMMON_FLOW)/clock_gate_balance.tcl
 
+# Delay the listed gates to their offset from the mean
+# The merge loop starts at ungated registers (pass_index) and ends at the
+# merge unit's gated ones. In lane runs 28 and 29 the SRAM clock load on the
+# leaf that feeds the merge gate held those registers 28.6 ps after the
+# register mean at this stage and 26.6 ps after it at global route (WC), and
+# the loop closed to -17.0 ps. A build that split that leaf at this stage
+# (run record Lane run 28) brought them to the mean, and setup before the
+# global-route repair fell from -153.5 to -216.6 ps. The SRAM clocks now
+# have leaves of their own, so the offset is made by buffers at the gate's
+# clock pin.
+if { [info exists ::env(CLOCK_GATE_OFFSETS)] } {
+  set offset_master [[ord::get_db] findMaster $::env(CTS_MATCH_BUFFER)]
+  foreach {gate_name wanted_ps} $::env(CLOCK_GATE_OFFSETS) {
+    set gate [$block findInst $gate_name]
+    if { $gate eq "NULL" } {
+      utl::error FLW 34 "Clock gate $gate_name not found"
+    }
+    set wanted [expr { $wanted_ps * 1e-12 }]
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] gate_x gate_y
+    set start [lindex [dict get [gate_offsets [list $gate] $slow] $gate] 1]
+    set offset $start
+    set added 0
+    set count [expr { $wanted > $start ? 1 : 0 }]
+
+    # Add buffers in rounds, each sized by the delay per buffer so far
+    for { set round 0 } { $round < 4 && $count > 0 } { incr round } {
+      for { set index 0 } { $index < $count } { incr index } {
+        buffer_loads [$clock_pin getNet] [list $clock_pin] $offset_master "${gate_name}_offset_$added" $gate_x $gate_y
+        incr added
+      }
+      estimate_parasitics -placement
+      set offset [lindex [dict get [gate_offsets [list $gate] $slow] $gate] 1]
+      set step [expr { ($offset - $start) / $added }]
+      if { $step <= 0 } {
+        utl::error FLW 35 "Buffers at $gate_name add no delay"
+      }
+      set count [expr { int(floor(($wanted - $offset) / $step + 0.5)) }]
+    }
+    puts [format "Clock tree: %s registers from %+.1f to %+.1f ps of the mean behind %d buffers" $gate_name \
+      [expr { $start * 1e12 }] [expr { $offset * 1e12 }] $added]
+  }
+}
+
 # Delay the short tree to the long tree's mean arrival
 # In shift mode scan_clk drives both trees, so every path between them
 # would see the difference of the two trees as skew. A chain of buffers

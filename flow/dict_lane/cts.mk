@@ -18,6 +18,9 @@ export SRAM_CLOCK_LEAF_SPAN = 60
 export SRAM_CLOCK_LEAF_REACH = 120
 export SRAM_CLOCK_LEAF_BUFFER = BUFx8_ASAP7_75t_L
 
+# Merge unit registers held after the register mean (ps), for the merge loop
+export CLOCK_GATE_OFFSETS = u_back/u_merge/u_clock_gate.u_icg 27
+
 # Leaf buffers farther than this many um from the centre of their clock
 # pins move to it, and clock pins farther than the second figure from their
 # leaf buffer move to a nearer leaf of the same tree (clock_leaves.tcl)
