@@ -7,8 +7,9 @@
 # other share a leaf buffer, and the leaf's input goes to the tree net whose
 # arrival at its loads plus the leaf's delay to its SRAM clock pins lies
 # nearest 50 ps before the registers' mean, among the nets with a pin within
-# SRAM_CLOCK_LEAF_REACH of the group. The leaf stands at that pin, so the
-# tree net takes one more pin and the leaf drives the wire to its group. The
+# SRAM_CLOCK_LEAF_REACH of the group and not across a macro from it (as in
+# clock_crossings.tcl). The leaf stands at that pin, so the tree net takes
+# one more pin and the leaf drives the wire to its group. The
 # delay is first taken as 80 ps (each SRAM buffer drives a 25 fF clock pin),
 # then measured for each leaf, and the choice is made twice more.
 #
@@ -187,7 +188,9 @@ foreach entry $leaves {
         lassign $place place_x place_y
         list [expr { abs($place_x - $x) + abs($place_y - $y) }] $place_x $place_y
       }]] 0]
-      if { [lindex $nearest 0] <= $reach } {
+      lassign $nearest distance place_x place_y
+      set across [expr { [crosses_macro $macro_boxes $place_x $x $place_y] && [crosses_macro $macro_boxes $place_x $x $y] }]
+      if { $distance <= $reach && !$across } {
         lappend near [list $arrival $net $nearest]
       } else {
         lappend far [list $arrival $net $nearest]
