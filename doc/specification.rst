@@ -707,9 +707,10 @@ node pass 2-stage synchronizers. The address, write data and read data of a ring
 values, which stay stable from before their toggle changes until the other side has used them.
 
 Inside a lane, the SRAM clock pins are taken off the clock net before the tree is built, because the tree
-builder would otherwise give them a tree of their own. Afterwards each pin gets a buffer beside the macro,
-fed from the register tree net that brings the pin nearest 50 ps before the mean arrival at the lane's
-registers. In lane run 17 the 13 pins arrived 55 to 99 ps before the mean of 325 ps at the slow corner,
+builder would otherwise give them a tree of their own. Afterwards each pin gets a buffer beside the macro.
+Buffers within 60 um of each other share a leaf buffer. The leaf taps a tree net that leads to no clock
+gate, chosen to bring its pins nearest 50 ps before the mean arrival at the lane's registers.
+In lane build 30a the 13 pins arrived 25 to 76 ps before the mean at the slow corner on the global route,
 as the tree's levels allow. The ring tree is built the same way at low speed, and a chain of buffers at
 the lane's ``ring_clk`` pin then delays it to the core tree's mean arrival. In shift mode ``scan_clk`` drives
 both trees, and without that delay every path between them, and every ring port against the shift

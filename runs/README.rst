@@ -57,6 +57,7 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 28a  clock leaves             global route, repaired    -0.3    -0.3    -10.5  0                                      lane_clock_leaves
 28   page budget 580, leaves  routed, GDS, sign-off     -47.8   -1,113  -13.5  0         0    7,820      52.3 %       lane_route_ninth
 29   repair stage in rounds   routed, GDS, sign-off     -17.0   -491    -12.8  0         0    7,821      52.3 %       lane_route_tenth
+30a  SRAM clock leaves       global route, stopped     -103.8  -7.1e4  -32.8  0                                      lane_sram_clock_leaves
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
