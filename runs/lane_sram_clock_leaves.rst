@@ -48,28 +48,32 @@ Results
 -------
 
 The run 28 column is its global-route database after the stage's repairs,
-which run 29 shares. Build 30a's stage stopped in its repair (below), so
-its clock figures come from the global route before the repair. The
-repair does not touch clock nets, but it routes every net again.
+which run 29 shares. Build 30a's stage stopped in its repair (below). Its
+first column is the global route before the repair, and its second the
+database of a repair session run outside the flow, in which the last
+incremental route was let finish with congestion and every net was then
+routed again. The repair does not touch clock nets, but each route of
+every net changes their wires. All figures are at global route unless
+the row says tree stage, and offsets are in ps.
 
-=============================================  ======================  ======================
-Figure (WC unless stated)                      Run 28                  Build 30a
-=============================================  ======================  ======================
-SRAM clock buffer input slew, global route     203.7 to 459.5 ps       22.3 to 129.2 ps
-SRAM clock pins to the mean, tree stage        -92.5 to -75.9 ps       -61.2 to -22.9 ps
-SRAM clock pins to the mean, global route      -82.4 to +27.6 ps       -76.2 to -25.5 ps
-merge unit registers to the mean (WC, BC, TT)  +26.6, +21.6, +22.6 ps  +30.1, +23.6, +25.8 ps
-forward unit registers to the mean             +12.0 ps                +19.6 ps
-largest port register offset (WC, BC, TT)      +30.3, +29.7, +31.3 ps  +51.6, +47.1, +50.0 ps
-largest clock pin slew at TT                   46.0 ps                 42.7 ps
-setup, hold after the tree stage's repair      +0.9, -23.3 ps          +0.9, -24.0 ps
-hold buffers at the tree stage                 1,898                   1,779
-global route overflow, track use               0, 37.73%               0, 37.72%
-route repair start: setup, hold                -153.5, -92.9 ps        -250.9, -50.6 ps
-after design rules: setup, hold                -105.9, -112.3 ps       -103.8, -32.8 ps
-after setup repair: setup                      +0.1 ps                 +0.2 ps
-after the stage's repairs: setup, hold         -15.0, +3.0 ps          stopped (GRT-0116)
-=============================================  ======================  ======================
+=============================================  ===================  ===================  ===================
+Figure (WC unless stated)                      Run 28               30a, before repair   30a, repair variant
+=============================================  ===================  ===================  ===================
+SRAM clock buffer input slew                   203.7 to 459.5 ps    22.3 to 129.2 ps     22.7 to 126.8 ps
+SRAM clock pins to the mean, tree stage        -92.5 to -75.9 ps    -61.2 to -22.9 ps
+SRAM clock pins to the mean                    -82.4 to +27.6 ps    -76.2 to -25.5 ps    -76.6 to -26.1 ps
+merge unit registers to the mean (WC, BC, TT)  +26.6, +21.6, +22.6  +30.1, +23.6, +25.8  +26.9, +20.5, +22.7
+forward unit registers to the mean             +12.0 ps             +19.6 ps             +23.1 ps
+largest port register offset (WC, BC, TT)      +30.3, +29.7, +31.3  +51.6, +47.1, +50.0  +33.0, +31.2, +33.1
+largest clock pin slew at TT                   46.0 ps              42.7 ps              42.7 ps
+setup, hold after the tree stage's repair      +0.9, -23.3 ps       +0.9, -24.0 ps
+hold buffers at the tree stage                 1,898                1,779
+overflow, track use                            0, 37.73%            0, 37.72%            0, 37.92%
+route repair start: setup, hold                -153.5, -92.9 ps     -250.9, -50.6 ps
+after design rules: setup, hold                -105.9, -112.3 ps    -103.8, -32.8 ps
+after setup repair: setup                      +0.1 ps              +0.2 ps
+after the stage's repairs: setup, hold         -15.0, +3.0 ps       stopped (GRT-0116)   -108.6, -6.7 ps
+=============================================  ===================  ===================  ===================
 
 A negative offset is a clock before the register mean.
 
@@ -116,23 +120,27 @@ this build has no repaired setup and hold and no shift-mode hold. The
 tree-stage leaf split of the run 28 record stopped at the same place with
 the same error. The congestion was not located.
 
-The port register skew would fail. ``rst_n_q`` is clocked 51.6 ps after the
-mean at WC on the global route (50.0 ps at TT), against the limit of
-47.15 ps, where run 28 had 30.3 ps. Its clock passes
-``clknet_2_2_0_clk_regs`` to ``clknet_4_10_0_clk_regs_across``, whose input
-slew was already 204.5 ps in run 28 and is 248.1 ps here, for 14.0 ps more
-at that buffer with the same arrival at ``clkbuf_2_2_0_clk_regs`` (197.0 ps).
-That net has the same pins and places as in run 28 and about the same wire
-capacitance (42.9 against 44.5 fF), but another global route (169 guides
-against 131), and why its far end is slower was not traced. Its driver's
-input net ``clknet_1_1_0_clk_regs`` now also feeds two SRAM leaves, with
-no change in arrival at ``clkbuf_2_2_0_clk_regs``. The forward
-unit's registers moved from +12.0 to +19.6 ps of the mean, which was not
-traced either.
+The port register skew depends on the global route of one marginal net.
+On the route before the repair ``rst_n_q`` is clocked 51.6 ps after the
+mean at WC, over the limit of 47.15 ps, and after the variant's route
+33.0 ps (run 28: 30.3 ps). Its clock passes ``clknet_2_2_0_clk_regs`` to
+``clknet_4_10_0_clk_regs_across``, whose input slew was 204.5 ps in run 28
+and 248.1 ps on the first route. That net has the same pins and places as
+in run 28 and about the same wire capacitance (42.9 against 44.5 fF), and
+its driver's input net ``clknet_1_1_0_clk_regs``, which now also feeds two
+SRAM leaves, brings the same arrival (197.0 ps). Sign-off on a routed lane
+will decide it. The forward unit's registers moved from +12.0 to +19.6
+and +23.1 ps of the mean, which was not traced.
 
-The merge unit's registers are 2.0 to 3.5 ps later than in run 28. The
-offset buffers come in steps of about 17 ps at WC, so this is as near as
-the setting gets.
+The repair variant missed setup by 108.6 ps on the merge loop
+(``u_head_a/head[64]`` and ``slot[188]``, four endpoints below -60 ps,
+TNS -1.97 ns) and left data nets up to 533 ps of slew, probably because
+its last full route moved wires that the repair had timed. It is not part
+of the flow.
+
+The merge unit's registers are within 1.1 ps of run 28 after the variant's
+route, and 2.0 to 3.5 ps later on the route before the repair. The offset
+buffers come in steps of about 17 ps at WC.
 
 Detailed routing, the repair stage and sign-off were not run, so every
 figure here is a global-route estimate. The port register and clock slew
