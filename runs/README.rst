@@ -62,7 +62,7 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 30c  compare in four parts    placed, checks pass       -4.6    -4.6    -12.6                 7,236      50.6 %       lane_merge_lookahead
 30   part compares as trees   placed, checks pass       3.4     0.0     -12.6                 7,318      50.8 %       lane_merge_lookahead
 30d  eight part compares      placed, checks pass       -23.1   -42.1   -12.3                 7,233      50.6 %       lane_merge_lookahead
-30a  SRAM clock leaves       global route, stopped     -103.8  -7.1e4  -32.8  0                                      lane_sram_clock_leaves
+30e  SRAM clock leaves       global route, stopped     -103.8  -7.1e4  -32.8  0                                      lane_sram_clock_leaves
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
