@@ -55,6 +55,50 @@ estimate_parasitics -placement
 # Balance the gated groups at their registers
 source $::env(COMMON_FLOW)/clock_gate_balance.tcl
 
+# Delay the listed gates to their offset from the mean
+# The merge loop starts at ungated registers (pass_index) and ends at the
+# merge unit's gated ones. In lane runs 28 and 29 the SRAM clock load on the
+# leaf that feeds the merge gate held those registers 28.6 ps after the
+# register mean at this stage and 26.6 ps after it at global route (WC), and
+# the loop closed to -17.0 ps. A build that split that leaf at this stage
+# (run record Lane run 28) brought them to the mean, and setup before the
+# global-route repair fell from -153.5 to -216.6 ps. The SRAM clocks now
+# have leaves of their own, so the offset is made by buffers at the gate's
+# clock pin.
+if { [info exists ::env(CLOCK_GATE_OFFSETS)] } {
+  set offset_master [[ord::get_db] findMaster $::env(CTS_MATCH_BUFFER)]
+  foreach {gate_name wanted_ps} $::env(CLOCK_GATE_OFFSETS) {
+    set gate [$block findInst $gate_name]
+    if { $gate eq "NULL" } {
+      utl::error FLW 34 "Clock gate $gate_name not found"
+    }
+    set wanted [expr { $wanted_ps * 1e-12 }]
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] gate_x gate_y
+    set start [lindex [dict get [gate_offsets [list $gate] $slow] $gate] 1]
+    set offset $start
+    set added 0
+    set count [expr { $wanted > $start ? 1 : 0 }]
+
+    # Add buffers in rounds, each sized by the delay per buffer so far
+    for { set round 0 } { $round < 4 && $count > 0 } { incr round } {
+      for { set index 0 } { $index < $count } { incr index } {
+        buffer_loads [$clock_pin getNet] [list $clock_pin] $offset_master "${gate_name}_offset_$added" $gate_x $gate_y
+        incr added
+      }
+      estimate_parasitics -placement
+      set offset [lindex [dict get [gate_offsets [list $gate] $slow] $gate] 1]
+      set step [expr { ($offset - $start) / $added }]
+      if { $step <= 0 } {
+        utl::error FLW 35 "Buffers at $gate_name add no delay"
+      }
+      set count [expr { int(floor(($wanted - $offset) / $step + 0.5)) }]
+    }
+    puts [format "Clock tree: %s registers from %+.1f to %+.1f ps of the mean behind %d buffers" $gate_name \
+      [expr { $start * 1e12 }] [expr { $offset * 1e12 }] $added]
+  }
+}
+
 # Delay the short tree to the long tree's mean arrival
 # In shift mode scan_clk drives both trees, so every path between them
 # would see the difference of the two trees as skew. A chain of buffers
@@ -111,121 +155,8 @@ dict for {clock mean} $register_mean {
   puts [format "Clock tree: %s registers at %.1f ps mean (%s)" $clock [expr { $mean * 1e12 }] $slow]
 }
 
-# Hang each SRAM clock pin on the register tree, about 50 ps early
-# A flop feeding an SRAM input has about 29 ps of clock-to-output at the fast
-# corner, against the macros' 50 ps hold. Each SRAM clock pin gets a buffer
-# of its own beside it, and the buffer's input goes to the tree net, among
-# whose arrival plus the buffer's delay lies nearest 50 ps before the
-# registers' mean. A net driven more than 40 um away counts 20 ps worse. The
-# buffer's delay is first taken as 25 ps, then measured with its wire, and
-# the choice is made once more.
-set early 50e-12
-set radius [expr { 40 * $dbu }]
-set tolerance 20e-12
-set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-
-proc pin_arrival { pin_name clock corner } {
-  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
-  if { ![dict exists $arrivals $clock $corner] } {
-    return ""
-  }
-  return [dict get $arrivals $clock $corner]
-}
-
-# Place a buffer beside each pin
-sta::worst_slack_cmd max
-set hung {}
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm root_name
-  set root [$block findNet $root_name]
-  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  lassign [$iterm getAvgXY] found x y
-  set buffer_name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_buffer"
-  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
-  set macro_box [[$iterm getInst] getBBox]
-  if { $x > ([$macro_box xMin] + [$macro_box xMax]) / 2 } {
-    $buffer setLocation [$macro_box xMax] $y
-  } else {
-    $buffer setLocation [expr { [$macro_box xMin] - [$buffer_master getWidth] }] $y
-  }
-  $buffer setPlacementStatus PLACED
-  set early_net [odb::dbNet_create $block "${buffer_name}_clk"]
-  $early_net setSigType CLOCK
-  [$buffer findITerm Y] connect $early_net
-  $iterm connect $early_net
-
-  # Gather the root net and every net below it through tree buffers
-  set tree_nets [list $root]
-  for { set index 0 } { $index < [llength $tree_nets] } { incr index } {
-    foreach load [[lindex $tree_nets $index] getITerms] {
-      set inst [$load getInst]
-      if { [$load isInputSignal] && [string match clkbuf* [$inst getName]] } {
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend tree_nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-
-  # Note each tree net with its driver's arrival and distance
-  set clock ""
-  set candidates {}
-  foreach net $tree_nets {
-    set driver [net_driver $net]
-    if { $driver eq "" } {
-      continue
-    }
-    lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] driver_x driver_y
-    set arrivals [driver_arrivals $net]
-    if { $clock eq "" } {
-      set clock [lindex [dict keys $arrivals] 0]
-    }
-    if { $clock ne "" && [dict exists $arrivals $clock $slow] } {
-      set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
-      lappend candidates [list [dict get $arrivals $clock $slow] $net $distance]
-    }
-  }
-  if { [llength $candidates] == 0 } {
-    utl::error FLW 30 "No clock tree net found for $pin_name"
-  }
-  set target [expr { [dict get $register_mean $clock] - $early }]
-  lappend hung [list $pin_name [$buffer findITerm A] $clock $target $candidates 25e-12]
-}
-
-# Choose the tree net, measure the buffer, and choose again
-foreach pass {first second} {
-  set measured {}
-  foreach item $hung {
-    lassign $item pin_name buffer_input clock target candidates buffer_delay
-    set best ""
-    set best_error 1.0
-    foreach candidate $candidates {
-      lassign $candidate arrival net distance
-      set error [expr { abs($arrival + $buffer_delay - $target) }]
-      if { $distance > $radius } {
-        set error [expr { $error + $tolerance }]
-      }
-      if { $error < $best_error } {
-        set best $candidate
-        set best_error $error
-      }
-    }
-    if { [$buffer_input getNet] != "NULL" } {
-      $buffer_input disconnect
-    }
-    $buffer_input connect [lindex $best 1]
-    lappend measured [list $item [lindex $best 0]]
-  }
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set hung [lmap entry $measured {
-    lassign $entry item driver_arrival
-    set arrival [pin_arrival [lindex $item 0] [lindex $item 2] $slow]
-    lreplace $item 5 5 [expr { $arrival - $driver_arrival }]
-  }]
-}
+# Hang the SRAM clock pins on leaves of their own
+source $::env(COMMON_FLOW)/sram_clocks.tcl
 
 # Report the SRAM clock arrivals
 foreach entry $::sram_clock_pins {
