@@ -7,13 +7,13 @@ source $::env(COMMON_FLOW)/buffer_loads.tcl
 # edge drove the ping-pong buffers' write data at the south edge through
 # such routes, at up to 0.646 ns at SS against 0.32 ns. Each signal net
 # that still has a pin over the limit with global-route parasitics gets a
-# buffer of the given cell, which then drives the net's loads. Returns the
-# number of buffers.
-# The buffer stands at the mean place of the loads. Beside the driver it
-# drove the whole wire: in lane run 29 a buffer that the repair stage's
-# second round put at a slow driver left 14 of its 15 loads at 0.32 to
-# 0.36 ns at SS. At the loads the driver sees one pin at the end of its
-# wire, and the buffer a short wire to each load.
+# buffer of the given cell beside its driver, which then drives the net's
+# loads. Returns the number of buffers.
+# The buffer stands beside the driver. At the mean place of the loads it
+# left the weak driver of a long single-load net to drive the whole wire:
+# in a build of the look-ahead merge unit, AO21x1 cells at the north edge
+# then drove the south merge buffers' write data through buffers at the
+# macros' pins, at 0.81 to 0.86 ns at SS.
 proc buffer_slow_drivers { cell_name prefix } {
   set master [[ord::get_db] findMaster $cell_name]
   sta::redirect_string_begin
@@ -45,18 +45,7 @@ proc buffer_slow_drivers { cell_name prefix } {
       continue
     }
     set loads [lsearch -all -inline -exact -not [$net getITerms] $driver]
-    if { [llength $loads] == 0 } {
-      continue
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach load $loads {
-      lassign [[$load getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set count [llength $loads]
-    buffer_loads $net $loads $master ${prefix}_$added [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+    buffer_loads $net $loads $master ${prefix}_$added {*}[[$driver getInst] getLocation]
     incr added
   }
   return $added

@@ -38,8 +38,11 @@ global_route -end_incremental -allow_congestion \
 # could not restore two nets from their guides, which missed the nets'
 # driver pins (GRT-0304), and then stopped with GRT-0228 on an edge whose
 # usage fell below zero. A full route after the design-rule repair gives
-# every net a complete route.
-global_route -congestion_iterations 30 -verbose
+# every net a complete route. Overflow is left to the detailed route, as
+# below: a build whose old SRAM clock leaf was overloaded stopped here with
+# GRT-0116.
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_route_full.rpt
 estimate_parasitics -global_routing
 report_state "after design rules"
 
