@@ -94,6 +94,17 @@ if { !$shift } {
   report_state "after hold cell trim"
 }
 
+# Route every net globally again in rounds after the first
+# In lane run 31 the second round stopped in setup repair with RSZ-0074 on
+# u_back/g_buffer[0].b_merge_write, whose guides, written by the first
+# round's route sessions, did not reach its pins; cluster run E13's second
+# round stopped the same way. A full global route gives every net guides
+# that match its pins. The detailed wiring of the unchanged nets is kept.
+if { $::env(ECO_ROUND) ne "r1" } {
+  global_route -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full_$::env(ECO_ROUND).rpt
+}
+
 # Repair design rules, setup and hold
 # A load that was itself removed later is skipped, because that removal
 # recorded its own load.
