@@ -94,17 +94,6 @@ if { !$shift } {
   report_state "after hold cell trim"
 }
 
-# Route every net globally again in rounds after the first
-# In lane run 31 the second round stopped in setup repair with RSZ-0074 on
-# u_back/g_buffer[0].b_merge_write, whose guides, written by the first
-# round's route sessions, did not reach its pins; cluster run E13's second
-# round stopped the same way. A full global route gives every net guides
-# that match its pins. The detailed wiring of the unchanged nets is kept.
-if { $::env(ECO_ROUND) ne "r1" } {
-  global_route -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full_$::env(ECO_ROUND).rpt
-}
-
 # Repair design rules, setup and hold
 # A load that was itself removed later is skipped, because that removal
 # recorded its own load.
@@ -121,9 +110,17 @@ foreach load $::hold_trim_loads {
   $term disconnect
   $term connect $net
 }
-if { !$shift } {
+# Rounds after the first size and swap cells only. In lane run 31 the
+# second round stopped in design-rule repair with RSZ-0074 on
+# u_back/g_buffer[0].b_merge_write ("found route to 1 pins, expected 7"):
+# its hold buffer had been taken out above, and the buffering of the repair
+# read the net's global route from before (cluster run E13's second round
+# stopped the same way). The slow drivers are buffered below, without it.
+if { !$shift && $::env(ECO_ROUND) eq "r1" } {
   repair_design -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+} elseif { !$shift } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal -verbose
 }
 hold_repair -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
