@@ -856,3 +856,10 @@ Commit 815f8a8 mends LM-6, LM-7, LM-9 and LM-10: the head queue's comment, the s
 outputs with the look-ahead compare as its exception, the run record's estimate and broken copies, and the
 runs table's note. LM-5 (four-state reset simulation) and LM-8 (a routed figure) stay open until the lane is
 built with the new merge unit.
+
+Lane run 31 is that build. ``make reset-x-lane`` passes on its final netlist and on its synthesized
+netlist (LM-5), and its sign-off misses setup at SS on three endpoints: the page feed-through (-13.8 ps), the merge
+unit's ``out_last`` into a merge buffer (-10.2 ps, through the SRAM's typical-only view, an estimate)
+and ``land_single[1]`` to ``order[0]`` (-4.7 ps), against -17.0 ps on 118 endpoints of the former
+compare loop in run 29 (LM-8). LM-5 is closed by that run; LM-8 has its routed figure, which still
+misses by 4.7 ps inside the merge unit (run record *Lane run 31*).

@@ -62,7 +62,12 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 30c  compare in four parts    placed, checks pass       -4.6    -4.6    -12.6                 7,236      50.6 %       lane_merge_lookahead
 30   part compares as trees   placed, checks pass       3.4     0.0     -12.6                 7,318      50.8 %       lane_merge_lookahead
 30d  eight part compares      placed, checks pass       -23.1   -42.1   -12.3                 7,233      50.6 %       lane_merge_lookahead
-30e  SRAM clock leaves       global route, stopped     -103.8  -7.1e4  -32.8  0                                      lane_sram_clock_leaves
+30e  SRAM clock leaves        global route, stopped     -103.8  -7.1e4  -32.8  0                                      lane_sram_clock_leaves
+31a  look-ahead, pocket       global route, stopped                            203                                    lane_route_eleventh
+31b  old SRAM clock leaf      route repair, stopped     -553.4  -2.2e5  -533   0                                      lane_route_eleventh
+31c  slew buffers at loads    global route, repaired    -131.3  -1.2e4  -0.1   0                                      lane_route_eleventh
+31d  port buffers at pins     route repair, stopped                                                                   lane_route_eleventh
+31   merge, leaves, pocket    routed, GDS, sign-off     -13.8   -29     1.8    0         0    8,042      52.9 %       lane_route_eleventh
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
@@ -87,7 +92,10 @@ with the clock trees' non-default rules taken off (6,671 with them). Run 24's
 slack figures are the repair stage's on the routed lane with extracted
 parasitics, before its repair (after the global-route repair they were
 -2.8 ps, -3.3 ps and +3.8 ps), and its DRC column is the detailed router's
-count at iteration 30.
+count at iteration 30. Run 31's figures are sign-off's; those of
+builds 31b and 31c are their global-route repairs' (31b at its start, before
+it stopped), with global-route parasitics, and 31a's overflow is the stock
+global route's.
 
 No stage up to placement draws random numbers: the pins and macros are
 placed by script, and global placement, repair and legalization are
