@@ -123,8 +123,10 @@ Each item names its best figure, what limits it, and the attempts made on it.
 - Cluster setup, -12.0 ps at SS on 14 endpoints (E13, TNS -0.11 ns): the collector path from station 0's
   `control_out[2]` on row 0's tree to the bank registers on the spine's tree. The hold cell trim found no
   cell on it to swap. A second repair round stopped with RSZ-0074 on a net whose routed guides reached one
-  of its two pins, so the cluster's stage runs one round; lane run 31's second round stopped the same way on
-  a net that had taken a removed hold buffer's loads, and later rounds now size and swap cells only.
+  of its two pins, so the cluster's stage runs one round. Lane run 31's second round stopped with the same
+  error in design-rule repair, on a net that had taken a removed hold buffer's loads, and later rounds now
+  size and swap cells only; the cluster's stop came in hold repair, which later rounds still run, so that
+  change may not cover it.
 - Cluster clocks: port register skew 50.2 ps at SS on `u_distributor/pin_column[5]` (E13, limit 47.2 ps;
   E12 42.8 ps): its clock passes the repeater and the leaf that the tree stage adds for a far clock pin,
   111.5 ps against about 46 ps for one leaf, and nothing balances them. Clock slew is met (39.2 ps). The
