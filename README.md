@@ -177,6 +177,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit c629a4b, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in about 1,004 s on
-15 cores. Later commits change the repair stage's script (not in the CI steps), this file, run records, the
-layout picture and the pending list.
+From a clean clone of commit ccb6638, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in about 913 s on
+15 cores. Later commits change this file only.
