@@ -167,6 +167,31 @@ synthesized netlist before placement) and ``make sram-pin-pads`` (no
 M4.W.3 marker with or without the SRAM pins) pass. The checks that need the
 cluster did not run, since the cluster was not built on run 31's views.
 
+Report lines
+------------
+
+From run 31's stage logs and sign-off, except the first two blocks: build
+31a's stock global route and the RSZ-0074 stop of round 2's first attempt,
+whose logs later runs in the same folder replaced; those lines were read
+from the logs at the time::
+
+  M4              684183        147192           21.51%             1 /  0 / 46
+  M5              478712        193533           40.43%             1 /  3 / 153
+  Total          2666798       1056532           39.62%             3 /  4 / 203
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_back/_5290_/Y' and net 'u_back/g_buffer\[0\].b_merge_write' at grid (101745, 214605): found route to 1 pins, expected 7
+
+  Placement: pocket east of the remap macro, 129.77 96.34 154.66 135.60 um
+  Placement: 482 cells moved from the pocket to the west edge of the macro column
+  Clock tree: u_back/u_merge/u_clock_gate.u_icg registers from -33.1 to +19.0 ps of the mean behind 3 buffers
+  Clock tree: sram_clock_leaf_1 drives 3 SRAM buffers over 31.5 um from 102.0 um away, on clknet_1_0_0_clk_regs, 122.2 ps from its input to the SRAMs
+  Route repair: 72 buffers at slow drivers
+  ECO: 149 hold cells swapped for faster cells on paths that miss setup
+  ECO: 52524 cells held, 661 nets to route again
+  [ERROR DRT-1231] Pin u_back/u_output_queue/g_entry\[5\].value\[55\]$_DFF_P_/SE does not have access point
+  SIGNOFF OPEN dict_lane (not signed off): 26 passed; open: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not done
 --------
 
