@@ -80,8 +80,9 @@ foreach inst [$block getInsts] {
 # This comes before the incremental global route starts: removing buffers
 # inside it was followed by GRT-0232 (routing congestion too high) in the
 # hold repair of lane run 28's first global-route repair. A load pin of each
-# removed buffer is connected again once the route has started, so that
-# the router takes the merged net as changed.
+# removed buffer is connected again inside an incremental route of its own,
+# so that the router takes the merged net as changed and routes it before
+# the repair reads its route (see below).
 source $::env(COMMON_FLOW)/hold_cells.tcl
 source $::env(COMMON_FLOW)/hold_trim.tcl
 set ::hold_trim_loads {}
@@ -94,33 +95,36 @@ if { !$shift } {
   report_state "after hold cell trim"
 }
 
-# Repair design rules, setup and hold
+# Route the nets that took a removed buffer's loads
 # A load that was itself removed later is skipped, because that removal
-# recorded its own load.
+# recorded its own load. The merged nets are routed globally before the
+# repair starts: in lane run 31 the second round stopped in design-rule
+# repair with RSZ-0074 on u_back/g_buffer[0].b_merge_write ("found route to
+# 1 pins, expected 7"), whose hold buffer had been taken out and whose loads
+# were joined inside the repair's own incremental session, so that the
+# repair's buffering read the net's route from before.
 remove_fillers
-global_route -start_incremental
-foreach load $::hold_trim_loads {
-  lassign $load inst_name pin_name
-  set inst [$block findInst $inst_name]
-  if { $inst eq "NULL" } {
-    continue
+if { [llength $::hold_trim_loads] > 0 } {
+  global_route -start_incremental
+  foreach load $::hold_trim_loads {
+    lassign $load inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set term [$inst findITerm $pin_name]
+    set net [$term getNet]
+    $term disconnect
+    $term connect $net
   }
-  set term [$inst findITerm $pin_name]
-  set net [$term getNet]
-  $term disconnect
-  $term connect $net
+  global_route -end_incremental -allow_congestion
 }
-# Rounds after the first size and swap cells only. In lane run 31 the
-# second round stopped in design-rule repair with RSZ-0074 on
-# u_back/g_buffer[0].b_merge_write ("found route to 1 pins, expected 7"):
-# its hold buffer had been taken out above, and the buffering of the repair
-# read the net's global route from before (cluster run E13's second round
-# stopped the same way). The slow drivers are buffered below, without it.
-if { !$shift && $::env(ECO_ROUND) eq "r1" } {
+
+# Repair design rules, setup and hold
+global_route -start_incremental
+if { !$shift } {
   repair_design -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-} elseif { !$shift } {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal -verbose
 }
 hold_repair -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
