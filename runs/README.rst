@@ -68,6 +68,7 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 31c  slew buffers at loads    global route, repaired    -131.3  -1.2e4  -0.1   0                                      lane_route_eleventh
 31d  port buffers at pins     route repair, stopped                                                                   lane_route_eleventh
 31   merge, leaves, pocket    routed, GDS, sign-off     -13.8   -29     1.8    0         0    8,042      52.9 %       lane_route_eleventh
+32a  bus-bit slew buffers     global route, repaired    -131.3  -1.2e4  -35.8  0                                      lane_route_twelfth
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
@@ -95,7 +96,8 @@ parasitics, before its repair (after the global-route repair they were
 count at iteration 30. Run 31's figures are sign-off's; those of
 builds 31b and 31c are their global-route repairs' (31b at its start, before
 it stopped), with global-route parasitics, and 31a's overflow is the stock
-global route's.
+global route's. Build 32a's are its global-route repair's, with global-route
+parasitics and the flow's written constraints.
 
 No stage up to placement draws random numbers: the pins and macros are
 placed by script, and global placement, repair and legalization are
@@ -174,6 +176,7 @@ E11   views of lane run 27    routed, GDS, sign-off       -45.6   -4,374    -0.3
 E12   views of lane run 28    routed, GDS, sign-off       -58.6   -173      8.0    0         0    5,134      cluster_route_sixth
 E13   views of lane run 29    routed, GDS, sign-off       -12.0   -105      7.2    0         0    5,103      cluster_route_seventh
 E14a  lone pins, page_in      global route, repaired      5.2     0         8.0    0                         cluster_leaf_ports
+E14   views of lane run 31    routed, GDS, sign-off       -13.8   -76       8.0    0         0    5,145      cluster_route_eighth
 ====  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
 E4's figures are the tree stage's own. E6's come from a timing run on
@@ -184,7 +187,7 @@ final views of lane run 24, with 67 clock nets short of parasitics. E9a's
 come from a timing run on its repaired global route, on the final
 database of lane run 24 as its view and with 4 threads, so they are
 estimates. E14a's come from its global-route repair on lane run 29, with
-global-route parasitics, so they are estimates. E9's are sign-off's on the final views of lane run 25, and E10's and E11's on those of lane runs 26 and 27; E11's DRC column counts the M4.W.3 markers in the windows that its sign-off drew.
+global-route parasitics, so they are estimates. E14's are sign-off's on the final views of lane run 31. E9's are sign-off's on the final views of lane run 25, and E10's and E11's on those of lane runs 26 and 27; E11's DRC column counts the M4.W.3 markers in the windows that its sign-off drew.
 
 
 

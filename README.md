@@ -19,12 +19,13 @@ and registers in *Maxixe-DICT interface* ([doc/interface.rst](doc/interface.rst)
 
 ## Status
 
-The design is not signed off. The newest lane build is run 31, the first routed build of the look-ahead merge
-unit, in a build folder whose lane stage stamps equal those of commit 80dc3e0 and of every later commit, with
-its sign-off run and the lane's own checks. The cluster was not built again on run 31's views: its newest
-build is still run E13 on the views of lane run 29 (stage stamps of commit 323ad9d), so the cluster rebuilds
-from synthesis at the head. Release 1.0 (commit d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the
-last release (run record *Release 1.0*).
+The design is not signed off. The newest routed builds are lane run 31, the first routed build of the
+look-ahead merge unit, and cluster run E14 on its views, both in one build folder whose stage stamps equal
+those of commit e95294c, each with its sign-off run, and the own checks on the pair. Two later commits change
+the global-route and repair stages that both levels share (the slow-driver buffers now reach bus bits, and
+every repair round repairs in full); lane build 32a ran them through the global-route stage only, so at the
+head the lane rebuilds from its global-route stage and the cluster from synthesis. Release 1.0 (commit
+d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last release (run record *Release 1.0*).
 
 - Lane, run 31: the look-ahead merge unit, the tree stage's SRAM clock leaves, the cells of the pocket east
   of the remap macro moved west after global placement, and the repair stage in three rounds, of which the
@@ -32,19 +33,21 @@ last release (run record *Release 1.0*).
   routing, DRC, LVS, IR drop and hold in every mode pass, and the merge unit's compare loop, which missed
   from run 9 to run 29, is within 5 ps. Open: setup -13.8 ps at SS on 3 endpoints (the page feed-through
   `page_in[56]` to `page_out[56]`, a merge unit write into a merge buffer and the look-ahead compare's
-  `order[0]`) and 42 pins over the slew limit at SS (up to 0.658 ns, two
-  nets routed round the index buffers and the output queue's inputs for six value bits) (run record *Lane
-  run 31*).
-- Cluster, run E13 on the views of lane run 29: routing, DRC, LVS, parasitics, IR drop and slew pass, and
-  hold is met in every mode. Sign-off gives SIGNOFF FAIL with 25 checks passing: port register skew is
-  50.2 ps on one of 765 registers (limit 47.2 ps). Open: setup -12.0 ps at SS on 14 endpoints (TNS
-  -0.11 ns, a collector path between two trees) and 73 ports without a port buffer (run record *Cluster run
-  E13*). Trial E14a took the tree stage's fix for that register (+47.0 to -18.5 ps of its tree's mean at the
-  tree stage) and port buffers on `page_in` to global route on lane run 29, where setup and hold are met
-  (+5.2 ps, +8.0 ps); it was not routed (run record *Cluster trial E14a*).
-- Own checks on lane run 31: scan shift (both lane chains), four-state reset and the SRAM pin pads pass. The checks that need
-  the cluster (latency, flat timing, the IR sum, SLVT share with lanes, outline and channels) last ran on
-  E13 with lane run 29, where all passed but flat setup (-17.0 ps, the lanes' merge loop of run 29).
+  `order[0]`) and 42 pins over the slew limit at SS (up to 0.658 ns) on nine bus bits that cross the heap
+  and the index buffers, which the slow-driver buffers skipped by a name lookup (run record *Lane run 31*,
+  cause in *Lane build 32a*).
+- Cluster, run E14 on the views of lane run 31: routing, DRC, LVS, parasitics, IR drop (1.79%), hold in
+  every mode and, for the first time, the clocks pass (port register skew 33.6 ps against 47.2 ps, clock
+  slew 40.0 ps). Sign-off gives SIGNOFF FAIL with 25 checks passing; the one failure is the clocks' pending
+  row, which nothing failed under and which was removed after the run. Open: setup -13.8 ps at SS on 9
+  endpoints (TNS -0.08 ns, the collector path from station 0 on row 0's tree to the bank registers on the
+  spine's tree), slew 0.323 ns on 4 pins of cells that the repair stage cloned, and `scan_clk`, the one port
+  left without a port buffer (run record *Cluster run E14*).
+- Own checks on lane run 31 with E14: scan shift (2 lane and 18 cluster chains), four-state reset of both
+  levels, latency, SLVT share, outline and channels, the IR sum (2.42%), the SRAM pin pads and flat hold
+  (+1.1 ps) pass; flat setup fails at -26.8 ps, on the `page_out` registers of lanes 3 and 7, the worst
+  through the lane's page feed-through, where five delay cells of the lane's repair stage leave 60.6 ps
+  more hold than the path needs.
 
 RTL freeze: the RTL and models were frozen at commit 63f5b14. A later RTL change needs a reason from a report, a
 review or a failing test, cited in its commit message. Coverage runs in CI from this point.
@@ -54,20 +57,20 @@ review or a failing test, cited in its commit message. Coverage runs in CI from 
 | Specification, interface, review table, lane budgets | written (`doc/`); outlines at RTL freeze derived in the specification |
 | Reference model and generated cases | done, 36 model tests pass |
 | RTL of lane and spine, `NET_WIDTH` = 2 | complete, frozen at 63f5b14; the lane's merge unit changed since to a look-ahead compare (run record *Lane run 30*), routed and signed off in lane run 31 |
-| Lane and cluster benches, coverage, mutants | pass on the RTL and on both levels' netlists (sign-off's bench and gatesim, lane run 31 and cluster run E13) |
+| Lane and cluster benches, coverage, mutants | pass on the RTL and on both levels' netlists (sign-off's bench and gatesim, lane run 31 and cluster run E14) |
 | Constraints by mode (`func`, `shift`) at both levels | written; `signoff run --early` passes at both levels |
-| Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of both levels' final netlists (lane run 31 and cluster run E13) |
+| Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of both levels' final netlists (lane run 31 and cluster run E14) |
 | Lane clock trees | built; SRAM clock pins hung on the register tree ahead of its mean; ring tree delayed to the core tree's mean for shift mode; leaf buffers and clock pins brought together; SRAM clock buffers on leaves of their own (run 31); clock slew and port register skew met (runs 28, 29 and 31) |
 | Lane routing | run 31: no global-route overflow, no router violation after the repair stage's three rounds, DRC clean, no M4.W.3 pad with or without the SRAM pins, GDS and views at three corners |
-| Cluster clock trees and routing | run E13: trunk on M6 and M7 with its wide segments drawn as shapes, leaves and repeaters for far clock pins, repair on the routed database with its open-net check, no router violation, DRC clean, GDS merged with the lane's; clock slew met, port register skew 50.2 ps on one register, setup open |
-| Full `signoff run` | lane run 31 SIGNOFF OPEN (26 passed; lane run 29 OPEN, 26 passed) and cluster run E13 SIGNOFF FAIL (25 passed; port register skew, row added since); release 1.0: lane run 25 OPEN, cluster run E9 FAIL |
-| Own checks on final netlists | lane run 31: scan shift, four-state reset and SRAM pin pads pass; lane run 29 and E13: scan shift, four-state reset, latency, outline, SLVT share, SRAM pin pads, IR sum and flat hold pass, flat setup fails |
+| Cluster clock trees and routing | run E14: trunk on M6 and M7 with its wide segments drawn as shapes, leaves and repeaters for far clock pins hung at their old leaf's depth, repair on the routed database with its open-net check, no router violation, DRC clean, GDS merged with the lane's; clock slew and port register skew met, setup open |
+| Full `signoff run` | lane run 31 SIGNOFF OPEN (26 passed; lane run 29 OPEN, 26 passed) and cluster run E14 SIGNOFF FAIL (25 passed; the clocks' stale pending row, removed since; E13 FAIL, 25 passed); release 1.0: lane run 25 OPEN, cluster run E9 FAIL |
+| Own checks on final netlists | lane run 31 and E14: scan shift, four-state reset, latency, outline, SLVT share, SRAM pin pads, IR sum and flat hold pass, flat setup fails |
 
 ## Targets and measured results
 
-Lane figures come from lane run 31 (lane stage stamps of commit 80dc3e0) with its sign-off run and the lane's
-own checks; cluster and two-level figures come from cluster run E13 on the views of lane run 29 (stage stamps
-of commit 323ad9d), unless the row names another run. Sign-off figures use extracted parasitics and the kit's typical-only SRAM views with a 10%
+Lane figures come from lane run 31 and cluster and two-level figures from cluster run E14 on its views, both
+built at the stage stamps of commit e95294c, with their sign-off runs and the own checks, unless the row names
+another run. Sign-off figures use extracted parasitics and the kit's typical-only SRAM views with a 10%
 derate, so every timing and power figure that passes through an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -76,20 +79,20 @@ derate, so every timing and power figure that passes through an SRAM is an estim
 | Result rate, three or more lanes streaming | at least 1.4 results per cycle | three lanes 1.633, eight lanes 1.527 | cluster bench `three_lanes`, `eight_lanes` at commit 348d0c7 (every pair through a station; 1.679 and 1.610 before, run record *Cluster result rate*) |
 | `NET_WIDTH` nearest 25,000 lane cells | 2, 4 or 8 | 2 (45,201 cells; 49,408 at 4, 55,905 at 8) | run record *Lane sort network width* |
 | Lane cells | ceiling 50,000 (synthesized) | 46,511 synthesized | lane run 31, sign-off |
-| Spine cells | ceiling 30,000 | 20,961 synthesized | cluster run E13, sign-off |
+| Spine cells | ceiling 30,000 | 20,961 synthesized | cluster run E14, sign-off |
 | Lane outline | 35,510 to 36,230 um2 | 35,869 um2 (154.656 x 231.930 um), utilization 52.9% (52.3% in run 29, `make outline`) | lane run 31, sign-off |
-| Cluster channels | at most 12 um | 9.990 um, columns mirrored (`make outline` passes) | cluster run E13 |
+| Cluster channels | at most 12 um | 9.990 um, columns mirrored (`make outline` passes) | cluster run E14 |
 | Lane setup at SS, hold at FF | 0 | -13.8 ps at SS on 3 endpoints (page feed-through, two merge unit paths), hold +1.8 ps at FF, shift mode met (sign-off) | lane run 31 |
-| Cluster setup and hold | 0 | -12.0 ps at SS on 14 endpoints, hold met (sign-off) | cluster run E13 |
-| Clock slew at TT, port register skew on `clk` at SS | 60 ps, 47.2 ps | lane 27.1 ps and 27.9 ps, cluster 39.2 ps and 50.2 ps on one register (sign-off) | lane run 31, cluster run E13 |
-| Flat timing with parasitics | met | setup -17.0 ps at SS (the lanes' merge loop), hold +2.8 ps at FF (`make flat-timing` fails, estimate) | E13 with lane run 29 |
-| Routing | no violation | lane and cluster 0 router violations, DRC decks clean at both levels | lane run 31, cluster run E13 |
-| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 0.63% (run 31), cluster 1.78% on the worst rail; sum 2.24% with lane run 29's 0.46% (`make ir-sum` passes) (sign-off, estimates) | lane run 31, cluster run E13 on lane run 29 |
-| SLVT share | at most 35% | lane 14.9%, spine 10.7%, cluster with lanes 14.6% (`make slvt-share`) | lane run 29, cluster run E13 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 28 and 18 | sign-off of lane run 31 and cluster run E13 |
-| Latency, strings in, results out, page bus | 6, 6 and 7 cycles, halves equal | strings 4, results 3, page bus 4 in each half | `make latency-cluster` on E13 |
-| Scan chains | every chain shifts | 2 of 2 lane chains (run 31, longest 9,985 flops) and 18 of 18 cluster chains (E13, longest 9,978) pass | `make scan-shift-lane scan-shift-cluster` on lane run 31 and E13 |
-| Reset, no control output unknown | none unknown | none unknown in either level | `make reset-x-lane reset-x-cluster` on lane run 31 and E13 |
+| Cluster setup and hold | 0 | -13.8 ps at SS on 9 endpoints, hold met (+8.0 ps at FF) (sign-off) | cluster run E14 |
+| Clock slew at TT, port register skew on `clk` at SS | 60 ps, 47.2 ps | lane 27.1 ps and 27.9 ps, cluster 40.0 ps and 33.6 ps (sign-off) | lane run 31, cluster run E14 |
+| Flat timing with parasitics | met | setup -26.8 ps at SS (`page_out` registers of lanes 3 and 7), hold +1.1 ps at FF (`make flat-timing` fails, estimate) | E14 with lane run 31 |
+| Routing | no violation | lane and cluster 0 router violations, DRC decks clean at both levels | lane run 31, cluster run E14 |
+| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 0.63%, cluster 1.79% on the worst rail; sum 2.42% (`make ir-sum` passes) (sign-off, estimates) | lane run 31, cluster run E14 |
+| SLVT share | at most 35% | lane 14.6%, spine 11.5%, cluster with lanes 14.4% (`make slvt-share`) | lane run 31, cluster run E14 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 27 and 18 | sign-off of lane run 31 and cluster run E14 |
+| Latency, strings in, results out, page bus | 6, 6 and 7 cycles, halves equal | strings 4, results 3, page bus 4 in each half | `make latency-cluster` on E14 with lane run 31 |
+| Scan chains | every chain shifts | 2 of 2 lane chains (run 31, longest 9,985 flops) and 18 of 18 cluster chains (E14, longest 9,985) pass | `make scan-shift-lane scan-shift-cluster` on lane run 31 and E14 |
+| Reset, no control output unknown | none unknown | none unknown in either level | `make reset-x-lane reset-x-cluster` on lane run 31 and E14 |
 
 The netlist simulations are zero-delay with a 10 ps clock-to-output in the run-time flop and SRAM models.
 Without it the spine's deep clock tree raced the lanes' port registers (run record *First runs of the own
@@ -101,46 +104,59 @@ Each item names its best figure, what limits it, and the attempts made on it.
 
 - Lane setup, -13.8 ps at SS on 3 endpoints (run 31, TNS -0.03 ns): the page feed-through from `page_in[56]`
   to `page_out[56]`, 230 um from the north pin to the south register; then `u_merge/out_last` into the merge
-  buffer `g_buffer[0].u_buffer_b` (-10.2 ps, an estimate on the SRAM's typical-only view) and
-  `land_single[1]` to `order[0]` (-4.7 ps). The merge unit's compare loop, which missed by 17 to 56 ps from
-  run 9 to run 29 through setup repair at placement, the clock gate balance and the repair stage, is within
-  5 ps with the look-ahead merge unit (run record *Lane run 30*, reviewed in
-  *Maxixe-DICT design review*, section Merge look-ahead compare). Placement's repair leaves some `page_in`
-  pins driving more than 100 um of wire to their first buffer (`page_in[107]`: 58 fF, 309 ps at the global
-  route); a buffer at each such pin, tried in the global-route repair, stopped with EST-0104 (run record
-  *Lane run 31*).
-- Lane electrical, 42 pins over 0.32 ns at SS, 2 at TT and FF (run 31): `u_back/merge_out_entry[10]` and
-  `[74]` (0.658 and 0.545 ns), whose global routes go round the index buffers on M2 and M3, and the output
-  queue's inputs for value bits 34 to 39 (0.34 to 0.38 ns). The repair stage's later rounds size and swap
-  cells only, since buffering there stopped with RSZ-0074 on a net that had taken a removed hold buffer's
-  loads. The SRAM clock pins, open in run 29, are met with leaves of their own.
+  buffer `g_buffer[0].u_buffer_b` (-10.2 ps, an estimate on the SRAM's typical-only view), whose address
+  driver stands at the north edge, about 130 um from that buffer's pins, and `land_single[1]` to `order[0]`
+  (-4.7 ps). The merge unit's compare loop, which missed by 17 to 56 ps from run 9 to run 29 through setup
+  repair at placement, the clock gate balance and the repair stage, is within 5 ps with the look-ahead merge
+  unit (run record *Lane run 30*, reviewed in *Maxixe-DICT design review*, section Merge look-ahead
+  compare). The feed-through carries five delay cells from the repair stage's second round, which on the
+  final lane leave hold at +60.6 ps at FF with the lane's own constraints: each was timed with wire-load
+  parasitics on the net that it took over, and the first drives the long wire (59 ps at FF). Placement's
+  repair leaves some `page_in` pins driving more than 100 um of wire to their first buffer (`page_in[107]`:
+  58 fF, 309 ps at the global route); a buffer at each such pin, tried in the global-route repair, stopped
+  with EST-0104 (run record *Lane run 31*).
+- Lane electrical, 42 pins over 0.32 ns at SS, 2 at TT and FF (run 31), on nine nets: `u_back/push_data[34]`
+  and `[37]` to `[39]`, which cross the heap to the output queue's eight entries, and five bits of
+  `u_back/merge_out_entry`, which cross the index buffers (0.658 ns on bit 10). The lane routes up to M5 and
+  the macros block M1 to M4, so these nets go round the columns' ends; the floorplan leaves them no gap of
+  their own. The slow-driver buffers of the global-route repair and the repair stage are meant for such
+  nets, but they looked each net up by the timer's name, whose brackets the database escapes, and skipped
+  every bus bit. The head takes the net from the timer's object and keeps loads within 10 um on the driver;
+  a first repair round with it on run 31's routed database left one pin over the limit (0.327 ns) where
+  run 31's left 44, and build 32a's global-route repair buffered the two worst bits. No routed build has it
+  yet (run record *Lane build 32a*).
 - Lane hold is met in every mode and corner (run 31, +1.8 ps at FF): the repair stage reads the source
   constraints on its extraction, as sign-off does.
 - Lane clocks are met: port register skew 27.9 ps at SS and clock slew 27.1 ps at TT (run 31).
 - The repair stage's detailed route sessions stop with DRT-1231 on the scan enable pins of three unchanged
   flops in every round of run 31, one pin a session, and free that pin's net for the next session; each
-  session takes about five minutes.
-- Cluster setup, -12.0 ps at SS on 14 endpoints (E13, TNS -0.11 ns): the collector path from station 0's
-  `control_out[2]` on row 0's tree to the bank registers on the spine's tree. The hold cell trim found no
-  cell on it to swap. A second repair round stopped with RSZ-0074 on a net whose routed guides reached one
-  of its two pins, so the cluster's stage runs one round. Lane run 31's second round stopped with the same
-  error in design-rule repair, on a net that had taken a removed hold buffer's loads, and later rounds now
-  size and swap cells only; the cluster's stop came in hold repair, which later rounds still run, so that
-  change may not cover it.
-- Cluster clocks: port register skew 50.2 ps at SS on `u_distributor/pin_column[5]` (E13, limit 47.2 ps;
-  E12 42.8 ps): its clock passes the repeater and the leaf that the tree stage adds for a far clock pin,
-  111.5 ps against about 46 ps for one leaf, and nothing balances them. Clock slew is met (39.2 ps). The
-  tree stage now hangs such a leaf on the nearest leaf-feeding net at its old leaf's depth and lifts its
-  repeater one level where that brings it nearer the tree's mean: in trial E14a, +47.0 to -18.5 ps at the
-  tree stage (run record *Cluster trial E14a*); not yet routed.
-- Cluster electrical: 73 ports without a port buffer, the `page_in` ports among them, which stay direct
-  because a port buffer would take more than their setup margin (run record *Cluster trial E9a*).
-  With lane run 29 the `page_in` paths keep at least +41.5 ps in flat timing, so they now get port buffers
-  (778 input buffers in trial E14a, whose global-route repair ends at +5.2 ps); not yet routed. Slew is met
-  since E13.
-- Flat setup -17.0 ps at SS (E13 with lane run 29): the lanes' merge loop in every copy, then the collector
-  path at -13.2 ps. Flat hold is met (+2.8 ps). The cluster has not been built on lane run 31's views, so
-  flat timing, the IR sum, the SLVT share with lanes and the latency check have not run on lane run 31.
+  session takes about five minutes on the lane. The cluster's E14 stopped once the same way, on
+  `u_collector/g_entry[0].stored[77]`, and its sessions take about 35 minutes each.
+- Repair rounds: run 31's second round stopped with RSZ-0074 on a net that had taken a removed hold buffer's
+  loads, so later rounds sized and swapped cells only. The head routes such nets in an incremental route of
+  their own before the repair, and every round repairs in full; on run 31's first-round database a second
+  round then ran through without a stop (run record *Lane build 32a*). The cluster's stage still runs one
+  round: its second round in E13 stopped with RSZ-0074 in hold repair on a net whose guides reached one of
+  its two pins, which this change may not cover.
+- Cluster setup, -13.8 ps at SS on 9 endpoints (E14, TNS -0.08 ns; E13 -12.0 ps on 14): the collector path
+  from station 0's `control_out[5]` to `bank_owner[4]`. Station 0's registers are clocked on row 0's tree
+  (0.822 ns at the pin) and the bank registers on the spine's tree (0.690 ns), each balanced to its own
+  target, so the path loses 132 ps to skew. The repair stage (E10 to E14) and the hold cell trim, which
+  found no cell on it to swap, have not closed it.
+- Cluster clocks are met in E14: port register skew 33.6 ps at SS on 765 port registers (E13 50.2 ps on
+  `u_distributor/pin_column[5]`, limit 47.2 ps), clock slew 40.0 ps. The tree stage hangs a lone clock pin's
+  new leaf on the nearest leaf-feeding net at its old leaf's depth, and keeps or lifts its repeater by the
+  arrival nearer the tree's mean (run record *Cluster trial E14a*).
+- Cluster electrical: slew 0.323 ns at SS on 4 pins (0.332 ns at FF on 6), inputs of cells that the repair
+  stage's setup repair cloned (E14). `scan_clk` is the one port without a port buffer, since port buffering
+  leaves out an input under case analysis; the `page_in` ports have had port buffers since E14 (778 input
+  buffers), and their paths meet setup at the cluster.
+- Flat setup -26.8 ps at SS (E14 with lane run 31, TNS -1.01 ns): the ten worst endpoints that the script
+  lists are all `page_out` registers of lanes 3 and 7, the north lanes that take `page_in` from the
+  cluster's pins (-26.8 to -17.1 ps; bits 56, 129, 126, 93, 115 and 83). The worst, `page_in[188]` to lane
+  3's `page_out[56]`, is the lane's page feed-through with its five delay cells (above) behind the
+  cluster's new port buffer (18 ps); the other bits were not read. Flat hold is met (+1.1 ps). With lane run
+  29 and E13 flat setup was -17.0 ps in the lanes' merge loop.
 - Cluster routing and DRC are met since E12. The repair stage's route sessions find open nets by
   extraction and route them again at both levels; no build has had one since E11, so that path is not
   exercised. Why E11's route opened `clk_trunk_8` is not known.
