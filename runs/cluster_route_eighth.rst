@@ -41,7 +41,9 @@ Sign-off
 ``signoff run signoff/dict_cluster.toml`` gave SIGNOFF FAIL with 25 checks
 passing. The only failure was the clocks' pending row: the clocks passed,
 and sign-off fails a pending row under which nothing fails; the row was
-removed after the run. Routing, DRC (3,606 s), LVS, parasitics, IR drop
+removed after the run; ``signoff run --only clocks,slack,electrical`` on
+the same build then gave clocks PASS (13 of 13), slack and electrical OPEN
+under their new rows. Routing, DRC (3,606 s), LVS, parasitics, IR drop
 (1.79% on VDD, 1.58% on VSS, estimates), bench, gate simulation and
 mutants (27 of 30, 18 of 20 in control) pass. Open: slack and electrical.
 

@@ -193,5 +193,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit ccb6638, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in about 913 s on
-15 cores. Later commits change this file only.
+From a clean clone of commit 02f44f8, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in 1,347 s on
+15 cores, beside a detailed route and a sign-off run. Later commits change this file and run records only.
