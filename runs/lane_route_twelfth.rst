@@ -6,11 +6,14 @@ the flow, at 8 threads: the slow-driver buffers now reach nets whose names
 hold brackets, and every round of the repair stage repairs in full. Its
 stages up to the clock tree are run 31's (equal stamps); its global-route
 stage ran with the scripts of commit 4e6c489, which the repair-round change
-(commit a7923f4) does not touch. It ran through the global-route stage
-only: its detailed route was stopped ten minutes in, when it and the
-cluster's repair-stage route (about 26 GB) were about to exceed the
-machine's memory, and it was not started again, so that the cluster's
-sign-off could run first (run record *Cluster run E14*).
+(commit a7923f4) does not touch. Its first detailed route was stopped
+ten minutes in, when it and the cluster's repair-stage route (about 26 GB)
+were about to exceed the machine's memory, so that the cluster's sign-off
+could run first (run record *Cluster run E14*). Started again after that
+sign-off, at the stamps of commit 02f44f8 (the same route stage), the
+detailed route ended with no violation in 52 minutes (19 violations after
+its third iteration). The repair stage was not run, so build 32a has no
+routed lane to sign off.
 
 Slow-driver buffers
 -------------------
@@ -123,8 +126,8 @@ The second-round test on run 31's first-round database::
 Not done
 --------
 
-* Build 32a's detailed route and repair stage, and with them a routed lane
-  and its sign-off with these changes.
+* Build 32a's repair stage, and with it a routed lane and its sign-off with
+  these changes.
 * The page feed-through's delay cells (run record *Cluster run E14*).
 * A gap in the index buffer column and beside the heap for the buses that
   cross them.

@@ -23,8 +23,9 @@ The design is not signed off. The newest routed builds are lane run 31, the firs
 look-ahead merge unit, and cluster run E14 on its views, both in one build folder whose stage stamps equal
 those of commit e95294c, each with its sign-off run, and the own checks on the pair. Two later commits change
 the global-route and repair stages that both levels share (the slow-driver buffers now reach bus bits, and
-every repair round repairs in full); lane build 32a ran them through the global-route stage only, so at the
-head the lane rebuilds from its global-route stage and the cluster from synthesis. Release 1.0 (commit
+every repair round repairs in full); lane build 32a ran them through the detailed route (no violation) but
+not its repair stage, so at the head the lane rebuilds from its global-route stage and the cluster from
+synthesis. Release 1.0 (commit
 d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last release (run record *Release 1.0*).
 
 - Lane, run 31: the look-ahead merge unit, the tree stage's SRAM clock leaves, the cells of the pocket east
