@@ -25,8 +25,8 @@ those of commit e95294c, each with its sign-off run, and the own checks on the p
 the global-route and repair stages that both levels share (the slow-driver buffers now reach bus bits, and
 every repair round repairs in full); lane build 32a ran them through the detailed route (no violation) but
 not its repair stage, so at the head the lane rebuilds from its global-route stage and the cluster from
-synthesis. Release 1.0 (commit
-d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last release (run record *Release 1.0*).
+synthesis. Release 1.0 (commit d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last release (run
+record *Release 1.0*).
 
 - Lane, run 31: the look-ahead merge unit, the tree stage's SRAM clock leaves, the cells of the pocket east
   of the remap macro moved west after global placement, and the repair stage in three rounds, of which the
@@ -151,7 +151,7 @@ Each item names its best figure, what limits it, and the attempts made on it.
 - Cluster electrical: slew 0.323 ns at SS on 4 pins (0.332 ns at FF on 6), inputs of cells that the repair
   stage's setup repair cloned (E14). `scan_clk` is the one port without a port buffer, since port buffering
   leaves out an input under case analysis; the `page_in` ports have had port buffers since E14 (778 input
-  buffers), and their paths meet setup at the cluster.
+  buffers in all, 514 in E13), and their paths meet setup at the cluster.
 - Flat setup -26.8 ps at SS (E14 with lane run 31, TNS -1.01 ns): the ten worst endpoints that the script
   lists are all `page_out` registers of lanes 3 and 7, the north lanes that take `page_in` from the
   cluster's pins (-26.8 to -17.1 ps; bits 56, 129, 126, 93, 115 and 83). The worst, `page_in[188]` to lane
