@@ -185,6 +185,12 @@ flat-interfaces`` (``scripts/flat_interfaces.tcl``) reads the same inputs and pr
 each interface, the worst slack of the paths through that lane's pins, setup at SS and hold at FF. The
 lane's own port slack comes from its sign-off run.
 
+In the flat view the lanes' registers are leaf cells, nine tenths of the cluster's, and at FF they see the
+clock about 46 ps after the spine's. Both scripts therefore count the cluster's port budgets from the
+register nearest the mean arrival at the spine's registers alone, as the cluster's sign-off does, print that
+register with its arrival and both means, and fail if any budget counts from a register inside a lane. The
+figures below predate this, so their cluster port paths were judged against the mean of all registers.
+
 The figures below are from release 1.0: the lane column from the sign-off of lane run 25, the flat
 columns from ``make flat-interfaces`` on cluster run E9 with lane run 25, both at commit d63862c. Neither
 level is signed off, and every slack through a lane's SRAMs rests on their typical-only model, so the

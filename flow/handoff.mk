@@ -80,7 +80,7 @@ bus-plan: cluster-final
 # Flat timing through each lane interface, for the budget comparison
 # The inputs are flat timing's own (scripts/measure.mk).
 #   $(1) corner (slow or fast), $(2) Liberty files
-handoff_interfaces = FLAT_CORNER=$(1) FLAT_LIBERTY='$(strip $(2))' \
+handoff_interfaces = FLAT_CORNER=$(1) FLAT_LIBERTY='$(strip $(2))' FLAT_REPORTS=$(MEASURE_BUILD)/flat \
     FLAT_NETLISTS='$(MEASURE_CLUSTER_NETLIST) $(MEASURE_LANE_NETLIST)' \
     FLAT_SDC=$(CURDIR)/constraints/dict_cluster/func.sdc FLAT_SPEF=$(MEASURE_CLUSTER_SPEF) \
     FLAT_BLOCK_SPEF=$(MEASURE_LANE_SPEF) $(MEASURE_STA) $(CURDIR)/scripts/flat_interfaces.tcl

@@ -116,10 +116,12 @@ foreach instance $instances {
 
 # Read constraints
 # ::SIGNOFF_MODE holds scan_en at 0, and ::clock_tree_built propagates the
-# clocks before the port budgets take their mean arrival.
+# clocks before the port budgets take their mean arrival, which counts the
+# registers outside the block instances alone (see the script).
 set ::SIGNOFF_MODE 1
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+source [file join [file dirname [info script]] flat_reference.tcl]
+read_constraints_outside $::env(FLAT_SDC) $instances
 set_propagated_clock [all_clocks]
 if { [llength $instances] > 0 } {
   # The cluster constraints lack two parts of the lane's own, so they are
@@ -136,6 +138,14 @@ if { [llength $instances] > 0 } {
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
   # Hold between asynchronous clocks has no meaning; the bound above stays.
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+}
+
+# Check the port budgets' reference register
+set faults [check_reference $reports/constraints_$corner.sdc]
+if { [llength $faults] == 0 } {
+  report_check reference 1 "every port budget counts from a register outside the block instances"
+} else {
+  report_check reference 0 "[llength $faults] faults: [lrange $faults 0 4]"
 }
 
 # Return the loads of the whole net of a driver, across levels

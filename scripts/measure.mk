@@ -49,10 +49,11 @@ ir-sum:
 	python3 $(CURDIR)/scripts/ir_sum.py --lane $(MEASURE_LANE_REPORT) --cluster $(MEASURE_CLUSTER_REPORT)
 
 # Flat timing of the cluster with its lanes
-#   $(1) corner (slow or fast), $(2) Liberty files, $(3) lane SPEF
+#   $(1) corner (slow or fast), $(2) Liberty files, $(3) lane SPEF,
+#   $(4) constraints, the cluster's functional ones if empty
 measure_flat = FLAT_CORNER=$(1) FLAT_LIBERTY='$(strip $(2))' FLAT_REPORTS=$(MEASURE_BUILD)/flat \
     FLAT_TOP=dict_cluster FLAT_NETLISTS='$(MEASURE_CLUSTER_NETLIST) $(MEASURE_LANE_NETLIST)' \
-    FLAT_SDC=$(CURDIR)/constraints/dict_cluster/func.sdc FLAT_SPEF=$(MEASURE_CLUSTER_SPEF) \
+    FLAT_SDC=$(or $(4),$(CURDIR)/constraints/dict_cluster/func.sdc) FLAT_SPEF=$(MEASURE_CLUSTER_SPEF) \
     FLAT_BLOCK=dict_lane FLAT_BLOCK_COUNT=8 FLAT_BLOCK_SPEF=$(3) \
     $(MEASURE_STA) $(CURDIR)/scripts/flat_timing.tcl
 
@@ -133,8 +134,8 @@ measure-bad-ir:
 	@$(call measure_expect,ir_over,^FAIL ir_sum: lane plus top,python3 $(CURDIR)/scripts/ir_sum.py \
 	  --lane $(MEASURE_CASE_TCL)/ir_over_lane.json --cluster $(MEASURE_CASE_TCL)/ir_over_cluster.json)
 
-# Flat timing: a lane SPEF that is missing, and the lane alone on a SPEF
-# with nets left out
+# Flat timing: a lane SPEF that is missing, budgets counted from a lane
+# register, and the lane alone on a SPEF with nets left out
 measure_lane_flat = FLAT_CORNER=slow FLAT_LIBERTY='$(strip $(MEASURE_SLOW_LIBERTY))' \
     FLAT_REPORTS=$(MEASURE_CASES)/flat FLAT_TOP=dict_lane FLAT_NETLISTS=$(MEASURE_LANE_NETLIST) \
     FLAT_SDC=$(CURDIR)/constraints/dict_lane/func.sdc FLAT_SPEF=$(1) \
@@ -143,6 +144,8 @@ measure_lane_flat = FLAT_CORNER=slow FLAT_LIBERTY='$(strip $(MEASURE_SLOW_LIBERT
 measure-bad-flat:
 	@$(call measure_expect,flat_no_lane_spef,^FAIL flat_timing: .*inputs missing: .*no_lane\.spef,\
 	  $(call measure_flat,slow,$(MEASURE_SLOW_LIBERTY),$(MEASURE_CASES)/no_lane.spef))
+	@$(call measure_expect,flat_lane_reference,^FAIL reference: .*a register inside u_lane_0,\
+	  $(call measure_flat,slow,$(MEASURE_SLOW_LIBERTY),$(MEASURE_LANE_SPEF),$(MEASURE_CASE_TCL)/flat_lane_reference.sdc))
 	@mkdir -p $(MEASURE_CASES)
 	@echo "writing lane_dropped.spef from $(MEASURE_LANE_SPEF)"
 	@CASE_INPUT=$(MEASURE_LANE_SPEF) CASE_OUTPUT=$(MEASURE_CASES)/lane_dropped.spef \
