@@ -90,7 +90,7 @@ $(eval $(call flow_stage,lane,route,grt,$(lane_COMMON),$(lane_SETTINGS) $(lane_D
 # violations by iteration 20 and then spent more than ten minutes on
 # iteration 41 alone.
 lane_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=20 \
-    ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L \
+    ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L \
     ECO_HOLD_DELAY_CELL=HB1xp67_ASAP7_75t_L ECO_ROUTE_END_ITERATION=30
 # Two functional rounds, the second on the first's extracted route, and a
 # round of hold repair in scan shift: no earlier stage of the lane repairs

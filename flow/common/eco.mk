@@ -19,6 +19,15 @@ eco_round = $(call orfs_run,$(1),$(CURDIR)/flow/common/eco_parasitics.tcl,5_4_ec
     done && test -f $($(1)_RESULTS)/5_4_eco.odb && \
     mv $($(1)_RESULTS)/5_4_eco.odb $($(1)_RESULTS)/5_4_eco_$(2).odb
 
+# Slew limit of the stage in ps, for every level
+# 5% under the kit's Liberty limit of 320 ps. Held to that limit alone, the
+# stage passed pins just under it, and its own route then changed the wires
+# beside them: a pin at 315.0 ps read 323.1 ps at sign-off in cluster run
+# E11 (runs/cluster_route_fifth.rst), and one lane pin read 327.4 ps after a
+# trial round's route (runs/lane_route_twelfth.rst). Each level's settings
+# pass it to the stage.
+ECO_SLEW_LIMIT = 304
+
 # Rounds of the stage
 #   $(1) level; $(1)_ECO_ROUNDS lists each round's constraints, func or shift
 # The first round repairs the route stage's database. Each later round

@@ -37,6 +37,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Hold slew under the stage's own limit
+# Neither the functional nor the shift constraints set a maximum transition,
+# and the Liberty limit alone let the stage's route push repaired pins over
+# it (ECO_SLEW_LIMIT in eco.mk). Design-rule repair and the slow-driver
+# buffers below work to the tighter of the two limits.
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+
 # Keep the flow's cells out of the repair (see route_repair_start.tcl)
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -10,6 +10,9 @@ if { [file exists $open_list] } {
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# Report slew against the stage's own limit (eco.tcl)
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 source $::env(COMMON_FLOW)/eco_report.tcl
 
 # Pins named by DRT-1231 in the router's output

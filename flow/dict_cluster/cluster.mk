@@ -117,7 +117,7 @@ $(eval $(call flow_stage,cluster,route,grt,$(cluster_COMMON) flow/dict_cluster/r
 # at FF, and u_collector/lane_bank[9], left by the repair at +5.7 ps, read
 # -0.3 ps at sign-off.
 cluster_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_HOLD_BUFFER_PERCENT=20 \
-    ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L \
+    ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L \
     ECO_HOLD_DELAY_CELL=HB1xp67_ASAP7_75t_L ECO_ROUTE_END_ITERATION=30
 # One functional round: hold in scan shift is met at sign-off without a round
 # of its own (E12), and in E13 a second round stopped in hold repair with

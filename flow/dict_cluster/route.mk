@@ -39,10 +39,5 @@ export ROUTE_REPAIR_DELAY_CELL = HB1xp67_ASAP7_75t_L
 # Two rounds of that repair, each timed on the route of the one before
 export ROUTE_REPAIR_ROUNDS = 2
 
-# Slew limit in ps for the repair on the routed cluster, 5% under the
-# Liberty limit, for the wiring that the repair stage's own route changes
-# (route_repair.tcl)
-export ECO_SLEW_LIMIT = 304
-
 # Shift constraints for hold repair in scan shift (flow/common/shift_hold.tcl)
 export SHIFT_SDC = $(CLUSTER_ROOT)/constraints/dict_cluster/shift.sdc

@@ -62,12 +62,4 @@ for { set round 1 } { $round <= $::env(ROUTE_REPAIR_ROUNDS) } { incr round } {
   report_state "after round $round"
 }
 
-# Tighten the slew limit for the repair on the routed cluster
-# The repair stage reads the constraints written below. Its design-rule
-# repair and its buffers at slow drivers held pins to the Liberty limit of
-# 320 ps alone, so in run E11 they passed u_distributor/place26559/A at
-# 315.0 ps on the extracted route (a BUFx3 at the far end of a 135 um net).
-# The stage's own route then changed the wires beside that net, its wire
-# capacitance rose from 27.7 to 28.3 fF, and sign-off read 323.1 ps at SS.
-set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 source $::env(COMMON_FLOW)/route_repair_finish.tcl
