@@ -30,7 +30,7 @@ sim_expect_failure = mkdir -p $(SIM_BUILD); \
     echo "FAIL: $(1) failed without the expected fault, see $(SIM_BUILD)/$(1).log"; exit 1; \
   fi
 
-.PHONY: cell-x cell-x-bad reset-x-lane reset-x-cluster reset-x-bad latency-cluster latency-bad
+.PHONY: cell-x cell-x-bad reset-x-lane reset-x-cluster reset-x-bad reset-x-cluster-bad latency-cluster latency-bad
 
 # X behaviour of every kit cell model
 cell-x:
@@ -53,6 +53,11 @@ reset-x-cluster:
 reset-x-bad:
 	@$(call sim_expect_failure,reset-x-bad,reset-x --level lane --lane-netlist $(LANE_NETLIST) \
 	  --settings $(sim_CASES)/reset_x_no_ring_reset.txt,FAIL reset-x ring_out x+ unknown)
+
+# Cluster with a 4-cycle ring reset, whose release comes before ring_out is cleared
+reset-x-cluster-bad:
+	@$(call sim_expect_failure,reset-x-cluster-bad-$(SIM_CLUSTER_FROM),reset-x --level cluster $(sim_CLUSTER) \
+	  --settings $(sim_CASES)/reset_x_ring_reset_4.txt,FAIL reset-x ring_out x+ unknown after ring_clk edge 4)
 
 # Latency counts against the bounds
 latency-cluster:

@@ -53,11 +53,11 @@
     );
 
     // minimum reset lengths at the lane
-    // The lane's own minimum core reset is 15 cycles. The ring reset of 3 cycles
-    // is the 4 at the cluster pin less the cycle that the pin synchronizer can take.
+    // The lane's own minimum core reset is 15 cycles. The ring reset of 5 cycles
+    // is the 6 at the cluster pin less the cycle that the pin synchronizer can take.
     localparam string LEVEL = "lane";
     int reset_cycles = 15;
-    int ring_reset_cycles = 3;
+    int ring_reset_cycles = 5;
 
     // core control outputs
     logic [6:0] core_controls;
@@ -121,7 +121,7 @@
     // minimum reset lengths at the pins
     localparam string LEVEL = "cluster";
     int reset_cycles = 16;
-    int ring_reset_cycles = 4;
+    int ring_reset_cycles = 6;
 
     // core control outputs
     logic [22:0] core_controls;
@@ -232,10 +232,15 @@
         end
     endtask
 
-    task automatic check_ring_out(int delay);
-        if (in_reset(ring_edge, delay, ring_reset_cycles) && ring_out !== 9'h000)
-            fail($sformatf("ring_out %b not idle in reset, ring_clk edge %0d", ring_out, ring_edge));
-        if (released(ring_edge, ring_reset_cycles))
+    // ring_out is judged by its window at the pins, not by the ring reset's
+    // delay through the design: 9'h000 from the given edge that samples the reset
+    // low up to the release, and known from the release on. A ring reset too
+    // short to reach ring_out before its release leaves ring_out unknown there.
+    task automatic check_ring_out(int clear_edge);
+        if (ring_reset_cycles > 0 && ring_edge >= clear_edge && ring_edge <= ring_reset_cycles
+                && ring_out !== 9'h000)
+            fail($sformatf("ring_out %b not idle before the release, ring_clk edge %0d", ring_out, ring_edge));
+        if (ring_edge >= ring_reset_cycles)
             `CHECK_KNOWN(ring_out, ring_clk, ring_edge)
     endtask
 

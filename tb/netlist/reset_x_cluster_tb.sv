@@ -21,7 +21,11 @@ module reset_x_cluster_tb;
     // res_out_column have no reset, so the outputs are 0 from the sixth edge after
     // the first low sample.
     int reset_delay = 6;
-    int ring_reset_delay = 5;
+
+    // ring_out is 9'h000 from the fifth ring_clk edge that samples ring_rst_n
+    // low, or the sixth if the pin synchronizer loses a cycle, which it never
+    // does here, since the pin changes away from the clock edges.
+    int ring_clear_edge = 5;
 
     // check core controls and count string credits
     always @(negedge clk) begin
@@ -32,7 +36,7 @@ module reset_x_cluster_tb;
                     credits[lane]++;
     end
 
-    always @(negedge ring_clk) check_ring_out(ring_reset_delay);
+    always @(negedge ring_clk) check_ring_out(ring_clear_edge);
 
     // arm the SRAM control checks once the lanes are out of reset
     initial begin

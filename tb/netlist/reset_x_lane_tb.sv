@@ -24,6 +24,7 @@ module reset_x_lane_tb;
             credits++;
     end
 
+    // ring_out is 9'h000 from the second edge after the first low sample
     always @(negedge ring_clk) check_ring_out(2);
 
     // arm the SRAM control checks once the core is out of reset

@@ -190,7 +190,7 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `make latency-cluster` | counts each latency of the specification on the final netlists |
 | `make slvt-share outline flat-timing ir-sum sram-pin-pads` | SLVT share, utilization, outline and channels, flat timing with parasitics, the two levels' IR drop added, and the M4 width rule on the lane with its SRAM pins drawn and without them |
 | `make collector-bench` | the collector alone with eight lane output queues: result order, grant rules and the bound on grants that pass a lane, then one run with the bound lowered to 7, which must fail |
-| `make flow-tests measure-bad reset-x-bad latency-bad scan-shift-broken lane-ir-sources-bad` | show that each own check rejects its bad input |
+| `make flow-tests measure-bad reset-x-bad reset-x-cluster-bad latency-bad scan-shift-broken lane-ir-sources-bad` | show that each own check rejects its bad input |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
