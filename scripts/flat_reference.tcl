@@ -75,6 +75,21 @@ proc mean_arrival { arrivals corner } {
   return [format "%d registers %.1f ps" [llength $times] [sta::time_sta_ui $mean]]
 }
 
+# Return how far a register lies from the means, as at_mean_arrival ranks it
+# The distance is the largest over the corners, of the rising clock arrival
+# where the clock is not inverted; empty where it is.
+proc rank_distance { pin clock means } {
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if { ![dict exists $rising $clock] } {
+    return ""
+  }
+  set distance 0.0
+  dict for {corner time} [dict get $rising $clock] {
+    set distance [expr { max($distance, abs($time - [dict get $means $corner])) }]
+  }
+  return $distance
+}
+
 # Check and print the reference register of every port budget
 # The budgets' reference pins are read back from the constraints as the
 # timer holds them. Returns the faults found.
@@ -153,6 +168,10 @@ proc check_reference { file } {
         }
       }
     }
+    if { [dict size $outside] == 0 } {
+      lappend faults "$clock reaches no register outside the block instances"
+      continue
+    }
     dict for {corner time} [dict get $latencies $clock $pin] {
       set line [format "Reference of %s at %s: %s, clock arrival %.1f ps" $clock $corner $label \
         [sta::time_sta_ui $time]]
@@ -162,6 +181,29 @@ proc check_reference { file } {
         append line "; mean of [mean_arrival $outside $corner] outside the blocks, of [mean_arrival $every $corner] in all"
       }
       puts $line
+    }
+
+    # Check that no register outside the blocks lies nearer their mean
+    set means [dict map {corner times} $outside { expr { [tcl::mathop::+ {*}$times] / [llength $times] } }]
+    set nearest ""
+    foreach register [dict keys [dict get $latencies $clock]] {
+      if { ![in_block $register] } {
+        set distance [rank_distance $register $clock $means]
+        if { $distance ne "" && ($nearest eq "" || $distance < $nearest) } {
+          set nearest $distance
+        }
+      }
+    }
+    set distance [rank_distance $pin $clock $means]
+    if { $distance eq "" || $nearest eq "" } {
+      lappend faults "$clock reference $label has no rising clock arrival"
+      continue
+    }
+    puts [format "Reference of %s: %.1f ps from that mean, the nearest register %.1f ps" $clock \
+      [sta::time_sta_ui $distance] [sta::time_sta_ui $nearest]]
+    if { [sta::time_sta_ui $distance] > [sta::time_sta_ui $nearest] + 0.01 } {
+      lappend faults [format "%s reference %s lies %.1f ps from the mean outside the blocks, another register %.1f ps" \
+        $clock $label [sta::time_sta_ui $distance] [sta::time_sta_ui $nearest]]
     }
   }
   return $faults

@@ -142,11 +142,14 @@ if { [llength $instances] > 0 } {
 
 # Check the port budgets' reference register
 set faults [check_reference $reports/constraints_$corner.sdc]
+set detail "[llength $faults] faults: [lrange $faults 0 4]"
 if { [llength $faults] == 0 } {
-  report_check reference 1 "every port budget counts from a register outside the block instances"
-} else {
-  report_check reference 0 "[llength $faults] faults: [lrange $faults 0 4]"
+  set detail "every port budget counts from a register"
+  if { [llength $instances] > 0 } {
+    append detail " outside the block instances"
+  }
 }
+report_check reference [expr { [llength $faults] == 0 }] $detail
 
 # Return the loads of the whole net of a driver, across levels
 proc net_loads { pin } {
