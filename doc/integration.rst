@@ -92,7 +92,7 @@ Resets and ready
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Both are active low and
 asynchronous, and each is taken by a 2-flop synchronizer in its own domain at the south end. Hold
-``rst_n`` low for at least 16 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles.
+``rst_n`` low for at least 16 ``clk`` cycles and ``ring_rst_n`` for at least 6 ``ring_clk`` cycles.
 Either reset may come alone, and the *Maxixe-DICT specification*, section Resets, gives what each one
 clears.
 

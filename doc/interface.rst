@@ -9,10 +9,11 @@ holds 16-bit registers that you reach over the register ring. The word formats, 
 the reset lengths are in the *Maxixe-DICT specification*, sections Word formats, Ring and Resets.
 
 Both levels follow the same rules. Every transfer is a single-cycle pulse or word, sampled at the rising edge
-of the port's clock. Credit ports carry one credit per cycle in which they are 1. Control outputs are 0
-during the reset of their clock domain and in the first cycle after it, and no control output is unknown
-after reset. Data outputs are meaningful only in a cycle in which their valid bit is 1. The first cycle in
-which each port takes a transfer after a reset is given in the specification, section Resets.
+of the port's clock. Credit ports carry one credit per cycle in which they are 1. Control outputs become 0
+a few cycles after a reset of their clock domain is asserted, as given below for each level, and are still
+0 in the first cycle after the reset ends. No control output is unknown after reset. Data outputs are
+meaningful only in a cycle in which their valid bit is 1. The first cycle in which each port takes a
+transfer after a reset is given in the specification, section Resets.
 
 
 Lane ports
@@ -188,9 +189,10 @@ again is dropped.
 Cluster ports
 =============
 
-All cluster ports are at the south end of the spine, except ``page_in`` on the north edge and ``page_out``
-on the south edge. The budget is the part of the cycle used outside the cluster, for input and output
-delays in functional mode. In shift mode every port has 30% of the ``scan_clk`` period.
+All cluster ports are at the south end of the spine, except ``page_in`` on the north edge, ``page_out``
+on the south edge, and ``scan_in`` and ``scan_out`` of chains 4 to 7 and 12 to 15 (lanes 2, 3, 6 and 7)
+at the north end of the spine. The budget is the part of the cycle used outside the cluster, for input and
+output delays in functional mode. In shift mode every port has 30% of the ``scan_clk`` period.
 
 .. list-table::
    :header-rows: 1
@@ -346,11 +348,32 @@ delays in functional mode. In shift mode every port has 30% of the ``scan_clk`` 
 Ready
 -----
 
-``core_ready`` is a registered output, driven from the core reset tree. It falls no later than the lanes
-enter core reset and rises in the same cycle as they leave it. While it is low, the cluster ignores
-``str_in_valid`` and ``res_out_credit``, and you must clear your credit counts for both ports and send
-nothing. From the first cycle in which it is high, the cluster takes both. Grant your initial output credits
-after it rises. String credits follow later, after each lane's table clear.
+``core_ready`` is a registered output, driven from the core reset tree. It rises in the same cycle as the
+lanes leave core reset. While it is low, the cluster ignores ``str_in_valid`` and ``res_out_credit``, and
+you must clear your credit counts for both ports and send nothing. From the first cycle in which it is
+high, the cluster takes both. Grant your initial output credits after it rises. String credits follow
+later, after each lane's table clear.
+
+After ``rst_n`` falls, each control output is 0 after the ``clk`` edge given below, counting the first
+rising edge that samples ``rst_n`` low as edge 1. Each is one edge later when the pin synchronizer loses a
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Outputs
+     - 0 after edge
+   * - ``core_ready``
+     - 4
+   * - ``str_in_credit``, ``res_out_valid``
+     - 5
+   * - ``res_out_kind``, ``res_out_last``, ``res_out_column``
+     - 6
+
+A credit pulse or a result can therefore still leave while ``core_ready`` is low. Such a credit pulse is
+not counted. Such a result carries correct data, but it belongs to a stripe that the reset discards, and
+you may drop it.
 
 Strings in
 ----------
@@ -386,6 +409,9 @@ Ring
 The ring master drives ``ring_in`` and reads ``ring_out`` on ``ring_clk``. A response leaves ``ring_out``
 no earlier than the ring's latency from pin to pin after its request entered ``ring_in``, plus the time of
 the access in the lane's core. The specification gives that latency in section Ring.
+
+``ring_out`` is 9'h000 after the fifth rising edge of ``ring_clk`` that samples ``ring_rst_n`` low, or the
+sixth when the pin synchronizer loses a cycle.
 
 
 Ring registers
@@ -439,7 +465,8 @@ reset value, and the ring reset leaves them as they are.
      - ``STATE``
      - read
      - 0x0001
-     - bit 0 a stripe is open or the table clear runs, bit 1 the back end holds an unfinished stripe
+     - bit 0 a stripe is open or the table clear runs, bit 1 from the stripe's close word until its status
+       word is queued
    * - others
      -
      - read
@@ -509,9 +536,10 @@ A ring access to a lane in reset
      - Outcome
    * - request reaches a lane whose core is in reset
      - answered at once with bit 5 set and data 0, nothing read or written
-   * - request reaches a lane in the first ring cycles after its core reset, before the node has seen the
-       crossing leave reset
-     - the same, within the window given in the specification, section Resets
+   * - request reaches a lane in the first ring cycles after its core reset, within the window given in the
+       specification, section Resets
+     - may be answered either way within that window. A normal answer was performed on registers holding
+       their reset values.
    * - request in progress when the lane's core enters reset
      - answered normally if the core finished the access first, otherwise with bit 5 set and data 0. Never
        answered twice, and never with data from an access that was not performed.
@@ -559,9 +587,10 @@ its sixteen initial string credits after its table clear. The counts on both sid
 Core reset and the ring crossing (R2-4)
 ---------------------------------------
 
-At the minimum reset lengths of the specification, both sides of every lane's crossing are in reset together
-for at least one edge, whichever reset is asserted and however the clocks are phased. No access is performed
-without a request, and none is performed twice.
+At the minimum reset lengths of the specification (16 ``clk`` cycles of ``rst_n`` and 6 ``ring_clk``
+cycles of ``ring_rst_n``), both sides of every lane's crossing are in reset together for at least one
+edge, whichever reset is asserted and however the clocks are phased. No access is performed without a
+request, and none is performed twice.
 
 Stash pressure (R2-5)
 ---------------------

@@ -55,7 +55,8 @@ A stripe that breaks a limit is flagged instead of encoded.
      - Note
    * - ``ROWS_OVERFLOW``
      - the 4,097th row of a stripe
-     - set even after another flag, because rows are counted to the close word
+     - set even after another flag, because rows are counted to the close word. The 4,097th row and later
+       are only counted, so the 4,097th row sets ``ROWS_OVERFLOW`` alone.
    * - ``DISTINCT_OVERFLOW``
      - a new string when 256 IDs are already allocated
      - the distinct count then reads 256
@@ -215,9 +216,9 @@ Back end
    * - Output queue
      - Eight entries, sent on the credit-based result port.
 
-The back end holds ``stripe_start_ok`` low from a stripe's first row (or its close record, for an empty
-stripe) until the stripe's status word is queued, and high otherwise. For a flagged or empty stripe the back
-end discards what it has received, skips the merge and the rewrite, and queues the status word at once.
+The back end holds ``stripe_start_ok`` low from a stripe's close record until its status word is queued,
+and high otherwise. For a flagged or empty stripe the back end discards what it has received, skips the
+merge and the rewrite, and queues the status word at once.
 
 ``NET_WIDTH`` is a parameter of the lane package, never overridden at the instance. It takes only the values
 2, 4 and 8, and elaboration fails for any other value. With any other width the even runs of a full stripe
@@ -433,13 +434,14 @@ A lane streaming alone sends one result per cycle (256 dictionary entries in 256
 entries, so an entry turns round in at most 8 cycles and one bank carries 0.5 results per cycle. With three
 or more lanes streaming at least three banks are in use, which gives 1.5 results per cycle, less the cycles
 in which a bank changes lanes. With more streaming lanes than banks, the three upper banks mostly keep
-their lanes and the lowest bank passes from one waiting lane to the next. The sustained rate is therefore
-specified as follows.
+their lanes and the lowest bank passes from one waiting lane to the next. The rate is therefore specified
+as follows.
 
-While three or more lanes are between their first and last dictionary entry at the cluster's result pins,
-the cluster must send at least 1.4 results per cycle, averaged over those cycles. This holds when the
-stripe writer grants two output credits per cycle up to 32 outstanding. The cluster bench checks it with
-three lanes and with all eight lanes each on a full stripe at once, and prints the figure as
+While three or more lanes, each streaming a dictionary of 256 entries, are between their first and last
+dictionary entry at the cluster's result pins, the cluster must send at least 1.4 results per cycle,
+averaged over those cycles. This holds when the stripe writer grants two output credits per cycle up to
+32 outstanding. With shorter dictionaries the rate can be lower. The cluster bench checks it with three
+lanes and with all eight lanes each on a full stripe at once, and prints the figure as
 ``FIGURE results_per_1000_cycles N``.
 
 
@@ -978,8 +980,12 @@ ring side's synchronizer, released with ``ring_xreset``, sees a clean 0.
      - 2.829 ns
 
 One ring cycle (4 ns) of ``ring_xreset`` covers that, and ``ring_xreset`` lasts as long as the lane's ring
-reset. With one more cycle for the pin synchronizer, the chain needs 2 ``ring_clk`` cycles at the pin. The
-minimum length of ``ring_rst_n`` is set at 4 ``ring_clk`` cycles (16 ns), which leaves two cycles of margin.
+reset. With one more cycle for the pin synchronizer, the chain needs 2 ``ring_clk`` cycles at the pin.
+
+The ring reset must also clear ``ring_out`` before it ends. The root's output register takes the reset at
+the fifth edge that samples the pin low (two for the pin synchronizer, two for the tree stages and one for
+the register), or the sixth when the pin synchronizer loses a cycle. The minimum length of ``ring_rst_n``
+is therefore 6 ``ring_clk`` cycles (24 ns).
 
 First transfer after release
 ----------------------------
