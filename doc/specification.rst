@@ -64,9 +64,11 @@ A stripe that breaks a limit is flagged instead of encoded.
      - a new string whose set has four valid ways while all 24 stash entries are taken
      - IDs remain in this case, so it never coincides with ``DISTINCT_OVERFLOW``
 
-After the first flag the lane makes no further lookups in the stripe. It keeps accepting and counting words
-until the close word, then emits the status word alone, without dictionary or IDs. An empty stripe (a close
-word with no rows before it) also produces the status word alone, with all counts zero.
+From the cycle after the first flag, the lane makes no table read and no heap confirmation for the rest of
+the stripe, rows already in its pipeline included, and every later row takes one cycle. It keeps accepting
+and counting words until the close word, then emits the status word alone, without dictionary or IDs. An
+empty stripe (a close word with no rows before it) also produces the status word alone, with all counts
+zero.
 
 The lane ends every stripe, flagged or not, by clearing its hash table, and it starts the next stripe's first
 lookup only when both that clear and the previous stripe's results are finished. A lane therefore works on
@@ -914,7 +916,10 @@ seen through a 2-stage ``ring_clk`` synchronizer, is asserted. That condition is
 (``ring_xreset``). The core side of the crossing is held in reset while the core reset is asserted or
 ``ring_xreset``, seen through a 2-stage ``clk`` synchronizer, is asserted (``core_xreset``). So the core side
 leaves crossing reset only after the ring side has, and a reset of either domain resets both sides of the
-crossing together. There is no loop, because ``ring_xreset`` depends on the core reset alone.
+crossing together. There is no loop, because ``ring_xreset`` depends on the core reset alone. The core side
+clears its acknowledge toggle only while it sees ``ring_xreset`` through that synchronizer, and not on the
+core reset alone, so that a core reset cannot look like an acknowledge to the ring side. An access that the
+core has not performed is answered with the core-in-reset bit.
 
 What each reset does
 --------------------
@@ -938,7 +943,8 @@ Minimum length of ``rst_n``
 
 A core reset must last until the ring side of each lane's crossing is in reset and the core side has seen
 that, so that the core side's crossing reset is continuous. Otherwise a ring request toggle left at 1 by an
-odd number of accesses would look like a new request to a core side that has just left reset.
+odd number of accesses would look like a new request to a core side that has just left reset. The same
+condition makes the core side clear its acknowledge toggle while the ring side is in crossing reset.
 
 .. list-table::
    :header-rows: 1
@@ -1037,8 +1043,9 @@ from pin to pin.
 Packets
 -------
 
-Bit 8 of a ring byte is 1 on every byte of a packet. A byte with bit 8 clear is idle, and the block drives
-idle as 9'h000. A packet is four consecutive bytes, and at least one idle separates two packets.
+Bit 8 of a ring byte is 1 on every byte of a packet. A byte with bit 8 clear is idle. The root's input
+register clears bits 7:0 of an idle, and every node forwards an idle as 9'h000, so each idle leaves the
+cluster as 9'h000. A packet is four consecutive bytes, and at least one idle separates two packets.
 
 .. list-table::
    :header-rows: 1
