@@ -201,10 +201,18 @@ class Stripe:
     row_ids: list = field(default_factory=list)
     placements: list = field(default_factory=list)
     flag_row: int = -1
+    candidate_stalls: int = 0
 
     @property
     def distinct(self):
         return len(self.heap)
+
+    # Front end cycles by the pipeline rules: a cycle per row, a bubble per insert, a stall for each heap
+    # candidate after a row's first, and the close word. Candidates are counted once their insert is
+    # written, so the figure is an upper bound where inserts are still in flight.
+    @property
+    def ingest_cycles(self):
+        return self.rows + self.distinct + self.candidate_stalls + 1
 
     def sorted_keys(self):
         return sorted(self.heap)
@@ -262,8 +270,9 @@ def encode_stripe(keys, stash_entries=STASH_ENTRIES, hasher=key_hash):
         set_index = hash_set(crc)
         fingerprint = hash_fingerprint(crc)
         length = key_length(key)
-        confirmed = [identifier for _, identifier in table.candidates(set_index, fingerprint, length)
-                     if stripe.heap[identifier] == key]
+        candidates = table.candidates(set_index, fingerprint, length)
+        stripe.candidate_stalls += max(0, len(candidates) - 1)
+        confirmed = [identifier for _, identifier in candidates if stripe.heap[identifier] == key]
         if len(confirmed) > 1:
             raise AssertionError("key held twice in the table")
         if confirmed:

@@ -108,8 +108,11 @@ def texts_outside_set(generator, set_index, count, exclude=()):
 
 
 # Colliding strings by CRC linearity
-def colliding_differences(length, count):
-    mask = 0x7FFFFFF
+SET_AND_FINGERPRINT = 0x7FFFFFF
+WHOLE_CRC = 0xFFFFFFFF
+
+
+def colliding_differences(length, count, mask=SET_AND_FINGERPRINT):
     zero = model.crc32c(bytes(15))
     basis = {}
     kernel = []
@@ -131,9 +134,9 @@ def colliding_differences(length, count):
     raise ValueError("too few colliding differences")
 
 
-def colliding_texts(base, combinations):
+def colliding_texts(base, combinations, mask=SET_AND_FINGERPRINT):
     length = len(base)
-    differences = colliding_differences(length, 3)
+    differences = colliding_differences(length, max([3] + [index + 1 for chosen in combinations for index in chosen]), mask)
     origin = int.from_bytes(base.ljust(model.STRING_BYTES, b"\0"), "big")
     texts = []
     for chosen in combinations:
@@ -141,10 +144,18 @@ def colliding_texts(base, combinations):
         for index in chosen:
             value ^= differences[index]
         texts.append(value.to_bytes(model.STRING_BYTES, "big")[:length])
-    hashes = {(text_set(text), model.hash_fingerprint(model.key_hash(model.text_key(text)))) for text in texts}
+    hashes = {model.key_hash(model.text_key(text)) & mask for text in texts}
     if len(hashes) != 1 or len(set(texts)) != len(texts):
         raise AssertionError("strings do not collide")
     return texts
+
+
+# Strings of one length whose CRC-32C agrees in all 32 bits
+# The strings of one length with one CRC form an affine space, so every sum of
+# kernel vectors added to a base string keeps its CRC. Five vectors give 32 strings.
+def one_crc_group(generator, length, count):
+    combinations = [tuple(index for index in range(5) if number >> index & 1) for number in range(count)]
+    return colliding_texts(printable(generator, length), combinations, mask=WHOLE_CRC)
 
 
 def mixed_rows(generator, texts, rows):
@@ -299,6 +310,49 @@ def case_both_overflow():
     return case
 
 
+# Flagged stripes, then rows that 28 heap candidates would each match
+def flag_summary(case, text):
+    stripe = case.stripes()[0]
+    case.summary = f"{text}, {stripe.ingest_cycles:,} front end cycles by the pipeline rules"
+
+
+def case_stash_full_rows():
+    generator = random.Random(121)
+    case = Case("stash_full_rows", "")
+    group = one_crc_group(generator, 10, 29)
+    case.rows(group)
+    case.rows([group[generator.randrange(len(group))] for _ in range(200)])
+    case.close()
+    flag_summary(case, "29 strings of 10 bytes with one CRC-32C, the 29th sets STASH_FULL, then 200 rows of them")
+    return case
+
+
+def case_distinct_overflow_rows():
+    generator = random.Random(122)
+    case = Case("distinct_overflow_rows", "")
+    group = one_crc_group(generator, 12, 28)
+    others = texts_outside_set(generator, text_set(group[0]), 229, exclude=group)
+    case.rows(group + others)
+    case.rows([group[generator.randrange(len(group))] for _ in range(200)])
+    case.close()
+    flag_summary(case, "28 strings of 12 bytes with one CRC-32C and 228 others, the 257th sets DISTINCT_OVERFLOW, "
+                       "then 200 rows of the 28")
+    return case
+
+
+def case_rows_overflow_rows():
+    generator = random.Random(123)
+    case = Case("rows_overflow_rows", "")
+    group = one_crc_group(generator, 8, 28)
+    others = texts_outside_set(generator, text_set(group[0]), 20, exclude=group)
+    case.rows(group + others)
+    case.rows([others[generator.randrange(len(others))] for _ in range(model.MAX_ROWS + 1 - len(group) - len(others))])
+    case.rows([group[generator.randrange(len(group))] for _ in range(200)])
+    case.close()
+    flag_summary(case, "28 strings of 8 bytes with one CRC-32C and 20 others over 4,097 rows, then 200 rows of the 28")
+    return case
+
+
 def case_empty_then_repeat():
     generator = random.Random(109)
     case = Case("empty_then_repeat", "empty stripes after reset and between two stripes of the same strings")
@@ -444,6 +498,9 @@ def all_cases():
         case_rows_overflow(),
         case_both_overflow(),
         case_rows_saturate(),
+        case_stash_full_rows(),
+        case_distinct_overflow_rows(),
+        case_rows_overflow_rows(),
         case_empty_then_repeat(),
         case_short_then_repeat(),
         case_flagged_then_repeat(),
@@ -465,6 +522,9 @@ EXPECTED_FLAGS = {
     "both_overflow": [model.FLAG_DISTINCT_OVERFLOW | model.FLAG_ROWS_OVERFLOW],
     "rows_saturate": [model.FLAG_ROWS_OVERFLOW],
     "flagged_then_repeat": [model.FLAG_STASH_FULL, 0],
+    "stash_full_rows": [model.FLAG_STASH_FULL],
+    "distinct_overflow_rows": [model.FLAG_DISTINCT_OVERFLOW],
+    "rows_overflow_rows": [model.FLAG_ROWS_OVERFLOW],
 }
 
 

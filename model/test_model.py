@@ -321,6 +321,29 @@ def test_merge_shapes_cover_small_and_power_of_two_counts():
     assert {63, 64, 65, 127, 128, 129, 255} <= set(counts)
 
 
+def test_one_crc_group_agrees_in_all_32_bits():
+    group = make_cases.one_crc_group(random.Random(13), 6, 32)
+    hashes = {model.key_hash(model.text_key(text)) for text in group}
+    assert len(hashes) == 1
+    assert len(set(group)) == 32
+    assert {len(text) for text in group} == {6}
+
+
+def test_flag_cases_and_their_front_end_cycles():
+    wanted = [
+        (make_cases.case_stash_full_rows, model.FLAG_STASH_FULL, 28, 378, 636),
+        (make_cases.case_distinct_overflow_rows, model.FLAG_DISTINCT_OVERFLOW, 256, 351, 1065),
+        (make_cases.case_rows_overflow_rows, model.FLAG_ROWS_OVERFLOW, 4096, 351, 4697),
+    ]
+    for build, flags, flag_row, stalls, cycles in wanted:
+        stripe = build().stripes()[0]
+        assert stripe.flags == flags
+        assert stripe.flag_row == flag_row
+        assert stripe.rows == flag_row + 1 + 200
+        assert stripe.candidate_stalls == stalls
+        assert stripe.ingest_cycles == cycles
+
+
 # Case files
 def test_case_files_match_model():
     script = Path(__file__).resolve().parent / "make_cases.py"
