@@ -70,18 +70,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=basic",
+      "+test=basic,collisions,stash,followups",
       "+test=workload",
-      "+test=collisions",
-      "+test=stash",
       "+test=overflow",
-      "+test=followups",
       "+test=back_to_back",
       "+test=credits",
       "+test=ring",
       "+test=resets",
       "+test=ring_cut",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=ring_idles",
+      "+test=ring_access_resets",
+      "+test=flag_lookups"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,6 +50,7 @@ module dict_lane_tb;
   );
 
   // Run settings
+  string       test_list = "basic";
   string       test_name = "basic";
   int          seed = 1;
   real         clock_period = 0.943;
@@ -162,6 +163,7 @@ module dict_lane_tb;
   int            stripes_done = 0;
   int            stripes_in_run = 0;
   longint        stripe_first_cycle [int];
+  longint        stripe_cycle_counts [int];
   longint        stripe_cycles_max = 0;
   int            results_checked = 0;
 
@@ -323,6 +325,7 @@ module dict_lane_tb;
             stripe_cycles = cycle - stripe_first_cycle[expected_queue[0].stripe];
           if (stripe_cycles > stripe_cycles_max)
             stripe_cycles_max = stripe_cycles;
+          stripe_cycle_counts[expected_queue[0].stripe] = stripe_cycles;
           stripes_in_run++;
           $display("run %s: stripe %0d ok, %0d cycles, status %h", test_name, stripes_in_run, stripe_cycles,
                    res_out_data[63:0]);
@@ -443,6 +446,8 @@ module dict_lane_tb;
   packet_t ring_received [$];
   logic [7:0] ring_bytes [0:3];
   int     ring_byte_count = 0;
+  longint ring_idle_bytes = 0;
+  longint ring_idle_errors = 0;
   bit     ring_reset_active = 1'b1;
   longint ring_reset_low_cycle = -100;
   longint ring_reset_high_cycle = 0;
@@ -467,8 +472,11 @@ module dict_lane_tb;
         ring_received.push_back('{ring_bytes[0], ring_bytes[1], {ring_bytes[2], ring_bytes[3]}, ring_cycle});
     end
     else begin
-      if (ring_out !== 9'h000)
+      ring_idle_bytes++;
+      if (ring_out !== 9'h000) begin
+        ring_idle_errors++;
         fail($sformatf("ring idle byte %h is not 9'h000", ring_out));
+      end
       // Allow a response cut short by a ring reset
       if (ring_byte_count != 0 && ring_byte_count != 4 && !ring_reset_active)
         fail($sformatf("ring packet of %0d bytes", ring_byte_count));
@@ -478,8 +486,17 @@ module dict_lane_tb;
 
   // Ring master
   longint ring_sent_cycle = 0;
+  bit     ring_sending = 1'b0;
+  bit     ring_idle_noise = 1'b0;
+  bit     ring_quiet = 1'b0;
+
+  // Drive idles with bit 8 clear and random bits 7:0, which the block must not pass on
+  always @(posedge ring_clk)
+    if (ring_idle_noise && !ring_sending)
+      ring_in <= #(ring_drive_delay) {1'b0, 8'(random_range(1, 255))};
 
   task automatic ring_send(logic [7:0] header, logic [7:0] address, logic [15:0] data);
+    ring_sending = 1'b1;
     @(posedge ring_clk);
     ring_in <= #(ring_drive_delay) {1'b1, header};
     ring_sent_cycle = ring_cycle;
@@ -491,6 +508,7 @@ module dict_lane_tb;
     ring_in <= #(ring_drive_delay) {1'b1, data[7:0]};
     @(posedge ring_clk);
     ring_in <= #(ring_drive_delay) 9'h000;
+    ring_sending = 1'b0;
   endtask
 
   task automatic ring_access(input logic [3:0] hop, input bit write, input logic [7:0] address,
@@ -526,7 +544,7 @@ module dict_lane_tb;
              || response.data != expected)
       fail($sformatf("ring %s: response %h %h %h, expected %h %h %h", what, response.header, response.address,
                      response.data, {1'b1, write, 6'b000000}, address, expected));
-    else
+    else if (!ring_quiet)
       $display("run %s: ring %s ok, %h", test_name, what, response.data);
   endtask
 
@@ -1161,14 +1179,310 @@ module dict_lane_tb;
     wait_done(40000);
   endtask
 
+  // Noisy idles before, between and after requests
+  task automatic run_ring_idles();
+    packet_t response;
+    bit answered;
+    logic [15:0] scratch;
+    longint idle_bytes_before;
+    longint idle_errors_before;
+
+    load_case("basic");
+    idle_bytes_before = ring_idle_bytes;
+    idle_errors_before = ring_idle_errors;
+    ring_idle_noise = 1'b1;
+    $display("run %s: idles on ring_in now carry random bits 7:0", test_name);
+    repeat (20) @(posedge ring_clk);
+
+    // Access the lane with noisy gaps of random length
+    for (int round = 0; round < 6; round++) begin
+      scratch = 16'(random_next());
+      ring_check(1'b1, 8'h05, scratch, scratch, "write SCRATCH between noisy idles");
+      repeat (random_range(0, 10)) @(posedge ring_clk);
+      ring_check(1'b0, 8'h05, 16'h0000, scratch, "read SCRATCH between noisy idles");
+      repeat (random_range(0, 10)) @(posedge ring_clk);
+      ring_check(1'b0, 8'h00, 16'h0000, 16'h4443, "read ID between noisy idles");
+    end
+
+    // Pass a request on to the next node
+    ring_access(4'd3, 1'b1, 8'h05, 16'h1357, response, answered);
+    if (!answered || response.header != 8'h42 || response.address != 8'h05 || response.data != 16'h1357)
+      fail($sformatf("request with hop 3 between noisy idles came out as %h %h %h", response.header,
+                     response.address, response.data));
+    else
+      $display("run %s: request with hop 3 passed on with hop 2", test_name);
+
+    // Pass a response through
+    ring_send(8'hc0, 8'h05, 16'h2468);
+    repeat (4) @(posedge ring_clk);
+    if (ring_received.size() != 1)
+      fail("response between noisy idles did not pass through");
+    else begin
+      response = ring_received.pop_front();
+      if (response.header != 8'hc0 || response.address != 8'h05 || response.data != 16'h2468)
+        fail($sformatf("response between noisy idles came out as %h %h %h", response.header, response.address,
+                       response.data));
+      else
+        $display("run %s: response passed through unchanged", test_name);
+    end
+
+    // Keep the noise on after the last request, then stop it
+    repeat (40) @(posedge ring_clk);
+    ring_idle_noise = 1'b0;
+    @(posedge ring_clk);
+    ring_in <= #(ring_drive_delay) 9'h000;
+    wait_done(20000);
+
+    if (ring_idle_errors == idle_errors_before)
+      $display("RING IDLES PASS: %0d idle bytes at ring_out, every one 9'h000", ring_idle_bytes - idle_bytes_before);
+    else
+      $display("RING IDLES FAIL: %0d of %0d idle bytes at ring_out were not 9'h000",
+               ring_idle_errors - idle_errors_before, ring_idle_bytes - idle_bytes_before);
+  endtask
+
+  // Resets across a ring access
+  // A read of ID or a write of SCRATCH meets rst_n, ring_rst_n or both, asserted at one clk edge after
+  // another from 8 ns before the node takes the header until its response is leaving the node. The count of
+  // accesses answered since the crossing's last reset is made odd or even first, because a reset must
+  // not turn a request toggle left at 1 into an answer.
+  task automatic run_ring_access_resets();
+    string kind_names [3];
+    packet_t response;
+    int answered_count;
+    int normal_count;
+    int in_reset_count;
+    int lost_count;
+    int reset_count;
+    int ring_reset_length;
+    int stride;
+    int failures_before;
+    int trials;
+    int failed_trials;
+    real header_time;
+    real reset_time;
+    real offset;
+    real first_offset;
+    logic [7:0] address;
+    logic [15:0] scratch;
+    logic [15:0] written;
+    logic [15:0] expected;
+    bit performed;
+    string access_name;
+    string parity_name;
+    string what;
+    string trial;
+    string failed_offsets;
+    string failed_groups;
+
+    kind_names = '{"rst_n", "ring_rst_n", "both resets"};
+    ring_quiet = 1'b1;
+    trials = 0;
+    failed_trials = 0;
+    failed_groups = "";
+
+    // Allow for the sweep's 420 resets
+    watchdog_cycles = cycle + 300000;
+
+    // Hold ring_rst_n 5 cycles at the lane port, which is the pin's minimum of 6 less the cycle that the
+    // pin synchronizer can lose
+    ring_reset_length = 5;
+
+    // Start from both resets, so that the count of answered accesses is known
+    fork
+      core_reset_pulse(16);
+      ring_reset_pulse(ring_reset_length);
+    join
+    repeat (10) @(posedge ring_clk);
+    answered_count = 0;
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int write = 0; write < 2; write++)
+        for (int odd = 1; odd >= 0; odd--) begin
+          access_name = write ? "write of SCRATCH" : "read of ID";
+          parity_name = odd ? "odd" : "even";
+          what = $sformatf("%s across a %s after an %s number of accesses", kind_names[kind], access_name, parity_name);
+          normal_count = 0;
+          in_reset_count = 0;
+          lost_count = 0;
+          reset_count = 0;
+          failed_offsets = "";
+
+          // Step through every clk edge for rst_n alone. ring_rst_n acts at ring edges only, so every fourth
+          // clk edge is enough for it, and every second one with both resets.
+          stride = kind == 0 ? 1 : kind == 1 ? 4 : 2;
+          for (int step = 0; step < 60; step += stride) begin
+            failures_before = failures;
+
+            // Write SCRATCH, and read it back if the count needs one more access
+            scratch = 16'(random_next()) | 16'h0001;
+            ring_check(1'b1, 8'h05, scratch, scratch, "write SCRATCH before the access");
+            answered_count++;
+            if (answered_count % 2 != odd) begin
+              ring_check(1'b0, 8'h05, 16'h0000, scratch, "read SCRATCH before the access");
+              answered_count++;
+            end
+
+            // Send the access, and assert the reset step clk edges after a point 8 ns before the node takes the header
+            address = write ? 8'h05 : 8'h00;
+            written = ~scratch;
+            expected = write ? written : 16'h4443;
+            @(posedge ring_clk);
+            header_time = $realtime + 8.0;
+            fork
+              ring_send({1'b0, 1'(write), 6'b000000}, address, written);
+              begin
+                repeat (step) @(posedge clk);
+                fork
+                  if (kind != 1)
+                    core_reset_pulse(16);
+                  if (kind != 0)
+                    ring_reset_pulse(ring_reset_length);
+                  begin
+                    @(negedge rst_n or negedge ring_rst_n);
+                    reset_time = $realtime;
+                  end
+                join
+              end
+            join
+            repeat (30) @(posedge ring_clk);
+            offset = reset_time - header_time;
+            if (reset_count == 0)
+              first_offset = offset;
+            reset_count++;
+            trials++;
+            trial = $sformatf("%s, reset %0.1f ns after the header", what, offset);
+
+            // Judge what came back: one whole response, normal or in reset, or none where ring_rst_n cut the access
+            performed = 1'b0;
+            if (ring_received.size() > 1)
+              fail($sformatf("%s: %0d responses", trial, ring_received.size()));
+            if (ring_received.size() == 0) begin
+              lost_count++;
+              if (kind == 0)
+                fail($sformatf("%s: no response, although the ring kept running", trial));
+            end
+            else begin
+              response = ring_received.pop_front();
+              if (response.header == {1'b1, 1'(write), 6'b000000} && response.address == address
+                  && response.data == expected) begin
+                normal_count++;
+                performed = 1'b1;
+                if (kind != 0 && response.cycle > ring_reset_low_cycle + 2)
+                  fail($sformatf("%s: response sent after ring_rst_n cut the access", trial));
+
+                // The node holds the whole request 12 ns after the header, and the core can take it only
+                // later, through a synchronizer. A core reset before then comes ahead of the access.
+                if (kind != 1 && offset >= 0.0 && offset < 12.0)
+                  fail($sformatf("%s: answered normally, although the core entered reset before the node held the whole request",
+                                 trial));
+              end
+              else if (kind != 1 && response.header == {1'b1, 1'(write), 6'b100000} && response.address == address
+                       && response.data == 16'h0000)
+                in_reset_count++;
+              else
+                fail($sformatf("%s: response %h %h %h, expected %h %h %h%s", trial, response.header, response.address,
+                               response.data, {1'b1, 1'(write), 6'b000000}, address, expected,
+                               kind == 1 ? " or none" : $sformatf(", or %h %h 0000", {1'b1, 1'(write), 6'b100000}, address)));
+              ring_received.delete();
+            end
+
+            // Read ID and SCRATCH once the node takes accesses again
+            ring_check(1'b0, 8'h00, 16'h0000, 16'h4443, {"read ID after ", trial});
+            if (kind != 1)
+              ring_check(1'b0, 8'h05, 16'h0000, 16'h0000, {"read SCRATCH, cleared by rst_n, after ", trial});
+            else if (write && !performed)
+              ring_access_read_scratch_either(scratch, written);
+            else
+              ring_check(1'b0, 8'h05, 16'h0000, write ? written : scratch, {"read SCRATCH after ", trial});
+            answered_count = 2;
+
+            if (failures != failures_before) begin
+              failed_trials++;
+              failed_offsets = {failed_offsets, $sformatf(" %0.1f", offset)};
+            end
+          end
+
+          $display("run %s: %s: %0d resets from %0.1f to %0.1f ns after the header, %0d answered normally, %0d in reset, %0d lost%s",
+                   test_name, what, reset_count, first_offset, offset, normal_count, in_reset_count, lost_count,
+                   failed_offsets == "" ? "" : {", failed at", failed_offsets, " ns"});
+          if (failed_offsets != "")
+            failed_groups = {failed_groups, "\n  ", what, ": at", failed_offsets, " ns"};
+        end
+
+    // Let the lane send its credits after the last core reset
+    wait_initial_credits();
+    ring_quiet = 1'b0;
+    if (failed_trials == 0)
+      $display("RING ACCESS RESETS PASS: %0d resets across an access, each answered by the rules", trials);
+    else
+      $display("RING ACCESS RESETS FAIL: %0d of %0d resets across an access broke the rules%s", failed_trials, trials,
+               failed_groups);
+  endtask
+
+  // Rows after a flag
+  // After its first flag a stripe makes no lookup, so each later row costs the one cycle that a row takes
+  // in the front end. Each case states its front end cycles by the pipeline rules: a cycle per row, a
+  // bubble per insert, a stall for each heap candidate after a row's first, and the close word. From the
+  // stripe's first word to its status word the lane may add only its fixed depth: the input register
+  // and queue, the hash, table read, compare and confirm stages, the close record into the back end,
+  // the output queue and register, and the output credit loop, which 40 cycles cover.
+  int flag_depth_cycles = 40;
+  int flag_failures = 0;
+
+  task automatic check_flagged_stripe(string name, longint front_end_cycles);
+    int stripe;
+    longint cycles;
+    stripe = stripes_loaded;
+    run_cases('{name}, 20000);
+    cycles = stripe_cycle_counts.exists(stripe) ? stripe_cycle_counts[stripe] : -1;
+    if (cycles < 0) begin
+      fail($sformatf("%s: no status word", name));
+      flag_failures++;
+    end
+    else if (cycles > front_end_cycles + flag_depth_cycles) begin
+      fail($sformatf("%s took %0d cycles from its first word to its status word, limit %0d (%0d in the front end and %0d of depth)",
+                     name, cycles, front_end_cycles + flag_depth_cycles, front_end_cycles, flag_depth_cycles));
+      flag_failures++;
+    end
+    else
+      $display("run %s: %s took %0d cycles, limit %0d", test_name, name, cycles, front_end_cycles + flag_depth_cycles);
+
+    // Let the table clear end before the next stripe's first word
+    repeat (300) @(posedge clk);
+  endtask
+
+  task automatic run_flag_lookups();
+    check_flagged_stripe("stash_full_rows", 636);
+    check_flagged_stripe("distinct_overflow_rows", 1065);
+    check_flagged_stripe("rows_overflow_rows", 4697);
+    if (flag_failures == 0)
+      $display("FLAG LOOKUPS PASS: rows after STASH_FULL, DISTINCT_OVERFLOW and ROWS_OVERFLOW cost a cycle each");
+    else
+      $display("FLAG LOOKUPS FAIL: %0d of 3 flagged stripes over their cycle limit", flag_failures);
+  endtask
+
+  // Names of the tests of a run, which the run's +test lists with commas between them
+  function automatic void split_list(string text, ref string names [$]);
+    int start;
+    start = 0;
+    for (int index = 0; index <= text.len(); index++)
+      if (index == text.len() || text[index] == ",") begin
+        names.push_back(text.substr(start, index - 1));
+        start = index + 1;
+      end
+  endfunction
+
   // Main sequence
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    string tests [$];
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
+    split_list(test_list, tests);
+    test_name = tests[0];
     random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
     if (random_state == 0)
       random_state = 1;
-    $display("run %s: seed %0d, clk period %0.3f ns", test_name, seed, clock_period);
+    $display("run %s: seed %0d, clk period %0.3f ns", test_list, seed, clock_period);
 
     // Both resets from power-up
     // The pins are low from time 0, so edge 0 samples them, as for a pulse driven
@@ -1192,27 +1506,36 @@ module dict_lane_tb;
         core_reset_active = 1'b0;
       end
     join
-    if (test_name == "ring") begin
+    if (tests[0] == "ring") begin
       repeat (8) @(posedge ring_clk);
       ring_check(1'b0, 8'h06, 16'h0000, 16'h0001, "read STATE during the table clear");
     end
     wait_initial_credits();
 
-    case (test_name)
-      "basic": run_basic();
-      "workload": run_workload();
-      "collisions": run_collisions();
-      "stash": run_stash();
-      "overflow": run_overflow();
-      "followups": run_followups();
-      "back_to_back": run_back_to_back();
-      "credits": run_credits();
-      "ring": run_ring();
-      "resets": run_resets();
-      "ring_cut": run_ring_cut();
-      "random": run_random();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // Run each listed test in turn
+    foreach (tests[index]) begin
+      test_name = tests[index];
+      $display("run %s: test %0d of %0d", test_name, index + 1, tests.size());
+      case (test_name)
+        "basic": run_basic();
+        "workload": run_workload();
+        "collisions": run_collisions();
+        "stash": run_stash();
+        "overflow": run_overflow();
+        "followups": run_followups();
+        "back_to_back": run_back_to_back();
+        "credits": run_credits();
+        "ring": run_ring();
+        "resets": run_resets();
+        "ring_cut": run_ring_cut();
+        "random": run_random();
+        "ring_idles": run_ring_idles();
+        "ring_access_resets": run_ring_access_resets();
+        "flag_lookups": run_flag_lookups();
+        default: fail({"unknown test ", test_name});
+      endcase
+    end
+    test_name = test_list;
 
     repeat (20) @(posedge ring_clk);
     if (ring_received.size() != 0)
