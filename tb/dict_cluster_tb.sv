@@ -541,6 +541,8 @@ module dict_cluster_tb;
   logic [7:0] ring_bytes [0:3];
   int         ring_byte_count = 0;
 
+  // ring_out reads 9'h000 from the fifth ring_clk edge that samples ring_rst_n low until the release, and
+  // is never unknown from the release on. Both ends count edges at the pin, not the design's own delay.
   always @(posedge ring_clk) begin
     if (ring_cycle < ring_defined_cycle) begin
       ring_byte_count = 0;
@@ -548,6 +550,10 @@ module dict_cluster_tb;
     else if (ring_cycle >= ring_reset_low_cycle + 6 && ring_cycle <= ring_reset_high_cycle + 1) begin
       if (ring_out !== 9'h000)
         fail($sformatf("ring_out %h during ring reset", ring_out));
+      ring_byte_count = 0;
+    end
+    else if ($isunknown(ring_out)) begin
+      fail($sformatf("ring_out %h unknown", ring_out));
       ring_byte_count = 0;
     end
     else if (ring_out[8]) begin
@@ -680,6 +686,10 @@ module dict_cluster_tb;
     core_reset_active = 1'b0;
     $display("run %s: core reset for %0d cycles, released in cycle %0d", test_name, length, core_reset_high_cycle);
   endtask
+
+  // Hold ring_rst_n at least 6 ring_clk cycles, so that the pin is still low at the fifth edge that
+  // samples it, from which ring_out must read 9'h000
+  int ring_reset_minimum = 6;
 
   task automatic ring_reset_pulse(int length);
     @(posedge ring_clk);
@@ -907,7 +917,7 @@ module dict_cluster_tb;
       ring_send({4'b0100, 4'(hop_of_lane(5))}, 8'h05, 16'h5555);
       begin
         repeat (5) @(posedge ring_clk);
-        ring_reset_pulse(4);
+        ring_reset_pulse(ring_reset_minimum);
       end
     join
 
@@ -922,7 +932,7 @@ module dict_cluster_tb;
     ring_check(5, 1'b0, 8'h05, 16'h0000, 16'h2222, "read SCRATCH after ring reset");
 
     // A packet sampled at edge 4 is taken
-    ring_reset_pulse(4);
+    ring_reset_pulse(ring_reset_minimum);
     repeat (4) @(posedge ring_clk);
     ring_drive({4'b0000, 4'(hop_of_lane(0))}, 8'h00, 16'h0000);
     ring_wait(response, answered, 300);
@@ -942,7 +952,7 @@ module dict_cluster_tb;
         ring_send({4'b0000, 4'(random_range(0, 7))}, 8'h05, 16'h0000);
         begin
           repeat (random_range(0, 6)) @(posedge ring_clk);
-          ring_reset_pulse(4);
+          ring_reset_pulse(ring_reset_minimum);
         end
         begin
           repeat (random_range(0, 30)) @(posedge clk);
@@ -966,10 +976,14 @@ module dict_cluster_tb;
     end
 
     // Both resets ending together, then ring bytes and credits in their first cycle
+    // Start the core reset two ring cycles late, so that it ends with the longer ring reset
     early_credit_offset = 4;
     fork
-      ring_reset_pulse(4);
-      core_reset_pulse(16);
+      ring_reset_pulse(ring_reset_minimum);
+      begin
+        repeat (2) @(posedge ring_clk);
+        core_reset_pulse(16);
+      end
     join
     repeat (4) @(posedge ring_clk);
     ring_drive({4'b0000, 4'(hop_of_lane(7))}, 8'h00, 16'h0000);
