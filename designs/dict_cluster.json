@@ -90,7 +90,9 @@
       "+test=ring",
       "+test=resets",
       "+test=page",
-      "+test=credits"
+      "+test=credits",
+      "+test=ring_idles",
+      "+test=ring_access_resets"
     ]
   },
   "spec": "doc/specification.rst",

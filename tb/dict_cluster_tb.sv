@@ -540,6 +540,8 @@ module dict_cluster_tb;
   packet_t    ring_received [$];
   logic [7:0] ring_bytes [0:3];
   int         ring_byte_count = 0;
+  longint     ring_idle_bytes = 0;
+  longint     ring_idle_errors = 0;
 
   // ring_out reads 9'h000 from the fifth ring_clk edge that samples ring_rst_n low until the release, and
   // is never unknown from the release on. Both ends count edges at the pin, not the design's own delay.
@@ -567,8 +569,11 @@ module dict_cluster_tb;
         ring_received.push_back('{ring_bytes[0], ring_bytes[1], {ring_bytes[2], ring_bytes[3]}, ring_cycle});
     end
     else begin
-      if (ring_out !== 9'h000)
+      ring_idle_bytes++;
+      if (ring_out !== 9'h000) begin
+        ring_idle_errors++;
         fail($sformatf("ring idle byte %h is not 9'h000", ring_out));
+      end
       if (ring_byte_count != 0 && ring_byte_count != 4 && ring_cycle > ring_reset_low_cycle + 6)
         fail($sformatf("ring packet of %0d bytes", ring_byte_count));
       ring_byte_count = 0;
@@ -577,8 +582,17 @@ module dict_cluster_tb;
 
   // Ring master
   longint ring_sent_cycle = 0;
+  bit     ring_sending = 1'b0;
+  bit     ring_idle_noise = 1'b0;
+  bit     ring_quiet = 1'b0;
+
+  // Drive idles with bit 8 clear and random bits 7:0, which the cluster must not pass on
+  always @(posedge ring_clk)
+    if (ring_idle_noise && !ring_sending)
+      ring_in <= #(ring_drive_delay) {1'b0, 8'(random_range(1, 255))};
 
   task automatic ring_drive(logic [7:0] header, logic [7:0] address, logic [15:0] data);
+    ring_sending = 1'b1;
     ring_in <= #(ring_drive_delay) {1'b1, header};
     ring_sent_cycle = ring_cycle;
     @(posedge ring_clk);
@@ -589,9 +603,11 @@ module dict_cluster_tb;
     ring_in <= #(ring_drive_delay) {1'b1, data[7:0]};
     @(posedge ring_clk);
     ring_in <= #(ring_drive_delay) 9'h000;
+    ring_sending = 1'b0;
   endtask
 
   task automatic ring_send(logic [7:0] header, logic [7:0] address, logic [15:0] data);
+    ring_sending = 1'b1;
     @(posedge ring_clk);
     ring_drive(header, address, data);
   endtask
@@ -635,7 +651,7 @@ module dict_cluster_tb;
              || response.data != expected)
       fail($sformatf("ring lane %0d %s: response %h %h %h, expected %h %h %h", lane, what, response.header,
                      response.address, response.data, {1'b1, write, 6'b000000}, address, expected));
-    else
+    else if (!ring_quiet)
       $display("run %s: ring lane %0d %s ok, %h", test_name, lane, what, response.data);
   endtask
 
@@ -1098,6 +1114,248 @@ module dict_cluster_tb;
     $display("run %s: %0d cycles with results waiting for a credit", test_name, waiting_cycles);
   endtask
 
+  // Noisy idles before, between and after requests
+  task automatic run_ring_idles();
+    packet_t response;
+    bit answered;
+    logic [15:0] scratch [8];
+    longint idle_bytes_before;
+    longint idle_errors_before;
+
+    load_case("basic", 3);
+    load_case("repeat_new", 6);
+    idle_bytes_before = ring_idle_bytes;
+    idle_errors_before = ring_idle_errors;
+    ring_idle_noise = 1'b1;
+    $display("run %s: idles on ring_in now carry random bits 7:0", test_name);
+    repeat (20) @(posedge ring_clk);
+
+    // Access every lane with noisy gaps of random length
+    for (int lane = 0; lane < 8; lane++) begin
+      scratch[lane] = 16'(random_next());
+      ring_check(lane, 1'b1, 8'h05, scratch[lane], scratch[lane], "write SCRATCH between noisy idles");
+      repeat (random_range(0, 10)) @(posedge ring_clk);
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      ring_check(lane, 1'b0, 8'h05, 16'h0000, scratch[lane], "read SCRATCH between noisy idles");
+      repeat (random_range(0, 10)) @(posedge ring_clk);
+      ring_check(lane, 1'b0, 8'h00, 16'h0000, 16'h4443, "read ID between noisy idles");
+    end
+
+    // Send a request past the last lane, which comes back unanswered
+    ring_send(8'h49, 8'h05, 16'habcd);
+    ring_wait(response, answered, 100);
+    if (!answered || response.header != 8'h41 || response.address != 8'h05 || response.data != 16'habcd)
+      fail($sformatf("request with hop 9 between noisy idles came back as %h %h %h", response.header,
+                     response.address, response.data));
+    else
+      $display("run %s: request with hop 9 came back unanswered with hop 1", test_name);
+
+    // Reset the ring while the noise goes on
+    ring_reset_pulse(ring_reset_minimum);
+    repeat (20) @(posedge ring_clk);
+    ring_check(5, 1'b0, 8'h05, 16'h0000, scratch[5], "read SCRATCH after a ring reset between noisy idles");
+
+    // Keep the noise on after the last request, then stop it
+    repeat (40) @(posedge ring_clk);
+    ring_idle_noise = 1'b0;
+    @(posedge ring_clk);
+    ring_in <= #(ring_drive_delay) 9'h000;
+    wait_done(20000);
+
+    if (ring_idle_errors == idle_errors_before)
+      $display("RING IDLES PASS: %0d idle bytes at ring_out, every one 9'h000", ring_idle_bytes - idle_bytes_before);
+    else
+      $display("RING IDLES FAIL: %0d of %0d idle bytes at ring_out were not 9'h000",
+               ring_idle_errors - idle_errors_before, ring_idle_bytes - idle_bytes_before);
+  endtask
+
+  // Resets across a ring access
+  // A read of ID or a write of SCRATCH in lane 2 meets rst_n, ring_rst_n or both at the pins, asserted at
+  // one clk edge after another from 2 ns before lane 2's node takes the header until 32 ns after, when
+  // the response is on its way. The count of accesses answered since the crossing's last reset is made
+  // odd or even first. rst_n alone is swept for both accesses and counts, the others for a read after an
+  // odd count, which the lane bench covers in full.
+  task automatic run_ring_access_resets();
+    int lane;
+    int hop;
+    int group_kinds [6];
+    int group_writes [6];
+    int group_odds [6];
+    string kind_names [3];
+    packet_t response;
+    bit answered;
+    int kind;
+    int write;
+    int odd;
+    int stride;
+    int normal_count;
+    int in_reset_count;
+    int lost_count;
+    int reset_count;
+    int failures_before;
+    int trials;
+    int failed_trials;
+    real header_time;
+    real reset_time;
+    real offset;
+    real first_offset;
+    logic [7:0] address;
+    logic [15:0] scratch;
+    logic [15:0] scratch_other;
+    logic [15:0] written;
+    logic [15:0] expected;
+    bit performed;
+    string access_name;
+    string parity_name;
+    string what;
+    string trial;
+    string failed_offsets;
+    string failed_groups;
+
+    lane = 2;
+    hop = hop_of_lane(lane);
+    group_kinds = '{0, 0, 0, 0, 1, 2};
+    group_writes = '{0, 0, 1, 1, 0, 0};
+    group_odds = '{1, 0, 1, 0, 1, 1};
+    kind_names = '{"rst_n", "ring_rst_n", "both resets"};
+    ring_quiet = 1'b1;
+    trials = 0;
+    failed_trials = 0;
+    failed_groups = "";
+
+    // SCRATCH holds its reset value and the crossing has answered nothing yet
+    scratch = 16'h0000;
+    scratch_other = 16'h0000;
+
+    for (int group = 0; group < 6; group++) begin
+      kind = group_kinds[group];
+      write = group_writes[group];
+      odd = group_odds[group];
+      access_name = write ? "write of SCRATCH" : "read of ID";
+      parity_name = odd ? "odd" : "even";
+      what = $sformatf("lane %0d, %s across a %s after an %s number of accesses", lane, kind_names[kind], access_name,
+                       parity_name);
+      normal_count = 0;
+      in_reset_count = 0;
+      lost_count = 0;
+      reset_count = 0;
+      failed_offsets = "";
+
+      // Step through every second clk edge, and through ring edges where ring_rst_n is asserted
+      stride = kind == 0 ? 2 : 4;
+      for (int step = 0; step < 36; step += stride) begin
+        failures_before = failures;
+
+        // Read SCRATCH after the last reset, and write it if the count needs one more access
+        ring_access(4'(hop), 1'b0, 8'h05, 16'h0000, response, answered);
+        if (!answered || response.header != 8'h80 || !(response.data == scratch || response.data == scratch_other))
+          fail($sformatf("%s: read SCRATCH before the access: %h %h, expected 80 %h", what, response.header,
+                         response.data, scratch));
+        scratch = response.data;
+        if (!odd) begin
+          scratch = 16'(random_next()) | 16'h0001;
+          ring_check(lane, 1'b1, 8'h05, scratch, scratch, "write SCRATCH before the access");
+        end
+
+        // Send the access, and assert the reset step clk edges after a point 2 ns before the node takes the header
+        address = write ? 8'h05 : 8'h00;
+        written = ~scratch;
+        expected = write ? written : 16'h4443;
+        @(posedge ring_clk);
+        header_time = $realtime + 4.0 * (3 + 2 * hop);
+        fork
+          ring_send({1'b0, 1'(write), 2'b00, 4'(hop)}, address, written);
+          begin
+            #(header_time - 2.0 - $realtime);
+            repeat (step) @(posedge clk);
+            fork
+              if (kind != 1)
+                core_reset_pulse(16);
+              if (kind != 0)
+                ring_reset_pulse(ring_reset_minimum);
+              begin
+                @(negedge rst_n or negedge ring_rst_n);
+                reset_time = $realtime;
+              end
+            join
+          end
+        join
+        repeat (30) @(posedge ring_clk);
+        offset = reset_time - header_time;
+        if (reset_count == 0)
+          first_offset = offset;
+        reset_count++;
+        trials++;
+        trial = $sformatf("%s, reset %0.1f ns after the header", what, offset);
+
+        // Judge what came back: one whole response, normal or in reset, or none where ring_rst_n cut the access
+        performed = 1'b0;
+        if (ring_received.size() > 1)
+          fail($sformatf("%s: %0d responses", trial, ring_received.size()));
+        if (ring_received.size() == 0) begin
+          lost_count++;
+          if (kind == 0)
+            fail($sformatf("%s: no response, although the ring kept running", trial));
+        end
+        else begin
+          response = ring_received.pop_front();
+          if (response.header == {1'b1, 1'(write), 6'b000000} && response.address == address
+              && response.data == expected) begin
+            normal_count++;
+            performed = 1'b1;
+            if (kind != 0 && response.cycle > ring_reset_high_cycle + 1)
+              fail($sformatf("%s: response after ring_rst_n cut the access", trial));
+          end
+          else if (kind != 1 && response.header == {1'b1, 1'(write), 6'b100000} && response.address == address
+                   && response.data == 16'h0000)
+            in_reset_count++;
+          else
+            fail($sformatf("%s: response %h %h %h, expected %h %h %h%s", trial, response.header, response.address,
+                           response.data, {1'b1, 1'(write), 6'b000000}, address, expected,
+                           kind == 1 ? " or none" : $sformatf(", or %h %h 0000", {1'b1, 1'(write), 6'b100000}, address)));
+          ring_received.delete();
+        end
+
+        // Set what SCRATCH may hold: cleared by rst_n, kept by ring_rst_n alone with a write that may have been performed
+        scratch_other = scratch;
+        if (kind != 1) begin
+          scratch = 16'h0000;
+          scratch_other = 16'h0000;
+        end
+        else if (write && performed) begin
+          scratch = written;
+          scratch_other = written;
+        end
+        else if (write)
+          scratch_other = written;
+
+        if (failures != failures_before) begin
+          failed_trials++;
+          failed_offsets = {failed_offsets, $sformatf(" %0.1f", offset)};
+        end
+      end
+
+      $display("run %s: %s: %0d resets from %0.1f to %0.1f ns after the header, %0d answered normally, %0d in reset, %0d lost%s",
+               test_name, what, reset_count, first_offset, offset, normal_count, in_reset_count, lost_count,
+               failed_offsets == "" ? "" : {", failed at", failed_offsets, " ns"});
+      if (failed_offsets != "")
+        failed_groups = {failed_groups, "\n  ", what, ": at", failed_offsets, " ns"};
+    end
+
+    // Read SCRATCH once more, then let the lanes send their credits after the last core reset
+    ring_access(4'(hop), 1'b0, 8'h05, 16'h0000, response, answered);
+    if (!answered || response.header != 8'h80 || !(response.data == scratch || response.data == scratch_other))
+      fail($sformatf("read SCRATCH after the last reset: %h %h, expected 80 %h", response.header, response.data, scratch));
+    wait_initial_credits();
+    ring_quiet = 1'b0;
+    if (failed_trials == 0)
+      $display("RING ACCESS RESETS PASS: %0d resets across an access, each answered by the rules", trials);
+    else
+      $display("RING ACCESS RESETS FAIL: %0d of %0d resets across an access broke the rules%s", failed_trials, trials,
+               failed_groups);
+  endtask
+
   // Main sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1149,6 +1407,8 @@ module dict_cluster_tb;
       "resets": run_resets();
       "page": run_page();
       "credits": run_credits();
+      "ring_idles": run_ring_idles();
+      "ring_access_resets": run_ring_access_resets();
       default: fail({"unknown test ", test_name});
     endcase
 
