@@ -101,8 +101,11 @@ module dict_lane_ring_crossing (
     assign core_access = ~core_xreset & (request_core != acknowledge_toggle);
 
     // toggle acknowledge
+    // The toggle clears only once the ring side is in crossing reset. Cleared
+    // by a core reset alone, it could match a request toggle that the ring side
+    // still waits on and answer an access that the core never performed.
     always_ff @(posedge clk) begin
-        if (core_xreset)
+        if (ring_xreset_core)
             acknowledge_toggle <= 1'b0;
         else if (core_access)
             acknowledge_toggle <= request_core;
