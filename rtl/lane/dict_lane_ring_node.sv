@@ -173,8 +173,10 @@ module dict_lane_ring_node (
             forward_byte = {ring_in_q[8:4], ring_in_q[3:0] - 4'd1};
         else if (take_header || (framed && swallow && !header))
             forward_byte = '0;
-        else
+        else if (framed)
             forward_byte = ring_in_q;
+        else
+            forward_byte = '0;
     end
 
     // register ring output

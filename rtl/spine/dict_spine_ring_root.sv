@@ -15,7 +15,7 @@ module dict_spine_ring_root (
             lane_ring_in <= '0;
             ring_out <= '0;
         end else begin
-            lane_ring_in <= ring_in;
+            lane_ring_in <= ring_in[8] ? ring_in : '0;
             ring_out <= lane_ring_out;
         end
     end
