@@ -17,6 +17,7 @@ module dict_lane_confirm
     input  logic                                   in_multiple,
     output logic                                   accept,
     output logic                                   hold,
+    input  logic                                   flagged,
     input  logic [STASH_DEPTH-1:0][ID_WIDTH-1:0]   stash_ids,
     input  logic                                   heap_write,
     input  logic [ID_WIDTH-1:0]                    heap_write_id,
@@ -79,9 +80,10 @@ module dict_lane_confirm
 
     // An insert writes the heap in the cycle after its decision, before
     // any younger row can see its table or stash entry, so a read that
-    // waits for the write never misses it.
+    // waits for the write never misses it. After a flag every row takes
+    // one step and reads nothing.
     assign issue_step = issue_valid && !heap_write;
-    assign issue_done = issue_step && !issue_multiple;
+    assign issue_done = issue_step && (!issue_multiple || flagged);
     assign accept = !issue_valid || issue_done;
     assign hold = issue_valid && !issue_done;
 
@@ -150,7 +152,7 @@ module dict_lane_confirm
     end
 
     // heap, insert write before candidate read
-    assign heap_enable = heap_write || (issue_valid && issue_candidate);
+    assign heap_enable = heap_write || (issue_valid && issue_candidate && !flagged);
     assign heap_address = heap_write ? heap_write_id : issue_address;
     assign heap_write_data = {{(ENTRY_WIDTH - KEY_WIDTH){1'b0}}, heap_write_key};
 
@@ -173,13 +175,13 @@ module dict_lane_confirm
 
     always_ff @(posedge clk) begin
         read_first <= issue_first;
-        read_last <= !issue_multiple;
+        read_last <= !issue_multiple || flagged;
         read_close <= issue_close;
         read_key <= issue_key;
         read_set <= issue_set;
         read_fingerprint <= issue_fingerprint;
         read_way_valid <= issue_way_valid;
-        read_candidate <= issue_candidate;
+        read_candidate <= issue_candidate && !flagged;
         read_candidate_id <= issue_address;
     end
 

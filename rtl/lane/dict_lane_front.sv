@@ -170,7 +170,7 @@ module dict_lane_front
     // table banks
     dict_lane_table u_table (
         .clk           (clk),
-        .read_enable   (issue),
+        .read_enable   (issue && !flagged),
         .read_set      (hash_set),
         .write_valid   (table_write),
         .write_way     (table_write_way),
@@ -248,6 +248,7 @@ module dict_lane_front
         .in_multiple      (lookup_multiple),
         .accept           (confirm_accept),
         .hold             (confirm_hold),
+        .flagged          (flagged),
         .stash_ids        (stash_ids),
         .heap_write       (insert_valid),
         .heap_write_id    (insert_id),

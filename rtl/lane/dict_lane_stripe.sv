@@ -37,8 +37,8 @@ module dict_lane_stripe
     assign rows_full = (rows >= ROWS_WIDTH'(MAX_ROWS));
     assign rows_nonzero = (rows != '0);
 
-    // after a lookup flag no row is looked up
-    assign flagged = flags[FLAG_DISTINCT_OVERFLOW] || flags[FLAG_STASH_FULL];
+    // after any flag no row is looked up
+    assign flagged = (flags != '0);
 
     // counters and flags
     always_ff @(posedge clk) begin
