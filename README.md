@@ -19,16 +19,32 @@ and registers in *Maxixe-DICT interface* ([doc/interface.rst](doc/interface.rst)
 
 ## Status
 
-The design is not signed off. The newest routed builds are lane run 31, the first routed build of the
-look-ahead merge unit, and cluster run E14 on its views, both in one build folder whose stage stamps equal
-those of commit e95294c, each with its sign-off run, and the own checks on the pair. Two later commits change
-the global-route and repair stages that both levels share (the slow-driver buffers now reach bus bits, and
-every repair round repairs in full); lane build 32a ran them through the detailed route (no violation) but
-not its repair stage, so at the head the lane rebuilds from its global-route stage and the cluster from
-synthesis. Release 1.0 (commit d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last release (run
-record *Release 1.0*).
+The design is not signed off. The RTL changed after the newest layouts, with three mends that each come
+with a bench test that failed before them: a core reset no longer clears the ring crossing's acknowledge
+toggle before the ring side is in crossing reset, so a ring access that the core did not perform is never
+answered as if it had been (bench runs `ring_access_resets`); ring idles travel and leave as 9'h000
+(`ring_idles`); and after the first flag of a stripe no row reads the table or the heap (`flag_lookups`).
+The repair stage on the routed database holds slew to 304 ps at both levels, the minimum length of
+`ring_rst_n` is 6 `ring_clk` cycles, the four-state reset check judges `ring_out` by that window, and flat
+timing counts the cluster's port budgets from the spine's registers. Both benches, coverage and mutants
+pass at commit 58c447d.
 
-- Lane, run 31: the look-ahead merge unit, the tree stage's SRAM clock leaves, the cells of the pocket east
+Lane run 33 is the first layout of that RTL and flow, built from synthesis at the stage stamps of commit
+58c447d (run record *Lane run 33*). Its synthesis, placement, tree, global route and detailed route (no router violation) are
+done, and its repair stage had ended two of its three rounds when this was written. Its final database,
+views and sign-off run were not reached, so no lane figure below is run 33's, and the netlist checks have
+not been run on it. The cluster has not been laid out on the mended RTL: its
+newest build, run E14 on the views of lane run 31 (stage stamps of commit e95294c), predates the mends, so
+the cluster and two-level figures below are E14's and hold for the RTL before them. Release 1.0 (commit
+d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last release (run record *Release 1.0*).
+
+- Lane, run 33: the mended RTL (46,544 cells synthesized), placed at -0.9 ps with ideal clocks, and routed with
+  no violation in 105 minutes. On the route, the repair stage's second round ended at +2.3 ps setup and
+  +1.8 ps hold before its own route, with one pin over the stage's 304 ps limit: the clock pin of stash entry
+  6's clock gate, at 526.0 ps at SS. The tree builder's latency balancing hung that gate and the sort
+  network's hold gate, 160 um apart, on one delay buffer, which no later stage splits; sign-off's clock slew
+  limit is 60 ps at TT, and the fix belongs in the tree stage (run record *Lane run 33*).
+- Lane, run 31, on the RTL before the mends: the look-ahead merge unit, the tree stage's SRAM clock leaves, the cells of the pocket east
   of the remap macro moved west after global placement, and the repair stage in three rounds, of which the
   later two size and swap cells only. Sign-off gives SIGNOFF OPEN with 26 checks passing: clocks,
   routing, DRC, LVS, IR drop and hold in every mode pass, and the merge unit's compare loop, which missed
@@ -44,7 +60,7 @@ record *Release 1.0*).
   endpoints (TNS -0.08 ns, the collector path from station 0 on row 0's tree to the bank registers on the
   spine's tree), slew 0.323 ns on 4 pins of cells that the repair stage cloned, and `scan_clk`, the one port
   left without a port buffer (run record *Cluster run E14*).
-- Own checks on lane run 31 with E14: scan shift (2 lane and 18 cluster chains), four-state reset of both
+- Own checks on lane run 31 with E14, before the mends: scan shift (2 lane and 18 cluster chains), four-state reset of both
   levels, latency, SLVT share, outline and channels, the IR sum (2.42%), the SRAM pin pads and flat hold
   (+1.1 ps) pass; flat setup fails at -26.8 ps, on the `page_out` registers of lanes 3 and 7, the worst
   through the lane's page feed-through, where five delay cells of the lane's repair stage leave 60.6 ps
@@ -56,12 +72,12 @@ review or a failing test, cited in its commit message. Coverage runs in CI from 
 | Item | State |
 |---|---|
 | Specification, interface, review table, lane budgets | written (`doc/`); outlines at RTL freeze derived in the specification |
-| Reference model and generated cases | done, 36 model tests pass |
-| RTL of lane and spine, `NET_WIDTH` = 2 | complete, frozen at 63f5b14; the lane's merge unit changed since to a look-ahead compare (run record *Lane run 30*), routed and signed off in lane run 31 |
-| Lane and cluster benches, coverage, mutants | pass on the RTL and on both levels' netlists (sign-off's bench and gatesim, lane run 31 and cluster run E14) |
+| Reference model and generated cases | done, 38 model tests pass |
+| RTL of lane and spine, `NET_WIDTH` = 2 | complete, frozen at 63f5b14; the lane's merge unit changed since to a look-ahead compare (run record *Lane run 30*, routed in lane run 31), and three mends followed, each for a bench test that failed (commits 2684a88, 67d4fda and b3d2a48, laid out in lane run 33) |
+| Lane and cluster benches, coverage, mutants | pass on the RTL at commit 58c447d (lane 28 of 30 and 18 of 20 mutants caught, cluster 27 and 18); on the netlists, lane run 33 not yet (its final netlist was not reached), and cluster run E14 (RTL before the mends) |
 | Constraints by mode (`func`, `shift`) at both levels | written; `signoff run --early` passes at both levels |
 | Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of both levels' final netlists (lane run 31 and cluster run E14) |
-| Lane clock trees | built; SRAM clock pins hung on the register tree ahead of its mean; ring tree delayed to the core tree's mean for shift mode; leaf buffers and clock pins brought together; SRAM clock buffers on leaves of their own (run 31); clock slew and port register skew met (runs 28, 29 and 31) |
+| Lane clock trees | built; SRAM clock pins hung on the register tree ahead of its mean; ring tree delayed to the core tree's mean for shift mode; leaf buffers and clock pins brought together; SRAM clock buffers on leaves of their own (run 31); clock slew and port register skew met (runs 28, 29 and 31); in run 33 the tree builder's latency balancing put two clock gates 160 um apart on one delay buffer, and one gate's clock pin reads 520.7 ps at SS on the route |
 | Lane routing | run 31: no global-route overflow, no router violation after the repair stage's three rounds, DRC clean, no M4.W.3 pad with or without the SRAM pins, GDS and views at three corners |
 | Cluster clock trees and routing | run E14: trunk on M6 and M7 with its wide segments drawn as shapes, leaves and repeaters for far clock pins hung at their old leaf's depth, repair on the routed database with its open-net check, no router violation, DRC clean, GDS merged with the lane's; clock slew and port register skew met, setup open |
 | Full `signoff run` | lane run 31 SIGNOFF OPEN (26 passed; lane run 29 OPEN, 26 passed) and cluster run E14 SIGNOFF FAIL (25 passed; the clocks' stale pending row, removed since; E13 FAIL, 25 passed); release 1.0: lane run 25 OPEN, cluster run E9 FAIL |
@@ -70,8 +86,8 @@ review or a failing test, cited in its commit message. Coverage runs in CI from 
 ## Targets and measured results
 
 Lane figures come from lane run 31 and cluster and two-level figures from cluster run E14 on its views, both
-built at the stage stamps of commit e95294c, with their sign-off runs and the own checks, unless the row names
-another run. Sign-off figures use extracted parasitics and the kit's typical-only SRAM views with a 10%
+built at the stage stamps of commit e95294c on the RTL before the mends, with their sign-off runs and the own
+checks, unless the row names another run. Sign-off figures use extracted parasitics and the kit's typical-only SRAM views with a 10%
 derate, so every timing and power figure that passes through an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -93,7 +109,7 @@ derate, so every timing and power figure that passes through an SRAM is an estim
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 27 and 18 | sign-off of lane run 31 and cluster run E14 |
 | Latency, strings in, results out, page bus | 6, 6 and 7 cycles, halves equal | strings 4, results 3, page bus 4 in each half | `make latency-cluster` on E14 with lane run 31 |
 | Scan chains | every chain shifts | 2 of 2 lane chains (run 31, longest 9,985 flops) and 18 of 18 cluster chains (E14, longest 9,985) pass | `make scan-shift-lane scan-shift-cluster` on lane run 31 and E14 |
-| Reset, no control output unknown | none unknown | none unknown in either level | `make reset-x-lane reset-x-cluster` on lane run 31 and E14 |
+| Reset, no control output unknown | none unknown | none unknown in either level, with `ring_rst_n` at 4 cycles and `ring_out` judged from the design's own delay (the check before its change) | `make reset-x-lane reset-x-cluster` on lane run 31 and E14 |
 
 The netlist simulations are zero-delay with a 10 ps clock-to-output in the run-time flop and SRAM models.
 Without it the spine's deep clock tree raced the lanes' port registers (run record *First runs of the own
@@ -103,6 +119,14 @@ checks*).
 
 Each item names its best figure, what limits it, and the attempts made on it.
 
+- Lane run 33 has not reached its final database: sign-off, the lane's netlist checks and, with them,
+  equivalence on the mended RTL are still to run, and the cluster is still to be laid out on its views,
+  followed by flat timing with the spine-register reference, the IR sum and the other two-level checks.
+- Lane clock slew in run 33: `u_front/u_stash/g_entry[6].u_gate.u_icg/CLK` reads 526.0 ps at SS on the
+  repair stage's second-round extraction. The tree builder's latency balancing hung it and
+  `u_back/u_sort_network/u_hold_gate.u_icg` on one delay buffer (`delaybuf_4_clk`, 349 um of wire). The tree
+  stage's leaf step moves only `clkbuf` leaves and flop clock pins, and the repair stage does not buffer clock
+  nets. Not yet attempted.
 - Lane setup, -13.8 ps at SS on 3 endpoints (run 31, TNS -0.03 ns): the page feed-through from `page_in[56]`
   to `page_out[56]`, 230 um from the north pin to the south register; then `u_merge/out_last` into the merge
   buffer `g_buffer[0].u_buffer_b` (-10.2 ps, an estimate on the SRAM's typical-only view), whose address
@@ -194,5 +218,6 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit 02f44f8, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in 1,347 s on
-15 cores, beside a detailed route and a sign-off run. Later commits change this file and run records only.
+From a clean clone of commit 58c447d, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in 1,759 s on
+15 cores, beside the lane's detailed route. Later commits change this file, run records and
+`signoff/pending` only.
