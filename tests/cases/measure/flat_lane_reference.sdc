@@ -5,7 +5,7 @@ create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_clk]
 
-# Take the ring reference from the helper
+# Take the ring reference from the sign-off procedures
 source /opt/signoff/sdc.tcl
 set ring [at_mean_arrival ring_clk]
 set_input_delay {*}$ring -max 1800 [get_ports {ring_in[*]}]
