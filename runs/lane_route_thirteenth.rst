@@ -19,7 +19,7 @@ Stage times at 8 threads, in minutes: synthesis 2, floorplan 2, its check
 0.5, placement 11, scan 1, placement checks 3, tree 14, global route and
 its repairs 53 (the global route alone 11), detailed route 105, and the repair
 stage's first round 80 (three route sessions, two of which stopped at
-once with DRT-1231 on a scan enable pin) and its second about 55. The
+once with DRT-1231 on a scan enable pin) and its second 60. The
 detailed route had 28,315 violations after its first iteration, 6,586
 after the second, 39 after the fourth and none at the end.
 
@@ -67,6 +67,10 @@ after the second, 39 after the fourth and none at the end.
      - +2.3
      - +1.8
      - 1 pin over 304 ps, the clock gate below
+   * - repair round 2, after its route
+     - -83.7
+     - -13.4
+     - the route's own report, 9 pins over 304 ps, worst 555.0 ps
 
 Lines from the repair stage's first round::
 
@@ -81,6 +85,15 @@ and from its second::
   worst slack max 2.25
   worst slack min 1.77
   ECO slew limit 304 ps on the design: worst slew 526.0 ps against 304.0 ps, slack -222.0 ps, 1 pins over
+
+Each round meets setup, hold and the slew limit before its route and
+loses them in it: the route's own report read -80.7 ps and 15 pins over
+the limit after round 1, and -83.7 ps and 9 pins after round 2. The pins
+over the limit are mostly the merge buffers' write data
+(``u_back/g_buffer[0].u_buffer_a/u_macro/wd_in[127]`` at 555.0 ps) and
+the inputs of ``u_back/_4439_`` and ``_5632_``, on nets that cross a
+macro column. Why their slew comes back in each route was not traced. The
+third round, in scan shift, repairs hold only.
 
 A clock gate on a long delay net
 --------------------------------
