@@ -45,8 +45,8 @@ d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last release (run re
   network's hold gate, 160 um apart, on one delay buffer, which no later stage splits; sign-off's clock slew
   limit is 60 ps at TT, and the fix belongs in the tree stage. Each repair round met setup, hold and the
   slew limit before its route and lost them in it (-83.7 ps and 9 pins over after round 2's route, most on
-  nets that cross a macro column), so the third round, which repairs hold in scan shift, leaves setup and
-  slew to sign-off (run record *Lane run 33*).
+  nets that cross a macro column), and the third round repairs hold in scan shift only (run record *Lane
+  run 33*).
 - Lane, run 31, on the RTL before the mends: the look-ahead merge unit, the tree stage's SRAM clock leaves, the cells of the pocket east
   of the remap macro moved west after global placement, and the repair stage in three rounds, of which the
   later two size and swap cells only. Sign-off gives SIGNOFF OPEN with 26 checks passing: clocks,
