@@ -65,14 +65,18 @@ proc read_constraints_outside { sdc blocks } {
   return -options $options $result
 }
 
+# Return the mean of a list of times
+proc mean_of { times } {
+  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+}
+
 # Return the mean of one corner's arrivals, with their count
 proc mean_arrival { arrivals corner } {
   if { ![dict exists $arrivals $corner] } {
     return "no registers"
   }
   set times [dict get $arrivals $corner]
-  set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
-  return [format "%d registers %.1f ps" [llength $times] [sta::time_sta_ui $mean]]
+  return [format "%d registers %.1f ps" [llength $times] [sta::time_sta_ui [mean_of $times]]]
 }
 
 # Return how far a register lies from the means, as at_mean_arrival ranks it
@@ -159,11 +163,16 @@ proc check_reference { file } {
       continue
     }
     set outside {}
+    set outside_registers {}
     set every {}
     dict for {register corners} [dict get $latencies $clock] {
+      set inside [in_block $register]
+      if { !$inside } {
+        lappend outside_registers $register
+      }
       dict for {corner time} $corners {
         dict lappend every $corner $time
-        if { ![in_block $register] } {
+        if { !$inside } {
           dict lappend outside $corner $time
         }
       }
@@ -184,14 +193,12 @@ proc check_reference { file } {
     }
 
     # Check that no register outside the blocks lies nearer their mean
-    set means [dict map {corner times} $outside { expr { [tcl::mathop::+ {*}$times] / [llength $times] } }]
+    set means [dict map {corner times} $outside { mean_of $times }]
     set nearest ""
-    foreach register [dict keys [dict get $latencies $clock]] {
-      if { ![in_block $register] } {
-        set distance [rank_distance $register $clock $means]
-        if { $distance ne "" && ($nearest eq "" || $distance < $nearest) } {
-          set nearest $distance
-        }
+    foreach register $outside_registers {
+      set distance [rank_distance $register $clock $means]
+      if { $distance ne "" && ($nearest eq "" || $distance < $nearest) } {
+        set nearest $distance
       }
     }
     set distance [rank_distance $pin $clock $means]
