@@ -69,7 +69,7 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 31d  port buffers at pins     route repair, stopped                                                                   lane_route_eleventh
 31   merge, leaves, pocket    routed, GDS, sign-off     -13.8   -29     1.8    0         0    8,042      52.9 %       lane_route_eleventh
 32a  bus-bit slew buffers     detailed route            -131.3  -1.2e4  -35.8  0         0                            lane_route_twelfth
-33   ring and flag mends      repair stage, round 3     -122.7  -6,648  -5.5   0         0                            lane_route_thirteenth
+33   ring and flag mends      routed, GDS, sign-off     -109.2  -118    1.6    0         0    8,029      52.8 %       lane_route_thirteenth
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
@@ -99,8 +99,7 @@ builds 31b and 31c are their global-route repairs' (31b at its start, before
 it stopped), with global-route parasitics, and 31a's overflow is the stock
 global route's. Build 32a's slack figures are its global-route repair's, with global-route
 parasitics and the flow's written constraints, and its DRC column is the
-detailed router's final count. Run 33's slack figures are the repair stage's on its
-extraction of the routed lane, before the repair, and its DRC column is the
+detailed router's final count. Run 33's figures are sign-off's, and its DRC column is the
 detailed router's final count.
 
 No stage up to placement draws random numbers: the pins and macros are

@@ -9,7 +9,7 @@ the sorted dictionary, the rows' sorted IDs and a status word. Each lane holds t
 
 ![Routed lane](doc/images/lane_routed.png)
 
-Routed lane run 31, drawn by `make lane-routed-picture` at commit 80dc3e0: macros in blue, standard-cell rows in sand (khaki where logic is dense), and M4 and M5 signal wiring in orange and purple, shaded by density.
+Routed lane run 33, drawn by `make lane-routed-picture` at commit 8fd4690: macros in blue, standard-cell rows in sand (khaki where logic is dense), and M4 and M5 signal wiring in orange and purple, shaded by density.
 
 The design is described in the *Maxixe-DICT specification* ([doc/specification.rst](doc/specification.rst)), its ports
 and registers in *Maxixe-DICT interface* ([doc/interface.rst](doc/interface.rst)), the review of the plan in
@@ -29,24 +29,23 @@ The repair stage on the routed database holds slew to 304 ps at both levels, the
 timing counts the cluster's port budgets from the spine's registers. Both benches, coverage and mutants
 pass at commit 58c447d.
 
-Lane run 33 is the first layout of that RTL and flow, built from synthesis at the stage stamps of commit
-58c447d (run record *Lane run 33*). Its synthesis, placement, tree, global route and detailed route (no router violation) are
-done, and its repair stage had ended two of its three rounds when this was written. Its final database,
-views and sign-off run were not reached, so no lane figure below is run 33's, and the netlist checks have
-not been run on it. The cluster has not been laid out on the mended RTL: its
+Lane run 33 is the layout of that RTL and flow, built from synthesis at the stage stamps of commit
+58c447d (run record *Lane run 33*), and signed off as SIGNOFF OPEN. The cluster has not been laid out on the mended RTL: its
 newest build, run E14 on the views of lane run 31 (stage stamps of commit e95294c), predates the mends, so
 the cluster and two-level figures below are E14's and hold for the RTL before them. Release 1.0 (commit
 d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last release (run record *Release 1.0*).
 
-- Lane, run 33: the mended RTL (46,544 cells synthesized), placed at -0.9 ps with ideal clocks, and routed with
-  no violation in 105 minutes. On the route, the repair stage's second round ended at +2.3 ps setup and
-  +1.8 ps hold before its own route, with one pin over the stage's 304 ps limit: the clock pin of stash entry
-  6's clock gate, at 526.0 ps at SS. The tree builder's latency balancing hung that gate and the sort
-  network's hold gate, 160 um apart, on one delay buffer, which no later stage splits; sign-off's clock slew
-  limit is 60 ps at TT, and the fix belongs in the tree stage. Each repair round met setup, hold and the
-  slew limit before its route and lost them in it (-83.7 ps and 9 pins over after round 2's route, most on
-  nets that cross a macro column), and the third round repairs hold in scan shift only (run record *Lane
-  run 33*).
+- Lane, run 33, the mended RTL (46,544 cells synthesized): sign-off gives SIGNOFF OPEN with 26 checks
+  passing, among them equivalence, gate-level simulation, clocks (clock slew 34.8 ps at TT, port register
+  skew 35.2 ps), routing, DRC, LVS, IR drop (0.43%) and hold in every mode (+1.6 ps at FF). Open: setup
+  -109.2 ps at SS on 2 endpoints, the page feed-through `page_in[75]` to `page_out[75]`, through six delay
+  cells that the repair stage's second round placed 102 um of wire from their driver and timed on estimated
+  wires, and -9.1 ps from a merge buffer to the look-ahead compare's `order[0]` (an estimate); and 3 pins
+  over 0.32 ns at every corner: the clock pin of stash entry 6's clock gate (0.526 ns at SS), which the
+  tree builder's latency balancing hung with another gate 160 um away on one delay buffer, and two inputs
+  on a slow-driver buffer's net that the repair stage placed beside one load and 145 um from the other
+  three. Each repair round met setup, hold and the stage's slew limit before its route and missed by 80 to
+  110 ps after it (run record *Lane run 33*).
 - Lane, run 31, on the RTL before the mends: the look-ahead merge unit, the tree stage's SRAM clock leaves, the cells of the pocket east
   of the remap macro moved west after global placement, and the repair stage in three rounds, of which the
   later two size and swap cells only. Sign-off gives SIGNOFF OPEN with 26 checks passing: clocks,
@@ -77,14 +76,14 @@ review or a failing test, cited in its commit message. Coverage runs in CI from 
 | Specification, interface, review table, lane budgets | written (`doc/`); outlines at RTL freeze derived in the specification |
 | Reference model and generated cases | done, 38 model tests pass |
 | RTL of lane and spine, `NET_WIDTH` = 2 | complete, frozen at 63f5b14; the lane's merge unit changed since to a look-ahead compare (run record *Lane run 30*, routed in lane run 31), and three mends followed, each for a bench test that failed (commits 2684a88, 67d4fda and b3d2a48, laid out in lane run 33) |
-| Lane and cluster benches, coverage, mutants | pass on the RTL at commit 58c447d (lane 28 of 30 and 18 of 20 mutants caught, cluster 27 and 18); on the netlists, lane run 33 not yet (its final netlist was not reached), and cluster run E14 (RTL before the mends) |
+| Lane and cluster benches, coverage, mutants | pass on the RTL at commit 58c447d (lane 28 of 30 and 18 of 20 mutants caught, cluster 27 and 18); gate-level simulation and equivalence pass on lane run 33's final netlist; cluster run E14 (RTL before the mends) |
 | Constraints by mode (`func`, `shift`) at both levels | written; `signoff run --early` passes at both levels |
-| Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of both levels' final netlists (lane run 31 and cluster run E14) |
-| Lane clock trees | built; SRAM clock pins hung on the register tree ahead of its mean; ring tree delayed to the core tree's mean for shift mode; leaf buffers and clock pins brought together; SRAM clock buffers on leaves of their own (run 31); clock slew and port register skew met (runs 28, 29 and 31); in run 33 the tree builder's latency balancing put two clock gates 160 um apart on one delay buffer, and one gate's clock pin reads 520.7 ps at SS on the route |
-| Lane routing | run 31: no global-route overflow, no router violation after the repair stage's three rounds, DRC clean, no M4.W.3 pad with or without the SRAM pins, GDS and views at three corners |
+| Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of lane run 33's final netlist and of cluster run E14's |
+| Lane clock trees | built; SRAM clock pins hung on the register tree ahead of its mean; ring tree delayed to the core tree's mean for shift mode; leaf buffers and clock pins brought together; SRAM clock buffers on leaves of their own (run 31); clock slew and port register skew met (runs 28, 29 and 31); met in run 33 too (34.8 ps and 35.2 ps), where the tree builder's latency balancing put two clock gates 160 um apart on one delay buffer, and one gate's clock pin reads 0.526 ns at SS, a sign-off electrical miss |
+| Lane routing | run 33: no global-route overflow, no router violation after the repair stage's three rounds, DRC clean, no M4.W.3 pad with or without the SRAM pins, GDS and views at three corners (run 31 the same) |
 | Cluster clock trees and routing | run E14: trunk on M6 and M7 with its wide segments drawn as shapes, leaves and repeaters for far clock pins hung at their old leaf's depth, repair on the routed database with its open-net check, no router violation, DRC clean, GDS merged with the lane's; clock slew and port register skew met, setup open |
-| Full `signoff run` | lane run 31 SIGNOFF OPEN (26 passed; lane run 29 OPEN, 26 passed) and cluster run E14 SIGNOFF FAIL (25 passed; the clocks' stale pending row, removed since; E13 FAIL, 25 passed); release 1.0: lane run 25 OPEN, cluster run E9 FAIL |
-| Own checks on final netlists | lane run 31 and E14: scan shift, four-state reset, latency, outline, SLVT share, SRAM pin pads, IR sum and flat hold pass, flat setup fails |
+| Full `signoff run` | lane run 33 SIGNOFF OPEN (26 passed; run 31 OPEN, 26 passed) and cluster run E14 SIGNOFF FAIL (25 passed; the clocks' stale pending row, removed since; E13 FAIL, 25 passed); release 1.0: lane run 25 OPEN, cluster run E9 FAIL |
+| Own checks on final netlists | lane run 33: scan shift, four-state reset and SRAM pin pads pass; lane run 31 and E14: scan shift, four-state reset, latency, outline, SLVT share, SRAM pin pads, IR sum and flat hold pass, flat setup fails |
 
 ## Targets and measured results
 
