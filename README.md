@@ -30,9 +30,11 @@ timing counts the cluster's port budgets from the spine's registers. Both benche
 pass at commit 58c447d.
 
 Lane run 33 is the layout of that RTL and flow, built from synthesis at the stage stamps of commit
-58c447d (run record *Lane run 33*), and signed off as SIGNOFF OPEN. The cluster has not been laid out on the mended RTL: its
-newest build, run E14 on the views of lane run 31 (stage stamps of commit e95294c), predates the mends, so
-the cluster and two-level figures below are E14's and hold for the RTL before them. Release 1.0 (commit
+58c447d (run record *Lane run 33*), and signed off as SIGNOFF OPEN. The cluster on its views, run E15 (same
+stamps, run record *Cluster run E15*), was in its detailed route when this was written, so it has no
+sign-off figure yet, and the two-level own checks have not run on the mended RTL. The cluster and
+two-level figures below are those of run E14 on the views of lane run 31 (stage stamps of commit e95294c),
+which predates the mends and holds for the RTL before them. Release 1.0 (commit
 d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last release (run record *Release 1.0*).
 
 - Lane, run 33, the mended RTL (46,544 cells synthesized): sign-off gives SIGNOFF OPEN with 26 checks
@@ -55,6 +57,13 @@ d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last release (run re
   `order[0]`) and 42 pins over the slew limit at SS (up to 0.658 ns) on nine bus bits that cross the heap
   and the index buffers, which the slow-driver buffers skipped by a name lookup (run record *Lane run 31*,
   cause in *Lane build 32a*).
+- Cluster, run E15 on the views of lane run 33: placed, tree built and routed globally with no overflow
+  left. From the tree stage on, the only setup misses are the lane's own: the paths to `page_in[75]` of
+  lanes 3 and 7 read -88.7 ps after the global-route repair, with the next endpoint at +0.02 ps, because the
+  lane's view carries its page feed-through's miss on that bit; hold +8.0 ps. The stock global route needed
+  extra iterations against overflow in one column of gcells on the spine's centre line, and the detailed
+  route runs slowly (12,767 violations after its first iteration, 1,599 after the second, 971 after the
+  third, 38 to 53 minutes each).
 - Cluster, run E14 on the views of lane run 31: routing, DRC, LVS, parasitics, IR drop (1.79%), hold in
   every mode and, for the first time, the clocks pass (port register skew 33.6 ps against 47.2 ps, clock
   slew 40.0 ps). Sign-off gives SIGNOFF FAIL with 25 checks passing; the one failure is the clocks' pending
@@ -87,9 +96,10 @@ review or a failing test, cited in its commit message. Coverage runs in CI from 
 
 ## Targets and measured results
 
-Lane figures come from lane run 31 and cluster and two-level figures from cluster run E14 on its views, both
-built at the stage stamps of commit e95294c on the RTL before the mends, with their sign-off runs and the own
-checks, unless the row names another run. Sign-off figures use extracted parasitics and the kit's typical-only SRAM views with a 10%
+Lane figures come from lane run 33 (the mended RTL, stage stamps of commit 58c447d) with its sign-off run
+and the lane's own checks. Cluster and two-level figures come from cluster run E14 on the views of lane run
+31, both built at the stage stamps of commit e95294c on the RTL before the mends, with their sign-off runs
+and the own checks. A row that names another run gives that run's figure. Sign-off figures use extracted parasitics and the kit's typical-only SRAM views with a 10%
 derate, so every timing and power figure that passes through an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -97,21 +107,21 @@ derate, so every timing and power figure that passes through an SRAM is an estim
 | Full stripe, 4,096 rows, 256 distinct | at most 10,500 cycles | lane 10,298, cluster 10,306 (far pair) | lane and cluster bench `workload` |
 | Result rate, three or more lanes streaming | at least 1.4 results per cycle | three lanes 1.633, eight lanes 1.527 | cluster bench `three_lanes`, `eight_lanes` at commit 348d0c7 (every pair through a station; 1.679 and 1.610 before, run record *Cluster result rate*) |
 | `NET_WIDTH` nearest 25,000 lane cells | 2, 4 or 8 | 2 (45,201 cells; 49,408 at 4, 55,905 at 8) | run record *Lane sort network width* |
-| Lane cells | ceiling 50,000 (synthesized) | 46,511 synthesized | lane run 31, sign-off |
+| Lane cells | ceiling 50,000 (synthesized) | 46,544 synthesized | lane run 33, sign-off |
 | Spine cells | ceiling 30,000 | 20,961 synthesized | cluster run E14, sign-off |
-| Lane outline | 35,510 to 36,230 um2 | 35,869 um2 (154.656 x 231.930 um), utilization 52.9% (52.3% in run 29, `make outline`) | lane run 31, sign-off |
+| Lane outline | 35,510 to 36,230 um2 | 35,869 um2 (154.656 x 231.930 um), utilization 52.8% (sign-off; 52.9% in run 31, `make outline`) | lane run 33 |
 | Cluster channels | at most 12 um | 9.990 um, columns mirrored (`make outline` passes) | cluster run E14 |
-| Lane setup at SS, hold at FF | 0 | -13.8 ps at SS on 3 endpoints (page feed-through, two merge unit paths), hold +1.8 ps at FF, shift mode met (sign-off) | lane run 31 |
+| Lane setup at SS, hold at FF | 0 | -109.2 ps at SS on 2 endpoints (the page feed-through's `page_in[75]`, and `u_merge/order[0]` at -9.1 ps), hold +1.6 ps at FF, shift mode met (sign-off); run 31 -13.8 ps and +1.8 ps | lane run 33 |
 | Cluster setup and hold | 0 | -13.8 ps at SS on 9 endpoints, hold met (+8.0 ps at FF) (sign-off) | cluster run E14 |
-| Clock slew at TT, port register skew on `clk` at SS | 60 ps, 47.2 ps | lane 27.1 ps and 27.9 ps, cluster 40.0 ps and 33.6 ps (sign-off) | lane run 31, cluster run E14 |
+| Clock slew at TT, port register skew on `clk` at SS | 60 ps, 47.2 ps | lane 34.8 ps and 35.2 ps, cluster 40.0 ps and 33.6 ps (sign-off) | lane run 33, cluster run E14 |
 | Flat timing with parasitics | met | setup -26.8 ps at SS (`page_out` registers of lanes 3 and 7), hold +1.1 ps at FF (`make flat-timing` fails, estimate) | E14 with lane run 31 |
-| Routing | no violation | lane and cluster 0 router violations, DRC decks clean at both levels | lane run 31, cluster run E14 |
-| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 0.63%, cluster 1.79% on the worst rail; sum 2.42% (`make ir-sum` passes) (sign-off, estimates) | lane run 31, cluster run E14 |
+| Routing | no violation | lane and cluster 0 router violations, DRC decks clean at both levels | lane run 33, cluster run E14 |
+| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 0.43% (run 33; 0.63% in run 31), cluster 1.79% on the worst rail; sum 2.42% with lane run 31 (`make ir-sum` passes) (sign-off, estimates) | lane run 33, cluster run E14 |
 | SLVT share | at most 35% | lane 14.6%, spine 11.5%, cluster with lanes 14.4% (`make slvt-share`) | lane run 31, cluster run E14 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 27 and 18 | sign-off of lane run 31 and cluster run E14 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 27 and 18 | sign-off of lane run 33 and cluster run E14 |
 | Latency, strings in, results out, page bus | 6, 6 and 7 cycles, halves equal | strings 4, results 3, page bus 4 in each half | `make latency-cluster` on E14 with lane run 31 |
-| Scan chains | every chain shifts | 2 of 2 lane chains (run 31, longest 9,985 flops) and 18 of 18 cluster chains (E14, longest 9,985) pass | `make scan-shift-lane scan-shift-cluster` on lane run 31 and E14 |
-| Reset, no control output unknown | none unknown | none unknown in either level, with `ring_rst_n` at 4 cycles and `ring_out` judged from the design's own delay (the check before its change) | `make reset-x-lane reset-x-cluster` on lane run 31 and E14 |
+| Scan chains | every chain shifts | 2 of 2 lane chains (run 33, longest 9,985 flops) and 18 of 18 cluster chains (E14, longest 9,985) pass | `make scan-shift-lane` on lane run 33, `make scan-shift-cluster` on E14 |
+| Reset, no control output unknown | none unknown | lane: none unknown (run 33); cluster: none unknown with `ring_rst_n` at 4 cycles and `ring_out` judged from the design's own delay (the check before its change) | `make reset-x-lane` on lane run 33, `make reset-x-cluster` on E14 |
 
 The netlist simulations are zero-delay with a 10 ps clock-to-output in the run-time flop and SRAM models.
 Without it the spine's deep clock tree raced the lanes' port registers (run record *First runs of the own
@@ -121,15 +131,27 @@ checks*).
 
 Each item names its best figure, what limits it, and the attempts made on it.
 
-- Lane run 33 has not reached its final database: sign-off, the lane's netlist checks and, with them,
-  equivalence on the mended RTL are still to run, and the cluster is still to be laid out on its views,
-  followed by flat timing with the spine-register reference, the IR sum and the other two-level checks.
-- Lane clock slew in run 33: `u_front/u_stash/g_entry[6].u_gate.u_icg/CLK` reads 526.0 ps at SS on the
-  repair stage's second-round extraction. The tree builder's latency balancing hung it and
-  `u_back/u_sort_network/u_hold_gate.u_icg` on one delay buffer (`delaybuf_4_clk`, 349 um of wire). The tree
-  stage's leaf step moves only `clkbuf` leaves and flop clock pins, and the repair stage does not buffer clock
-  nets. Not yet attempted.
-- Lane setup, -13.8 ps at SS on 3 endpoints (run 31, TNS -0.03 ns): the page feed-through from `page_in[56]`
+- Cluster run E15 on lane run 33's views has not reached its repair stage: its sign-off, the cluster's
+  netlist checks, flat timing with the spine-register reference, the IR sum and the other two-level checks
+  are still to run on the mended RTL.
+- Lane setup in run 33, -109.2 ps at SS on 2 endpoints (TNS -0.118 ns): `page_in[75]` to `page_out[75]`,
+  the page feed-through, through six `HB1xp67` delay cells that the repair stage's second round placed
+  beside the register, 102 um of routed wire from the feed-through's `BUFx12f`; the round timed them on
+  estimated wires at +2.3 ps, and the path has +103.0 ps of hold at FF on the final lane. Then -9.1 ps from
+  the merge buffer `g_buffer[1].u_buffer_b` to `u_merge/order[0]` (an estimate). Each of the stage's
+  functional rounds met setup before its route and missed by 80 to 110 ps after it, on the cells and nets
+  that it had changed, so a fourth round of the same kind was not run. The cluster inherits the first path
+  through the lane's view (E15, -88.7 ps at `page_in[75]` of lanes 3 and 7).
+- Lane slew in run 33, 3 pins over 0.32 ns at every corner: `u_front/u_stash/g_entry[6].u_gate.u_icg/CLK`
+  (0.526 ns at SS, 0.519 ns at TT), which the tree builder's latency balancing hung with
+  `u_back/u_sort_network/u_hold_gate.u_icg`, 160 um away, on one delay buffer (`delaybuf_4_clk`, 349 um of
+  wire); the tree stage's leaf step moves only `clkbuf` leaves and flop clock pins, and the repair stage does
+  not buffer clock nets, so the fix belongs in the tree stage and needs the lane rebuilt from its tree (not
+  attempted). And `u_back/_4439_/A1` and `u_back/_5632_/A1` (0.423 ns at SS), on the net of the repair
+  stage's slow-driver buffer `eco_slew_r2_0`, placed beside one load and 135 to 145 um from the other three.
+  Sign-off's clock check passes (34.8 ps at TT on register clock pins), since the gate's own clock output is
+  fast.
+- Lane setup, -13.8 ps at SS on 3 endpoints (run 31, on the RTL before the mends, TNS -0.03 ns): the page feed-through from `page_in[56]`
   to `page_out[56]`, 230 um from the north pin to the south register; then `u_merge/out_last` into the merge
   buffer `g_buffer[0].u_buffer_b` (-10.2 ps, an estimate on the SRAM's typical-only view), whose address
   driver stands at the north edge, about 130 um from that buffer's pins, and `land_single[1]` to `order[0]`
@@ -142,7 +164,7 @@ Each item names its best figure, what limits it, and the attempts made on it.
   repair leaves some `page_in` pins driving more than 100 um of wire to their first buffer (`page_in[107]`:
   58 fF, 309 ps at the global route); a buffer at each such pin, tried in the global-route repair, stopped
   with EST-0104 (run record *Lane run 31*).
-- Lane electrical, 42 pins over 0.32 ns at SS, 2 at TT and FF (run 31), on nine nets: `u_back/push_data[34]`
+- Lane electrical, 42 pins over 0.32 ns at SS, 2 at TT and FF (run 31, before the mends), on nine nets: `u_back/push_data[34]`
   and `[37]` to `[39]`, which cross the heap to the output queue's eight entries, and five bits of
   `u_back/merge_out_entry`, which cross the index buffers (0.658 ns on bit 10). The lane routes up to M5 and
   the macros block M1 to M4, so these nets go round the columns' ends; the floorplan leaves them no gap of
@@ -150,19 +172,23 @@ Each item names its best figure, what limits it, and the attempts made on it.
   nets, but they looked each net up by the timer's name, whose brackets the database escapes, and skipped
   every bus bit. The head takes the net from the timer's object and keeps loads within 10 um on the driver;
   a first repair round with it on run 31's routed database left one pin over the limit (0.327 ns) where
-  run 31's left 44, and build 32a's global-route repair buffered the two worst bits. No routed build has it
-  yet (run record *Lane build 32a*).
-- Lane hold is met in every mode and corner (run 31, +1.8 ps at FF): the repair stage reads the source
-  constraints on its extraction, as sign-off does.
-- Lane clocks are met: port register skew 27.9 ps at SS and clock slew 27.1 ps at TT (run 31).
+  run 31's left 44, and build 32a's global-route repair buffered the two worst bits (run record *Lane build
+  32a*). Lane run 33 has it, and none of those nine bus bits is over the limit there; its two data pins over
+  it are on another net (above).
+- Lane hold is met in every mode and corner (run 33, +1.6 ps at FF; run 31, +1.8 ps): the repair stage
+  reads the source constraints on its extraction, as sign-off does.
+- Lane clocks are met: port register skew 35.2 ps at SS and clock slew 34.8 ps at TT (run 33; run 31 27.9 ps
+  and 27.1 ps).
 - The repair stage's detailed route sessions stop with DRT-1231 on the scan enable pins of three unchanged
   flops in every round of run 31, one pin a session, and free that pin's net for the next session; each
-  session takes about five minutes on the lane. The cluster's E14 stopped once the same way, on
+  session takes about five minutes on the lane. In run 33, two sessions of round 1 and one of round 2
+  stopped so. The cluster's E14 stopped once the same way, on
   `u_collector/g_entry[0].stored[77]`, and its sessions take about 35 minutes each.
 - Repair rounds: run 31's second round stopped with RSZ-0074 on a net that had taken a removed hold buffer's
   loads, so later rounds sized and swapped cells only. The head routes such nets in an incremental route of
   their own before the repair, and every round repairs in full; on run 31's first-round database a second
-  round then ran through without a stop (run record *Lane build 32a*). The cluster's stage still runs one
+  round then ran through without a stop (run record *Lane build 32a*), and run 33's three rounds ran
+  through. The cluster's stage still runs one
   round: its second round in E13 stopped with RSZ-0074 in hold repair on a net whose guides reached one of
   its two pins, which this change may not cover.
 - Cluster setup, -13.8 ps at SS on 9 endpoints (E14, TNS -0.08 ns; E13 -12.0 ps on 14): the collector path
@@ -220,6 +246,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit 58c447d, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in 1,759 s on
-15 cores, beside the lane's detailed route. Later commits change this file, run records and
-`signoff/pending` only.
+From a clean clone of commit 6181d3c, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in 1,987 s on
+15 cores, beside the cluster's detailed route. Later commits change this file and run records only.
