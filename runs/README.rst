@@ -180,7 +180,7 @@ E12   views of lane run 28    routed, GDS, sign-off       -58.6   -173      8.0 
 E13   views of lane run 29    routed, GDS, sign-off       -12.0   -105      7.2    0         0    5,103      cluster_route_seventh
 E14a  lone pins, page_in      global route, repaired      5.2     0         8.0    0                         cluster_leaf_ports
 E14   views of lane run 31    routed, GDS, sign-off       -13.8   -76       8.0    0         0    5,145      cluster_route_eighth
-E15   views of lane run 33    detailed route, running     -88.7   -177      8.0    0                         cluster_route_ninth
+E15   views of lane run 33    repair stage, running       -88.7   -177      8.0    0                         cluster_route_ninth
 ====  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
 E4's figures are the tree stage's own. E6's come from a timing run on

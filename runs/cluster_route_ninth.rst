@@ -32,16 +32,28 @@ one column of gcells on the spine's centre line (x 185.25 to 185.82 um),
 at y 116 to 117 um, beside the core reset's registers and the root buffer
 of ``clk_local_0``, and at y 352 to 353 um, among the collector's logic and
 the tree stage's clock delay buffers: capacity 16, usage 99. The stage
-ended with no overflow in its final report. The detailed route's first
-iteration left 12,767 violations (38 minutes) and its second 1,599 (53
-minutes), running on about four of its eight threads for most of each
-iteration. Whether E14 had the same hot spots was not recorded.
+ended with no overflow in its final report. Whether E14 had the same hot
+spots was not recorded.
+
+The detailed route took 140 minutes, against 55 in E14, in five
+iterations: 12,767 violations after the first (38 minutes), 1,599 after the
+second (53 minutes), 971 after the third (32 minutes), 16 after the fourth
+(15 minutes) and none after the fifth. For most of the first three it ran
+on about four of its eight threads.
+
+The repair stage's one round read -78.0 ps setup (TNS -1.86 ns) and
+-2.0 ps hold on the extracted route, with 69 pins over the stage's 304 ps
+slew limit (worst 393.3 ps). It found no hold cell to swap and no hold
+buffer to take out, and added one buffer at a slow driver; before its route
+it read -78.0 ps setup (TNS -0.154 ns, the two ``page_in[75]`` pins of the
+lane's miss), +8.0 ps hold and 2 pins over the limit (305.1 ps), with 306
+nets to route again. Its first route session's first iteration had 1,711
+violations at 60% after 23 minutes.
 
 Not done
 --------
 
-* The detailed route was still running, in its third iteration, when this
-  record was written; the repair stage, the final stage, sign-off and the
-  own checks on two levels (flat timing with the spine-register reference,
-  IR sum, latency, SLVT share, outline, scan shift and four-state reset of
-  the cluster) were not reached.
+* The repair stage's route was still running when this record was written;
+  the final stage, sign-off and the own checks on two levels (flat timing
+  with the spine-register reference, IR sum, latency, SLVT share, outline,
+  scan shift and four-state reset of the cluster) were not reached.

@@ -31,8 +31,8 @@ pass at commit 58c447d.
 
 Lane run 33 is the layout of that RTL and flow, built from synthesis at the stage stamps of commit
 58c447d (run record *Lane run 33*), and signed off as SIGNOFF OPEN. The cluster on its views, run E15 (same
-stamps, run record *Cluster run E15*), was in its detailed route when this was written, so it has no
-sign-off figure yet, and the two-level own checks have not run on the mended RTL. The cluster and
+stamps, run record *Cluster run E15*), was routed and in its repair stage when this was written, so it has
+no sign-off figure yet, and the two-level own checks have not run on the mended RTL. The cluster and
 two-level figures below are those of run E14 on the views of lane run 31 (stage stamps of commit e95294c),
 which predates the mends and holds for the RTL before them. Release 1.0 (commit
 d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last release (run record *Release 1.0*).
@@ -57,13 +57,13 @@ d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last release (run re
   `order[0]`) and 42 pins over the slew limit at SS (up to 0.658 ns) on nine bus bits that cross the heap
   and the index buffers, which the slow-driver buffers skipped by a name lookup (run record *Lane run 31*,
   cause in *Lane build 32a*).
-- Cluster, run E15 on the views of lane run 33: placed, tree built and routed globally with no overflow
-  left. From the tree stage on, the only setup misses are the lane's own: the paths to `page_in[75]` of
-  lanes 3 and 7 read -88.7 ps after the global-route repair, with the next endpoint at +0.02 ps, because the
-  lane's view carries its page feed-through's miss on that bit; hold +8.0 ps. The stock global route needed
-  extra iterations against overflow in one column of gcells on the spine's centre line, and the detailed
-  route runs slowly (12,767 violations after its first iteration, 1,599 after the second, 971 after the
-  third, 38 to 53 minutes each).
+- Cluster, run E15 on the views of lane run 33: placed, tree built, routed globally with no overflow left
+  and routed in detail with no violation. From the tree stage on, the only setup misses are the lane's own:
+  the paths to `page_in[75]` of lanes 3 and 7 read -88.7 ps after the global-route repair and -78.0 ps on
+  the extracted route, with the next endpoint at +0.02 ps after the global-route repair, because the lane's
+  view carries its page feed-through's miss on that bit; hold +8.0 ps before the repair stage's route. The
+  stock global route needed extra iterations against overflow in one column of gcells on the spine's centre
+  line, and the detailed route took 140 minutes in five iterations (55 minutes in E14).
 - Cluster, run E14 on the views of lane run 31: routing, DRC, LVS, parasitics, IR drop (1.79%), hold in
   every mode and, for the first time, the clocks pass (port register skew 33.6 ps against 47.2 ps, clock
   slew 40.0 ps). Sign-off gives SIGNOFF FAIL with 25 checks passing; the one failure is the clocks' pending
