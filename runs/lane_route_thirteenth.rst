@@ -121,8 +121,7 @@ Third round, final stage and views
 The third round, in scan shift, found no hold miss in shift ("No hold
 violations found", 0 delay cells, 0 nets to route again), and its route
 session changed nothing: its report repeats round 2's figures line for
-line. The session that built the run ended while that round's route was
-running. The round was run again from round 2's database with the stage's
+line. The build stopped while that round's route was running. The round was run again from round 2's database with the stage's
 inputs and settings unchanged: make ran the stage with its command list
 cut to the third round (``lane_eco_COMMANDS`` given on the command line),
 so the stamp carries the full stage's hash, and rounds 1 and 2 were not run

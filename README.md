@@ -19,8 +19,8 @@ and registers in *Maxixe-DICT interface* ([doc/interface.rst](doc/interface.rst)
 
 ## Status
 
-The design is not signed off. The RTL changed after the newest layouts, with three mends that each come
-with a bench test that failed before them: a core reset no longer clears the ring crossing's acknowledge
+The design is not signed off. Since lane run 31 and cluster run E14 the RTL has three mends, each with a
+bench test that failed before it: a core reset no longer clears the ring crossing's acknowledge
 toggle before the ring side is in crossing reset, so a ring access that the core did not perform is never
 answered as if it had been (bench runs `ring_access_resets`); ring idles travel and leave as 9'h000
 (`ring_idles`); and after the first flag of a stripe no row reads the table or the heap (`flag_lookups`).
