@@ -247,4 +247,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 
 `.ci/run` installs what the checks need and calls `make ci`.
 From a clean clone of commit 6181d3c, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in 1,987 s on
-15 cores, beside the cluster's detailed route. Later commits change this file and run records only.
+15 cores, beside the cluster's detailed route. Later commits change this file, run records and
+`signoff/pending` only.
