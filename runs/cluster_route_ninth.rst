@@ -47,8 +47,9 @@ slew limit (worst 393.3 ps). It found no hold cell to swap and no hold
 buffer to take out, and added one buffer at a slow driver; before its route
 it read -78.0 ps setup (TNS -0.154 ns, the two ``page_in[75]`` pins of the
 lane's miss), +8.0 ps hold and 2 pins over the limit (305.1 ps), with 306
-nets to route again. Its first route session's first iteration had 1,711
-violations at 60% after 23 minutes.
+nets to route again. Its first route session's first iteration ended with
+3,298 violations after about 40 minutes, and its second iteration had run
+for more than 30 minutes when the build stopped.
 
 Not done
 --------
