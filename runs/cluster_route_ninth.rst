@@ -51,6 +51,18 @@ nets to route again. Its first route session's first iteration ended with
 3,298 violations after about 40 minutes, and its second iteration had run
 for more than 30 minutes when the build stopped.
 
+Lines from the repair stage's round::
+
+  ECO before repair
+  worst slack max -78.04
+  worst slack min -2.01
+  ECO slew limit 304 ps on the design: worst slew 393.3 ps against 304.0 ps, slack -89.3 ps, 69 pins over
+  ECO after repair, before route
+  worst slack max -78.04
+  worst slack min 8.04
+  ECO slew limit 304 ps on the design: worst slew 305.1 ps against 304.0 ps, slack -1.1 ps, 2 pins over
+  ECO: 32542 cells held, 306 nets to route again
+
 Not done
 --------
 

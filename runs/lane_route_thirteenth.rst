@@ -121,8 +121,9 @@ Third round, final stage and views
 The third round, in scan shift, found no hold miss in shift ("No hold
 violations found", 0 delay cells, 0 nets to route again), and its route
 session changed nothing: its report repeats round 2's figures line for
-line. The build stopped while that round's route was running. The round was run again from round 2's database with the stage's
-inputs and settings unchanged: make ran the stage with its command list
+line. The build stopped while that round's route was running. The round
+was run again from round 2's database with the stage's inputs and settings
+unchanged: make ran the stage with its command list
 cut to the third round (``lane_eco_COMMANDS`` given on the command line),
 so the stamp carries the full stage's hash, and rounds 1 and 2 were not run
 again. The round took 25 minutes, the final stage 6 and the three views 10.
@@ -146,6 +147,12 @@ drop (0.43%), power and hold in every mode pass. Open:
   The merge buffers' write data pins that the stage's own report lists over
   304 ps (up to 555.0 ps on ``wd_in[127]``) are not among them.
 * record: no row in runs/signoff.csv.
+
+Lines from the sign-off run (pending reasons cut)::
+
+  fail setup/func/SS: -0.1092 ns (at least 0), page_in[75] to page_out[75]$_DFF_P_/D; 2 of 21793 endpoints miss, by 0.1183 ns in all
+  fail slew/func/SS: 3 pins over; worst u_front/u_stash/g_entry[6].u_gate.u_icg/CLK 0.526 ns (at most 0.32), u_back/_4439_/A1 0.4227 ns (at most 0.32)
+  SIGNOFF OPEN dict_lane (not signed off): 26 passed; open: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The clocks check passes (clock slew 34.8 ps at TT on 10,067 register clock
 pins, port register skew 35.2 ps at SS against 47.2 ps): the clock gate's

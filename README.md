@@ -131,7 +131,7 @@ checks*).
 
 Each item names its best figure, what limits it, and the attempts made on it.
 
-- Cluster run E15 on lane run 33's views has not reached its repair stage: its sign-off, the cluster's
+- Cluster run E15 on lane run 33's views has not finished its repair stage: its sign-off, the cluster's
   netlist checks, flat timing with the spine-register reference, the IR sum and the other two-level checks
   are still to run on the mended RTL.
 - Lane setup in run 33, -109.2 ps at SS on 2 endpoints (TNS -0.118 ns): `page_in[75]` to `page_out[75]`,
