@@ -6,7 +6,8 @@
 # runs in sessions of its own, up to five: a session that stops with
 # DRT-1231, or that leaves violations or open nets before the last, frees the
 # nets concerned and writes no 5_4_eco.odb, and the next routes them
-# (flow/common/eco_route.tcl).
+# (flow/common/eco_route.tcl). A last session times the round on its own
+# route as sign-off reads it (flow/common/eco_check.tcl).
 #   eco_round: $(1) level, $(2) round name, $(3) input database, $(4) mode
 ECO_ROUTE_ATTEMPTS = 5
 eco_round = $(call orfs_run,$(1),$(CURDIR)/flow/common/eco_parasitics.tcl,5_4_eco_parasitics_$(2)) ECO_INPUT=$(3) && \
@@ -17,7 +18,9 @@ eco_round = $(call orfs_run,$(1),$(CURDIR)/flow/common/eco_parasitics.tcl,5_4_ec
         ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) || break; \
       test ! -f $($(1)_RESULTS)/5_4_eco.odb || break; \
     done && test -f $($(1)_RESULTS)/5_4_eco.odb && \
-    mv $($(1)_RESULTS)/5_4_eco.odb $($(1)_RESULTS)/5_4_eco_$(2).odb
+    mv $($(1)_RESULTS)/5_4_eco.odb $($(1)_RESULTS)/5_4_eco_$(2).odb && \
+    $(call orfs_run,$(1),$(CURDIR)/flow/common/eco_check.tcl,5_4_eco_check_$(2)) $($(1)_ECO_SETTINGS) \
+      ECO_MODE=$(4) ECO_ROUND=$(2)
 
 # Slew limit of the stage in ps, for every level
 # 5% under the kit's Liberty limit of 320 ps. Held to that limit alone, the
@@ -44,5 +47,6 @@ eco_commands = $(foreach i,$(shell seq $(words $($(1)_ECO_ROUNDS))),\
 
 # The stage's input files, besides the level's own
 ECO_FILES = flow/common/eco.mk flow/common/eco_parasitics.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
+    flow/common/eco_check.tcl \
     flow/common/eco_report.tcl flow/common/scan_enable.tcl flow/common/hold_cells.tcl flow/common/hold_trim.tcl \
     flow/common/slew_drivers.tcl flow/common/buffer_loads.tcl

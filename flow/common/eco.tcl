@@ -24,6 +24,21 @@ if { !$shift && $::env(ECO_MODE) ne "func" } {
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+
+# Estimate the wires of the nets that the repair changes
+# Extracted parasitics cover the nets as routed. A net that the repair makes
+# or changes has none, and without an estimate the timer falls back on wire
+# load models, of which the kit's libraries define none, so that it takes
+# the net as no wire at all: both functional rounds of lane run 33 printed
+# EST-0027 ("no estimated parasitics. Using wire load models."). The second
+# put six delay cells ahead of the page_out[75] register, 102 um of wire
+# from the driver, timed setup there at +2.3 ps and missed by 109.2 ps at
+# sign-off on its own route. The placement estimate of every net is made
+# first, so that the repair estimates each net again as it changes it; the
+# extracted parasitics read next replace the estimate on every net that they
+# cover.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
 }
@@ -33,7 +48,6 @@ if { $shift } {
 } else {
   read_sdc $::env(SDC_FILE)
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -11,9 +11,6 @@ if { [file exists $open_list] } {
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Report slew against the stage's own limit (eco.tcl)
-set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
-source $::env(COMMON_FLOW)/eco_report.tcl
 
 # Pins named by DRT-1231 in the router's output
 proc pins_without_access { text } {
@@ -238,4 +235,5 @@ if { [llength $open_nets] > 0 } {
   puts "ECO: [llength $open_nets] nets left open ($open_nets), to be routed by the next session"
   exit 0
 }
-report_state "after repair"
+# The round's timing on this route is read in a session of its own, with the
+# constraints as sign-off reads them (eco_check.tcl).
