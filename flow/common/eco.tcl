@@ -24,21 +24,6 @@ if { !$shift && $::env(ECO_MODE) ne "func" } {
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
-
-# Estimate the wires of the nets that the repair changes
-# Extracted parasitics cover the nets as routed. A net that the repair makes
-# or changes has none, and without an estimate the timer falls back on wire
-# load models, of which the kit's libraries define none, so that it takes
-# the net as no wire at all: both functional rounds of lane run 33 printed
-# EST-0027 ("no estimated parasitics. Using wire load models."). The second
-# put six delay cells ahead of the page_out[75] register, 102 um of wire
-# from the driver, timed setup there at +2.3 ps and missed by 109.2 ps at
-# sign-off on its own route. The placement estimate of every net is made
-# first, so that the repair estimates each net again as it changes it; the
-# extracted parasitics read next replace the estimate on every net that they
-# cover.
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
 }
@@ -48,6 +33,24 @@ if { $shift } {
 } else {
   read_sdc $::env(SDC_FILE)
 }
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate the wires of the nets that the repair changes
+# The extracted parasitics cover the nets as routed. With no estimate source
+# set, a net that the repair makes or changes is timed by wire load models,
+# of which the kit's libraries define none, so as no wire at all: both
+# functional rounds of lane run 33 printed EST-0027 ("no estimated
+# parasitics. Using wire load models."). The second put six delay cells
+# ahead of the page_out[75] register, 102 um of wire from the driver, timed
+# setup there at +2.3 ps and missed by 109.2 ps at sign-off on its own route.
+# The placement source is set without an estimate, which would replace the
+# extraction; the resizer's commands then estimate each net that they change
+# and keep the extraction on the rest. A full estimate read before the
+# extraction stopped the first trim with EST-0104 ("inconsistent parasitics
+# state"). Nets that the flow's own procedures change through the database
+# are estimated only at the next resizer command (see the slow-driver
+# buffers below).
+est::set_parasitics_src placement
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -142,10 +145,28 @@ if { [llength $::hold_trim_loads] > 0 } {
 }
 
 # Repair design rules, setup and hold
-global_route -start_incremental
+# The repair runs outside an incremental global route, which is opened
+# after it for the changed nets alone (below): inside one, with the
+# placement estimate in force, the first round's setup repair stopped with
+# GRT-0703 ("No segment was found in the routing that connects to the pin
+# position").
 if { !$shift } {
   repair_design -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+}
+
+# Buffer the drivers still over the slew limit (see the script)
+# In lane run 26, design-rule repair on the extracted route left 12 pins
+# over the limit; the worst, at 0.365 ns before it and 0.360 ns after, were
+# the loads of one NAND2x2 driving five cells in u_rewrite. The buffers
+# are made through the database, so their nets are estimated only at the
+# next resizer command; they come before hold repair, which then times the
+# paths through them. Placed after it, they left a trial of this stage with
+# hold at -68.4 ps in the report below, where hold repair had ended at
+# +2.3 ps.
+if { !$shift } {
+  source $::env(COMMON_FLOW)/slew_drivers.tcl
+  puts "ECO: [buffer_slow_drivers $::env(ECO_SLEW_BUFFER) eco_slew_$::env(ECO_ROUND)] buffers at slow drivers"
 }
 hold_repair -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
@@ -154,15 +175,6 @@ hold_repair -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
 lassign [hold_cells_ahead [hold_failing_pins 2000] $::env(ECO_HOLD_DELAY_CELL) \
   eco_hold_$::env(ECO_ROUND)] added removed
 puts "ECO: $added delay cells ahead of hold endpoints, $removed taken out for setup"
-
-# Buffer the drivers still over the slew limit (see the script)
-# In lane run 26, design-rule repair on the extracted route left 12 pins
-# over the limit; the worst, at 0.365 ns before it and 0.360 ns after, were
-# the loads of one NAND2x2 driving five cells in u_rewrite.
-if { !$shift } {
-  source $::env(COMMON_FLOW)/slew_drivers.tcl
-  puts "ECO: [buffer_slow_drivers $::env(ECO_SLEW_BUFFER) eco_slew_$::env(ECO_ROUND)] buffers at slow drivers"
-}
 report_state "after repair, before route"
 
 # Legalize new and resized cells alone
@@ -184,7 +196,7 @@ check_placement
 global_connect
 
 # Remove the wiring of every changed or new net
-set rerouted 0
+set rerouted {}
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
@@ -197,14 +209,26 @@ foreach net [$block getNets] {
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
+  lappend rerouted $net
 }
-puts "ECO: [llength $locked] cells held, $rerouted nets to route again"
+puts "ECO: [llength $locked] cells held, [llength $rerouted] nets to route again"
 
 # Route the changed nets globally and write the database for detailed routing
-# Overflow is allowed and left to the detailed route: on lane run 29's second
-# round database, a third round's 59 nets stopped with GRT-0116 on one unit
-# of overflow on M3 of one tile.
+# One pin of each changed net is connected again inside an incremental
+# route, so that the router takes the net as changed, as for the trimmed
+# loads above. Overflow is allowed and left to the detailed route: on lane
+# run 29's second round database, a third round's 59 nets stopped with
+# GRT-0116 on one unit of overflow on M3 of one tile.
+global_route -start_incremental
+foreach net $rerouted {
+  set terms [$net getITerms]
+  if { [llength $terms] == 0 } {
+    continue
+  }
+  set term [lindex $terms 0]
+  $term disconnect
+  $term connect $net
+}
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$::env(ECO_ROUND).rpt
 write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
