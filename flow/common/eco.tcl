@@ -214,21 +214,55 @@ foreach net [$block getNets] {
 puts "ECO: [llength $locked] cells held, [llength $rerouted] nets to route again"
 
 # Route the changed nets globally and write the database for detailed routing
-# One pin of each changed net is connected again inside an incremental
-# route, so that the router takes the net as changed, as for the trimmed
-# loads above. Overflow is allowed and left to the detailed route: on lane
-# run 29's second round database, a third round's 59 nets stopped with
-# GRT-0116 on one unit of overflow on M3 of one tile.
+# The incremental route takes a net as changed when a pin of it is
+# connected again, as for the trimmed loads above, but it knows only the
+# nets that were there when it started: in a trial of this stage the nets
+# that the repair had made before it started got no guide and were left
+# unrouted (FLW-0040). Each such net is therefore made again inside it,
+# with its pins moved over and its name kept. Overflow is allowed and left
+# to the detailed route: on lane run 29's second round database, a third
+# round's 59 nets stopped with GRT-0116 on one unit of overflow on M3 of
+# one tile.
 global_route -start_incremental
 foreach net $rerouted {
-  set terms [$net getITerms]
-  if { [llength $terms] == 0 } {
+  if { [dict exists $signatures [$net getName]] } {
+    set terms [$net getITerms]
+    if { [llength $terms] > 0 } {
+      set term [lindex $terms 0]
+      $term disconnect
+      $term connect $net
+    }
     continue
   }
-  set term [lindex $terms 0]
-  $term disconnect
-  $term connect $net
+  set name [$net getName]
+  set fresh [odb::dbNet_create $block ${name}_eco_copy]
+  $fresh setSigType [$net getSigType]
+  foreach term [$net getITerms] {
+    $term disconnect
+    $term connect $fresh
+  }
+  foreach term [$net getBTerms] {
+    $term disconnect
+    $term connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
 }
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$::env(ECO_ROUND).rpt
+
+# Stop if a net to be routed has no guide
+# The detailed route leaves such a net unrouted and fails only at its end.
+set unguided {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0 } {
+    continue
+  }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    lappend unguided [$net getName]
+  }
+}
+if { [llength $unguided] > 0 } {
+  utl::error FLW 60 "[llength $unguided] nets to be routed have no guide: [lrange $unguided 0 9]"
+}
 write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
