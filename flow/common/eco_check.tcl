@@ -14,6 +14,11 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 set ::clock_tree_built 1
+# The constraints hold scan_en at 0 in functional mode only when they are
+# read for sign-off (::SIGNOFF_MODE); read without it, a first check of
+# lane run 34's first round put the scan enable paths at the top of its
+# report (-161.3 ps setup).
+set ::SIGNOFF_MODE $::env(ECO_MODE)
 if { $shift } {
   read_sdc $::env(SHIFT_SDC)
 } else {
