@@ -70,6 +70,7 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 31   merge, leaves, pocket    routed, GDS, sign-off     -13.8   -29     1.8    0         0    8,042      52.9 %       lane_route_eleventh
 32a  bus-bit slew buffers     detailed route            -131.3  -1.2e4  -35.8  0         0                            lane_route_twelfth
 33   ring and flag mends      routed, GDS, sign-off     -109.2  -118    1.6    0         0    8,029      52.8 %       lane_route_thirteenth
+34   repair on estimates      in repair round 2         -138.6  -288    2.4              7                            lane_route_fourteenth
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
@@ -100,7 +101,9 @@ it stopped), with global-route parasitics, and 31a's overflow is the stock
 global route's. Build 32a's slack figures are its global-route repair's, with global-route
 parasitics and the flow's written constraints, and its DRC column is the
 detailed router's final count. Run 33's figures are sign-off's, and its DRC column is the
-detailed router's final count.
+detailed router's final count. Run 34's are its first repair round's on
+that round's own route and extraction, read with the sign-off constraints,
+and its DRC column is that round's last route session's count.
 
 No stage up to placement draws random numbers: the pins and macros are
 placed by script, and global placement, repair and legalization are
@@ -180,7 +183,7 @@ E12   views of lane run 28    routed, GDS, sign-off       -58.6   -173      8.0 
 E13   views of lane run 29    routed, GDS, sign-off       -12.0   -105      7.2    0         0    5,103      cluster_route_seventh
 E14a  lone pins, page_in      global route, repaired      5.2     0         8.0    0                         cluster_leaf_ports
 E14   views of lane run 31    routed, GDS, sign-off       -13.8   -76       8.0    0         0    5,145      cluster_route_eighth
-E15   views of lane run 33    repair stage, running       -88.7   -177      8.0    0                         cluster_route_ninth
+E15   views of lane run 33    repair stage, stopped       -88.7   -177      8.0    0                         cluster_route_ninth
 ====  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
 E4's figures are the tree stage's own. E6's come from a timing run on

@@ -66,7 +66,10 @@ Lines from the repair stage's round::
 Not done
 --------
 
-* The repair stage's route was still running when this record was written;
-  the final stage, sign-off and the own checks on two levels (flat timing
-  with the spine-register reference, IR sum, latency, SLVT share, outline,
-  scan shift and four-state reset of the cluster) were not reached.
+* The repair stage's route stopped with the build and was not run again:
+  the lane's repair stage changed after run 33 (run record *Lane run 34*),
+  so the lane's views, and with them every stage of the cluster, will
+  change. The final stage, sign-off and the own checks on two levels (flat
+  timing with the spine-register reference, IR sum, latency, SLVT share,
+  outline, scan shift and four-state reset of the cluster) were not
+  reached on E15.

@@ -170,11 +170,12 @@ Read on round 2's database with the extraction of its route:
   feed-through's ``BUFx12f`` (``wire3455``) stands 102 um north of the
   first of them, and the routed net between them runs 50 um on M3 and 52 um
   on M5 (34.8 ps of wire delay, 108.8 ps of slew at the first delay cell).
-  The round timed the cells on estimated wires and met setup (+2.3 ps); on
-  the extracted route the path misses by 109.2 ps. The page feed-through's
-  window is narrow, with its hold budget at FF and its setup budget at SS,
-  and each round's delay cells, timed on estimates, move it out of the
-  window on one side or the other.
+  The round timed the cells with no wire on the nets that it had changed
+  (it printed EST-0027, no estimated parasitics; run record *Lane run 34*)
+  and met setup (+2.3 ps); on the extracted route the path misses by
+  109.2 ps. The page feed-through's window is narrow, with its hold budget
+  at FF and its setup budget at SS, and each round's delay cells, timed so,
+  move it out of the window on one side or the other.
 * ``u_back/_4439_/A1`` and ``_5632_/A1``: round 2's slow-driver buffer
   ``eco_slew_r2_0`` (``BUFx6f``) stands at (115.2, 75.7) beside one load,
   the merge buffer ``g_buffer[0].u_buffer_b``'s ``wd_in[126]``, and drives

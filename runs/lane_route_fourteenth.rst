@@ -1,0 +1,149 @@
+Lane run 34: the repair stage with estimated wires
+===================================================
+
+Run 34 runs the lane's repair stage again on the routed and filled database
+of lane run 33 (``5_3_fillcell.odb``; the stages before the repair stage
+keep run 33's stamps), at 8 threads, with the flow of commit f638b7a
+(commit b8876e8 changes only the round's check session). It was in its
+second round when this was written, so it has no final database, views or
+sign-off yet.
+
+Why the stage changed
+---------------------
+
+Both functional rounds of run 33 printed EST-0027 ("no estimated
+parasitics. Using wire load models."): the repair session read the
+extracted parasitics and set no estimate source, and the kit's libraries
+define no wire load model, so every net that the repair made or changed was
+timed as no wire. On run 33's second-round database, the path from
+``page_in[75]`` through the six delay cells to ``page_out[75]`` reads
+-111.6 ps on its extraction and -67.6 ps on a placement estimate of every
+net, with +55.9 ps of hold at FF on that estimate: timed with the estimate,
+the hold repair would not have added the six cells.
+
+The stage now sets the placement source after it reads the extraction
+(``est::set_parasitics_src placement``), so that each resizer command
+estimates the nets that it changes and the extraction stays on the rest. On
+run 33's second-round database a buffer put in by ``insert_buffer`` 100 um
+from its load reads 18.2 fF on its new net, where it read 0.5 fF with no
+source set. A last session of each round (``flow/common/eco_check.tcl``)
+reads the round's routed database and extraction with the round's
+constraints, as sign-off and the repair session read them.
+
+Trials on the way, each stopped by its own error:
+
+* A full placement estimate read before the extraction stopped the first
+  round's hold buffer trim with EST-0104 ("inconsistent parasitics
+  state").
+* With the source set alone and the repair inside the incremental global
+  route as before, the first round's setup repair stopped with GRT-0703
+  ("No segment was found in the routing that connects to the pin
+  position"). The repair now runs outside it, and the incremental route is
+  opened afterwards for the changed nets.
+* The incremental route then knew only the nets that were there when it
+  started: 124 nets that the repair had made got no guide, and the detailed
+  route ended after 49 minutes with FLW-0040 (nets left unrouted). Each new
+  net is now made again inside the incremental route with its pins and
+  name, and the session stops with FLW-0060 when a net to be routed has no
+  guide; run on that trial's database, the check named the 124 nets and
+  failed.
+* In the same trial the slow-driver buffers, which the flow makes through
+  the database and which the resizer estimates only at its next command,
+  came after hold repair, and the round's last report read hold at
+  -68.4 ps where hold repair had ended at +2.3 ps. They now come before
+  hold repair.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Point (report)
+     - Setup (ps)
+     - Hold (ps)
+     - Note
+   * - routed and extracted, before the repair stage
+     - -122.7
+     - -5.5
+     - as in run 33, 149 pins over 304 ps
+   * - after the hold cell trim
+     - -20.1
+     - -5.5
+     - 118 cells swapped, 5 hold buffers taken out
+   * - after repair, before route
+     - -61.1
+     - +2.3
+     - 24 buffers from design-rule repair, 28 slow-driver buffers, 65 hold
+       buffers, 2 pins over 304 ps; 593 nets to route again
+   * - on its own route (extracted, ``scan_en`` at 0)
+     - -138.6
+     - +2.4
+     - TNS -0.288 ns; 16 pins over 304 ps (worst 520.2 ps) in the round's
+       check session
+
+The worst endpoint before the route was not read. The round's route ran in
+five sessions: the first, second and fourth stopped with DRT-1231 on scan
+enable pins of unchanged flops, the third left 4 violations on two nets
+(``u_back/_1100_`` and ``u_back/_1110_``), and the fifth, the last, left 7
+violations on the same two nets, shorts on M4 over the index buffer
+``g_index_buffer[1]`` and to the supply rails. The round therefore does not
+route clean.
+
+On its route the worst setup paths are the page feed-through again:
+
+* ``page_in[57]`` to ``page_out[57]``, -138.6 ps: two ``HB4xp67`` hold
+  buffers of the round's hold repair (93.6 and 83.2 ps at SS), one on each
+  side of the feed-through's ``BUFx12f``, and the round's slow-driver
+  buffer ``eco_slew_r1_14`` (``BUFx6f``), which drives 47.0 fF to the
+  register with 115.3 ps of wire delay and 344.7 ps of slew at its D pin.
+* ``page_out[46]`` -41.8 ps, the sort network's ``hold[62]`` -14.6 ps and
+  ``page_out[28]`` -12.5 ps, where the feed-through's ``BUFx12f`` alone
+  drives 42.1 fF, 144.8 ps of wire delay and 434.3 ps of slew at the
+  register.
+
+These figures come from a timer session on the round's database and
+extraction with the functional constraints read as sign-off reads them. The
+round's own check session read the constraints without the sign-off mode,
+so that ``scan_en`` was free and its paths led that report (-161.3 ps setup,
+-36.9 ps hold on scan enable pins); the check sets the mode since commit
+b8876e8.
+
+Second round
+------------
+
+The second round's repair session reads the first round's extraction as
+sign-off does, and its first report gives the same figures as the timer
+session above (-138.64 ps setup, +2.41 ps hold, TNS -0.288 ns). It swapped
+17 hold cells and took out 2 hold buffers, after which its report read
+-1146.5 ps setup (not traced), and after the repair, before its route,
++0.35 ps setup and +2.41 ps hold, with 1 pin over 304 ps (the stash clock
+gate, 520.2 ps) and 137 nets to route again. Its route was running when
+this was written.
+
+Lines from the two rounds::
+
+  ECO after repair, before route            (round 1)
+  worst slack max -61.13
+  worst slack min 2.31
+  ECO slew limit 304 ps on the design: worst slew 520.7 ps against 304.0 ps, slack -216.7 ps, 2 pins over
+  ECO before repair                         (round 2)
+  worst slack max -138.64
+  worst slack min 2.41
+  ECO after repair, before route            (round 2)
+  worst slack max 0.35
+  worst slack min 2.41
+  ECO slew limit 304 ps on the design: worst slew 520.2 ps against 304.0 ps, slack -216.2 ps, 1 pins over
+
+Not done
+--------
+
+* The second functional round and the shift round, the final stage, the
+  views and sign-off. The second round had started when this was written.
+* The page feed-through: the round's own hold buffers and slow-driver
+  buffer moved it out of its setup window again, by more than run 33's
+  miss, and the feed-through's buffer alone leaves 434.3 ps of slew at
+  ``page_out[28]``. Whether the second round, which reads this extraction,
+  brings it back was not known when this was written.
+* The two nets with shorts over ``g_index_buffer[1]`` were not traced.

@@ -27,22 +27,34 @@ answered as if it had been (bench runs `ring_access_resets`); ring idles travel 
 The repair stage on the routed database holds slew to 304 ps at both levels, the minimum length of
 `ring_rst_n` is 6 `ring_clk` cycles, the four-state reset check judges `ring_out` by that window, and flat
 timing counts the cluster's port budgets from the spine's registers. Both benches, coverage and mutants
-pass at commit 58c447d.
+pass at commit 58c447d. Since commits 27ef123, dc2c476 and f638b7a the repair stage also estimates the wires
+of the nets that it changes, which it had timed as no wire (the cause of lane run 33's setup miss), and
+since b8876e8 each round ends with a timing session on its own route, read as sign-off reads it.
 
 Lane run 33 is the layout of that RTL and flow, built from synthesis at the stage stamps of commit
 58c447d (run record *Lane run 33*), and signed off as SIGNOFF OPEN. The cluster on its views, run E15 (same
 stamps, run record *Cluster run E15*), was routed and in its repair stage when this was written, so it has
 no sign-off figure yet, and the two-level own checks have not run on the mended RTL. The cluster and
 two-level figures below are those of run E14 on the views of lane run 31 (stage stamps of commit e95294c),
-which predates the mends and holds for the RTL before them. Release 1.0 (commit
+which predates the mends and holds for the RTL before them. Lane run 34 runs the mended repair stage on
+run 33's routed database (run record *Lane run 34*): its first round reads -138.6 ps setup at SS and
++2.4 ps hold on its own route, again on the page feed-through, with 7 router violations left on two nets,
+and its second round was running when this was written, so it has no sign-off figure. E15 stopped in its
+repair stage and was not run again, since the lane's views will change. Release 1.0 (commit
 d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last release (run record *Release 1.0*).
 
+- Lane, run 34, the mended repair stage on run 33's routed database: the first of its three rounds puts two
+  `HB4xp67` hold buffers and a slow-driver buffer on the feed-through from `page_in[57]` (-138.6 ps at SS
+  on the round's route, TNS -0.288 ns; `page_out[46]` -41.8 ps, `page_out[28]` -12.5 ps with 434 ps of
+  slew at the register), and its last route session leaves 7 violations, shorts on M4 over the index
+  buffer `g_index_buffer[1]` on nets `u_back/_1100_` and `_1110_`. Its second round, on that extraction,
+  read +0.35 ps setup and +2.4 ps hold before its route.
 - Lane, run 33, the mended RTL (46,544 cells synthesized): sign-off gives SIGNOFF OPEN with 26 checks
   passing, among them equivalence, gate-level simulation, clocks (clock slew 34.8 ps at TT, port register
   skew 35.2 ps), routing, DRC, LVS, IR drop (0.43%) and hold in every mode (+1.6 ps at FF). Open: setup
   -109.2 ps at SS on 2 endpoints, the page feed-through `page_in[75]` to `page_out[75]`, through six delay
-  cells that the repair stage's second round placed 102 um of wire from their driver and timed on estimated
-  wires, and -9.1 ps from a merge buffer to the look-ahead compare's `order[0]` (an estimate); and 3 pins
+  cells that the repair stage's second round placed 102 um of wire from their driver and timed with no wire
+  on the nets that it had changed, and -9.1 ps from a merge buffer to the look-ahead compare's `order[0]` (an estimate); and 3 pins
   over 0.32 ns at every corner: the clock pin of stash entry 6's clock gate (0.526 ns at SS), which the
   tree builder's latency balancing hung with another gate 160 um away on one delay buffer, and two inputs
   on a slow-driver buffer's net that the repair stage placed beside one load and 145 um from the other
@@ -131,13 +143,15 @@ checks*).
 
 Each item names its best figure, what limits it, and the attempts made on it.
 
-- Cluster run E15 on lane run 33's views has not finished its repair stage: its sign-off, the cluster's
-  netlist checks, flat timing with the spine-register reference, the IR sum and the other two-level checks
-  are still to run on the mended RTL.
+- Lane run 34 has not finished its repair stage (second of three rounds running): its final database,
+  views and sign-off, the cluster on those views, and the cluster's sign-off, netlist checks, flat timing
+  with the spine-register reference, the IR sum and the other two-level checks are still to run on the
+  mended RTL and flow. Its first round did not meet setup on its own route (-138.6 ps, the page
+  feed-through) and left 7 router violations; the second reads that route.
 - Lane setup in run 33, -109.2 ps at SS on 2 endpoints (TNS -0.118 ns): `page_in[75]` to `page_out[75]`,
   the page feed-through, through six `HB1xp67` delay cells that the repair stage's second round placed
-  beside the register, 102 um of routed wire from the feed-through's `BUFx12f`; the round timed them on
-  estimated wires at +2.3 ps, and the path has +103.0 ps of hold at FF on the final lane. Then -9.1 ps from
+  beside the register, 102 um of routed wire from the feed-through's `BUFx12f`; the round timed them with
+  no wire on the nets that it had changed, at +2.3 ps, and the path has +103.0 ps of hold at FF on the final lane. Then -9.1 ps from
   the merge buffer `g_buffer[1].u_buffer_b` to `u_merge/order[0]` (an estimate). Each of the stage's
   functional rounds met setup before its route and missed by 80 to 110 ps after it, on the cells and nets
   that it had changed, so a fourth round of the same kind was not run. The cluster inherits the first path
