@@ -103,6 +103,14 @@ On its route the worst setup paths are the page feed-through again:
   drives 42.1 fF, 144.8 ps of wire delay and 434.3 ps of slew at the
   register.
 
+With a placement estimate of every net on the same database, the two
+paths read -104.6 ps and +89.7 ps: the estimate puts 33.8 fF on the net
+from ``page_out[28]``'s ``BUFx12f`` to its register, where the extraction
+has 42.1 fF and 144.8 ps of wire delay. The estimate that the repair now
+uses for the nets that it changes therefore still underrates the
+feed-through's long nets, by about 100 ps on that one; their routed layers
+were not read.
+
 These figures come from a timer session on the round's database and
 extraction with the functional constraints read as sign-off reads them. The
 round's own check session read the constraints without the sign-off mode,
