@@ -127,8 +127,10 @@ session above (-138.64 ps setup, +2.41 ps hold, TNS -0.288 ns). It swapped
 17 hold cells and took out 2 hold buffers, after which its report read
 -1146.5 ps setup (not traced), and after the repair, before its route,
 +0.35 ps setup and +2.41 ps hold, with 1 pin over 304 ps (the stash clock
-gate, 520.2 ps) and 137 nets to route again. Its route was running when
-this was written.
+gate, 520.2 ps) and 137 nets to route again. Its first route session
+ended after 48 minutes with 4 violations, again on ``u_back/_1100_`` and
+``u_back/_1110_``, which the round had not changed, and freed them for the
+next session, which was running when this was written.
 
 Lines from the two rounds::
 
