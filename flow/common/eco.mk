@@ -47,6 +47,6 @@ eco_commands = $(foreach i,$(shell seq $(words $($(1)_ECO_ROUNDS))),\
 
 # The stage's input files, besides the level's own
 ECO_FILES = flow/common/eco.mk flow/common/eco_parasitics.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
-    flow/common/eco_check.tcl \
+    flow/common/eco_check.tcl flow/common/eco_guides.tcl flow/common/eco_slew_place.tcl \
     flow/common/eco_report.tcl flow/common/scan_enable.tcl flow/common/hold_cells.tcl flow/common/hold_trim.tcl \
     flow/common/slew_drivers.tcl flow/common/buffer_loads.tcl

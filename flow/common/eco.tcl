@@ -119,6 +119,35 @@ if { !$shift } {
   report_state "after hold cell trim"
 }
 
+# Make a net again with its pins, name and signal type
+# Inside an incremental global route this is how the router learns that a
+# net is to be routed. Reconnecting one pin of a changed net, as this stage
+# did before, left the net's old guides in place: on lane run 34's first
+# round database all 157 nets that the repair had changed kept the guides
+# of their routes from before the repair, two of them ran over an index
+# buffer far from their new buffer's pin, and their detailed route left
+# shorts there in every session. Returns the new net.
+proc renew_net { block net } {
+  set name [$net getName]
+  set fresh [odb::dbNet_create $block ${name}_eco_copy]
+  $fresh setSigType [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" } {
+    $fresh setNonDefaultRule $rule
+  }
+  foreach term [$net getITerms] {
+    $term disconnect
+    $term connect $fresh
+  }
+  foreach term [$net getBTerms] {
+    $term disconnect
+    $term connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+  return $fresh
+}
+
 # Route the nets that took a removed buffer's loads
 # A load that was itself removed later is skipped, because that removal
 # recorded its own load. The merged nets are routed globally before the
@@ -130,16 +159,22 @@ if { !$shift } {
 remove_fillers
 if { [llength $::hold_trim_loads] > 0 } {
   global_route -start_incremental
+  set renewed {}
   foreach load $::hold_trim_loads {
     lassign $load inst_name pin_name
     set inst [$block findInst $inst_name]
     if { $inst eq "NULL" } {
       continue
     }
-    set term [$inst findITerm $pin_name]
-    set net [$term getNet]
-    $term disconnect
-    $term connect $net
+    set net [[$inst findITerm $pin_name] getNet]
+    if { $net eq "NULL" || [$net getName] in $renewed } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    lappend renewed [[renew_net $block $net] getName]
   }
   global_route -end_incremental -allow_congestion
 }
@@ -164,9 +199,13 @@ if { !$shift } {
 # paths through them. Placed after it, they left a trial of this stage with
 # hold at -68.4 ps in the report below, where hold repair had ended at
 # +2.3 ps.
+# Each buffer then moves along its wire (see eco_slew_place.tcl).
 if { !$shift } {
   source $::env(COMMON_FLOW)/slew_drivers.tcl
-  puts "ECO: [buffer_slow_drivers $::env(ECO_SLEW_BUFFER) eco_slew_$::env(ECO_ROUND)] buffers at slow drivers"
+  source $::env(COMMON_FLOW)/eco_slew_place.tcl
+  set slow [buffer_slow_drivers $::env(ECO_SLEW_BUFFER) eco_slew_$::env(ECO_ROUND)]
+  set moved [place_slow_driver_buffers eco_slew_$::env(ECO_ROUND) $slow]
+  puts "ECO: $slow buffers at slow drivers, $moved of them moved along their wires"
 }
 hold_repair -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
@@ -214,55 +253,51 @@ foreach net [$block getNets] {
 puts "ECO: [llength $locked] cells held, [llength $rerouted] nets to route again"
 
 # Route the changed nets globally and write the database for detailed routing
-# The incremental route takes a net as changed when a pin of it is
-# connected again, as for the trimmed loads above, but it knows only the
-# nets that were there when it started: in a trial of this stage the nets
-# that the repair had made before it started got no guide and were left
-# unrouted (FLW-0040). Each such net is therefore made again inside it,
-# with its pins moved over and its name kept. Overflow is allowed and left
-# to the detailed route: on lane run 29's second round database, a third
-# round's 59 nets stopped with GRT-0116 on one unit of overflow on M3 of
-# one tile.
+# Each changed or new net is made again inside the incremental route (see
+# renew_net above): the route knows only the nets that were there when it
+# started, and keeps the old guides of a net whose pin is only connected
+# again. Overflow is allowed and left to the detailed route: on lane run
+# 29's second round database, a third round's 59 nets stopped with GRT-0116
+# on one unit of overflow on M3 of one tile.
+set rerouted_names {}
 global_route -start_incremental
 foreach net $rerouted {
-  if { [dict exists $signatures [$net getName]] } {
-    set terms [$net getITerms]
-    if { [llength $terms] > 0 } {
-      set term [lindex $terms 0]
-      $term disconnect
-      $term connect $net
-    }
-    continue
-  }
-  set name [$net getName]
-  set fresh [odb::dbNet_create $block ${name}_eco_copy]
-  $fresh setSigType [$net getSigType]
-  foreach term [$net getITerms] {
-    $term disconnect
-    $term connect $fresh
-  }
-  foreach term [$net getBTerms] {
-    $term disconnect
-    $term connect $fresh
-  }
-  odb::dbNet_destroy $net
-  $fresh rename $name
+  lappend rerouted_names [[renew_net $block $net] getName]
+}
+set rerouted_set [dict create]
+foreach name $rerouted_names {
+  dict set rerouted_set $name 1
 }
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$::env(ECO_ROUND).rpt
 
-# Stop if a net to be routed has no guide
-# The detailed route leaves such a net unrouted and fails only at its end.
+# Stop if a net to be routed has a pin that no guide of it covers
+# The detailed route leaves a net without guides unrouted and fails only at
+# its end, and routes a pin outside its guides off them (see renew_net).
+# Each net made again here is checked pin by pin; any other net without a
+# wire must have guides.
+source $::env(COMMON_FLOW)/eco_guides.tcl
 set unguided {}
+foreach name $rerouted_names {
+  set net [$block findNet $name]
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [pins_outside_guides $net]] > 0 } {
+    lappend unguided $name
+  }
+}
 foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0 } {
+  if { [$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $rerouted_set [$net getName]] } {
     continue
   }
-  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 } {
     lappend unguided [$net getName]
   }
 }
 if { [llength $unguided] > 0 } {
-  utl::error FLW 60 "[llength $unguided] nets to be routed have no guide: [lrange $unguided 0 9]"
+  foreach name [lrange $unguided 0 19] {
+    puts "ECO: $name: pins outside its guides: [pins_outside_guides [$block findNet $name]]"
+  }
+  write_db $::env(RESULTS_DIR)/5_4_eco_unguided.odb
+  utl::error FLW 60 "[llength $unguided] nets to be routed have a pin outside their guides: [lrange $unguided 0 9]"
 }
+puts "ECO: [llength $rerouted_names] nets made again and routed globally, each pin under a guide"
 write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
