@@ -92,10 +92,14 @@ $(eval $(call flow_stage,lane,route,grt,$(lane_COMMON),$(lane_SETTINGS) $(lane_D
 lane_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=20 \
     ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L \
     ECO_HOLD_DELAY_CELL=HB1xp67_ASAP7_75t_L ECO_ROUTE_END_ITERATION=30
-# Two functional rounds, the second on the first's extracted route, and a
+# Two functional rounds, the second on the first's extracted route, a
 # round of hold repair in scan shift: no earlier stage of the lane repairs
-# shift hold on routed wires (run 28: -3.5 ps at sign-off into a scan input).
-lane_ECO_ROUNDS = func func shift
+# shift hold on routed wires (run 28: -3.5 ps at sign-off into a scan input),
+# and a last functional round on the shift round's route. Each functional
+# round times the nets that it changes on estimates, and its own route
+# moves them: in lane run 35 the second round met setup at +0.58 ps before
+# its route and left the merge unit's order[0] at -56.9 ps after it.
+lane_ECO_ROUNDS = func func shift func
 lane_eco_COMMANDS = $(call eco_commands,lane)
 $(eval $(call flow_stage,lane,eco,route,$(ECO_FILES) constraints/dict_lane/shift.sdc,$(lane_SETTINGS) \
     $(lane_ECO_SETTINGS) ECO_ROUNDS='$(lane_ECO_ROUNDS)',lane_eco_COMMANDS))

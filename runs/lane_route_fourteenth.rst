@@ -4,9 +4,10 @@ Lane run 34: the repair stage with estimated wires
 Run 34 runs the lane's repair stage again on the routed and filled database
 of lane run 33 (``5_3_fillcell.odb``; the stages before the repair stage
 keep run 33's stamps), at 8 threads, with the flow of commit f638b7a
-(commit b8876e8 changes only the round's check session). It was in its
-second round when this was written, so it has no final database, views or
-sign-off yet.
+(commit b8876e8 changes only the round's check session). It was stopped in
+the second session of its second round's detailed route, so it has no
+final database, views or sign-off. Lane run 35 (run record *Lane run 35*)
+runs the stage again with the causes below mended.
 
 Why the stage changed
 ---------------------
@@ -146,14 +147,36 @@ Lines from the two rounds::
   worst slack min 2.41
   ECO slew limit 304 ps on the design: worst slew 520.2 ps against 304.0 ps, slack -216.2 ps, 1 pins over
 
+Causes found after the run
+--------------------------
+
+* Stale guides. The stage reconnected one pin of each changed net inside
+  its incremental global route, so that the router would route it again.
+  On the first round's routed database all 157 changed nets that existed
+  before the repair still had the guides of their old routes, identical box
+  for box to those of run 33's route. ``u_back/_1100_`` and ``_1110_`` had
+  each taken a design-rule buffer (``wire15855``, ``wire15853``, BUFx6f)
+  at x = 51.5 um, while their guides ran from x = 0.5 um up to y = 190 um
+  and across the index buffer: the detailed route took the buffer's pin
+  off its guides and left shorts there in every session. A guide check
+  (``flow/common/eco_guides.tcl``, a pin more than one global-route cell
+  from every guide of its net) names 33 of the 281 changed or new nets on
+  that database, those two among them.
+* The slow-driver buffer beside a strong driver. ``eco_slew_r1_14``
+  stood beside the feed-through's ``BUFx12f`` (``wire3475``), so that a
+  weaker cell drove the whole 225 um wire to the ``page_out[57]``
+  register.
+* The hold buffers on that path. Hold repair began at -68.4 ps at FF on
+  ``page_out[57]``, where the report after the hold cell trim read hold no
+  worse than -5.5 ps, and put in the two ``HB4xp67`` cells. Between the
+  two, setup repair removed 8 buffers and the slow-driver buffers came in.
+  Run 35's first round, with that buffer moved half way along the wire,
+  begins its hold repair at the same -68.398 ps, so the slow-driver buffer
+  is not what moved the path; which buffers setup repair removed was not
+  read.
+
 Not done
 --------
 
 * The second functional round and the shift round, the final stage, the
-  views and sign-off. The second round had started when this was written.
-* The page feed-through: the round's own hold buffers and slow-driver
-  buffer moved it out of its setup window again, by more than run 33's
-  miss, and the feed-through's buffer alone leaves 434.3 ps of slew at
-  ``page_out[28]``. Whether the second round, which reads this extraction,
-  brings it back was not known when this was written.
-* The two nets with shorts over ``g_index_buffer[1]`` were not traced.
+  views and sign-off: the run was stopped and run 35 replaces it.
