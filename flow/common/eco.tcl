@@ -155,29 +155,31 @@ proc renew_net { block net } {
 # repair with RSZ-0074 on u_back/g_buffer[0].b_merge_write ("found route to
 # 1 pins, expected 7"), whose hold buffer had been taken out and whose loads
 # were joined inside the repair's own incremental session, so that the
-# repair's buffering read the net's route from before.
+# repair's buffering read the net's route from before. The incremental
+# route is opened and closed with no such net as well, since the setup
+# repair's rebuffering reads the global router's grid: lane run 35's fourth
+# round, which took out no hold buffer, stopped there with signal 11 in
+# GlobalRouter::getPinGridPositions.
 remove_fillers
-if { [llength $::hold_trim_loads] > 0 } {
-  global_route -start_incremental
-  set renewed {}
-  foreach load $::hold_trim_loads {
-    lassign $load inst_name pin_name
-    set inst [$block findInst $inst_name]
-    if { $inst eq "NULL" } {
-      continue
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    if { $net eq "NULL" || [$net getName] in $renewed } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    lappend renewed [[renew_net $block $net] getName]
+global_route -start_incremental
+set renewed {}
+foreach load $::hold_trim_loads {
+  lassign $load inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    continue
   }
-  global_route -end_incremental -allow_congestion
+  set net [[$inst findITerm $pin_name] getNet]
+  if { $net eq "NULL" || [$net getName] in $renewed } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  lappend renewed [[renew_net $block $net] getName]
 }
+global_route -end_incremental -allow_congestion
 
 # Repair design rules, setup and hold
 # The repair runs outside an incremental global route, which is opened
