@@ -123,5 +123,56 @@ gate's clock pin (526.3 ps), ``page_out[37]``'s D pin (317.5 ps) and
 The stage's rounds were then made four, with a last functional round after
 the shift round (``lane_ECO_ROUNDS`` in the Makefile), so that the merge
 unit's paths are repaired on the second round's route. The third round (scan
-shift) was running when the change was made, and the fourth was added to
-the three rounds already run, at the same flow files.
+shift) was running when the change was made, and the fourth was run after
+it on the same flow files, through the stage's make target with its
+commands given for the fourth round alone; the stage's stamp is that of
+four rounds.
+
+Third round (scan shift)
+------------------------
+
+Hold in scan shift read +5.53 ps at FF before repair, over the stage's
+5 ps margin, so the round changed no net; its one route session ended with
+no violation.
+
+Fourth round
+------------
+
+The fourth round's first session stopped in setup repair with signal 11 in
+``GlobalRouter::getPinGridPositions``, called by the rebuffering: the round
+had no trimmed hold buffer, so the incremental global route that the trim
+opens was skipped, and the router's grid was never read. Commit f007912
+opens and closes that route in every round; the earlier rounds had trimmed
+loads (the first and second) or repair no setup (the third), so they ran as
+with that commit. The round then ran again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Point (report)
+     - Setup (ps)
+     - Hold (ps)
+     - Note
+   * - before repair (second round's route)
+     - -56.9
+     - +3.54
+     - TNS -0.079 ns
+   * - after repair, before route
+     - -5.07
+     - +3.54
+     - 35 cells resized (30 by threshold voltage), 19 pin swaps, 2
+       slow-driver buffers, 2 hold buffers; 115 nets made again
+   * - on its own route (round's check session)
+     - -45.0
+     - +4.60
+     - TNS -0.152 ns; 1 pin over 304 ps (the stash clock gate, 526.1 ps)
+
+Its one route session ended with no violation. On its route the worst
+endpoints are the merge unit's ``order[4]`` (-45.0 ps), ``order[1]``
+(-40.9 ps) and ``order[0]`` (-25.2 ps), and ``page_out[37]`` (-33.7 ps).
+The round changed only cells on those paths and made their nets again, so
+the 40 ps between its estimate and its route lies on nets that it had
+rerouted. A threshold-voltage swap keeps a cell's footprint and pin shapes
+(the kit's L and SL views of AO21x1 have the same size and rectangles; the
+other cells were not compared), yet the stage routes its nets again.
