@@ -70,7 +70,8 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 31   merge, leaves, pocket    routed, GDS, sign-off     -13.8   -29     1.8    0         0    8,042      52.9 %       lane_route_eleventh
 32a  bus-bit slew buffers     detailed route            -131.3  -1.2e4  -35.8  0         0                            lane_route_twelfth
 33   ring and flag mends      routed, GDS, sign-off     -109.2  -118    1.6    0         0    8,029      52.8 %       lane_route_thirteenth
-34   repair on estimates      in repair round 2         -138.6  -288    2.4              7                            lane_route_fourteenth
+34   repair on estimates      stopped, repair round 2   -138.6  -288    2.4              7                            lane_route_fourteenth
+35   repair on new guides     routed, GDS, sign-off     -45.0   -152    5.3    0         0    8,031      52.8 %       lane_route_fifteenth
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
@@ -103,7 +104,9 @@ parasitics and the flow's written constraints, and its DRC column is the
 detailed router's final count. Run 33's figures are sign-off's, and its DRC column is the
 detailed router's final count. Run 34's are its first repair round's on
 that round's own route and extraction, read with the sign-off constraints,
-and its DRC column is that round's last route session's count.
+and its DRC column is that round's last route session's count. Run 35's
+figures are sign-off's, and its DRC column is the detailed router's final
+count.
 
 No stage up to placement draws random numbers: the pins and macros are
 placed by script, and global placement, repair and legalization are

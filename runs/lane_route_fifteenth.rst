@@ -176,3 +176,60 @@ the 40 ps between its estimate and its route lies on nets that it had
 rerouted. A threshold-voltage swap keeps a cell's footprint and pin shapes
 (the kit's L and SL views of AO21x1 have the same size and rectangles; the
 other cells were not compared), yet the stage routes its nets again.
+
+Final stage, views and sign-off
+-------------------------------
+
+``make lane-views`` then wrote the final database, GDS and views at three
+corners, and ``make signoff-lane`` (signoff 1.6d) gives SIGNOFF OPEN with 26
+checks passing; open are slack, electrical and record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Figure
+     - Run 35
+     - Run 33
+   * - setup at SS (functional)
+     - -45.0 ps on 6 endpoints, TNS -0.152 ns
+     - -109.2 ps on 2, TNS -0.118 ns
+   * - hold at FF (functional and shift)
+     - +5.3 ps
+     - +1.6 ps
+   * - pins over 0.32 ns
+     - 1 at every corner (the stash clock gate, 0.526 ns at SS)
+     - 3
+   * - clock slew at TT, port register skew at SS
+     - 34.5 ps, 35.1 ps
+     - 34.8 ps, 35.2 ps
+   * - utilization, IR drop
+     - 52.8%, 0.43% (estimate)
+     - 52.8%, 0.43%
+   * - routing, DRC, LVS, equivalence, gate-level simulation
+     - pass
+     - pass
+
+The setup misses at SS, from the sign-off report: ``u_merge/order[4]``
+-45.0 ps and ``order[1]`` -40.9 ps from ``u_merge/pass_index[0]``,
+``page_in[37]`` to ``page_out[37]`` -33.4 ps, ``order[0]`` -25.2 ps from
+the merge buffer ``g_buffer[1].u_buffer_b`` (through an SRAM's
+typical-only view, an estimate) and ``order[3]`` -4.4 ps; the sixth was
+not read. The two data pins over the limit in run 33, on a slow-driver
+buffer's net, are gone.
+
+Not done
+--------
+
+* Setup at SS is not met, and not back at lane run 31's -13.8 ps. Each
+  functional round met setup, or came within 5.1 ps, on estimated wires
+  and missed by 40 to 91 ps on its own route, on nets that it had made
+  again; the page feed-through's first half ran 119 um apart on about
+  200 um of the estimate's capacitance. Not tried: keeping the wires of a
+  cell whose swap leaves its pins in place, and timing the nets that a
+  round makes again on their global route before the detailed route.
+* The DRT-1231 stops on unchanged scan enable pins cost one or two
+  sessions of about 14 minutes in each of the first, second and fourth
+  rounds, on the same three pins.
+* The cluster on this run's views, its sign-off and the two-level checks
+  had not run when this was written.

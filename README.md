@@ -9,7 +9,7 @@ the sorted dictionary, the rows' sorted IDs and a status word. Each lane holds t
 
 ![Routed lane](doc/images/lane_routed.png)
 
-Routed lane run 33, drawn by `make lane-routed-picture` at commit 8fd4690: macros in blue, standard-cell rows in sand (khaki where logic is dense), and M4 and M5 signal wiring in orange and purple, shaded by density.
+Routed lane run 35, drawn by `make lane-routed-picture` at the stage stamps of commit f007912: macros in blue, standard-cell rows in sand (khaki where logic is dense), and M4 and M5 signal wiring in orange and purple, shaded by density.
 
 The design is described in the *Maxixe-DICT specification* ([doc/specification.rst](doc/specification.rst)), its ports
 and registers in *Maxixe-DICT interface* ([doc/interface.rst](doc/interface.rst)), the review of the plan in
@@ -27,39 +27,32 @@ answered as if it had been (bench runs `ring_access_resets`); ring idles travel 
 The repair stage on the routed database holds slew to 304 ps at both levels, the minimum length of
 `ring_rst_n` is 6 `ring_clk` cycles, the four-state reset check judges `ring_out` by that window, and flat
 timing counts the cluster's port budgets from the spine's registers. Both benches, coverage and mutants
-pass at commit 58c447d. Since commits 27ef123, dc2c476 and f638b7a the repair stage also estimates the wires
-of the nets that it changes, which it had timed as no wire (the cause of lane run 33's setup miss), and
-since b8876e8 each round ends with a timing session on its own route, read as sign-off reads it.
+pass at commit 58c447d. The repair stage on the routed database estimates the wires of the nets that it
+changes (commits 27ef123 to f638b7a), ends each round with a timing session on its own route (b8876e8),
+makes every net that it changes again inside its incremental global route, so that the net gets new guides,
+and stops when a pin lies off its net's guides (da975d4); it moves each slow-driver buffer along its wire
+(da975d4), opens the incremental route in every round (f007912), and runs four rounds on the lane, the
+last a functional round after the shift round (fabc63c).
 
-Lane run 33 is the layout of that RTL and flow, built from synthesis at the stage stamps of commit
-58c447d (run record *Lane run 33*), and signed off as SIGNOFF OPEN. The cluster on its views, run E15 (same
-stamps, run record *Cluster run E15*), was routed and in its repair stage when this was written, so it has
-no sign-off figure yet, and the two-level own checks have not run on the mended RTL. The cluster and
-two-level figures below are those of run E14 on the views of lane run 31 (stage stamps of commit e95294c),
-which predates the mends and holds for the RTL before them. Lane run 34 runs the mended repair stage on
-run 33's routed database (run record *Lane run 34*): its first round reads -138.6 ps setup at SS and
-+2.4 ps hold on its own route, again on the page feed-through, with 7 router violations left on two nets,
-and its second round was running when this was written, so it has no sign-off figure. E15 stopped in its
-repair stage and was not run again, since the lane's views will change. Release 1.0 (commit
-d63862c, tag `v1.0`, lane run 25 and cluster run E9) is the last release (run record *Release 1.0*).
+Lane run 35 is the layout of that RTL and flow: lane run 33's routed database (built from synthesis at the
+stage stamps of commit 58c447d, run record *Lane run 33*) through the repair stage of commit f007912 (run
+record *Lane run 35*), signed off as SIGNOFF OPEN. The cluster on its views was in its build when this was
+written, so the cluster has no figure on the mended RTL yet (run E15, on lane run 33's views, stopped in its
+repair stage), and the two-level own checks have not run on it. The cluster and two-level figures below
+are those of run E14 on the views of lane run 31 (stage stamps of commit e95294c), which predates the mends
+and holds for the RTL before them. Release 1.0 (commit d63862c, tag `v1.0`, lane run 25 and cluster run E9)
+is the last release (run record *Release 1.0*).
 
-- Lane, run 34, the mended repair stage on run 33's routed database: the first of its three rounds puts two
-  `HB4xp67` hold buffers and a slow-driver buffer on the feed-through from `page_in[57]` (-138.6 ps at SS
-  on the round's route, TNS -0.288 ns; `page_out[46]` -41.8 ps, `page_out[28]` -12.5 ps with 434 ps of
-  slew at the register), and its last route session leaves 7 violations, shorts on M4 over the index
-  buffer `g_index_buffer[1]` on nets `u_back/_1100_` and `_1110_`. Its second round, on that extraction,
-  read +0.35 ps setup and +2.4 ps hold before its route.
-- Lane, run 33, the mended RTL (46,544 cells synthesized): sign-off gives SIGNOFF OPEN with 26 checks
-  passing, among them equivalence, gate-level simulation, clocks (clock slew 34.8 ps at TT, port register
-  skew 35.2 ps), routing, DRC, LVS, IR drop (0.43%) and hold in every mode (+1.6 ps at FF). Open: setup
-  -109.2 ps at SS on 2 endpoints, the page feed-through `page_in[75]` to `page_out[75]`, through six delay
-  cells that the repair stage's second round placed 102 um of wire from their driver and timed with no wire
-  on the nets that it had changed, and -9.1 ps from a merge buffer to the look-ahead compare's `order[0]` (an estimate); and 3 pins
-  over 0.32 ns at every corner: the clock pin of stash entry 6's clock gate (0.526 ns at SS), which the
-  tree builder's latency balancing hung with another gate 160 um away on one delay buffer, and two inputs
-  on a slow-driver buffer's net that the repair stage placed beside one load and 145 um from the other
-  three. Each repair round met setup, hold and the stage's slew limit before its route and missed by 80 to
-  110 ps after it (run record *Lane run 33*).
+- Lane, run 35, the mended RTL (46,544 cells synthesized): sign-off gives SIGNOFF OPEN with 26 checks
+  passing, among them equivalence, gate-level simulation, clocks (clock slew 34.5 ps at TT, port register
+  skew 35.1 ps), routing, DRC, LVS, IR drop (0.43%) and hold in every mode (+5.3 ps at FF). Open: setup
+  -45.0 ps at SS on 6 endpoints (TNS -0.152 ns), the merge unit's `order[4]`, `order[1]`, `order[0]` and
+  `order[3]` and the page feed-through `page_in[37]` to `page_out[37]` (-33.4 ps); the stage's last round
+  timed these paths within 5.1 ps on estimated wires and its own route of the nets that it had made again
+  moved them by about 40 ps. And one pin over 0.32 ns at every corner, the clock pin of stash entry 6's
+  clock gate (0.526 ns at SS). The lane's scan shift, four-state reset and SRAM pin pad checks pass on it.
+  Lane run 33 on the same database before the stage's mends missed setup by 109.2 ps, and lane run 34 was
+  stopped in its second round (run record *Lane run 34*).
 - Lane, run 31, on the RTL before the mends: the look-ahead merge unit, the tree stage's SRAM clock leaves, the cells of the pocket east
   of the remap macro moved west after global placement, and the repair stage in three rounds, of which the
   later two size and swap cells only. Sign-off gives SIGNOFF OPEN with 26 checks passing: clocks,
@@ -96,19 +89,19 @@ review or a failing test, cited in its commit message. Coverage runs in CI from 
 |---|---|
 | Specification, interface, review table, lane budgets | written (`doc/`); outlines at RTL freeze derived in the specification |
 | Reference model and generated cases | done, 38 model tests pass |
-| RTL of lane and spine, `NET_WIDTH` = 2 | complete, frozen at 63f5b14; the lane's merge unit changed since to a look-ahead compare (run record *Lane run 30*, routed in lane run 31), and three mends followed, each for a bench test that failed (commits 2684a88, 67d4fda and b3d2a48, laid out in lane run 33) |
-| Lane and cluster benches, coverage, mutants | pass on the RTL at commit 58c447d (lane 28 of 30 and 18 of 20 mutants caught, cluster 27 and 18); gate-level simulation and equivalence pass on lane run 33's final netlist; cluster run E14 (RTL before the mends) |
+| RTL of lane and spine, `NET_WIDTH` = 2 | complete, frozen at 63f5b14; the lane's merge unit changed since to a look-ahead compare (run record *Lane run 30*, routed in lane run 31), and three mends followed, each for a bench test that failed (commits 2684a88, 67d4fda and b3d2a48, laid out in lane runs 33 and 35) |
+| Lane and cluster benches, coverage, mutants | pass on the RTL at commit 58c447d (lane 28 of 30 and 18 of 20 mutants caught, cluster 27 and 18); gate-level simulation and equivalence pass on lane run 35's final netlist; cluster run E14 (RTL before the mends) |
 | Constraints by mode (`func`, `shift`) at both levels | written; `signoff run --early` passes at both levels |
-| Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of lane run 33's final netlist and of cluster run E14's |
-| Lane clock trees | built; SRAM clock pins hung on the register tree ahead of its mean; ring tree delayed to the core tree's mean for shift mode; leaf buffers and clock pins brought together; SRAM clock buffers on leaves of their own (run 31); clock slew and port register skew met (runs 28, 29 and 31); met in run 33 too (34.8 ps and 35.2 ps), where the tree builder's latency balancing put two clock gates 160 um apart on one delay buffer, and one gate's clock pin reads 0.526 ns at SS, a sign-off electrical miss |
-| Lane routing | run 33: no global-route overflow, no router violation after the repair stage's three rounds, DRC clean, no M4.W.3 pad with or without the SRAM pins, GDS and views at three corners (run 31 the same) |
+| Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of lane run 35's final netlist and of cluster run E14's |
+| Lane clock trees | built; SRAM clock pins hung on the register tree ahead of its mean; ring tree delayed to the core tree's mean for shift mode; leaf buffers and clock pins brought together; SRAM clock buffers on leaves of their own (run 31); clock slew and port register skew met (runs 28, 29 and 31); met in runs 33 and 35 too (run 35: 34.5 ps and 35.1 ps), where the tree builder's latency balancing put two clock gates 160 um apart on one delay buffer, and one gate's clock pin reads 0.526 ns at SS, a sign-off electrical miss |
+| Lane routing | run 35: no global-route overflow, no router violation after the repair stage's four rounds, DRC clean, no M4.W.3 pad with or without the SRAM pins, GDS and views at three corners (run 31 the same) |
 | Cluster clock trees and routing | run E14: trunk on M6 and M7 with its wide segments drawn as shapes, leaves and repeaters for far clock pins hung at their old leaf's depth, repair on the routed database with its open-net check, no router violation, DRC clean, GDS merged with the lane's; clock slew and port register skew met, setup open |
-| Full `signoff run` | lane run 33 SIGNOFF OPEN (26 passed; run 31 OPEN, 26 passed) and cluster run E14 SIGNOFF FAIL (25 passed; the clocks' stale pending row, removed since; E13 FAIL, 25 passed); release 1.0: lane run 25 OPEN, cluster run E9 FAIL |
-| Own checks on final netlists | lane run 33: scan shift, four-state reset and SRAM pin pads pass; lane run 31 and E14: scan shift, four-state reset, latency, outline, SLVT share, SRAM pin pads, IR sum and flat hold pass, flat setup fails |
+| Full `signoff run` | lane run 35 SIGNOFF OPEN (26 passed; runs 31 and 33 OPEN, 26 passed) and cluster run E14 SIGNOFF FAIL (25 passed; the clocks' stale pending row, removed since; E13 FAIL, 25 passed); release 1.0: lane run 25 OPEN, cluster run E9 FAIL |
+| Own checks on final netlists | lane run 35: scan shift, four-state reset and SRAM pin pads pass; lane run 31 and E14: scan shift, four-state reset, latency, outline, SLVT share, SRAM pin pads, IR sum and flat hold pass, flat setup fails |
 
 ## Targets and measured results
 
-Lane figures come from lane run 33 (the mended RTL, stage stamps of commit 58c447d) with its sign-off run
+Lane figures come from lane run 35 (the mended RTL, stage stamps of commit f007912) with its sign-off run
 and the lane's own checks. Cluster and two-level figures come from cluster run E14 on the views of lane run
 31, both built at the stage stamps of commit e95294c on the RTL before the mends, with their sign-off runs
 and the own checks. A row that names another run gives that run's figure. Sign-off figures use extracted parasitics and the kit's typical-only SRAM views with a 10%
@@ -119,21 +112,21 @@ derate, so every timing and power figure that passes through an SRAM is an estim
 | Full stripe, 4,096 rows, 256 distinct | at most 10,500 cycles | lane 10,298, cluster 10,306 (far pair) | lane and cluster bench `workload` |
 | Result rate, three or more lanes streaming | at least 1.4 results per cycle | three lanes 1.633, eight lanes 1.527 | cluster bench `three_lanes`, `eight_lanes` at commit 348d0c7 (every pair through a station; 1.679 and 1.610 before, run record *Cluster result rate*) |
 | `NET_WIDTH` nearest 25,000 lane cells | 2, 4 or 8 | 2 (45,201 cells; 49,408 at 4, 55,905 at 8) | run record *Lane sort network width* |
-| Lane cells | ceiling 50,000 (synthesized) | 46,544 synthesized | lane run 33, sign-off |
+| Lane cells | ceiling 50,000 (synthesized) | 46,544 synthesized | lane run 35, sign-off |
 | Spine cells | ceiling 30,000 | 20,961 synthesized | cluster run E14, sign-off |
-| Lane outline | 35,510 to 36,230 um2 | 35,869 um2 (154.656 x 231.930 um), utilization 52.8% (sign-off; 52.9% in run 31, `make outline`) | lane run 33 |
+| Lane outline | 35,510 to 36,230 um2 | 35,869 um2 (154.656 x 231.930 um), utilization 52.8% (sign-off; 52.9% in run 31, `make outline`) | lane run 35 |
 | Cluster channels | at most 12 um | 9.990 um, columns mirrored (`make outline` passes) | cluster run E14 |
-| Lane setup at SS, hold at FF | 0 | -109.2 ps at SS on 2 endpoints (the page feed-through's `page_in[75]`, and `u_merge/order[0]` at -9.1 ps), hold +1.6 ps at FF, shift mode met (sign-off); run 31 -13.8 ps and +1.8 ps | lane run 33 |
+| Lane setup at SS, hold at FF | 0 | -45.0 ps at SS on 6 endpoints (the merge unit's `order[4]`, and the page feed-through's `page_in[37]` at -33.4 ps), hold +5.3 ps at FF, shift mode met (sign-off); run 33 -109.2 ps, run 31 -13.8 ps | lane run 35 |
 | Cluster setup and hold | 0 | -13.8 ps at SS on 9 endpoints, hold met (+8.0 ps at FF) (sign-off) | cluster run E14 |
-| Clock slew at TT, port register skew on `clk` at SS | 60 ps, 47.2 ps | lane 34.8 ps and 35.2 ps, cluster 40.0 ps and 33.6 ps (sign-off) | lane run 33, cluster run E14 |
+| Clock slew at TT, port register skew on `clk` at SS | 60 ps, 47.2 ps | lane 34.5 ps and 35.1 ps, cluster 40.0 ps and 33.6 ps (sign-off) | lane run 35, cluster run E14 |
 | Flat timing with parasitics | met | setup -26.8 ps at SS (`page_out` registers of lanes 3 and 7), hold +1.1 ps at FF (`make flat-timing` fails, estimate) | E14 with lane run 31 |
-| Routing | no violation | lane and cluster 0 router violations, DRC decks clean at both levels | lane run 33, cluster run E14 |
-| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 0.43% (run 33; 0.63% in run 31), cluster 1.79% on the worst rail; sum 2.42% with lane run 31 (`make ir-sum` passes) (sign-off, estimates) | lane run 33, cluster run E14 |
+| Routing | no violation | lane and cluster 0 router violations, DRC decks clean at both levels | lane run 35, cluster run E14 |
+| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 0.43% (run 35; 0.63% in run 31), cluster 1.79% on the worst rail; sum 2.42% with lane run 31 (`make ir-sum` passes) (sign-off, estimates) | lane run 35, cluster run E14 |
 | SLVT share | at most 35% | lane 14.6%, spine 11.5%, cluster with lanes 14.4% (`make slvt-share`) | lane run 31, cluster run E14 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 27 and 18 | sign-off of lane run 33 and cluster run E14 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 27 and 18 | sign-off of lane run 35 and cluster run E14 |
 | Latency, strings in, results out, page bus | 6, 6 and 7 cycles, halves equal | strings 4, results 3, page bus 4 in each half | `make latency-cluster` on E14 with lane run 31 |
-| Scan chains | every chain shifts | 2 of 2 lane chains (run 33, longest 9,985 flops) and 18 of 18 cluster chains (E14, longest 9,985) pass | `make scan-shift-lane` on lane run 33, `make scan-shift-cluster` on E14 |
-| Reset, no control output unknown | none unknown | lane: none unknown (run 33); cluster: none unknown with `ring_rst_n` at 4 cycles and `ring_out` judged from the design's own delay (the check before its change) | `make reset-x-lane` on lane run 33, `make reset-x-cluster` on E14 |
+| Scan chains | every chain shifts | 2 of 2 lane chains (run 35, longest 9,985 flops) and 18 of 18 cluster chains (E14, longest 9,985) pass | `make scan-shift-lane` on lane run 35, `make scan-shift-cluster` on E14 |
+| Reset, no control output unknown | none unknown | lane: none unknown (run 35); cluster: none unknown with `ring_rst_n` at 4 cycles and `ring_out` judged from the design's own delay (the check before its change) | `make reset-x-lane` on lane run 35, `make reset-x-cluster` on E14 |
 
 The netlist simulations are zero-delay with a 10 ps clock-to-output in the run-time flop and SRAM models.
 Without it the spine's deep clock tree raced the lanes' port registers (run record *First runs of the own
@@ -143,28 +136,29 @@ checks*).
 
 Each item names its best figure, what limits it, and the attempts made on it.
 
-- Lane run 34 has not finished its repair stage (second of three rounds running): its final database,
-  views and sign-off, the cluster on those views, and the cluster's sign-off, netlist checks, flat timing
-  with the spine-register reference, the IR sum and the other two-level checks are still to run on the
-  mended RTL and flow. Its first round did not meet setup on its own route (-138.6 ps, the page
-  feed-through) and left 7 router violations; the second reads that route.
-- Lane setup in run 33, -109.2 ps at SS on 2 endpoints (TNS -0.118 ns): `page_in[75]` to `page_out[75]`,
-  the page feed-through, through six `HB1xp67` delay cells that the repair stage's second round placed
-  beside the register, 102 um of routed wire from the feed-through's `BUFx12f`; the round timed them with
-  no wire on the nets that it had changed, at +2.3 ps, and the path has +103.0 ps of hold at FF on the final lane. Then -9.1 ps from
-  the merge buffer `g_buffer[1].u_buffer_b` to `u_merge/order[0]` (an estimate). Each of the stage's
-  functional rounds met setup before its route and missed by 80 to 110 ps after it, on the cells and nets
-  that it had changed, so a fourth round of the same kind was not run. The cluster inherits the first path
-  through the lane's view (E15, -88.7 ps at `page_in[75]` of lanes 3 and 7).
-- Lane slew in run 33, 3 pins over 0.32 ns at every corner: `u_front/u_stash/g_entry[6].u_gate.u_icg/CLK`
-  (0.526 ns at SS, 0.519 ns at TT), which the tree builder's latency balancing hung with
+- The cluster on the views of lane run 35 was in its build when this was written: its sign-off, netlist
+  checks, flat timing with the spine-register reference, the IR sum and the other two-level checks are still
+  to run on the mended RTL and flow.
+- Lane setup in run 35, -45.0 ps at SS on 6 endpoints (TNS -0.152 ns): the merge unit's `u_merge/order[4]`
+  (-45.0 ps) and `order[1]` (-40.9 ps) from `u_merge/pass_index[0]`, the page feed-through `page_in[37]` to
+  `page_out[37]` (-33.4 ps), `order[0]` from the merge buffer `g_buffer[1].u_buffer_b` (-25.2 ps, an
+  estimate on the SRAM's typical-only view) and `order[3]` (-4.4 ps). Each of the repair stage's functional
+  rounds met setup, or came within 5.1 ps, on estimated wires and missed by 40 to 91 ps on its own route,
+  on the nets that it had made again: the first round left the page feed-through at -89.3 ps, the second
+  mended it and left `order[0]` at -56.9 ps, and the fourth brought that to -25.2 ps and left `order[4]`
+  at -45.0 ps. Where the first round's route of a feed-through's first half ran between cells 119 um apart,
+  it held about 200 um of the estimate's capacitance. Not tried: keeping the wires of a cell whose swap
+  leaves its pins in place (a threshold-voltage swap), and timing the nets that a round makes again on
+  their global route before the detailed route. Lane run 33, before these mends of the stage, missed by
+  109.2 ps on the page feed-through, through delay cells that its second round had timed with no wire
+  (run records *Lane run 33* and *Lane run 34*).
+- Lane slew in run 35, 1 pin over 0.32 ns at every corner: `u_front/u_stash/g_entry[6].u_gate.u_icg/CLK`
+  (0.526 ns at SS, 0.520 ns at TT), which the tree builder's latency balancing hung with
   `u_back/u_sort_network/u_hold_gate.u_icg`, 160 um away, on one delay buffer (`delaybuf_4_clk`, 349 um of
   wire); the tree stage's leaf step moves only `clkbuf` leaves and flop clock pins, and the repair stage does
   not buffer clock nets, so the fix belongs in the tree stage and needs the lane rebuilt from its tree (not
-  attempted). And `u_back/_4439_/A1` and `u_back/_5632_/A1` (0.423 ns at SS), on the net of the repair
-  stage's slow-driver buffer `eco_slew_r2_0`, placed beside one load and 135 to 145 um from the other three.
-  Sign-off's clock check passes (34.8 ps at TT on register clock pins), since the gate's own clock output is
-  fast.
+  attempted). Sign-off's clock check passes (34.5 ps at TT on register clock pins), since the gate's own
+  clock output is fast. Run 33's two data pins over the limit, on a slow-driver buffer's net, are gone.
 - Lane setup, -13.8 ps at SS on 3 endpoints (run 31, on the RTL before the mends, TNS -0.03 ns): the page feed-through from `page_in[56]`
   to `page_out[56]`, 230 um from the north pin to the south register; then `u_merge/out_last` into the merge
   buffer `g_buffer[0].u_buffer_b` (-10.2 ps, an estimate on the SRAM's typical-only view), whose address
@@ -187,24 +181,24 @@ Each item names its best figure, what limits it, and the attempts made on it.
   every bus bit. The head takes the net from the timer's object and keeps loads within 10 um on the driver;
   a first repair round with it on run 31's routed database left one pin over the limit (0.327 ns) where
   run 31's left 44, and build 32a's global-route repair buffered the two worst bits (run record *Lane build
-  32a*). Lane run 33 has it, and none of those nine bus bits is over the limit there; its two data pins over
-  it are on another net (above).
-- Lane hold is met in every mode and corner (run 33, +1.6 ps at FF; run 31, +1.8 ps): the repair stage
+  32a*). Lane runs 33 and 35 have it, and none of those nine bus bits is over the limit there.
+- Lane hold is met in every mode and corner (run 35, +5.3 ps at FF; run 33, +1.6 ps): the repair stage
   reads the source constraints on its extraction, as sign-off does.
-- Lane clocks are met: port register skew 35.2 ps at SS and clock slew 34.8 ps at TT (run 33; run 31 27.9 ps
+- Lane clocks are met: port register skew 35.1 ps at SS and clock slew 34.5 ps at TT (run 35; run 31 27.9 ps
   and 27.1 ps).
 - The repair stage's detailed route sessions stop with DRT-1231 on the scan enable pins of three unchanged
   flops in every round of run 31, one pin a session, and free that pin's net for the next session; each
-  session takes about five minutes on the lane. In run 33, two sessions of round 1 and one of round 2
-  stopped so. The cluster's E14 stopped once the same way, on
+  session takes about five minutes on the lane. In run 35 such a stop costs about 14 minutes: the first
+  round stopped twice and the second once, on the same pins as run 34. The cluster's E14 stopped once the same way, on
   `u_collector/g_entry[0].stored[77]`, and its sessions take about 35 minutes each.
 - Repair rounds: run 31's second round stopped with RSZ-0074 on a net that had taken a removed hold buffer's
   loads, so later rounds sized and swapped cells only. The head routes such nets in an incremental route of
   their own before the repair, and every round repairs in full; on run 31's first-round database a second
-  round then ran through without a stop (run record *Lane build 32a*), and run 33's three rounds ran
-  through. The cluster's stage still runs one
-  round: its second round in E13 stopped with RSZ-0074 in hold repair on a net whose guides reached one of
-  its two pins, which this change may not cover.
+  round then ran through without a stop (run record *Lane build 32a*), and run 35's four rounds ran
+  through. Until commit da975d4 a changed net kept its old guides, since reconnecting one of its pins did
+  not make the incremental route route it again; every changed net is now made again inside that route.
+  The cluster's stage still runs one round: its second round in E13 stopped with RSZ-0074 in hold repair on
+  a net whose guides reached one of its two pins, which may have been that stale-guide fault; not tried.
 - Cluster setup, -13.8 ps at SS on 9 endpoints (E14, TNS -0.08 ns; E13 -12.0 ps on 14): the collector path
   from station 0's `control_out[5]` to `bank_owner[4]`. Station 0's registers are clocked on row 0's tree
   (0.822 ns at the pin) and the bank registers on the spine's tree (0.690 ns), each balanced to its own
