@@ -187,6 +187,7 @@ E13   views of lane run 29    routed, GDS, sign-off       -12.0   -105      7.2 
 E14a  lone pins, page_in      global route, repaired      5.2     0         8.0    0                         cluster_leaf_ports
 E14   views of lane run 31    routed, GDS, sign-off       -13.8   -76       8.0    0         0    5,145      cluster_route_eighth
 E15   views of lane run 33    repair stage, stopped       -88.7   -177      8.0    0                         cluster_route_ninth
+E16   views of lane run 35    detailed route, running     -18.7   -37       8.0    0                         cluster_route_tenth
 ====  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
 E4's figures are the tree stage's own. E6's come from a timing run on
@@ -197,7 +198,7 @@ final views of lane run 24, with 67 clock nets short of parasitics. E9a's
 come from a timing run on its repaired global route, on the final
 database of lane run 24 as its view and with 4 threads, so they are
 estimates. E14a's come from its global-route repair on lane run 29, with
-global-route parasitics, so they are estimates. E14's are sign-off's on the final views of lane run 31. E15's come from its global-route repair on the final views of lane run 33, with global-route parasitics, so they are estimates; its misses are the lane's own, through the view. E9's are sign-off's on the final views of lane run 25, and E10's and E11's on those of lane runs 26 and 27; E11's DRC column counts the M4.W.3 markers in the windows that its sign-off drew.
+global-route parasitics, so they are estimates. E14's are sign-off's on the final views of lane run 31. E15's come from its global-route repair on the final views of lane run 33, with global-route parasitics, so they are estimates; its misses are the lane's own, through the view. E16's are the same kind of figures on the final views of lane run 35. E9's are sign-off's on the final views of lane run 25, and E10's and E11's on those of lane runs 26 and 27; E11's DRC column counts the M4.W.3 markers in the windows that its sign-off drew.
 
 
 

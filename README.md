@@ -36,9 +36,10 @@ last a functional round after the shift round (fabc63c).
 
 Lane run 35 is the layout of that RTL and flow: lane run 33's routed database (built from synthesis at the
 stage stamps of commit 58c447d, run record *Lane run 33*) through the repair stage of commit f007912 (run
-record *Lane run 35*), signed off as SIGNOFF OPEN. The cluster on its views was in its build when this was
-written, so the cluster has no figure on the mended RTL yet (run E15, on lane run 33's views, stopped in its
-repair stage), and the two-level own checks have not run on it. The cluster and two-level figures below
+record *Lane run 35*), signed off as SIGNOFF OPEN. The cluster on its views, run E16 (run record *Cluster
+run E16*), was in its detailed route when this was written, so the cluster has no sign-off figure on the
+mended RTL yet (E15, on lane run 33's views, stopped in its repair stage), and the two-level own checks have
+not run on it. The cluster and two-level figures below
 are those of run E14 on the views of lane run 31 (stage stamps of commit e95294c), which predates the mends
 and holds for the RTL before them. Release 1.0 (commit d63862c, tag `v1.0`, lane run 25 and cluster run E9)
 is the last release (run record *Release 1.0*).
@@ -136,9 +137,11 @@ checks*).
 
 Each item names its best figure, what limits it, and the attempts made on it.
 
-- The cluster on the views of lane run 35 was in its build when this was written: its sign-off, netlist
-  checks, flat timing with the spine-register reference, the IR sum and the other two-level checks are still
-  to run on the mended RTL and flow.
+- Cluster run E16 on the views of lane run 35 was in its detailed route when this was written: after its
+  global-route repair it reads -18.7 ps of setup (an estimate) at `page_in[37]` of lanes 3 and 7, the lane's
+  own feed-through miss through its view, with the next endpoint at +0.38 ps and hold at +8.0 ps. Its
+  repair stage, sign-off, netlist checks, flat timing with the spine-register reference, the IR sum and the
+  other two-level checks are still to run on the mended RTL and flow.
 - Lane setup in run 35, -45.0 ps at SS on 6 endpoints (TNS -0.152 ns): the merge unit's `u_merge/order[4]`
   (-45.0 ps) and `order[1]` (-40.9 ps) from `u_merge/pass_index[0]`, the page feed-through `page_in[37]` to
   `page_out[37]` (-33.4 ps), `order[0]` from the merge buffer `g_buffer[1].u_buffer_b` (-25.2 ps, an
