@@ -187,7 +187,7 @@ E13   views of lane run 29    routed, GDS, sign-off       -12.0   -105      7.2 
 E14a  lone pins, page_in      global route, repaired      5.2     0         8.0    0                         cluster_leaf_ports
 E14   views of lane run 31    routed, GDS, sign-off       -13.8   -76       8.0    0         0    5,145      cluster_route_eighth
 E15   views of lane run 33    repair stage, stopped       -88.7   -177      8.0    0                         cluster_route_ninth
-E16   views of lane run 35    detailed route, running     -18.7   -37       8.0    0                         cluster_route_tenth
+E16   views of lane run 35    detailed route, stopped     -18.7   -37       8.0    0                         cluster_route_tenth
 ====  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
 E4's figures are the tree stage's own. E6's come from a timing run on

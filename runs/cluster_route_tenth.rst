@@ -5,8 +5,9 @@ Run E16 is the cluster built from synthesis on the views of lane run 35, at
 8 threads, in the same build folder as that lane, with the RTL of commit
 58c447d and the flow of commit f007912 (``make cluster-gds``; later commits
 change no stage input of either level). Its stages up to global route ran;
-its detailed route was running when this was written, and it has no
-repair stage, final database or sign-off yet.
+its detailed route was stopped in its second optimization iteration
+(1,861 violations after the first), and it has no repair stage, final
+database or sign-off.
 
 Results by stage
 ----------------

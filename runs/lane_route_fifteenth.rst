@@ -218,6 +218,33 @@ typical-only view, an estimate) and ``order[3]`` -4.4 ps; the sixth was
 not read. The two data pins over the limit in run 33, on a slow-driver
 buffer's net, are gone.
 
+Lines from the rounds and from sign-off::
+
+  ECO after repair, before route            (round 1)
+  worst slack max 1.53
+  worst slack min 2.31
+  ECO round r1 on its route, func constraints
+  worst slack max -89.32
+  worst slack min 3.65
+  tns max -300.99
+  ECO after repair, before route            (round 2)
+  worst slack max 0.58
+  worst slack min 4.11
+  ECO round r2 on its route, func constraints
+  worst slack max -56.93
+  worst slack min 3.54
+  tns max -79.00
+  ECO after repair, before route            (round 4)
+  worst slack max -5.07
+  worst slack min 3.54
+  ECO round r4 on its route, func constraints
+  worst slack max -44.95
+  worst slack min 4.60
+  tns max -152.49
+  fail setup/func/SS: -0.044952 ns (at least 0), u_back/u_merge/pass_index[0]$_SDFFE_PP0P_/QN to u_back/u_merge/order[4]$_DFF_P_/D; 6 of 21793 endpoints miss, by 0.1522 ns in all
+  fail slew/func/SS: 1 pins over; worst u_front/u_stash/g_entry[6].u_gate.u_icg/CLK 0.5261 ns (at most 0.32)
+  SIGNOFF OPEN dict_lane (not signed off): 26 passed; open: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not done
 --------
 
@@ -231,5 +258,5 @@ Not done
 * The DRT-1231 stops on unchanged scan enable pins cost one or two
   sessions of about 14 minutes in each of the first, second and fourth
   rounds, on the same three pins.
-* The cluster on this run's views, its sign-off and the two-level checks
-  had not run when this was written.
+* The cluster on this run's views (run E16) was stopped in its detailed
+  route; its repair stage, sign-off and the two-level checks have not run.

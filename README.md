@@ -37,7 +37,7 @@ last a functional round after the shift round (fabc63c).
 Lane run 35 is the layout of that RTL and flow: lane run 33's routed database (built from synthesis at the
 stage stamps of commit 58c447d, run record *Lane run 33*) through the repair stage of commit f007912 (run
 record *Lane run 35*), signed off as SIGNOFF OPEN. The cluster on its views, run E16 (run record *Cluster
-run E16*), was in its detailed route when this was written, so the cluster has no sign-off figure on the
+run E16*), was stopped in its detailed route, so the cluster has no sign-off figure on the
 mended RTL yet (E15, on lane run 33's views, stopped in its repair stage), and the two-level own checks have
 not run on it. The cluster and two-level figures below
 are those of run E14 on the views of lane run 31 (stage stamps of commit e95294c), which predates the mends
@@ -137,7 +137,7 @@ checks*).
 
 Each item names its best figure, what limits it, and the attempts made on it.
 
-- Cluster run E16 on the views of lane run 35 was in its detailed route when this was written: after its
+- Cluster run E16 on the views of lane run 35 was stopped in its detailed route: after its
   global-route repair it reads -18.7 ps of setup (an estimate) at `page_in[37]` of lanes 3 and 7, the lane's
   own feed-through miss through its view, with the next endpoint at +0.38 ps and hold at +8.0 ps. Its
   repair stage, sign-off, netlist checks, flat timing with the spine-register reference, the IR sum and the
