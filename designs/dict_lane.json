@@ -81,7 +81,7 @@
       "+test=random +seed=1",
       "+test=ring_idles",
       "+test=ring_access_resets",
-      "+test=flag_lookups"
+      "+test=flag_lookups,candidate_stalls"
     ]
   },
   "spec": "doc/specification.rst",

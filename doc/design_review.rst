@@ -13,9 +13,11 @@ Later changes to the microarchitecture or the clock architecture are reviewed in
 section of its own after the table, by reading the change in full and working cases through it. Findings
 that still need action are listed there as open items.
 
-The lane bench runs are basic, workload, collisions, stash, overflow, followups, back_to_back, credits,
-ring, resets, ring_cut and random. The cluster bench runs are smoke, workload, one_lane, three_lanes,
-lane_after_idle, ring, resets, page and credits.
+The lane bench tests are basic, collisions, stash and followups (one run), workload, overflow, back_to_back,
+credits, ring, resets, ring_cut, random, ring_idles, ring_access_resets, and flag_lookups with
+candidate_stalls (one run). The cluster bench runs are smoke, workload, one_lane, three_lanes, eight_lanes,
+lane_after_idle, ring, resets, page, credits, ring_idles and ring_access_resets. Where a row names a test
+added after commit 63f5b14, it says where that test passed.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +59,10 @@ lane_after_idle, ring, resets, page and credits.
        extra candidate. Stash entries hold their set index. Inserts in flight are forwarded on the whole
        116-bit key.
      - Lane bench collisions, with pairs built from the linearity of CRC-32C, as A, B, B, A and with B in
-       the row right after A. Passed.
+       the row right after A. Passed. The stall count: lane bench candidate_stalls and cluster bench
+       one_lane time case ``candidate_rows`` (600 rows with two or three candidates, then a STASH_FULL flag)
+       against its front end cycles by the pipeline rules plus the fixed depth; passed on the RTL of commit
+       68afa36 (lane 1,641 cycles against 1,665, cluster 1,649 against 1,677).
    * - DR-4
      - ``rst_n`` alone in mid-traffic. The ring node cannot see that its core is in reset, so a ring read
        stalls the ring or completes into a freshly reset core. ``ring_rst_n`` alone flips a request toggle,

@@ -353,6 +353,27 @@ def case_rows_overflow_rows():
     return case
 
 
+# Rows with two and three heap candidates, then a STASH_FULL flag that leaves the back end no work
+def case_candidate_rows():
+    generator = random.Random(124)
+    case = Case("candidate_rows", "")
+    pair = colliding_texts(printable(generator, 13), [(), (0,)])
+    triple = colliding_texts(printable(generator, 9), [(), (0,), (1,)])
+    sets = {text_set(pair[0]), text_set(triple[0])}
+    if len(sets) != 2:
+        raise AssertionError("candidate_rows: the pair and the triple share a set")
+    stash_set = next(index for index in range(model.SETS) if index not in sets)
+    group = texts_of_set(generator, stash_set, 29, exclude=pair + triple)
+    texts = pair + triple
+    case.rows(texts)
+    case.rows([texts[generator.randrange(len(texts))] for _ in range(600)])
+    case.rows(group)
+    case.close()
+    flag_summary(case, "two strings with equal set, fingerprint and length and three others alike, then 600 rows "
+                       "of them, then 29 strings of one set, the 29th sets STASH_FULL")
+    return case
+
+
 def case_empty_then_repeat():
     generator = random.Random(109)
     case = Case("empty_then_repeat", "empty stripes after reset and between two stripes of the same strings")
@@ -501,6 +522,7 @@ def all_cases():
         case_stash_full_rows(),
         case_distinct_overflow_rows(),
         case_rows_overflow_rows(),
+        case_candidate_rows(),
         case_empty_then_repeat(),
         case_short_then_repeat(),
         case_flagged_then_repeat(),
@@ -525,6 +547,7 @@ EXPECTED_FLAGS = {
     "stash_full_rows": [model.FLAG_STASH_FULL],
     "distinct_overflow_rows": [model.FLAG_DISTINCT_OVERFLOW],
     "rows_overflow_rows": [model.FLAG_ROWS_OVERFLOW],
+    "candidate_rows": [model.FLAG_STASH_FULL],
 }
 
 

@@ -344,6 +344,14 @@ def test_flag_cases_and_their_front_end_cycles():
         assert stripe.ingest_cycles == cycles
 
 
+def test_candidate_case_and_its_front_end_cycles():
+    stripe = make_cases.case_candidate_rows().stripes()[0]
+    assert stripe.flags == model.FLAG_STASH_FULL
+    assert stripe.flag_row == stripe.rows - 1 == 633
+    assert stripe.candidate_stalls == 957
+    assert stripe.ingest_cycles == 1625
+
+
 # Case files
 def test_case_files_match_model():
     script = Path(__file__).resolve().parent / "make_cases.py"

@@ -167,6 +167,7 @@ module dict_cluster_tb;
   int            last_flags [8];
   int            stripes_since_reset [8];
   longint        stripe_first_cycle [int];
+  longint        stripe_cycle_counts [int];
   longint        stripe_cycles_max = 0;
   int            stripes_in_run = 0;
   int            results_checked = 0;
@@ -389,6 +390,7 @@ module dict_cluster_tb;
         stripe_cycles = cycle - stripe_first_cycle[lane * 100000 + expected_queue[lane][0].stripe];
       if (stripe_cycles > stripe_cycles_max)
         stripe_cycles_max = stripe_cycles;
+      stripe_cycle_counts[lane * 100000 + expected_queue[lane][0].stripe] = stripe_cycles;
       stripes_in_run++;
       $display("run %s: lane %0d stripe %0d ok, %0d cycles, status %h", test_name, lane,
                expected_queue[lane][0].stripe + 1, stripe_cycles, data[63:0]);
@@ -791,6 +793,32 @@ module dict_cluster_tb;
     $display("FIGURE stripe_cycles %0d", stripe_cycles_max);
   endtask
 
+  // Rows with several heap candidates
+  // A second heap candidate stalls a lane's front end for one cycle, and every further candidate for one
+  // more. The case candidate_rows states its front end cycles by the pipeline rules (a cycle per row, a
+  // bubble per insert, a stall for each heap candidate after a row's first, and the close word); 600 of its
+  // rows have two or three candidates, and a STASH_FULL flag at its last row leaves the lane's back end only
+  // its status word. From the first word at the string pins to the status word at the result pins the
+  // stripe may add the lane's fixed depth, which the lane testbench bounds at 40 cycles, and the string and
+  // result paths of the spine, at most 6 cycles each.
+  task automatic check_candidate_stalls(int lane);
+    int     stripe;
+    longint cycles;
+    longint limit;
+    stripe = lane * 100000 + stripes_loaded[lane];
+    limit = 1625 + 40 + 6 + 6;
+    load_case("candidate_rows", lane);
+    wait_done(20000);
+    cycles = stripe_cycle_counts.exists(stripe) ? stripe_cycle_counts[stripe] : -1;
+    if (cycles < 0)
+      fail($sformatf("candidate_rows on lane %0d: no status word", lane));
+    else if (cycles > limit)
+      fail($sformatf("candidate_rows on lane %0d took %0d cycles from its first word to its status word, limit %0d (1625 in the front end, 40 of lane depth, 12 in the spine)",
+                     lane, cycles, limit));
+    else
+      $display("run %s: candidate_rows on lane %0d took %0d cycles, limit %0d", test_name, lane, cycles, limit);
+  endtask
+
   task automatic run_one_lane();
     load_case("distinct_256", 5);
     wait_done(20000);
@@ -798,6 +826,7 @@ module dict_cluster_tb;
     load_case("distinct_256", 3);
     wait_done(20000);
     check_dictionary_rate(3, 256 + 16);
+    check_candidate_stalls(7);
   endtask
 
   task automatic run_three_lanes();

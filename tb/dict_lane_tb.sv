@@ -1419,17 +1419,17 @@ module dict_lane_tb;
                failed_groups);
   endtask
 
-  // Rows after a flag
-  // After its first flag a stripe makes no lookup, so each later row costs the one cycle that a row takes
-  // in the front end. Each case states its front end cycles by the pipeline rules: a cycle per row, a
-  // bubble per insert, a stall for each heap candidate after a row's first, and the close word. From the
-  // stripe's first word to its status word the lane may add only its fixed depth: the input register
-  // and queue, the hash, table read, compare and confirm stages, the close record into the back end,
-  // the output queue and register, and the output credit loop, which 40 cycles cover.
-  int flag_depth_cycles = 40;
-  int flag_failures = 0;
+  // Stripes timed against the pipeline rules
+  // Each case states its front end cycles by the pipeline rules: a cycle per row, a bubble per insert, a
+  // stall for each heap candidate after a row's first, and the close word. In a stripe that ends flagged the
+  // back end has only the status word to send, so from the stripe's first word to its status word the lane
+  // may add only its fixed depth: the input register and queue, the hash, table read, compare and confirm
+  // stages, the close record into the back end, the output queue and register, and the output credit loop,
+  // which 40 cycles cover.
+  int depth_cycles = 40;
+  int cycle_failures = 0;
 
-  task automatic check_flagged_stripe(string name, longint front_end_cycles);
+  task automatic check_stripe_cycles(string name, longint front_end_cycles);
     int stripe;
     longint cycles;
     stripe = stripes_loaded;
@@ -1437,28 +1437,47 @@ module dict_lane_tb;
     cycles = stripe_cycle_counts.exists(stripe) ? stripe_cycle_counts[stripe] : -1;
     if (cycles < 0) begin
       fail($sformatf("%s: no status word", name));
-      flag_failures++;
+      cycle_failures++;
     end
-    else if (cycles > front_end_cycles + flag_depth_cycles) begin
+    else if (cycles > front_end_cycles + depth_cycles) begin
       fail($sformatf("%s took %0d cycles from its first word to its status word, limit %0d (%0d in the front end and %0d of depth)",
-                     name, cycles, front_end_cycles + flag_depth_cycles, front_end_cycles, flag_depth_cycles));
-      flag_failures++;
+                     name, cycles, front_end_cycles + depth_cycles, front_end_cycles, depth_cycles));
+      cycle_failures++;
     end
     else
-      $display("run %s: %s took %0d cycles, limit %0d", test_name, name, cycles, front_end_cycles + flag_depth_cycles);
+      $display("run %s: %s took %0d cycles, limit %0d", test_name, name, cycles, front_end_cycles + depth_cycles);
 
     // Let the table clear end before the next stripe's first word
     repeat (300) @(posedge clk);
   endtask
 
+  // Rows after a flag
+  // After its first flag a stripe makes no lookup, so each later row costs the one cycle that a row takes
+  // in the front end.
   task automatic run_flag_lookups();
-    check_flagged_stripe("stash_full_rows", 636);
-    check_flagged_stripe("distinct_overflow_rows", 1065);
-    check_flagged_stripe("rows_overflow_rows", 4697);
-    if (flag_failures == 0)
+    int failures_before;
+    failures_before = cycle_failures;
+    check_stripe_cycles("stash_full_rows", 636);
+    check_stripe_cycles("distinct_overflow_rows", 1065);
+    check_stripe_cycles("rows_overflow_rows", 4697);
+    if (cycle_failures == failures_before)
       $display("FLAG LOOKUPS PASS: rows after STASH_FULL, DISTINCT_OVERFLOW and ROWS_OVERFLOW cost a cycle each");
     else
-      $display("FLAG LOOKUPS FAIL: %0d of 3 flagged stripes over their cycle limit", flag_failures);
+      $display("FLAG LOOKUPS FAIL: %0d of 3 flagged stripes over their cycle limit", cycle_failures - failures_before);
+  endtask
+
+  // Rows with several heap candidates
+  // A second heap candidate stalls the front end for one cycle, and every further candidate for one more.
+  // In candidate_rows 600 rows have two or three candidates each, so a stall too many in each adds 600
+  // cycles to the stripe, and a STASH_FULL flag at its last row leaves the back end only its status word.
+  task automatic run_candidate_stalls();
+    int failures_before;
+    failures_before = cycle_failures;
+    check_stripe_cycles("candidate_rows", 1625);
+    if (cycle_failures == failures_before)
+      $display("CANDIDATE STALLS PASS: rows with two and three heap candidates stall the front end one cycle for each after the first");
+    else
+      $display("CANDIDATE STALLS FAIL: rows with two and three heap candidates over their cycle limit");
   endtask
 
   // Names of the tests of a run, which the run's +test lists with commas between them
@@ -1532,6 +1551,7 @@ module dict_lane_tb;
         "ring_idles": run_ring_idles();
         "ring_access_resets": run_ring_access_resets();
         "flag_lookups": run_flag_lookups();
+        "candidate_stalls": run_candidate_stalls();
         default: fail({"unknown test ", test_name});
       endcase
     end
