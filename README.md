@@ -24,10 +24,13 @@ bench test that failed before it: a core reset no longer clears the ring crossin
 toggle before the ring side is in crossing reset, so a ring access that the core did not perform is never
 answered as if it had been (bench runs `ring_access_resets`); ring idles travel and leave as 9'h000
 (`ring_idles`); and after the first flag of a stripe no row reads the table or the heap (`flag_lookups`).
+Both benches time a stripe whose rows have two and three heap candidates against the pipeline rules, one
+stall for each candidate after a row's first (case `candidate_rows`; lane test `candidate_stalls`, cluster run
+`one_lane`, commit 66724b9).
 The repair stage on the routed database holds slew to 304 ps at both levels, the minimum length of
 `ring_rst_n` is 6 `ring_clk` cycles, the four-state reset check judges `ring_out` by that window, and flat
 timing counts the cluster's port budgets from the spine's registers. Both benches, coverage and mutants
-pass at commit 58c447d. The repair stage on the routed database estimates the wires of the nets that it
+pass at commit 66724b9 (RTL unchanged since 58c447d). The repair stage on the routed database estimates the wires of the nets that it
 changes (commits 27ef123 to f638b7a), ends each round with a timing session on its own route (b8876e8),
 makes every net that it changes again inside its incremental global route, so that the net gets new guides,
 and stops when a pin lies off its net's guides (da975d4); it moves each slow-driver buffer along its wire
@@ -89,9 +92,9 @@ review or a failing test, cited in its commit message. Coverage runs in CI from 
 | Item | State |
 |---|---|
 | Specification, interface, review table, lane budgets | written (`doc/`); outlines at RTL freeze derived in the specification |
-| Reference model and generated cases | done, 38 model tests pass |
+| Reference model and generated cases | done, 39 model tests pass |
 | RTL of lane and spine, `NET_WIDTH` = 2 | complete, frozen at 63f5b14; the lane's merge unit changed since to a look-ahead compare (run record *Lane run 30*, routed in lane run 31), and three mends followed, each for a bench test that failed (commits 2684a88, 67d4fda and b3d2a48, laid out in lane runs 33 and 35) |
-| Lane and cluster benches, coverage, mutants | pass on the RTL at commit 58c447d (lane 28 of 30 and 18 of 20 mutants caught, cluster 27 and 18); gate-level simulation and equivalence pass on lane run 35's final netlist; cluster run E14 (RTL before the mends) |
+| Lane and cluster benches, coverage, mutants | pass at commit 66724b9, whose RTL is that of 58c447d (`signoff run --only lock,design,bench,mutants,coverage`: lane 28 of 30 and 18 of 20 mutants caught, cluster 27 and 18); gate-level simulation and equivalence pass on lane run 35's final netlist; cluster run E14 (RTL before the mends) |
 | Constraints by mode (`func`, `shift`) at both levels | written; `signoff run --early` passes at both levels |
 | Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of lane run 35's final netlist and of cluster run E14's |
 | Lane clock trees | built; SRAM clock pins hung on the register tree ahead of its mean; ring tree delayed to the core tree's mean for shift mode; leaf buffers and clock pins brought together; SRAM clock buffers on leaves of their own (run 31); clock slew and port register skew met (runs 28, 29 and 31); met in runs 33 and 35 too (run 35: 34.5 ps and 35.1 ps), where the tree builder's latency balancing put two clock gates 160 um apart on one delay buffer, and one gate's clock pin reads 0.526 ns at SS, a sign-off electrical miss |
@@ -111,6 +114,7 @@ derate, so every timing and power figure that passes through an SRAM is an estim
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Full stripe, 4,096 rows, 256 distinct | at most 10,500 cycles | lane 10,298, cluster 10,306 (far pair) | lane and cluster bench `workload` |
+| Heap candidate stalls, case `candidate_rows` | one front end cycle for each candidate after a row's first: 1,625 front end cycles, plus 40 of lane depth (and 12 in the spine at the cluster) | lane 1,641 cycles (limit 1,665), cluster 1,649 (limit 1,677) | lane bench `candidate_stalls`, cluster bench `one_lane` at commit 66724b9 |
 | Result rate, three or more lanes streaming | at least 1.4 results per cycle | three lanes 1.633, eight lanes 1.527 | cluster bench `three_lanes`, `eight_lanes` at commit 348d0c7 (every pair through a station; 1.679 and 1.610 before, run record *Cluster result rate*) |
 | `NET_WIDTH` nearest 25,000 lane cells | 2, 4 or 8 | 2 (45,201 cells; 49,408 at 4, 55,905 at 8) | run record *Lane sort network width* |
 | Lane cells | ceiling 50,000 (synthesized) | 46,544 synthesized | lane run 35, sign-off |
@@ -137,6 +141,13 @@ checks*).
 
 Each item names its best figure, what limits it, and the attempts made on it.
 
+- Mutants that no test catches, in `signoff run --only mutants` at commit 66724b9 (both levels within the
+  sign-off bars): lane, the table's clear data bit 27 (`dict_lane_table.sv` line 23), `u_head_b.count[1]`
+  stuck at 1 in the merge head's ready, `!head_valid` stuck at 0 in the CRC unit's `in_ready`, and
+  `rows_left != 0` stuck at 1 in the rewrite unit's lookup; cluster, one bit of the merge unit's equal chain
+  stuck at 1 (`dict_lane_merge.sv` line 135), bit 46 of a CRC tail constant, the core clock multiplexer's
+  select stuck at 0, the sort network's load hold with a term inverted, and lane 7's `rst_n_q` stuck at 1 in
+  the decide unit's reset. Each still wants a test.
 - Cluster run E16 on the views of lane run 35 was stopped in its detailed route: after its
   global-route repair it reads -18.7 ps of setup (an estimate) at `page_in[37]` of lanes 3 and 7, the lane's
   own feed-through miss through its view, with the next endpoint at +0.38 ps and hold at +8.0 ps. Its
