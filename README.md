@@ -268,5 +268,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit 54334a3, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in 1,929 s on
-15 cores, beside the cluster's build. Later commits change this file and the run records only.
+From a clean clone of commit e661655, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in 1,036 s on
+15 cores, with nothing else running. Later commits change this file only.
