@@ -802,19 +802,22 @@ module dict_cluster_tb;
   // stripe may add the lane's fixed depth, which the lane testbench bounds at 40 cycles, and the string and
   // result paths of the spine, at most 6 cycles each.
   task automatic check_candidate_stalls(int lane);
+    int     front_end_cycles = 1625;
+    int     lane_depth_cycles = 40;
+    int     spine_cycles = 6 + 6;
     int     stripe;
     longint cycles;
     longint limit;
     stripe = lane * 100000 + stripes_loaded[lane];
-    limit = 1625 + 40 + 6 + 6;
+    limit = front_end_cycles + lane_depth_cycles + spine_cycles;
     load_case("candidate_rows", lane);
     wait_done(20000);
     cycles = stripe_cycle_counts.exists(stripe) ? stripe_cycle_counts[stripe] : -1;
     if (cycles < 0)
       fail($sformatf("candidate_rows on lane %0d: no status word", lane));
     else if (cycles > limit)
-      fail($sformatf("candidate_rows on lane %0d took %0d cycles from its first word to its status word, limit %0d (1625 in the front end, 40 of lane depth, 12 in the spine)",
-                     lane, cycles, limit));
+      fail($sformatf("candidate_rows on lane %0d took %0d cycles from its first word to its status word, limit %0d (%0d in the front end, %0d of lane depth, %0d in the spine)",
+                     lane, cycles, limit, front_end_cycles, lane_depth_cycles, spine_cycles));
     else
       $display("run %s: candidate_rows on lane %0d took %0d cycles, limit %0d", test_name, lane, cycles, limit);
   endtask
