@@ -268,6 +268,5 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit e661655, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in 1,036 s on
-15 cores, with nothing else running. Later commits change this file and, in a3df78d, how the cluster bench's
-candidate stall check writes its limit (same limit; its bench, coverage and mutants pass again at a3df78d).
+From a clean clone of commit ccfa6db, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in 987 s on
+15 cores, with nothing else running. Later commits change this file only.
