@@ -185,6 +185,17 @@ lane-early: lane-placecheck
 collector-bench:
 	scripts/collector_bench.sh
 
+# Repair stage rounds on a stand-in level: a stopped stage keeps the rounds
+# that ended (scripts/eco_resume_test.sh), and the rules before round marks
+# fail the test
+.PHONY: eco-resume-test eco-resume-test-bad
+eco-resume-test:
+	scripts/eco_resume_test.sh
+eco-resume-test-bad:
+	@if scripts/eco_resume_test.sh tests/cases/eco_resume/eco_no_marks.mk; then \
+	  echo "FAIL eco-resume-test-bad: the rules without round marks passed"; exit 1; \
+	else echo "PASS eco-resume-test-bad: the rules without round marks fail the test"; fi
+
 # Flow part of continuous integration
 .PHONY: ci-flow
 ci-flow: lane-check-floorplan lane-early flow-tests
@@ -203,7 +214,7 @@ cluster-early: cluster-synth
 CI_DIR = $(CURDIR)/build/ci
 CI_CORES = 8
 CI_STEPS = model cases net-width collector ir-sources scan-ports signoff-lane signoff-cluster lane-flow lane-floorplan lane-early \
-    flow-tests cluster-early
+    flow-tests cluster-early eco-resume
 
 # Run one step
 #   $(1) step, $(2) command, $(3) steps that must have passed first
@@ -273,6 +284,9 @@ ci-lane-early: ci-lane-flow
 	@$(call ci_step,lane-early,$(MAKE) --no-print-directory lane-early SIGNOFF_OUT=$(CI_DIR)/signoff-lane-early,lane-flow)
 ci-flow-tests: ci-lane-flow
 	@$(call ci_step,flow-tests,$(MAKE) --no-print-directory flow-tests,lane-flow)
+
+ci-eco-resume:
+	@$(call ci_step,eco-resume,$(MAKE) -j 1 --no-print-directory eco-resume-test eco-resume-test-bad)
 
 # Cluster synthesis on the lane's views, and its constraints
 ci-cluster-early: ci-lane-flow

@@ -39,9 +39,21 @@ ECO_SLEW_LIMIT = 304
 # run 28 the one round put five delay cells on page_in[106], which the
 # extracted route showed to be 66.7 ps more hold than the path needed. A
 # shift round repairs hold in scan shift alone (flow/common/eco.tcl).
+# A round that ended at the stage's present hash leaves a mark in the
+# stamps folder beside its database, and a stage that was stopped in a
+# later round starts again at the first round without a mark: a level's
+# round takes about an hour, and a stopped build otherwise repeated them
+# all. A round that runs takes away its own mark and those of the rounds
+# after it first. The stage's .seconds file then counts only the last start.
+#   eco_round_once: $(1) level, $(2) round number
 eco_round_input = $(if $(filter 1,$(2)),5_3_fillcell.odb,5_4_eco_r$(shell expr $(2) - 1).odb)
-eco_commands = $(foreach i,$(shell seq $(words $($(1)_ECO_ROUNDS))),\
-      $(call eco_round,$(1),r$(i),$(call eco_round_input,$(1),$(i)),$(word $(i),$($(1)_ECO_ROUNDS))) && ) \
+eco_round_mark = $($(1)_WORK)/stamps/eco_r$(2).$($(1)_eco_HASH)
+eco_round_once = { test -f $(call eco_round_mark,$(1),$(2)) && test -f $($(1)_RESULTS)/5_4_eco_r$(2).odb && \
+      echo "== $(1) eco: round r$(2) ended at this hash, kept" || \
+    { rm -f $(foreach j,$(shell seq $(2) $(words $($(1)_ECO_ROUNDS))),$($(1)_WORK)/stamps/eco_r$(j).*) && \
+      $(call eco_round,$(1),r$(2),$(call eco_round_input,$(1),$(2)),$(word $(2),$($(1)_ECO_ROUNDS))) && \
+      touch $(call eco_round_mark,$(1),$(2)); }; }
+eco_commands = $(foreach i,$(shell seq $(words $($(1)_ECO_ROUNDS))),$(call eco_round_once,$(1),$(i)) && ) \
     cp $($(1)_RESULTS)/5_4_eco_r$(words $($(1)_ECO_ROUNDS)).odb $($(1)_RESULTS)/5_4_eco.odb && \
     cp $($(1)_RESULTS)/5_4_eco.odb $($(1)_RESULTS)/5_route.odb
 
