@@ -72,6 +72,7 @@ Run  Change                   Stage reached             WNS     TNS     Hold   O
 33   ring and flag mends      routed, GDS, sign-off     -109.2  -118    1.6    0         0    8,029      52.8 %       lane_route_thirteenth
 34   repair on estimates      stopped, repair round 2   -138.6  -288    2.4              7                            lane_route_fourteenth
 35   repair on new guides     routed, GDS, sign-off     -45.0   -152    5.3    0         0    8,031      52.8 %       lane_route_fifteenth
+36   run 35 from synthesis    routed, GDS, sign-off     -45.0   -152    5.3    0         0    8,031      52.8 %       lane_route_sixteenth
 ===  =======================  ========================  ======  ======  =====  ========  ===  =========  ===========  ====================
 
 From run 14 the slack columns are the flow's own figures after repair on the
@@ -106,7 +107,7 @@ detailed router's final count. Run 34's are its first repair round's on
 that round's own route and extraction, read with the sign-off constraints,
 and its DRC column is that round's last route session's count. Run 35's
 figures are sign-off's, and its DRC column is the detailed router's final
-count.
+count. Run 36's are sign-off's too, equal to run 35's.
 
 No stage up to placement draws random numbers: the pins and macros are
 placed by script, and global placement, repair and legalization are
@@ -188,6 +189,7 @@ E14a  lone pins, page_in      global route, repaired      5.2     0         8.0 
 E14   views of lane run 31    routed, GDS, sign-off       -13.8   -76       8.0    0         0    5,145      cluster_route_eighth
 E15   views of lane run 33    repair stage, stopped       -88.7   -177      8.0    0                         cluster_route_ninth
 E16   views of lane run 35    detailed route, stopped     -18.7   -37       8.0    0                         cluster_route_tenth
+E17   views of lane run 36    repair route, not ended     -14.9   -29       8.0    0         0               cluster_route_eleventh
 ====  ======================  ==========================  ======  ========  =====  ========  ===  =========  =========================
 
 E4's figures are the tree stage's own. E6's come from a timing run on
@@ -198,7 +200,7 @@ final views of lane run 24, with 67 clock nets short of parasitics. E9a's
 come from a timing run on its repaired global route, on the final
 database of lane run 24 as its view and with 4 threads, so they are
 estimates. E14a's come from its global-route repair on lane run 29, with
-global-route parasitics, so they are estimates. E14's are sign-off's on the final views of lane run 31. E15's come from its global-route repair on the final views of lane run 33, with global-route parasitics, so they are estimates; its misses are the lane's own, through the view. E16's are the same kind of figures on the final views of lane run 35. E9's are sign-off's on the final views of lane run 25, and E10's and E11's on those of lane runs 26 and 27; E11's DRC column counts the M4.W.3 markers in the windows that its sign-off drew.
+global-route parasitics, so they are estimates. E14's are sign-off's on the final views of lane run 31. E15's come from its global-route repair on the final views of lane run 33, with global-route parasitics, so they are estimates; its misses are the lane's own, through the view. E16's are the same kind of figures on the final views of lane run 35. E17's come from its repair stage's round on its extracted route, after repair and before the round's own route, on the final views of lane run 36 (estimates for the nets that the round changed), and its DRC column is the detailed router's final count. E9's are sign-off's on the final views of lane run 25, and E10's and E11's on those of lane runs 26 and 27; E11's DRC column counts the M4.W.3 markers in the windows that its sign-off drew.
 
 
 

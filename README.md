@@ -39,15 +39,24 @@ last a functional round after the shift round (fabc63c).
 
 Lane run 35 is the layout of that RTL and flow: lane run 33's routed database (built from synthesis at the
 stage stamps of commit 58c447d, run record *Lane run 33*) through the repair stage of commit f007912 (run
-record *Lane run 35*), signed off as SIGNOFF OPEN. The cluster on its views, run E16 (run record *Cluster
-run E16*), was stopped in its detailed route, so the cluster has no sign-off figure on the
-mended RTL yet (E15, on lane run 33's views, stopped in its repair stage), and the two-level own checks have
-not run on it. The cluster and two-level figures below
-are those of run E14 on the views of lane run 31 (stage stamps of commit e95294c), which predates the mends
-and holds for the RTL before them. Release 1.0 (commit d63862c, tag `v1.0`, lane run 25 and cluster run E9)
+record *Lane run 35*), signed off as SIGNOFF OPEN. Lane run 36 builds the same lane from synthesis at commit
+23550de, whose repair stage keeps the rounds that ended when a stopped stage starts again and otherwise runs
+as at f007912, and gives the same figure at every point compared, sign-off's included (run record *Lane run
+36*). Its final netlist passes gate-level simulation of every present lane test, the heap candidate stall
+test included (1,641 cycles, as on the RTL), and the lane's scan shift, four-state reset and SRAM pin pad
+checks. The cluster on its views, run E17 (run record *Cluster run E17*), was routed in detail with no violation
+and was in its repair stage's route when this was written. No cluster of the
+mended RTL has a final database, a sign-off run or the two-level own checks yet (E16, on lane run 35's
+views, was stopped in its detailed route, and E15, on lane run 33's, in its repair stage). The cluster and
+two-level figures below are those of run E14 on the views of lane run 31 (stage stamps of commit e95294c),
+the last finished cluster, which predates the mends of 2684a88, 67d4fda and b3d2a48 and so carries the three
+defects that they mend: a ring read in flight when `rst_n` asserts, after an odd number of ring accesses to
+that lane, is answered normally with stale data; ring idles with bits 7:0 nonzero leave `ring_out`
+unchanged instead of as 9'h000; and after a stripe's first flag the lane still reads the table and the
+heap, so heap candidates still stall its input. Release 1.0 (commit d63862c, tag `v1.0`, lane run 25 and cluster run E9)
 is the last release (run record *Release 1.0*).
 
-- Lane, run 35, the mended RTL (46,544 cells synthesized): sign-off gives SIGNOFF OPEN with 26 checks
+- Lane, runs 35 and 36, the mended RTL (46,544 cells synthesized), with equal figures: sign-off gives SIGNOFF OPEN with 26 checks
   passing, among them equivalence, gate-level simulation, clocks (clock slew 34.5 ps at TT, port register
   skew 35.1 ps), routing, DRC, LVS, IR drop (0.43%) and hold in every mode (+5.3 ps at FF). Open: setup
   -45.0 ps at SS on 6 endpoints (TNS -0.152 ns), the merge unit's `order[4]`, `order[1]`, `order[0]` and
@@ -94,19 +103,19 @@ review or a failing test, cited in its commit message. Coverage runs in CI from 
 | Specification, interface, review table, lane budgets | written (`doc/`); outlines at RTL freeze derived in the specification |
 | Reference model and generated cases | done, 39 model tests pass |
 | RTL of lane and spine, `NET_WIDTH` = 2 | complete, frozen at 63f5b14; the lane's merge unit changed since to a look-ahead compare (run record *Lane run 30*, routed in lane run 31), and three mends followed, each for a bench test that failed (commits 2684a88, 67d4fda and b3d2a48, laid out in lane runs 33 and 35) |
-| Lane and cluster benches, coverage, mutants | pass at commit 66724b9, whose RTL is that of 58c447d (`signoff run --only lock,design,bench,mutants,coverage`: lane 28 of 30 and 18 of 20 mutants caught, cluster 27 and 18); gate-level simulation and equivalence pass on lane run 35's final netlist; cluster run E14 (RTL before the mends) |
+| Lane and cluster benches, coverage, mutants | pass at commit 66724b9, whose RTL is that of 58c447d (`signoff run --only lock,design,bench,mutants,coverage`: lane 28 of 30 and 18 of 20 mutants caught, cluster 27 and 18); gate-level simulation (every present lane test) and equivalence pass on lane run 36's final netlist, as on run 35's; cluster run E14 (RTL before the mends) |
 | Constraints by mode (`func`, `shift`) at both levels | written; `signoff run --early` passes at both levels |
-| Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of lane run 35's final netlist and of cluster run E14's |
-| Lane clock trees | built; SRAM clock pins hung on the register tree ahead of its mean; ring tree delayed to the core tree's mean for shift mode; leaf buffers and clock pins brought together; SRAM clock buffers on leaves of their own (run 31); clock slew and port register skew met (runs 28, 29 and 31); met in runs 33 and 35 too (run 35: 34.5 ps and 35.1 ps), where the tree builder's latency balancing put two clock gates 160 um apart on one delay buffer, and one gate's clock pin reads 0.526 ns at SS, a sign-off electrical miss |
-| Lane routing | run 35: no global-route overflow, no router violation after the repair stage's four rounds, DRC clean, no M4.W.3 pad with or without the SRAM pins, GDS and views at three corners (run 31 the same) |
+| Scan | flops swapped, chains stitched by location with each clock gate's flops together; shift simulation passes on every chain of lane run 36's final netlist (and run 35's) and of cluster run E14's |
+| Lane clock trees | built; SRAM clock pins hung on the register tree ahead of its mean; ring tree delayed to the core tree's mean for shift mode; leaf buffers and clock pins brought together; SRAM clock buffers on leaves of their own (run 31); clock slew and port register skew met (runs 28, 29 and 31); met in runs 33, 35 and 36 too (runs 35 and 36: 34.5 ps and 35.1 ps), where the tree builder's latency balancing put two clock gates 160 um apart on one delay buffer, and one gate's clock pin reads 0.526 ns at SS, a sign-off electrical miss |
+| Lane routing | runs 35 and 36: no global-route overflow, no router violation after the repair stage's four rounds, DRC clean, no M4.W.3 pad with or without the SRAM pins, GDS and views at three corners (run 31 the same) |
 | Cluster clock trees and routing | run E14: trunk on M6 and M7 with its wide segments drawn as shapes, leaves and repeaters for far clock pins hung at their old leaf's depth, repair on the routed database with its open-net check, no router violation, DRC clean, GDS merged with the lane's; clock slew and port register skew met, setup open |
-| Full `signoff run` | lane run 35 SIGNOFF OPEN (26 passed; runs 31 and 33 OPEN, 26 passed) and cluster run E14 SIGNOFF FAIL (25 passed; the clocks' stale pending row, removed since; E13 FAIL, 25 passed); release 1.0: lane run 25 OPEN, cluster run E9 FAIL |
-| Own checks on final netlists | lane run 35: scan shift, four-state reset and SRAM pin pads pass; lane run 31 and E14: scan shift, four-state reset, latency, outline, SLVT share, SRAM pin pads, IR sum and flat hold pass, flat setup fails |
+| Full `signoff run` | lane run 36 SIGNOFF OPEN (26 passed, as run 35; runs 31 and 33 OPEN, 26 passed) and cluster run E14 SIGNOFF FAIL (25 passed; the clocks' stale pending row, removed since; E13 FAIL, 25 passed); release 1.0: lane run 25 OPEN, cluster run E9 FAIL |
+| Own checks on final netlists | lane runs 35 and 36: scan shift, four-state reset and SRAM pin pads pass; lane run 31 and E14: scan shift, four-state reset, latency, outline, SLVT share, SRAM pin pads, IR sum and flat hold pass, flat setup fails |
 
 ## Targets and measured results
 
-Lane figures come from lane run 35 (the mended RTL, stage stamps of commit f007912) with its sign-off run
-and the lane's own checks. Cluster and two-level figures come from cluster run E14 on the views of lane run
+Lane figures come from lane run 36 (the mended RTL, commit 23550de, the same figures as lane run 35 at the
+stage stamps of commit f007912) with its sign-off run and the lane's own checks. Cluster and two-level figures come from cluster run E14 on the views of lane run
 31, both built at the stage stamps of commit e95294c on the RTL before the mends, with their sign-off runs
 and the own checks. A row that names another run gives that run's figure. Sign-off figures use extracted parasitics and the kit's typical-only SRAM views with a 10%
 derate, so every timing and power figure that passes through an SRAM is an estimate.
@@ -117,21 +126,21 @@ derate, so every timing and power figure that passes through an SRAM is an estim
 | Heap candidate stalls, case `candidate_rows` | one front end cycle for each candidate after a row's first: 1,625 front end cycles, plus 40 of lane depth (and 12 in the spine at the cluster) | lane 1,641 cycles (limit 1,665), cluster 1,649 (limit 1,677) | lane bench `candidate_stalls`, cluster bench `one_lane` at commit 66724b9 |
 | Result rate, three or more lanes streaming | at least 1.4 results per cycle | three lanes 1.633, eight lanes 1.527 | cluster bench `three_lanes`, `eight_lanes` at commit 348d0c7 (every pair through a station; 1.679 and 1.610 before, run record *Cluster result rate*) |
 | `NET_WIDTH` nearest 25,000 lane cells | 2, 4 or 8 | 2 (45,201 cells; 49,408 at 4, 55,905 at 8) | run record *Lane sort network width* |
-| Lane cells | ceiling 50,000 (synthesized) | 46,544 synthesized | lane run 35, sign-off |
+| Lane cells | ceiling 50,000 (synthesized) | 46,544 synthesized | lane run 36, sign-off |
 | Spine cells | ceiling 30,000 | 20,961 synthesized | cluster run E14, sign-off |
-| Lane outline | 35,510 to 36,230 um2 | 35,869 um2 (154.656 x 231.930 um), utilization 52.8% (sign-off; 52.9% in run 31, `make outline`) | lane run 35 |
+| Lane outline | 35,510 to 36,230 um2 | 35,869 um2 (154.656 x 231.930 um), utilization 52.8% (sign-off; 52.9% in run 31, `make outline`) | lane run 36 |
 | Cluster channels | at most 12 um | 9.990 um, columns mirrored (`make outline` passes) | cluster run E14 |
-| Lane setup at SS, hold at FF | 0 | -45.0 ps at SS on 6 endpoints (the merge unit's `order[4]`, and the page feed-through's `page_in[37]` at -33.4 ps), hold +5.3 ps at FF, shift mode met (sign-off); run 33 -109.2 ps, run 31 -13.8 ps | lane run 35 |
+| Lane setup at SS, hold at FF | 0 | -45.0 ps at SS on 6 endpoints (the merge unit's `order[4]`, and the page feed-through's `page_in[37]` at -33.4 ps), hold +5.3 ps at FF, shift mode met (sign-off); run 33 -109.2 ps, run 31 -13.8 ps | lane run 36 |
 | Cluster setup and hold | 0 | -13.8 ps at SS on 9 endpoints, hold met (+8.0 ps at FF) (sign-off) | cluster run E14 |
-| Clock slew at TT, port register skew on `clk` at SS | 60 ps, 47.2 ps | lane 34.5 ps and 35.1 ps, cluster 40.0 ps and 33.6 ps (sign-off) | lane run 35, cluster run E14 |
+| Clock slew at TT, port register skew on `clk` at SS | 60 ps, 47.2 ps | lane 34.5 ps and 35.1 ps, cluster 40.0 ps and 33.6 ps (sign-off) | lane run 36, cluster run E14 |
 | Flat timing with parasitics | met | setup -26.8 ps at SS (`page_out` registers of lanes 3 and 7), hold +1.1 ps at FF (`make flat-timing` fails, estimate) | E14 with lane run 31 |
-| Routing | no violation | lane and cluster 0 router violations, DRC decks clean at both levels | lane run 35, cluster run E14 |
-| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 0.43% (run 35; 0.63% in run 31), cluster 1.79% on the worst rail; sum 2.42% with lane run 31 (`make ir-sum` passes) (sign-off, estimates) | lane run 35, cluster run E14 |
+| Routing | no violation | lane and cluster 0 router violations, DRC decks clean at both levels | lane run 36, cluster run E14 |
+| Static IR drop per rail | 3% (lane 1%, top 2%) | lane 0.43% (run 36; 0.63% in run 31), cluster 1.79% on the worst rail; sum 2.42% with lane run 31 (`make ir-sum` passes) (sign-off, estimates) | lane run 36, cluster run E14 |
 | SLVT share | at most 35% | lane 14.6%, spine 11.5%, cluster with lanes 14.4% (`make slvt-share`) | lane run 31, cluster run E14 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 27 and 18 | sign-off of lane run 35 and cluster run E14 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 18, cluster 27 and 18 | sign-off of lane run 36 and cluster run E14 |
 | Latency, strings in, results out, page bus | 6, 6 and 7 cycles, halves equal | strings 4, results 3, page bus 4 in each half | `make latency-cluster` on E14 with lane run 31 |
-| Scan chains | every chain shifts | 2 of 2 lane chains (run 35, longest 9,985 flops) and 18 of 18 cluster chains (E14, longest 9,985) pass | `make scan-shift-lane` on lane run 35, `make scan-shift-cluster` on E14 |
-| Reset, no control output unknown | none unknown | lane: none unknown (run 35); cluster: none unknown with `ring_rst_n` at 4 cycles and `ring_out` judged from the design's own delay (the check before its change) | `make reset-x-lane` on lane run 35, `make reset-x-cluster` on E14 |
+| Scan chains | every chain shifts | 2 of 2 lane chains (run 36, longest 9,985 flops) and 18 of 18 cluster chains (E14, longest 9,985) pass | `make scan-shift-lane` on lane run 36, `make scan-shift-cluster` on E14 |
+| Reset, no control output unknown | none unknown | lane: none unknown (run 36); cluster: none unknown with `ring_rst_n` at 4 cycles and `ring_out` judged from the design's own delay (the check before its change) | `make reset-x-lane` on lane run 36, `make reset-x-cluster` on E14 |
 
 The netlist simulations are zero-delay with a 10 ps clock-to-output in the run-time flop and SRAM models.
 Without it the spine's deep clock tree raced the lanes' port registers (run record *First runs of the own
@@ -148,11 +157,16 @@ Each item names its best figure, what limits it, and the attempts made on it.
   stuck at 1 (`dict_lane_merge.sv` line 135), bit 46 of a CRC tail constant, the core clock multiplexer's
   select stuck at 0, the sort network's load hold with a term inverted, and lane 7's `rst_n_q` stuck at 1 in
   the decide unit's reset. Each still wants a test.
-- Cluster run E16 on the views of lane run 35 was stopped in its detailed route: after its
-  global-route repair it reads -18.7 ps of setup (an estimate) at `page_in[37]` of lanes 3 and 7, the lane's
-  own feed-through miss through its view, with the next endpoint at +0.38 ps and hold at +8.0 ps. Its
-  repair stage, sign-off, netlist checks, flat timing with the spine-register reference, the IR sum and the
-  other two-level checks are still to run on the mended RTL and flow.
+- Cluster run E17 on the views of lane run 36 was routed in detail with no violation (79 minutes) and was in
+  its repair stage's route when this was written; before that route the stage read -14.9 ps of setup, +8.0 ps
+  of hold and one pin over its 304 ps slew limit, the output port `scan_out[9]` at 387.4 ps (not traced).
+  After its global-route repair it read -18.7 ps
+  of setup (an estimate) at `page_in[37]` of lanes 3 and 7, the lane's own feed-through miss through its
+  view, and +8.0 ps of hold, as E16 did on lane run 35's views. Its repair stage with the 304 ps slew limit,
+  final database, GDS, hand-off views, sign-off, the cluster's netlist checks (four-state reset with
+  `ring_rst_n` at 6 cycles, scan shift, latency, gate-level simulation), flat timing with the
+  spine-register reference, the IR sum, outline and SLVT share are still to run or to be recorded on the
+  mended RTL and flow; the build's stage stamps keep each stage that ended.
 - Lane setup in run 35, -45.0 ps at SS on 6 endpoints (TNS -0.152 ns): the merge unit's `u_merge/order[4]`
   (-45.0 ps) and `order[1]` (-40.9 ps) from `u_merge/pass_index[0]`, the page feed-through `page_in[37]` to
   `page_out[37]` (-33.4 ps), `order[0]` from the merge buffer `g_buffer[1].u_buffer_b` (-25.2 ps, an
@@ -252,9 +266,9 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, elaboration check, collector grant bench, IR source check, scan bench port check, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane flow through placement with its checks, and `signoff run --early` on both levels |
+| `make ci` | the test command: model tests, case check, elaboration check, collector grant bench, IR source check, scan bench port check, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane flow through placement with its checks, `signoff run --early` on both levels, and the repair stage's round marks on a stand-in level |
 | `make lane-final` | the lane from synthesis to its routed database, netlist, parasitics and GDS |
-| `make lane-eco` | the repair stage on the routed lane, on the way to `make lane-final` |
+| `make lane-eco` | the repair stage on the routed lane, on the way to `make lane-final`; a stage stopped in a later round starts again at its first round without a mark (`make eco-resume-test`) |
 | `make handoff` | hand-off views of both levels in `build/handoff/` (see doc/integration.rst) |
 | `make lane-views` | the routed lane's hand-off LEF and Liberty at the slow, typical and fast corners |
 | `make cluster-gds` | the cluster to GDS on views of the routed lane (`LANE_VIEW_STAGE=cts` starts it from the lane after its clock tree) |
@@ -264,9 +278,10 @@ inputs changes, and the thread count (`NUM_CORES`, 8 in every recorded run) is p
 | `make latency-cluster` | counts each latency of the specification on the final netlists |
 | `make slvt-share outline flat-timing ir-sum sram-pin-pads` | SLVT share, utilization, outline and channels, flat timing with parasitics, the two levels' IR drop added, and the M4 width rule on the lane with its SRAM pins drawn and without them |
 | `make collector-bench` | the collector alone with eight lane output queues: result order, grant rules and the bound on grants that pass a lane, then one run with the bound lowered to 7, which must fail |
-| `make flow-tests measure-bad reset-x-bad reset-x-cluster-bad latency-bad scan-shift-broken lane-ir-sources-bad` | show that each own check rejects its bad input |
+| `make flow-tests measure-bad reset-x-bad reset-x-cluster-bad latency-bad scan-shift-broken lane-ir-sources-bad eco-resume-test-bad` | show that each own check rejects its bad input |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what the checks need and calls `make ci`.
-From a clean clone of commit ccfa6db, with an empty `HOME`, `.ci/run` passed 13 of 13 steps in 987 s on
-15 cores, with nothing else running. Later commits change this file only.
+From a clean clone of commit 23550de, with an empty `HOME`, `.ci/run` passed 14 of 14 steps in 1,146 s on
+15 cores, beside the lane's repair stage on 8 threads. Later commits change this file, the run records and
+`signoff/pending` only.
